@@ -1,0 +1,165 @@
+============================
+Samphire-PUE Design Review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it in ordinary operation, at its limits, in
+error cases and mode changes, and across its budgets. A second review covered
+the changes made for the first findings. Each finding is listed below with its
+failing case, severity, fix and covering test or run. Sections are those of
+Samphire-PUE Specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - At every row boundary, column 639 of one row was written to its slot in
+       the same step in which the reverse pass read that slot. One single-port
+       bank took two accesses to one address, and the read returned the old
+       word.
+     - Serious
+     - Front end and back end step separately. The back end starts a row only
+       after its last write, the front end writes only slots already read, and
+       a write that meets a read in one bank waits a cycle (sections 3 and 4).
+     - Bench run ``stalls``. Row buffer assertions: no bank with two accesses
+       in one cycle, no slot written before it is read.
+   * - R2
+     - With one lockstep chain of 5 x 640 steps, each taking an input pixel,
+       about ten pipeline registers made row y's last beat wait for pixels of
+       row y + 5 and leave about 0.1 us past the 32.0 us bound. The drain left
+       a frame's last beats, TLAST among them, inside the pipeline while the
+       next frame's configuration was loaded.
+     - Serious
+     - The back end steps on its own at up to one pixel per clock once its row
+       is complete, and works off its depth in the 128 spare clocks of each
+       row. The flush runs until the frame's last beat has left (sections 5
+       and 6).
+     - Bench run ``latency``, with every row against (3 + R) row periods and a
+       frame followed by silence.
+   * - R3
+     - The drain held ``s_axis_tready`` low for about 2,540 clocks after each
+       frame. Back-to-back frames of 480 rows gave 307,200 / 371,181 = 0.828
+       pixels per clock, and frames under about 820 rows missed 0.83. A figure
+       counted within one frame could not show it.
+     - Serious
+     - Frames follow without a gap. Row tags zero the top-down vector, bound the
+       relabel window and switch each unit's configuration (section 6).
+     - Bench run ``workload``, at least three frames back to back, figure over
+       all of them.
+   * - R4
+     - ``readout_rst_n`` alone with both pointers at 12 reset the write pointer
+       to 0, so the core saw 20 entries and took 20 stale beats.
+       ``core_rst_n`` alone with pointers 20 and 15 let the writer take 28
+       beats into 16 entries.
+     - Serious
+     - Both sides' pointers are cleared whenever either reset is asserted, and
+       ``s_axis_tready`` rises only after the core's release is seen in
+       ``readout_clk``. The clear was made synchronous by S1 (section 8).
+     - Bench runs ``reset_readout`` and ``reset_core``, each reset alone in
+       mid-row, and a transfer in the first cycle after each release.
+   * - M1
+     - The last relabel stage, while sending row y, holds the rest of row y,
+       row y + 1 and part of row y + 2. That is 640 words of records and 128
+       of labels, not half its memory.
+     - Minor
+     - The word allocation is corrected (section 4).
+     - Bench run ``workload``, full rows at R = 2.
+   * - M2
+     - Raising A_BIST_EN on the row buffer while the core stepped dropped
+       forward writes and fed test data to the reverse pass, so rows left wrong
+       and unflagged. The macro also forbids an access in the cycle before and
+       after A_BIST_EN changes.
+     - Minor
+     - Both steps are held while ``mem_test_en`` is set, the enables are low a
+       cycle around each change, and the frame in progress leaves flagged
+       (section 13).
+     - Bench run ``memtest``, test started in mid-frame.
+   * - M3
+     - In the top-down pass the recurrence register is the word written three
+       steps after the read. The late change's mark and held vector were not
+       at its input, and on a frame's first row the held vector must be zero,
+       not the word read from memory.
+     - Minor
+     - The input stage of that register holds the mark, the previous vector
+       after first-row zeroing, and the new vector (section 14).
+     - ECO revision's bench run ``eco``, with invalid pixels in a frame's first
+       row and a column of invalid pixels.
+   * - M4
+     - The outline was sized from the placed area, but utilization is defined
+       on the routed design. (0.55 + 0.78) / (3.4 x 0.755) is 51.8% at
+       placement and 55 to 56% after the tree and repair. About 250 SRAM input
+       nets also need a hold delay cell.
+     - Minor
+     - The outline is fixed at RTL freeze from the routed area of the first
+       full pass, and hold cells are budgeted (sections 10 and 12).
+     - Run record of the routed utilization of the first full pass.
+   * - M5
+     - The test-port budget was given as 4.2 ns, but 8.333 - 4.17 - 0.25 is
+       3.92 ns.
+     - Minor
+     - The budget is 3.9 ns (section 12).
+     - None of its own. The figure is a budget, and the sign-off checks the
+       test ports' timing.
+   * - M6
+     - A stage adds two macros and a row of latency but few cells, so a choice
+       by distance from 30,000 cells can turn on small synthesis differences.
+     - Minor
+     - None. The requirements let the stage count be set from one to three
+       once synthesis gives the size, and each stage is a real vote pass. The
+       counts are recorded to make the choice visible.
+     - Run records of the first synthesis at ``RELABEL_STAGES`` = 1, 2 and 3.
+   * - S1
+     - The fix of R4 reset the other domain's pointers and synchronizers
+       through its asynchronous reset, so a reset of one domain changed live
+       flops of the running domain at any time against its clock.
+     - Serious
+     - A foreign reset enters the receiving domain through a reset
+       synchronizer and two more flops, and acts there as a synchronous clear.
+       The pointer synchronizers have three stages, so the clear arrives no
+       later than the cleared pointer (section 8).
+     - Bench runs ``reset_readout`` and ``reset_core``.
+   * - S2
+     - A short gap between frames started fixed flush rows, and the next
+       frame's first row waited behind them, so the ingress stalled.
+     - Serious
+     - The back end flushes by bubble steps only while no row is ready and the
+       front end is not in mid-row. There are no fixed flush rows, and a row
+       that becomes ready starts at the next step (section 6).
+     - Bench runs ``workload`` and ``latency``.
+   * - S3
+     - After a reset of one domain alone, pixels resumed in the middle of a
+       row and were taken as the start or the rest of a row, so every later
+       row was shifted.
+     - Serious
+     - After either reset the core discards pixels until the next frame start.
+       A readout reset ends the open frame with a flagged, last-tagged row
+       (Samphire-PUE Interface, section 7).
+     - Bench runs ``reset_readout`` and ``reset_core``.
+   * - S4
+     - Nothing told the core which row ends a frame, so the last-row tag that
+       the flush and the relabel window need had no source.
+     - Serious
+     - The ``FRAME_HEIGHT`` configuration register sets the rows per frame,
+       and row H - 1 is tagged last (Samphire-PUE Interface, section 4).
+     - Bench runs ``config``, ``malformed`` and ``latency``.
+
+2 Found sound
+=============
+
+The review recomputed the following and found no fault: the residual
+arithmetic and widths (aggregates at most 63 + P, sums at most 381), the odd
+top-down delay across rows, read data held by the macros across stalls, the
+relabel bandwidth of 1.2 to 1.4 accesses per step, the outline arithmetic at
+R = 2, the SRAM read path, the ingress, egress and shift budgets, the pin counts
+against the edges, the size of the late change (about 150 cells) and the static
+IR drop. The recurrence loop closes only after restructuring (about 9.5 ns
+direct and 6.5 ns restructured, estimates), as the requirements expect.

@@ -1,0 +1,621 @@
+==========================
+Samphire-PUE Specification
+==========================
+
+1 Design
+========
+
+Samphire-PUE is the spatially regularized phase-unwrapping engine of the
+automotive iToF depth processor. It receives rows of 640 pixels from the phase
+engine, each pixel with a 60 MHz phase, an 80 MHz phase, an amplitude and a
+saturation flag. For every pixel it scores the four 80 MHz wrap counts that fit
+the 7.5 m range of the 60/80 MHz pair, smooths the scores along the row in both
+directions and down the columns, decides the wrap and grades its confidence.
+Relabel stages then re-decide doubtful pixels by a vote of their confident
+neighbours, and the distance in millimetres goes to the depth filter in raster
+order.
+
+The block is one flat partition in IHP SG13G2, closed at 120 MHz at the slow
+corner (1.08 V, 125 C) with 5% OCV, with hold met at the fast corner. The top
+module and the sign-off level are both named ``samphire_pue``. At two relabel
+stages it holds about 30,000 cells (estimate) and eight single-port SRAM
+macros. The late functional change of section 14 is a second revision of the
+same layout, signed off as ``samphire_pue_eco``, and both revisions ship.
+
+The number of relabel stages is the parameter ``RELABEL_STAGES``, written R
+below (1 to 3, default 2). The first synthesis is run at all three values, and
+the value whose cell count lies nearest 30,000 is kept. Each stage adds two
+512x32 macros and one row of latency. Figures without R are for R = 2.
+
+Ports, beat layouts, configuration registers and the handling of malformed
+input are specified in Samphire-PUE Interface. The names of configuration
+fields below are the registers of its section 4.
+
+2 Function
+==========
+
+This section is what the reference model computes. The row width is W = 640.
+The frame height H is the effective ``FRAME_HEIGHT``, which is never below 4.
+
+2.1 Validity and costs
+----------------------
+
+A pixel is valid when its saturation flag is clear and its amplitude is at
+least ``AMP_FLOOR``. Pad pixels, which complete a cut or short row, are invalid
+and carry p80 = 0. The cost unit computes four 6-bit costs, one per wrap
+hypothesis k = 0 to 3:
+
+::
+
+   r_k   = (4*p60 - 3*p80 - 12288*k) mod 16384, read as signed 14-bit (-8192..8191)
+   mag_k = |r_k|                                (0..8192)
+   w     = amp[11:4]                            (0..255)
+   D_k   = min(62, (mag_k * w) >> 13)           valid pixel
+   D_k   = 63                                   invalid pixel, all four k
+
+For noise-free phases the residual of the true wrap is zero, because
+4·p60 equals 3·(4096·k + p80) modulo 16384. The four predictions lie a quarter
+turn (4096) apart, so the smallest magnitude is at most 2048. A valid pixel
+never reaches cost 63. Four costs of 63 therefore mark an invalid pixel wherever
+costs are stored, and the reverse and top-down passes recognise it there.
+
+2.2 Passes
+----------
+
+The forward, reverse and top-down passes use one recurrence step on a vector of
+four 7-bit aggregates, with a disagreement penalty P and minimum normalization:
+
+::
+
+   step(Lp, D, P):
+      m    = min(Lp[0], Lp[1], Lp[2], Lp[3])
+      L[k] = min(127, D[k] + min(Lp[k] - m, P))
+
+   forward    F(x,y) = step(F(x-1,y), D(x,y), PENALTY_H)     F(-1,y)  = 0
+   reverse    R(x,y) = step(R(x+1,y), D(x,y), PENALTY_H)     R(640,y) = 0
+   top-down   T(x,y) = step(T(x,y-1), D(x,y), PENALTY_V)     T(x,-1)  = 0
+
+Every row starts from a zero vector, and the first row of every frame has a
+zero top-down vector above it. The smallest entry of each result is at most 63,
+since the entry that held the minimum adds nothing to its cost. An entry is at
+most 63 + P before saturation, so saturation acts only when P exceeds 64.
+
+2.3 Decision
+------------
+
+The decision unit sums the three passes and grades the gap between the best
+two sums:
+
+::
+
+   S_k    = F_k + R_k + T_k                      (0..381, 9 bits)
+   wrap   = k of the smallest S_k, lowest k on a tie
+   margin = second smallest S - smallest S       (0 when the two are equal)
+   grade  = 0 (low)     if margin < GRADE_MEDIUM
+            1 (medium)  if margin < GRADE_HIGH
+            2 (high)    otherwise
+
+Grade 3 marks an invalid pixel in the ECO revision (section 14). The base
+revision never writes it.
+
+2.4 Relabel stages
+------------------
+
+The R stages are applied in sequence. Stage 0 takes the labels (wrap and grade)
+of the decision, and each later stage takes those of the stage before. A
+neighbour is confident when its grade is 1 or 2. For a pixel of grade 0, each
+stage counts, over the eight neighbours of its 3x3 window that lie inside the
+frame, the confident neighbours of each wrap:
+
+::
+
+   count[k] = confident neighbours with wrap k    (columns 0..639, rows 0..Hf-1)
+   best     = k of the largest count, lowest k on a tie
+   if count[best] >= max(VOTE_MIN, 1):  wrap = best, grade = 1
+
+Hf is the number of rows that the frame actually has. Pixels of grade 0 that
+miss the vote, and pixels of grade 1, 2 and 3, leave unchanged. A stage decides
+all its pixels from its own input labels only, and p80 passes through unchanged.
+
+2.5 Distance
+------------
+
+The egress converts the combined phase to millimetres:
+
+::
+
+   distance = (((wrap << 12) | p80) * 7495) >> 14        (0..7494)
+
+The 16,384 steps of the combined phase span the 7,495 mm unambiguous range of
+the 20 MHz difference frequency. The output beat carries the distance, the wrap
+and the grade (Samphire-PUE Interface, section 3).
+
+3 Units and pipeline
+====================
+
+The block is built from the following units, one module each. All but the
+write side of the ingress FIFO run on ``core_clk``.
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+``ingress_fifo``    AXI4-Stream slave on ``readout_clk``, 16 entries of 43 bits
+                    (TDATA, TLAST, TUSER), 5-bit Gray pointers through
+                    three-stage synchronizers
+``config_regs``     decodes configuration beats into staging registers, copies
+                    them to the frame set at a frame start
+``step_control``    front-end and back-end steps, column, row and frame counts,
+                    row tags, frame end, flush
+``cost_unit``       residuals, amplitude weighting, 6-bit costs, invalid mark
+``recurrence_step`` the step of section 2.2, shared by the three passes
+``forward_pass``    left-to-right recurrence on the arriving row
+``row_buffer``      two 512x64 banks holding one row, write buffer
+``reverse_pass``    right-to-left recurrence on the stored row
+``topdown_pass``    column recurrence against the previous row, two 512x32
+                    banks
+``decision_unit``   sums, wrap, margin and grade
+``relabel_stage``   3x3 vote of confident neighbours, two 512x32 banks each,
+                    R instances
+``egress``          distance, output buffer, AXI4-Stream master
+``mem_test``        SRAM test through the macros' BIST ports
+=================== ===========================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_512x64``,
+``sram_512x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+The core has two steps. The front end (FIFO read, configuration beats, cost
+unit, forward pass and row buffer writes) steps on ``fe_step`` when the FIFO
+holds a beat and the slot that it will write has been read. The back end (row
+buffer reads, reverse and top-down passes, decision, relabel stages and the
+egress input) steps on ``be_step`` when its current row is complete in the row
+buffer, or when it flushes (section 6), and the egress reports room. Both steps
+are computed one cycle ahead in ``step_control`` from registered status only.
+Each unit registers its own copy, which drives its clock gates. No port reaches
+a step combinationally, and ``m_axis_tready`` is registered before use.
+
+The back end passes one record per step from the decision unit through each
+relabel stage to the egress, with the following fields (``be_record_t``).
+
+============= ==== ==========================================
+Field         Bits Meaning
+============= ==== ==========================================
+``valid``     1    a pixel (0 for a bubble)
+``col``       10   column 0 to 639
+``first_row`` 1    pixel of a frame's first row
+``last_row``  1    pixel of a frame's last row
+``row_flag``  1    the row is flagged
+``p80``       12   80 MHz phase
+``wrap``      2    wrap count
+``grade``     2    0 low, 1 medium, 2 high, 3 invalid
+============= ==== ==========================================
+
+The decision unit emits each row from right to left (column 639 first). Every
+relabel stage but the last keeps that order. The last stage emits left to
+right, which restores raster order. The egress returns two registered signals
+to ``step_control``: ``egress_room`` (room for every record that the back end
+can still push in after its step stops) and ``last_row_done`` (a pulse when
+column 639 of a last-tagged row has entered the output buffer).
+
+4 Memories
+==========
+
+The block holds 4 + 2R single-port macros, eight at R = 2, used as follows.
+
+================ ================================ ============ ============================
+Instance         Macro                            Words used   Accesses per back-end step
+================ ================================ ============ ============================
+row buffer 0, 1  RM_IHPSG13_1P_512x64_c2_bm_bist  2 x 320      one read, one write
+top-down 0, 1    RM_IHPSG13_1P_512x32_c2_bm_bist  2 x 320      one read, one write
+relabel s 0, 1   RM_IHPSG13_1P_512x32_c2_bm_bist  448 or 768   1.2 to 1.4 of 2
+================ ================================ ============ ============================
+
+The row buffer word holds the data of one pixel in 64 bits.
+
+============== ====== ========================================
+Field          Bits   Written by
+============== ====== ========================================
+D[0..3]        4 x 6  cost unit
+F[0..3]        4 x 7  forward pass
+p80            12     front end
+============== ====== ========================================
+
+The field order within each word is chosen with the floorplan, so that each
+field's pins face the unit that uses it (section 10). It is not visible at the
+ports.
+
+The row buffer is refilled in place. Slot s (0 to 639) lies in bank s mod 2 at
+address s div 2. The reverse pass reads the slots of row y in reverse column
+order, and the front end writes column c of row y + 1 into the slot that the
+reverse pass read at its step c. The address order therefore alternates from row
+to row, and consecutive slots always lie in opposite banks. Three rules keep the
+single port safe:
+
+- The back end starts a row only after the front end's last write to it has
+  completed.
+- The front end writes only into slots that have been read.
+- A write that meets a read in one bank waits one cycle in a one-entry write
+  buffer, so the read is done first. Both streams alternate banks, so the
+  buffered write never meets a second read.
+
+RTL assertions in the row buffer check that no bank takes two accesses in one
+cycle and that no slot is written before it is read.
+
+A top-down word holds T[0..3] (28 of 32 bits) for one column, in bank x mod 2
+at address x div 2. Column x is read at one back-end step and written three
+steps later. The delay is odd, so the read and the write of every step fall in
+opposite banks, also across the boundary between rows. The top-down recurrence
+register is the word that is written.
+
+A relabel label record holds p80, the wrap and the grade in 16 bits, two to a
+word. Neighbour labels (the wrap and one confident bit) are packed ten to a
+word. Every stage but the last keeps one row of records (320 words), and the
+last keeps two rows (640 words), because while it sends row y it holds the rest
+of row y, all of row y + 1 and the arrived part of row y + 2. Two rows of packed
+labels take 128 words. A stage therefore uses 448 or 768 of its 1,024 words.
+
+Every SRAM read word is captured in a register with no logic in front of it,
+placed at the macro's pins. The macro holds its read data while the step is
+stopped. The wrappers tie A_DLY to 1 and A_BM and A_BIST_BM to all ones, and
+force A_MEN off while ``scan_en`` is 1.
+
+5 Row schedule and latency
+==========================
+
+Rows arrive at 100 Mpixel/s, one pixel per ``readout_clk`` cycle at most, so a
+row period is 640 x 10 ns = 6.4 us, or 768 ``core_clk`` cycles. The core must
+therefore take 100 / 120 = 0.833 pixels per clock on average. The 16-entry FIFO
+cannot hold a row, so the front end must follow the arrival. It steps at up to
+one pixel per clock. The back end needs 640 steps per row and has 128 spare
+clocks in each row period, which absorb its pipeline depth, the crossing of the
+FIFO and the flush.
+
+The required rate is stated as at least 0.83 pixels per clock, sustained over
+back-to-back frames. The offered rate caps the measured figure at 0.833, so
+stalls of the ingress may take at most 0.4% of the measured interval. The FIFO
+must not fill while the core keeps up. Its pointer round trip is about 11
+``readout_clk`` cycles (estimate: one write cycle, three ``core_clk`` stages, a
+read, three ``readout_clk`` stages and the registered ``s_axis_tready``), which
+16 entries cover.
+
+The latency of row y is counted from its first input pixel to its last output
+beat, with ``m_axis_tready`` high. Time below is in row periods of 640
+``readout_clk`` cycles after that first pixel, and clocks are ``core_clk``
+cycles.
+
+=================================================== ==================================
+Event                                               Time
+=================================================== ==================================
+row y complete in the row buffer                    1, plus the crossing
+back end passes row y (reverse, top-down, decision) from 1, for 640 clocks
+relabel stage s < R - 1 emits row y                 during the pass over row y + 1 + s
+last stage holds row y + 1 complete                 end of the pass over row y + R
+last stage emits row y left to right                from R + 2, for 640 clocks
+=================================================== ==================================
+
+Row y's last beat thus leaves (R + 2) row periods plus 640 clocks plus the
+pipeline depth and the crossing after its first pixel. This stays within the
+bound of (3 + R) row periods while the depth and the crossing together take
+less than 128 clocks. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and
+38.4 us at R = 3. Each pass has one row in flight.
+
+A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
+has arrived, or, for the last row of a frame, as soon as its window is
+complete. The last stage emits row y once row y + 1 is complete at its input,
+or at once when row y is the frame's last.
+
+6 Frames
+========
+
+Frames follow each other without a gap. Every row carries three tags: first
+(row 0 of a frame), last (row H - 1, or a row that ends the frame early) and
+flag. The first tag zeroes the top-down vector. The first and last tags bound
+the relabel window, and a frame's rows end either with a last-tagged row or
+where the next row is first-tagged.
+
+Configuration is double-buffered. A configuration beat writes a staging
+register. The staged set is copied to the frame set when the core takes a frame
+start pixel, and each unit loads its own active copy from the frame set when the
+first row of that frame reaches it. The last relabel stage takes its copy up to
+R row periods (three at most) after the start pixel, which is why a frame has
+at least four rows. The frame set then stays unchanged until every unit has
+loaded it.
+
+A frame is complete after H rows, and its row H - 1 is tagged last. A frame
+start, a readout reset and the SRAM test can end a frame early, and short,
+long and surplus rows are handled as Samphire-PUE Interface, section 6, states.
+
+After a frame's last row, the back end may find no complete row to process.
+It then flushes: it steps without input (bubbles) while no row is ready in the
+row buffer, the front end is not in the middle of a row, and a last-tagged row
+has entered the back end but not yet left the egress. A row that becomes ready
+starts at the next step, so there are no fixed flush rows and a short gap
+between frames blocks nothing. The front end is in the middle of a row only
+while it writes one, so discarded pixels do not stop the flush. A frame followed by silence leaves completely,
+including its last beat with ``m_axis_tlast``.
+
+7 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other.
+
+================= ========== ======== ================================================
+Clock             func       shift    Domain
+================= ========== ======== ================================================
+``core_clk``      8.333 ns   40 ns    all core logic and every SRAM (A_CLK, A_BIST_CLK)
+``readout_clk``   10.0 ns    40 ns    ingress port and FIFO write side
+================= ========== ======== ================================================
+
+Setup uncertainty is 0.25 ns on ``core_clk`` and 0.30 ns on ``readout_clk``,
+and hold uncertainty is 0.05 ns on both, in both modes. The crossings are the
+FIFO's Gray pointers, the path from the FIFO storage to the core's read
+register and the foreign resets of section 8. The data crossings are bounded by
+a maximum delay of one ``core_clk`` period that ignores clock latency, with no
+hold check. The pointer synchronizers have three stages.
+
+8 Resets
+========
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``readout_rst_n``,
+asserted asynchronously and released through a two-flop ``reset_sync`` in its
+own domain. With ``test_mode`` set, the raw reset port drives the flops
+directly.
+
+A reset of one domain never changes live flops of the other domain
+asynchronously. Each raw reset also enters a ``reset_sync`` in the other
+domain, followed by a two-flop ``sync_cell``, and arrives there as a
+synchronous clear. The pointer synchronizers have three stages, one more than
+the ``sync_cell``, so the clear arrives no later than the cleared pointer. A reset of one
+domain alone acts as follows.
+
+================= ============================================ ============================================
+Reset alone       Own domain                                   Other domain
+================= ============================================ ============================================
+``readout_rst_n`` FIFO write side reset, ``s_axis_tready``     ``readout_reset_seen`` clears the FIFO read
+                  low                                          side, the front end ends the open frame and
+                                                               discards until a frame start
+``core_rst_n``    all core logic reset, configuration at       ``core_reset_seen`` clears the FIFO write
+                  reset values, ``m_axis_tvalid`` low,         side, ``s_axis_tready`` low until the core's
+                  discards until a frame start                 release is seen in ``readout_clk``
+================= ============================================ ============================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` stays low while the readout reset is asserted and while
+``core_reset_seen`` is high, and rises only after the core's release has been
+seen in ``readout_clk``. ``m_axis_tvalid`` stays low while the core is in
+reset. The outcomes at the ports, including a transfer in the first cycle after
+each reset, are given in Samphire-PUE Interface, section 7.
+
+9 Modes, scan and clock gating
+==============================
+
+The block has two modes, ``func`` (main) and ``shift``. In ``shift``,
+``scan_en`` and ``test_mode`` are 1, both resets are held inactive by case
+analysis, and both clocks run at 25 MHz.
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). The flops are swapped after
+the floorplan and stitched by location after global placement into eight chains
+of near-equal length. No chain mixes clock domains or ends on a synchronizer's
+first stage, and ``scan_en`` is buffered as a tree. The SRAM enables are off
+during shift.
+
+Registers that advance only on a step sit behind their unit's clock gate, a
+``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is the unit's
+registered step and its test enable is ``scan_en``.
+
+10 Floorplan
+============
+
+The outline is a rectangle near 4.5:1. Its long edges face the phase engine
+(north, ingress) and the depth filter (south, egress), and clocks, resets, scan
+and SRAM test ports are on the west edge. Utilization is the area of standard
+cells (fill, decap and tap cells aside) and macros over the core area, and is
+52% on the routed design.
+
+The macro sizes come from the PDK's macro views, as follows.
+
+================================ ==================== ============= ===========
+Macro                            Size (um)            Area (um²)    Count
+================================ ==================== ============= ===========
+RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34      150,102       2
+RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34      79,720        2 + 2R
+================================ ==================== ============= ===========
+
+The macros take 0.619, 0.779 and 0.938 mm² at R = 1, 2 and 3. The outline is
+derived from the cell area A_cell and the macro area A_macro as
+A_core = (A_cell + A_macro) / 0.52, with height sqrt(A_core / 4.5) and width
+4.5 times the height. The first estimate follows from it.
+
+================================================ ======================= ==========================
+Basis (R = 2)                                    Core area               Core outline
+================================================ ======================= ==========================
+0.55 mm² of cells after placement and repair     2.55 mm²                about 3,390 x 753 um
+the same, plus 15 to 20% for tree and hold cells 2.71 to 2.77 mm²        about 3,500 x 780 um
+================================================ ======================= ==========================
+
+Both rows are estimates. The clock tree and hold repair, including about 250
+delay cells on SRAM inputs, add 15 to 20% to the cell area. The outline is
+therefore fixed at RTL freeze from the routed area of the first full pass, by
+the method above, and the first full pass is recorded in the run records.
+
+The macros form one pair per memory. Each pair is two macros stacked with their
+pin edges facing a shared inner channel of at least 60 um, the upper one R0 and
+the lower one MX. Both banks' bit i then lie at the same x, so bank selection
+and read capture sit in the channel. A pair is 2 x 191.34 + 60 = 443 um high,
+which leaves bands of about 156 um above and below it at a height of 755 um.
+The pairs stand in data-flow order from west to east (row buffer, top-down,
+relabel 0 to R - 1), centred in height, and span 2,034 um at R = 2. Logic
+columns lie between them.
+
+===================================== =====================================================
+Column                                Contents
+===================================== =====================================================
+west of the row buffer                ingress FIFO under the ingress pins, configuration,
+                                      cost unit, forward pass, test port registers
+row buffer channel                    read capture, bank selection, reverse pass
+between row buffer and top-down       top-down compute, decision
+beside each relabel pair              that stage's window, vote and memory control
+east of the last pair                 egress over the egress pins
+===================================== =====================================================
+
+Each recurrence loop is placed in its own region, about 60% full, next to its
+data. The analytical placer pulls a cell toward the centre of its pins, and the
+row buffer's pins span 784 um, so an unbounded loop would be spread along the
+strip. Signals and clocks route on Metal1 to TopMetal1, with Metal5 crossing
+the macros. TopMetal2 is left to the chip.
+
+11 Power grid and clock distribution
+====================================
+
+VDD and VSS run as Metal1 rails along the cell rows, Metal5 straps across the
+core and over every macro, where they meet the macros' Metal4 pins (VDD!,
+VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's supply pins.
+Static IR drop is at most 3% of the supply per rail, with the feed points where
+the chip's TopMetal2 straps cross the TopMetal1 straps at the pitch stated in
+Samphire-PUE Integration Notes, section 6.
+
+``core_clk`` enters on the west edge and runs as a buffered spine along the
+block's length, with a leaf tree in each column and channel. Every leaf net has
+at most 8 loads. Skew among registers is at most 200 ps at the slow corner.
+Each SRAM's clock pins arrive up to 300 ps before its capture registers, which
+helps both the read path and the hold of the SRAM inputs. ``readout_clk`` serves
+only the FIFO's write side at the west end.
+
+12 Timing budgets
+=================
+
+All budgets hold at the slow corner with the 5% OCV derate. The main paths are
+budgeted as follows.
+
++----------------------------+----------------------------------------------+----------------------+
+| Path                       | Derivation                                   | Budget               |
++============================+==============================================+======================+
+| recurrence loop (min,      | 8.333 - 0.25 uncertainty - 0.35 kept for the | 7.73 ns              |
+| penalty compare, add,      | late change's multiplexer                    |                      |
+| saturate)                  |                                              |                      |
++----------------------------+----------------------------------------------+----------------------+
+| SRAM clock to read capture | 8.333 - 0.25 - 1.05 x (6.42 to 6.56)         | 1.34 to 1.20 ns,     |
+|                            | clock-to-output, then about 0.3 capture      | about 0.9 ns after   |
+|                            | setup                                        | setup                |
++----------------------------+----------------------------------------------+----------------------+
+| ingress port to first      | 10.0 - 4.0 input delay - 0.30                | 5.7 ns               |
+| register                   |                                              |                      |
++----------------------------+----------------------------------------------+----------------------+
+| ``s_axis_tready`` register | 10.0 - 4.0 output delay - 0.30               | 5.7 ns               |
+| to port                    |                                              |                      |
++----------------------------+----------------------------------------------+----------------------+
+| egress register to port    | 8.333 - 3.3 output delay - 0.25              | 4.8 ns               |
++----------------------------+----------------------------------------------+----------------------+
+| ``m_axis_tready`` port to  | 8.333 - 3.3 input delay - 0.25               | 4.8 ns               |
+| register                   |                                              |                      |
++----------------------------+----------------------------------------------+----------------------+
+| test ports (func)          | 8.333 - 4.17 (50% of the period) - 0.25      | 3.9 ns               |
++----------------------------+----------------------------------------------+----------------------+
+| stream, scan and test      | 40 - 20 (50% of the period) - 0.30           | 19.7 ns              |
+| ports (shift)              |                                              |                      |
++----------------------------+----------------------------------------------+----------------------+
+
+The recurrence loop budget includes clock-to-output and setup of its register,
+and corresponds to about 7.36 ns before the 5% derate. The first-written loop
+takes about 9.5 ns and a restructured one about 6.5 ns (estimates). The loop is
+restructured only in ways that keep every output beat identical in value and
+cycle to the first-written RTL. A lockstep comparison over the full testbench
+shows this, and the loop's slack is recorded before and after.
+
+The SRAM read path leaves about 0.9 ns for the wire at the slowest
+clock-to-output. The capture setup is the kit's figure for the scan flop at the
+slow corner, and the early SRAM clock of section 11 adds to this margin without
+being counted. The ingress path has no more than two gates before its first
+register, every egress output is driven directly by a register, and the test
+ports are registered at the west edge and again at each pair.
+
+Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so about 250
+SRAM input nets take a delay cell (estimate), which the area estimate of
+section 10 includes.
+
+13 SRAM test
+============
+
+The SRAM test reaches each macro's BIST inputs through registers at the west
+edge and at each pair, and all macros are tested at once. It runs as follows:
+
+1. ``mem_test_en`` rises (registered at the west edge), and both steps are held.
+2. After 4 idle cycles A_BIST_EN rises on every macro, followed by one idle
+   cycle.
+3. A march writes the pattern to every address, reads and compares every
+   address, writes the inverted pattern, and reads and compares again. The
+   pattern sets all bits of a word to address[0] XOR pass, a checkerboard by
+   word.
+4. After one idle cycle A_BIST_EN falls, and after one more idle cycle
+   ``mem_test_done`` rises and stays high until ``mem_test_en`` falls.
+
+The test takes about 2,060 ``core_clk`` cycles (2,048 accesses and the idle
+cycles), or about 17 us. The functional and BIST enables are low in the cycle
+before and after each change of A_BIST_EN, as the macro requires. Each wrapper
+compares the read word one cycle after each BIST read and sets a sticky fail
+flag. ``mem_test_fail[i]`` is cleared when a test starts and set on any
+mismatch in macro i, in the order row buffer 0 and 1, top-down 0 and 1, then
+relabel stage s banks 0 and 1 at bits 4 + 2s and 5 + 2s.
+
+When ``mem_test_en`` falls, ``mem_test_done`` falls and the steps resume. The
+test overwrites every memory, so the frame that was in progress, and any frame
+still draining in the back end, leaves with every row flagged. The core then
+discards pixels until a frame start.
+
+14 Late functional change
+=========================
+
+After netlist freeze, every pass holds its vector across an invalid pixel
+instead of absorbing the pixel's maximum costs, and the pixel leaves with
+grade 3. The ECO revision computes:
+
+::
+
+   if pixel (x,y) is invalid:
+      F(x,y) = F(x-1,y)    R(x,y) = R(x+1,y)    T(x,y) = T(x,y-1)
+      grade  = 3           (wrap still from the sums)
+
+The zero vector above a frame's first row is held as T(x,-1). The relabel
+stages neither count grade 3 as confident nor change it. Ports, registers,
+timing budgets and the schedule are the same in both revisions.
+
+The change is a multiplexer at the input of each recurrence register, selected
+by the invalid mark (four costs of 63), for which the loop budget keeps 0.35 ns,
+and grade 3 in the decision unit. In the top-down pass the recurrence register
+is the word written to memory three steps after the read, so its input stage
+holds the mark, the previous vector after first-row zeroing, and the new vector
+together.
+
+Macros, pins, clock tree and grid stay frozen. At most 600 cells are added or
+moved (about 150 expected, estimate), and new flops join existing clock leaves
+and scan chains. The change is a script on the routed base database, with the
+RTL and testbench change as a patch that is applied to a copy, and the result
+is proved equivalent to the patched RTL. The base revision's RTL and scripts
+stay as they are, so that its database can be rebuilt.
+
+15 Verification
+===============
+
+The self-checking testbench compares every output beat with the reference
+model. Its runs are planned as follows.
+
+================= ===========================================================
+Run               Checks
+================= ===========================================================
+``workload``      at least three frames back to back, a pixel offered on every
+                  ``readout_clk`` cycle, prints ``FIGURE pixels_per_clock``
+                  (at least 0.83) and gives the activity for power
+``latency``       every row's latency against (3 + R) row periods, including a
+                  frame followed by silence and short gaps between frames
+``stalls``        back-to-back rows with random egress stalls
+``reset_readout`` readout reset alone in mid-row with traffic, a transfer in the
+                  first cycle after the release
+``reset_core``    core reset alone in the same way
+``malformed``     short and long rows, frame starts in mid-frame and mid-row,
+                  rows beyond the frame height
+``config``        configuration against frame starts, in mid-frame, unlisted
+                  addresses, ``FRAME_HEIGHT``
+``memtest``       the SRAM test started in mid-frame
+``extremes``      limit values of phases, amplitudes and registers
+``eco``           ECO revision only: invalid pixels in a frame's first row and
+                  a column of invalid pixels
+================= ===========================================================
