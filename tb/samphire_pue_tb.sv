@@ -1,0 +1,1089 @@
+// ============================================================================
+// samphire_pue_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module samphire_pue_tb;
+
+  import samphire_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Bench constants
+  // --------------------------------------------------------------------------
+  localparam int  NUM_MACROS      = 4 + 2 * RELABEL_STAGES;
+  localparam real READOUT_PERIOD  = 10.0;
+  localparam real LATENCY_BOUND   = (3 + RELABEL_STAGES) * ROW_WIDTH * READOUT_PERIOD;
+  localparam real RUN_LIMIT       = 2.5e6;
+  localparam int  QUIET_CYCLES    = 2000;
+  localparam int  READY_TIMEOUT   = 40;
+  localparam int  TEST_TIMEOUT    = 40000;
+  localparam int  WINDOW_BEFORE   = 24;
+  localparam int  WINDOW_AFTER    = 8;
+  localparam real MIN_THROUGHPUT  = 0.83;
+
+  localparam logic [7:0] ADDR_PENALTY_H    = 8'h00;
+  localparam logic [7:0] ADDR_PENALTY_V    = 8'h01;
+  localparam logic [7:0] ADDR_AMP_FLOOR    = 8'h02;
+  localparam logic [7:0] ADDR_GRADE_MEDIUM = 8'h03;
+  localparam logic [7:0] ADDR_GRADE_HIGH   = 8'h04;
+  localparam logic [7:0] ADDR_VOTE_MIN     = 8'h05;
+  localparam logic [7:0] ADDR_FRAME_HEIGHT = 8'h06;
+
+  localparam int EVENT_READOUT_RESET = 0;
+  localparam int EVENT_CORE_RESET    = 1;
+  localparam int EVENT_MEM_TEST      = 2;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+  logic                  core_clk      = 1'b0;
+  logic                  readout_clk   = 1'b0;
+  logic                  core_rst_n    = 1'b0;
+  logic                  readout_rst_n = 1'b0;
+  logic                  s_axis_tvalid = 1'b0;
+  wire                   s_axis_tready;
+  logic [39:0]           s_axis_tdata  = '0;
+  logic                  s_axis_tlast  = 1'b0;
+  logic [1:0]            s_axis_tuser  = '0;
+  wire                   m_axis_tvalid;
+  logic                  m_axis_tready = 1'b0;
+  wire  [31:0]           m_axis_tdata;
+  wire                   m_axis_tlast;
+  wire  [1:0]            m_axis_tuser;
+  logic                  scan_en       = 1'b0;
+  logic                  test_mode     = 1'b0;
+  logic [7:0]            scan_in       = '0;
+  wire  [7:0]            scan_out;
+  logic                  mem_test_en   = 1'b0;
+  wire                   mem_test_done;
+  wire  [NUM_MACROS-1:0] mem_test_fail;
+
+  samphire_pue dut (
+    .core_clk      (core_clk),
+    .readout_clk   (readout_clk),
+    .core_rst_n    (core_rst_n),
+    .readout_rst_n (readout_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mem_test_en   (mem_test_en),
+    .mem_test_done (mem_test_done),
+    .mem_test_fail (mem_test_fail)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run state
+  // --------------------------------------------------------------------------
+  string       test_name      = "";
+  int          seed           = 1;
+  real         core_period    = 8.333;
+  bit          finished       = 1'b0;
+  bit          latency_checks = 1'b0;
+  bit          x_armed_core   = 1'b0;
+  bit          x_armed_ingress = 1'b0;
+  int unsigned stimulus_state = 32'h1234_5678;
+  int unsigned stall_state    = 32'h0bad_5eed;
+  longint      core_cycles    = 0;
+
+  function automatic void fail(string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Random numbers
+  // --------------------------------------------------------------------------
+  // Own generator, so that every simulator draws the same stimulus.
+  function automatic int unsigned random_next(ref int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int random_range(ref int unsigned state, input int low, input int high);
+    return low + int'(random_next(state) % (high - low + 1));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  initial begin : core_clock
+    real high;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    high = real'($rtoi(core_period * 500.0)) / 1000.0;
+    forever begin
+      #(high);
+      core_clk = 1'b1;
+      #(core_period - high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : readout_clock
+    #1.3;
+    forever begin
+      #(READOUT_PERIOD / 2.0);
+      readout_clk = ~readout_clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress driver
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [39:0] data;
+    logic        last;
+    logic [1:0]  user;
+    logic [15:0] gap;
+  } beat_t;
+
+  beat_t       send_queue [$];
+  beat_t       offer       = '0;
+  bit          offer_busy  = 1'b0;
+  bit          offer_abort = 1'b0;
+
+  logic [39:0] in_data  [$];
+  logic        in_last  [$];
+  logic [1:0]  in_user  [$];
+  real         in_time  [$];
+  int          pixels_accepted   = 0;
+  longint      first_pixel_cycle = 0;
+  longint      last_pixel_cycle  = 0;
+
+  always @(posedge readout_clk) begin : ingress_driver
+    beat_t head;
+    head = '0;
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      in_data.push_back(s_axis_tdata);
+      in_last.push_back(s_axis_tlast);
+      in_user.push_back(s_axis_tuser);
+      in_time.push_back($realtime);
+      if (!s_axis_tuser[1]) begin
+        if (pixels_accepted == 0)
+          first_pixel_cycle = core_cycles;
+        pixels_accepted++;
+        last_pixel_cycle = core_cycles;
+      end
+      offer_busy = 1'b0;
+    end
+    if (offer_abort) begin
+      offer_busy  = 1'b0;
+      offer_abort = 1'b0;
+    end
+    if (!offer_busy && send_queue.size() > 0) begin
+      head = send_queue[0];
+      if (head.gap > 0) begin
+        head.gap = head.gap - 16'd1;
+        send_queue[0] = head;
+      end else begin
+        offer = send_queue.pop_front();
+        offer_busy = 1'b1;
+      end
+    end
+    s_axis_tvalid <= offer_busy;
+    s_axis_tdata  <= offer.data;
+    s_axis_tlast  <= offer.last;
+    s_axis_tuser  <= offer.user;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress checks
+  // --------------------------------------------------------------------------
+  int core_reset_edges      = 0;
+  int beats_in_reset_window = 0;
+  int refused_offers        = 0;
+
+  always @(posedge readout_clk) begin : ingress_checks
+    if (core_rst_n)
+      core_reset_edges = 0;
+    else
+      core_reset_edges++;
+    if (x_armed_ingress && !readout_rst_n && s_axis_tready === 1'b1)
+      fail("s_axis_tready high during readout reset");
+    if (x_armed_ingress && !core_rst_n && readout_rst_n && s_axis_tready === 1'b1) begin
+      if (core_reset_edges >= 5)
+        fail($sformatf("s_axis_tready high %0d readout cycles into core reset", core_reset_edges));
+      else if (s_axis_tvalid)
+        beats_in_reset_window++;
+    end
+    if (x_armed_ingress && $isunknown(s_axis_tready))
+      fail("s_axis_tready unknown after reset");
+    if (x_armed_ingress && s_axis_tvalid && s_axis_tready !== 1'b1)
+      refused_offers++;
+  end
+
+  // The ready register is cleared by the reset itself, not by a clock edge.
+  always @(negedge readout_rst_n) begin
+    #1.0;
+    if (x_armed_ingress && s_axis_tready === 1'b1)
+      fail("s_axis_tready still high 1 ns after readout reset");
+  end
+
+  // --------------------------------------------------------------------------
+  // Egress monitor
+  // --------------------------------------------------------------------------
+  logic [31:0] out_data    [$];
+  logic        out_last    [$];
+  logic [1:0]  out_user    [$];
+  real         out_time    [$];
+  int          out_segment [$];
+  int          core_resets = 0;
+  int          quiet       = 0;
+  bit          held        = 1'b0;
+  logic [34:0] held_beat   = '0;
+
+  int          stall_mode  = 0;
+  int          stall_left  = 0;
+  int          test_idle   = 0;
+
+  function automatic logic next_ready();
+    int unsigned draw;
+    draw = random_next(stall_state);
+    case (stall_mode)
+      1: return (draw % 4) != 0;
+      2: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if ((draw >> 8) % 700 == 0)
+          stall_left = 40 + int'((draw >> 4) % 1400);
+        return (draw % 3) != 0;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin : egress_monitor
+    core_cycles++;
+    quiet++;
+    if (!core_rst_n || !x_armed_core) begin
+      if (x_armed_core && m_axis_tvalid === 1'b1)
+        fail("m_axis_tvalid high during core reset");
+      held = 1'b0;
+    end else begin
+      if (held) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid dropped before the handshake");
+        else if ({m_axis_tdata, m_axis_tlast, m_axis_tuser} !== held_beat)
+          fail("m_axis_tdata, tlast or tuser changed while stalled");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        if ($isunknown({m_axis_tdata, m_axis_tlast, m_axis_tuser}))
+          fail($sformatf("unknown bits in output beat %0d", out_data.size()));
+        out_data.push_back(m_axis_tdata);
+        out_last.push_back(m_axis_tlast);
+        out_user.push_back(m_axis_tuser);
+        out_time.push_back($realtime);
+        out_segment.push_back(core_resets);
+        quiet = 0;
+      end
+      held      = (m_axis_tvalid === 1'b1) && !m_axis_tready;
+      held_beat = {m_axis_tdata, m_axis_tlast, m_axis_tuser};
+    end
+    if (x_armed_core && $isunknown({m_axis_tvalid, m_axis_tlast, m_axis_tuser, mem_test_done,
+                                    mem_test_fail}))
+      fail("control output unknown after reset");
+    if (x_armed_core && mem_test_fail !== '0)
+      fail($sformatf("mem_test_fail = %b", mem_test_fail));
+    test_idle = mem_test_en ? 0 : test_idle + 1;
+    if (x_armed_core && core_rst_n && test_idle > 8 && mem_test_done !== 1'b0)
+      fail("mem_test_done high while mem_test_en is low");
+    m_axis_tready <= next_ready();
+  end
+
+  always @(negedge core_rst_n) begin
+    #1.0;
+    if (x_armed_core && m_axis_tvalid === 1'b1)
+      fail("m_axis_tvalid still high 1 ns after core reset");
+  end
+
+  // --------------------------------------------------------------------------
+  // Events seen by the core
+  // --------------------------------------------------------------------------
+  int  event_kind  [$];
+  int  event_index [$];
+  real core_reset_time [$];
+  real mem_test_start  [$];
+  real mem_test_end    [$];
+
+  function automatic void record_event(int kind);
+    event_kind.push_back(kind);
+    event_index.push_back(in_data.size());
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+  int plane_edge    [2] = '{200, 420};
+  int plane_base    [3] = '{1000, 6000, 12000};
+  int plane_slope_x [3] = '{4, -3, 8};
+  int plane_slope_y [3] = '{10, -20, 30};
+  int pixel_style   = 0;
+  int extreme_floor = 64;
+  bit invalid_first_row = 1'b0;
+  int gap_percent   = 0;
+
+  function automatic void push_beat(logic [39:0] data, logic last, logic [1:0] user);
+    beat_t beat;
+    beat.data = data;
+    beat.last = last;
+    beat.user = user;
+    beat.gap  = '0;
+    if (gap_percent > 0 && random_range(stimulus_state, 1, 100) <= gap_percent)
+      beat.gap = 16'(random_range(stimulus_state, 1, 6));
+    send_queue.push_back(beat);
+  endfunction
+
+  function automatic void push_config(logic [7:0] address, logic [31:0] data);
+    push_beat({address, data}, 1'b0, 2'b10);
+  endfunction
+
+  function automatic void new_scene();
+    plane_edge[0] = random_range(stimulus_state, 80, 300);
+    plane_edge[1] = random_range(stimulus_state, 340, 580);
+    for (int p = 0; p < 3; p++) begin
+      plane_base[p]    = random_range(stimulus_state, 0, 16383);
+      plane_slope_x[p] = random_range(stimulus_state, -12, 12);
+      plane_slope_y[p] = random_range(stimulus_state, -60, 60);
+    end
+  endfunction
+
+  function automatic logic [39:0] phase_pixel(int total, int noise, int amp, bit sat);
+    int p80;
+    int p60;
+    p80 = (total + random_range(stimulus_state, -noise, noise)) & 4095;
+    p60 = ((total * 3) / 4 + random_range(stimulus_state, -noise, noise)) & 4095;
+    return {3'(random_next(stimulus_state)), sat, 12'(amp), 12'(p80), 12'(p60)};
+  endfunction
+
+  function automatic logic [39:0] scene_pixel(int y, int x);
+    int plane;
+    int total;
+    int noise;
+    int amp;
+    int roll;
+    bit sat;
+    plane = (x < plane_edge[0]) ? 0 : (x < plane_edge[1]) ? 1 : 2;
+    total = plane_base[plane] + (plane_slope_x[plane] * x) / 4 + plane_slope_y[plane] * y;
+    total = ((total % 16384) + 16384) % 16384;
+    roll = random_range(stimulus_state, 0, 99);
+    noise = (roll < 75) ? 30 : (roll < 90) ? 400 : (roll < 95) ? 2000 : 8000;
+    roll = random_range(stimulus_state, 0, 99);
+    if (roll < 65)
+      amp = random_range(stimulus_state, 600, 4095);
+    else if (roll < 82)
+      amp = random_range(stimulus_state, 64, 599);
+    else if (roll < 90)
+      amp = random_range(stimulus_state, 16, 63);
+    else if (roll < 95)
+      amp = random_range(stimulus_state, 0, 15);
+    else
+      amp = 4095;
+    sat = random_range(stimulus_state, 0, 99) < 2;
+    sat = sat || roll >= 95;
+    return phase_pixel(total, noise, amp, sat);
+  endfunction
+
+  function automatic logic [39:0] extreme_pixel(int y, int x);
+    if (x == 100 || (invalid_first_row && y == 0))
+      return {3'b101, 1'b1, 12'd4095, 24'(random_next(stimulus_state))};
+    if (y == 0 && x % 7 == 3)
+      return {4'd0, 12'd0, 24'(random_next(stimulus_state))};
+    if (x % 50 == 10)
+      return phase_pixel(x * 23 + y * 5, 20, extreme_floor, 1'b0);
+    if (x % 50 == 11)
+      return phase_pixel(x * 23 + y * 5, 20, (extreme_floor == 0) ? 0 : extreme_floor - 1, 1'b0);
+    if (x >= 200 && x < 260)
+      return {4'd0, 12'(x % 16), 12'd2000, 12'd1500};
+    if (x >= 300 && x < 340)
+      return {4'd0, 12'd4095, 12'd0, 12'd512};
+    if (x >= 400 && x < 420)
+      return {4'd1, 12'd4095, 12'd4095, 12'd4095};
+    if (x >= 500 && x < 520)
+      return {4'd0, 12'd4095, 12'd4095, 12'd4095};
+    if (x >= 600 && x < 610)
+      return {4'd0, 12'd4095, 12'd0, 12'd0};
+    return scene_pixel(y, x);
+  endfunction
+
+  function automatic logic [39:0] make_pixel(int y, int x);
+    if (pixel_style == 1)
+      return extreme_pixel(y, x);
+    return scene_pixel(y, x);
+  endfunction
+
+  // pixels first..first+count-1 of a row; tlast on column last_at
+  function automatic void push_pixels(int y, int first, int count, bit frame_start, int last_at);
+    for (int x = first; x < first + count; x++)
+      push_beat(make_pixel(y, x % ROW_WIDTH), x == last_at, {1'b0, frame_start && x == first});
+  endfunction
+
+  function automatic void push_row(int y, bit frame_start);
+    push_pixels(y, 0, ROW_WIDTH, frame_start, ROW_WIDTH - 1);
+  endfunction
+
+  function automatic void push_frame(int height);
+    new_scene();
+    for (int y = 0; y < height; y++)
+      push_row(y, y == 0);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Waits
+  // --------------------------------------------------------------------------
+  task automatic wait_accepted(int count);
+    while (in_data.size() < count)
+      @(posedge readout_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || offer_busy)
+      @(posedge readout_clk);
+  endtask
+
+  task automatic wait_quiet();
+    quiet = 0;
+    while (quiet < QUIET_CYCLES)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_ingress_ready(string after);
+    int cycles;
+    cycles = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(posedge readout_clk);
+      cycles++;
+      if (cycles > READY_TIMEOUT)
+        fail($sformatf("s_axis_tready not high %0d readout cycles after %s", READY_TIMEOUT, after));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reference comparison
+  // --------------------------------------------------------------------------
+  function automatic samphire_model run_model(int moved_event, int moved_index);
+    samphire_model model;
+    int            next_event;
+    int            position;
+    model = new();
+    next_event = 0;
+    for (int i = 0; i <= in_data.size(); i++) begin
+      while (next_event < event_kind.size()) begin
+        position = (next_event == moved_event) ? moved_index : event_index[next_event];
+        if (position > i)
+          break;
+        case (event_kind[next_event])
+          EVENT_READOUT_RESET: model.readout_reset();
+          EVENT_CORE_RESET:    model.core_reset();
+          default:             model.mem_test();
+        endcase
+        next_event++;
+      end
+      if (i < in_data.size())
+        model.take_beat(in_data[i], in_last[i], in_user[i], in_time[i]);
+    end
+    model.finish();
+    return model;
+  endfunction
+
+  function automatic string beat_text(logic [31:0] data, logic last, logic [1:0] user);
+    return $sformatf("tdata %h (grade %0d wrap %0d distance %0d) tlast %b tuser %b", data,
+                     data[17:16], data[15:14], data[13:0], last, user);
+  endfunction
+
+  function automatic string config_text(model_config_t set);
+    return $sformatf("frame set: penalty %0d/%0d, floor %0d, grades %0d/%0d, vote %0d, height %0d",
+                     set.penalty_h, set.penalty_v, set.amp_floor, set.grade_medium, set.grade_high,
+                     set.vote_min, set.frame_height);
+  endfunction
+
+  function automatic bit check_beat(int position, model_output_row row, int x, output string message);
+    logic        want_last;
+    logic [1:0]  want_user;
+    bit          check_data;
+    bit          check_flag;
+    want_last    = (x == ROW_WIDTH - 1);
+    want_user[0] = row.first && x == 0;
+    want_user[1] = row.flag && x == ROW_WIDTH - 1;
+    check_data   = 1'b1;
+    check_flag   = 1'b1;
+    message      = "";
+    if (row.mem_test >= 0) begin
+      if (out_time[position] > mem_test_end[row.mem_test]) begin
+        check_data   = 1'b0;
+        want_user[1] = (x == ROW_WIDTH - 1);
+      end else if (out_time[position] > mem_test_start[row.mem_test]) begin
+        check_flag = 1'b0;
+      end
+    end
+    if (out_last[position] !== want_last || out_user[position][0] !== want_user[0] ||
+        (check_flag && out_user[position][1] !== want_user[1]) ||
+        (x != ROW_WIDTH - 1 && out_user[position][1] !== 1'b0) ||
+        (check_data && out_data[position] !== row.data[x])) begin
+      message = $sformatf("first differing beat %0d: frame %0d row %0d column %0d: expected %s, got %s; %s",
+                          position, row.frame, row.row, x,
+                          beat_text(row.data[x], want_last, want_user),
+                          beat_text(out_data[position], out_last[position], out_user[position]),
+                          config_text(row.set));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit compare_output(samphire_model model, output int matched,
+                                        output string message);
+    int              position;
+    int              segment_end;
+    int              r;
+    bit              stopped;
+    bit              cut;
+    model_output_row row;
+    position = 0;
+    r        = 0;
+    matched  = 0;
+    message  = "";
+    for (int segment = 0; segment <= core_resets; segment++) begin
+      cut = (segment < core_resets);
+      segment_end = position;
+      while (segment_end < out_data.size() && out_segment[segment_end] == segment)
+        segment_end++;
+      stopped = 1'b0;
+      while (r < model.out.size() && model.out[r].segment == segment) begin
+        row = model.out[r];
+        for (int x = 0; x < ROW_WIDTH && !stopped; x++) begin
+          if (position == segment_end) begin
+            if (!cut) begin
+              message = $sformatf("missing beat %0d: frame %0d row %0d column %0d: expected %s, got none",
+                                  position, row.frame, row.row, x,
+                                  beat_text(row.data[x], x == ROW_WIDTH - 1, 2'b00));
+              return 1'b0;
+            end
+            stopped = 1'b1;
+          end else begin
+            if (!check_beat(position, row, x, message))
+              return 1'b0;
+            position++;
+            matched++;
+          end
+        end
+        if (stopped) begin
+          if (latency_checks && row.stamp >= 0.0 && row.stamp + LATENCY_BOUND < core_reset_time[segment]) begin
+            message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
+                                row.frame, row.row, core_reset_time[segment] - row.stamp);
+            return 1'b0;
+          end
+        end else if (latency_checks && row.stamp >= 0.0 &&
+                     out_time[position - 1] - row.stamp > LATENCY_BOUND) begin
+          message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns", row.frame, row.row,
+                              out_time[position - 1] - row.stamp, LATENCY_BOUND);
+          return 1'b0;
+        end
+        r++;
+      end
+      if (position < segment_end) begin
+        message = $sformatf("extra beat %0d after the last expected row of segment %0d: %s", position,
+                            segment, beat_text(out_data[position], out_last[position], out_user[position]));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void print_context(string message);
+    int position;
+    if ($sscanf(message, "first differing beat %d", position) != 1)
+      return;
+    for (int p = position - 3; p <= position + 3; p++)
+      if (p >= 0 && p < out_data.size())
+        $display("  beat %0d at %0.1f ns: %s", p, out_time[p], beat_text(out_data[p], out_last[p], out_user[p]));
+  endfunction
+
+  // The core may take some of the beats in flight before it sees a readout
+  // reset or a memory test, so the event is placed at every position of a
+  // window and the first placement that matches is kept.
+  function automatic void check_results();
+    samphire_model model;
+    int            moved;
+    int            low;
+    int            high;
+    int            matched;
+    int            best_matched;
+    string         message;
+    string         best_message;
+    moved = -1;
+    foreach (event_kind[e])
+      if (moved < 0 && event_kind[e] != EVENT_CORE_RESET)
+        moved = e;
+    if (moved < 0) begin
+      model = run_model(-1, 0);
+      if (!compare_output(model, matched, message)) begin
+        print_context(message);
+        fail(message);
+      end
+    end else begin
+      low  = event_index[moved] - WINDOW_BEFORE;
+      high = event_index[moved] + WINDOW_AFTER;
+      if (moved > 0 && low < event_index[moved - 1])
+        low = event_index[moved - 1];
+      if (moved + 1 < event_kind.size() && high > event_index[moved + 1])
+        high = event_index[moved + 1];
+      if (low < 0)
+        low = 0;
+      if (high > in_data.size())
+        high = in_data.size();
+      best_matched = -1;
+      best_message = "";
+      for (int position = low; position <= high; position++) begin
+        model = run_model(moved, position);
+        if (compare_output(model, matched, message)) begin
+          $display("event %0d matched after %0d beats, %0d accepted when it was applied", moved,
+                   position, event_index[moved]);
+          best_matched = -2;
+          break;
+        end
+        if (matched > best_matched) begin
+          best_matched = matched;
+          best_message = $sformatf("%s (event %0d placed after beat %0d of %0d accepted)", message,
+                                   moved, position, event_index[moved]);
+        end
+      end
+      if (best_matched != -2) begin
+        print_context(best_message);
+        fail(best_message);
+      end
+      for (int e = moved + 1; e < event_kind.size(); e++)
+        if (!finished && event_kind[e] != EVENT_CORE_RESET)
+          $display("note: event %0d checked at its nominal position only", e);
+    end
+    if (!finished)
+      $display("checked %0d output beats against the model", out_data.size());
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Both resets are asserted twice. The second assertion gives every
+  // synchronized reset net a falling edge, which a two-state simulator needs
+  // to reset the flops behind a closed clock gate. Nothing is judged before it.
+  task automatic power_on_reset();
+    repeat (6) @(posedge readout_clk);
+    #3.7;
+    core_rst_n    = 1'b1;
+    readout_rst_n = 1'b1;
+    repeat (4) @(posedge readout_clk);
+    repeat (4) @(posedge core_clk);
+    #2.3;
+    core_rst_n    = 1'b0;
+    readout_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    x_armed_core = 1'b1;
+    repeat (4) @(posedge readout_clk);
+    x_armed_ingress = 1'b1;
+    repeat (6) @(posedge readout_clk);
+    #3.7;
+    readout_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #2.9;
+    core_rst_n = 1'b1;
+    wait_ingress_ready("power-on reset");
+    if (mem_test_done !== 1'b0)
+      fail("mem_test_done high after reset");
+  endtask
+
+  task automatic readout_reset_pulse();
+    @(posedge readout_clk);
+    #3.1;
+    readout_rst_n = 1'b0;
+    record_event(EVENT_READOUT_RESET);
+    repeat (12) @(posedge readout_clk);
+    #4.4;
+    send_queue.delete();
+    offer_abort = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #2.7;
+    core_rst_n = 1'b0;
+    record_event(EVENT_CORE_RESET);
+    core_reset_time.push_back($realtime);
+    core_resets++;
+    repeat (12) @(posedge core_clk);
+    #3.9;
+    send_queue.delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd8);
+    for (int f = 0; f < 3; f++)
+      push_frame(8);
+  endtask
+
+  task automatic run_latency();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    push_frame(4);
+    push_frame(4);
+    wait_sent();
+    repeat (6000) @(posedge core_clk);
+
+    // a frame ended by the next frame start, then one of full height
+    push_config(ADDR_FRAME_HEIGHT, 32'd6);
+    push_frame(5);
+    push_frame(6);
+    wait_sent();
+    repeat (6000) @(posedge core_clk);
+
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_H, 32'd30);
+    push_frame(5);
+  endtask
+
+  task automatic run_stalls();
+    stall_mode = 2;
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_frame(5);
+    push_frame(5);
+    gap_percent = 3;
+    push_frame(5);
+    gap_percent = 0;
+    push_frame(5);
+    wait_sent();
+    stall_mode = 1;
+    repeat (3000) @(posedge core_clk);
+    stall_mode = 0;
+  endtask
+
+  task automatic run_reset_readout();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_H, 32'd20);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_frame(5);
+    push_frame(5);
+    wait_accepted(3 + 7 * ROW_WIDTH + 333);
+    readout_reset_pulse();
+
+    // a frame start offered in the first cycle after the release
+    push_frame(5);
+    push_frame(5);
+    readout_rst_n = 1'b1;
+    wait_ingress_ready("readout reset release");
+  endtask
+
+  task automatic run_reset_core();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_H, 32'd5);
+    push_config(ADDR_PENALTY_V, 32'd30);
+    push_config(ADDR_GRADE_MEDIUM, 32'd10);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_frame(5);
+    push_frame(5);
+    wait_accepted(5 + 8 * ROW_WIDTH + 250);
+    core_reset_pulse();
+
+    // the beat on offer stays there and is discarded after the release
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_H, 32'd7);
+    push_frame(5);
+    push_frame(5);
+    core_rst_n = 1'b1;
+    @(posedge readout_clk);
+    if (!s_axis_tvalid)
+      fail("no transfer offered in the first cycle after the core reset release");
+    wait_ingress_ready("core reset release");
+    $display("%0d beats accepted in the first readout cycles of the core reset", beats_in_reset_window);
+  endtask
+
+  task automatic run_malformed();
+    // before any frame start
+    push_pixels(0, 0, 100, 1'b0, 99);
+    push_pixels(1, 0, 50, 1'b0, -1);
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+
+    // short, long and one-pixel rows, then rows beyond the height
+    new_scene();
+    push_row(0, 1'b1);
+    push_pixels(1, 0, 400, 1'b0, 399);
+    push_pixels(2, 0, 700, 1'b0, 699);
+    push_row(3, 1'b0);
+    push_pixels(4, 0, 1, 1'b0, 0);
+    push_row(5, 1'b0);
+    push_pixels(6, 0, 320, 1'b0, -1);
+
+    // frame start after four complete rows
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+
+    // frame start in mid-row
+    new_scene();
+    push_row(0, 1'b1);
+    push_row(1, 1'b0);
+    push_pixels(2, 0, 250, 1'b0, -1);
+
+    // one-row frame
+    new_scene();
+    push_pixels(0, 0, 10, 1'b1, -1);
+
+    // one-pixel first row, long last row
+    new_scene();
+    push_pixels(0, 0, 1, 1'b1, 0);
+    for (int y = 1; y < 4; y++)
+      push_row(y, 1'b0);
+    push_pixels(4, 0, 670, 1'b0, 669);
+
+    // frame start while a long row is being discarded
+    new_scene();
+    push_row(0, 1'b1);
+    push_row(1, 1'b0);
+    push_pixels(2, 0, 660, 1'b0, -1);
+
+    push_frame(5);
+  endtask
+
+  task automatic run_config();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    push_config(ADDR_PENALTY_H, 32'd30);
+
+    // set for the next frame, sent in mid-row
+    new_scene();
+    push_row(0, 1'b1);
+    push_pixels(1, 0, 200, 1'b0, -1);
+    push_config(ADDR_PENALTY_H, 32'd3);
+    push_config(ADDR_PENALTY_V, 32'd40);
+    push_config(ADDR_AMP_FLOOR, 32'd300);
+    push_config(ADDR_GRADE_MEDIUM, 32'd8);
+    push_config(ADDR_GRADE_HIGH, 32'd100);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_config(ADDR_FRAME_HEIGHT, 32'd6);
+    push_config(8'h07, 32'd9);
+    push_config(8'h08, 32'd77);
+    push_config(8'h46, 32'd9);
+    push_config(8'h85, 32'd7);
+    push_config(8'hff, 32'hffff_ffff);
+    push_beat({ADDR_GRADE_HIGH, 32'd90}, 1'b1, 2'b11);
+    push_pixels(1, 200, 440, 1'b0, ROW_WIDTH - 1);
+    push_row(2, 1'b0);
+    push_row(3, 1'b0);
+
+    // upper data bits set, heights and votes below their minimum
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    push_pixels(4, 0, 17, 1'b0, -1);
+    push_config(ADDR_FRAME_HEIGHT, 32'hffff_fc02);
+    push_config(ADDR_VOTE_MIN, 32'hffff_fff0);
+    push_config(ADDR_AMP_FLOOR, 32'h000a_b014);
+    push_config(ADDR_PENALTY_H, 32'hffff_ff85);
+    push_pixels(4, 17, 623, 1'b0, ROW_WIDTH - 1);
+    push_row(5, 1'b0);
+
+    push_frame(4);
+
+    // set between frames
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_V, 32'h7f);
+    push_config(ADDR_GRADE_MEDIUM, 32'd60);
+    push_config(ADDR_GRADE_HIGH, 32'h1ff);
+    push_config(ADDR_VOTE_MIN, 32'd4);
+    push_frame(5);
+  endtask
+
+  task automatic run_memtest();
+    int cycles;
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_frame(5);
+    push_frame(5);
+    wait_accepted(1 + 7 * ROW_WIDTH + 300);
+
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+    record_event(EVENT_MEM_TEST);
+    mem_test_start.push_back($realtime);
+    cycles = 0;
+    while (mem_test_done !== 1'b1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > TEST_TIMEOUT)
+        fail("mem_test_done did not rise");
+    end
+    $display("SRAM test done after %0d core cycles", cycles);
+    repeat (20) begin
+      @(posedge core_clk);
+      if (mem_test_done !== 1'b1)
+        fail("mem_test_done fell while mem_test_en was high");
+    end
+    #1.0;
+    mem_test_en = 1'b0;
+    mem_test_end.push_back($realtime);
+    cycles = 0;
+    while (mem_test_done !== 1'b0) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 8)
+        fail("mem_test_done still high 8 cycles after mem_test_en fell");
+    end
+
+    // the rest of the interrupted frame is dropped, the beat on offer stays
+    send_queue.delete();
+    push_config(ADDR_PENALTY_H, 32'd9);
+    push_frame(5);
+    push_frame(5);
+  endtask
+
+  task automatic extreme_frame(int penalty_h, int penalty_v, int floor, int grade_medium,
+                               int grade_high, int vote, bit first_row_invalid);
+    push_config(ADDR_PENALTY_H, 32'(penalty_h));
+    push_config(ADDR_PENALTY_V, 32'(penalty_v));
+    push_config(ADDR_AMP_FLOOR, 32'(floor));
+    push_config(ADDR_GRADE_MEDIUM, 32'(grade_medium));
+    push_config(ADDR_GRADE_HIGH, 32'(grade_high));
+    push_config(ADDR_VOTE_MIN, 32'(vote));
+    extreme_floor     = floor;
+    invalid_first_row = first_row_invalid;
+    push_frame(4);
+  endtask
+
+  task automatic run_extremes();
+    latency_checks = 1'b1;
+    pixel_style = 1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    extreme_frame(0, 127, 64, 0, 381, 1, 1'b0);
+    extreme_frame(127, 0, 64, 40, 381, 8, 1'b0);
+    extreme_frame(0, 0, 0, 0, 0, 1, 1'b0);
+    extreme_frame(127, 127, 64, 16, 48, 3, 1'b1);
+    extreme_frame(5, 90, 1, 381, 381, 1, 1'b0);
+
+    // grade medium above grade high comes last
+    extreme_frame(12, 12, 4095, 381, 0, 8, 1'b0);
+  endtask
+
+  task automatic run_random();
+    int frames;
+    int height;
+    int short_length;
+    int address;
+    int threshold;
+    logic [31:0] data;
+    stall_mode = (seed % 2 == 1) ? 1 : 2;
+    gap_percent = (seed % 2 == 1) ? 2 : 0;
+    frames = 4;
+    height = random_range(stimulus_state, 4, 8);
+    push_config(ADDR_FRAME_HEIGHT, 32'(height));
+    for (int f = 0; f < frames; f++) begin
+      new_scene();
+      for (int y = 0; y < height; y++) begin
+        short_length = random_range(stimulus_state, 1, 639);
+        if (random_range(stimulus_state, 0, 99) < 8)
+          push_pixels(y, 0, short_length, y == 0, short_length - 1);
+        else
+          push_row(y, y == 0);
+        if (y < height - 1 && random_range(stimulus_state, 0, 99) < 30) begin
+          address = random_range(stimulus_state, 0, 7);
+          if (address >= 3)
+            address = address + 2;
+          data = random_next(stimulus_state) & 32'h0000_01ff;
+          push_config(8'(address), data);
+        end
+      end
+
+      // the grade thresholds keep medium at or below high
+      height = random_range(stimulus_state, 4, 8);
+      threshold = random_range(stimulus_state, 0, 60);
+      push_config(ADDR_FRAME_HEIGHT, 32'(height));
+      push_config(ADDR_PENALTY_H, 32'(random_range(stimulus_state, 0, 127)));
+      push_config(ADDR_GRADE_MEDIUM, 32'(threshold));
+      push_config(ADDR_GRADE_HIGH, 32'(random_range(stimulus_state, threshold, 200)));
+    end
+    wait_sent();
+    stall_mode = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  initial begin : watchdog
+    #(RUN_LIMIT);
+    fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, RUN_LIMIT));
+  end
+
+  initial begin : main
+    string self_check;
+    real   throughput;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stimulus_state = stimulus_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (stimulus_state == 0)
+      stimulus_state = 1;
+    $display("run %s, seed %0d, core period %0.3f ns, %s revision", test_name, seed, core_period,
+             ECO_REVISION ? "ECO" : "base");
+
+    self_check = model_self_check();
+    if (self_check != "")
+      fail($sformatf("model known answer: %s", self_check));
+
+    power_on_reset();
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "stalls":        run_stalls();
+      "reset_readout": run_reset_readout();
+      "reset_core":    run_reset_core();
+      "malformed":     run_malformed();
+      "config":        run_config();
+      "memtest":       run_memtest();
+      "extremes":      run_extremes();
+      "random":        run_random();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_sent();
+    stall_mode = 0;
+    wait_quiet();
+    $display("%0d beats accepted (%0d pixels) with %0d cycles of back-pressure, %0d beats out",
+             in_data.size(), pixels_accepted, refused_offers, out_data.size());
+    check_results();
+
+    if (!finished && test_name == "workload") begin
+      throughput = real'(pixels_accepted) / real'(last_pixel_cycle - first_pixel_cycle);
+      $display("FIGURE pixels_per_clock %0.4f", throughput);
+      $display("FIGURE cycles %0d", core_cycles);
+      if (throughput < MIN_THROUGHPUT)
+        fail($sformatf("throughput %0.4f pixels per clock, below %0.2f", throughput, MIN_THROUGHPUT));
+    end
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
