@@ -1,0 +1,97 @@
+# ============================================================================
+# flow.mk : layout settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+export DESIGN_NAME         = samphire_pue
+export PLATFORM            = ihp-sg13g2
+export PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR           ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export TECH_LEF            = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF              = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS     = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                             $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+export DONT_USE_CELLS      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export PLACE_SITE          = CoreSite
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The synthesized cell area grows by the clock tree, scan and repair before
+# the utilization is reached. The margins put the core's corner on the site
+# and row grid (21 sites, 3 rows) and on the Metal1 to Metal5 tracks.
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 4.5
+export CELL_AREA_GROWTH    = 0.20
+export CORE_MARGIN_X       = 10.08
+export CORE_MARGIN_Y       = 11.34
+
+export MACRO_PLACE_HALO    = 10 10
+export MACRO_CHANNEL_MIN   = 60
+export MACRO_COLUMN_MIN    = 40
+export MACRO_PAIRS         = u_row_buffer u_topdown u_relabel
+
+# Units by logic column; their area sets the column widths.
+export COLUMN_WEST_UNITS    = u_ingress_fifo u_config_regs u_step_control u_cost_unit u_forward_pass u_mem_test
+export COLUMN_TOPDOWN_UNITS = u_topdown u_decision_unit
+export COLUMN_RELABEL_UNITS = u_relabel
+export COLUMN_EAST_UNITS    = u_egress
+
+export LOOP_REGION_FILL    = 0.60
+export LOOP_REGION_ASPECT  = 4
+export LOOP_FORWARD_UNIT   = u_forward_pass
+export LOOP_REVERSE_UNIT   = u_reverse_pass
+export LOOP_TOPDOWN_UNIT   = u_topdown
+
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+export IO_MIN_DISTANCE     = 2.0
+export IO_INGRESS_PINS     = s_axis_*
+export IO_EGRESS_PINS      = m_axis_*
+export IO_WEST_PINS        = core_clk readout_clk core_rst_n readout_rst_n scan_en test_mode scan_in* scan_out* mem_test_*
+
+export MIN_ROUTING_LAYER   = Metal1
+export MAX_ROUTING_LAYER   = TopMetal1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal5 straps lie midway between two rails, at a whole number of rows, so
+# that the via stacks from the rails to TopMetal1 pass beside them.
+export PDN_RAIL_WIDTH      = 0.44
+export PDN_METAL5_WIDTH    = 2.0
+export PDN_METAL5_PITCH    = 30.24
+export PDN_METAL5_OFFSET   = 1.89
+export PDN_TOP_WIDTH       = 4.0
+export PDN_TOP_PITCH       = 60.0
+export PDN_TOP_OFFSET      = 15.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export SCAN_CHAINS         = 8
+export SCAN_FLOP_MAP       = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                             sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                             sg13g2_dfrbp_1  sg13g2_sdfrbp_1 \
+                             sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+export SCAN_BUFFER_CELL    = sg13g2_buf_2
+export SCAN_ENABLE_FANOUT  = 8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.60
+export PLACE_REPORT_PATHS  = 20

@@ -1,0 +1,171 @@
+# ============================================================================
+# views.tcl : technology, cell views and timing corners
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# An SDC object query that finds nothing is only a warning in the timer, and the
+# constraint then silently applies to nothing. Each query is made an error while
+# the constraints are read, so the stage stops.
+proc read_constraints {sdc_file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::unchecked_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$failed} {
+    puts "Error: [regsub {^Error: } $message {}]"
+    exit 1
+  }
+}
+
+proc require_constrained_endpoints {} {
+  if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -verbose]} {
+    puts "Error: the constraints leave endpoints or registers untimed"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Unit membership by instance name
+# ----------------------------------------------------------------------------
+
+# Flat netlists escape the brackets of instance arrays, as in u_relabel\[1\].
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc in_unit {name unit {index ""}} {
+  if {$index eq ""} {
+    return [expr {[string match "$unit.*" $name] || [string match "$unit\\\[*" $name]}]
+  }
+  return [string match "$unit\\\[$index\\\].*" $name]
+}
+
+proc master_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / $dbu / $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Gate checks
+# ----------------------------------------------------------------------------
+
+# Macros must be fixed, inside the core, on the manufacturing grid, in one of
+# the two pair orientations, and clear of each other's halos.
+proc require_legal_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+  set core   [$block getCoreArea]
+  set halo_x [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * [$block getDbUnitsPerMicron])}]
+  set halo_y [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * [$block getDbUnitsPerMicron])}]
+  set faults 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    set fault {}
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend fault "not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend fault "outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend fault "off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend fault "orientation [$inst getOrient]"
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set near [$other getBBox]
+      if {[$box xMin] - $halo_x < [$near xMax] && [$near xMin] < [$box xMax] + $halo_x &&
+          [$box yMin] - $halo_y < [$near yMax] && [$near yMin] < [$box yMax] + $halo_y} {
+        lappend fault "inside the halo of [$other getName]"
+      }
+    }
+    if {[llength $fault]} {
+      puts "Error: macro $name: [join $fault {, }]"
+      incr faults
+    }
+  }
+  if {[llength $macros] == 0} {
+    puts "Error: the netlist holds no macro"
+    incr faults
+  }
+  if {$faults} {
+    exit 1
+  }
+}
+
+# Every supply pin must sit on its net, and both nets must form one grid.
+proc require_connected_supplies {args} {
+  set block  [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "Error: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        incr faults
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      puts "Error: $message"
+      incr faults
+    }
+  }
+  if {$faults} {
+    exit 1
+  }
+}

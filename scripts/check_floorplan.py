@@ -1,0 +1,525 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import sys
+
+# The outline is sized for CORE_UTILIZATION with the clock tree and hold
+# repair in. At placement these are still missing, so the placed figure may
+# lie up to 4 points lower; up to 3 points higher covers repair beyond plan.
+UTILIZATION_BELOW = 4.0
+UTILIZATION_ABOVE = 3.0
+
+# Rows and sites snap the outline, and the macro stack can set a floor to its
+# height, so the aspect ratio is held within 5 % of the target.
+ASPECT_TOLERANCE = 0.05
+
+# Ingress and egress lie at their ends of the long edges: within the first or
+# last quarter of the die's width.
+PORT_END_SHARE = 0.25
+
+FORBIDDEN_LAYERS = ("TopMetal2", "TopVia2")
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    values = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", line)
+        if not match:
+            continue
+        name, operator, value = match.groups()
+        if operator == "?=" and name in os.environ:
+            values[name] = os.environ[name]
+        else:
+            values[name] = " ".join(value.split())
+
+    def expand(value, depth=0):
+        if depth > 20:
+            raise ValueError(f"settings refer to themselves: {value}")
+        def substitute(match):
+            name = match.group(1)
+            if name in values:
+                return expand(values[name], depth + 1)
+            if name in os.environ:
+                return os.environ[name]
+            raise ValueError(f"setting {name} is not defined")
+        return re.sub(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)", substitute, value)
+
+    return {name: expand(value) for name, value in values.items()}
+
+
+# ----------------------------------------------------------------------------
+# LEF: sizes, classes and pin directions
+# ----------------------------------------------------------------------------
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = words[1]
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+            elif words[0] == "DIRECTION" and pin is not None:
+                masters[name]["pins"][pin]["direction"] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return masters
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|TRACKS)\b.*?^END \1", text, re.S | re.M):
+        found[match.group(1)] = match.group(0)
+    return found
+
+
+def statements(section):
+    body = section.split(";", 1)[1]
+    return [part.strip() for part in re.split(r"(?:^|\n)\s*-\s", body) if part.strip()]
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"text": text}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise ValueError("DEF has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise ValueError("DEF has no rows")
+    boxes = []
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        x, y = int(x) / scale, int(y) / scale
+        boxes.append((x, y, x + int(count_x) * int(step_x) / scale, y))
+    design["rows"] = boxes
+    design["row_heights"] = sorted({int(row[1]) for row in rows})
+
+    parts = sections(text)
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in parts:
+            raise ValueError(f"DEF has no {name} section")
+
+    components = {}
+    for statement in statements(parts["COMPONENTS"]):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[words[0]] = {
+            "master": words[1],
+            "origin": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in statements(parts["PINS"]):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        layers = re.findall(r"\+ LAYER (\S+)", statement)
+        use = re.search(r"\+ USE (\S+)", statement)
+        pins[words[0]] = {
+            "location": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+            "layers": layers,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    design["pins"] = pins
+
+    nets = {}
+    for statement in statements(parts["NETS"]):
+        name = statement.split()[0]
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+    design["nets"] = nets
+    design["sections"] = parts
+    return design
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def line(self, passed, name, detail):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def box_of(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["origin"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def matches(name, patterns):
+    plain = name.replace("\\", "")
+    return any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns)
+
+
+def check_outline(design, masters, settings, report):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    target = float(settings["CORE_ASPECT_RATIO"])
+    report.line(abs(aspect / target - 1.0) <= ASPECT_TOLERANCE, "aspect ratio",
+                f"{x1 - x0:.2f} x {y1 - y0:.2f} um is {aspect:.2f}:1, target {target}:1 within {ASPECT_TOLERANCE:.0%}")
+
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    row_height = min(b - a for a, b in zip(design["row_heights"], design["row_heights"][1:])) / 1000.0 \
+        if len(design["row_heights"]) > 1 else 0.0
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = macros = 0.0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise ValueError(f"no LEF view of {component['master']}")
+        width, height = master["size"]
+        if master["class"] == "BLOCK":
+            macros += width * height
+        elif not re.search(r"fill|decap|tap", component["master"]):
+            cells += width * height
+    utilization = 100.0 * (cells + macros) / core_area
+    target = float(settings["CORE_UTILIZATION"])
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    report.line(low <= utilization <= high, "utilization",
+                f"{utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
+                f"band {low:.0f} to {high:.0f}%")
+    return core
+
+
+def check_macros(design, masters, settings, core, report):
+    halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
+    channel_min = float(settings["MACRO_CHANNEL_MIN"])
+    macros = {name: component for name, component in design["components"].items()
+              if masters[component["master"]]["class"] == "BLOCK"}
+    report.line(len(macros) > 0, "macros", f"{len(macros)} placed")
+
+    faults = []
+    for name, component in macros.items():
+        box = box_of(component, masters)
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            faults.append(f"{name} outside the core")
+        keep_out = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        for other, component_other in design["components"].items():
+            if other == name:
+                continue
+            other_box = box_of(component_other, masters)
+            if other in macros:
+                if overlap(box, other_box):
+                    faults.append(f"{name} overlaps {other}")
+            elif overlap(keep_out, other_box):
+                faults.append(f"{other} inside the keep-out of {name}")
+    report.line(not faults, "macro keep-outs",
+                f"halo {halo_x} x {halo_y} um clear" if not faults else f"{len(faults)} faults, first {faults[0]}")
+
+    pairs = {}
+    for name, component in macros.items():
+        plain = name.replace("\\", "")
+        owner = plain.rsplit(".", 2)[0] if plain.count(".") >= 2 else plain
+        pairs.setdefault(owner, []).append(component | {"name": name})
+
+    channel_faults, orient_faults = [], []
+    for owner, members in sorted(pairs.items()):
+        if len(members) != 2:
+            channel_faults.append(f"{owner} has {len(members)} macros")
+            continue
+        lower, upper = sorted(members, key=lambda member: member["origin"][1])
+        lower_box, upper_box = box_of(lower, masters), box_of(upper, masters)
+        channel = upper_box[1] - lower_box[3]
+        if channel < channel_min - 1e-6:
+            channel_faults.append(f"{owner} channel {channel:.2f} um")
+        if abs(lower_box[0] - upper_box[0]) > 1e-6:
+            channel_faults.append(f"{owner} banks not aligned in x")
+        if upper["orient"] != "N" or lower["orient"] != "FS":
+            orient_faults.append(f"{owner} upper {upper['orient']}, lower {lower['orient']}")
+    report.line(not channel_faults, "macro channels",
+                f"{len(pairs)} pairs, each channel at least {channel_min} um" if not channel_faults
+                else "; ".join(channel_faults))
+    report.line(not orient_faults, "macro orientation",
+                "upper R0 (N), lower MX (FS) in every pair" if not orient_faults else "; ".join(orient_faults))
+
+    order = []
+    for owner in settings["MACRO_PAIRS"].split():
+        found = sorted((key for key in pairs if key == owner or key.startswith(owner + "[")),
+                       key=lambda key: int(re.search(r"\[(\d+)\]", key).group(1)) if "[" in key else -1)
+        order.extend(found)
+    placed = sorted(pairs, key=lambda key: min(member["origin"][0] for member in pairs[key]))
+    report.line(placed == order, "macro order", "west to east " + ", ".join(placed))
+
+
+def check_pins(design, settings, report):
+    x0, y0, x1, y1 = design["die"]
+    width = x1 - x0
+    groups = [
+        ("ingress", settings["IO_INGRESS_PINS"].split(), "north", lambda x: x <= x0 + PORT_END_SHARE * width),
+        ("egress", settings["IO_EGRESS_PINS"].split(), "south", lambda x: x >= x1 - PORT_END_SHARE * width),
+        ("west", settings["IO_WEST_PINS"].split(), "west", lambda x: True),
+    ]
+    faults = []
+    counted = 0
+    allowed = {settings["IO_PLACER_H"], settings["IO_PLACER_V"]}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        group = next((entry for entry in groups if matches(name, entry[1])), None)
+        if group is None:
+            faults.append(f"{name} belongs to no edge")
+            continue
+        if pin["location"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        x, y = pin["location"]
+        side = min((("west", abs(x - x0)), ("east", abs(x1 - x)), ("south", abs(y - y0)), ("north", abs(y1 - y))),
+                   key=lambda entry: entry[1])[0]
+        if side != group[2] or not group[3](x):
+            faults.append(f"{name} on the {side} edge at {x:.1f}, {y:.1f}")
+        if not set(pin["layers"]) <= allowed:
+            faults.append(f"{name} on {', '.join(pin['layers'])}")
+        counted += 1
+    report.line(not faults, "pin sides",
+                f"{counted} signal pins on their edges" if not faults
+                else f"{len(faults)} faults, first {'; '.join(faults[:3])}")
+
+
+def check_layers(design, settings, report):
+    faults = []
+    if settings["MIN_ROUTING_LAYER"] != "Metal1" or settings["MAX_ROUTING_LAYER"] != "TopMetal1":
+        faults.append(f"routing layers {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}")
+    for section, text in design["sections"].items():
+        for layer in FORBIDDEN_LAYERS:
+            if re.search(rf"\b{layer}\b", text):
+                faults.append(f"{layer} in {section}")
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") and set(pin["layers"]) != {"TopMetal1"}:
+            faults.append(f"supply pin {name} on {', '.join(sorted(set(pin['layers'])))}")
+    report.line(not faults, "routing layers",
+                "Metal1 to TopMetal1, supply pins on TopMetal1, no TopMetal2" if not faults else "; ".join(faults))
+
+
+# ----------------------------------------------------------------------------
+# Scan chains, traced through the nets
+# ----------------------------------------------------------------------------
+def check_chains(design, masters, settings, report):
+    scan_masters = settings["SCAN_FLOP_MAP"].split()[1::2]
+    components = design["components"]
+    pins_of = {}
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            pins_of[(inst, pin)] = net
+    terminals_of = design["nets"]
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        return masters[components[inst]["master"]]["pins"].get(pin, {}).get("direction", "")
+
+    def driver(net):
+        for inst, pin in terminals_of.get(net, []):
+            if inst != "PIN" and direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        for inst, pin in terminals_of.get(net, []):
+            if inst == "PIN":
+                return "PIN", pin
+        return None
+
+    def inputs(inst):
+        master = masters[components[inst]["master"]]
+        return [pin for pin, info in master["pins"].items()
+                if info["direction"] == "INPUT" and info["use"] in ("SIGNAL", "CLOCK")]
+
+    def clock_of(inst):
+        net = pins_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            gate_inputs = inputs(source[0])
+            pin = "CLK" if "CLK" in gate_inputs else (gate_inputs[0] if len(gate_inputs) == 1 else None)
+            if pin is None:
+                return None
+            net = pins_of.get((source[0], pin))
+        return None
+
+    flops = [name for name, component in components.items() if component["master"] in scan_masters]
+    domain = {name: clock_of(name) for name in flops}
+
+    def first_stage(inst):
+        net = pins_of.get((inst, "D"))
+        for _ in range(64):
+            if net is None:
+                return True
+            source = driver(net)
+            if source is None:
+                return True
+            if source[0] == "PIN":
+                return False
+            source_inputs = inputs(source[0])
+            if not source_inputs:
+                return True
+            if source[0] in domain:
+                return domain[source[0]] != domain[inst]
+            if len(source_inputs) > 1:
+                return False
+            net = pins_of.get((source[0], source_inputs[0]))
+        return True
+
+    def outputs(inst):
+        master = masters[components[inst]["master"]]
+        return [pin for pin, info in master["pins"].items() if info["direction"] == "OUTPUT"]
+
+    # Repair may put buffers or inverter pairs between a flop and the next
+    # scan input, so a link is followed through single-input cells.
+    def reached(net, wanted):
+        found, frontier, visited = [], [net], set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in terminals_of.get(current, []):
+                if wanted(inst, pin):
+                    found.append((inst, pin))
+                elif inst != "PIN" and inst not in domain and direction(inst, pin) == "INPUT" \
+                        and len(inputs(inst)) == 1 and len(outputs(inst)) == 1:
+                    frontier.append(pins_of.get((inst, outputs(inst)[0])))
+        return found
+
+    scan_in = sorted((name for name in design["pins"] if name.startswith("scan_in")),
+                     key=lambda name: int(re.search(r"\d+", name).group(0)))
+    chains, faults = [], []
+    seen = set()
+    for port in scan_in:
+        index = re.search(r"\d+", port).group(0)
+        net = pins_of.get(("PIN", port))
+        chain = []
+        while net is not None:
+            loads = reached(net, lambda inst, pin: pin == "SCD" and inst in domain)
+            if len(loads) != 1:
+                if len(loads) > 1:
+                    faults.append(f"chain {index} forks after {chain[-1] if chain else port}")
+                break
+            inst = loads[0][0]
+            if inst in seen:
+                faults.append(f"chain {index} loops at {inst}")
+                break
+            seen.add(inst)
+            chain.append(inst)
+            net = pins_of.get((inst, "Q"))
+        if not reached(net, lambda inst, pin: inst == "PIN" and pin == f"scan_out[{index}]"):
+            faults.append(f"chain {index} does not reach scan_out[{index}]")
+        chains.append((index, chain))
+
+    wanted = int(settings["SCAN_CHAINS"])
+    report.line(len(chains) == wanted and all(chain for _, chain in chains), "scan chain count",
+                f"{sum(1 for _, chain in chains if chain)} chains from {len(scan_in)} scan inputs, {wanted} wanted")
+    missing = [name for name in flops if name not in seen]
+    report.line(not missing and not faults, "scan chain coverage",
+                f"{len(seen)} of {len(flops)} scan flip-flops stitched" if not missing and not faults
+                else "; ".join(faults + [f"{len(missing)} flip-flops on no chain, first {missing[0]}" if missing else ""]).strip("; "))
+
+    mixed = []
+    for index, chain in chains:
+        clocks = {domain[inst] for inst in chain}
+        if len(clocks) != 1 or None in clocks:
+            mixed.append(f"chain {index}: {', '.join(sorted(str(clock) for clock in clocks))}")
+    report.line(not mixed, "scan chain domains",
+                ", ".join(f"{index}:{domain[chain[0]]}" for index, chain in chains if chain) if not mixed else "; ".join(mixed))
+
+    lengths = {}
+    for index, chain in chains:
+        if chain:
+            lengths.setdefault(domain[chain[0]], []).append(len(chain))
+    counts = {}
+    for name in flops:
+        counts[domain[name]] = counts.get(domain[name], 0) + 1
+    given = {clock: 1 for clock in counts}
+    for _ in range(len(scan_in) - len(counts)):
+        longest = max(given, key=lambda clock: counts[clock] / given[clock])
+        given[longest] += 1
+    best = max(math.ceil(counts[clock] / given[clock]) for clock in counts) if counts else 0
+    longest = max((length for values in lengths.values() for length in values), default=0)
+    uneven = [clock for clock, values in lengths.items() if max(values) - min(values) > 1]
+    report.line(not uneven and longest <= best, "scan chain lengths",
+                f"{', '.join(str(len(chain)) for _, chain in chains)}; longest {longest}, "
+                f"best possible without mixing domains {best}, at most 1 apart within a domain")
+
+    ends = [f"chain {index} ends on {chain[-1]}" for index, chain in chains if chain and first_stage(chain[-1])]
+    report.line(not ends, "scan chain ends", "no chain ends on a synchronizer's first stage" if not ends else "; ".join(ends))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
+        masters = read_lef(lefs)
+        design = read_def(arguments.def_file)
+        core = check_outline(design, masters, settings, report)
+        check_macros(design, masters, settings, core, report)
+        check_pins(design, settings, report)
+        check_layers(design, settings, report)
+        check_chains(design, masters, settings, report)
+    except (OSError, KeyError, ValueError, IndexError, AttributeError, StopIteration) as error:
+        report.line(False, "run", f"the check could not run: {type(error).__name__} {error}")
+
+    print(f"{'PASS' if report.failures == 0 else 'FAIL'} floorplan: {report.failures} checks failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
