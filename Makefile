@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile : samphire_pue build, checks and hand-off
+# ============================================================================
+
+SHELL          := /bin/bash
+.DEFAULT_GOAL  := help
+SIGNOFF_CONFIG := signoff/samphire_pue.toml
+SIGNOFF_OUT    := build/signoff
+
+include tools/sim.mk
+include tools/synth.mk
+include tools/pnr.mk
+
+.PHONY: help ci lint-floorplan early bench-signoff signoff-function
+
+help:
+	@echo "make sim            every testbench run on the RTL"
+	@echo "make synth          synthesized netlist"
+	@echo "make place          floorplan, scan and placement"
+	@echo "make ci             what continuous integration runs"
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run by CI
+# ----------------------------------------------------------------------------
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	$(MAKE) signoff-function
+	$(MAKE) lockstep
+	$(MAKE) place check-floorplan check-floorplan-bad
+	$(MAKE) equiv-place
+	$(MAKE) early
