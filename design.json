@@ -58,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=reset_readout",
+      "+test=reset_core",
+      "+test=malformed",
+      "+test=config",
+      "+test=memtest",
+      "+test=extremes",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

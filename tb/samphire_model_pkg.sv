@@ -160,6 +160,7 @@ package samphire_model_pkg;
     logic        sat [ROW_WIDTH];
     logic        pad [ROW_WIDTH];
     int          taken;
+    int          held_pads;
     bit          flag;
     bit          last;
     real         stamp;
@@ -172,10 +173,11 @@ package samphire_model_pkg;
         sat[x] = 1'b0;
         pad[x] = 1'b1;
       end
-      taken = 0;
-      flag  = 1'b0;
-      last  = 1'b0;
-      stamp = first_stamp;
+      taken     = 0;
+      held_pads = 0;
+      flag      = 1'b0;
+      last      = 1'b0;
+      stamp     = first_stamp;
     endfunction
 
     function void add(logic [39:0] data);
@@ -198,6 +200,7 @@ package samphire_model_pkg;
     bit          first;
     bit          flag;
     real         stamp;
+    int          held_pads;
     int          mem_test;
     model_config_t set;
     logic [31:0] data [ROW_WIDTH];
@@ -208,8 +211,9 @@ package samphire_model_pkg;
       row      = 0;
       first    = 1'b0;
       flag     = 1'b0;
-      stamp    = -1.0;
-      mem_test = -1;
+      stamp     = -1.0;
+      held_pads = 0;
+      mem_test  = -1;
       set      = MODEL_CONFIG_RESET;
       for (int x = 0; x < ROW_WIDTH; x++)
         data[x] = '0;
@@ -340,8 +344,9 @@ package samphire_model_pkg;
       row_out.row     = y;
       row_out.first   = (y == 0);
       row_out.flag    = rows[y].flag;
-      row_out.stamp   = rows[y].stamp;
-      row_out.set     = set;
+      row_out.stamp     = rows[y].stamp;
+      row_out.held_pads = rows[y].held_pads;
+      row_out.set       = set;
       for (int x = 0; x < ROW_WIDTH; x++) begin
         index = y * ROW_WIDTH + x;
         row_out.data[x] = output_word(wrap[index], grade[index], rows[y].p80[x]);
@@ -362,6 +367,7 @@ package samphire_model_pkg;
     int              segment;
     int              frame_count;
     int              mem_test_count;
+    int              pending_pads;
     model_input_row  frame_rows [$];
     model_input_row  open_row;
     model_output_row out [$];
@@ -375,6 +381,7 @@ package samphire_model_pkg;
       segment        = 0;
       frame_count    = 0;
       mem_test_count = 0;
+      pending_pads   = 0;
       open_row       = null;
     endfunction
 
@@ -403,8 +410,13 @@ package samphire_model_pkg;
     endfunction
 
     function void add_pixel(logic [39:0] data, logic last, real stamp);
-      if (open_row == null)
+      // A row that waited behind the padding of an ended row may leave late by
+      // the padding time, so it carries the pad count for its latency bound.
+      if (open_row == null) begin
         open_row = new(stamp);
+        open_row.held_pads = pending_pads;
+        pending_pads = 0;
+      end
       open_row.add(data);
       if (last) begin
         if (open_row.taken < ROW_WIDTH)
@@ -423,6 +435,7 @@ package samphire_model_pkg;
       if (discarding)
         return;
       if (open_row != null) begin
+        pending_pads  = ROW_WIDTH - open_row.taken;
         open_row.flag = 1'b1;
         open_row.last = 1'b1;
         frame_rows.push_back(open_row);
@@ -444,6 +457,7 @@ package samphire_model_pkg;
       if (user[0]) begin
         if (!discarding) begin
           if (open_row != null) begin
+            pending_pads  = ROW_WIDTH - open_row.taken;
             open_row.flag = 1'b1;
             open_row.last = 1'b1;
             frame_rows.push_back(open_row);
@@ -485,10 +499,11 @@ package samphire_model_pkg;
     function void core_reset();
       if (!discarding)
         close_frame(1'b1);
-      staging    = MODEL_CONFIG_RESET;
-      frame_set  = MODEL_CONFIG_RESET;
-      discarding = 1'b1;
-      overlong   = 1'b0;
+      staging      = MODEL_CONFIG_RESET;
+      frame_set    = MODEL_CONFIG_RESET;
+      discarding   = 1'b1;
+      overlong     = 1'b0;
+      pending_pads = 0;
       segment++;
     endfunction
 

@@ -59,6 +59,8 @@ module samphire_pue_tb;
   wire                   mem_test_done;
   wire  [NUM_MACROS-1:0] mem_test_fail;
 
+  // XCHECK_OPEN_OUTPUT leaves mem_test_done unconnected. It is the bad input
+  // that shows the unknown-output check failing.
   samphire_pue dut (
     .core_clk      (core_clk),
     .readout_clk   (readout_clk),
@@ -79,23 +81,34 @@ module samphire_pue_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .mem_test_en   (mem_test_en),
+`ifdef XCHECK_OPEN_OUTPUT
+    .mem_test_done (),
+`else
     .mem_test_done (mem_test_done),
+`endif
     .mem_test_fail (mem_test_fail)
   );
 
   // --------------------------------------------------------------------------
   // Run state
   // --------------------------------------------------------------------------
-  string       test_name      = "";
-  int          seed           = 1;
-  real         core_period    = 8.333;
-  bit          finished       = 1'b0;
-  bit          latency_checks = 1'b0;
-  bit          x_armed_core   = 1'b0;
-  bit          x_armed_ingress = 1'b0;
-  int unsigned stimulus_state = 32'h1234_5678;
-  int unsigned stall_state    = 32'h0bad_5eed;
-  longint      core_cycles    = 0;
+  string       test_name        = "";
+  int          seed             = 1;
+  real         core_period      = 8.333;
+  bit          finished         = 1'b0;
+  bit          latency_checks   = 1'b0;
+  bit          trace_beats      = 1'b0;
+  bit          x_armed_core     = 1'b0;
+  bit          x_armed_ingress  = 1'b0;
+  int          x_core_cycles    = 0;
+  int          x_readout_cycles = 0;
+  int unsigned stimulus_state   = 32'h1234_5678;
+  int unsigned stall_state      = 32'h0bad_5eed;
+  longint      core_cycles      = 0;
+
+  // Left unknown on purpose, so that the report can tell a four-state
+  // simulator from a two-state one.
+  logic        four_state_probe;
 
   function automatic void fail(string message);
     if (!finished) begin
@@ -225,6 +238,8 @@ module samphire_pue_tb;
     end
     if (x_armed_ingress && $isunknown(s_axis_tready))
       fail("s_axis_tready unknown after reset");
+    if (x_armed_ingress)
+      x_readout_cycles++;
     if (x_armed_ingress && s_axis_tvalid && s_axis_tready !== 1'b1)
       refused_offers++;
   end
@@ -294,6 +309,8 @@ module samphire_pue_tb;
         out_time.push_back($realtime);
         out_segment.push_back(core_resets);
         quiet = 0;
+        if (trace_beats)
+          $display("BEAT %0d %h %b %h", core_cycles, m_axis_tdata, m_axis_tlast, m_axis_tuser);
       end
       held      = (m_axis_tvalid === 1'b1) && !m_axis_tready;
       held_beat = {m_axis_tdata, m_axis_tlast, m_axis_tuser};
@@ -301,6 +318,8 @@ module samphire_pue_tb;
     if (x_armed_core && $isunknown({m_axis_tvalid, m_axis_tlast, m_axis_tuser, mem_test_done,
                                     mem_test_fail}))
       fail("control output unknown after reset");
+    if (x_armed_core)
+      x_core_cycles++;
     if (x_armed_core && mem_test_fail !== '0)
       fail($sformatf("mem_test_fail = %b", mem_test_fail));
     test_idle = mem_test_en ? 0 : test_idle + 1;
@@ -548,6 +567,8 @@ module samphire_pue_tb;
     return 1'b1;
   endfunction
 
+  string latency_notes [$];
+
   function automatic bit compare_output(samphire_model model, output int matched,
                                         output string message);
     int              position;
@@ -555,11 +576,14 @@ module samphire_pue_tb;
     int              r;
     bit              stopped;
     bit              cut;
+    real             allowance;
+    real             latency;
     model_output_row row;
     position = 0;
     r        = 0;
     matched  = 0;
     message  = "";
+    latency_notes.delete();
     for (int segment = 0; segment <= core_resets; segment++) begin
       cut = (segment < core_resets);
       segment_end = position;
@@ -584,17 +608,25 @@ module samphire_pue_tb;
             matched++;
           end
         end
+        allowance = real'(row.held_pads) * core_period;
         if (stopped) begin
-          if (latency_checks && row.stamp >= 0.0 && row.stamp + LATENCY_BOUND < core_reset_time[segment]) begin
+          if (latency_checks && row.stamp >= 0.0 &&
+              row.stamp + LATENCY_BOUND + allowance < core_reset_time[segment]) begin
             message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
                                 row.frame, row.row, core_reset_time[segment] - row.stamp);
             return 1'b0;
           end
-        end else if (latency_checks && row.stamp >= 0.0 &&
-                     out_time[position - 1] - row.stamp > LATENCY_BOUND) begin
-          message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns", row.frame, row.row,
-                              out_time[position - 1] - row.stamp, LATENCY_BOUND);
-          return 1'b0;
+        end else if (latency_checks && row.stamp >= 0.0) begin
+          latency = out_time[position - 1] - row.stamp;
+          if (latency > LATENCY_BOUND + allowance) begin
+            message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels",
+                                row.frame, row.row, latency, LATENCY_BOUND, allowance, row.held_pads);
+            return 1'b0;
+          end
+          if (row.held_pads > 0)
+            latency_notes.push_back($sformatf(
+              "frame %0d row %0d after %0d pad pixels: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
+              row.frame, row.row, row.held_pads, latency, latency - LATENCY_BOUND, LATENCY_BOUND, allowance));
         end
         r++;
       end
@@ -673,8 +705,11 @@ module samphire_pue_tb;
         if (!finished && event_kind[e] != EVENT_CORE_RESET)
           $display("note: event %0d checked at its nominal position only", e);
     end
-    if (!finished)
+    if (!finished) begin
+      foreach (latency_notes[n])
+        $display("%s", latency_notes[n]);
       $display("checked %0d output beats against the model", out_data.size());
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1035,11 +1070,13 @@ module samphire_pue_tb;
 
   initial begin : main
     string self_check;
+    string simulation;
     real   throughput;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace_beats = $test$plusargs("trace_beats");
     stimulus_state = stimulus_state ^ (32'(seed) * 32'h9e37_79b9);
     if (stimulus_state == 0)
       stimulus_state = 1;
@@ -1078,6 +1115,11 @@ module samphire_pue_tb;
       $display("FIGURE cycles %0d", core_cycles);
       if (throughput < MIN_THROUGHPUT)
         fail($sformatf("throughput %0.4f pixels per clock, below %0.2f", throughput, MIN_THROUGHPUT));
+    end
+    if (!finished) begin
+      simulation = $isunknown(four_state_probe) ? "four-state" : "two-state";
+      $display("X-CHECK %s simulation, control outputs checked for unknown bits in %0d core and %0d readout cycles",
+               simulation, x_core_cycles, x_readout_cycles);
     end
     if (!finished) begin
       finished = 1'b1;
