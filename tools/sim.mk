@@ -58,12 +58,17 @@ endef
 SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
 SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/V$(SIM_TOP)
 
+# $(1) build folder, $(2) sources
+define sim_verilate
+@mkdir -p $(1)
+cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
+  --top-module $(SIM_TOP) -Mdir $(1) $(2) $(SIM_CELL_ARGS) \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
 $(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES)
-	@mkdir -p $(SIM_VERILATOR_DIR)
-	cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
-	  --top-module $(SIM_TOP) -Mdir $(SIM_VERILATOR_DIR) $(SIM_SOURCES) $(SIM_CELL_ARGS) \
-	  > $(SIM_VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(SIM_VERILATOR_DIR)/build.log; exit 1; }
+	$(call sim_verilate,$(SIM_VERILATOR_DIR),$(SIM_SOURCES))
 
 .PHONY: sim-build
 sim-build: $(SIM_VERILATOR_BIN)
@@ -86,6 +91,95 @@ sim: $(SIM_VERILATOR_BIN)
 	done; \
 	echo "runs: $(words $(SIM_RUNS)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Lockstep comparison
+# ----------------------------------------------------------------------------
+# The current recurrence step is compared against the first-written one, and
+# lockstep-bad against a copy that saturates at 126, which must be caught.
+LOCKSTEP_DIR           := $(SIM_BUILD)/lockstep
+LOCKSTEP_REPLACED      := rtl/recurrence_step.sv
+LOCKSTEP_REFERENCE     := tests/lockstep/recurrence_step.sv
+LOCKSTEP_WRONG         := tests/cases/recurrence_step_wrong_saturation.sv
+LOCKSTEP_REFERENCE_BIN := $(LOCKSTEP_DIR)/reference/V$(SIM_TOP)
+LOCKSTEP_WRONG_BIN     := $(LOCKSTEP_DIR)/wrong_saturation/V$(SIM_TOP)
+
+lockstep_sources = $(SIM_SRAM_FILES) \
+                   $(addprefix $(SIM_ROOT)/,$(patsubst $(LOCKSTEP_REPLACED),$(1),$(SIM_RTL_FILES)) $(SIM_BENCH_FILES))
+
+# Without the replaced file among the sources both sides would be one design.
+lockstep_guard = $(if $(filter $(LOCKSTEP_REPLACED),$(SIM_RTL_FILES)),,$(error $(LOCKSTEP_REPLACED) is not among the design files))
+
+$(LOCKSTEP_REFERENCE_BIN): $(call lockstep_sources,$(LOCKSTEP_REFERENCE)) $(SIM_CELL_FILES)
+	$(lockstep_guard)
+	$(call sim_verilate,$(dir $@),$(call lockstep_sources,$(LOCKSTEP_REFERENCE)))
+
+$(LOCKSTEP_WRONG_BIN): $(call lockstep_sources,$(LOCKSTEP_WRONG)) $(SIM_CELL_FILES)
+	$(lockstep_guard)
+	$(call sim_verilate,$(dir $@),$(call lockstep_sources,$(LOCKSTEP_WRONG)))
+
+LOCKSTEP_ENTRIES := $(foreach run,$(SIM_RUNS),"$(run):$(call sim_plusargs,$(run))")
+
+# Beats are compared line by line, and a missing line counts as a difference.
+LOCKSTEP_AWK := FILENAME == ARGV[1] { design[FNR] = $$0; designs = FNR; next } \
+                { reference[FNR] = $$0; references = FNR } \
+                END { total = (designs > references) ? designs : references; count = 0; first = -1; \
+                      for (i = 1; i <= total; i++) if (design[i] != reference[i]) { count++; if (count == 1) first = i - 1 } \
+                      print total, count, first }
+
+# Every run on the design and on the reference $(2), with the beat trace.
+# $(1) names the logs folder.
+define lockstep_compare
+@mkdir -p $(LOCKSTEP_DIR)/$(1)/logs
+@cd $(SIM_ROOT) && logs=$(LOCKSTEP_DIR)/$(1)/logs; \
+runs=0; beats=0; differences=0; broken=0; \
+for entry in $(LOCKSTEP_ENTRIES); do \
+  run=$${entry%%:*}; plusargs=$${entry#*:}; \
+  $(SIM_VERILATOR_BIN) $$plusargs +trace_beats > $$logs/$$run.design.log 2>&1 & design_pid=$$!; \
+  $(2) $$plusargs +trace_beats > $$logs/$$run.reference.log 2>&1 & reference_pid=$$!; \
+  wait $$design_pid; design_status=$$?; \
+  wait $$reference_pid; reference_status=$$?; \
+  grep '^BEAT ' $$logs/$$run.design.log > $$logs/$$run.design.beats; \
+  grep '^BEAT ' $$logs/$$run.reference.log > $$logs/$$run.reference.beats; \
+  set -- $$(awk '$(LOCKSTEP_AWK)' $$logs/$$run.design.beats $$logs/$$run.reference.beats); \
+  total=$$1; count=$$2; first=$$3; \
+  if [ "$$total" -eq 0 ]; then verdict="no beats traced"; broken=$$((broken + 1)); \
+  elif [ "$$count" -eq 0 ]; then verdict="match"; \
+  else verdict="$$count differences, first at beat $$first"; fi; \
+  for side in design reference; do \
+    eval status=\$$$${side}_status; \
+    last=$$(grep -E '^BENCH (PASS|FAIL)' $$logs/$$run.$$side.log | tail -n 1); \
+    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+      verdict="$$verdict; $$side: $${last:-no verdict, exit $$status}"; broken=$$((broken + 1)); \
+    fi; \
+  done; \
+  printf '%-14s %6d beats, %s\n' "$$run" "$$total" "$$verdict"; \
+  runs=$$((runs + 1)); beats=$$((beats + total)); differences=$$((differences + count)); \
+done; \
+[ $$broken -eq 0 ] || echo "runs without BENCH PASS on one side: $$broken"; \
+echo "lockstep: $$runs runs, $$beats beats, $$differences differences"; \
+[ $$differences -eq 0 ] && [ $$broken -eq 0 ]
+endef
+
+.PHONY: lockstep lockstep-bad lockstep-wrong-saturation
+lockstep: $(SIM_VERILATOR_BIN) $(LOCKSTEP_REFERENCE_BIN)
+	$(call lockstep_compare,reference,$(LOCKSTEP_REFERENCE_BIN))
+
+lockstep-wrong-saturation: $(SIM_VERILATOR_BIN) $(LOCKSTEP_WRONG_BIN)
+	$(call lockstep_compare,wrong_saturation,$(LOCKSTEP_WRONG_BIN))
+
+# Passes only when the comparison ran to its summary and failed.
+lockstep-bad: $(SIM_VERILATOR_BIN) $(LOCKSTEP_WRONG_BIN)
+	@log=$(LOCKSTEP_DIR)/wrong_saturation.log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lockstep-wrong-saturation > $$log 2>&1; then \
+	  cat $$log; echo "lockstep-bad: the wrong saturation was not detected"; exit 1; \
+	fi; \
+	cat $$log; \
+	if grep -q '^lockstep: ' $$log; then \
+	  echo "lockstep-bad: the comparison failed on the wrong saturation, as it must"; \
+	else \
+	  echo "lockstep-bad: the comparison did not run"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Poppy (four-state)
@@ -112,6 +206,47 @@ sim-poppy: $(SIM_POPPY_DIR)/files.f
 	echo "runs: $(words $(SIM_RUNS)), failed: $$failed"; \
 	[ $$failed -eq 0 ]
 
+# ----------------------------------------------------------------------------
+# Unknown control outputs after reset (four-state)
+# ----------------------------------------------------------------------------
+# reset_core applies both resets twice and a core reset in mid-traffic. The
+# bench fails on an unknown control output once each reset has acted.
+XCHECK_RUN := reset_core
+
+# $(1) log name, $(2) extra options
+define xcheck_run
+@mkdir -p $(SIM_POPPY_DIR)/logs
+@cd $(SIM_ROOT) && poppy sim -f $(SIM_POPPY_DIR)/files.f --top $(SIM_TOP) +define+FUNCTIONAL $(2) \
+  --timescale 1ns/1ps --cache $(SIM_POPPY_DIR)/cache-$(1) --threads $(SIM_THREADS) \
+  $(call sim_plusargs,$(XCHECK_RUN)) > $(SIM_POPPY_DIR)/logs/$(1).log 2>&1; \
+echo $$? > $(SIM_POPPY_DIR)/logs/$(1).status
+endef
+
+.PHONY: xcheck xcheck-bad
+xcheck: $(SIM_POPPY_DIR)/files.f
+	$(call xcheck_run,xcheck,)
+	@log=$(SIM_POPPY_DIR)/logs/xcheck.log; status=$$(cat $(SIM_POPPY_DIR)/logs/xcheck.status); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	report=$$(grep -E '^X-CHECK four-state simulation' $$log | tail -n 1); \
+	set -- $$(echo "$$report" | grep -oE '[0-9]+'); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ "$${1:-0}" -gt 0 ] && [ "$${2:-0}" -gt 0 ]; then \
+	  echo "xcheck $(XCHECK_RUN): four-state check ran over $$1 core and $$2 readout cycles, no control output unknown"; \
+	else \
+	  echo "xcheck $(XCHECK_RUN): FAIL: $${verdict:-no verdict, exit $$status}$${report:+; $$report}"; \
+	  [ -n "$$report" ] || echo "xcheck $(XCHECK_RUN): no four-state X-CHECK report"; exit 1; \
+	fi
+
+# The bench leaves mem_test_done unconnected, so the check must fail.
+xcheck-bad: $(SIM_POPPY_DIR)/files.f
+	$(call xcheck_run,xcheck_bad,+define+XCHECK_OPEN_OUTPUT)
+	@log=$(SIM_POPPY_DIR)/logs/xcheck_bad.log; \
+	if grep -q '^BENCH FAIL control output unknown after reset' $$log; then \
+	  grep '^BENCH FAIL' $$log; \
+	  echo "xcheck-bad: the open mem_test_done was caught, as it must be"; \
+	else \
+	  tail -n 5 $$log; echo "xcheck-bad: the open mem_test_done was not caught"; exit 1; \
+	fi
+
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATOR_DIR) $(SIM_POPPY_DIR)
+	rm -rf $(SIM_VERILATOR_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR)
