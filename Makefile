@@ -17,23 +17,26 @@ help:
 	@echo "make sim            every testbench run on the RTL"
 	@echo "make synth          synthesized netlist"
 	@echo "make place          floorplan, scan and placement"
+	@echo "make lockstep       restructured loop against the first-written one"
+	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
 # ----------------------------------------------------------------------------
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def --out build/signoff-early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
 	$(MAKE) signoff-function
-	$(MAKE) lockstep
+	$(MAKE) lockstep lockstep-bad
+	$(MAKE) xcheck xcheck-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place
 	$(MAKE) early
