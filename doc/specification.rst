@@ -298,6 +298,14 @@ bound of (3 + R) row periods while the depth and the crossing together take
 less than 128 clocks. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and
 38.4 us at R = 3. Each pass has one row in flight.
 
+The bound holds for rows that follow uninterrupted traffic. When the core ends
+a frame by padding an open row (a readout reset, a memory test or a frame
+start in mid-row), it pads at one pixel per core clock and holds further
+pixels back meanwhile. The first row whose first pixel is accepted after the
+padding begins may then exceed the bound by the padding time, which is the
+number of pad pixels times the core clock period (at most 5.3 us). Every
+other row keeps the plain bound.
+
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
 has arrived, or, for the last row of a frame, as soon as its window is
 complete. The last stage emits row y once row y + 1 is complete at its input,
