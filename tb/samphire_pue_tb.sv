@@ -21,6 +21,8 @@ module samphire_pue_tb;
   localparam int  WINDOW_BEFORE   = 24;
   localparam int  WINDOW_AFTER    = 8;
   localparam real MIN_THROUGHPUT  = 0.83;
+  localparam int  READY_LOW_LIMIT = 4;
+  localparam real EDGE_LEAD       = 0.1;
 
   localparam logic [7:0] ADDR_PENALTY_H    = 8'h00;
   localparam logic [7:0] ADDR_PENALTY_V    = 8'h01;
@@ -165,6 +167,7 @@ module samphire_pue_tb;
     logic        last;
     logic [1:0]  user;
     logic [15:0] gap;
+    logic [15:0] pause;
   } beat_t;
 
   beat_t       send_queue [$];
@@ -179,6 +182,8 @@ module samphire_pue_tb;
   int          pixels_accepted   = 0;
   longint      first_pixel_cycle = 0;
   longint      last_pixel_cycle  = 0;
+  real         pause_end    [$];
+  real         pause_length [$];
 
   always @(posedge readout_clk) begin : ingress_driver
     beat_t head;
@@ -188,6 +193,10 @@ module samphire_pue_tb;
       in_last.push_back(s_axis_tlast);
       in_user.push_back(s_axis_tuser);
       in_time.push_back($realtime);
+      if (offer.pause > 0) begin
+        pause_end.push_back($realtime);
+        pause_length.push_back(real'(offer.pause) * READOUT_PERIOD);
+      end
       if (!s_axis_tuser[1]) begin
         if (pixels_accepted == 0)
           first_pixel_cycle = core_cycles;
@@ -222,6 +231,10 @@ module samphire_pue_tb;
   int core_reset_edges      = 0;
   int beats_in_reset_window = 0;
   int refused_offers        = 0;
+  int ready_low_limit       = 0;
+  int ready_low_cycles      = 0;
+  int longest_ready_low     = 0;
+  bit ready_since_reset     = 1'b0;
 
   always @(posedge readout_clk) begin : ingress_checks
     if (core_rst_n)
@@ -242,6 +255,20 @@ module samphire_pue_tb;
       x_readout_cycles++;
     if (x_armed_ingress && s_axis_tvalid && s_axis_tready !== 1'b1)
       refused_offers++;
+
+    // longest stretch of s_axis_tready low once it has risen after a reset
+    if (!readout_rst_n || !core_rst_n)
+      ready_since_reset = 1'b0;
+    else if (s_axis_tready === 1'b1)
+      ready_since_reset = 1'b1;
+    if (x_armed_ingress && ready_since_reset && s_axis_tready !== 1'b1)
+      ready_low_cycles++;
+    else
+      ready_low_cycles = 0;
+    if (ready_low_cycles > longest_ready_low)
+      longest_ready_low = ready_low_cycles;
+    if (ready_low_limit > 0 && ready_low_cycles > ready_low_limit)
+      fail($sformatf("s_axis_tready low for more than %0d readout cycles", ready_low_limit));
   end
 
   // The ready register is cleared by the reset itself, not by a clock edge.
@@ -359,16 +386,28 @@ module samphire_pue_tb;
   int extreme_floor = 64;
   bit invalid_first_row = 1'b0;
   int gap_percent   = 0;
+  int pending_pause = 0;
 
   function automatic void push_beat(logic [39:0] data, logic last, logic [1:0] user);
     beat_t beat;
-    beat.data = data;
-    beat.last = last;
-    beat.user = user;
-    beat.gap  = '0;
+    beat.data  = data;
+    beat.last  = last;
+    beat.user  = user;
+    beat.gap   = '0;
+    beat.pause = '0;
     if (gap_percent > 0 && random_range(stimulus_state, 1, 100) <= gap_percent)
       beat.gap = 16'(random_range(stimulus_state, 1, 6));
+    if (pending_pause > 0) begin
+      beat.gap      = 16'(pending_pause);
+      beat.pause    = 16'(pending_pause);
+      pending_pause = 0;
+    end
     send_queue.push_back(beat);
+  endfunction
+
+  // the next beat is offered this many readout cycles late
+  function automatic void push_pause(int cycles);
+    pending_pause = cycles;
   endfunction
 
   function automatic void push_config(logic [7:0] address, logic [31:0] data);
@@ -498,16 +537,14 @@ module samphire_pue_tb;
   // --------------------------------------------------------------------------
   // Reference comparison
   // --------------------------------------------------------------------------
-  function automatic samphire_model run_model(int moved_event, int moved_index);
+  function automatic samphire_model run_model(int placement []);
     samphire_model model;
     int            next_event;
-    int            position;
     model = new();
     next_event = 0;
     for (int i = 0; i <= in_data.size(); i++) begin
       while (next_event < event_kind.size()) begin
-        position = (next_event == moved_event) ? moved_index : event_index[next_event];
-        if (position > i)
+        if (placement[next_event] > i)
           break;
         case (event_kind[next_event])
           EVENT_READOUT_RESET: model.readout_reset();
@@ -569,7 +606,29 @@ module samphire_pue_tb;
 
   string latency_notes [$];
 
-  function automatic bit compare_output(samphire_model model, output int matched,
+  // The last relabel stage sends row y only when rows y + 1 to y + R have
+  // arrived, so a pause in the input before one of those rows delays row y by
+  // design. Only such rows get the pause's length on top of the bound. The
+  // window stops at the frame's last row, so a frame followed by a gap keeps
+  // the plain bound.
+  function automatic real pause_allowance(samphire_model model, int r);
+    real window_end;
+    real allowance;
+    window_end = model.out[r].stamp;
+    for (int below = r + 1; below <= r + RELABEL_STAGES && below < model.out.size(); below++) begin
+      if (model.out[below].segment != model.out[r].segment || model.out[below].frame != model.out[r].frame)
+        break;
+      if (model.out[below].stamp > window_end)
+        window_end = model.out[below].stamp;
+    end
+    allowance = 0.0;
+    foreach (pause_end[p])
+      if (pause_end[p] > model.out[r].stamp && pause_end[p] <= window_end)
+        allowance += pause_length[p];
+    return allowance;
+  endfunction
+
+  function automatic bit compare_output(samphire_model model, bit timing, output int matched,
                                         output string message);
     int              position;
     int              segment_end;
@@ -577,6 +636,7 @@ module samphire_pue_tb;
     bit              stopped;
     bit              cut;
     real             allowance;
+    real             waiting;
     real             latency;
     model_output_row row;
     position = 0;
@@ -608,21 +668,27 @@ module samphire_pue_tb;
             matched++;
           end
         end
-        allowance = real'(row.held_pads) * core_period;
+        waiting   = (row.stamp >= 0.0) ? pause_allowance(model, r) : 0.0;
+        allowance = real'(row.held_pads) * core_period + waiting;
         if (stopped) begin
-          if (latency_checks && row.stamp >= 0.0 &&
+          if (timing && latency_checks && row.stamp >= 0.0 &&
               row.stamp + LATENCY_BOUND + allowance < core_reset_time[segment]) begin
             message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
                                 row.frame, row.row, core_reset_time[segment] - row.stamp);
             return 1'b0;
           end
-        end else if (latency_checks && row.stamp >= 0.0) begin
+        end else if (timing && latency_checks && row.stamp >= 0.0) begin
           latency = out_time[position - 1] - row.stamp;
           if (latency > LATENCY_BOUND + allowance) begin
-            message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels",
-                                row.frame, row.row, latency, LATENCY_BOUND, allowance, row.held_pads);
+            message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
+                                row.frame, row.row, latency, LATENCY_BOUND, allowance - waiting,
+                                row.held_pads, waiting);
             return 1'b0;
           end
+          if (waiting > 0.0)
+            latency_notes.push_back($sformatf(
+              "frame %0d row %0d waits across a pause: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
+              row.frame, row.row, latency, latency - LATENCY_BOUND, LATENCY_BOUND, allowance));
           if (row.held_pads > 0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d after %0d pad pixels: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
@@ -649,61 +715,73 @@ module samphire_pue_tb;
   endfunction
 
   // The core may take some of the beats in flight before it sees a readout
-  // reset or a memory test, so the event is placed at every position of a
-  // window and the first placement that matches is kept.
+  // reset or a memory test, so each such event is placed at every position of
+  // a window, in order. The first placement whose beats all match is kept,
+  // else the one that matches the most, since later events still stand at
+  // their nominal places while an earlier one is searched. Placement looks at
+  // the beats alone, and latency is judged once every event is placed.
   function automatic void check_results();
     samphire_model model;
-    int            moved;
+    int            placement [];
     int            low;
     int            high;
     int            matched;
     int            best_matched;
+    int            best_position;
+    int            discarded;
+    int            row_ends;
+    bit            placed;
     string         message;
-    string         best_message;
-    moved = -1;
+    placement = new[event_kind.size()];
     foreach (event_kind[e])
-      if (moved < 0 && event_kind[e] != EVENT_CORE_RESET)
-        moved = e;
-    if (moved < 0) begin
-      model = run_model(-1, 0);
-      if (!compare_output(model, matched, message)) begin
-        print_context(message);
-        fail(message);
-      end
-    end else begin
-      low  = event_index[moved] - WINDOW_BEFORE;
-      high = event_index[moved] + WINDOW_AFTER;
-      if (moved > 0 && low < event_index[moved - 1])
-        low = event_index[moved - 1];
-      if (moved + 1 < event_kind.size() && high > event_index[moved + 1])
-        high = event_index[moved + 1];
+      placement[e] = event_index[e];
+    foreach (event_kind[e]) begin
+      if (event_kind[e] == EVENT_CORE_RESET)
+        continue;
+      low  = event_index[e] - WINDOW_BEFORE;
+      high = event_index[e] + WINDOW_AFTER;
+      if (e > 0 && low < event_index[e - 1])
+        low = event_index[e - 1];
+      if (e + 1 < event_kind.size() && high > event_index[e + 1])
+        high = event_index[e + 1];
       if (low < 0)
         low = 0;
       if (high > in_data.size())
         high = in_data.size();
-      best_matched = -1;
-      best_message = "";
-      for (int position = low; position <= high; position++) begin
-        model = run_model(moved, position);
-        if (compare_output(model, matched, message)) begin
-          $display("event %0d matched after %0d beats, %0d accepted when it was applied", moved,
-                   position, event_index[moved]);
-          best_matched = -2;
-          break;
-        end
-        if (matched > best_matched) begin
-          best_matched = matched;
-          best_message = $sformatf("%s (event %0d placed after beat %0d of %0d accepted)", message,
-                                   moved, position, event_index[moved]);
+      best_matched  = -1;
+      best_position = event_index[e];
+      placed        = 1'b0;
+      for (int position = low; position <= high && !placed; position++) begin
+        placement[e] = position;
+        model = run_model(placement);
+        if (compare_output(model, 1'b0, matched, message)) begin
+          placed        = 1'b1;
+          best_position = position;
+        end else if (matched > best_matched) begin
+          best_matched  = matched;
+          best_position = position;
         end
       end
-      if (best_matched != -2) begin
-        print_context(best_message);
-        fail(best_message);
-      end
-      for (int e = moved + 1; e < event_kind.size(); e++)
-        if (!finished && event_kind[e] != EVENT_CORE_RESET)
-          $display("note: event %0d checked at its nominal position only", e);
+      placement[e] = best_position;
+      $display("event %0d placed after %0d beats, %0d accepted when it was applied", e,
+               best_position, event_index[e]);
+    end
+    foreach (event_kind[e]) begin
+      discarded = 0;
+      row_ends  = 0;
+      for (int i = placement[e]; i < in_data.size() && in_user[i] != 2'b01; i++)
+        if (!in_user[i][1]) begin
+          discarded++;
+          row_ends += in_last[i];
+        end
+      $display("event %0d: %0d pixels, %0d of them with tlast, before the next frame start", e,
+               discarded, row_ends);
+    end
+
+    model = run_model(placement);
+    if (!compare_output(model, 1'b1, matched, message)) begin
+      print_context(message);
+      fail(message);
     end
     if (!finished) begin
       foreach (latency_notes[n])
@@ -743,9 +821,17 @@ module samphire_pue_tb;
       fail("mem_test_done high after reset");
   endtask
 
-  task automatic readout_reset_pulse();
-    @(posedge readout_clk);
-    #3.1;
+  // With near_core_edge the reset falls EDGE_LEAD before a core_clk edge,
+  // where a path from readout_rst_n into live core flops would act. Zero-delay
+  // simulation shows only the function there, not a setup-window effect.
+  task automatic readout_reset_pulse(bit near_core_edge);
+    if (near_core_edge) begin
+      @(posedge core_clk);
+      #(core_period - EDGE_LEAD);
+    end else begin
+      @(posedge readout_clk);
+      #3.1;
+    end
     readout_rst_n = 1'b0;
     record_event(EVENT_READOUT_RESET);
     repeat (12) @(posedge readout_clk);
@@ -754,16 +840,25 @@ module samphire_pue_tb;
     offer_abort = 1'b1;
   endtask
 
-  task automatic core_reset_pulse();
-    @(posedge core_clk);
-    #2.7;
+  // near_readout_edge places the fall EDGE_LEAD before a readout_clk edge.
+  // With keep_traffic the rest of the frame stays queued, so mid-row pixels
+  // without a frame start follow the release.
+  task automatic core_reset_pulse(bit near_readout_edge, bit keep_traffic);
+    if (near_readout_edge) begin
+      @(posedge readout_clk);
+      #(READOUT_PERIOD - EDGE_LEAD);
+    end else begin
+      @(posedge core_clk);
+      #2.7;
+    end
     core_rst_n = 1'b0;
     record_event(EVENT_CORE_RESET);
     core_reset_time.push_back($realtime);
     core_resets++;
     repeat (12) @(posedge core_clk);
     #3.9;
-    send_queue.delete();
+    if (!keep_traffic)
+      send_queue.delete();
   endtask
 
   // --------------------------------------------------------------------------
@@ -777,7 +872,8 @@ module samphire_pue_tb;
   endtask
 
   task automatic run_latency();
-    latency_checks = 1'b1;
+    latency_checks  = 1'b1;
+    ready_low_limit = READY_LOW_LIMIT;
     push_config(ADDR_FRAME_HEIGHT, 32'd4);
     push_frame(4);
     push_frame(4);
@@ -794,6 +890,31 @@ module samphire_pue_tb;
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_config(ADDR_PENALTY_H, 32'd30);
     push_frame(5);
+
+    // a short gap between frames, one configuration packet of ten beats
+    push_config(ADDR_FRAME_HEIGHT, 32'd6);
+    push_config(ADDR_PENALTY_H, 32'd12);
+    push_config(ADDR_PENALTY_V, 32'd20);
+    push_config(ADDR_AMP_FLOOR, 32'd80);
+    push_config(ADDR_GRADE_MEDIUM, 32'd12);
+    push_config(ADDR_GRADE_HIGH, 32'd40);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_config(ADDR_PENALTY_H, 32'd10);
+    push_config(8'h07, 32'd1);
+    push_config(ADDR_VOTE_MIN, 32'd3);
+    push_frame(6);
+
+    // a pause of five row periods after row 2 does not end the frame
+    new_scene();
+    for (int y = 0; y < 6; y++) begin
+      if (y == 3)
+        push_pause(5 * ROW_WIDTH);
+      push_row(y, y == 0);
+    end
+
+    // a gap of five row periods after a frame, which must drain
+    push_pause(5 * ROW_WIDTH);
+    push_frame(6);
   endtask
 
   task automatic run_stalls();
@@ -812,6 +933,7 @@ module samphire_pue_tb;
   endtask
 
   task automatic run_reset_readout();
+    int resumed;
     latency_checks = 1'b1;
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_config(ADDR_PENALTY_H, 32'd20);
@@ -819,16 +941,33 @@ module samphire_pue_tb;
     push_frame(5);
     push_frame(5);
     wait_accepted(3 + 7 * ROW_WIDTH + 333);
-    readout_reset_pulse();
+    readout_reset_pulse(1'b0);
 
     // a frame start offered in the first cycle after the release
     push_frame(5);
     push_frame(5);
     readout_rst_n = 1'b1;
     wait_ingress_ready("readout reset release");
+
+    // second reset just before a core_clk edge, then pixels resume in mid-row
+    resumed = in_data.size();
+    wait_accepted(resumed + 7 * ROW_WIDTH + 411);
+    readout_reset_pulse(1'b1);
+    push_pixels(2, 412, ROW_WIDTH - 412, 1'b0, ROW_WIDTH - 1);
+    push_row(3, 1'b0);
+    push_config(ADDR_PENALTY_V, 32'd25);
+    push_pixels(4, 0, 90, 1'b0, -1);
+    push_frame(5);
+    push_frame(5);
+    readout_rst_n = 1'b1;
+    @(posedge readout_clk);
+    if (!s_axis_tvalid)
+      fail("no transfer offered in the first cycle after the second readout reset release");
+    wait_ingress_ready("second readout reset release");
   endtask
 
   task automatic run_reset_core();
+    int resumed;
     latency_checks = 1'b1;
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_config(ADDR_PENALTY_H, 32'd5);
@@ -838,7 +977,7 @@ module samphire_pue_tb;
     push_frame(5);
     push_frame(5);
     wait_accepted(5 + 8 * ROW_WIDTH + 250);
-    core_reset_pulse();
+    core_reset_pulse(1'b0, 1'b0);
 
     // the beat on offer stays there and is discarded after the release
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
@@ -850,7 +989,23 @@ module samphire_pue_tb;
     if (!s_axis_tvalid)
       fail("no transfer offered in the first cycle after the core reset release");
     wait_ingress_ready("core reset release");
-    $display("%0d beats accepted in the first readout cycles of the core reset", beats_in_reset_window);
+
+    // second reset just before a readout_clk edge with traffic running, so
+    // the rest of the cut row and two more rows come without a frame start
+    resumed = in_data.size();
+    wait_accepted(resumed + 7 * ROW_WIDTH + 300);
+    core_reset_pulse(1'b1, 1'b1);
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_config(ADDR_PENALTY_V, 32'd18);
+    push_config(ADDR_VOTE_MIN, 32'd1);
+    push_frame(5);
+    push_frame(5);
+    core_rst_n = 1'b1;
+    @(posedge readout_clk);
+    if (!s_axis_tvalid)
+      fail("no transfer offered in the first cycle after the second core reset release");
+    wait_ingress_ready("second core reset release");
+    $display("%0d beats accepted in the first readout cycles of the core resets", beats_in_reset_window);
   endtask
 
   task automatic run_malformed();
@@ -1107,6 +1262,7 @@ module samphire_pue_tb;
     wait_quiet();
     $display("%0d beats accepted (%0d pixels) with %0d cycles of back-pressure, %0d beats out",
              in_data.size(), pixels_accepted, refused_offers, out_data.size());
+    $display("s_axis_tready low for at most %0d readout cycles in a row after rising", longest_ready_low);
     check_results();
 
     if (!finished && test_name == "workload") begin
