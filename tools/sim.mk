@@ -36,10 +36,17 @@ SIM_SOURCES := $(SIM_SRAM_FILES) \
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-SIM_RUNS := workload latency stalls reset_readout reset_core malformed config \
-            memtest extremes random_1 random_2
+# The runs are the bench plusargs of design.json. Each is named after its test
+# and seed (random_1) and kept as name:plusargs, with commas for spaces.
+comma := ,
+SIM_RUN_TABLE := $(shell python3 -c 'import json, sys; \
+  entries = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  args = [dict(a.lstrip("+").split("=", 1) for a in e.split()) for e in entries]; \
+  print(" ".join(a["test"] + ("_" + a["seed"] if "seed" in a else "") + ":" + ",".join(e.split()) for a, e in zip(args, entries)))' \
+  $(SIM_ROOT)/design.json)
+SIM_RUNS := $(foreach entry,$(SIM_RUN_TABLE),$(firstword $(subst :, ,$(entry))))
 
-sim_plusargs = $(if $(filter random_%,$(1)),+test=random +seed=$(patsubst random_%,%,$(1)),+test=$(1)) +period_ns=$(CORE_PERIOD_NS)
+sim_plusargs = $(subst $(comma), ,$(patsubst $(1):%,%,$(filter $(1):%,$(SIM_RUN_TABLE)))) +period_ns=$(CORE_PERIOD_NS)
 
 # A run passes when its last bench line is BENCH PASS and it exits cleanly.
 define sim_judge
@@ -84,6 +91,7 @@ sim-verilator-%: $(SIM_VERILATOR_BIN)
 # Every run, one after the other; the total wall time is printed last.
 .PHONY: sim
 sim: $(SIM_VERILATOR_BIN)
+	@[ -n "$(SIM_RUNS)" ] || { echo "sim: no bench plusargs read from design.json"; exit 1; }
 	@rm -f $(SIM_VERILATOR_DIR)/logs/times.txt
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS); do \
