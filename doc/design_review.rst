@@ -8,9 +8,11 @@ Samphire-PUE Design Review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it in ordinary operation, at its limits, in
 error cases and mode changes, and across its budgets. A second review covered
-the changes made for the first findings. Each finding is listed below with its
-failing case, severity, fix and covering test or run. Sections are those of
-Samphire-PUE Specification unless another document is named.
+the changes made for the first findings (S1 to S4). Rows I1 to I3 come from
+implementation: two faults that the testbench showed, and one case that it was
+extended to cover. Each finding is listed below with its failing case,
+severity, fix and covering test or run. Sections are those of Samphire-PUE
+Specification unless another document is named.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +35,11 @@ Samphire-PUE Specification unless another document is named.
      - Bench run ``stalls``. Row buffer assertions: no bank with two accesses
        in one cycle, no slot written before it is read.
    * - R2
-     - With one lockstep chain of 5 x 640 steps, each taking an input pixel,
-       about ten pipeline registers made row y's last beat wait for pixels of
-       row y + 5 and leave about 0.1 us past the 32.0 us bound. The drain left
-       a frame's last beats, TLAST among them, inside the pipeline while the
-       next frame's configuration was loaded.
+     - At R = 2, with one lockstep chain of 5 x 640 steps, each taking an
+       input pixel, about ten pipeline registers made row y's last beat wait
+       for pixels of row y + 5 and leave about 0.1 us past the 32.0 us bound.
+       The drain left a frame's last beats, TLAST among them, inside the
+       pipeline while the next frame's configuration was loaded.
      - Serious
      - The back end steps on its own at up to one pixel per clock once its row
        is complete, and works off its depth in the 128 spare clocks of each
@@ -72,7 +74,7 @@ Samphire-PUE Specification unless another document is named.
        of labels, not half its memory.
      - Minor
      - The word allocation is corrected (section 4).
-     - Bench run ``workload``, full rows at R = 2.
+     - Bench run ``workload``, full rows at R = 3.
    * - M2
      - Raising A_BIST_EN on the row buffer while the core stepped dropped
        forward writes and fed test data to the reverse pass, so rows left wrong
@@ -91,17 +93,18 @@ Samphire-PUE Specification unless another document is named.
      - Minor
      - The input stage of that register holds the mark, the previous vector
        after first-row zeroing, and the new vector (section 14).
-     - ECO revision's bench run ``eco``, with invalid pixels in a frame's first
-       row and a column of invalid pixels.
+     - Bench run ``extremes`` on the ECO revision, with a frame whose first
+       row is invalid and a saturated column.
    * - M4
      - The outline was sized from the placed area, but utilization is defined
-       on the routed design. (0.55 + 0.78) / (3.4 x 0.755) is 51.8% at
-       placement and 55 to 56% after the tree and repair. About 250 SRAM input
-       nets also need a hold delay cell.
+       on the routed design. At R = 2, (0.55 + 0.78) / (3.4 x 0.755) is 51.8%
+       at placement and 55 to 56% after the tree and repair. About 250 SRAM
+       input nets also need a hold delay cell.
      - Minor
      - The outline is fixed at RTL freeze from the routed area of the first
        full pass, and hold cells are budgeted (sections 10 and 12).
-     - Run record of the routed utilization of the first full pass.
+     - Run record of the routed utilization of the first full pass (pending).
+       Placement gave 52.4% (run 02).
    * - M5
      - The test-port budget was given as 4.2 ns, but 8.333 - 4.17 - 0.25 is
        3.92 ns.
@@ -116,7 +119,8 @@ Samphire-PUE Specification unless another document is named.
      - None. The requirements let the stage count be set from one to three
        once synthesis gives the size, and each stage is a real vote pass. The
        counts are recorded to make the choice visible.
-     - Run records of the first synthesis at ``RELABEL_STAGES`` = 1, 2 and 3.
+     - Run 01: 16,697, 20,058 and 23,547 cells at 1, 2 and 3 stages. Three
+       stages lie nearest 30,000 and were kept.
    * - S1
      - The fix of R4 reset the other domain's pointers and synchronizers
        through its asynchronous reset, so a reset of one domain changed live
@@ -126,7 +130,8 @@ Samphire-PUE Specification unless another document is named.
        synchronizer and two more flops, and acts there as a synchronous clear.
        The pointer synchronizers have three stages, so the clear arrives no
        later than the cleared pointer (section 8).
-     - Bench runs ``reset_readout`` and ``reset_core``.
+     - Bench runs ``reset_readout`` and ``reset_core``, each with a reset
+       asserted next to the other clock's edge. Sign-off's crossing check.
    * - S2
      - A short gap between frames started fixed flush rows, and the next
        frame's first row waited behind them, so the ingress stalled.
@@ -134,7 +139,8 @@ Samphire-PUE Specification unless another document is named.
      - The back end flushes by bubble steps only while no row is ready and the
        front end is not in mid-row. There are no fixed flush rows, and a row
        that becomes ready starts at the next step (section 6).
-     - Bench runs ``workload`` and ``latency``.
+     - Bench run ``latency``, with two frames separated by a ten-beat
+       configuration packet. Bench run ``workload``.
    * - S3
      - After a reset of one domain alone, pixels resumed in the middle of a
        row and were taken as the start or the rest of a row, so every later
@@ -143,14 +149,42 @@ Samphire-PUE Specification unless another document is named.
      - After either reset the core discards pixels until the next frame start.
        A readout reset ends the open frame with a flagged, last-tagged row
        (Samphire-PUE Interface, section 7).
-     - Bench runs ``reset_readout`` and ``reset_core``.
+     - Bench runs ``reset_readout`` and ``reset_core``, each with pixels in
+       mid-row after a release.
    * - S4
      - Nothing told the core which row ends a frame, so the last-row tag that
        the flush and the relabel window need had no source.
      - Serious
      - The ``FRAME_HEIGHT`` configuration register sets the rows per frame,
        and row H - 1 is tagged last (Samphire-PUE Interface, section 4).
-     - Bench runs ``config``, ``malformed`` and ``latency``.
+     - Bench run ``latency``, with a pause in mid-frame and a frame followed
+       by a gap. Bench runs ``config`` and ``malformed``.
+   * - I1
+     - In bench run ``reset_readout`` the first row taken after a readout
+       reset left 1.28 us after the 38.4 us bound. The core pads the ended row
+       at one pixel per clock and holds the new frame's pixels back meanwhile.
+     - Minor
+     - The first row accepted after the padding begins may exceed the bound
+       by the padding time (section 5, Samphire-PUE Interface, section 3).
+     - Bench run ``reset_readout``.
+   * - I2
+     - With pixels in mid-row following a readout reset, the ended frame's
+       last row left 3.9 us after its bound. The flush was held while the
+       core discarded those pixels.
+     - Serious
+     - Open. The fix is in progress in the step control, so that discarded
+       pixels do not hold the flush (section 6).
+     - Bench run ``reset_readout``, which fails until the fix lands.
+   * - I3
+     - A pause of five row periods after row 2 of a frame. Taken as a frame
+       end, it would tag a row last and zero the top-down vector in mid-frame,
+       so the rows after the pause would leave wrong.
+     - Minor
+     - None needed. A frame ends only at its height, a frame start, a readout
+       reset or the SRAM test, and the drain and flush steps carry bubbles
+       only (sections 5 and 6).
+     - Bench run ``latency``, which checks every beat against one whole
+       frame.
 
 2 Found sound
 =============

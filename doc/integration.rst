@@ -7,14 +7,14 @@ Samphire-PUE Integration Notes
 
 Samphire-PUE is a hard block of the iToF depth processor in IHP SG13G2. It sits
 between the phase engine, which abuts its north edge, and the depth filter,
-which abuts its south edge. It is a rectangle near 4.5:1. At two relabel
-stages the core was first estimated at about 3,400 x 755 um, and at about
-3,500 x 780 um once the clock tree and hold cells are counted. The outline is
-fixed at RTL freeze from the routed area of the first full pass, as
-Samphire-PUE Specification, section 10, describes. The base revision
-(``samphire_pue``) and the ECO revision (``samphire_pue_eco``) share the
-outline, pins, clock tree and power grid, and differ only in the values of some
-output beats.
+which abuts its south edge. It is a rectangle near 4.5:1 with three relabel
+stages and ten SRAM macros. The current outline, derived from the synthesized
+area, is 3,583.68 x 797.58 um, on which the trial placement reached 52.4%
+utilization (run 02). The outline is fixed at RTL freeze from the routed area
+of the first full pass, as Samphire-PUE Specification, section 10, describes,
+and may still change until then. The base revision (``samphire_pue``) and the
+ECO revision (``samphire_pue_eco``) share the outline, pins, clock tree and
+power grid, and differ only in the values of some output beats.
 
 2 Ports and pin placement
 =========================
@@ -23,7 +23,7 @@ The ports are placed by interface as follows. Port functions are specified in
 Samphire-PUE Interface, section 1.
 
 ============================ =================== ============== ============================
-Interface                    Edge                Pins (R = 2)   Ports
+Interface                    Edge                Pins (R = 3)   Ports
 ============================ =================== ============== ============================
 ingress                      north, west end     45             ``s_axis_*``
 egress                       south, east end     37             ``m_axis_*``
@@ -33,16 +33,16 @@ clocks and resets            west                4              ``core_clk``, ``
 scan                         west                18             ``scan_en``, ``test_mode``,
                                                                 ``scan_in[7:0]``,
                                                                 ``scan_out[7:0]``
-SRAM test                    west                10             ``mem_test_en``,
+SRAM test                    west                12             ``mem_test_en``,
                                                                 ``mem_test_done``,
-                                                                ``mem_test_fail[7:0]``
+                                                                ``mem_test_fail[9:0]``
 ============================ =================== ============== ============================
 
-The west edge carries 28 + 2R pins, since ``mem_test_fail`` has one bit per
-macro. The pin order along each edge is set in the layout scripts, so that the
-ingress pins lie over the FIFO and the egress pins over the egress logic. It
-will be listed, with the pin layers, from the placed design, and is the same in
-both revisions.
+The west edge carries 28 + 2R pins, 34 as built, since ``mem_test_fail`` has
+one bit per macro. The pin order along each edge is set in the layout scripts,
+so that the ingress pins lie over the FIFO and the egress pins over the egress
+logic. It will be listed, with the pin layers, from the placed design, and is
+the same in both revisions.
 
 3 Clocks
 ========
@@ -70,12 +70,13 @@ by its Liberty views (section 8).
 
 ``core_rst_n`` and ``readout_rst_n`` are active low. Each may be asserted and
 released at any time without regard to either clock, because assertion is
-asynchronous and release is synchronized inside. A reset of one domain alone
-is allowed in mid-traffic, and its effect at the ports is given in
-Samphire-PUE Interface, section 7. Both clocks must run while a reset is
-released, since each release is also synchronized into the other domain before
-``s_axis_tready`` rises. ``test_mode`` is tied to 0 in operation. In scan shift
-it is 1 and both resets are held high.
+asynchronous and release is synchronized inside. A reset of one domain alone is
+allowed in mid-traffic, and its effect at the ports is given in Samphire-PUE
+Interface, section 7, with the minimum pulse width that each reset must meet.
+Both clocks must run while a reset is released, since each release is also
+synchronized into the other domain before ``s_axis_tready`` rises.
+``test_mode`` is tied to 0 in operation. In scan shift it is 1 and both resets
+are held high.
 
 5 I/O budgets
 =============
@@ -124,9 +125,9 @@ from the placed design.
 
 The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1
 straps. The block's IR analysis assumes a TopMetal2 strap of each net every
-100 um. This pitch is an assumption, not a property of the chip. At a height of
-about 755 um it gives every TopMetal1 strap seven or eight feed points. A
-coarser chip grid must be checked against the block's IR drop again.
+100 um. This pitch is an assumption, not a property of the chip. At the
+current height of about 798 um it gives every TopMetal1 strap seven or eight
+feed points. A coarser chip grid must be checked against the block's IR drop again.
 
 The block's static IR drop is at most 3% of the supply per rail (36 mV at
 1.20 V), from the feed points to every cell and macro pin, at the power of the

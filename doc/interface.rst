@@ -7,8 +7,9 @@ Samphire-PUE Interface
 
 Samphire-PUE takes pixel rows and configuration on an AXI4-Stream slave in the
 ``readout_clk`` domain and sends distances on an AXI4-Stream master in the
-``core_clk`` domain. R is the number of relabel stages (1 to 3, default 2), and
-the block has NUM_MACROS = 4 + 2R SRAM macros. The ports are listed below.
+``core_clk`` domain. R is the number of relabel stages (1 to 3, default 3), and
+the block has NUM_MACROS = 4 + 2R SRAM macros, ten as built. The ports are
+listed below.
 
 ================== ==== ========== ============= ==============================================
 Port               Dir  Width      Clock         Meaning
@@ -24,7 +25,7 @@ Port               Dir  Width      Clock         Meaning
 ``s_axis_tlast``   in   1          readout_clk   last pixel of a row
 ``s_axis_tuser``   in   2          readout_clk   [0] frame start, [1] configuration beat
 ``m_axis_tvalid``  out  1          core_clk      egress beat valid (registered)
-``m_axis_tready``  in   1          core_clk      egress beat taken (registered inside)
+``m_axis_tready``  in   1          core_clk      egress beat taken
 ``m_axis_tdata``   out  32         core_clk      output pixel (registered)
 ``m_axis_tlast``   out  1          core_clk      last pixel of a row (registered)
 ``m_axis_tuser``   out  2          core_clk      [0] frame start, [1] flagged row
@@ -39,8 +40,10 @@ Port               Dir  Width      Clock         Meaning
 ================== ==== ========== ============= ==============================================
 
 Every output is driven directly by a register. Every input is registered before
-any logic, except that the ``s_axis_*`` inputs enter the FIFO write logic
-through at most two gates. The scan chains are stitched in the layout, so in the
+any logic, with two exceptions. The ``s_axis_*`` inputs enter the FIFO write
+logic through at most two gates. ``m_axis_tready`` drives the load enable of
+the egress output registers through one gate, and is registered before it
+reaches any step logic. The scan chains are stitched in the layout, so in the
 RTL ``scan_in`` is unused and ``scan_out`` is 0. A scan port is timed on the
 clock of the chain that it reaches.
 
@@ -91,6 +94,15 @@ unchanged until it is taken on a ``core_clk`` edge with ``m_axis_tready`` high,
 except when the core is reset. ``m_axis_tvalid`` may be low between any two
 beats. While ``m_axis_tready`` is low the back end stops, then the front end,
 and finally ``s_axis_tready`` falls, so no beat is lost.
+
+With ``m_axis_tready`` high, the last beat of every row leaves within the
+latency bound of Samphire-PUE Specification, section 5, counted from the row's
+first pixel taken at the ingress. A row may leave later only in the two cases
+given there. A pause in the input before one of the R rows that follow it in
+its frame adds the pause's length. When the core ends a frame by padding an
+open row (a frame start in mid-row, a readout reset or the SRAM test, sections
+6 to 8), the first row whose first pixel is taken after the padding begins may
+be late by the padding time.
 
 An output beat has the following layout.
 
@@ -193,8 +205,10 @@ cut or added leaves flagged. The cases are handled as follows.
 ========
 
 Each reset is asserted asynchronously and released synchronously in its own
-domain, and reaches the other domain as a synchronous clear. The table gives
-what is seen at the ports when one reset is asserted alone, in mid-traffic.
+domain, and reaches the other domain as a synchronous clear. A reset pulse on
+either port must last at least 40 ns (four ``readout_clk`` periods), because a
+shorter pulse can corrupt the FIFO pointers. The table gives what is seen at
+the ports when one reset is asserted alone, in mid-traffic.
 
 =============================== =====================================================================
 Reset                           Outcome at the ports
@@ -208,11 +222,13 @@ Reset                           Outcome at the ports
                                 tagged last. Rows already inside the core leave normally, and the
                                 core then discards pixels until a frame start.
 ``core_rst_n`` alone            ``m_axis_tvalid`` falls at once, every beat inside the core is
-                                lost, and a row partly sent is not completed. ``s_axis_tready``
-                                falls no later than the third ``readout_clk`` edge after the
-                                assertion, and beats taken up to then are dropped with the FIFO's
-                                contents. All configuration returns to its reset values, and the
-                                core discards pixels until a frame start.
+                                lost, and a row partly sent is not completed. The clear reaches
+                                the FIFO write side through the synchronizer, so ``s_axis_tready``
+                                may still take beats in the first three ``readout_clk`` cycles of
+                                the reset. It falls no later than the third ``readout_clk`` edge
+                                after the assertion, and the core discards the beats taken up to
+                                then with the FIFO's contents. All configuration returns to its
+                                reset values, and the core discards pixels until a frame start.
 =============================== =====================================================================
 
 The first cycles after each release behave as follows. After a readout reset
@@ -226,18 +242,36 @@ discarded until a frame start. After a core reset ``m_axis_tvalid`` stays low, a
 the first row of a new frame leaves, so the first beat is column 0 of a frame's
 row 0 with ``m_axis_tuser[0]`` set. After a readout reset the rows already
 inside the core and the ending row leave first, and the next beat is again
-column 0 of a new frame's row 0.
+column 0 of a new frame's row 0. The core pads the ending row before it takes
+the new frame, so that frame's first row may leave late by the padding time
+(section 3).
 
 8 SRAM test port
 ================
 
 ``mem_test_en`` starts the SRAM test of Samphire-PUE Specification, section 13,
-and must stay high until ``mem_test_done`` rises. ``mem_test_done`` stays high
-until ``mem_test_en`` falls, and then falls as the steps resume.
+and is held high until ``mem_test_done`` rises. ``mem_test_done`` stays high
+until ``mem_test_en`` falls, and then falls as the steps resume. If
+``mem_test_en`` falls before ``mem_test_done`` rises, the test ends without
+``mem_test_done``. The steps then resume once the macros have left test mode,
+``mem_test_fail`` keeps the mismatches found so far, and traffic is handled as
+after a complete test.
+
 ``mem_test_fail[i]`` is cleared when a test starts and set on any mismatch in
-macro i. Its bits are, from bit 0: row buffer banks 0 and 1, top-down banks 0
-and 1, then relabel stage s banks 0 and 1 at bits 4 + 2s and 5 + 2s. All three
-outputs are 0 after a core reset.
+macro i. Its bits are assigned as follows.
+
+======= ===================================================
+Bit     Macro
+======= ===================================================
+0       row buffer bank 0
+1       row buffer bank 1
+2       top-down bank 0
+3       top-down bank 1
+4 + 2s  relabel stage s, bank 0 (bits 4, 6 and 8 as built)
+5 + 2s  relabel stage s, bank 1 (bits 5, 7 and 9 as built)
+======= ===================================================
+
+``mem_test_done`` and ``mem_test_fail`` are 0 after a core reset.
 
 The test holds both steps, so it meets traffic as follows. The FIFO fills and
 ``s_axis_tready`` falls. The open frame is ended as after a readout reset

@@ -17,15 +17,28 @@ order.
 
 The block is one flat partition in IHP SG13G2, closed at 120 MHz at the slow
 corner (1.08 V, 125 C) with 5% OCV, with hold met at the fast corner. The top
-module and the sign-off level are both named ``samphire_pue``. At two relabel
-stages it holds about 30,000 cells (estimate) and eight single-port SRAM
+module and the sign-off level are both named ``samphire_pue``. As built it has
+three relabel stages, 23,547 cells after synthesis and ten single-port SRAM
 macros. The late functional change of section 14 is a second revision of the
 same layout, signed off as ``samphire_pue_eco``, and both revisions ship.
 
 The number of relabel stages is the parameter ``RELABEL_STAGES``, written R
-below (1 to 3, default 2). The first synthesis is run at all three values, and
-the value whose cell count lies nearest 30,000 is kept. Each stage adds two
-512x32 macros and one row of latency. Figures without R are for R = 2.
+below (1 to 3, default 3). Each stage adds two 512x32 macros and one row of
+latency but few cells. The requirements estimated about 30,000 cells at two
+stages and left the count to be set once synthesis gives the size. The first
+synthesis was run at all three values (run 01) with the following results.
+
+====== ====================== ======
+R      Cells after synthesis  Macros
+====== ====================== ======
+1      16,697                 6
+2      20,058                 8
+3      23,547                 10
+====== ====================== ======
+
+Three stages lie nearest 30,000 cells, so R is 3. The count is still about
+22% under the estimate, and no logic was added to reach it. Derivations below
+are general in R, and figures without R are for R = 3.
 
 Ports, beat layouts, configuration registers and the handling of malformed
 input are specified in Samphire-PUE Interface. The names of configuration
@@ -156,7 +169,7 @@ Unit                Function
 ``decision_unit``   sums, wrap, margin and grade
 ``relabel_stage``   3x3 vote of confident neighbours, two 512x32 banks each,
                     R instances
-``egress``          distance, output buffer, AXI4-Stream master
+``egress``          distance, output buffer of 8 entries, AXI4-Stream master
 ``mem_test``        SRAM test through the macros' BIST ports
 =================== ===========================================================
 
@@ -168,10 +181,12 @@ unit, forward pass and row buffer writes) steps on ``fe_step`` when the FIFO
 holds a beat and the slot that it will write has been read. The back end (row
 buffer reads, reverse and top-down passes, decision, relabel stages and the
 egress input) steps on ``be_step`` when its current row is complete in the row
-buffer, or when it flushes (section 6), and the egress reports room. Both steps
-are computed one cycle ahead in ``step_control`` from registered status only.
-Each unit registers its own copy, which drives its clock gates. No port reaches
-a step combinationally, and ``m_axis_tready`` is registered before use.
+buffer, or when it drains or flushes (sections 5 and 6), and the egress
+reports room. Both steps are computed one cycle ahead in ``step_control`` from
+registered status only. Each unit registers its own copy, which drives its
+clock gates. No port reaches a step combinationally. ``m_axis_tready`` drives
+the load enable of the output registers through one gate, and is registered
+before it reaches any step logic.
 
 The back end passes one record per step from the decision unit through each
 relabel stage to the egress, with the following fields (``be_record_t``).
@@ -199,7 +214,7 @@ column 639 of a last-tagged row has entered the output buffer).
 4 Memories
 ==========
 
-The block holds 4 + 2R single-port macros, eight at R = 2, used as follows.
+The block holds 4 + 2R single-port macros, ten at R = 3, used as follows.
 
 ================ ================================ ============ ============================
 Instance         Macro                            Words used   Accesses per back-end step
@@ -296,20 +311,34 @@ Row y's last beat thus leaves (R + 2) row periods plus 640 clocks plus the
 pipeline depth and the crossing after its first pixel. This stays within the
 bound of (3 + R) row periods while the depth and the crossing together take
 less than 128 clocks. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and
-38.4 us at R = 3. Each pass has one row in flight.
-
-The bound holds for rows that follow uninterrupted traffic. When the core ends
-a frame by padding an open row (a readout reset, a memory test or a frame
-start in mid-row), it pads at one pixel per core clock and holds further
-pixels back meanwhile. The first row whose first pixel is accepted after the
-padding begins may then exceed the bound by the padding time, which is the
-number of pad pixels times the core clock period (at most 5.3 us). Every
-other row keeps the plain bound.
+38.4 us at R = 3, which is six row periods as built. Each pass has one row in
+flight.
 
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
 has arrived, or, for the last row of a frame, as soon as its window is
 complete. The last stage emits row y once row y + 1 is complete at its input,
-or at once when row y is the frame's last.
+or at once when row y is the frame's last. Row y therefore leaves only after
+rows y + 1 to y + R of its frame have arrived.
+
+The back end's units advance only on a step, so the last pixels of a row would
+otherwise wait in the pipeline for the next row's steps. After the last read of
+each row the back end therefore runs up to 64 bubble steps (the drain), and
+stops early when the next row is ready. The drain carries the row's tail
+through the relabel stages within the bound.
+
+The bound holds while the input arrives without pauses. Two cases add to it:
+
+- A pause in the input before one of rows y + 1 to y + R adds its length to
+  the latency of row y. A frame's last row waits for no later row, so a frame
+  followed by a gap keeps the plain bound.
+- When the core ends a frame by padding an open row (a readout reset, a memory
+  test or a frame start in mid-row), it pads at one pixel per core clock and
+  holds further pixels back meanwhile. The first row whose first pixel is
+  accepted after the padding begins may then exceed the bound by the padding
+  time, which is the number of pad pixels times the core clock period (at most
+  5.3 us).
+
+Every other row keeps the plain bound.
 
 6 Frames
 ========
@@ -329,7 +358,8 @@ at least four rows. The frame set then stays unchanged until every unit has
 loaded it.
 
 A frame is complete after H rows, and its row H - 1 is tagged last. A frame
-start, a readout reset and the SRAM test can end a frame early, and short,
+start, a readout reset and the SRAM test can end a frame early, and nothing
+else ends one. A pause in the input only delays the rows (section 5). Short,
 long and surplus rows are handled as Samphire-PUE Interface, section 6, states.
 
 After a frame's last row, the back end may find no complete row to process.
@@ -338,8 +368,9 @@ row buffer, the front end is not in the middle of a row, and a last-tagged row
 has entered the back end but not yet left the egress. A row that becomes ready
 starts at the next step, so there are no fixed flush rows and a short gap
 between frames blocks nothing. The front end is in the middle of a row only
-while it writes one, so discarded pixels do not stop the flush. A frame followed by silence leaves completely,
-including its last beat with ``m_axis_tlast``.
+while it writes one, so discarded pixels do not stop the flush. A frame
+followed by silence leaves completely, including its last beat with
+``m_axis_tlast``.
 
 7 Clocks
 ========
@@ -389,9 +420,14 @@ Reset alone       Own domain                                   Other domain
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` stays low while the readout reset is asserted and while
 ``core_reset_seen`` is high, and rises only after the core's release has been
-seen in ``readout_clk``. ``m_axis_tvalid`` stays low while the core is in
-reset. The outcomes at the ports, including a transfer in the first cycle after
-each reset, are given in Samphire-PUE Interface, section 7.
+seen in ``readout_clk``. The FIFO write side is not itself reset by a core
+reset. Its clear arrives through the synchronizer, so ``s_axis_tready`` can
+still take beats in the first ``readout_clk`` cycles of a core reset, and the
+core discards them. ``m_axis_tvalid`` stays low while the core is in reset.
+Every reset pulse must last at least the minimum width given in Samphire-PUE
+Interface, section 7, because a shorter pulse can corrupt the FIFO pointers.
+The outcomes at the ports, including a transfer in the first cycle after each
+reset, are given in the same section.
 
 9 Modes, scan and clock gating
 ==============================
@@ -428,31 +464,45 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34      150,102       2
 RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34      79,720        2 + 2R
 ================================ ==================== ============= ===========
 
-The macros take 0.619, 0.779 and 0.938 mm² at R = 1, 2 and 3. The outline is
-derived from the cell area A_cell and the macro area A_macro as
-A_core = (A_cell + A_macro) / 0.52, with height sqrt(A_core / 4.5) and width
-4.5 times the height. The first estimate follows from it.
+The macros take 0.619, 0.779 and 0.938 mm² at R = 1, 2 and 3. The floorplan
+script derives the outline from the synthesized cell area A_cell and the macro
+area A_macro. It grows the cell area by 20% for the clock tree, scan and
+repair:
 
-================================================ ======================= ==========================
-Basis (R = 2)                                    Core area               Core outline
-================================================ ======================= ==========================
-0.55 mm² of cells after placement and repair     2.55 mm²                about 3,390 x 753 um
-the same, plus 15 to 20% for tree and hold cells 2.71 to 2.77 mm²        about 3,500 x 780 um
-================================================ ======================= ==========================
+::
 
-Both rows are estimates. The clock tree and hold repair, including about 250
-delay cells on SRAM inputs, add 15 to 20% to the cell area. The outline is
-therefore fixed at RTL freeze from the routed area of the first full pass, by
-the method above, and the first full pass is recorded in the run records.
+   A_core = (1.2 x A_cell + A_macro) / 0.52
+
+The die is 4.5 times as wide as it is high, with margins of 10.08 um at the
+sides and 11.34 um at the top and bottom, and the core is snapped to whole rows
+and sites. For the synthesized netlist at R = 3 the script gave the following
+outline, on which run 02 was placed.
+
+====================================== ==========================================
+Quantity                               Value
+====================================== ==========================================
+A_cell, synthesized                    412,985 um²
+A_macro                                937,964 um²
+A_core                                 2.757 mm²
+core                                   3,563.52 x 774.90 um, 205 rows
+die                                    3,583.68 x 797.58 um (4.49:1)
+utilization after placement (run 02)   52.4%
+====================================== ==========================================
+
+At placement the cell area had already grown to 510,255 um² (run 02), 24%
+above the synthesized area, before the clock tree and the hold repair with its
+about 250 delay cells on SRAM inputs. The outline is therefore fixed at RTL
+freeze from the routed area of the first full pass, by the same method. That
+pass is pending.
 
 The macros form one pair per memory. Each pair is two macros stacked with their
 pin edges facing a shared inner channel of at least 60 um, the upper one R0 and
 the lower one MX. Both banks' bit i then lie at the same x, so bank selection
 and read capture sit in the channel. A pair is 2 x 191.34 + 60 = 443 um high,
-which leaves bands of about 156 um above and below it at a height of 755 um.
+which leaves bands of about 166 um above and below it in a core 775 um high.
 The pairs stand in data-flow order from west to east (row buffer, top-down,
-relabel 0 to R - 1), centred in height, and span 2,034 um at R = 2. Logic
-columns lie between them.
+relabel 0 to R - 1), centred in height, and their macros are 2,451 um wide
+together at R = 3. Logic columns lie between them.
 
 ===================================== =====================================================
 Column                                Contents
@@ -537,8 +587,8 @@ register, every egress output is driven directly by a register, and the test
 ports are registered at the west edge and again at each pair.
 
 Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so about 250
-SRAM input nets take a delay cell (estimate), which the area estimate of
-section 10 includes.
+SRAM input nets take a delay cell (estimate). Section 10 counts them in the
+growth of the cell area after placement.
 
 13 SRAM test
 ============
@@ -567,7 +617,8 @@ relabel stage s banks 0 and 1 at bits 4 + 2s and 5 + 2s.
 When ``mem_test_en`` falls, ``mem_test_done`` falls and the steps resume. The
 test overwrites every memory, so the frame that was in progress, and any frame
 still draining in the back end, leaves with every row flagged. The core then
-discards pixels until a frame start.
+discards pixels until a frame start. A test cut short by an early fall of
+``mem_test_en`` ends as Samphire-PUE Interface, section 8, states.
 
 14 Late functional change
 =========================
@@ -603,27 +654,82 @@ stay as they are, so that its database can be rebuilt.
 15 Verification
 ===============
 
-The self-checking testbench compares every output beat with the reference
-model. Its runs are planned as follows.
+The self-checking testbench compares every output beat, with its TLAST and
+TUSER, with the reference model, and times every row against the bound and
+allowances of section 5 in the runs marked below. In every run it also checks
+the egress handshake, ``s_axis_tready`` and ``m_axis_tvalid`` against the
+reset rules of Samphire-PUE Interface, section 7, that no control output is
+unknown once each reset has acted, and that ``mem_test_fail`` stays 0. A
+watchdog ends a run that hangs. The bench has eleven runs, with ``random`` at
+two seeds, as follows.
 
-================= ===========================================================
-Run               Checks
-================= ===========================================================
-``workload``      at least three frames back to back, a pixel offered on every
-                  ``readout_clk`` cycle, prints ``FIGURE pixels_per_clock``
-                  (at least 0.83) and gives the activity for power
-``latency``       every row's latency against (3 + R) row periods, including a
-                  frame followed by silence and short gaps between frames
-``stalls``        back-to-back rows with random egress stalls
-``reset_readout`` readout reset alone in mid-row with traffic, a transfer in the
-                  first cycle after the release
-``reset_core``    core reset alone in the same way
-``malformed``     short and long rows, frame starts in mid-frame and mid-row,
-                  rows beyond the frame height
-``config``        configuration against frame starts, in mid-frame, unlisted
-                  addresses, ``FRAME_HEIGHT``
-``memtest``       the SRAM test started in mid-frame
-``extremes``      limit values of phases, amplitudes and registers
-``eco``           ECO revision only: invalid pixels in a frame's first row and
-                  a column of invalid pixels
-================= ===========================================================
+===================== ====== =====================================================
+Run                   Timed  Covers
+===================== ====== =====================================================
+``workload``          yes    three frames of eight rows back to back, a pixel
+                             offered on every ``readout_clk`` cycle. Prints
+                             ``FIGURE pixels_per_clock`` (at least 0.83) and
+                             gives the activity for power.
+``latency``           yes    frames of four to six rows: two back to back, one
+                             ended by the next frame start, two separated by a
+                             ten-beat configuration packet, a pause of five row
+                             periods in mid-frame, and a frame after a gap of
+                             five row periods. ``s_axis_tready`` may stay low for
+                             at most four ``readout_clk`` cycles once it has
+                             risen.
+``stalls``            no     frames of five rows under random egress stalls of up
+                             to 1,440 cycles, with and without ingress gaps
+``reset_readout``     yes    readout reset alone in mid-row, a frame start offered
+                             in the first cycle after the release, then a second
+                             reset just before a ``core_clk`` edge followed by
+                             pixels in mid-row
+``reset_core``        yes    core reset alone in mid-row, a beat offered in the
+                             first cycle after the release, then a second reset
+                             just before a ``readout_clk`` edge with traffic
+                             running, so that the cut row and two more rows come
+                             without a frame start
+``malformed``         no     pixels before any frame start, short, long and
+                             one-pixel rows, rows beyond the frame height, a
+                             one-row frame, and frame starts after four rows, in
+                             mid-row and while a long row is discarded
+``config``            yes    a set written in mid-row for the next frame, unlisted
+                             addresses up to 0xFF, a configuration beat with
+                             TLAST and TUSER[0] set, data with upper bits set,
+                             ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
+                             a set written between frames
+``memtest``           no     the SRAM test started in mid-frame, then traffic
+                             after ``mem_test_en`` falls
+``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
+                             grade thresholds 0 and 381 and medium above high,
+                             ``VOTE_MIN`` 1 and 8, phases and amplitudes at their
+                             limits and at the floor, a saturated column and a
+                             frame whose first row is invalid
+``random``            no     seeds 1 and 2, four frames of 4 to 8 rows with
+                             random short rows, configuration beats in
+                             mid-frame and egress stalls, with ingress gaps at
+                             seed 1
+===================== ====== =====================================================
+
+The ECO revision runs the same bench with the model's late change switched on
+by its patch. The saturated column and the invalid first row of ``extremes``
+then check the held vectors and grade 3 of section 14.
+
+Sign-off runs the bench on the RTL and the netlists and measures coverage and
+mutants. The project adds the following checks of its own, each of which is
+shown failing once on a bad input.
+
+===================== ====================================================== ===========================================
+Check                 Compares                                               Bad input
+===================== ====================================================== ===========================================
+lockstep              every bench run on the RTL and on the RTL with the     a recurrence step that saturates at 126
+                      first-written recurrence step. Every output beat must
+                      match in value and ``core_clk`` cycle.
+xcheck                ``reset_core`` in the four-state simulator. No         ``mem_test_done`` left unconnected
+                      control output may be unknown once each reset has
+                      acted.
+floorplan check       the placed design against the floorplan and scan       a layout that breaks the targets
+                      targets: utilization, aspect ratio, macro keep-outs,
+                      channels, orientation and order, pin edges and layers,
+                      routing layers without TopMetal2, and the scan chains
+                      (count, coverage, domains, lengths and ends)
+===================== ====================================================== ===========================================
