@@ -95,3 +95,39 @@ export SCAN_ENABLE_FANOUT  = 8
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       = 0.60
 export PLACE_REPORT_PATHS  = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too. Leaf clusters stay
+# within a column or channel. The SRAM clock pins lead their read capture
+# registers, which gives the read path and the SRAM input hold more room.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_SPINE_CELL       = sg13g2_buf_16
+export CTS_TAP_CELL         = sg13g2_buf_8
+export CTS_DELAY_CELL       = sg13g2_buf_2
+export CTS_DELAY_ESTIMATE   = 0.12
+export CTS_SRAM_LEAD        = 0.30
+export PORT_BUFFER_CELL     = sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAMs needs a margin over the library's figures.
+export SETUP_SLACK_MARGIN   = 0.0
+export HOLD_SLACK_MARGIN    = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Capacity cut by layer for global routing. Metal2 and Metal3 carry the pin
+# access, so the detailed router gets room there.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export DIODE_CELL            = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN  = 30
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,0 +1,171 @@
+# ============================================================================
+# route.tcl : global routing, antennas, fill and detailed routing
+# ============================================================================
+
+source $::env(FLOW_DIR)/views.tcl
+
+set result $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
+set report_dir $::env(RESULTS_DIR)/reports
+file mkdir $report_dir
+set stage $::env(ROUTE_STAGE)
+
+proc report_stage_timing {name} {
+  set summary [open $::report_dir/${name}_summary.rpt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    puts $summary [format "%-5s setup worst %7.3f ns  tns %9.3f ns  hold worst %7.3f ns  tns %9.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $summary
+  report_checks -path_delay max -corner slow -group_path_count $::env(PLACE_REPORT_PATHS) \
+    -fields {slew cap fanout} -digits 3 > $::report_dir/${name}_setup_slow.rpt
+  report_checks -path_delay min -corner fast -group_path_count $::env(PLACE_REPORT_PATHS) \
+    -digits 3 > $::report_dir/${name}_hold_fast.rpt
+  set channel [open $::report_dir/${name}_summary.rpt]
+  puts [read $channel]
+  close $channel
+}
+
+# ============================================================================
+# Global routing
+# ============================================================================
+if {$stage eq "global"} {
+  read_db $result.cts.odb
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  require_constrained_endpoints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+  # Capacity is cut most on the lower layers, where pin access crowds the
+  # detailed router, and least on the wide upper ones.
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # A route with overflow stops the stage here, before any repair.
+  global_route -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_initial
+
+  # ----------------------------------------------------------------------------
+  # Repair on global routes
+  # ----------------------------------------------------------------------------
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
+
+  # ----------------------------------------------------------------------------
+  # Antennas
+  # ----------------------------------------------------------------------------
+
+  # The margin covers the difference between the global routes, which the
+  # repair judges, and the detailed wires.
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
+  check_antennas -report_file $report_dir/global_route_antennas.rpt
+
+  # ----------------------------------------------------------------------------
+  # Fill
+  # ----------------------------------------------------------------------------
+
+  # Plain fill only. The kit's decap cells break rule M1.b, and fill placed
+  # before detailed routing leaves the router a clean view of the rows.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  require_connected_supplies
+
+  estimate_parasitics -global_routing
+  report_stage_timing global_route
+
+  write_db $result.grt.odb
+}
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+if {$stage eq "detail"} {
+  read_db $result.grt.odb
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  require_constrained_endpoints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  detailed_route -output_drc $report_dir/detailed_route_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  report_stage_timing detailed_route_initial
+
+  # --------------------------------------------------------------------------
+  # Repair on extracted wires
+  # --------------------------------------------------------------------------
+
+  # Extraction moves the clock arrivals at the SRAMs by tens of ps against
+  # the global routes, which eats into the hold margin at their inputs. The
+  # repair runs as an ECO: fill out, new cells placed, the wires of every
+  # net whose pins changed or moved taken up, and those nets routed again.
+  proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $places
+  }
+
+  remove_fillers
+  set before [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "post-route repair: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+
+  global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $report_dir/detailed_route_drc.rpt -verbose 1
+
+  global_connect
+  check_antennas -report_file $report_dir/detailed_route_antennas.rpt
+  require_connected_supplies
+
+  # The database and DEF are written before extraction, which drops the
+  # router's patches.
+  write_db      $result.final.odb
+  write_def     $result.final.def
+  write_verilog $result.final.v
+
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  report_stage_timing detailed_route
+}

@@ -1,0 +1,66 @@
+# ============================================================================
+# clock_report.tcl : clock insertion delay and skew of a routed DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(REPORT_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(REPORT_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+set corner $::env(REPORT_CORNER)
+set spef   [file rootname $::env(REPORT_OUT)].$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# ----------------------------------------------------------------------------
+# Arrival at the clock pins
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew are the physical figures, so the OCV derates of
+# the constraints are taken off for this report.
+unset_timing_derate
+
+proc summary {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set count [llength $arrivals]
+  if {$count == 0} {
+    return [list 0 0 0 0 0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  return [list $count [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+set report [open $::env(REPORT_OUT) a]
+puts $report "corner $corner"
+puts $report [format "  %-12s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ns mean_ns max_ns skew_ns]
+foreach clock [all_clocks] {
+  set registers {}
+  set macros    {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macros $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  foreach {kind pins} [list registers $registers macros $macros] {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    puts $report [format "  %-12s %-10s %6d %9.3f %9.3f %9.3f %9.3f" [get_name $clock] $kind {*}[summary $pins]]
+  }
+}
+close $report
