@@ -179,6 +179,7 @@ module samphire_pue_tb;
   logic        in_last  [$];
   logic [1:0]  in_user  [$];
   real         in_time  [$];
+  bit          in_lost  [$];
   int          pixels_accepted   = 0;
   longint      first_pixel_cycle = 0;
   longint      last_pixel_cycle  = 0;
@@ -193,6 +194,7 @@ module samphire_pue_tb;
       in_last.push_back(s_axis_tlast);
       in_user.push_back(s_axis_tuser);
       in_time.push_back($realtime);
+      in_lost.push_back(!core_rst_n);
       if (offer.pause > 0) begin
         pause_end.push_back($realtime);
         pause_length.push_back(real'(offer.pause) * READOUT_PERIOD);
@@ -537,27 +539,59 @@ module samphire_pue_tb;
   // --------------------------------------------------------------------------
   // Reference comparison
   // --------------------------------------------------------------------------
-  function automatic samphire_model run_model(int placement []);
+  function automatic samphire_model run_model(int placement [], bit close_open = 1'b1);
     samphire_model model;
     int            next_event;
+    int            dropped_until;
     model = new();
     next_event = 0;
+    dropped_until = 0;
     for (int i = 0; i <= in_data.size(); i++) begin
       while (next_event < event_kind.size()) begin
         if (placement[next_event] > i)
           break;
         case (event_kind[next_event])
-          EVENT_READOUT_RESET: model.readout_reset();
+          EVENT_READOUT_RESET: begin
+            model.readout_reset();
+            dropped_until = event_index[next_event];
+          end
           EVENT_CORE_RESET:    model.core_reset();
           default:             model.mem_test();
         endcase
         next_event++;
       end
-      if (i < in_data.size())
+
+      // beats still in the FIFO when the readout reset's clear arrives, and
+      // beats taken while the core is in reset
+      if (i < in_data.size() && i >= dropped_until && !in_lost[i])
         model.take_beat(in_data[i], in_last[i], in_user[i], in_time[i]);
     end
-    model.finish();
+    if (close_open)
+      model.finish();
     return model;
+  endfunction
+
+  // Every row of a frame that has ended must leave during a silence. Events
+  // stand at their nominal places, so the input must be idle at each of them.
+  function automatic void check_drained(string after);
+    samphire_model model;
+    int            placement [];
+    int            expected;
+    int            seen;
+    placement = new[event_kind.size()];
+    foreach (event_kind[e])
+      placement[e] = event_index[e];
+    model = run_model(placement, 1'b0);
+    expected = 0;
+    foreach (model.out[r])
+      if (model.out[r].segment == core_resets)
+        expected += ROW_WIDTH;
+    seen = 0;
+    foreach (out_segment[p])
+      if (out_segment[p] == core_resets)
+        seen++;
+    if (seen < expected)
+      fail($sformatf("%0d of %0d beats of ended frames out after %s", seen, expected, after));
   endfunction
 
   function automatic string beat_text(logic [31:0] data, logic last, logic [1:0] user);
@@ -716,8 +750,10 @@ module samphire_pue_tb;
 
   // The core may take some of the beats in flight before it sees a readout
   // reset or a memory test, so each such event is placed at every position of
-  // a window, in order. The first placement whose beats all match is kept,
-  // else the one that matches the most, since later events still stand at
+  // a window, nearest to its nominal place first. The first placement whose
+  // beats all match is kept, else the one that matches the most. Rows that
+  // leave after a memory test are not compared, so several placements can
+  // match there, and the nearest is taken. Later events still stand at
   // their nominal places while an earlier one is searched. Placement looks at
   // the beats alone, and latency is judged once every event is placed.
   function automatic void check_results();
@@ -728,6 +764,7 @@ module samphire_pue_tb;
     int            matched;
     int            best_matched;
     int            best_position;
+    int            position;
     int            discarded;
     int            row_ends;
     bit            placed;
@@ -751,17 +788,21 @@ module samphire_pue_tb;
       best_matched  = -1;
       best_position = event_index[e];
       placed        = 1'b0;
-      for (int position = low; position <= high && !placed; position++) begin
-        placement[e] = position;
-        model = run_model(placement);
-        if (compare_output(model, 1'b0, matched, message)) begin
-          placed        = 1'b1;
-          best_position = position;
-        end else if (matched > best_matched) begin
-          best_matched  = matched;
-          best_position = position;
+      for (int distance = 0; distance <= WINDOW_BEFORE + WINDOW_AFTER && !placed; distance++)
+        for (int side = 0; side < 2 && !placed; side++) begin
+          position = (side == 0) ? event_index[e] - distance : event_index[e] + distance;
+          if (position < low || position > high || (side == 1 && distance == 0))
+            continue;
+          placement[e] = position;
+          model = run_model(placement);
+          if (compare_output(model, 1'b0, matched, message)) begin
+            placed        = 1'b1;
+            best_position = position;
+          end else if (matched > best_matched) begin
+            best_matched  = matched;
+            best_position = position;
+          end
         end
-      end
       placement[e] = best_position;
       $display("event %0d placed after %0d beats, %0d accepted when it was applied", e,
                best_position, event_index[e]);
@@ -861,6 +902,24 @@ module samphire_pue_tb;
       send_queue.delete();
   endtask
 
+  // Both resets are asserted and test_mode rises between them, since it is
+  // static. The readout reset falls inside the core reset and is released
+  // first, so the model sees the core reset alone.
+  task automatic test_mode_reset();
+    @(posedge core_clk);
+    #2.7;
+    core_rst_n = 1'b0;
+    record_event(EVENT_CORE_RESET);
+    core_reset_time.push_back($realtime);
+    core_resets++;
+    @(posedge readout_clk);
+    #3.1;
+    readout_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    test_mode = 1'b1;
+    repeat (8) @(posedge readout_clk);
+  endtask
+
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
@@ -915,6 +974,28 @@ module samphire_pue_tb;
     // a gap of five row periods after a frame, which must drain
     push_pause(5 * ROW_WIDTH);
     push_frame(6);
+
+    // A frame start in mid-row of the last row and one in an earlier row,
+    // each opening a one-pixel row followed by a gap of five row periods.
+    // The padded row ends its frame, which must drain during the gap.
+    push_config(ADDR_FRAME_HEIGHT, 32'd0);
+    new_scene();
+    for (int y = 0; y < 3; y++)
+      push_row(y, y == 0);
+    push_pixels(3, 0, 300, 1'b0, -1);
+    new_scene();
+    push_pixels(0, 0, 1, 1'b1, 0);
+    push_pause(5 * ROW_WIDTH);
+    for (int y = 1; y < 4; y++)
+      push_row(y, 1'b0);
+    new_scene();
+    push_row(0, 1'b1);
+    push_pixels(1, 0, 200, 1'b0, -1);
+    new_scene();
+    push_pixels(0, 0, 1, 1'b1, 0);
+    push_pause(5 * ROW_WIDTH);
+    for (int y = 1; y < 4; y++)
+      push_row(y, 1'b0);
   endtask
 
   task automatic run_stalls();
@@ -935,12 +1016,29 @@ module samphire_pue_tb;
   task automatic run_reset_readout();
     int resumed;
     latency_checks = 1'b1;
-    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+
+    // Stale FIFO entries. The pointers start at 0, so the height 6 and the
+    // frame start stand in FIFO slots 7 and 8, and the reset comes near
+    // slot 22. A read side that missed the clear would take them again after
+    // the height 5, opening a frame the model does not have.
     push_config(ADDR_PENALTY_H, 32'd20);
     push_config(ADDR_VOTE_MIN, 32'd2);
+    push_pixels(4, 300, 5, 1'b0, -1);
+    push_config(ADDR_FRAME_HEIGHT, 32'd6);
+    new_scene();
+    push_pixels(0, 0, 10, 1'b1, -1);
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_pixels(0, 10, 60, 1'b0, -1);
+    wait_accepted(21);
+    readout_reset_pulse(1'b0);
+
+    // six rows at height 5, so a stale height shows as a sixth row
+    push_frame(6);
     push_frame(5);
-    push_frame(5);
-    wait_accepted(3 + 7 * ROW_WIDTH + 333);
+    readout_rst_n = 1'b1;
+    resumed = in_data.size();
+    wait_ingress_ready("stale entry readout reset release");
+    wait_accepted(resumed + 8 * ROW_WIDTH + 333);
     readout_reset_pulse(1'b0);
 
     // a frame start offered in the first cycle after the release
@@ -964,6 +1062,19 @@ module samphire_pue_tb;
     if (!s_axis_tvalid)
       fail("no transfer offered in the first cycle after the second readout reset release");
     wait_ingress_ready("second readout reset release");
+
+    // reset with the input idle after the fourth of five rows, which adds a
+    // row of pad pixels as the last, then a full frame
+    wait_sent();
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    wait_sent();
+    repeat (200) @(posedge core_clk);
+    readout_reset_pulse(1'b0);
+    push_frame(5);
+    readout_rst_n = 1'b1;
+    wait_ingress_ready("third readout reset release");
   endtask
 
   task automatic run_reset_core();
@@ -1005,6 +1116,27 @@ module samphire_pue_tb;
     if (!s_axis_tvalid)
       fail("no transfer offered in the first cycle after the second core reset release");
     wait_ingress_ready("second core reset release");
+
+    // Test mode with scan_en low, where the raw reset ports drive the flops.
+    // The run ends in it, so its frames must leave completely.
+    wait_sent();
+    wait_quiet();
+    test_mode_reset();
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    push_config(ADDR_PENALTY_H, 32'd9);
+    push_config(ADDR_GRADE_HIGH, 32'd36);
+    push_pixels(3, 500, 20, 1'b0, 519);
+    push_frame(4);
+    push_frame(4);
+    #3.7;
+    readout_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
+    #2.9;
+    core_rst_n = 1'b1;
+    @(posedge readout_clk);
+    if (!s_axis_tvalid)
+      fail("no transfer offered in the first cycle after the test mode release");
+    wait_ingress_ready("test mode release");
     $display("%0d beats accepted in the first readout cycles of the core resets", beats_in_reset_window);
   endtask
 
@@ -1051,6 +1183,12 @@ module samphire_pue_tb;
     push_row(0, 1'b1);
     push_row(1, 1'b0);
     push_pixels(2, 0, 660, 1'b0, -1);
+
+    // frame start in mid-row of the last row, then a full first row
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    push_pixels(4, 0, 300, 1'b0, -1);
 
     push_frame(5);
   endtask
@@ -1102,15 +1240,27 @@ module samphire_pue_tb;
     push_config(ADDR_GRADE_HIGH, 32'h1ff);
     push_config(ADDR_VOTE_MIN, 32'd4);
     push_frame(5);
+
+    // Heights below the minimum, each frame opened by a frame start that also
+    // carries tlast, then one opened by a full row. Row 0 must not be taken
+    // for the last row, which would cut the vote window under it.
+    push_config(ADDR_PENALTY_V, 32'd12);
+    push_config(ADDR_GRADE_MEDIUM, 32'd16);
+    push_config(ADDR_GRADE_HIGH, 32'd48);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    for (int height = 0; height < 4; height++) begin
+      push_config(ADDR_FRAME_HEIGHT, 32'(height));
+      new_scene();
+      push_pixels(0, 0, 1, 1'b1, 0);
+      for (int y = 1; y < 4; y++)
+        push_row(y, 1'b0);
+    end
+    push_config(ADDR_FRAME_HEIGHT, 32'd1);
+    push_frame(4);
   endtask
 
-  task automatic run_memtest();
+  task automatic mem_test_sequence();
     int cycles;
-    push_config(ADDR_FRAME_HEIGHT, 32'd5);
-    push_frame(5);
-    push_frame(5);
-    wait_accepted(1 + 7 * ROW_WIDTH + 300);
-
     @(posedge core_clk);
     #1.0;
     mem_test_en = 1'b1;
@@ -1139,11 +1289,43 @@ module samphire_pue_tb;
       if (cycles > 8)
         fail("mem_test_done still high 8 cycles after mem_test_en fell");
     end
+  endtask
+
+  task automatic run_memtest();
+    push_config(ADDR_FRAME_HEIGHT, 32'd5);
+    push_frame(5);
+    push_frame(5);
+    wait_accepted(1 + 7 * ROW_WIDTH + 300);
+    mem_test_sequence();
 
     // the rest of the interrupted frame is dropped, the beat on offer stays
     send_queue.delete();
     push_config(ADDR_PENALTY_H, 32'd9);
     push_frame(5);
+    push_frame(5);
+
+    // Tests with the input idle, in mid-row of the last row and after the
+    // row before it. The ending row is the frame's last, and every row of the
+    // frame must leave in the silence after the test. A full frame follows
+    // each, whose first row must not take the last tag.
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    push_pixels(4, 0, 300, 1'b0, -1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_sequence();
+    wait_quiet();
+    check_drained("an SRAM test in the last row");
+    push_frame(5);
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_sequence();
+    wait_quiet();
+    check_drained("an SRAM test after the fourth of five rows");
     push_frame(5);
   endtask
 

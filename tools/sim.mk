@@ -80,24 +80,40 @@ $(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES)
 .PHONY: sim-build
 sim-build: $(SIM_VERILATOR_BIN)
 
+# One run named by the shell variable run, with its plusargs in args. It
+# counts a failed run in failed and records its time in times.txt.
+define sim_verilator_run
+start=$$(date +%s.%N); \
+$(SIM_VERILATOR_BIN) $$args > $(SIM_VERILATOR_DIR)/logs/$$run.log 2>&1; \
+status=$$?; \
+echo "$$run $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_VERILATOR_DIR)/logs/times.txt; \
+verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_VERILATOR_DIR)/logs/$$run.log | tail -n 1); \
+if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+  echo "PASS $$run"; \
+else \
+  echo "FAIL $$run: $${verdict:-no verdict, exit $$status}"; failed=$$((failed + 1)); \
+fi
+endef
+
 sim-verilator-%: $(SIM_VERILATOR_BIN)
 	@mkdir -p $(SIM_VERILATOR_DIR)/logs
-	@cd $(SIM_ROOT) && start=$$(date +%s.%N); \
-	$(SIM_VERILATOR_BIN) $(call sim_plusargs,$*) > $(SIM_VERILATOR_DIR)/logs/$*.log 2>&1; \
-	status=$$?; \
-	echo "$* $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_VERILATOR_DIR)/logs/times.txt; \
-	(exit $$status); $(call sim_judge,$*,$(SIM_VERILATOR_DIR)/logs/$*.log)
+	@cd $(SIM_ROOT) && run=$*; args="$(call sim_plusargs,$*)"; failed=0; \
+	$(sim_verilator_run); \
+	[ $$failed -eq 0 ]
 
-# Every run, one after the other; the total wall time is printed last.
+# Every run, one after the other in one shell; the total wall time is
+# printed last.
 .PHONY: sim
 sim: $(SIM_VERILATOR_BIN)
 	@[ -n "$(SIM_RUNS)" ] || { echo "sim: no bench plusargs read from design.json"; exit 1; }
+	@mkdir -p $(SIM_VERILATOR_DIR)/logs
 	@rm -f $(SIM_VERILATOR_DIR)/logs/times.txt
-	@failed=0; start=$$(date +%s.%N); \
-	for run in $(SIM_RUNS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-verilator-$$run || failed=$$((failed + 1)); \
+	@cd $(SIM_ROOT) && failed=0; start_all=$$(date +%s.%N); \
+	for entry in $(SIM_RUN_TABLE); do \
+	  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS)"; \
+	  $(sim_verilator_run); \
 	done; \
-	echo "runs: $(words $(SIM_RUNS)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	echo "runs: $(words $(SIM_RUNS)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start_all" | bc) s"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
