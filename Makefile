@@ -7,6 +7,10 @@ SHELL          := /bin/bash
 SIGNOFF_CONFIG := signoff/samphire_pue.toml
 SIGNOFF_OUT    := build/signoff
 
+# Kit and flow locations of the build machine, unless the shell sets them
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk

@@ -136,9 +136,9 @@ Specification unless another document is named.
      - A short gap between frames started fixed flush rows, and the next
        frame's first row waited behind them, so the ingress stalled.
      - Serious
-     - The back end flushes by bubble steps only while no row is ready and the
-       front end is not in mid-row. There are no fixed flush rows, and a row
-       that becomes ready starts at the next step (section 6).
+     - The back end flushes by bubble steps while no row is ready and an ended
+       frame is still in flight. There are no fixed flush rows, and a row that
+       becomes ready starts at the next step (section 6).
      - Bench run ``latency``, with two frames separated by a ten-beat
        configuration packet. Bench run ``workload``.
    * - S3
@@ -169,12 +169,16 @@ Specification unless another document is named.
      - Bench run ``reset_readout``.
    * - I2
      - With pixels in mid-row following a readout reset, the ended frame's
-       last row left 3.9 us after its bound. The flush was held while the
-       core discarded those pixels.
+       first row left 3.9 us after its bound. The flush ran while the core
+       discarded those pixels, but stopped when the next frame's first row
+       began, and the back end then idled for a row period with the ended
+       frame still in flight. A silent gap of one to two row periods after a
+       complete frame failed the same way.
      - Serious
-     - Open. The fix is in progress in the step control, so that discarded
-       pixels do not hold the flush (section 6).
-     - Bench run ``reset_readout``, which fails until the fix lands.
+     - The flush no longer waits for the front end to be between rows. It
+       runs while no row is ready and an ended frame is in flight (section 6).
+     - Bench run ``reset_readout``. Bench run ``latency`` with a gap of
+       about one and a half row periods after a complete frame.
    * - I3
      - A pause of five row periods after row 2 of a frame. Taken as a frame
        end, it would tag a row last and zero the top-down vector in mid-frame,

@@ -315,10 +315,10 @@ follows.
 +------------------------------------+------------------------------------------------------------+
 | top-down read and write            | Always in opposite banks, so they never meet.              |
 +------------------------------------+------------------------------------------------------------+
-| flush and an arriving row          | Bubbles stop once the front end is in mid-row, and the new |
-|                                    | row starts at the back end's next step after it is         |
-|                                    | complete. The number of bubbles is free and shows only as  |
-|                                    | timing.                                                    |
+| flush and an arriving row          | Bubbles go on until the ended frame has left or a row is   |
+|                                    | ready, and the new row starts at the back end's next step  |
+|                                    | after it is complete. The number of bubbles is free and    |
+|                                    | shows only as timing.                                      |
 +------------------------------------+------------------------------------------------------------+
 | SRAM test and functional access    | The steps are held, and the functional and BIST enables    |
 |                                    | are low in the cycle before and after each change of       |

@@ -331,9 +331,10 @@ The bound holds while the input arrives without pauses. Two cases add to it:
 - A pause in the input before one of rows y + 1 to y + R adds its length to
   the latency of row y. A frame's last row waits for no later row, so a frame
   followed by a gap keeps the plain bound.
-- When the core ends a frame by padding an open row (a readout reset, a memory
-  test or a frame start in mid-row), it pads at one pixel per core clock and
-  holds further pixels back meanwhile. The first row whose first pixel is
+- When the core pads a row (a short row that ends before 640 pixels, an open
+  row ended by a readout reset, a memory test or a frame start in mid-row, or
+  a whole pad row added to end a frame), it pads at one pixel per core clock
+  and holds further pixels back meanwhile. The first row whose first pixel is
   accepted after the padding begins may then exceed the bound by the padding
   time, which is the number of pad pixels times the core clock period (at most
   5.3 us).
@@ -364,11 +365,10 @@ long and surplus rows are handled as Samphire-PUE Interface, section 6, states.
 
 After a frame's last row, the back end may find no complete row to process.
 It then flushes: it steps without input (bubbles) while no row is ready in the
-row buffer, the front end is not in the middle of a row, and a last-tagged row
-has entered the back end but not yet left the egress. A row that becomes ready
-starts at the next step, so there are no fixed flush rows and a short gap
-between frames blocks nothing. The front end is in the middle of a row only
-while it writes one, so discarded pixels do not stop the flush. A frame
+row buffer and a last-tagged row has entered the back end but not yet left the
+egress. The flush goes on while the front end writes the next row or discards
+pixels. A row that becomes ready starts at the next step, so there are no
+fixed flush rows and a short gap between frames blocks nothing. A frame
 followed by silence leaves completely, including its last beat with
 ``m_axis_tlast``.
 
