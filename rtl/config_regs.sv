@@ -5,13 +5,13 @@
 module config_regs
   import samphire_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        cfg_write,
-  input  logic [7:0]  cfg_addr,
-  input  logic [31:0] cfg_data,
-  input  logic        frame_load,
-  output config_t     frame_config
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cfg_write,
+  input  logic [7:0]   cfg_addr,
+  input  config_data_t cfg_data,
+  input  logic         frame_load,
+  output config_t      frame_config
 );
 
   config_t staged;

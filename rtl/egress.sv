@@ -81,10 +81,12 @@ module egress
   // Distance conversion
   // --------------------------------------------------------------------------
   // The product by 7495 is split as 7 x 1024 + 327 over two cycles, because
-  // a single-cycle constant multiplier does not settle in the period.
+  // a single-cycle constant multiplier does not settle in the period. The
+  // rest is kept from bit 10 up, because its lower bits meet only the zero
+  // bits of the first term and never carry into the distance.
   logic [DIST_BITS-1:0]   unwrapped;
   logic [DIST_BITS+2:0]   times_seven;
-  logic [DIST_BITS+8:0]   times_rest;
+  logic [DIST_BITS-2:0]   times_rest;
   logic                   row_end;
   logic [1:0]             pending_wrap;
   logic [1:0]             pending_grade;
@@ -104,7 +106,7 @@ module egress
       pending_user  <= '0;
     end else begin
       times_seven     <= (DIST_BITS+3)'(unwrapped) * (DIST_BITS+3)'(7);
-      times_rest      <= (DIST_BITS+9)'(unwrapped) * (DIST_BITS+9)'(DIST_SCALE - 7 * 1024);
+      times_rest      <= (DIST_BITS-1)'(((DIST_BITS+9)'(unwrapped) * (DIST_BITS+9)'(DIST_SCALE - 7 * 1024)) >> 10);
       pending_wrap    <= in_record.wrap;
       pending_grade   <= in_record.grade;
       pending_last    <= row_end;
@@ -116,7 +118,7 @@ module egress
   logic [SCALED_BITS-1:0] scaled;
   entry_t                 entry_in;
 
-  assign scaled = {times_seven, 10'b0} + SCALED_BITS'(times_rest);
+  assign scaled = {times_seven, 10'b0} + SCALED_BITS'({times_rest, 10'b0});
 
   assign entry_in.distance = DIST_BITS'(scaled >> SCALE_SHIFT);
   assign entry_in.wrap     = pending_wrap;

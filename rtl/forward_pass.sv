@@ -23,7 +23,7 @@ module forward_pass
   output cost_vec_t             out_cost,
   output agg_vec_t              out_agg,
   output logic [PHASE_BITS-1:0] out_p80,
-  output fe_tag_t               out_tag
+  output row_tag_t              out_tag
 );
 
   // --------------------------------------------------------------------------
@@ -33,8 +33,10 @@ module forward_pass
   logic    advance;
   logic    step_clk;
   logic    advance_clk;
-  // The row start in the tag is kept for the same multiplexer
+  // Row start kept unread for the hold multiplexer of the late change
+  /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) fe_tag_t tag_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,10 +125,12 @@ module forward_pass
       out_p80  <= '0;
       out_tag  <= '0;
     end else begin
-      out_agg  <= agg_next;
-      out_cost <= cost_q;
-      out_p80  <= p80_q;
-      out_tag  <= tag_q;
+      out_agg           <= agg_next;
+      out_cost          <= cost_q;
+      out_p80           <= p80_q;
+      out_tag.first_row <= tag_q.first_row;
+      out_tag.last_row  <= tag_q.last_row;
+      out_tag.row_flag  <= tag_q.row_flag;
     end
   end
 

@@ -53,6 +53,19 @@ module relabel_stage
     return {wrap_grade[1] ^ wrap_grade[0], wrap_grade[3:2]};
   endfunction
 
+  // Window indexes past the twenty labels never occur. The explicit select
+  // gives them zero, where an indexed read would give an undefined value.
+  function automatic label_t label_at(input logic [2*LABEL_WORD_BITS-1:0] labels, input logic [4:0] index);
+    label_t label;
+    label = '0;
+    for (int i = 0; i < 2 * WORD_LABELS; i++) begin
+      if (index == 5'(i)) begin
+        label = labels[LABEL_BITS*i +: LABEL_BITS];
+      end
+    end
+    return label;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Step and clock gate
   // --------------------------------------------------------------------------
@@ -250,7 +263,6 @@ module relabel_stage
   logic                    word_shift;
   logic                    word_pop;
   logic [4:0]              word_base;
-  logic [3*LABEL_BITS-1:0] lower_history;
 
   logic [2:0]              pair_count;
   logic [1:0]              word_count [STREAMS];
@@ -419,11 +431,12 @@ module relabel_stage
     assign word_shift    = (digit_count == 4'd9) | (col_count == '0);
     assign word_pop      = word_shift & (col_count != LAST_COL);
     assign word_base     = (digit_count == 4'd9) ? 5'd8 : 5'd9 + 5'(digit_count);
-    assign lower_history = '0;
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // In this kind of stage the queue counts serve only these checks, so
+    // synthesis removes them.
     /* verilator lint_off SYNCASYNCNET */
     no_early_compute : assert property (@(posedge step_clk) disable iff (!rst_n)
       compute_start |-> ~compute_active | (col_count == LAST_COL));
@@ -476,14 +489,14 @@ module relabel_stage
     logic [8:0] read_pair;
     logic       pair_written;
     logic [2:0] pair_outstanding;
-    logic [2:0] word_row;
+    logic [1:0] word_row;
     logic [5:0] word_index;
     logic [1:0] word_region;
     logic [1:0] word_outstanding;
 
     assign pair_written     = (read_row == written_row) ? (read_pair >= written_pair) : (read_row != written_row + 3'd1);
     assign pair_outstanding = pair_count + 3'(record_return[0]) + 3'(record_return[1]);
-    assign word_region      = word_row[1:0] - 2'd1;
+    assign word_region      = word_row - 2'd1;
     assign word_outstanding = word_count[0] + 2'(word_return[0][0]) + 2'(word_return[0][1]);
 
     assign record_read_issue    = ~step_odd & pair_written & (pair_outstanding < 3'(PAIR_DEPTH));
@@ -511,7 +524,7 @@ module relabel_stage
           read_pair <= (read_pair == '0) ? LAST_PAIR : read_pair - 9'd1;
         end
         if (word_read_issue[0]) begin
-          word_row   <= word_row + 3'(word_index == '0);
+          word_row   <= word_row + 2'(word_index == '0);
           word_index <= (word_index == '0) ? LAST_WORD : word_index - 6'd1;
         end
       end
@@ -522,15 +535,17 @@ module relabel_stage
     // ------------------------------------------------------------------------
     // Pixel (x, y) is computed as soon as (x-1, y+1) has arrived, or (x-1, y)
     // when row y ends its frame, from right to left.
-    logic [2:0] row_count;
-    logic [9:0] col_count;
-    logic [3:0] digit_count;
-    logic [2:0] distance;
-    logic       row_last;
-    logic       col_reached;
-    logic       ready;
-    logic       available;
-    logic       newest_below;
+    logic [2:0]              row_count;
+    logic [9:0]              col_count;
+    logic [3:0]              digit_count;
+    logic [2:0]              distance;
+    logic                    row_last;
+    logic                    col_reached;
+    logic                    ready;
+    logic                    available;
+    logic                    newest_below;
+    logic [3*LABEL_BITS-1:0] lower_history;
+    logic [3*LABEL_BITS-1:0] window_history;
 
     assign distance    = arrival_row - row_count;
     assign row_last    = ring_last[row_count[1:0]] | ring_learned[row_count[1:0]];
@@ -565,6 +580,15 @@ module relabel_stage
     assign word_pop      = word_shift & (col_count != '0);
     assign word_base     = (digit_count == 4'd0) ? 5'd9 : 5'(digit_count) - 5'd1;
     assign lower_history = ((col_count == '0) & newest_below) ? {history[5:0], 3'b000} : history;
+
+    // Window stage copy of the lower row's labels
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_history <= '0;
+      end else begin
+        window_history <= lower_history;
+      end
+    end
 
     // ------------------------------------------------------------------------
     // Checks
@@ -703,26 +727,41 @@ module relabel_stage
   // --------------------------------------------------------------------------
   // Record pair queue and window
   // --------------------------------------------------------------------------
-  // The window holds the two pairs around the column computed next, the lower
-  // columns in entry 0. It takes a zero pair at a row's last column so that
-  // every column finds its neighbours at the same place.
-  pair_t      pair_queue [PAIR_DEPTH];
+  // The window holds the two pairs around the column computed next. It takes
+  // a zero pair at a row's last column so that every column finds its
+  // neighbours at the same place. Of the older pair it keeps the record next
+  // to the newest pair and only the wrap and grade of the other record,
+  // since the centre is never the outer record of the older pair.
+  pair_t                      pair_queue [PAIR_DEPTH];
   logic [PAIR_INDEX_BITS-1:0] pair_head;
   logic [PAIR_INDEX_BITS-1:0] pair_tail;
-  logic       pair_push;
-  pair_t      pair_incoming;
-  pair_t      pair_window [2];
+  logic                       pair_push;
+  pair_t                      pair_incoming;
+  pair_t                      pair_newest;
+  record_t                    pair_near;
+  logic [3:0]                 pair_far;
 
-  assign pair_push     = record_return[1];
-  assign pair_incoming = pair_pop ? pair_queue[pair_head] : '0;
+  assign pair_push = record_return[1];
+
+  // Head values past the last entry never occur. The explicit select gives
+  // them zero, where an indexed read would give an undefined value.
+  always_comb begin
+    pair_incoming = '0;
+    for (int i = 0; i < PAIR_DEPTH; i++) begin
+      if (pair_pop && (pair_head == PAIR_INDEX_BITS'(i))) begin
+        pair_incoming = pair_queue[i];
+      end
+    end
+  end
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_head      <= '0;
-      pair_tail      <= '0;
-      pair_count     <= '0;
-      pair_window[0] <= '0;
-      pair_window[1] <= '0;
+      pair_head   <= '0;
+      pair_tail   <= '0;
+      pair_count  <= '0;
+      pair_newest <= '0;
+      pair_near   <= '0;
+      pair_far    <= '0;
       for (int i = 0; i < PAIR_DEPTH; i++) begin
         pair_queue[i] <= '0;
       end
@@ -736,12 +775,13 @@ module relabel_stage
       end
       pair_count <= pair_count + 3'(pair_push) - 3'(decide & pair_pop);
       if (decide & pair_shift) begin
+        pair_newest <= pair_incoming;
         if (LAST) begin
-          pair_window[0] <= pair_window[1];
-          pair_window[1] <= pair_incoming;
+          pair_near <= pair_newest[2*RECORD_BITS-1:RECORD_BITS];
+          pair_far  <= pair_newest[3:0];
         end else begin
-          pair_window[1] <= pair_window[0];
-          pair_window[0] <= pair_incoming;
+          pair_near <= pair_newest[RECORD_BITS-1:0];
+          pair_far  <= pair_newest[RECORD_BITS+3:RECORD_BITS];
         end
       end
     end
@@ -808,7 +848,6 @@ module relabel_stage
   logic                    window_last;
   logic                    window_flag;
   logic [3:0]              window_threshold;
-  logic [3*LABEL_BITS-1:0] window_history;
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -824,7 +863,6 @@ module relabel_stage
       window_last      <= 1'b0;
       window_flag      <= 1'b0;
       window_threshold <= 4'd1;
-      window_history   <= '0;
     end else begin
       window_valid     <= decide;
       window_col       <= compute_col;
@@ -838,34 +876,38 @@ module relabel_stage
       window_last      <= ring_last[compute_row];
       window_flag      <= ring_flag[compute_row];
       window_threshold <= ring_threshold[compute_row];
-      window_history   <= lower_history;
     end
   end
 
   // --------------------------------------------------------------------------
   // Neighbours
   // --------------------------------------------------------------------------
-  record_t  window_records [4];
-  label_t   window_labels [STREAMS][2*WORD_LABELS];
-  record_t  center;
-  label_t   same_left;
-  label_t   same_right;
-  label_t   upper [3];
-  label_t   lower [3];
-  logic [23:0] neighbour_labels;
-  logic [7:0]  neighbour_valid;
+  record_t                      window_records [4];
+  logic [2*LABEL_WORD_BITS-1:0] window_labels [STREAMS];
+  record_t                      center;
+  label_t                       same_left;
+  label_t                       same_right;
+  label_t                       upper [3];
+  label_t                       lower [3];
+  logic [23:0]                  neighbour_labels;
+  logic [7:0]                   neighbour_valid;
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      window_records[2*i]   = pair_window[i][RECORD_BITS-1:0];
-      window_records[2*i+1] = pair_window[i][2*RECORD_BITS-1:RECORD_BITS];
-    end
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int i = 0; i < WORD_LABELS; i++) begin
-        window_labels[s][i]             = word_window[s][0][LABEL_BITS*i +: LABEL_BITS];
-        window_labels[s][WORD_LABELS+i] = word_window[s][1][LABEL_BITS*i +: LABEL_BITS];
-      end
-    end
+  // Columns rise from record 0 to record 3
+  if (LAST) begin : g_records_rising
+    assign window_records[0] = {(RECORD_BITS - 4)'(0), pair_far};
+    assign window_records[1] = pair_near;
+    assign window_records[2] = pair_newest[RECORD_BITS-1:0];
+    assign window_records[3] = pair_newest[2*RECORD_BITS-1:RECORD_BITS];
+  end else begin : g_records_falling
+    assign window_records[0] = pair_newest[RECORD_BITS-1:0];
+    assign window_records[1] = pair_newest[2*RECORD_BITS-1:RECORD_BITS];
+    assign window_records[2] = pair_near;
+    assign window_records[3] = {(RECORD_BITS - 4)'(0), pair_far};
+  end
+
+  // Label i of a stream's window lies in bits [3i+2:3i]
+  for (genvar s = 0; s < STREAMS; s++) begin : g_window_labels
+    assign window_labels[s] = {word_window[s][1], word_window[s][0]};
   end
 
   assign center     = window_records[2'(window_pair_base) + 2'd1];
@@ -874,12 +916,19 @@ module relabel_stage
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      upper[k] = window_labels[0][window_word_base + 5'(k)];
-      if (LAST) begin
-        lower[k] = window_labels[STREAMS-1][window_word_base + 5'(k)];
-      end else begin
-        lower[k] = window_history[LABEL_BITS*k +: LABEL_BITS];
+      upper[k] = label_at(window_labels[0], window_word_base + 5'(k));
+    end
+  end
+
+  if (LAST) begin : g_lower_window
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        lower[k] = label_at(window_labels[STREAMS-1], window_word_base + 5'(k));
       end
+    end
+  end else begin : g_lower_history
+    for (genvar k = 0; k < 3; k++) begin : g_label
+      assign lower[k] = g_next.window_history[LABEL_BITS*k +: LABEL_BITS];
     end
   end
 

@@ -14,9 +14,7 @@ module row_buffer
   input  cost_vec_t             write_cost,
   input  agg_vec_t              write_agg,
   input  logic [PHASE_BITS-1:0] write_p80,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  fe_tag_t               write_tag,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  row_tag_t              write_tag,
   output logic                  row_written,
   output logic                  row_written_last,
 
@@ -128,7 +126,7 @@ module row_buffer
 
   assign write_row_end  = write_direction ? (write_slot == '0) : (write_slot == LAST_SLOT);
   assign fresh_word     = {write_agg, write_cost, write_p80};
-  assign fresh_tag      = {write_tag.first_row, write_tag.last_row, write_tag.row_flag};
+  assign fresh_tag      = write_tag;
   assign fresh_conflict = read & (read_slot[0] == write_slot[0]);
   assign fresh_direct   = write_fresh & ~fresh_conflict;
 

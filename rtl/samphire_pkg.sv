@@ -50,6 +50,11 @@ package samphire_pkg;
   localparam logic [7:0] ADDR_VOTE_MIN     = 8'h05;
   localparam logic [7:0] ADDR_FRAME_HEIGHT = 8'h06;
 
+  // Data bits kept from a beat, as wide as the widest field
+  localparam int CONFIG_DATA_BITS = 12;
+
+  typedef logic [CONFIG_DATA_BITS-1:0] config_data_t;
+
   typedef struct packed {
     logic [6:0]  penalty_h;
     logic [6:0]  penalty_v;
@@ -96,6 +101,13 @@ package samphire_pkg;
     logic last_row;
     logic row_flag;
   } fe_tag_t;
+
+  // Row tags of a forward vector, as the row buffer stores them
+  typedef struct packed {
+    logic first_row;
+    logic last_row;
+    logic row_flag;
+  } row_tag_t;
 
   // --------------------------------------------------------------------------
   // Back-end read tag, one per back-end step ahead of the decision

@@ -115,7 +115,7 @@ module samphire_pue
   logic [BEAT_BITS-1:0] beat_data;
   logic                 cfg_write;
   logic [7:0]           cfg_addr;
-  logic [31:0]          cfg_data;
+  config_data_t         cfg_data;
   logic                 frame_load;
   config_t              frame_config;
 
@@ -238,7 +238,7 @@ module samphire_pue
   cost_vec_t             forward_cost;
   agg_vec_t              forward_agg;
   logic [PHASE_BITS-1:0] forward_p80;
-  fe_tag_t               forward_tag;
+  row_tag_t              forward_tag;
 
   cost_unit #(
     .TAG_BITS (FE_TAG_BITS)

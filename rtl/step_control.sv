@@ -19,7 +19,7 @@ module step_control
   // Configuration
   output logic                  cfg_write,
   output logic [7:0]            cfg_addr,
-  output logic [31:0]           cfg_data,
+  output config_data_t          cfg_data,
   output logic                  frame_load,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t               frame_config,
@@ -274,9 +274,12 @@ module step_control
   logic drain;
   logic row_begin;
 
+  // The flush goes on while the front end writes the next row. If it
+  // stopped there, the rows of a frame that ended before a short gap would
+  // wait a whole row period for that row and miss the latency bound.
+  assign flush         = (last_pending != '0);
   assign row_active    = (be_left != '0);
   assign can_step      = ~test_hold & egress_room;
-  assign flush         = (last_pending != '0) & ~row_open;
   assign row_begin     = can_step & ~row_active & ready & ~bubble_odd;
   assign be_read_early = can_step & (row_active | (ready & ~bubble_odd));
   assign drain         = (drain_left != '0);
@@ -329,7 +332,7 @@ module step_control
       height_load <= frame_load;
       if (take_config) begin
         cfg_addr <= beat[39:32];
-        cfg_data <= beat[31:0];
+        cfg_data <= beat[CONFIG_DATA_BITS-1:0];
       end
       // The frame set changes one cycle after frame_load
       if (height_load) begin

@@ -93,8 +93,11 @@ module topdown_pass
   // --------------------------------------------------------------------------
   // Banks and read capture
   // --------------------------------------------------------------------------
+  // The four word bits above the vector are not captured
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WORD_BITS-1:0] read_word  [2];
-  logic [WORD_BITS-1:0] capture    [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+  agg_vec_t             capture    [2];
   logic [WORD_BITS-1:0] write_word;
 
   assign write_word = {(WORD_BITS - AGG_VEC_BITS)'(0), agg};
@@ -144,8 +147,8 @@ module topdown_pass
       capture[0] <= '0;
       capture[1] <= '0;
     end else begin
-      capture[0] <= read_word[0];
-      capture[1] <= read_word[1];
+      capture[0] <= read_word[0][AGG_VEC_BITS-1:0];
+      capture[1] <= read_word[1][AGG_VEC_BITS-1:0];
     end
   end
 
@@ -165,7 +168,7 @@ module topdown_pass
   agg_vec_t            previous_word;
 
   assign frame_begin   = read_tag.valid & read_tag.first_row & (read_tag.col == LAST_COLUMN);
-  assign previous_word = read_tag.col[0] ? capture[1][AGG_VEC_BITS-1:0] : capture[0][AGG_VEC_BITS-1:0];
+  assign previous_word = read_tag.col[0] ? capture[1] : capture[0];
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
