@@ -15,7 +15,7 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 
-.PHONY: help ci lint-floorplan early bench-signoff signoff-function
+.PHONY: help ci early signoff signoff-function signoff-scripts
 
 help:
 	@echo "make sim            every testbench run on the RTL"
@@ -23,6 +23,8 @@ help:
 	@echo "make place          floorplan, scan and placement"
 	@echo "make lockstep       restructured loop against the first-written one"
 	@echo "make xcheck         four-state check of the control outputs after reset"
+	@echo "make final          clock tree, routing and GDS"
+	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -33,6 +35,18 @@ signoff-function:
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def --out build/signoff-early
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# The project's own checks run first; the sign-off command then judges the
+# routed layout. Its verdict is the last line.
+signoff-scripts: final
+	$(MAKE) sim lockstep lockstep-bad xcheck xcheck-bad
+	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
+
+signoff: signoff-scripts
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue
 
 # ----------------------------------------------------------------------------
 # Continuous integration
