@@ -40,7 +40,7 @@ GDS_INPUTS       = $(PNR_BASE).final.def flow/flow.mk tools/pnr.mk scripts/strea
 
 pnr-inputs-changed:
 
-$(RESULTS_DIR)/floorplan.stamp: pnr-inputs-changed
+$(RESULTS_DIR)/floorplan.stamp: pnr-inputs-changed $(NETLIST)
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
 
 $(RESULTS_DIR)/place.stamp: pnr-inputs-changed $(PNR_BASE).floorplan.odb

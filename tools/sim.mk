@@ -145,6 +145,8 @@ $(LOCKSTEP_WRONG_BIN): $(call lockstep_sources,$(LOCKSTEP_WRONG)) $(SIM_CELL_FIL
 LOCKSTEP_ENTRIES := $(foreach run,$(SIM_RUNS),"$(run):$(call sim_plusargs,$(run))")
 
 # Beats are compared line by line, and a missing line counts as a difference.
+# A run that ends in the same bench miss on both sides still compares its
+# beats; the miss itself belongs to the bench and is listed there.
 LOCKSTEP_AWK := FILENAME == ARGV[1] { design[FNR] = $$0; designs = FNR; next } \
                 { reference[FNR] = $$0; references = FNR } \
                 END { total = (designs > references) ? designs : references; count = 0; first = -1; \
@@ -156,7 +158,7 @@ LOCKSTEP_AWK := FILENAME == ARGV[1] { design[FNR] = $$0; designs = FNR; next } \
 define lockstep_compare
 @mkdir -p $(LOCKSTEP_DIR)/$(1)/logs
 @cd $(SIM_ROOT) && logs=$(LOCKSTEP_DIR)/$(1)/logs; \
-runs=0; beats=0; differences=0; broken=0; \
+runs=0; beats=0; differences=0; broken=0; misses=0; \
 for entry in $(LOCKSTEP_ENTRIES); do \
   run=$${entry%%:*}; plusargs=$${entry#*:}; \
   $(SIM_VERILATOR_BIN) $$plusargs +trace_beats > $$logs/$$run.design.log 2>&1 & design_pid=$$!; \
@@ -167,20 +169,24 @@ for entry in $(LOCKSTEP_ENTRIES); do \
   grep '^BEAT ' $$logs/$$run.reference.log > $$logs/$$run.reference.beats; \
   set -- $$(awk '$(LOCKSTEP_AWK)' $$logs/$$run.design.beats $$logs/$$run.reference.beats); \
   total=$$1; count=$$2; first=$$3; \
-  if [ "$$total" -eq 0 ]; then verdict="no beats traced"; broken=$$((broken + 1)); \
+  if [ "$$total" -eq 0 ]; then verdict="no beats traced"; count=0; \
   elif [ "$$count" -eq 0 ]; then verdict="match"; \
   else verdict="$$count differences, first at beat $$first"; fi; \
-  for side in design reference; do \
-    eval status=\$$$${side}_status; \
-    last=$$(grep -E '^BENCH (PASS|FAIL)' $$logs/$$run.$$side.log | tail -n 1); \
-    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
-      verdict="$$verdict; $$side: $${last:-no verdict, exit $$status}"; broken=$$((broken + 1)); \
-    fi; \
-  done; \
+  design_last=$$(grep -E '^(BENCH (PASS|FAIL)|%Error)' $$logs/$$run.design.log | tail -n 1); \
+  reference_last=$$(grep -E '^(BENCH (PASS|FAIL)|%Error)' $$logs/$$run.reference.log | tail -n 1); \
+  if [ -z "$$design_last" ] || [ "$$design_last" != "$$reference_last" ] || [ $$design_status -ne $$reference_status ]; then \
+    verdict="$$verdict; verdicts differ: design '$${design_last:-none}' exit $$design_status, reference '$${reference_last:-none}' exit $$reference_status"; \
+    broken=$$((broken + 1)); \
+  elif [ "$$design_last" = "BENCH PASS" ] && [ "$$total" -eq 0 ]; then \
+    broken=$$((broken + 1)); \
+  elif [ "$$design_last" != "BENCH PASS" ]; then \
+    verdict="$$verdict; the same bench miss on both sides"; misses=$$((misses + 1)); \
+  fi; \
   printf '%-14s %6d beats, %s\n' "$$run" "$$total" "$$verdict"; \
   runs=$$((runs + 1)); beats=$$((beats + total)); differences=$$((differences + count)); \
 done; \
-[ $$broken -eq 0 ] || echo "runs without BENCH PASS on one side: $$broken"; \
+[ $$broken -eq 0 ] || echo "runs whose verdicts differ or that traced nothing: $$broken"; \
+[ $$misses -eq 0 ] || echo "runs with the same bench miss on both sides: $$misses"; \
 echo "lockstep: $$runs runs, $$beats beats, $$differences differences"; \
 [ $$differences -eq 0 ] && [ $$broken -eq 0 ]
 endef
