@@ -36,3 +36,21 @@ timer unless the stage is sign-off.
      - not routed
      - not routed
      - 52.4% utilization
+   * - 03 first full pass
+     - 28a9650 (RTL da6bb02)
+     - GDS and full sign-off
+     - +0.405 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 53.95% utilization
+   * - 04 restructured loop
+     - 84a3bb2
+     - detailed placement
+     - +0.149
+     - 0
+     - -0.212 (ideal clocks)
+     - not routed
+     - not routed
+     - 50.3% utilization

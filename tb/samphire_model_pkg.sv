@@ -410,8 +410,9 @@ package samphire_model_pkg;
     endfunction
 
     function void add_pixel(logic [39:0] data, logic last, real stamp);
-      // A row that waited behind the padding of an ended row may leave late by
-      // the padding time, so it carries the pad count for its latency bound.
+      // The first row taken after a padding may leave late by the padding
+      // time, so it carries the pad count for its latency bound. Paddings
+      // that meet before one row (a short row, then a pad row) add up.
       if (open_row == null) begin
         open_row = new(stamp);
         open_row.held_pads = pending_pads;
@@ -419,8 +420,10 @@ package samphire_model_pkg;
       end
       open_row.add(data);
       if (last) begin
-        if (open_row.taken < ROW_WIDTH)
+        if (open_row.taken < ROW_WIDTH) begin
+          pending_pads += ROW_WIDTH - open_row.taken;
           open_row.flag = 1'b1;
+        end
         complete_row();
       end else if (open_row.taken == ROW_WIDTH) begin
         open_row.flag = 1'b1;
@@ -435,13 +438,14 @@ package samphire_model_pkg;
       if (discarding)
         return;
       if (open_row != null) begin
-        pending_pads  = ROW_WIDTH - open_row.taken;
+        pending_pads += ROW_WIDTH - open_row.taken;
         open_row.flag = 1'b1;
         open_row.last = 1'b1;
         frame_rows.push_back(open_row);
         open_row = null;
       end else if (frame_rows.size() > 0 && !frame_rows[$].last) begin
         pad_row = new(-1.0);
+        pending_pads += ROW_WIDTH;
         pad_row.flag = 1'b1;
         pad_row.last = 1'b1;
         frame_rows.push_back(pad_row);
@@ -457,7 +461,7 @@ package samphire_model_pkg;
       if (user[0]) begin
         if (!discarding) begin
           if (open_row != null) begin
-            pending_pads  = ROW_WIDTH - open_row.taken;
+            pending_pads += ROW_WIDTH - open_row.taken;
             open_row.flag = 1'b1;
             open_row.last = 1'b1;
             frame_rows.push_back(open_row);
