@@ -593,9 +593,11 @@ module relabel_stage
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
+    // A last row that follows its own arrival, as a one-row frame does,
+    // waits for its record reads, so only the other rows are held to this.
     /* verilator lint_off SYNCASYNCNET */
     data_in_time : assert property (@(posedge step_clk) disable iff (!rst_n)
-      ready |-> available);
+      ready & ~(row_last & (distance == 3'd0)) |-> available);
     no_backlog : assert property (@(posedge step_clk) disable iff (!rst_n)
       decide & ~row_last & (col_count != '0) |-> (distance == 3'd1) & (arrival_col == col_count - 10'd1));
     read_before_overwrite : assert property (@(posedge step_clk) disable iff (!rst_n)

@@ -185,7 +185,7 @@ module step_control
           if (beat_pixel && beat_start) begin
             if (row_open) begin
               mode_next    = MODE_PAD;
-              pad_end_next = 1'b0;
+              pad_end_next = 1'b1;
             end else begin
               start_load = pixel_free;
             end
