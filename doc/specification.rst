@@ -464,42 +464,45 @@ RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34      150,102       2
 RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34      79,720        2 + 2R
 ================================ ==================== ============= ===========
 
-The macros take 0.619, 0.779 and 0.938 mm² at R = 1, 2 and 3. The floorplan
-script derives the outline from the synthesized cell area A_cell and the macro
-area A_macro. It grows the cell area by 20% for the clock tree, scan and
-repair:
+The macros take 0.619, 0.779 and 0.938 mm² at R = 1, 2 and 3. The first
+outline was derived from the synthesized cell area A_cell, grown by 20% for the
+clock tree, scan and repair, and run 02 was placed on it. The first full pass
+(run 03) then grew the cell area by 34% from synthesis to the routed design,
+mostly by scan flops and hold buffers, and run 05 routed the restructured RTL
+on an outline sized with that growth.
+
+The outline was fixed at RTL freeze from the routed area of run 05, as
+follows. The core is sized for 52% utilization, the die is 4.5 times as wide
+as it is high with margins of 10.08 um at the sides and 11.34 um at the top
+and bottom, and the core is snapped to whole rows (3.78 um) and sites
+(0.48 um).
 
 ::
 
-   A_core = (1.2 x A_cell + A_macro) / 0.52
+   A_core = (A_cell,routed + A_macro) / 0.52
 
-The die is 4.5 times as wide as it is high, with margins of 10.08 um at the
-sides and 11.34 um at the top and bottom, and the core is snapped to whole rows
-and sites. For the synthesized netlist at R = 3 the script gave the following
-outline, on which run 02 was placed.
+The derivation gave the following figures.
 
 ====================================== ==========================================
 Quantity                               Value
 ====================================== ==========================================
-A_cell, synthesized                    412,985 um²
+A_cell, routed (run 05)                574,122 um²
 A_macro                                937,964 um²
-A_core                                 2.757 mm²
-core                                   3,563.52 x 774.90 um, 205 rows
-die                                    3,583.68 x 797.58 um (4.49:1)
-utilization after placement (run 02)   52.4%
+A_core                                 2.908 mm²
+core                                   3,658.56 x 793.80 um, 210 rows of 7,622 sites
+die                                    3,678.72 x 816.48 um (4.51:1)
+utilization from run 05's area         52.1%
 ====================================== ==========================================
 
-At placement the cell area had already grown to 510,255 um² (run 02), 24%
-above the synthesized area, before the clock tree and the hold repair with its
-about 250 delay cells on SRAM inputs. The outline is therefore fixed at RTL
-freeze from the routed area of the first full pass, by the same method. That
-pass is pending.
+The routed utilization of each later pass is recorded in its run record.
+Against the estimate of the design review (0.55 mm² of cells after placement
+and repair), the routed cell area of run 05 is 0.574 mm² at R = 3, 4% above it.
 
 The macros form one pair per memory. Each pair is two macros stacked with their
 pin edges facing a shared inner channel of at least 60 um, the upper one R0 and
 the lower one MX. Both banks' bit i then lie at the same x, so bank selection
 and read capture sit in the channel. A pair is 2 x 191.34 + 60 = 443 um high,
-which leaves bands of about 166 um above and below it in a core 775 um high.
+which leaves bands of about 175 um above and below it in a core 794 um high.
 The pairs stand in data-flow order from west to east (row buffer, top-down,
 relabel 0 to R - 1), centred in height, and their macros are 2,451 um wide
 together at R = 3. Logic columns lie between them.

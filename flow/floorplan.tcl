@@ -45,32 +45,21 @@ foreach inst [$block getInsts] {
 set cell_area  [master_area $cells]
 set macro_area [master_area $macros]
 
-# The outline holds the synthesized cells grown by the clock tree, scan and
-# repair, plus the macros, at the target utilization. The die keeps the aspect
-# ratio, so the core is solved for with the margins taken off both sides.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set growth      $::env(CELL_AREA_GROWTH)
-set aspect      $::env(CORE_ASPECT_RATIO)
+# The outline is fixed since RTL freeze. The core is a whole number of rows
+# and sites, so it is given in both.
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
-set core_target [expr {($cell_area * (1.0 + $growth) + $macro_area) / $utilization}]
-
-set a $aspect
-set b [expr {-2.0 * $margin_y * $aspect - 2.0 * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows   [expr {round(($die_height - 2.0 * $margin_y) / $row_height)}]
+set core_rows   $::env(CORE_ROWS)
+set core_sites  $::env(CORE_SITES)
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin_x}]
 set die_height  [expr {$core_height + 2.0 * $margin_y}]
 
-puts [format "outline: cells %.0f um2 x %.2f + macros %.0f um2 = %.0f um2 at %.0f%% -> core %.0f um2" \
-  $cell_area [expr {1.0 + $growth}] $macro_area [expr {$cell_area * (1.0 + $growth) + $macro_area}] \
-  $::env(CORE_UTILIZATION) $core_target]
 puts [format "outline: die %.2f x %.2f um (%.2f:1), core %.2f x %.2f um, %d rows of %d sites" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_rows $core_sites]
+puts [format "outline: synthesized cells %.0f um2, macros %.0f um2, %.1f%% of the core before scan, tree and repair" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_width $die_height] \

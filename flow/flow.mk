@@ -29,15 +29,14 @@ export PLACE_SITE          = CoreSite
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The synthesized cell area grows by the clock tree, scan and repair before
-# the utilization is reached. The margins put the core's corner on the site
-# and row grid (21 sites, 3 rows) and on the Metal1 to Metal5 tracks.
-# The growth is that of the first full pass (run 03): 412,985 um2 of
-# synthesized cells became 551,881 um2 routed, mostly scan flops and hold
-# buffers.
+# The outline is fixed at RTL freeze from the routed area of run 05, at 52%
+# utilization and 4.5:1 (Samphire-PUE Specification, section 10). The
+# margins put the core's corner on the site and row grid (21 sites, 3 rows)
+# and on the Metal1 to Metal5 tracks.
 export CORE_UTILIZATION    = 52
 export CORE_ASPECT_RATIO   = 4.5
-export CELL_AREA_GROWTH    = 0.34
+export CORE_ROWS           = 210
+export CORE_SITES          = 7622
 export CORE_MARGIN_X       = 10.08
 export CORE_MARGIN_Y       = 11.34
 
