@@ -280,3 +280,77 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 .PHONY: sim-clean
 sim-clean:
 	rm -rf $(SIM_VERILATOR_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR)
+
+# ============================================================================
+# Scan shift through every chain (routed netlist, four-state)
+# ============================================================================
+# The routed netlist and the stitching report are copied into the scan build
+# folder first, because a rerun of the layout flow rewrites them. These
+# targets never start the layout flow: they stop when make final has not run.
+SCAN_SHIFT_DIR       := $(SIM_ROOT)/build/scan
+SCAN_SHIFT_TESTS     := $(SIM_ROOT)/tests/scan
+SCAN_SHIFT_INPUTS    := $(SIM_ROOT)/build/pnr/samphire_pue.final.v \
+                        $(SIM_ROOT)/build/pnr/samphire_pue.scan_chains.txt
+SCAN_SHIFT_NETLIST   := $(SCAN_SHIFT_DIR)/samphire_pue.final.v
+SCAN_SHIFT_REPORT    := $(SCAN_SHIFT_DIR)/samphire_pue.scan_chains.txt
+SCAN_SHIFT_CUT       := $(SCAN_SHIFT_DIR)/samphire_pue.cut.v
+SCAN_SHIFT_CHAINS    := 8
+SCAN_SHIFT_CUT_CHAIN := 5
+SCAN_SHIFT_SEED      ?= 1
+
+.PHONY: scan-shift-inputs scan-shift scan-shift-bad
+
+scan-shift-inputs:
+	@for file in $(SCAN_SHIFT_INPUTS); do \
+	  [ -f $$file ] || { echo "scan-shift: $$file is missing, run make final first"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@cp $(SCAN_SHIFT_INPUTS) $(SCAN_SHIFT_DIR)/
+	@python3 $(SCAN_SHIFT_TESTS)/chain_table.py --chains $(SCAN_SHIFT_REPORT) --count $(SCAN_SHIFT_CHAINS) \
+	  --out $(SCAN_SHIFT_DIR)/scan_chains.svh
+
+# One run of the shift bench. $(1) run name, $(2) netlist
+define scan_shift_run
+@printf '%s\n' $(SIM_SRAM_FILES) $(SIM_CELL_ARGS) $(2) $(SCAN_SHIFT_TESTS)/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/$(1).f
+@cd $(SIM_ROOT) && start=$$(date +%s.%N); \
+poppy sim -f $(SCAN_SHIFT_DIR)/$(1).f +incdir+$(SCAN_SHIFT_DIR) --top scan_shift_tb --seed $(SCAN_SHIFT_SEED) \
+  -nospecify --timescale 1ns/1ps --cache $(SCAN_SHIFT_DIR)/cache-$(1) \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(SCAN_SHIFT_DIR)/$(1).log 2>&1; \
+echo $$? > $(SCAN_SHIFT_DIR)/$(1).status; \
+printf '%s: exit %d after %.1f s\n' $(1) $$(cat $(SCAN_SHIFT_DIR)/$(1).status) $$(echo "$$(date +%s.%N) - $$start" | bc); \
+grep -E '^(chain [0-9]|ERROR|scan shift|SCAN)' $(SCAN_SHIFT_DIR)/$(1).log || tail -n 20 $(SCAN_SHIFT_DIR)/$(1).log
+endef
+
+# The structural trace is a helper and the simulation is the test. Both must
+# pass, the simulation on every chain of the stitching report.
+scan-shift: scan-shift-inputs
+	@cd $(SIM_ROOT) && python3 $(SCAN_SHIFT_TESTS)/trace_chains.py --netlist $(SCAN_SHIFT_NETLIST) \
+	  --chains $(SCAN_SHIFT_REPORT) --count $(SCAN_SHIFT_CHAINS) --out $(SCAN_SHIFT_DIR)/traced_chains.txt; \
+	echo $$? > $(SCAN_SHIFT_DIR)/trace.status
+	$(call scan_shift_run,routed,$(SCAN_SHIFT_NETLIST))
+	@log=$(SCAN_SHIFT_DIR)/routed.log; status=$$(cat $(SCAN_SHIFT_DIR)/routed.status); \
+	verdict=$$(grep -E '^SCAN (PASS|FAIL)' $$log | tail -n 1); \
+	passed=$$(grep -cE '^chain [0-9]+ .* PASS$$' $$log); \
+	failed=0; \
+	if [ $$(cat $(SCAN_SHIFT_DIR)/trace.status) -ne 0 ]; then \
+	  echo "scan-shift: FAIL, the traced chains do not match the stitching report"; failed=1; \
+	fi; \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "SCAN PASS" ] || [ $$passed -ne $(SCAN_SHIFT_CHAINS) ]; then \
+	  echo "scan-shift: FAIL, $$passed of $(SCAN_SHIFT_CHAINS) chains passed, $${verdict:-no verdict}, exit $$status"; failed=1; \
+	fi; \
+	[ $$failed -eq 0 ] && echo "scan-shift: every chain of the routed netlist shifts its pattern through"; \
+	exit $$failed
+
+# A copy of the routed netlist with one link cut: passes only when the
+# simulation ran to its verdict and failed on the cut chain.
+scan-shift-bad: scan-shift-inputs
+	@python3 $(SCAN_SHIFT_TESTS)/cut_chain_link.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_REPORT) \
+	  --count $(SCAN_SHIFT_CHAINS) --chain $(SCAN_SHIFT_CUT_CHAIN) --out $(SCAN_SHIFT_CUT)
+	$(call scan_shift_run,cut,$(SCAN_SHIFT_CUT))
+	@log=$(SCAN_SHIFT_DIR)/cut.log; status=$$(cat $(SCAN_SHIFT_DIR)/cut.status); \
+	verdict=$$(grep -E '^SCAN (PASS|FAIL)' $$log | tail -n 1); \
+	if [ $$status -ne 0 ] && [ "$${verdict%%:*}" = "SCAN FAIL" ] && grep -qE '^chain $(SCAN_SHIFT_CUT_CHAIN) .* FAIL$$' $$log; then \
+	  echo "scan-shift-bad: the cut link of chain $(SCAN_SHIFT_CUT_CHAIN) was caught, as it must be"; \
+	else \
+	  echo "scan-shift-bad: FAIL, the cut link of chain $(SCAN_SHIFT_CUT_CHAIN) was not caught ($${verdict:-no verdict}, exit $$status)"; exit 1; \
+	fi
