@@ -17,7 +17,7 @@ PNR_BASE = $(RESULTS_DIR)/$(DESIGN_NAME)
 STAMP    = sh scripts/content_stamp.sh
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-inputs-changed \
-        cts global-route route gds final clock-report utilization power-sources
+        cts global-route route gds final clock-report loop-report utilization power-sources
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -142,6 +142,15 @@ $(RESULTS_DIR)/reports/clock_report.rpt: $(PNR_BASE).final.def scripts/clock_rep
 	done
 	cat $@
 
+# Loop slack at the slow corner, on the parasitics of the clock report.
+loop-report: $(RESULTS_DIR)/reports/loop_report.rpt
+
+$(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/clock_report.rpt scripts/loop_report.tcl
+	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(PNR_BASE).final.def \
+	REPORT_SPEF=$(RESULTS_DIR)/reports/clock_report.slow.spef REPORT_OUT=$@ \
+	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/loop_report.log scripts/loop_report.tcl > /dev/null
+	cat $@
+
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
 
 $(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl
@@ -164,7 +173,7 @@ power-sources: $(PNR_BASE).final.def scripts/power_sources.py
 # ----------------------------------------------------------------------------
 # Everything from the netlist to GDS
 # ----------------------------------------------------------------------------
-final: route gds clock-report utilization
+final: route gds clock-report loop-report utilization
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
