@@ -201,115 +201,135 @@ sources.VDD = [
     ["TopMetal1", 3475.08, 450.00], ["TopMetal1", 3475.08, 550.00], ["TopMetal1", 3475.08, 650.00], ["TopMetal1", 3475.08, 750.00],
     ["TopMetal1", 3535.08, 50.00], ["TopMetal1", 3535.08, 150.00], ["TopMetal1", 3535.08, 250.00], ["TopMetal1", 3535.08, 350.00],
     ["TopMetal1", 3535.08, 450.00], ["TopMetal1", 3535.08, 550.00], ["TopMetal1", 3535.08, 650.00], ["TopMetal1", 3535.08, 750.00],
+    ["TopMetal1", 3595.08, 50.00], ["TopMetal1", 3595.08, 150.00], ["TopMetal1", 3595.08, 250.00], ["TopMetal1", 3595.08, 350.00],
+    ["TopMetal1", 3595.08, 450.00], ["TopMetal1", 3595.08, 550.00], ["TopMetal1", 3595.08, 650.00], ["TopMetal1", 3595.08, 750.00],
+    ["TopMetal1", 3655.08, 50.00], ["TopMetal1", 3655.08, 150.00], ["TopMetal1", 3655.08, 250.00], ["TopMetal1", 3655.08, 350.00],
+    ["TopMetal1", 3655.08, 450.00], ["TopMetal1", 3655.08, 550.00], ["TopMetal1", 3655.08, 650.00], ["TopMetal1", 3655.08, 750.00],
 ]
 sources.VSS = [
     ["TopMetal1", 25.08, 100.00], ["TopMetal1", 25.08, 200.00], ["TopMetal1", 25.08, 300.00], ["TopMetal1", 25.08, 400.00],
-    ["TopMetal1", 25.08, 500.00], ["TopMetal1", 25.08, 600.00], ["TopMetal1", 25.08, 700.00], ["TopMetal1", 85.08, 100.00],
-    ["TopMetal1", 85.08, 200.00], ["TopMetal1", 85.08, 300.00], ["TopMetal1", 85.08, 400.00], ["TopMetal1", 85.08, 500.00],
-    ["TopMetal1", 85.08, 600.00], ["TopMetal1", 85.08, 700.00], ["TopMetal1", 145.08, 100.00], ["TopMetal1", 145.08, 200.00],
-    ["TopMetal1", 145.08, 300.00], ["TopMetal1", 145.08, 400.00], ["TopMetal1", 145.08, 500.00], ["TopMetal1", 145.08, 600.00],
-    ["TopMetal1", 145.08, 700.00], ["TopMetal1", 205.08, 100.00], ["TopMetal1", 205.08, 200.00], ["TopMetal1", 205.08, 300.00],
-    ["TopMetal1", 205.08, 400.00], ["TopMetal1", 205.08, 500.00], ["TopMetal1", 205.08, 600.00], ["TopMetal1", 205.08, 700.00],
+    ["TopMetal1", 25.08, 500.00], ["TopMetal1", 25.08, 600.00], ["TopMetal1", 25.08, 700.00], ["TopMetal1", 25.08, 800.00],
+    ["TopMetal1", 85.08, 100.00], ["TopMetal1", 85.08, 200.00], ["TopMetal1", 85.08, 300.00], ["TopMetal1", 85.08, 400.00],
+    ["TopMetal1", 85.08, 500.00], ["TopMetal1", 85.08, 600.00], ["TopMetal1", 85.08, 700.00], ["TopMetal1", 85.08, 800.00],
+    ["TopMetal1", 145.08, 100.00], ["TopMetal1", 145.08, 200.00], ["TopMetal1", 145.08, 300.00], ["TopMetal1", 145.08, 400.00],
+    ["TopMetal1", 145.08, 500.00], ["TopMetal1", 145.08, 600.00], ["TopMetal1", 145.08, 700.00], ["TopMetal1", 145.08, 800.00],
+    ["TopMetal1", 205.08, 100.00], ["TopMetal1", 205.08, 200.00], ["TopMetal1", 205.08, 300.00], ["TopMetal1", 205.08, 400.00],
+    ["TopMetal1", 205.08, 500.00], ["TopMetal1", 205.08, 600.00], ["TopMetal1", 205.08, 700.00], ["TopMetal1", 205.08, 800.00],
     ["TopMetal1", 265.08, 100.00], ["TopMetal1", 265.08, 200.00], ["TopMetal1", 265.08, 300.00], ["TopMetal1", 265.08, 400.00],
-    ["TopMetal1", 265.08, 500.00], ["TopMetal1", 265.08, 600.00], ["TopMetal1", 265.08, 700.00], ["TopMetal1", 325.08, 100.00],
-    ["TopMetal1", 325.08, 200.00], ["TopMetal1", 325.08, 300.00], ["TopMetal1", 325.08, 400.00], ["TopMetal1", 325.08, 500.00],
-    ["TopMetal1", 325.08, 600.00], ["TopMetal1", 325.08, 700.00], ["TopMetal1", 385.08, 100.00], ["TopMetal1", 385.08, 200.00],
-    ["TopMetal1", 385.08, 300.00], ["TopMetal1", 385.08, 400.00], ["TopMetal1", 385.08, 500.00], ["TopMetal1", 385.08, 600.00],
-    ["TopMetal1", 385.08, 700.00], ["TopMetal1", 445.08, 100.00], ["TopMetal1", 445.08, 200.00], ["TopMetal1", 445.08, 300.00],
-    ["TopMetal1", 445.08, 400.00], ["TopMetal1", 445.08, 500.00], ["TopMetal1", 445.08, 600.00], ["TopMetal1", 445.08, 700.00],
+    ["TopMetal1", 265.08, 500.00], ["TopMetal1", 265.08, 600.00], ["TopMetal1", 265.08, 700.00], ["TopMetal1", 265.08, 800.00],
+    ["TopMetal1", 325.08, 100.00], ["TopMetal1", 325.08, 200.00], ["TopMetal1", 325.08, 300.00], ["TopMetal1", 325.08, 400.00],
+    ["TopMetal1", 325.08, 500.00], ["TopMetal1", 325.08, 600.00], ["TopMetal1", 325.08, 700.00], ["TopMetal1", 325.08, 800.00],
+    ["TopMetal1", 385.08, 100.00], ["TopMetal1", 385.08, 200.00], ["TopMetal1", 385.08, 300.00], ["TopMetal1", 385.08, 400.00],
+    ["TopMetal1", 385.08, 500.00], ["TopMetal1", 385.08, 600.00], ["TopMetal1", 385.08, 700.00], ["TopMetal1", 385.08, 800.00],
+    ["TopMetal1", 445.08, 100.00], ["TopMetal1", 445.08, 200.00], ["TopMetal1", 445.08, 300.00], ["TopMetal1", 445.08, 400.00],
+    ["TopMetal1", 445.08, 500.00], ["TopMetal1", 445.08, 600.00], ["TopMetal1", 445.08, 700.00], ["TopMetal1", 445.08, 800.00],
     ["TopMetal1", 505.08, 100.00], ["TopMetal1", 505.08, 200.00], ["TopMetal1", 505.08, 300.00], ["TopMetal1", 505.08, 400.00],
-    ["TopMetal1", 505.08, 500.00], ["TopMetal1", 505.08, 600.00], ["TopMetal1", 505.08, 700.00], ["TopMetal1", 565.08, 100.00],
-    ["TopMetal1", 565.08, 200.00], ["TopMetal1", 565.08, 300.00], ["TopMetal1", 565.08, 400.00], ["TopMetal1", 565.08, 500.00],
-    ["TopMetal1", 565.08, 600.00], ["TopMetal1", 565.08, 700.00], ["TopMetal1", 625.08, 100.00], ["TopMetal1", 625.08, 200.00],
-    ["TopMetal1", 625.08, 300.00], ["TopMetal1", 625.08, 400.00], ["TopMetal1", 625.08, 500.00], ["TopMetal1", 625.08, 600.00],
-    ["TopMetal1", 625.08, 700.00], ["TopMetal1", 685.08, 100.00], ["TopMetal1", 685.08, 200.00], ["TopMetal1", 685.08, 300.00],
-    ["TopMetal1", 685.08, 400.00], ["TopMetal1", 685.08, 500.00], ["TopMetal1", 685.08, 600.00], ["TopMetal1", 685.08, 700.00],
+    ["TopMetal1", 505.08, 500.00], ["TopMetal1", 505.08, 600.00], ["TopMetal1", 505.08, 700.00], ["TopMetal1", 505.08, 800.00],
+    ["TopMetal1", 565.08, 100.00], ["TopMetal1", 565.08, 200.00], ["TopMetal1", 565.08, 300.00], ["TopMetal1", 565.08, 400.00],
+    ["TopMetal1", 565.08, 500.00], ["TopMetal1", 565.08, 600.00], ["TopMetal1", 565.08, 700.00], ["TopMetal1", 565.08, 800.00],
+    ["TopMetal1", 625.08, 100.00], ["TopMetal1", 625.08, 200.00], ["TopMetal1", 625.08, 300.00], ["TopMetal1", 625.08, 400.00],
+    ["TopMetal1", 625.08, 500.00], ["TopMetal1", 625.08, 600.00], ["TopMetal1", 625.08, 700.00], ["TopMetal1", 625.08, 800.00],
+    ["TopMetal1", 685.08, 100.00], ["TopMetal1", 685.08, 200.00], ["TopMetal1", 685.08, 300.00], ["TopMetal1", 685.08, 400.00],
+    ["TopMetal1", 685.08, 500.00], ["TopMetal1", 685.08, 600.00], ["TopMetal1", 685.08, 700.00], ["TopMetal1", 685.08, 800.00],
     ["TopMetal1", 745.08, 100.00], ["TopMetal1", 745.08, 200.00], ["TopMetal1", 745.08, 300.00], ["TopMetal1", 745.08, 400.00],
-    ["TopMetal1", 745.08, 500.00], ["TopMetal1", 745.08, 600.00], ["TopMetal1", 745.08, 700.00], ["TopMetal1", 805.08, 100.00],
-    ["TopMetal1", 805.08, 200.00], ["TopMetal1", 805.08, 300.00], ["TopMetal1", 805.08, 400.00], ["TopMetal1", 805.08, 500.00],
-    ["TopMetal1", 805.08, 600.00], ["TopMetal1", 805.08, 700.00], ["TopMetal1", 865.08, 100.00], ["TopMetal1", 865.08, 200.00],
-    ["TopMetal1", 865.08, 300.00], ["TopMetal1", 865.08, 400.00], ["TopMetal1", 865.08, 500.00], ["TopMetal1", 865.08, 600.00],
-    ["TopMetal1", 865.08, 700.00], ["TopMetal1", 925.08, 100.00], ["TopMetal1", 925.08, 200.00], ["TopMetal1", 925.08, 300.00],
-    ["TopMetal1", 925.08, 400.00], ["TopMetal1", 925.08, 500.00], ["TopMetal1", 925.08, 600.00], ["TopMetal1", 925.08, 700.00],
+    ["TopMetal1", 745.08, 500.00], ["TopMetal1", 745.08, 600.00], ["TopMetal1", 745.08, 700.00], ["TopMetal1", 745.08, 800.00],
+    ["TopMetal1", 805.08, 100.00], ["TopMetal1", 805.08, 200.00], ["TopMetal1", 805.08, 300.00], ["TopMetal1", 805.08, 400.00],
+    ["TopMetal1", 805.08, 500.00], ["TopMetal1", 805.08, 600.00], ["TopMetal1", 805.08, 700.00], ["TopMetal1", 805.08, 800.00],
+    ["TopMetal1", 865.08, 100.00], ["TopMetal1", 865.08, 200.00], ["TopMetal1", 865.08, 300.00], ["TopMetal1", 865.08, 400.00],
+    ["TopMetal1", 865.08, 500.00], ["TopMetal1", 865.08, 600.00], ["TopMetal1", 865.08, 700.00], ["TopMetal1", 865.08, 800.00],
+    ["TopMetal1", 925.08, 100.00], ["TopMetal1", 925.08, 200.00], ["TopMetal1", 925.08, 300.00], ["TopMetal1", 925.08, 400.00],
+    ["TopMetal1", 925.08, 500.00], ["TopMetal1", 925.08, 600.00], ["TopMetal1", 925.08, 700.00], ["TopMetal1", 925.08, 800.00],
     ["TopMetal1", 985.08, 100.00], ["TopMetal1", 985.08, 200.00], ["TopMetal1", 985.08, 300.00], ["TopMetal1", 985.08, 400.00],
-    ["TopMetal1", 985.08, 500.00], ["TopMetal1", 985.08, 600.00], ["TopMetal1", 985.08, 700.00], ["TopMetal1", 1045.08, 100.00],
-    ["TopMetal1", 1045.08, 200.00], ["TopMetal1", 1045.08, 300.00], ["TopMetal1", 1045.08, 400.00], ["TopMetal1", 1045.08, 500.00],
-    ["TopMetal1", 1045.08, 600.00], ["TopMetal1", 1045.08, 700.00], ["TopMetal1", 1105.08, 100.00], ["TopMetal1", 1105.08, 200.00],
-    ["TopMetal1", 1105.08, 300.00], ["TopMetal1", 1105.08, 400.00], ["TopMetal1", 1105.08, 500.00], ["TopMetal1", 1105.08, 600.00],
-    ["TopMetal1", 1105.08, 700.00], ["TopMetal1", 1165.08, 100.00], ["TopMetal1", 1165.08, 200.00], ["TopMetal1", 1165.08, 300.00],
-    ["TopMetal1", 1165.08, 400.00], ["TopMetal1", 1165.08, 500.00], ["TopMetal1", 1165.08, 600.00], ["TopMetal1", 1165.08, 700.00],
+    ["TopMetal1", 985.08, 500.00], ["TopMetal1", 985.08, 600.00], ["TopMetal1", 985.08, 700.00], ["TopMetal1", 985.08, 800.00],
+    ["TopMetal1", 1045.08, 100.00], ["TopMetal1", 1045.08, 200.00], ["TopMetal1", 1045.08, 300.00], ["TopMetal1", 1045.08, 400.00],
+    ["TopMetal1", 1045.08, 500.00], ["TopMetal1", 1045.08, 600.00], ["TopMetal1", 1045.08, 700.00], ["TopMetal1", 1045.08, 800.00],
+    ["TopMetal1", 1105.08, 100.00], ["TopMetal1", 1105.08, 200.00], ["TopMetal1", 1105.08, 300.00], ["TopMetal1", 1105.08, 400.00],
+    ["TopMetal1", 1105.08, 500.00], ["TopMetal1", 1105.08, 600.00], ["TopMetal1", 1105.08, 700.00], ["TopMetal1", 1105.08, 800.00],
+    ["TopMetal1", 1165.08, 100.00], ["TopMetal1", 1165.08, 200.00], ["TopMetal1", 1165.08, 300.00], ["TopMetal1", 1165.08, 400.00],
+    ["TopMetal1", 1165.08, 500.00], ["TopMetal1", 1165.08, 600.00], ["TopMetal1", 1165.08, 700.00], ["TopMetal1", 1165.08, 800.00],
     ["TopMetal1", 1225.08, 100.00], ["TopMetal1", 1225.08, 200.00], ["TopMetal1", 1225.08, 300.00], ["TopMetal1", 1225.08, 400.00],
-    ["TopMetal1", 1225.08, 500.00], ["TopMetal1", 1225.08, 600.00], ["TopMetal1", 1225.08, 700.00], ["TopMetal1", 1285.08, 100.00],
-    ["TopMetal1", 1285.08, 200.00], ["TopMetal1", 1285.08, 300.00], ["TopMetal1", 1285.08, 400.00], ["TopMetal1", 1285.08, 500.00],
-    ["TopMetal1", 1285.08, 600.00], ["TopMetal1", 1285.08, 700.00], ["TopMetal1", 1345.08, 100.00], ["TopMetal1", 1345.08, 200.00],
-    ["TopMetal1", 1345.08, 300.00], ["TopMetal1", 1345.08, 400.00], ["TopMetal1", 1345.08, 500.00], ["TopMetal1", 1345.08, 600.00],
-    ["TopMetal1", 1345.08, 700.00], ["TopMetal1", 1405.08, 100.00], ["TopMetal1", 1405.08, 200.00], ["TopMetal1", 1405.08, 300.00],
-    ["TopMetal1", 1405.08, 400.00], ["TopMetal1", 1405.08, 500.00], ["TopMetal1", 1405.08, 600.00], ["TopMetal1", 1405.08, 700.00],
+    ["TopMetal1", 1225.08, 500.00], ["TopMetal1", 1225.08, 600.00], ["TopMetal1", 1225.08, 700.00], ["TopMetal1", 1225.08, 800.00],
+    ["TopMetal1", 1285.08, 100.00], ["TopMetal1", 1285.08, 200.00], ["TopMetal1", 1285.08, 300.00], ["TopMetal1", 1285.08, 400.00],
+    ["TopMetal1", 1285.08, 500.00], ["TopMetal1", 1285.08, 600.00], ["TopMetal1", 1285.08, 700.00], ["TopMetal1", 1285.08, 800.00],
+    ["TopMetal1", 1345.08, 100.00], ["TopMetal1", 1345.08, 200.00], ["TopMetal1", 1345.08, 300.00], ["TopMetal1", 1345.08, 400.00],
+    ["TopMetal1", 1345.08, 500.00], ["TopMetal1", 1345.08, 600.00], ["TopMetal1", 1345.08, 700.00], ["TopMetal1", 1345.08, 800.00],
+    ["TopMetal1", 1405.08, 100.00], ["TopMetal1", 1405.08, 200.00], ["TopMetal1", 1405.08, 300.00], ["TopMetal1", 1405.08, 400.00],
+    ["TopMetal1", 1405.08, 500.00], ["TopMetal1", 1405.08, 600.00], ["TopMetal1", 1405.08, 700.00], ["TopMetal1", 1405.08, 800.00],
     ["TopMetal1", 1465.08, 100.00], ["TopMetal1", 1465.08, 200.00], ["TopMetal1", 1465.08, 300.00], ["TopMetal1", 1465.08, 400.00],
-    ["TopMetal1", 1465.08, 500.00], ["TopMetal1", 1465.08, 600.00], ["TopMetal1", 1465.08, 700.00], ["TopMetal1", 1525.08, 100.00],
-    ["TopMetal1", 1525.08, 200.00], ["TopMetal1", 1525.08, 300.00], ["TopMetal1", 1525.08, 400.00], ["TopMetal1", 1525.08, 500.00],
-    ["TopMetal1", 1525.08, 600.00], ["TopMetal1", 1525.08, 700.00], ["TopMetal1", 1585.08, 100.00], ["TopMetal1", 1585.08, 200.00],
-    ["TopMetal1", 1585.08, 300.00], ["TopMetal1", 1585.08, 400.00], ["TopMetal1", 1585.08, 500.00], ["TopMetal1", 1585.08, 600.00],
-    ["TopMetal1", 1585.08, 700.00], ["TopMetal1", 1645.08, 100.00], ["TopMetal1", 1645.08, 200.00], ["TopMetal1", 1645.08, 300.00],
-    ["TopMetal1", 1645.08, 400.00], ["TopMetal1", 1645.08, 500.00], ["TopMetal1", 1645.08, 600.00], ["TopMetal1", 1645.08, 700.00],
+    ["TopMetal1", 1465.08, 500.00], ["TopMetal1", 1465.08, 600.00], ["TopMetal1", 1465.08, 700.00], ["TopMetal1", 1465.08, 800.00],
+    ["TopMetal1", 1525.08, 100.00], ["TopMetal1", 1525.08, 200.00], ["TopMetal1", 1525.08, 300.00], ["TopMetal1", 1525.08, 400.00],
+    ["TopMetal1", 1525.08, 500.00], ["TopMetal1", 1525.08, 600.00], ["TopMetal1", 1525.08, 700.00], ["TopMetal1", 1525.08, 800.00],
+    ["TopMetal1", 1585.08, 100.00], ["TopMetal1", 1585.08, 200.00], ["TopMetal1", 1585.08, 300.00], ["TopMetal1", 1585.08, 400.00],
+    ["TopMetal1", 1585.08, 500.00], ["TopMetal1", 1585.08, 600.00], ["TopMetal1", 1585.08, 700.00], ["TopMetal1", 1585.08, 800.00],
+    ["TopMetal1", 1645.08, 100.00], ["TopMetal1", 1645.08, 200.00], ["TopMetal1", 1645.08, 300.00], ["TopMetal1", 1645.08, 400.00],
+    ["TopMetal1", 1645.08, 500.00], ["TopMetal1", 1645.08, 600.00], ["TopMetal1", 1645.08, 700.00], ["TopMetal1", 1645.08, 800.00],
     ["TopMetal1", 1705.08, 100.00], ["TopMetal1", 1705.08, 200.00], ["TopMetal1", 1705.08, 300.00], ["TopMetal1", 1705.08, 400.00],
-    ["TopMetal1", 1705.08, 500.00], ["TopMetal1", 1705.08, 600.00], ["TopMetal1", 1705.08, 700.00], ["TopMetal1", 1765.08, 100.00],
-    ["TopMetal1", 1765.08, 200.00], ["TopMetal1", 1765.08, 300.00], ["TopMetal1", 1765.08, 400.00], ["TopMetal1", 1765.08, 500.00],
-    ["TopMetal1", 1765.08, 600.00], ["TopMetal1", 1765.08, 700.00], ["TopMetal1", 1825.08, 100.00], ["TopMetal1", 1825.08, 200.00],
-    ["TopMetal1", 1825.08, 300.00], ["TopMetal1", 1825.08, 400.00], ["TopMetal1", 1825.08, 500.00], ["TopMetal1", 1825.08, 600.00],
-    ["TopMetal1", 1825.08, 700.00], ["TopMetal1", 1885.08, 100.00], ["TopMetal1", 1885.08, 200.00], ["TopMetal1", 1885.08, 300.00],
-    ["TopMetal1", 1885.08, 400.00], ["TopMetal1", 1885.08, 500.00], ["TopMetal1", 1885.08, 600.00], ["TopMetal1", 1885.08, 700.00],
+    ["TopMetal1", 1705.08, 500.00], ["TopMetal1", 1705.08, 600.00], ["TopMetal1", 1705.08, 700.00], ["TopMetal1", 1705.08, 800.00],
+    ["TopMetal1", 1765.08, 100.00], ["TopMetal1", 1765.08, 200.00], ["TopMetal1", 1765.08, 300.00], ["TopMetal1", 1765.08, 400.00],
+    ["TopMetal1", 1765.08, 500.00], ["TopMetal1", 1765.08, 600.00], ["TopMetal1", 1765.08, 700.00], ["TopMetal1", 1765.08, 800.00],
+    ["TopMetal1", 1825.08, 100.00], ["TopMetal1", 1825.08, 200.00], ["TopMetal1", 1825.08, 300.00], ["TopMetal1", 1825.08, 400.00],
+    ["TopMetal1", 1825.08, 500.00], ["TopMetal1", 1825.08, 600.00], ["TopMetal1", 1825.08, 700.00], ["TopMetal1", 1825.08, 800.00],
+    ["TopMetal1", 1885.08, 100.00], ["TopMetal1", 1885.08, 200.00], ["TopMetal1", 1885.08, 300.00], ["TopMetal1", 1885.08, 400.00],
+    ["TopMetal1", 1885.08, 500.00], ["TopMetal1", 1885.08, 600.00], ["TopMetal1", 1885.08, 700.00], ["TopMetal1", 1885.08, 800.00],
     ["TopMetal1", 1945.08, 100.00], ["TopMetal1", 1945.08, 200.00], ["TopMetal1", 1945.08, 300.00], ["TopMetal1", 1945.08, 400.00],
-    ["TopMetal1", 1945.08, 500.00], ["TopMetal1", 1945.08, 600.00], ["TopMetal1", 1945.08, 700.00], ["TopMetal1", 2005.08, 100.00],
-    ["TopMetal1", 2005.08, 200.00], ["TopMetal1", 2005.08, 300.00], ["TopMetal1", 2005.08, 400.00], ["TopMetal1", 2005.08, 500.00],
-    ["TopMetal1", 2005.08, 600.00], ["TopMetal1", 2005.08, 700.00], ["TopMetal1", 2065.08, 100.00], ["TopMetal1", 2065.08, 200.00],
-    ["TopMetal1", 2065.08, 300.00], ["TopMetal1", 2065.08, 400.00], ["TopMetal1", 2065.08, 500.00], ["TopMetal1", 2065.08, 600.00],
-    ["TopMetal1", 2065.08, 700.00], ["TopMetal1", 2125.08, 100.00], ["TopMetal1", 2125.08, 200.00], ["TopMetal1", 2125.08, 300.00],
-    ["TopMetal1", 2125.08, 400.00], ["TopMetal1", 2125.08, 500.00], ["TopMetal1", 2125.08, 600.00], ["TopMetal1", 2125.08, 700.00],
+    ["TopMetal1", 1945.08, 500.00], ["TopMetal1", 1945.08, 600.00], ["TopMetal1", 1945.08, 700.00], ["TopMetal1", 1945.08, 800.00],
+    ["TopMetal1", 2005.08, 100.00], ["TopMetal1", 2005.08, 200.00], ["TopMetal1", 2005.08, 300.00], ["TopMetal1", 2005.08, 400.00],
+    ["TopMetal1", 2005.08, 500.00], ["TopMetal1", 2005.08, 600.00], ["TopMetal1", 2005.08, 700.00], ["TopMetal1", 2005.08, 800.00],
+    ["TopMetal1", 2065.08, 100.00], ["TopMetal1", 2065.08, 200.00], ["TopMetal1", 2065.08, 300.00], ["TopMetal1", 2065.08, 400.00],
+    ["TopMetal1", 2065.08, 500.00], ["TopMetal1", 2065.08, 600.00], ["TopMetal1", 2065.08, 700.00], ["TopMetal1", 2065.08, 800.00],
+    ["TopMetal1", 2125.08, 100.00], ["TopMetal1", 2125.08, 200.00], ["TopMetal1", 2125.08, 300.00], ["TopMetal1", 2125.08, 400.00],
+    ["TopMetal1", 2125.08, 500.00], ["TopMetal1", 2125.08, 600.00], ["TopMetal1", 2125.08, 700.00], ["TopMetal1", 2125.08, 800.00],
     ["TopMetal1", 2185.08, 100.00], ["TopMetal1", 2185.08, 200.00], ["TopMetal1", 2185.08, 300.00], ["TopMetal1", 2185.08, 400.00],
-    ["TopMetal1", 2185.08, 500.00], ["TopMetal1", 2185.08, 600.00], ["TopMetal1", 2185.08, 700.00], ["TopMetal1", 2245.08, 100.00],
-    ["TopMetal1", 2245.08, 200.00], ["TopMetal1", 2245.08, 300.00], ["TopMetal1", 2245.08, 400.00], ["TopMetal1", 2245.08, 500.00],
-    ["TopMetal1", 2245.08, 600.00], ["TopMetal1", 2245.08, 700.00], ["TopMetal1", 2305.08, 100.00], ["TopMetal1", 2305.08, 200.00],
-    ["TopMetal1", 2305.08, 300.00], ["TopMetal1", 2305.08, 400.00], ["TopMetal1", 2305.08, 500.00], ["TopMetal1", 2305.08, 600.00],
-    ["TopMetal1", 2305.08, 700.00], ["TopMetal1", 2365.08, 100.00], ["TopMetal1", 2365.08, 200.00], ["TopMetal1", 2365.08, 300.00],
-    ["TopMetal1", 2365.08, 400.00], ["TopMetal1", 2365.08, 500.00], ["TopMetal1", 2365.08, 600.00], ["TopMetal1", 2365.08, 700.00],
+    ["TopMetal1", 2185.08, 500.00], ["TopMetal1", 2185.08, 600.00], ["TopMetal1", 2185.08, 700.00], ["TopMetal1", 2185.08, 800.00],
+    ["TopMetal1", 2245.08, 100.00], ["TopMetal1", 2245.08, 200.00], ["TopMetal1", 2245.08, 300.00], ["TopMetal1", 2245.08, 400.00],
+    ["TopMetal1", 2245.08, 500.00], ["TopMetal1", 2245.08, 600.00], ["TopMetal1", 2245.08, 700.00], ["TopMetal1", 2245.08, 800.00],
+    ["TopMetal1", 2305.08, 100.00], ["TopMetal1", 2305.08, 200.00], ["TopMetal1", 2305.08, 300.00], ["TopMetal1", 2305.08, 400.00],
+    ["TopMetal1", 2305.08, 500.00], ["TopMetal1", 2305.08, 600.00], ["TopMetal1", 2305.08, 700.00], ["TopMetal1", 2305.08, 800.00],
+    ["TopMetal1", 2365.08, 100.00], ["TopMetal1", 2365.08, 200.00], ["TopMetal1", 2365.08, 300.00], ["TopMetal1", 2365.08, 400.00],
+    ["TopMetal1", 2365.08, 500.00], ["TopMetal1", 2365.08, 600.00], ["TopMetal1", 2365.08, 700.00], ["TopMetal1", 2365.08, 800.00],
     ["TopMetal1", 2425.08, 100.00], ["TopMetal1", 2425.08, 200.00], ["TopMetal1", 2425.08, 300.00], ["TopMetal1", 2425.08, 400.00],
-    ["TopMetal1", 2425.08, 500.00], ["TopMetal1", 2425.08, 600.00], ["TopMetal1", 2425.08, 700.00], ["TopMetal1", 2485.08, 100.00],
-    ["TopMetal1", 2485.08, 200.00], ["TopMetal1", 2485.08, 300.00], ["TopMetal1", 2485.08, 400.00], ["TopMetal1", 2485.08, 500.00],
-    ["TopMetal1", 2485.08, 600.00], ["TopMetal1", 2485.08, 700.00], ["TopMetal1", 2545.08, 100.00], ["TopMetal1", 2545.08, 200.00],
-    ["TopMetal1", 2545.08, 300.00], ["TopMetal1", 2545.08, 400.00], ["TopMetal1", 2545.08, 500.00], ["TopMetal1", 2545.08, 600.00],
-    ["TopMetal1", 2545.08, 700.00], ["TopMetal1", 2605.08, 100.00], ["TopMetal1", 2605.08, 200.00], ["TopMetal1", 2605.08, 300.00],
-    ["TopMetal1", 2605.08, 400.00], ["TopMetal1", 2605.08, 500.00], ["TopMetal1", 2605.08, 600.00], ["TopMetal1", 2605.08, 700.00],
+    ["TopMetal1", 2425.08, 500.00], ["TopMetal1", 2425.08, 600.00], ["TopMetal1", 2425.08, 700.00], ["TopMetal1", 2425.08, 800.00],
+    ["TopMetal1", 2485.08, 100.00], ["TopMetal1", 2485.08, 200.00], ["TopMetal1", 2485.08, 300.00], ["TopMetal1", 2485.08, 400.00],
+    ["TopMetal1", 2485.08, 500.00], ["TopMetal1", 2485.08, 600.00], ["TopMetal1", 2485.08, 700.00], ["TopMetal1", 2485.08, 800.00],
+    ["TopMetal1", 2545.08, 100.00], ["TopMetal1", 2545.08, 200.00], ["TopMetal1", 2545.08, 300.00], ["TopMetal1", 2545.08, 400.00],
+    ["TopMetal1", 2545.08, 500.00], ["TopMetal1", 2545.08, 600.00], ["TopMetal1", 2545.08, 700.00], ["TopMetal1", 2545.08, 800.00],
+    ["TopMetal1", 2605.08, 100.00], ["TopMetal1", 2605.08, 200.00], ["TopMetal1", 2605.08, 300.00], ["TopMetal1", 2605.08, 400.00],
+    ["TopMetal1", 2605.08, 500.00], ["TopMetal1", 2605.08, 600.00], ["TopMetal1", 2605.08, 700.00], ["TopMetal1", 2605.08, 800.00],
     ["TopMetal1", 2665.08, 100.00], ["TopMetal1", 2665.08, 200.00], ["TopMetal1", 2665.08, 300.00], ["TopMetal1", 2665.08, 400.00],
-    ["TopMetal1", 2665.08, 500.00], ["TopMetal1", 2665.08, 600.00], ["TopMetal1", 2665.08, 700.00], ["TopMetal1", 2725.08, 100.00],
-    ["TopMetal1", 2725.08, 200.00], ["TopMetal1", 2725.08, 300.00], ["TopMetal1", 2725.08, 400.00], ["TopMetal1", 2725.08, 500.00],
-    ["TopMetal1", 2725.08, 600.00], ["TopMetal1", 2725.08, 700.00], ["TopMetal1", 2785.08, 100.00], ["TopMetal1", 2785.08, 200.00],
-    ["TopMetal1", 2785.08, 300.00], ["TopMetal1", 2785.08, 400.00], ["TopMetal1", 2785.08, 500.00], ["TopMetal1", 2785.08, 600.00],
-    ["TopMetal1", 2785.08, 700.00], ["TopMetal1", 2845.08, 100.00], ["TopMetal1", 2845.08, 200.00], ["TopMetal1", 2845.08, 300.00],
-    ["TopMetal1", 2845.08, 400.00], ["TopMetal1", 2845.08, 500.00], ["TopMetal1", 2845.08, 600.00], ["TopMetal1", 2845.08, 700.00],
+    ["TopMetal1", 2665.08, 500.00], ["TopMetal1", 2665.08, 600.00], ["TopMetal1", 2665.08, 700.00], ["TopMetal1", 2665.08, 800.00],
+    ["TopMetal1", 2725.08, 100.00], ["TopMetal1", 2725.08, 200.00], ["TopMetal1", 2725.08, 300.00], ["TopMetal1", 2725.08, 400.00],
+    ["TopMetal1", 2725.08, 500.00], ["TopMetal1", 2725.08, 600.00], ["TopMetal1", 2725.08, 700.00], ["TopMetal1", 2725.08, 800.00],
+    ["TopMetal1", 2785.08, 100.00], ["TopMetal1", 2785.08, 200.00], ["TopMetal1", 2785.08, 300.00], ["TopMetal1", 2785.08, 400.00],
+    ["TopMetal1", 2785.08, 500.00], ["TopMetal1", 2785.08, 600.00], ["TopMetal1", 2785.08, 700.00], ["TopMetal1", 2785.08, 800.00],
+    ["TopMetal1", 2845.08, 100.00], ["TopMetal1", 2845.08, 200.00], ["TopMetal1", 2845.08, 300.00], ["TopMetal1", 2845.08, 400.00],
+    ["TopMetal1", 2845.08, 500.00], ["TopMetal1", 2845.08, 600.00], ["TopMetal1", 2845.08, 700.00], ["TopMetal1", 2845.08, 800.00],
     ["TopMetal1", 2905.08, 100.00], ["TopMetal1", 2905.08, 200.00], ["TopMetal1", 2905.08, 300.00], ["TopMetal1", 2905.08, 400.00],
-    ["TopMetal1", 2905.08, 500.00], ["TopMetal1", 2905.08, 600.00], ["TopMetal1", 2905.08, 700.00], ["TopMetal1", 2965.08, 100.00],
-    ["TopMetal1", 2965.08, 200.00], ["TopMetal1", 2965.08, 300.00], ["TopMetal1", 2965.08, 400.00], ["TopMetal1", 2965.08, 500.00],
-    ["TopMetal1", 2965.08, 600.00], ["TopMetal1", 2965.08, 700.00], ["TopMetal1", 3025.08, 100.00], ["TopMetal1", 3025.08, 200.00],
-    ["TopMetal1", 3025.08, 300.00], ["TopMetal1", 3025.08, 400.00], ["TopMetal1", 3025.08, 500.00], ["TopMetal1", 3025.08, 600.00],
-    ["TopMetal1", 3025.08, 700.00], ["TopMetal1", 3085.08, 100.00], ["TopMetal1", 3085.08, 200.00], ["TopMetal1", 3085.08, 300.00],
-    ["TopMetal1", 3085.08, 400.00], ["TopMetal1", 3085.08, 500.00], ["TopMetal1", 3085.08, 600.00], ["TopMetal1", 3085.08, 700.00],
+    ["TopMetal1", 2905.08, 500.00], ["TopMetal1", 2905.08, 600.00], ["TopMetal1", 2905.08, 700.00], ["TopMetal1", 2905.08, 800.00],
+    ["TopMetal1", 2965.08, 100.00], ["TopMetal1", 2965.08, 200.00], ["TopMetal1", 2965.08, 300.00], ["TopMetal1", 2965.08, 400.00],
+    ["TopMetal1", 2965.08, 500.00], ["TopMetal1", 2965.08, 600.00], ["TopMetal1", 2965.08, 700.00], ["TopMetal1", 2965.08, 800.00],
+    ["TopMetal1", 3025.08, 100.00], ["TopMetal1", 3025.08, 200.00], ["TopMetal1", 3025.08, 300.00], ["TopMetal1", 3025.08, 400.00],
+    ["TopMetal1", 3025.08, 500.00], ["TopMetal1", 3025.08, 600.00], ["TopMetal1", 3025.08, 700.00], ["TopMetal1", 3025.08, 800.00],
+    ["TopMetal1", 3085.08, 100.00], ["TopMetal1", 3085.08, 200.00], ["TopMetal1", 3085.08, 300.00], ["TopMetal1", 3085.08, 400.00],
+    ["TopMetal1", 3085.08, 500.00], ["TopMetal1", 3085.08, 600.00], ["TopMetal1", 3085.08, 700.00], ["TopMetal1", 3085.08, 800.00],
     ["TopMetal1", 3145.08, 100.00], ["TopMetal1", 3145.08, 200.00], ["TopMetal1", 3145.08, 300.00], ["TopMetal1", 3145.08, 400.00],
-    ["TopMetal1", 3145.08, 500.00], ["TopMetal1", 3145.08, 600.00], ["TopMetal1", 3145.08, 700.00], ["TopMetal1", 3205.08, 100.00],
-    ["TopMetal1", 3205.08, 200.00], ["TopMetal1", 3205.08, 300.00], ["TopMetal1", 3205.08, 400.00], ["TopMetal1", 3205.08, 500.00],
-    ["TopMetal1", 3205.08, 600.00], ["TopMetal1", 3205.08, 700.00], ["TopMetal1", 3265.08, 100.00], ["TopMetal1", 3265.08, 200.00],
-    ["TopMetal1", 3265.08, 300.00], ["TopMetal1", 3265.08, 400.00], ["TopMetal1", 3265.08, 500.00], ["TopMetal1", 3265.08, 600.00],
-    ["TopMetal1", 3265.08, 700.00], ["TopMetal1", 3325.08, 100.00], ["TopMetal1", 3325.08, 200.00], ["TopMetal1", 3325.08, 300.00],
-    ["TopMetal1", 3325.08, 400.00], ["TopMetal1", 3325.08, 500.00], ["TopMetal1", 3325.08, 600.00], ["TopMetal1", 3325.08, 700.00],
+    ["TopMetal1", 3145.08, 500.00], ["TopMetal1", 3145.08, 600.00], ["TopMetal1", 3145.08, 700.00], ["TopMetal1", 3145.08, 800.00],
+    ["TopMetal1", 3205.08, 100.00], ["TopMetal1", 3205.08, 200.00], ["TopMetal1", 3205.08, 300.00], ["TopMetal1", 3205.08, 400.00],
+    ["TopMetal1", 3205.08, 500.00], ["TopMetal1", 3205.08, 600.00], ["TopMetal1", 3205.08, 700.00], ["TopMetal1", 3205.08, 800.00],
+    ["TopMetal1", 3265.08, 100.00], ["TopMetal1", 3265.08, 200.00], ["TopMetal1", 3265.08, 300.00], ["TopMetal1", 3265.08, 400.00],
+    ["TopMetal1", 3265.08, 500.00], ["TopMetal1", 3265.08, 600.00], ["TopMetal1", 3265.08, 700.00], ["TopMetal1", 3265.08, 800.00],
+    ["TopMetal1", 3325.08, 100.00], ["TopMetal1", 3325.08, 200.00], ["TopMetal1", 3325.08, 300.00], ["TopMetal1", 3325.08, 400.00],
+    ["TopMetal1", 3325.08, 500.00], ["TopMetal1", 3325.08, 600.00], ["TopMetal1", 3325.08, 700.00], ["TopMetal1", 3325.08, 800.00],
     ["TopMetal1", 3385.08, 100.00], ["TopMetal1", 3385.08, 200.00], ["TopMetal1", 3385.08, 300.00], ["TopMetal1", 3385.08, 400.00],
-    ["TopMetal1", 3385.08, 500.00], ["TopMetal1", 3385.08, 600.00], ["TopMetal1", 3385.08, 700.00], ["TopMetal1", 3445.08, 100.00],
-    ["TopMetal1", 3445.08, 200.00], ["TopMetal1", 3445.08, 300.00], ["TopMetal1", 3445.08, 400.00], ["TopMetal1", 3445.08, 500.00],
-    ["TopMetal1", 3445.08, 600.00], ["TopMetal1", 3445.08, 700.00], ["TopMetal1", 3505.08, 100.00], ["TopMetal1", 3505.08, 200.00],
-    ["TopMetal1", 3505.08, 300.00], ["TopMetal1", 3505.08, 400.00], ["TopMetal1", 3505.08, 500.00], ["TopMetal1", 3505.08, 600.00],
-    ["TopMetal1", 3505.08, 700.00], ["TopMetal1", 3565.08, 100.00], ["TopMetal1", 3565.08, 200.00], ["TopMetal1", 3565.08, 300.00],
-    ["TopMetal1", 3565.08, 400.00], ["TopMetal1", 3565.08, 500.00], ["TopMetal1", 3565.08, 600.00], ["TopMetal1", 3565.08, 700.00],
+    ["TopMetal1", 3385.08, 500.00], ["TopMetal1", 3385.08, 600.00], ["TopMetal1", 3385.08, 700.00], ["TopMetal1", 3385.08, 800.00],
+    ["TopMetal1", 3445.08, 100.00], ["TopMetal1", 3445.08, 200.00], ["TopMetal1", 3445.08, 300.00], ["TopMetal1", 3445.08, 400.00],
+    ["TopMetal1", 3445.08, 500.00], ["TopMetal1", 3445.08, 600.00], ["TopMetal1", 3445.08, 700.00], ["TopMetal1", 3445.08, 800.00],
+    ["TopMetal1", 3505.08, 100.00], ["TopMetal1", 3505.08, 200.00], ["TopMetal1", 3505.08, 300.00], ["TopMetal1", 3505.08, 400.00],
+    ["TopMetal1", 3505.08, 500.00], ["TopMetal1", 3505.08, 600.00], ["TopMetal1", 3505.08, 700.00], ["TopMetal1", 3505.08, 800.00],
+    ["TopMetal1", 3565.08, 100.00], ["TopMetal1", 3565.08, 200.00], ["TopMetal1", 3565.08, 300.00], ["TopMetal1", 3565.08, 400.00],
+    ["TopMetal1", 3565.08, 500.00], ["TopMetal1", 3565.08, 600.00], ["TopMetal1", 3565.08, 700.00], ["TopMetal1", 3565.08, 800.00],
+    ["TopMetal1", 3625.08, 100.00], ["TopMetal1", 3625.08, 200.00], ["TopMetal1", 3625.08, 300.00], ["TopMetal1", 3625.08, 400.00],
+    ["TopMetal1", 3625.08, 500.00], ["TopMetal1", 3625.08, 600.00], ["TopMetal1", 3625.08, 700.00], ["TopMetal1", 3625.08, 800.00],
 ]
-
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
