@@ -54,3 +54,24 @@ timer unless the stage is sign-off.
      - not routed
      - not routed
      - 50.3% utilization
+   * - 05 restructured loop routed
+     - ca61023 (RTL 84a3bb2)
+     - GDS
+     - +0.402
+     - 0
+     - +0.101
+     - 2 edges over adjusted capacity
+     - 0 (router)
+     - 51.68% utilization
+   * - 06 fixed outline
+     - 74fdc3f (RTL 3e4b229)
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.297 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 4 edges over adjusted capacity
+     - 0
+     - 51.95% utilization
+
+runs/signoff.csv holds the figures of run 06 as the sign-off command wrote
+them with ``--record``. It is generated and is not edited by hand.
