@@ -75,7 +75,44 @@ beside them where it had them.
 The routed utilization lies 0.05 points below the 52% target, against the
 design review's estimate of 0.55 mm² of cells, 0.571 mm² were routed (+4%).
 
-The mutant check passes its bars, but eight mutants survived (survivors 6, 9,
-12, 95, 96, 100, 104 and 107 of its list). The loop slack is measured
+The mutant check passes its bars, but eight mutants survived. Each was run
+beside the unmutated design under the unchanged testbench, with every output
+port compared at each falling clock edge (710,585 samples over the 11 runs),
+and none changed an output. No test at the ports was found that catches
+them, for the reasons below, so they stay as listed survivors.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port-level test sees it
+   * - 6, step_control.sv:401, last tag of a frame's first pixel
+     - The row buffer takes a row's tags from its column 639 write only,
+       and a frame start pixel is always column 0.
+   * - 9, decision_unit.sv:40, step register not reset
+     - Its input is 0 at every clock edge in reset, and the release passes a
+       two-flop synchronizer, so it is 0 again before any unit leaves reset.
+   * - 12, sram_512x32.sv:108, SRAM test compare stuck at 0
+     - It matters only when a read-back differs from the written pattern, and
+       the memory models never fail. The only port route found needs
+       ``scan_en`` high outside scan, which the specification does not define.
+   * - 95, mem_test.sv:119, pattern branch of an early test end
+     - A test ended in its first state leaves with no memory access, and
+       every path into the march first sets the pattern.
+   * - 96 and 104, mem_test.sv:134, test read and write enables after the march
+     - They stay high only while the test's memory enable is 0, which the
+       macro and the compare both ignore.
+   * - 100, relabel_stage.sv:135, label shift on a gap
+     - The first relabel stage sees gaps only between rows, and the nine
+       labels that arrive before each label word is written replace the
+       shifted value.
+   * - 107, relabel_stage.sv:627, label write bank of the last stage
+     - Every label write goes out together with a record write to the other
+       bank, which takes priority, so the bank's pins do not change. The
+       design's own ``one_access`` assertion catches the same change in the
+       source, but the mutant check removes assertions.
+
+A weakness found on the way is not covered by any run: no run ends an SRAM
+test early, although Samphire-PUE Interface, section 8, specifies it. The loop slack is measured
 by the project's own script on the flow's extraction, not by the sign-off
 command.

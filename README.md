@@ -34,7 +34,7 @@ sign-off recorded in 74fdc3f.
 | DRC, LVS | clean | 0 violations, LVS clean | 06 |
 | power, workload, typical | not specified | 63.4 mW | 06 |
 | recurrence loop slack, slow | one cycle plus 0.35 ns for the late change | +1.698 / +1.783 / +1.753 ns routed (forward, reverse, top-down); +1.168 / +1.047 / +0.984 ns placed before the restructure | 02, 04, 06 |
-| lockstep with the first-written loop | every beat equal | 193,206 beats, 0 differences | make lockstep, 84a3bb2 |
+| lockstep with the first-written loop | every beat equal | 216,886 beats over 11 runs, 0 differences | make lockstep, 06 |
 | coverage | 90% of lines and branches | 98.6% lines, 98.1% branches, no exclusions | 06 |
 | mutants | sign-off bars | 27 of 30, 15 of 20 | 06 |
 
@@ -74,8 +74,11 @@ Open:
   sign-off;
 - hand-off views (LEF, Liberty, SPEF, SDC) and the pin order lists for both
   neighbours;
-- eight mutants survive without a test that catches them (survivors 6, 9,
-  12, 95, 96, 100, 104 and 107 of run 06's list), although the bars are met.
+- eight mutants survive, although the bars are met. None changes an output
+  port in any run, and no port-level test was found for them (run 06
+  gives each reason);
+- no testbench run ends an SRAM test early, although the interface
+  specifies it.
 
 ## Use
 
