@@ -454,8 +454,25 @@ set pin_pitch    $::env(IO_MIN_DISTANCE)
 set ingress_end  [expr {max([lindex [lindex $pair_boxes 0] 0] - $halo_x, $core_x0 + 2.0 * $pin_pitch * [llength $ingress_pins])}]
 set egress_start [expr {min([lindex [lindex $pair_boxes end] 2] + $halo_x, $core_x1 - 2.0 * $pin_pitch * [llength $egress_pins])}]
 
-set_io_pin_constraint -pin_names $ingress_pins -region [format "top:%.2f-%.2f" $core_x0 $ingress_end]
-set_io_pin_constraint -pin_names $egress_pins  -region [format "bottom:%.2f-%.2f" $egress_start $core_x1]
+# Both neighbours abut, so each bus keeps its bit order from west to east
+# and the neighbour can wire straight across.
+proc bus_order {names} {
+  set keyed {}
+  foreach name $names {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+      lappend keyed [list $base $bit $name]
+    } else {
+      lappend keyed [list $name 0 $name]
+    }
+  }
+  set keyed [lsort -dictionary -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+set_io_pin_constraint -pin_names [bus_order $ingress_pins] -group -order \
+  -region [format "top:%.2f-%.2f" $core_x0 $ingress_end]
+set_io_pin_constraint -pin_names [bus_order $egress_pins] -group -order \
+  -region [format "bottom:%.2f-%.2f" $egress_start $core_x1]
 set_io_pin_constraint -pin_names $west_pins    -region left:*
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $pin_pitch
 
