@@ -188,3 +188,90 @@ check-floorplan-bad:
 	else \
 	  echo "check_floorplan failed on the bad layout, as it must"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+HANDOFF_DIR      = build/handoff
+HANDOFF_BASE     = $(HANDOFF_DIR)/$(DESIGN_NAME)
+HANDOFF_CORNERS  = slow typ fast
+HANDOFF_MODES    = func shift
+HANDOFF_VIEWS    = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) \
+                   $(HANDOFF_BASE).pins.csv
+HANDOFF_SOURCES  = $(PNR_BASE).final.odb $(PNR_BASE).final.def $(PNR_BASE).gds
+HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) flow/flow.mk flow/handoff.tcl tools/pnr.mk
+VIEW_SDC_FILES   = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
+VIEW_SDC         = $(HANDOFF_DIR)/constraints/$(notdir $(SDC_FILE))
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+# The views follow the routed database as it stands. Only when a routed
+# file is missing is the layout built first.
+$(HANDOFF_DIR)/handoff.stamp: pnr-inputs-changed | $(if $(filter-out $(wildcard $(HANDOFF_SOURCES)),$(HANDOFF_SOURCES)),final)
+	@$(STAMP) $@ $(HANDOFF_INPUTS)
+
+# The timing models are written without the input driving cells. The one
+# on the clock port would be counted into every arc, and the chip's own
+# drivers give the input slews that the tables are indexed by.
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+# One session a corner, with that corner's Liberty alone
+$(HANDOFF_BASE)_%.lib $(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(VIEW_SDC_FILES)
+	HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_SDC=$(VIEW_SDC) \
+	  $(LAYPNR) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl > /dev/null \
+	  || { tail -n 20 $(HANDOFF_DIR)/corner_$*.log; exit 1; }
+
+$(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DIR)/handoff.stamp
+	HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(LAYPNR) -log $(HANDOFF_DIR)/abstract.log flow/handoff.tcl > /dev/null \
+	  || { tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+# The constraints of each mode are written at the slow corner, on its parasitics
+$(HANDOFF_BASE).%.sdc: $(HANDOFF_DIR)/handoff.stamp $(HANDOFF_BASE)_slow.spef
+	HANDOFF_STEP=mode HANDOFF_MODE=$* HANDOFF_CORNER=slow HANDOFF_LIBS="$(CORNER_LIBS_slow)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	HANDOFF_SDC=$(dir $(SDC_FILE))$(DESIGN_NAME).$*.sdc \
+	  $(LAYPNR) -log $(HANDOFF_DIR)/mode_$*.log flow/handoff.tcl > /dev/null \
+	  || { tail -n 20 $(HANDOFF_DIR)/mode_$*.log; exit 1; }
+
+$(HANDOFF_BASE).gds: $(HANDOFF_DIR)/handoff.stamp
+	cp $(PNR_BASE).gds $@
+
+$(HANDOFF_BASE).pins.csv: $(HANDOFF_DIR)/handoff.stamp scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(PNR_BASE).final.def --out $@
+
+# ----------------------------------------------------------------------------
+# Hand-off view check
+# ----------------------------------------------------------------------------
+HANDOFF_CHECK = python3 scripts/check_views.py --top $(DESIGN_NAME) --def $(PNR_BASE).final.def \
+                  --lef $(HANDOFF_BASE).lef --netlist $(HANDOFF_BASE).v --gds $(HANDOFF_BASE).gds \
+                  --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BASE)_$(corner).spef) \
+                  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_BASE).$(mode).sdc) \
+                  --supply-layer $(MAX_ROUTING_LAYER) --absent-cells "$(FILL_CELLS)" \
+                  --setup-ports 's_axis_tdata*' --setup-clock readout_clk \
+                  --output-ports 'm_axis_tdata*' --output-clock core_clk
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_BASE)_$(corner).lib)
+
+handoff-check: $(HANDOFF_VIEWS) scripts/check_views.py
+	$(HANDOFF_CHECK) --liberty $(HANDOFF_LIBERTY)
+
+# The bad fast model carries the slow corner's minimum periods and
+# clock-to-output. A fast model written with both corners loaded took the
+# slow minimum periods.
+handoff-check-bad: $(HANDOFF_VIEWS) scripts/check_views.py
+	@if $(HANDOFF_CHECK) --liberty $(filter-out fast=%,$(HANDOFF_LIBERTY)) fast=tests/cases/handoff_fast_bad.lib; then \
+	  echo "check_views passed a fast model with slow figures"; exit 1; \
+	else \
+	  echo "check_views failed on the bad fast model, as it must"; \
+	fi
+
+handoff: handoff-check
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_VIEWS)
