@@ -1,0 +1,118 @@
+# ============================================================================
+# eco.mk : patched ECO sources and their testbench runs
+# ============================================================================
+
+ECO_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_PATCH      := $(ECO_ROOT)/eco/samphire_pue_eco.patch
+ECO_DESIGN     := $(ECO_ROOT)/eco/design.json
+ECO_BUILD      := $(ECO_ROOT)/build/eco
+ECO_SRC        := $(ECO_BUILD)/src
+ECO_STAMP      := $(ECO_BUILD)/src.stamp
+ECO_PERIOD_NS  ?= 8.333
+ECO_THREADS    ?= 4
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The base rtl/ and tb/ are never edited. They are copied afresh and the patch
+# must apply exactly, with no fuzz and no rejected hunk.
+ECO_BASE_SOURCES := $(wildcard $(ECO_ROOT)/rtl/*.sv $(ECO_ROOT)/tb/*.sv)
+
+$(ECO_STAMP): $(ECO_PATCH) $(ECO_BASE_SOURCES)
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/tb $(ECO_SRC)/
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -d $(ECO_SRC) -i $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || \
+	  { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_SRC); \
+	    echo "eco-src: FAIL, $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	@cat $(ECO_BUILD)/patch.log
+	@touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_STAMP)
+
+# ----------------------------------------------------------------------------
+# Sources and runs of the ECO design
+# ----------------------------------------------------------------------------
+eco_design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(ECO_DESIGN))
+
+ECO_RTL_FILES   := $(call eco_design_list,d["files"])
+ECO_BENCH_FILES := $(call eco_design_list,d["bench"]["files"])
+ECO_BENCH_TOP   := $(call eco_design_list,[d["bench"]["top"]])
+
+ECO_SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ECO_SRAM_FILES  := $(ECO_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(ECO_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                   $(ECO_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+ECO_CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+ECO_CELL_ARGS   := -v $(ECO_CELL_DIR)/sg13g2_stdcell.v -v $(ECO_CELL_DIR)/sg13g2_udp.v
+
+# Runs as name:plusargs, with commas for spaces (random_1:+test=random,+seed=1)
+ECO_RUN_TABLE := $(shell python3 -c 'import json, sys; \
+  entries = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  args = [dict(a.lstrip("+").split("=", 1) for a in e.split()) for e in entries]; \
+  print(" ".join(a["test"] + ("_" + a["seed"] if "seed" in a else "") + ":" + ",".join(e.split()) for a, e in zip(args, entries)))' \
+  $(ECO_DESIGN))
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+ECO_SIM_DIR := $(ECO_BUILD)/sim
+ECO_SIM_BIN := $(ECO_SIM_DIR)/patched/V$(ECO_BENCH_TOP)
+ECO_BAD_BIN := $(ECO_SIM_DIR)/base_rtl/V$(ECO_BENCH_TOP)
+
+# $(1) build folder, $(2) sources
+define eco_verilate
+@mkdir -p $(1)
+cd $(ECO_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL -j $(ECO_THREADS) \
+  --top-module $(ECO_BENCH_TOP) -Mdir $(1) $(ECO_SRAM_FILES) $(2) $(ECO_CELL_ARGS) \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+$(ECO_SIM_BIN): $(ECO_STAMP) $(ECO_DESIGN)
+	$(call eco_verilate,$(dir $@),$(ECO_RTL_FILES) $(ECO_BENCH_FILES))
+
+# The base RTL under the ECO bench, the bad input of eco-sim-bad
+$(ECO_BAD_BIN): $(ECO_STAMP) $(ECO_DESIGN)
+	$(call eco_verilate,$(dir $@),$(patsubst build/eco/src/%,%,$(ECO_RTL_FILES)) $(ECO_BENCH_FILES))
+
+# Every run of $(1), logs in $(2). A run passes on a last bench line of BENCH
+# PASS with exit 0, and only when the bench says it ran the ECO revision.
+define eco_runs
+@mkdir -p $(2)
+@cd $(ECO_ROOT) && failed=0; start_all=$$(date +%s.%N); \
+for entry in $(ECO_RUN_TABLE); do \
+  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(ECO_PERIOD_NS)"; \
+  $(1) $$args > $(2)/$$run.log 2>&1; status=$$?; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -n 1); \
+  if ! grep -q ' ECO revision$$' $(2)/$$run.log; then \
+    echo "FAIL $$run: the bench did not run the ECO revision"; failed=$$((failed + 1)); \
+  elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+    echo "PASS $$run"; \
+  else \
+    echo "FAIL $$run: $${verdict:-no verdict, exit $$status}"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "runs: $(words $(ECO_RUN_TABLE)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start_all" | bc) s"; \
+echo $$failed > $(2)/failed.count
+endef
+
+.PHONY: eco-sim eco-sim-bad
+eco-sim: $(ECO_SIM_BIN)
+	@[ -n "$(ECO_RUN_TABLE)" ] || { echo "eco-sim: no bench plusargs read from $(ECO_DESIGN)"; exit 1; }
+	$(call eco_runs,$(ECO_SIM_BIN),$(ECO_SIM_DIR)/logs)
+	@[ $$(cat $(ECO_SIM_DIR)/logs/failed.count) -eq 0 ]
+
+# Passes only when the eco run reached its comparison on the base RTL and
+# failed there, so the bench tells the two revisions apart.
+eco-sim-bad: $(ECO_BAD_BIN)
+	$(call eco_runs,$(ECO_BAD_BIN),$(ECO_SIM_DIR)/logs-base-rtl)
+	@log=$(ECO_SIM_DIR)/logs-base-rtl/eco.log; \
+	if grep -q '^BENCH FAIL first differing beat' $$log; then \
+	  grep '^BENCH FAIL' $$log; \
+	  echo "eco-sim-bad: the base RTL failed the eco run, as it must"; \
+	else \
+	  tail -n 5 $$log; echo "eco-sim-bad: the base RTL was not caught by the eco run"; exit 1; \
+	fi
