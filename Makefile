@@ -14,6 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 
 .PHONY: help ci early signoff signoff-function signoff-scripts
 
@@ -24,6 +25,7 @@ help:
 	@echo "make lockstep       restructured loop against the first-written one"
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make final          clock tree, routing and GDS"
+	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what continuous integration runs"
 

@@ -123,6 +123,13 @@ The values follow Samphire-PUE Specification, section 2. No output marks the
 end of a frame. A frame ends after ``FRAME_HEIGHT`` rows, or earlier where the
 next beat carries ``m_axis_tuser[0]``.
 
+Grade 3 has a meaning only in the ECO revision. The base revision never sends
+it, and an invalid pixel (saturated, below ``AMP_FLOOR`` or a pad pixel) leaves
+there with a grade of 0 to 2 like any other pixel. The ECO revision sends
+grade 3 on every invalid pixel and on no other, and its wrap and distance
+rest on the vectors held across the pixel (Samphire-PUE Specification,
+section 2.6).
+
 4 Configuration registers
 =========================
 

@@ -108,7 +108,7 @@ two sums:
             1 (medium)  if margin < GRADE_HIGH
             2 (high)    otherwise
 
-Grade 3 marks an invalid pixel in the ECO revision (section 14). The base
+Grade 3 marks an invalid pixel in the ECO revision (section 2.6). The base
 revision never writes it.
 
 2.4 Relabel stages
@@ -142,6 +142,32 @@ The egress converts the combined phase to millimetres:
 The 16,384 steps of the combined phase span the 7,495 mm unambiguous range of
 the 20 MHz difference frequency. The output beat carries the distance, the wrap
 and the grade (Samphire-PUE Interface, section 3).
+
+2.6 ECO revision
+----------------
+
+The ECO revision of section 14 differs from the base revision only at invalid
+pixels. Each pass holds its vector across an invalid pixel instead of
+absorbing the pixel's four costs of 63, and the pixel leaves with grade 3:
+
+::
+
+   if pixel (x,y) is invalid:
+      F(x,y) = F(x-1,y)    R(x,y) = R(x+1,y)    T(x,y) = T(x,y-1)
+      grade  = 3
+
+The vectors before a row and above a frame's first row are zero, so an
+invalid pixel at column 0 has F = 0, one at column 639 has R = 0, and one in a
+frame's first row has T = 0. The wrap of an invalid pixel is still the smallest
+sum of section 2.3, taken over the held vectors, and its distance follows from
+that wrap and its p80 as in section 2.5. The relabel stages neither count
+grade 3 as confident nor change it, so every invalid pixel, pad pixels
+included, leaves with grade 3.
+
+At the ports the two revisions differ only in ``m_axis_tdata``. Besides
+grade 3 on invalid pixels, the wrap, grade and distance of a valid pixel can
+differ where a pass or a vote window reaches an invalid pixel. Beats, their
+order, TLAST, TUSER and their timing are the same.
 
 3 Units and pipeline
 ====================
@@ -628,24 +654,18 @@ discards pixels until a frame start. A test cut short by an early fall of
 
 After netlist freeze, every pass holds its vector across an invalid pixel
 instead of absorbing the pixel's maximum costs, and the pixel leaves with
-grade 3. The ECO revision computes:
-
-::
-
-   if pixel (x,y) is invalid:
-      F(x,y) = F(x-1,y)    R(x,y) = R(x+1,y)    T(x,y) = T(x,y-1)
-      grade  = 3           (wrap still from the sums)
-
-The zero vector above a frame's first row is held as T(x,-1). The relabel
-stages neither count grade 3 as confident nor change it. Ports, registers,
-timing budgets and the schedule are the same in both revisions.
+grade 3, as section 2.6 specifies. Ports, registers, timing budgets and the
+schedule are the same in both revisions.
 
 The change is a multiplexer at the input of each recurrence register, selected
 by the invalid mark (four costs of 63), for which the loop budget keeps 0.35 ns,
 and grade 3 in the decision unit. In the top-down pass the recurrence register
 is the word written to memory three steps after the read, so its input stage
 holds the mark, the previous vector after first-row zeroing, and the new vector
-together.
+together. In the forward and reverse passes the held vector is zeroed at the
+row's first column (column 0 and column 639) by the registered row start. The
+change adds no flop and keeps every register name, and the relabel stages and
+the egress are unchanged.
 
 Macros, pins, clock tree and grid stay frozen. At most 600 cells are added or
 moved (about 150 expected, estimate), and new flops join existing clock leaves
@@ -714,8 +734,13 @@ Run                   Timed  Covers
 ===================== ====== =====================================================
 
 The ECO revision runs the same bench with the model's late change switched on
-by its patch. The saturated column and the invalid first row of ``extremes``
-then check the held vectors and grade 3 of section 14.
+by its patch, which also adds the run ``eco``. It sends three frames back to
+back with invalid pixels scattered over each first row, in a double column, in
+runs at both ends of a row, in part of row 2 and in all of row 4, and gives
+each pass a penalty above 64 in at least one frame. Its first rows meet the
+previous frame's vectors in the top-down memory, which the held vector must
+not take. The saturated column and the invalid first row of ``extremes`` check
+the same behaviour on other data. The ECO bench must fail on the base RTL.
 
 Sign-off runs the bench on the RTL and the netlists and measures coverage and
 mutants. The project adds the following checks of its own, each of which is
