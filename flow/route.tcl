@@ -9,24 +9,6 @@ set report_dir $::env(RESULTS_DIR)/reports
 file mkdir $report_dir
 set stage $::env(ROUTE_STAGE)
 
-proc report_stage_timing {name} {
-  set summary [open $::report_dir/${name}_summary.rpt w]
-  foreach corner {slow fast} {
-    set scene [sta::find_corner $corner]
-    puts $summary [format "%-5s setup worst %7.3f ns  tns %9.3f ns  hold worst %7.3f ns  tns %9.3f ns" $corner \
-      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-  }
-  close $summary
-  report_checks -path_delay max -corner slow -group_path_count $::env(PLACE_REPORT_PATHS) \
-    -fields {slew cap fanout} -digits 3 > $::report_dir/${name}_setup_slow.rpt
-  report_checks -path_delay min -corner fast -group_path_count $::env(PLACE_REPORT_PATHS) \
-    -digits 3 > $::report_dir/${name}_hold_fast.rpt
-  set channel [open $::report_dir/${name}_summary.rpt]
-  puts [read $channel]
-  close $channel
-}
-
 # ============================================================================
 # Global routing
 # ============================================================================
