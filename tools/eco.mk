@@ -116,3 +116,78 @@ eco-sim-bad: $(ECO_BAD_BIN)
 	else \
 	  tail -n 5 $$log; echo "eco-sim-bad: the base RTL was not caught by the eco run"; exit 1; \
 	fi
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+# The ECO's reference netlist for sign-off's equivalence check. The layout
+# does not use it: the change is made by script on the routed base.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/samphire_pue.synth.v
+
+$(ECO_SYNTH_DIR)/samphire_pue.synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/samphire_pue.synth.v: $(ECO_STAMP) tools/synth.tcl $(SDC_FILES)
+	$(call run_synth,$(ECO_SYNTH_DIR),$(RELABEL_STAGES))
+	cp $(SDC_FILES) $(ECO_SYNTH_DIR)/
+
+# ============================================================================
+# Layout ECO on the routed base database
+# ============================================================================
+ECO_PNR_DIR   := $(ECO_BUILD)/pnr
+ECO_PNR_BASE  := $(ECO_PNR_DIR)/$(DESIGN_NAME)
+ECO_BASE_DB   ?= $(PNR_BASE).final.odb
+ECO_INPUTS     = $(ECO_BASE_DB) $(SDC_FILES) flow/flow.mk tools/pnr.mk tools/eco.mk \
+                 flow/views.tcl flow/eco.tcl
+
+.PHONY: eco-layout eco-gds eco-final eco-equiv eco-signoff
+
+$(ECO_PNR_DIR)/eco.stamp: pnr-inputs-changed $(ECO_BASE_DB)
+	@mkdir -p $(ECO_PNR_DIR)
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+eco-layout: $(ECO_PNR_BASE).final.odb
+
+$(ECO_PNR_BASE).final.odb: $(ECO_PNR_DIR)/eco.stamp
+	RESULTS_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(ECO_BASE_DB) \
+	  $(LAYPNR) -log $(ECO_PNR_DIR)/eco.log flow/eco.tcl
+
+$(ECO_PNR_BASE).final.def $(ECO_PNR_BASE).final.v: $(ECO_PNR_BASE).final.odb
+
+eco-gds: $(ECO_PNR_BASE).gds
+
+$(ECO_PNR_BASE).gds: $(ECO_PNR_BASE).final.def scripts/stream_gds.py
+	GDS_DEF=$(ECO_PNR_BASE).final.def GDS_OUT=$@ GDS_TOP=$(DESIGN_NAME) \
+	GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  klayout -b -r scripts/stream_gds.py > $(ECO_PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/gds.log; exit 1; }
+	tail -n 4 $(ECO_PNR_DIR)/gds.log
+
+eco-final: eco-layout eco-gds eco-synth
+
+# The routed ECO netlist against the patched RTL
+eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv: $(ECO_PNR_BASE).final.odb $(ECO_SYNTH_DIR)/samphire_pue.synth.v
+	$(call run_equiv,$(ECO_PNR_BASE).final.v,$(ECO_BUILD)/equiv,$(ECO_SYNTH_DIR)/stages)
+
+eco-signoff: eco-final
+	signoff run signoff/samphire_pue_eco.toml --out build/signoff/samphire_pue_eco
+
+# The base netlist against the patched RTL: a proof that passed here would
+# mean the check cannot see the change.
+.PHONY: eco-equiv-base eco-equiv-bad
+eco-equiv-base: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv-base: $(ECO_SYNTH_DIR)/samphire_pue.synth.v
+	$(call run_equiv,$(PNR_BASE).final.v,$(ECO_BUILD)/equiv-base,$(ECO_SYNTH_DIR)/stages)
+
+eco-equiv-bad:
+	@if $(MAKE) --no-print-directory eco-equiv-base > $(ECO_BUILD)/equiv-base.log 2>&1; then \
+	  echo "eco-equiv-bad: the base netlist was proved equal to the patched RTL"; exit 1; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_BUILD)/equiv-base/eqcheck.out; then \
+	  grep -m 1 'Verdict' $(ECO_BUILD)/equiv-base/eqcheck.out | cut -c 1-200; \
+	  echo "eco-equiv-bad: the base netlist differs from the patched RTL, as it must"; \
+	else \
+	  tail -n 5 $(ECO_BUILD)/equiv-base.log; echo "eco-equiv-bad: no verdict on the base netlist"; exit 1; \
+	fi
