@@ -137,7 +137,7 @@ $(ECO_SYNTH_DIR)/samphire_pue.synth.v: $(ECO_STAMP) tools/synth.tcl $(SDC_FILES)
 # ============================================================================
 ECO_PNR_DIR   := $(ECO_BUILD)/pnr
 ECO_PNR_BASE  := $(ECO_PNR_DIR)/$(DESIGN_NAME)
-ECO_BASE_DB   ?= $(PNR_BASE).final.odb
+ECO_BASE_DB   ?= build/pnr/$(DESIGN_NAME).final.odb
 ECO_INPUTS     = $(ECO_BASE_DB) $(SDC_FILES) flow/flow.mk tools/pnr.mk tools/eco.mk \
                  flow/views.tcl flow/eco.tcl
 
@@ -165,7 +165,7 @@ $(ECO_PNR_BASE).gds: $(ECO_PNR_BASE).final.def scripts/stream_gds.py
 	  || { tail -n 20 $(ECO_PNR_DIR)/gds.log; exit 1; }
 	tail -n 4 $(ECO_PNR_DIR)/gds.log
 
-eco-final: eco-layout eco-gds eco-synth
+eco-final: eco-layout eco-gds eco-synth eco-reports
 
 # The routed ECO netlist against the patched RTL
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
@@ -191,3 +191,40 @@ eco-equiv-bad:
 	else \
 	  tail -n 5 $(ECO_BUILD)/equiv-base.log; echo "eco-equiv-bad: no verdict on the base netlist"; exit 1; \
 	fi
+
+# ============================================================================
+# Hand-off views of the ECO revision
+# ============================================================================
+# The base's view targets, pointed at the ECO's routed database
+.PHONY: eco-handoff
+eco-handoff: $(ECO_PNR_BASE).final.odb $(ECO_PNR_BASE).gds
+	$(MAKE) --no-print-directory handoff RESULTS_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=build/handoff/eco
+
+# ============================================================================
+# Reports on the ECO layout
+# ============================================================================
+ECO_REPORTS := $(ECO_PNR_DIR)/reports
+
+.PHONY: eco-reports
+eco-reports: $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/utilization.rpt
+
+$(ECO_REPORTS)/clock_report.rpt: $(ECO_PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
+	rm -f $@
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(ECO_PNR_BASE).final.def REPORT_OUT=$@ \
+	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_PNR_DIR)/clock_report_$$corner.log \
+	    scripts/clock_report.tcl > /dev/null || exit 1; \
+	done
+	cat $@
+
+$(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/clock_report.rpt scripts/loop_report.tcl
+	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(ECO_PNR_BASE).final.def \
+	REPORT_SPEF=$(ECO_REPORTS)/clock_report.slow.spef REPORT_OUT=$@ \
+	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_PNR_DIR)/loop_report.log scripts/loop_report.tcl > /dev/null
+	cat $@
+
+$(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl
+	REPORT_DEF=$(ECO_PNR_BASE).final.def REPORT_OUT=$@ \
+	  openroad -exit -no_splash -log $(ECO_PNR_DIR)/utilization.log scripts/utilization.tcl > /dev/null
+	cat $@
