@@ -16,7 +16,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 
-.PHONY: help ci early signoff signoff-function signoff-scripts
+.PHONY: help ci early signoff signoff-function signoff-scripts eco-function eco-early
 
 help:
 	@echo "make sim            every testbench run on the RTL"
@@ -25,7 +25,9 @@ help:
 	@echo "make lockstep       restructured loop against the first-written one"
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make final          clock tree, routing and GDS"
+	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
+	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make ci             what continuous integration runs"
 
@@ -38,6 +40,16 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def --out build/signoff-early
 
+# The ECO revision is laid out by script on the routed base, so CI judges it
+# on its patched sources and its synthesized netlist.
+ECO_SIGNOFF_CONFIG := signoff/samphire_pue_eco.toml
+
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco-function
+
+eco-early: eco-synth
+	signoff run $(ECO_SIGNOFF_CONFIG) --early build/eco/synth/samphire_pue.synth.v --out build/signoff-eco-early
+
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
@@ -46,9 +58,12 @@ early: place
 signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad xcheck xcheck-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
+	$(MAKE) loop-report handoff handoff-check-bad
 
 signoff: signoff-scripts
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue
+	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue_eco
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -60,3 +75,5 @@ ci:
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place
 	$(MAKE) early
+	$(MAKE) eco-function
+	$(MAKE) eco-early
