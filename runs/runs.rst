@@ -72,6 +72,24 @@ timer unless the stage is sign-off.
      - 4 edges over adjusted capacity
      - 0
      - 51.95% utilization
+   * - 07 bus-ordered pins
+     - 55ee362
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.311 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - 3 edges over adjusted capacity
+     - 0
+     - 51.91% utilization
+   * - 08 ECO revision
+     - 0d93a8c
+     - ECO on run 07, full sign-off, SIGNOFF PASS
+     - +0.291 (sign-off)
+     - 0
+     - +0.117 (sign-off)
+     - incremental route
+     - 0
+     - 52.00% utilization, 196 cells added
 
-runs/signoff.csv holds the figures of run 06 as the sign-off command wrote
+runs/signoff.csv holds the figures of runs 07 and 08 as the sign-off command wrote
 them with ``--record``. It is generated and is not edited by hand.
