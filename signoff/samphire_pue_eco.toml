@@ -345,6 +345,16 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Size of the change
+# ----------------------------------------------------------------------------
+
+# The specification allows at most 600 cells added or moved by the change.
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 600
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 
