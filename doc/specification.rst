@@ -674,6 +674,11 @@ RTL and testbench change as a patch that is applied to a copy, and the result
 is proved equivalent to the patched RTL. The base revision's RTL and scripts
 stay as they are, so that its database can be rebuilt.
 
+Each new cell is placed in its register's loop region, next to the register.
+In run 08 the change took 142 cells (84 multiplexers, 56 zeroing gates and 2
+OR gates), and repair added 54 buffers on the mark nets and for hold, resized
+16 cells and moved 13.
+
 15 Verification
 ===============
 
