@@ -145,14 +145,6 @@ puts "eco: [llength $added] cells for the change"
 read_constraints $::env(SDC_FILE)
 require_constrained_endpoints
 
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [$::block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
-}
-
 set base_cells {}
 foreach inst [$block getInsts] {
   if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
@@ -176,27 +168,8 @@ detailed_placement
 # Routing
 # ============================================================================
 
-# Every net with a new, moved or resized cell on it is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$inst ni $added && [dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before] + [llength $added]}] cells added in all, [dict size $touched] nets routed again"
+set rerouted [unroute_changed $before $added]
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before] + [llength $added]}] cells added in all, $rerouted nets routed again"
 
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
 filler_placement $::env(FILL_CELLS)

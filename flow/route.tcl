@@ -97,14 +97,6 @@ if {$stage eq "detail"} {
   # the global routes, which eats into the hold margin at their inputs. The
   # repair runs as an ECO: fill out, new cells placed, the wires of every
   # net whose pins changed or moved taken up, and those nets routed again.
-  proc cell_places {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $places
-  }
-
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
@@ -112,25 +104,8 @@ if {$stage eq "detail"} {
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
 
-  set touched [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-      }
-    }
-  }
-  foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "post-route repair: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  set rerouted [unroute_changed $before]
+  puts "post-route repair: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $rerouted nets routed again"
 
   global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
   filler_placement $::env(FILL_CELLS)

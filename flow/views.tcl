@@ -188,3 +188,38 @@ proc report_stage_timing {name} {
   puts [read $channel]
   close $channel
 }
+
+# Place and master of every cell, to find what a repair changed
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# The wires of every net on a new, moved or resized cell are taken up, so
+# that the incremental route lays them again. Cells in new count as changed
+# wherever they stand. Returns the number of nets.
+proc unroute_changed {before {new {}}} {
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {$inst ni $new && [dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
