@@ -209,22 +209,10 @@ ECO_REPORTS := $(ECO_PNR_DIR)/reports
 eco-reports: $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/utilization.rpt
 
 $(ECO_REPORTS)/clock_report.rpt: $(ECO_PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
-	rm -f $@
-	for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(ECO_PNR_BASE).final.def REPORT_OUT=$@ \
-	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_PNR_DIR)/clock_report_$$corner.log \
-	    scripts/clock_report.tcl > /dev/null || exit 1; \
-	done
-	cat $@
+	$(call clock_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
 $(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/clock_report.rpt scripts/loop_report.tcl
-	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(ECO_PNR_BASE).final.def \
-	REPORT_SPEF=$(ECO_REPORTS)/clock_report.slow.spef REPORT_OUT=$@ \
-	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(ECO_PNR_DIR)/loop_report.log scripts/loop_report.tcl > /dev/null
-	cat $@
+	$(call loop_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
 $(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl
-	REPORT_DEF=$(ECO_PNR_BASE).final.def REPORT_OUT=$@ \
-	  openroad -exit -no_splash -log $(ECO_PNR_DIR)/utilization.log scripts/utilization.tcl > /dev/null
-	cat $@
+	$(call utilization_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))

@@ -128,35 +128,48 @@ CORNER_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
-# One session a corner, with that corner's Liberty alone, so that no
-# latency mixes corners.
-clock-report: $(RESULTS_DIR)/reports/clock_report.rpt
-
-$(RESULTS_DIR)/reports/clock_report.rpt: $(PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
+# Each report takes a routed DEF ($(1)) and the folder of its logs ($(2)),
+# and writes the recipe's target. The clock report runs one session a
+# corner, with that corner's Liberty alone, so that no latency mixes corners.
+define clock_report_run
 	rm -f $@
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(PNR_BASE).final.def REPORT_OUT=$@ \
-	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/clock_report_$$corner.log \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_OUT=$@ \
+	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(2)/clock_report_$$corner.log \
 	    scripts/clock_report.tcl > /dev/null || exit 1; \
 	done
 	cat $@
+endef
 
-# Loop slack at the slow corner, on the parasitics of the clock report.
+# Loop slack at the slow corner, on the parasitics of the clock report
+define loop_report_run
+	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(1) \
+	REPORT_SPEF=$(dir $@)clock_report.slow.spef REPORT_OUT=$@ \
+	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(2)/loop_report.log scripts/loop_report.tcl > /dev/null
+	cat $@
+endef
+
+define utilization_run
+	REPORT_DEF=$(1) REPORT_OUT=$@ \
+	  openroad -exit -no_splash -log $(2)/utilization.log scripts/utilization.tcl > /dev/null
+	cat $@
+endef
+
+clock-report: $(RESULTS_DIR)/reports/clock_report.rpt
+
+$(RESULTS_DIR)/reports/clock_report.rpt: $(PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
+	$(call clock_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
+
 loop-report: $(RESULTS_DIR)/reports/loop_report.rpt
 
 $(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/clock_report.rpt scripts/loop_report.tcl
-	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(PNR_BASE).final.def \
-	REPORT_SPEF=$(RESULTS_DIR)/reports/clock_report.slow.spef REPORT_OUT=$@ \
-	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(RESULTS_DIR)/loop_report.log scripts/loop_report.tcl > /dev/null
-	cat $@
+	$(call loop_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
 
 $(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl
-	REPORT_DEF=$(PNR_BASE).final.def REPORT_OUT=$@ \
-	  openroad -exit -no_splash -log $(RESULTS_DIR)/utilization.log scripts/utilization.tcl > /dev/null
-	cat $@
+	$(call utilization_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 # ----------------------------------------------------------------------------
 # Supply feed points for static IR
