@@ -147,7 +147,10 @@ power straps and its own routing.
 ================
 
 ``make handoff`` builds the following views of the routed base revision in
-build/handoff/ and checks that they agree with each other. The Liberty
+build/handoff/, and ``make eco-handoff`` those of the ECO revision in
+build/handoff/eco/. Each target checks that its views agree with each
+other. Both revisions have the same outline, pins and supply pins, so their
+LEF views are the same. The Liberty
 models and parasitics are written one corner at a time, with only that
 corner's libraries loaded.
 
