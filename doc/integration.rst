@@ -150,9 +150,8 @@ power straps and its own routing.
 build/handoff/, and ``make eco-handoff`` those of the ECO revision in
 build/handoff/eco/. Each target checks that its views agree with each
 other. Both revisions have the same outline, pins and supply pins, so their
-LEF views are the same. The Liberty
-models and parasitics are written one corner at a time, with only that
-corner's libraries loaded.
+LEF views are the same. The Liberty models and parasitics are written one
+corner at a time, with only that corner's libraries loaded.
 
 =========== ===============================================================
 View        Content
