@@ -726,7 +726,15 @@ Run                   Timed  Covers
                              ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
                              a set written between frames
 ``memtest``           no     the SRAM test started in mid-frame, then traffic
-                             after ``mem_test_en`` falls
+                             after ``mem_test_en`` falls. Tests are also ended
+                             early by a fall of ``mem_test_en`` before the
+                             march, soon after it starts, in its first read
+                             pass and late in it, with traffic running or the
+                             input idle, and a frame start is offered in the
+                             first cycle after the fall. ``mem_test_done``
+                             must stay low, and a complete test afterwards
+                             must take as long as the first and set no fail
+                             flag.
 ``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
                              grade thresholds 0 and 381 and medium above high,
                              ``VOTE_MIN`` 1 and 8, phases and amplitudes at their

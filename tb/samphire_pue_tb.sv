@@ -18,6 +18,7 @@ module samphire_pue_tb;
   localparam int  QUIET_CYCLES    = 2000;
   localparam int  READY_TIMEOUT   = 40;
   localparam int  TEST_TIMEOUT    = 40000;
+  localparam int  TEST_MIN_CYCLES = 2055;
   localparam int  WINDOW_BEFORE   = 24;
   localparam int  WINDOW_AFTER    = 8;
   localparam real MIN_THROUGHPUT  = 0.83;
@@ -296,6 +297,7 @@ module samphire_pue_tb;
   int          stall_mode  = 0;
   int          stall_left  = 0;
   int          test_idle   = 0;
+  bit          done_barred = 1'b0;
 
   function automatic logic next_ready();
     int unsigned draw;
@@ -354,6 +356,8 @@ module samphire_pue_tb;
     test_idle = mem_test_en ? 0 : test_idle + 1;
     if (x_armed_core && core_rst_n && test_idle > 8 && mem_test_done !== 1'b0)
       fail("mem_test_done high while mem_test_en is low");
+    if (x_armed_core && core_rst_n && done_barred && mem_test_done !== 1'b0)
+      fail("mem_test_done high in or after an SRAM test ended early");
     m_axis_tready <= next_ready();
   end
 
@@ -525,14 +529,14 @@ module samphire_pue_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic wait_ingress_ready(string after);
+  task automatic wait_ingress_ready(string after, int timeout = READY_TIMEOUT);
     int cycles;
     cycles = 0;
     while (s_axis_tready !== 1'b1) begin
       @(posedge readout_clk);
       cycles++;
-      if (cycles > READY_TIMEOUT)
-        fail($sformatf("s_axis_tready not high %0d readout cycles after %s", READY_TIMEOUT, after));
+      if (cycles > timeout)
+        fail($sformatf("s_axis_tready not high %0d readout cycles after %s", timeout, after));
     end
   endtask
 
@@ -1259,11 +1263,16 @@ module samphire_pue_tb;
     push_frame(4);
   endtask
 
+  // Every complete test runs the whole march, so each takes as long as the
+  // first, also after a test that was ended early.
+  int full_test_cycles = 0;
+
   task automatic mem_test_sequence();
     int cycles;
     @(posedge core_clk);
     #1.0;
     mem_test_en = 1'b1;
+    done_barred = 1'b0;
     record_event(EVENT_MEM_TEST);
     mem_test_start.push_back($realtime);
     cycles = 0;
@@ -1274,6 +1283,14 @@ module samphire_pue_tb;
         fail("mem_test_done did not rise");
     end
     $display("SRAM test done after %0d core cycles", cycles);
+    if (cycles < TEST_MIN_CYCLES)
+      fail($sformatf("mem_test_done rose %0d core cycles after mem_test_en, before the march could end",
+                     cycles));
+    if (full_test_cycles == 0)
+      full_test_cycles = cycles;
+    else if (cycles != full_test_cycles)
+      fail($sformatf("SRAM test took %0d core cycles, the first complete one %0d", cycles,
+                     full_test_cycles));
     repeat (20) begin
       @(posedge core_clk);
       if (mem_test_done !== 1'b1)
@@ -1291,7 +1308,34 @@ module samphire_pue_tb;
     end
   endtask
 
+  // mem_test_en falls high_cycles after it rose, before mem_test_done. From
+  // then until the next test starts mem_test_done must stay low. With traffic
+  // running the FIFO must fill during the test.
+  task automatic mem_test_cut(int high_cycles, bit traffic);
+    bit ready_fell;
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+    done_barred = 1'b1;
+    record_event(EVENT_MEM_TEST);
+    mem_test_start.push_back($realtime);
+    ready_fell = 1'b0;
+    repeat (high_cycles) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b1)
+        ready_fell = 1'b1;
+    end
+    #1.0;
+    mem_test_en = 1'b0;
+    mem_test_end.push_back($realtime);
+    $display("SRAM test ended early after %0d core cycles", high_cycles);
+    if (traffic && !ready_fell)
+      fail($sformatf("s_axis_tready stayed high in %0d core cycles of an SRAM test with traffic running",
+                     high_cycles));
+  endtask
+
   task automatic run_memtest();
+    int resumed;
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_frame(5);
     push_frame(5);
@@ -1326,6 +1370,65 @@ module samphire_pue_tb;
     mem_test_sequence();
     wait_quiet();
     check_drained("an SRAM test after the fourth of five rows");
+    push_frame(5);
+
+    // Early end soon after the march starts, with traffic running. The steps
+    // resume, the FIFO's pixels and the rest of the frame are discarded, and
+    // the configuration beat before the next frame start still applies.
+    wait_sent();
+    resumed = in_data.size();
+    push_frame(5);
+    push_config(ADDR_PENALTY_H, 32'd10);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_frame(5);
+    wait_accepted(resumed + 2 * ROW_WIDTH + 300);
+    // The front end first pads the open row, up to 640 pixels at one per
+    // core clock, and holds the FIFO meanwhile.
+    mem_test_cut(60, 1'b1);
+    wait_ingress_ready("an SRAM test ended early",
+                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+
+    // early end late in the march, input idle in mid-row of the last row
+    wait_sent();
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    push_pixels(4, 0, 300, 1'b0, -1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_cut(1950, 1'b0);
+    wait_quiet();
+    check_drained("an SRAM test ended late in its march");
+
+    // early end in the first read pass, a frame start offered in the first
+    // readout cycle after mem_test_en falls
+    new_scene();
+    push_row(0, 1'b1);
+    push_row(1, 1'b0);
+    push_pixels(2, 0, 200, 1'b0, -1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_cut(700, 1'b0);
+    push_frame(5);
+    @(posedge readout_clk);
+    #1.0;
+    if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 2'b01)
+      fail("no frame start offered in the first readout cycle after the early end of the SRAM test");
+    wait_sent();
+    wait_quiet();
+
+    // early end before the march, input idle after the fourth of five rows
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_cut(3, 1'b0);
+    wait_quiet();
+    check_drained("an SRAM test ended before its march");
+
+    // a complete test after the early ends, then a frame
+    mem_test_sequence();
     push_frame(5);
   endtask
 
