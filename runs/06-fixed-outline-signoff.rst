@@ -112,7 +112,8 @@ them, for the reasons below, so they stay as listed survivors.
        design's own ``one_access`` assertion catches the same change in the
        source, but the mutant check removes assertions.
 
-A weakness found on the way is not covered by any run: no run ends an SRAM
-test early, although Samphire-PUE Interface, section 8, specifies it. The loop slack is measured
+A weakness found on the way was that no run ended an SRAM test early,
+although Samphire-PUE Interface, section 8, specifies it. The memtest run
+has covered four early ends since commit 78be7c5. The loop slack is measured
 by the project's own script on the flow's extraction, not by the sign-off
 command.

@@ -94,8 +94,10 @@ Open and listed:
 - eight mutants survive in each revision, although the bars are met. None
   changes an output port in any run, and no port-level test was found for
   them (run 06 gives each reason);
-- no testbench run ends an SRAM test early, although the interface
-  specifies it.
+- an SRAM test ended in the last two cycles before `mem_test_done` would
+  rise is not specified exactly and not tested, and the fail flags' behaviour
+  with a faulty macro cannot be tested at the ports with fault-free memory
+  models.
 
 ## Use
 
