@@ -545,9 +545,10 @@ east of the last pair                 egress over the egress pins
 ===================================== =====================================================
 
 Each recurrence loop is placed in its own region, about 60% full, next to its
-data. The analytical placer pulls a cell toward the centre of its pins, and the
-row buffer's pins span 784 um, so an unbounded loop would be spread along the
-strip. Signals and clocks route on Metal1 to TopMetal1, with Metal5 crossing
+data. The analytical placer pulls a cell toward the centre of its pins (HeAP
+FPGA placement, The algorithm; Glossary and cheat sheet, SimPL in ten lines),
+and the row buffer's pins span 784 um, so an unbounded loop would be spread
+along the strip. Signals and clocks route on Metal1 to TopMetal1, with Metal5 crossing
 the macros. TopMetal2 is left to the chip.
 
 11 Power grid and clock distribution
