@@ -19,6 +19,7 @@ samphire_pue_eco,bench_pixels_per_clock,0.8334
 samphire_pue_eco,cell_area_um2,572084
 samphire_pue_eco,core_area_um2,2.90416e+06
 samphire_pue_eco,die_area_um2,3.0036e+06
+samphire_pue_eco,eco_cells_added_or_moved,209
 samphire_pue_eco,excepted_endpoints,408
 samphire_pue_eco,exceptions,14
 samphire_pue_eco,hold_slack_ns,0.11663
