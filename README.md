@@ -84,10 +84,12 @@ and loop reports, utilization). The design is flat, so flat timing across a
 hierarchy does not apply. The kit's extra DRC rules ran clean in run 03 and
 are left out from then on, as at a release.
 
-A clean checkout of commit a5dd39f gave SIGNOFF PASS for the base with
-`make signoff` in 15 minutes. The ECO steps were added to `make signoff`
-after that, and the whole target has not yet been run from a clean checkout
-since.
+Both revisions sign off from one clean rebuild. `make signoff` on a clean
+checkout of commit 2cf06ea (30 minutes on this machine) gave SIGNOFF PASS
+for `samphire_pue` with run 07's figures to the last digit. The ECO level
+passed every check but `record`, because its new size goal was missing from
+runs/signoff.csv. Once commit d6cb41c had recorded it, the ECO sign-off ran
+again on the same rebuild and gave SIGNOFF PASS (30 checks).
 
 Open and listed:
 
