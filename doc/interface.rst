@@ -262,7 +262,10 @@ until ``mem_test_en`` falls, and then falls as the steps resume. If
 ``mem_test_en`` falls before ``mem_test_done`` rises, the test ends without
 ``mem_test_done``. The steps then resume once the macros have left test mode,
 ``mem_test_fail`` keeps the mismatches found so far, and traffic is handled as
-after a complete test.
+after a complete test. Note that ``mem_test_en`` is registered before use, so
+a fall in the last core_clk cycle before ``mem_test_done`` would rise is seen
+too late: ``mem_test_done`` then rises for exactly one cycle, and the test
+counts as complete.
 
 ``mem_test_fail[i]`` is cleared when a test starts and set on any mismatch in
 macro i. Its bits are assigned as follows.
