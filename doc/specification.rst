@@ -735,7 +735,10 @@ Run                   Timed  Covers
                              first cycle after the fall. ``mem_test_done``
                              must stay low, and a complete test afterwards
                              must take as long as the first and set no fail
-                             flag.
+                             flag. A fall in the last cycle before
+                             ``mem_test_done`` would rise must give it for
+                             exactly one cycle, and a fall one cycle earlier
+                             none.
 ``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
                              grade thresholds 0 and 381 and medium above high,
                              ``VOTE_MIN`` 1 and 8, phases and amplitudes at their

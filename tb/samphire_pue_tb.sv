@@ -1334,6 +1334,57 @@ module samphire_pue_tb;
                      high_cycles));
   endtask
 
+  // mem_test_en falls 1 ns after edge fall_edge, counted as in a complete
+  // test from the edge before its rise. A read just after an edge sees the
+  // cycle before it, so a complete test's mem_test_done, first seen at edge
+  // full_test_cycles, rises at the edge before, and the last cycle before
+  // that rise begins at edge full_test_cycles - 2.
+  task automatic mem_test_late_fall(int cycles_early, bit traffic);
+    int fall_edge;
+    bit ready_fell;
+    if (full_test_cycles == 0)
+      fail("no complete SRAM test measured before a late fall of mem_test_en");
+    fall_edge = full_test_cycles - 2 - cycles_early;
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+    done_barred = 1'b0;
+    record_event(EVENT_MEM_TEST);
+    mem_test_start.push_back($realtime);
+    fork
+      watch_late_fall(fall_edge, cycles_early == 0);
+    join_none
+    ready_fell = 1'b0;
+    repeat (fall_edge) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b1)
+        ready_fell = 1'b1;
+    end
+    #1.0;
+    mem_test_en = 1'b0;
+    mem_test_end.push_back($realtime);
+    $display("mem_test_en fell after %0d core cycles, %0d before a complete test shows mem_test_done",
+             fall_edge, full_test_cycles - fall_edge);
+    if (traffic && !ready_fell)
+      fail($sformatf("s_axis_tready stayed high in %0d core cycles of an SRAM test with traffic running",
+                     fall_edge));
+  endtask
+
+  // A complete test shows mem_test_done for exactly one edge, the one of
+  // the first complete test, and a test ended early shows it at none. The
+  // egress monitor holds mem_test_fail at 0 on every edge.
+  task automatic watch_late_fall(int fall_edge, bit complete);
+    logic expected;
+    for (int edge_count = 1; edge_count <= full_test_cycles + 8; edge_count++) begin
+      @(posedge core_clk);
+      expected = complete && edge_count == full_test_cycles;
+      if (mem_test_done !== expected)
+        fail($sformatf("mem_test_done %b at edge %0d of an SRAM test whose mem_test_en fell after edge %0d, expected %b",
+                       mem_test_done, edge_count, fall_edge, expected));
+    end
+    done_barred = !complete;
+  endtask
+
   task automatic run_memtest();
     int resumed;
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
@@ -1426,6 +1477,38 @@ module samphire_pue_tb;
     mem_test_cut(3, 1'b0);
     wait_quiet();
     check_drained("an SRAM test ended before its march");
+
+    // Fall in the last cycle before mem_test_done would rise, with traffic
+    // running. The test is complete, and the rest of the frame is discarded
+    // up to the next frame start, as after every test.
+    resumed = in_data.size();
+    push_config(ADDR_GRADE_MEDIUM, 32'd12);
+    push_frame(5);
+    push_config(ADDR_PENALTY_V, 32'd25);
+    push_config(ADDR_VOTE_MIN, 32'd3);
+    push_frame(5);
+    wait_accepted(resumed + 1 + 3 * ROW_WIDTH + 150);
+    mem_test_late_fall(0, 1'b1);
+    wait_ingress_ready("a fall of mem_test_en in the last cycle of an SRAM test",
+                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+
+    // fall one cycle earlier, input idle in mid-row, a frame start offered
+    // in the first readout cycle after it
+    wait_sent();
+    new_scene();
+    for (int y = 0; y < 3; y++)
+      push_row(y, y == 0);
+    push_pixels(3, 0, 420, 1'b0, -1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_late_fall(1, 1'b0);
+    push_frame(5);
+    @(posedge readout_clk);
+    #1.0;
+    if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 2'b01)
+      fail("no frame start offered in the first readout cycle after mem_test_en fell a cycle early");
+    wait_sent();
+    wait_quiet();
 
     // a complete test after the early ends, then a frame
     mem_test_sequence();
