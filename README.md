@@ -96,10 +96,10 @@ Open and listed:
 - eight mutants survive in each revision, although the bars are met. None
   changes an output port in any run, and no port-level test was found for
   them (run 06 gives each reason);
-- an SRAM test ended in the last two cycles before `mem_test_done` would
-  rise is not specified exactly and not tested, and the fail flags' behaviour
-  with a faulty macro cannot be tested at the ports with fault-free memory
-  models.
+- the fail flags' behaviour with a faulty macro cannot be tested at the
+  ports with fault-free memory models, and the data of rows that leave
+  flagged after an SRAM test is not compared with the model, only their
+  flags, count and order.
 
 ## Use
 
