@@ -89,7 +89,10 @@ checkout of commit 2cf06ea (30 minutes on this machine) gave SIGNOFF PASS
 for `samphire_pue` with run 07's figures to the last digit. The ECO level
 passed every check but `record`, because its new size goal was missing from
 runs/signoff.csv. Once commit d6cb41c had recorded it, the ECO sign-off ran
-again on the same rebuild and gave SIGNOFF PASS (30 checks).
+again on the same rebuild and gave SIGNOFF PASS (30 checks). The testbench
+gained SRAM test edge cases after that (commits 78be7c5 and 79d5055), and the
+sign-off command's bench, gate simulation, mutant and coverage checks then
+passed again on both revisions' layouts, with the same figures.
 
 Open and listed:
 
