@@ -100,3 +100,18 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_clock"
 min    = 0.83
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 3678.72 x 816.48 um die, from the routed area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3003700
+
+[[goal]]
+figure = "die_aspect_ratio"
+value  = "die_width_um / die_height_um"
+min    = 4.4
+max    = 4.6
