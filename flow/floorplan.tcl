@@ -473,7 +473,68 @@ set_io_pin_constraint -pin_names [bus_order $ingress_pins] -group -order \
   -region [format "top:%.2f-%.2f" $core_x0 $ingress_end]
 set_io_pin_constraint -pin_names [bus_order $egress_pins] -group -order \
   -region [format "bottom:%.2f-%.2f" $egress_start $core_x1]
-set_io_pin_constraint -pin_names $west_pins    -region left:*
+
+# ----------------------------------------------------------------------------
+# West edge
+# ----------------------------------------------------------------------------
+
+# West pins take every fifth Metal3 track, which keeps them IO_MIN_DISTANCE
+# apart. Each interface is one run of pins from south to north, with one free
+# slot between runs.
+set west_track [expr {$row_height / 9.0}]
+set west_step  [expr {ceil($pin_pitch / $west_track - 1e-9) * $west_track}]
+set west_x     [expr {$::env(IO_WEST_DEPTH) / 2.0}]
+
+proc place_west_run {names first_y} {
+  set y $first_y
+  foreach name $names {
+    place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $::west_x $y] \
+      -pin_size [list $::env(IO_WEST_DEPTH) $::env(IO_WEST_WIDTH)]
+    set y [expr {$y + $::west_step}]
+  }
+  return $y
+}
+
+proc west_run_start {centre count} {
+  return [snap [expr {$centre - ($count - 1) * $::west_step / 2.0}] $::west_track]
+}
+
+# Clocks and resets lie at the root of the clock spine, which runs east along
+# the middle of the core, so core_clk enters level with it.
+set spine_y      [expr {$core_y0 + $core_height / 2.0}]
+set clock_run    $::env(IO_CLOCK_PINS)
+set clock_first  [expr {[snap $spine_y $west_track] - [lsearch $clock_run core_clk] * $west_step}]
+set clock_end    [place_west_run $clock_run $clock_first]
+
+# The SRAM test controller drives every macro wrapper, whose pins face the
+# channels at mid height, so its registers lie just above the spine.
+set memtest_run  [bus_order [port_names $::env(IO_MEMTEST_PINS)]]
+place_west_run $memtest_run [expr {$clock_end + $west_step}]
+
+# scan_en feeds the root of the enable tree, and test_mode the reset bypass
+# and clock gate test inputs, both reached from the spine.
+set test_run     [port_names $::env(IO_TEST_PINS)]
+place_west_run $test_run [expr {$clock_first - ($::env(IO_TEST_GAP) + [llength $test_run]) * $west_step}]
+
+# Scan ports wait here, one pair in each eighth of the core height, until
+# stitching moves each pair to its chain's ends.
+set scan_runs {}
+foreach name [bus_order [port_names scan_in*]] {
+  regexp {\[(\d+)\]} $name -> index
+  lappend scan_runs [list "scan_out\[$index\]" $name]
+}
+set band [expr {$core_height / [llength $scan_runs]}]
+for {set i 0} {$i < [llength $scan_runs]} {incr i} {
+  place_west_run [lindex $scan_runs $i] [west_run_start [expr {$core_y0 + ($i + 0.5) * $band}] 2]
+}
+
+foreach name $west_pins {
+  if {[llength [[$block findBTerm $name] getBPins]] == 0} {
+    puts "Error: west pin $name belongs to no run"
+    exit 1
+  }
+}
+
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $pin_pitch
 
 # ============================================================================

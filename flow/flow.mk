@@ -64,6 +64,15 @@ export IO_INGRESS_PINS     = s_axis_*
 export IO_EGRESS_PINS      = m_axis_*
 export IO_WEST_PINS        = core_clk readout_clk core_rst_n readout_rst_n scan_en test_mode scan_in* scan_out* mem_test_*
 
+# West runs, south to north: test, clocks and resets, SRAM test. Scan pairs
+# move to their chain ends once the chains are stitched.
+export IO_CLOCK_PINS       = readout_rst_n readout_clk core_clk core_rst_n
+export IO_MEMTEST_PINS     = mem_test_*
+export IO_TEST_PINS        = scan_en test_mode
+export IO_TEST_GAP         = 1
+export IO_WEST_DEPTH       = 0.72
+export IO_WEST_WIDTH       = 0.20
+
 export MIN_ROUTING_LAYER   = Metal1
 export MAX_ROUTING_LAYER   = TopMetal1
 

@@ -297,6 +297,96 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Scan ports at the chain ends
+# ----------------------------------------------------------------------------
+
+# Each scan port moves level with its chain's end, onto the nearest Metal3
+# track slot that keeps IO_MIN_DISTANCE from every other west pin. Each bus
+# keeps its bit order from south to north, so a chain whose ends fall out of
+# order takes its bus's next target instead of its own.
+set dbu        [$block getDbUnitsPerMicron]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set track      [expr {$row_height / 9.0}]
+set step       [expr {ceil($::env(IO_MIN_DISTANCE) / $track - 1e-9) * $track}]
+set core       [$block getCoreArea]
+set lowest     [expr {ceil(double([$core yMin]) / $dbu / $track) * $track}]
+set highest    [expr {floor(double([$core yMax]) / $dbu / $track) * $track}]
+
+set chain_ports {}
+set targets [dict create]
+for {set i 0} {$i < $chain_count} {incr i} {
+  lassign [lindex $chains $i] y clock_name chain
+  regexp {\[(\d+)\]} [lindex $ports $i] -> index
+  dict lappend targets scan_in  [list $index [expr {double([lindex [centre [lindex $chain 0]] 1]) / $dbu}]]
+  dict lappend targets scan_out [list $index [expr {double([lindex [centre [lindex $chain end]] 1]) / $dbu}]]
+}
+set wanted {}
+dict for {bus entries} $targets {
+  set indices [lsort -integer [lmap entry $entries {lindex $entry 0}]]
+  set heights [lsort -real [lmap entry $entries {lindex $entry 1}]]
+  foreach index $indices height $heights {
+    lappend wanted [list "$bus\[$index\]" $height]
+  }
+}
+
+set taken  {}
+set placed [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match scan_in* $name] || [string match scan_out* $name]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMin] == [[$block getDieArea] xMin]} {
+    lappend taken [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+
+proc slot_free {y taken step} {
+  foreach other $taken {
+    if {abs($y - $other) < $step - 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach entry [lsort -real -index 1 $wanted] {
+  lassign $entry name height
+  set base [expr {round($height / $track) * $track}]
+  set slot ""
+  for {set k 0} {$slot eq "" && $k < 400} {incr k} {
+    foreach y [list [expr {$base + $k * $track}] [expr {$base - $k * $track}]] {
+      if {$y >= $lowest && $y <= $highest && [slot_free $y $taken $step]} {
+        set slot $y
+        break
+      }
+    }
+  }
+  if {$slot eq ""} {
+    puts "Error: no free west slot near [format %.2f $height] um for $name"
+    exit 1
+  }
+  lappend taken $slot
+  set shape [[$block findBTerm $name] getBBox]
+  set depth [expr {double([$shape xMax] - [$shape xMin]) / $dbu}]
+  set width [expr {double([$shape yMax] - [$shape yMin]) / $dbu}]
+  place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list [expr {$depth / 2.0}] $slot] \
+    -pin_size [list $depth $width]
+  dict set placed $name $slot
+  puts [format "scan port %-12s at y %7.2f um, chain end at %7.2f um" $name $slot $height]
+}
+
+foreach bus {scan_in scan_out} {
+  for {set i 1} {$i < $chain_count} {incr i} {
+    if {[dict get $placed "$bus\[$i\]"] <= [dict get $placed "$bus\[[expr {$i - 1}]\]"]} {
+      puts "Error: $bus\[$i\] lies south of $bus\[[expr {$i - 1}]\]"
+      exit 1
+    }
+  }
+}
+
 # ============================================================================
 # Scan enable tree
 # ============================================================================
