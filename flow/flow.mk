@@ -130,6 +130,7 @@ export PORT_BUFFER_CELL     = sg13g2_buf_4
 # Hold into the SRAMs needs a margin over the library's figures.
 export SETUP_SLACK_MARGIN   = 0.0
 export HOLD_SLACK_MARGIN    = 0.10
+export SLEW_MARGIN          = 15
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -43,6 +43,8 @@ if {$stage eq "global"} {
 
   global_route -start_incremental
   detailed_placement
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion.rpt
 
   # ----------------------------------------------------------------------------
@@ -102,6 +104,13 @@ if {$stage eq "detail"} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  detailed_placement
+
+  # A hold buffer that legalization pushes away from a macro pin can drive a
+  # long wire, and sign-off extracts it with 12% more capacitance at the slow
+  # corner. Slews are repaired again with a margin once the buffers are legal.
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   detailed_placement
 
   set rerouted [unroute_changed $before]
