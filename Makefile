@@ -16,7 +16,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 
-.PHONY: help ci early signoff signoff-function signoff-scripts eco-function eco-early
+.PHONY: help ci early signoff release signoff-function signoff-scripts eco-function eco-early
 
 help:
 	@echo "make sim            every testbench run on the RTL"
@@ -29,6 +29,7 @@ help:
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
+	@echo "make release        the same with the release bars, both revisions"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -62,8 +63,32 @@ signoff-scripts: final
 
 signoff: signoff-scripts
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue
+	$(MAKE) path-report
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue_eco
+	$(MAKE) path-report PATH_LEVEL=eco
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# Both revisions from one build, judged at the release bars. The ECO level is
+# built and judged even when the base fails, so one run shows every miss, and
+# the target fails if either verdict is not SIGNOFF PASS. RELEASE_FLAGS=--record
+# writes runs/signoff.csv from this run.
+RELEASE_FLAGS ?=
+
+release: signoff-scripts
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
+	$(MAKE) path-report || failed=1; \
+	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
+	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
+	for level in samphire_pue samphire_pue_eco; do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null); \
+	  echo "release: $$level $${verdict:-no verdict}"; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
