@@ -288,3 +288,66 @@ handoff: handoff-check
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@ls -l $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Worst path of each path class
+# ----------------------------------------------------------------------------
+
+# The sessions read what the sign-off command timed: the routed DEF, its
+# extracted parasitics and its Liberty, where the 512x64 view is the
+# command's own run-time copy. PATH_LEVEL=eco reads the ECO revision.
+PATH_LEVEL          ?= base
+PATH_DEF_base        = $(PNR_BASE).final.def
+PATH_DEF_eco         = build/eco/pnr/$(DESIGN_NAME).final.def
+PATH_SIGNOFF_base    = build/signoff/$(DESIGN_NAME)
+PATH_SIGNOFF_eco     = build/signoff/$(DESIGN_NAME)_eco
+PATH_REPORTS_base    = $(RESULTS_DIR)/reports
+PATH_REPORTS_eco     = build/eco/pnr/reports
+PATH_DEF             = $(PATH_DEF_$(PATH_LEVEL))
+PATH_SIGNOFF         = $(PATH_SIGNOFF_$(PATH_LEVEL))
+PATH_REPORTS         = $(PATH_REPORTS_$(PATH_LEVEL))
+PATH_THREADS         = 4
+
+PATH_CORNER_slow     = slow_1p08V_125C
+PATH_CORNER_fast     = fast_1p32V_m40C
+PATH_CHECK_slow      = setup
+PATH_CHECK_fast      = hold
+PATH_SRAM_slow       = slow_1p08V_125C
+PATH_SRAM_fast       = fast_1p32V_m55C
+path_libs            = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(PATH_CORNER_$(1)).lib \
+                       $(PATH_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(PATH_SRAM_$(1)).lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(PATH_SRAM_$(1)).lib
+path_spef            = $(PATH_SIGNOFF)/parasitics/$(PATH_CORNER_$(1)).spef
+
+PATH_INPUTS          = $(PATH_DEF) $(foreach corner,slow fast,$(call path_libs,$(corner)) $(call path_spef,$(corner))) \
+                       $(foreach mode,func shift,$(dir $(SDC_FILE))$(DESIGN_NAME).$(mode).sdc)
+
+.PHONY: path-report
+
+# The sessions take the sign-off command's inputs as they stand and never
+# rebuild the layout, whose new DEF would no longer match the parasitics.
+# One session a mode and corner: setup at the slow corner, hold at the fast.
+path-report: scripts/path_classes.tcl scripts/path_classes.py
+	@test -n "$(PATH_DEF)" || { echo "path-report: PATH_LEVEL is base or eco, not $(PATH_LEVEL)"; exit 1; }
+	@rm -f $(PATH_REPORTS)/path_classes.rpt $(PATH_REPORTS)/path_classes.rst $(PATH_REPORTS)/path_classes/*.rpt
+	@missing=0; for input in $(PATH_INPUTS); do \
+	  test -s $$input || { echo "path-report: missing input $$input"; missing=1; }; \
+	done; test $$missing -eq 0
+	@mkdir -p $(PATH_REPORTS)/path_classes
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(call path_libs,slow)"; spef=$(call path_spef,slow); check=$(PATH_CHECK_slow);; \
+	      fast) libs="$(call path_libs,fast)"; spef=$(call path_spef,fast); check=$(PATH_CHECK_fast);; \
+	    esac; \
+	    log=$(PATH_REPORTS)/path_classes/$$mode.$$corner.log; \
+	    echo "path-report: $$mode $$corner $$check"; \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_CHECK=$$check REPORT_LIBS="$$libs" \
+	    REPORT_DEF=$(PATH_DEF) REPORT_SPEF=$$spef REPORT_SDC=$(dir $(SDC_FILE))$(DESIGN_NAME).$$mode.sdc \
+	    REPORT_OUT=$(PATH_REPORTS)/path_classes/$$mode.$$corner.rpt \
+	      $(LAYPNR) -threads $(PATH_THREADS) -log $$log scripts/path_classes.tcl > /dev/null \
+	      || { tail -n 20 $$log; echo "path-report: the $$mode $$corner session failed"; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/path_classes.py --rst $(PATH_REPORTS)/path_classes.rst --out $(PATH_REPORTS)/path_classes.rpt \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(PATH_REPORTS)/path_classes/$(mode).$(corner).rpt))
