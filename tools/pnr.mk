@@ -345,7 +345,7 @@ path-report: scripts/path_classes.tcl scripts/path_classes.py
 	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_CHECK=$$check REPORT_LIBS="$$libs" \
 	    REPORT_DEF=$(PATH_DEF) REPORT_SPEF=$$spef REPORT_SDC=$(dir $(SDC_FILE))$(DESIGN_NAME).$$mode.sdc \
 	    REPORT_OUT=$(PATH_REPORTS)/path_classes/$$mode.$$corner.rpt \
-	      $(LAYPNR) -threads $(PATH_THREADS) -log $$log scripts/path_classes.tcl > /dev/null \
+	      openroad -exit -no_splash -threads $(PATH_THREADS) -log $$log scripts/path_classes.tcl > /dev/null \
 	      || { tail -n 20 $$log; echo "path-report: the $$mode $$corner session failed"; exit 1; }; \
 	  done; \
 	done
