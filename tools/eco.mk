@@ -56,26 +56,27 @@ ECO_RUN_TABLE := $(shell python3 -c 'import json, sys; \
   $(ECO_DESIGN))
 
 # ----------------------------------------------------------------------------
-# Verilator
+# Verilated runs
 # ----------------------------------------------------------------------------
-ECO_SIM_DIR := $(ECO_BUILD)/sim
-ECO_SIM_BIN := $(ECO_SIM_DIR)/patched/V$(ECO_BENCH_TOP)
-ECO_BAD_BIN := $(ECO_SIM_DIR)/base_rtl/V$(ECO_BENCH_TOP)
+ECO_MAKEFILE := $(ECO_ROOT)/tools/eco.mk
+ECO_SIM_DIR  := $(ECO_BUILD)/sim
+ECO_SIM_BIN  := $(ECO_SIM_DIR)/patched/V$(ECO_BENCH_TOP)
+ECO_BAD_BIN  := $(ECO_SIM_DIR)/base_rtl/V$(ECO_BENCH_TOP)
 
-# $(1) build folder, $(2) sources
+# $(1) build folder, cleared first, $(2) sources
 define eco_verilate
-@mkdir -p $(1)
-cd $(ECO_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+@rm -rf $(1) && mkdir -p $(1)
+cd $(ECO_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL -j $(ECO_THREADS) \
   --top-module $(ECO_BENCH_TOP) -Mdir $(1) $(ECO_SRAM_FILES) $(2) $(ECO_CELL_ARGS) \
   > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-$(ECO_SIM_BIN): $(ECO_STAMP) $(ECO_DESIGN)
+$(ECO_SIM_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE)
 	$(call eco_verilate,$(dir $@),$(ECO_RTL_FILES) $(ECO_BENCH_FILES))
 
 # The base RTL under the ECO bench, the bad input of eco-sim-bad
-$(ECO_BAD_BIN): $(ECO_STAMP) $(ECO_DESIGN)
+$(ECO_BAD_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE)
 	$(call eco_verilate,$(dir $@),$(patsubst build/eco/src/%,%,$(ECO_RTL_FILES)) $(ECO_BENCH_FILES))
 
 # Every run of $(1), logs in $(2). A run passes on a last bench line of BENCH

@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : testbench builds and runs in Verilator and Poppy
+# sim.mk : testbench builds and runs in Poppy
 # ============================================================================
 
 SIM_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -60,34 +60,38 @@ fi
 endef
 
 # ----------------------------------------------------------------------------
-# Verilator
+# Verilated runs
 # ----------------------------------------------------------------------------
-SIM_VERILATOR_DIR := $(SIM_BUILD)/verilator
-SIM_VERILATOR_BIN := $(SIM_VERILATOR_DIR)/V$(SIM_TOP)
+# The binaries depend on this file too, so that a change of options
+# rebuilds them.
+SIM_MAKEFILE      := $(SIM_ROOT)/tools/sim.mk
+SIM_VERILATED_DIR := $(SIM_BUILD)/verilated
+SIM_VERILATED_BIN := $(SIM_VERILATED_DIR)/V$(SIM_TOP)
 
-# $(1) build folder, $(2) sources
+# $(1) build folder, $(2) sources. The folder is cleared first, so that no
+# object of an earlier build is linked in.
 define sim_verilate
-@mkdir -p $(1)
-cd $(SIM_ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+@rm -rf $(1) && mkdir -p $(1)
+cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
   --top-module $(SIM_TOP) -Mdir $(1) $(2) $(SIM_CELL_ARGS) \
   > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-$(SIM_VERILATOR_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES)
-	$(call sim_verilate,$(SIM_VERILATOR_DIR),$(SIM_SOURCES))
+$(SIM_VERILATED_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	$(call sim_verilate,$(SIM_VERILATED_DIR),$(SIM_SOURCES))
 
 .PHONY: sim-build
-sim-build: $(SIM_VERILATOR_BIN)
+sim-build: $(SIM_VERILATED_BIN)
 
 # One run named by the shell variable run, with its plusargs in args. It
 # counts a failed run in failed and records its time in times.txt.
-define sim_verilator_run
+define sim_verilated_run
 start=$$(date +%s.%N); \
-$(SIM_VERILATOR_BIN) $$args > $(SIM_VERILATOR_DIR)/logs/$$run.log 2>&1; \
+$(SIM_VERILATED_BIN) $$args > $(SIM_VERILATED_DIR)/logs/$$run.log 2>&1; \
 status=$$?; \
-echo "$$run $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_VERILATOR_DIR)/logs/times.txt; \
-verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_VERILATOR_DIR)/logs/$$run.log | tail -n 1); \
+echo "$$run $$(echo "$$(date +%s.%N) - $$start" | bc) s" >> $(SIM_VERILATED_DIR)/logs/times.txt; \
+verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_VERILATED_DIR)/logs/$$run.log | tail -n 1); \
 if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
   echo "PASS $$run"; \
 else \
@@ -95,23 +99,23 @@ else \
 fi
 endef
 
-sim-verilator-%: $(SIM_VERILATOR_BIN)
-	@mkdir -p $(SIM_VERILATOR_DIR)/logs
+sim-verilated-%: $(SIM_VERILATED_BIN)
+	@mkdir -p $(SIM_VERILATED_DIR)/logs
 	@cd $(SIM_ROOT) && run=$*; args="$(call sim_plusargs,$*)"; failed=0; \
-	$(sim_verilator_run); \
+	$(sim_verilated_run); \
 	[ $$failed -eq 0 ]
 
 # Every run, one after the other in one shell; the total wall time is
 # printed last.
 .PHONY: sim
-sim: $(SIM_VERILATOR_BIN)
+sim: $(SIM_VERILATED_BIN)
 	@[ -n "$(SIM_RUNS)" ] || { echo "sim: no bench plusargs read from design.json"; exit 1; }
-	@mkdir -p $(SIM_VERILATOR_DIR)/logs
-	@rm -f $(SIM_VERILATOR_DIR)/logs/times.txt
+	@mkdir -p $(SIM_VERILATED_DIR)/logs
+	@rm -f $(SIM_VERILATED_DIR)/logs/times.txt
 	@cd $(SIM_ROOT) && failed=0; start_all=$$(date +%s.%N); \
 	for entry in $(SIM_RUN_TABLE); do \
 	  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS)"; \
-	  $(sim_verilator_run); \
+	  $(sim_verilated_run); \
 	done; \
 	echo "runs: $(words $(SIM_RUNS)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start_all" | bc) s"; \
 	[ $$failed -eq 0 ]
@@ -134,11 +138,11 @@ lockstep_sources = $(SIM_SRAM_FILES) \
 # Without the replaced file among the sources both sides would be one design.
 lockstep_guard = $(if $(filter $(LOCKSTEP_REPLACED),$(SIM_RTL_FILES)),,$(error $(LOCKSTEP_REPLACED) is not among the design files))
 
-$(LOCKSTEP_REFERENCE_BIN): $(call lockstep_sources,$(LOCKSTEP_REFERENCE)) $(SIM_CELL_FILES)
+$(LOCKSTEP_REFERENCE_BIN): $(call lockstep_sources,$(LOCKSTEP_REFERENCE)) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
 	$(lockstep_guard)
 	$(call sim_verilate,$(dir $@),$(call lockstep_sources,$(LOCKSTEP_REFERENCE)))
 
-$(LOCKSTEP_WRONG_BIN): $(call lockstep_sources,$(LOCKSTEP_WRONG)) $(SIM_CELL_FILES)
+$(LOCKSTEP_WRONG_BIN): $(call lockstep_sources,$(LOCKSTEP_WRONG)) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
 	$(lockstep_guard)
 	$(call sim_verilate,$(dir $@),$(call lockstep_sources,$(LOCKSTEP_WRONG)))
 
@@ -161,7 +165,7 @@ define lockstep_compare
 runs=0; beats=0; differences=0; broken=0; misses=0; \
 for entry in $(LOCKSTEP_ENTRIES); do \
   run=$${entry%%:*}; plusargs=$${entry#*:}; \
-  $(SIM_VERILATOR_BIN) $$plusargs +trace_beats > $$logs/$$run.design.log 2>&1 & design_pid=$$!; \
+  $(SIM_VERILATED_BIN) $$plusargs +trace_beats > $$logs/$$run.design.log 2>&1 & design_pid=$$!; \
   $(2) $$plusargs +trace_beats > $$logs/$$run.reference.log 2>&1 & reference_pid=$$!; \
   wait $$design_pid; design_status=$$?; \
   wait $$reference_pid; reference_status=$$?; \
@@ -192,14 +196,14 @@ echo "lockstep: $$runs runs, $$beats beats, $$differences differences"; \
 endef
 
 .PHONY: lockstep lockstep-bad lockstep-wrong-saturation
-lockstep: $(SIM_VERILATOR_BIN) $(LOCKSTEP_REFERENCE_BIN)
+lockstep: $(SIM_VERILATED_BIN) $(LOCKSTEP_REFERENCE_BIN)
 	$(call lockstep_compare,reference,$(LOCKSTEP_REFERENCE_BIN))
 
-lockstep-wrong-saturation: $(SIM_VERILATOR_BIN) $(LOCKSTEP_WRONG_BIN)
+lockstep-wrong-saturation: $(SIM_VERILATED_BIN) $(LOCKSTEP_WRONG_BIN)
 	$(call lockstep_compare,wrong_saturation,$(LOCKSTEP_WRONG_BIN))
 
 # Passes only when the comparison ran to its summary and failed.
-lockstep-bad: $(SIM_VERILATOR_BIN) $(LOCKSTEP_WRONG_BIN)
+lockstep-bad: $(SIM_VERILATED_BIN) $(LOCKSTEP_WRONG_BIN)
 	@log=$(LOCKSTEP_DIR)/wrong_saturation.log; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lockstep-wrong-saturation > $$log 2>&1; then \
 	  cat $$log; echo "lockstep-bad: the wrong saturation was not detected"; exit 1; \
@@ -279,7 +283,7 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATOR_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR)
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
