@@ -14,16 +14,7 @@ read_def $::env(REPORT_DEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-set corner $::env(REPORT_CORNER)
-set spef   [file rootname $::env(REPORT_OUT)].$corner.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+read_spef $::env(REPORT_SPEF)
 
 # ----------------------------------------------------------------------------
 # Arrival at the clock pins
@@ -43,6 +34,7 @@ proc summary {pins} {
   return [list $count [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
+set corner $::env(REPORT_CORNER)
 set report [open $::env(REPORT_OUT) a]
 puts $report "corner $corner"
 puts $report [format "  %-12s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ns mean_ns max_ns skew_ns]
