@@ -207,13 +207,16 @@ eco-handoff: $(ECO_PNR_BASE).final.odb $(ECO_PNR_BASE).gds
 ECO_REPORTS := $(ECO_PNR_DIR)/reports
 
 .PHONY: eco-reports
-eco-reports: $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/utilization.rpt
+eco-reports: $(ECO_REPORTS)/clock_report.rpt $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/utilization.rpt
 
-$(ECO_REPORTS)/clock_report.rpt: $(ECO_PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
+$(ECO_REPORTS)/routed.spef: $(ECO_PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
+	$(call parasitics_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
+
+$(ECO_REPORTS)/clock_report.rpt: $(ECO_REPORTS)/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
 	$(call clock_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
-$(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/clock_report.rpt scripts/loop_report.tcl
+$(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
-$(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl
+$(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
 	$(call utilization_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))

@@ -129,46 +129,61 @@ CORNER_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
 # Each report takes a routed DEF ($(1)) and the folder of its logs ($(2)),
-# and writes the recipe's target. The clock report runs one session a
-# corner, with that corner's Liberty alone, so that no latency mixes corners.
+# and writes the recipe's target. The parasitics are extracted in OpenROAD,
+# whose extractor the sign-off command also uses. laypnr's own extraction of
+# the same DEF and rules gave 3.9% more capacitance (README.rst, section 3).
+# laypnr reads the SPEF for the clock and loop reports.
+define parasitics_run
+	@mkdir -p $(dir $@)
+	REPORT_DEF=$(1) REPORT_SPEF=$@ \
+	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(2)/parasitics.log \
+	  scripts/extract_parasitics.tcl > /dev/null
+endef
+
+# The clock report runs one session a corner, with that corner's Liberty
+# alone, so that no latency mixes corners.
 define clock_report_run
 	rm -f $@
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_OUT=$@ \
-	    openroad -exit -no_splash -threads $(NUM_CORES) -log $(2)/clock_report_$$corner.log \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	    $(LAYPNR) -threads $(NUM_CORES) -log $(2)/clock_report_$$corner.log \
 	    scripts/clock_report.tcl > /dev/null || exit 1; \
 	done
 	cat $@
 endef
 
-# Loop slack at the slow corner, on the parasitics of the clock report
+# Loop slack at the slow corner
 define loop_report_run
-	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(1) \
-	REPORT_SPEF=$(dir $@)clock_report.slow.spef REPORT_OUT=$@ \
-	  openroad -exit -no_splash -threads $(NUM_CORES) -log $(2)/loop_report.log scripts/loop_report.tcl > /dev/null
+	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	  $(LAYPNR) -threads $(NUM_CORES) -log $(2)/loop_report.log scripts/loop_report.tcl > /dev/null
 	cat $@
 endef
 
 define utilization_run
 	REPORT_DEF=$(1) REPORT_OUT=$@ \
-	  openroad -exit -no_splash -log $(2)/utilization.log scripts/utilization.tcl > /dev/null
+	  $(LAYPNR) -log $(2)/utilization.log scripts/utilization.tcl > /dev/null
 	cat $@
 endef
 
+REPORT_INPUTS = $(SDC_FILES) tools/pnr.mk
+
+$(RESULTS_DIR)/reports/routed.spef: $(PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
+	$(call parasitics_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
+
 clock-report: $(RESULTS_DIR)/reports/clock_report.rpt
 
-$(RESULTS_DIR)/reports/clock_report.rpt: $(PNR_BASE).final.def scripts/clock_report.tcl $(SDC_FILES)
+$(RESULTS_DIR)/reports/clock_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
 	$(call clock_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 loop-report: $(RESULTS_DIR)/reports/loop_report.rpt
 
-$(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/clock_report.rpt scripts/loop_report.tcl
+$(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
 
-$(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl
+$(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
 	$(call utilization_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 # ----------------------------------------------------------------------------
