@@ -291,6 +291,11 @@ test leaves flagged. Whether the output buffer drains during the test or after
 it is free. The core then discards pixels, including those waiting in the FIFO,
 until a frame start.
 
+The test overwrites the macros that hold the data of the rows it flags, so the
+distance, wrap and grade of these rows are undefined. Their number and order,
+their 640 beats, ``m_axis_tlast``, ``m_axis_tuser`` and the zero bits
+(tdata[31:18]) follow sections 3 and 5 as for every other row.
+
 9 Shared resources
 ==================
 

@@ -645,10 +645,12 @@ mismatch in macro i, in the order row buffer 0 and 1, top-down 0 and 1, then
 relabel stage s banks 0 and 1 at bits 4 + 2s and 5 + 2s.
 
 When ``mem_test_en`` falls, ``mem_test_done`` falls and the steps resume. The
-test overwrites every memory, so the frame that was in progress, and any frame
-still draining in the back end, leaves with every row flagged. The core then
-discards pixels until a frame start. A test cut short by an early fall of
-``mem_test_en`` ends as Samphire-PUE Interface, section 8, states.
+test overwrites every memory, so every row of the frame that was in progress,
+and of any frame still draining in the back end, whose last beat had not
+entered the egress output buffer before the test leaves flagged, with undefined
+distance, wrap and grade. The core then discards pixels until a frame start.
+These rows, and a test cut short by an early fall of ``mem_test_en``, are
+specified in Samphire-PUE Interface, section 8.
 
 14 Late functional change
 =========================
