@@ -26,11 +26,17 @@ sdc  = ["constraints/samphire_pue.shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The testbench's models: the kit's behavioral core under wrappers that can
+# hold one read bit of one macro, for the SRAM test's fail flags.
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram_fault_models.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram_fault_models.sv"]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
