@@ -41,10 +41,10 @@ ECO_RTL_FILES   := $(call eco_design_list,d["files"])
 ECO_BENCH_FILES := $(call eco_design_list,d["bench"]["files"])
 ECO_BENCH_TOP   := $(call eco_design_list,[d["bench"]["top"]])
 
+# The kit's behavioral SRAM core under the bench's fault wrappers, as in sim.mk
 ECO_SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ECO_SRAM_FILES  := $(ECO_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                   $(ECO_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-                   $(ECO_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+                   $(ECO_SRC)/tb/sram_fault_models.sv
 ECO_CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ECO_CELL_ARGS   := -v $(ECO_CELL_DIR)/sg13g2_stdcell.v -v $(ECO_CELL_DIR)/sg13g2_udp.v
 

@@ -30,7 +30,13 @@ SIM_CELL_ARGS  := $(addprefix -v ,$(SIM_CELL_FILES))
 
 SIM_BENCH_FILES := tb/samphire_model_pkg.sv tb/samphire_pue_tb.sv
 
-SIM_SOURCES := $(SIM_SRAM_FILES) \
+# The bench takes the macro models that sign-off is given: the kit's
+# behavioral core under wrappers that can hold one read bit of one macro.
+# The scan shift bench keeps the kit's own macro views.
+SIM_MACRO_FILES := $(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(SIM_ROOT)/tb/sram_fault_models.sv
+
+SIM_SOURCES := $(SIM_MACRO_FILES) \
                $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES) $(SIM_BENCH_FILES))
 
 # ----------------------------------------------------------------------------
@@ -128,7 +134,7 @@ LOCKSTEP_WRONG         := tests/cases/recurrence_step_wrong_saturation.sv
 LOCKSTEP_REFERENCE_BIN := $(LOCKSTEP_DIR)/reference/V$(SIM_TOP)
 LOCKSTEP_WRONG_BIN     := $(LOCKSTEP_DIR)/wrong_saturation/V$(SIM_TOP)
 
-lockstep_sources = $(SIM_SRAM_FILES) \
+lockstep_sources = $(SIM_MACRO_FILES) \
                    $(addprefix $(SIM_ROOT)/,$(patsubst $(LOCKSTEP_REPLACED),$(1),$(SIM_RTL_FILES)) $(SIM_BENCH_FILES))
 
 # Without the replaced file among the sources both sides would be one design.
