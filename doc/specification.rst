@@ -687,12 +687,19 @@ OR gates), and repair added 54 buffers on the mark nets and for hold, resized
 
 The self-checking testbench compares every output beat, with its TLAST and
 TUSER, with the reference model, and times every row against the bound and
-allowances of section 5 in the runs marked below. In every run it also checks
-the egress handshake, ``s_axis_tready`` and ``m_axis_tvalid`` against the
-reset rules of Samphire-PUE Interface, section 7, that no control output is
-unknown once each reset has acted, and that ``mem_test_fail`` stays 0. A
-watchdog ends a run that hangs. The bench has eleven runs, with ``random`` at
-two seeds, as follows.
+allowances of section 5 in the runs marked below. In a row that an SRAM test
+flags it compares only what Samphire-PUE Interface, section 8, specifies. In
+every run it also checks the egress handshake, ``s_axis_tready`` and
+``m_axis_tvalid`` against the reset rules of Samphire-PUE Interface, section
+7, that no control output is unknown once each reset has acted, and that a
+bit of ``mem_test_fail`` rises only for a macro with a stuck read bit and then
+holds until the next test starts. A watchdog ends a run that hangs.
+
+The macro models of the bench are the kit's behavioral core under wrappers
+that can hold one read bit of one macro at 0 or 1. The bench selects the macro
+by the end of its instance path, which the RTL and the flat netlists share, so
+the same runs serve both. The bench has eleven runs, with ``random`` at two
+seeds, as follows.
 
 ===================== ====== =====================================================
 Run                   Timed  Covers
@@ -740,7 +747,12 @@ Run                   Timed  Covers
                              flag. A fall in the last cycle before
                              ``mem_test_done`` would rise must give it for
                              exactly one cycle, and a fall one cycle earlier
-                             none.
+                             none. A read bit stuck in each macro in turn,
+                             the first with traffic running, must set that
+                             macro's flag alone in a test of the usual length.
+                             The flag must hold through what follows until
+                             the next test clears it, and a clean test then
+                             sets none.
 ``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
                              grade thresholds 0 and 381 and medium above high,
                              ``VOTE_MIN`` 1 and 8, phases and amplitudes at their

@@ -19,6 +19,8 @@ module samphire_pue_tb;
   localparam int  READY_TIMEOUT   = 40;
   localparam int  TEST_TIMEOUT    = 40000;
   localparam int  TEST_MIN_CYCLES = 2055;
+  localparam int  FLAG_CLEAR_CYCLES = 4;
+  localparam int  FAULT_ARM_CYCLES  = 16;
   localparam int  WINDOW_BEFORE   = 24;
   localparam int  WINDOW_AFTER    = 8;
   localparam real MIN_THROUGHPUT  = 0.83;
@@ -299,6 +301,16 @@ module samphire_pue_tb;
   int          test_idle   = 0;
   bit          done_barred = 1'b0;
 
+  // Fail flags. A test start clears them within FLAG_CLEAR_CYCLES, from when
+  // the bits of next_fail_allowed may rise, and a bit that has risen must
+  // hold until the next test start or core reset. The stuck bit is applied
+  // once both steps are held and long before the march's first read.
+  int                    test_busy         = 0;
+  logic [NUM_MACROS-1:0] fail_allowed      = '0;
+  logic [NUM_MACROS-1:0] fail_required     = '0;
+  logic [NUM_MACROS-1:0] next_fail_allowed = '0;
+  int                    next_faulty_macro = -1;
+
   function automatic logic next_ready();
     int unsigned draw;
     draw = random_next(stall_state);
@@ -351,8 +363,24 @@ module samphire_pue_tb;
       fail("control output unknown after reset");
     if (x_armed_core)
       x_core_cycles++;
-    if (x_armed_core && mem_test_fail !== '0)
-      fail($sformatf("mem_test_fail = %b", mem_test_fail));
+    if (x_armed_core && (mem_test_fail & ~fail_allowed) !== '0)
+      fail($sformatf("mem_test_fail = %b, where only %b may be set", mem_test_fail, fail_allowed));
+    if (x_armed_core && (fail_required & ~mem_test_fail) !== '0)
+      fail($sformatf("mem_test_fail = %b, a bit of %b fell before the next test", mem_test_fail,
+                     fail_required));
+    test_busy = mem_test_en ? test_busy + 1 : 0;
+    if (!core_rst_n || test_busy == 1)
+      fail_required = '0;
+    if (test_busy == FLAG_CLEAR_CYCLES) begin
+      if (x_armed_core && core_rst_n && mem_test_fail !== '0)
+        fail($sformatf("mem_test_fail = %b %0d core cycles after mem_test_en rose", mem_test_fail,
+                       test_busy));
+      fail_allowed = next_fail_allowed;
+    end
+    if (test_busy == FAULT_ARM_CYCLES)
+      sram_fault_pkg::faulty_macro = next_faulty_macro;
+    if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FLAG_CLEAR_CYCLES))
+      fail_required = fail_required | (mem_test_fail & fail_allowed);
     test_idle = mem_test_en ? 0 : test_idle + 1;
     if (x_armed_core && core_rst_n && test_idle > 8 && mem_test_done !== 1'b0)
       fail("mem_test_done high while mem_test_en is low");
@@ -609,31 +637,33 @@ module samphire_pue_tb;
                      set.vote_min, set.frame_height);
   endfunction
 
-  function automatic bit check_beat(int position, model_output_row row, int x, output string message);
+  // A row that an SRAM test has flagged has undefined distance, wrap and
+  // grade, so only its zero bits are compared with the model's word.
+  function automatic bit check_beat(int position, model_output_row row, int x, bit test_flagged,
+                                    output string message);
     logic        want_last;
     logic [1:0]  want_user;
-    bit          check_data;
+    logic [31:0] compared;
     bit          check_flag;
     want_last    = (x == ROW_WIDTH - 1);
     want_user[0] = row.first && x == 0;
     want_user[1] = row.flag && x == ROW_WIDTH - 1;
-    check_data   = 1'b1;
+    compared     = test_flagged ? 32'hfffc_0000 : 32'hffff_ffff;
     check_flag   = 1'b1;
     message      = "";
     if (row.mem_test >= 0) begin
-      if (out_time[position] > mem_test_end[row.mem_test]) begin
-        check_data   = 1'b0;
+      if (out_time[position] > mem_test_end[row.mem_test])
         want_user[1] = (x == ROW_WIDTH - 1);
-      end else if (out_time[position] > mem_test_start[row.mem_test]) begin
+      else if (out_time[position] > mem_test_start[row.mem_test])
         check_flag = 1'b0;
-      end
     end
     if (out_last[position] !== want_last || out_user[position][0] !== want_user[0] ||
         (check_flag && out_user[position][1] !== want_user[1]) ||
         (x != ROW_WIDTH - 1 && out_user[position][1] !== 1'b0) ||
-        (check_data && out_data[position] !== row.data[x])) begin
-      message = $sformatf("first differing beat %0d: frame %0d row %0d column %0d: expected %s, got %s; %s",
+        (out_data[position] & compared) !== (row.data[x] & compared)) begin
+      message = $sformatf("first differing beat %0d: frame %0d row %0d column %0d%s: expected %s, got %s; %s",
                           position, row.frame, row.row, x,
+                          test_flagged ? " (flagged by an SRAM test, tdata[31:18] compared)" : "",
                           beat_text(row.data[x], want_last, want_user),
                           beat_text(out_data[position], out_last[position], out_user[position]),
                           config_text(row.set));
@@ -666,13 +696,19 @@ module samphire_pue_tb;
     return allowance;
   endfunction
 
+  int test_flagged_rows = 0;
+
+  // A row of a test's frames counts as flagged by the test when its last
+  // beat leaves flagged after the test has started.
   function automatic bit compare_output(samphire_model model, bit timing, output int matched,
                                         output string message);
     int              position;
     int              segment_end;
     int              r;
+    int              row_end;
     bit              stopped;
     bit              cut;
+    bit              test_flagged;
     real             allowance;
     real             waiting;
     real             latency;
@@ -681,6 +717,7 @@ module samphire_pue_tb;
     r        = 0;
     matched  = 0;
     message  = "";
+    test_flagged_rows = 0;
     latency_notes.delete();
     for (int segment = 0; segment <= core_resets; segment++) begin
       cut = (segment < core_resets);
@@ -690,6 +727,10 @@ module samphire_pue_tb;
       stopped = 1'b0;
       while (r < model.out.size() && model.out[r].segment == segment) begin
         row = model.out[r];
+        row_end = position + ROW_WIDTH - 1;
+        test_flagged = row.mem_test >= 0 && row_end < segment_end &&
+                       out_time[row_end] > mem_test_start[row.mem_test] && out_user[row_end][1] === 1'b1;
+        test_flagged_rows += int'(test_flagged);
         for (int x = 0; x < ROW_WIDTH && !stopped; x++) begin
           if (position == segment_end) begin
             if (!cut) begin
@@ -700,7 +741,7 @@ module samphire_pue_tb;
             end
             stopped = 1'b1;
           end else begin
-            if (!check_beat(position, row, x, message))
+            if (!check_beat(position, row, x, test_flagged, message))
               return 1'b0;
             position++;
             matched++;
@@ -755,11 +796,12 @@ module samphire_pue_tb;
   // The core may take some of the beats in flight before it sees a readout
   // reset or a memory test, so each such event is placed at every position of
   // a window, nearest to its nominal place first. The first placement whose
-  // beats all match is kept, else the one that matches the most. Rows that
-  // leave after a memory test are not compared, so several placements can
-  // match there, and the nearest is taken. Later events still stand at
-  // their nominal places while an earlier one is searched. Placement looks at
-  // the beats alone, and latency is judged once every event is placed.
+  // beats all match is kept, else the one that matches the most. Rows that a
+  // memory test flags are compared without their pixel fields, so several
+  // placements can match there, and the nearest is taken. Later events still
+  // stand at their nominal places while an earlier one is searched. Placement
+  // looks at the beats alone, and latency is judged once every event is
+  // placed.
   function automatic void check_results();
     samphire_model model;
     int            placement [];
@@ -831,7 +873,8 @@ module samphire_pue_tb;
     if (!finished) begin
       foreach (latency_notes[n])
         $display("%s", latency_notes[n]);
-      $display("checked %0d output beats against the model", out_data.size());
+      $display("checked %0d output beats against the model, %0d rows flagged by SRAM tests without their pixel fields",
+               out_data.size(), test_flagged_rows);
     end
   endfunction
 
@@ -1282,7 +1325,11 @@ module samphire_pue_tb;
       if (cycles > TEST_TIMEOUT)
         fail("mem_test_done did not rise");
     end
-    $display("SRAM test done after %0d core cycles", cycles);
+    $display("SRAM test done after %0d core cycles, mem_test_fail = %b", cycles, mem_test_fail);
+    if (mem_test_fail !== fail_allowed)
+      fail($sformatf("mem_test_fail = %b when mem_test_done rose, expected %b", mem_test_fail,
+                     fail_allowed));
+    sram_fault_pkg::clear();
     if (cycles < TEST_MIN_CYCLES)
       fail($sformatf("mem_test_done rose %0d core cycles after mem_test_en, before the march could end",
                      cycles));
@@ -1306,6 +1353,40 @@ module samphire_pue_tb;
       if (cycles > 8)
         fail("mem_test_done still high 8 cycles after mem_test_en fell");
     end
+  endtask
+
+  // Macro of each mem_test_fail bit, after Samphire-PUE Interface, section 8,
+  // as the end of its instance path
+  function automatic string flag_macro_path(int flag);
+    if (flag < 2)
+      return $sformatf("u_row_buffer.u_bank%0d.u_macro", flag);
+    if (flag < 4)
+      return $sformatf("u_topdown.u_bank%0d.u_macro", flag - 2);
+    return $sformatf("u_relabel[%0d].u_stage.u_bank%0d.u_macro", (flag - 4) / 2, flag % 2);
+  endfunction
+
+  // A complete test with one read bit stuck in the macro of flag fail_bit.
+  // Only that flag may rise, and the test must take as long as a clean one.
+  task automatic mem_fault_test(int fail_bit, int data_bit, bit value);
+    string path;
+    int    macro;
+    path  = flag_macro_path(fail_bit);
+    macro = sram_fault_pkg::find(path);
+    if (macro < 0) begin
+      fail($sformatf("%0s SRAM models end in %s among %0d enrolled", (macro == -1) ? "no" : "several",
+                     path, sram_fault_pkg::macro_paths.size()));
+      return;
+    end
+    sram_fault_pkg::stuck_bit   = data_bit;
+    sram_fault_pkg::stuck_value = value;
+    next_faulty_macro = macro;
+    next_fail_allowed = '0;
+    next_fail_allowed[fail_bit] = 1'b1;
+    $display("SRAM test with read bit %0d of %s stuck at %b", data_bit,
+             sram_fault_pkg::macro_paths[macro], value);
+    mem_test_sequence();
+    next_faulty_macro = -1;
+    next_fail_allowed = '0;
   endtask
 
   // mem_test_en falls high_cycles after it rose, before mem_test_done. From
@@ -1372,7 +1453,7 @@ module samphire_pue_tb;
 
   // A complete test shows mem_test_done for exactly one edge, the one of
   // the first complete test, and a test ended early shows it at none. The
-  // egress monitor holds mem_test_fail at 0 on every edge.
+  // egress monitor checks mem_test_fail on every edge.
   task automatic watch_late_fall(int fall_edge, bit complete);
     logic expected;
     for (int edge_count = 1; edge_count <= full_test_cycles + 8; edge_count++) begin
@@ -1510,7 +1591,27 @@ module samphire_pue_tb;
     wait_sent();
     wait_quiet();
 
-    // a complete test after the early ends, then a frame
+    // A read bit stuck in each macro in turn, at 1 and 0 by turns and spread
+    // over the word, the first with traffic running. Each flag must hold
+    // through what follows until the next test clears it.
+    resumed = in_data.size();
+    push_frame(5);
+    push_frame(5);
+    wait_accepted(resumed + 1 + 2 * ROW_WIDTH + 200);
+    for (int flag = 0; flag < NUM_MACROS; flag++) begin
+      mem_fault_test(flag, (flag * 23 + 45) % ((flag < 2) ? 64 : 32), flag % 2 == 0);
+      if (flag == 0) begin
+        send_queue.delete();
+        push_frame(5);
+        wait_sent();
+        wait_quiet();
+      end
+    end
+    push_frame(5);
+    wait_sent();
+    wait_quiet();
+
+    // a clean test after the early ends and the faults, then a frame
     mem_test_sequence();
     push_frame(5);
   endtask
