@@ -1373,6 +1373,8 @@ module samphire_pue_tb;
     path  = flag_macro_path(fail_bit);
     macro = sram_fault_pkg::find(path);
     if (macro < 0) begin
+      foreach (sram_fault_pkg::macro_paths[m])
+        $display("SRAM model %0d: %s", m, sram_fault_pkg::macro_paths[m]);
       fail($sformatf("%0s SRAM models end in %s among %0d enrolled", (macro == -1) ? "no" : "several",
                      path, sram_fault_pkg::macro_paths.size()));
       return;

@@ -6,7 +6,9 @@
 
 // The testbench selects a macro by the end of its instance path, which is
 // the same in the RTL and in the flat netlists once escapes and blanks are
-// removed. With no macro selected the models read as the kit's own.
+// removed. A flattened netlist may prefix the instance name, so the end is
+// matched as text, and it must match exactly one macro. With no macro
+// selected the models read as the kit's own.
 package sram_fault_pkg;
 
   string macro_paths [$];
@@ -28,12 +30,12 @@ package sram_fault_pkg;
     return macro_paths.size() - 1;
   endfunction
 
-  // index of the one macro whose path ends in .suffix, -1 for none, -2 for several
+  // index of the one macro whose path ends in suffix, -1 for none, -2 for several
   function automatic int find(string suffix);
     string ending;
     string path;
     int    found;
-    ending = {".", plain_path(suffix)};
+    ending = plain_path(suffix);
     found  = -1;
     foreach (macro_paths[m]) begin
       path = macro_paths[m];
