@@ -645,6 +645,7 @@ module samphire_pue_tb;
     logic [1:0]  want_user;
     logic [31:0] compared;
     bit          check_flag;
+    string       note;
     want_last    = (x == ROW_WIDTH - 1);
     want_user[0] = row.first && x == 0;
     want_user[1] = row.flag && x == ROW_WIDTH - 1;
@@ -661,9 +662,11 @@ module samphire_pue_tb;
         (check_flag && out_user[position][1] !== want_user[1]) ||
         (x != ROW_WIDTH - 1 && out_user[position][1] !== 1'b0) ||
         (out_data[position] & compared) !== (row.data[x] & compared)) begin
+      note = "";
+      if (test_flagged)
+        note = " (flagged by an SRAM test, tdata[31:18] compared)";
       message = $sformatf("first differing beat %0d: frame %0d row %0d column %0d%s: expected %s, got %s; %s",
-                          position, row.frame, row.row, x,
-                          test_flagged ? " (flagged by an SRAM test, tdata[31:18] compared)" : "",
+                          position, row.frame, row.row, x, note,
                           beat_text(row.data[x], want_last, want_user),
                           beat_text(out_data[position], out_last[position], out_user[position]),
                           config_text(row.set));
@@ -1375,8 +1378,10 @@ module samphire_pue_tb;
     if (macro < 0) begin
       foreach (sram_fault_pkg::macro_paths[m])
         $display("SRAM model %0d: %s", m, sram_fault_pkg::macro_paths[m]);
-      fail($sformatf("%0s SRAM models end in %s among %0d enrolled", (macro == -1) ? "no" : "several",
-                     path, sram_fault_pkg::macro_paths.size()));
+      if (macro == -1)
+        fail($sformatf("no SRAM model of %0d ends in %s", sram_fault_pkg::macro_paths.size(), path));
+      else
+        fail($sformatf("several SRAM models end in %s", path));
       return;
     end
     sram_fault_pkg::stuck_bit   = data_bit;
