@@ -175,7 +175,7 @@ diff -ruN a/tb/samphire_model_pkg.sv b/tb/samphire_model_pkg.sv
 diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
 --- a/tb/samphire_pue_tb.sv
 +++ b/tb/samphire_pue_tb.sv
-@@ -387,6 +387,7 @@
+@@ -419,6 +419,7 @@
    int pixel_style   = 0;
    int extreme_floor = 64;
    bit invalid_first_row = 1'b0;
@@ -183,7 +183,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    int gap_percent   = 0;
    int pending_pause = 0;
  
-@@ -484,9 +485,30 @@
+@@ -516,9 +517,30 @@
      return scene_pixel(y, x);
    endfunction
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
      return scene_pixel(y, x);
    endfunction
  
-@@ -1356,6 +1378,30 @@
+@@ -1650,6 +1672,30 @@
      extreme_frame(12, 12, 4095, 381, 0, 8, 1'b0);
    endtask
  
@@ -245,7 +245,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    task automatic run_random();
      int frames;
      int height;
-@@ -1436,6 +1482,7 @@
+@@ -1730,6 +1776,7 @@
        "memtest":       run_memtest();
        "extremes":      run_extremes();
        "random":        run_random();
