@@ -96,13 +96,11 @@ passed again on both revisions' layouts, with the same figures.
 
 Open and listed:
 
-- eight mutants survive in each revision, although the bars are met. None
+- six mutants survive in each revision, although the bars are met. None
   changes an output port in any run, and no port-level test was found for
-  them (run 06 gives each reason);
-- the fail flags' behaviour with a faulty macro cannot be tested at the
-  ports with fault-free memory models, and the data of rows that leave
-  flagged after an SRAM test is not compared with the model, only their
-  flags, count and order.
+  them (run 06 gives each reason). Mutants 12 and 95 of that run are now
+  caught by the memtest run, 12 by its tests with a stuck read bit in each
+  macro, which the bench's macro models allow (tb/sram_fault_models.sv).
 
 ## Use
 
