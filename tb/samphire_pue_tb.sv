@@ -19,8 +19,8 @@ module samphire_pue_tb;
   localparam int  READY_TIMEOUT   = 40;
   localparam int  TEST_TIMEOUT    = 40000;
   localparam int  TEST_MIN_CYCLES = 2055;
-  localparam int  FLAG_CLEAR_CYCLES = 4;
-  localparam int  FAULT_ARM_CYCLES  = 16;
+  localparam int  FAIL_CLEAR_AT   = 4;
+  localparam int  FAULT_ARM_AT    = 16;
   localparam int  WINDOW_BEFORE   = 24;
   localparam int  WINDOW_AFTER    = 8;
   localparam real MIN_THROUGHPUT  = 0.83;
@@ -301,10 +301,10 @@ module samphire_pue_tb;
   int          test_idle   = 0;
   bit          done_barred = 1'b0;
 
-  // Fail flags. A test start clears them within FLAG_CLEAR_CYCLES, from when
-  // the bits of next_fail_allowed may rise, and a bit that has risen must
-  // hold until the next test start or core reset. The stuck bit is applied
-  // once both steps are held and long before the march's first read.
+  // Fail flags. A test start clears them by its cycle FAIL_CLEAR_AT, from
+  // when the bits of next_fail_allowed may rise. A risen bit must hold until
+  // the next test start or core reset. The stuck bit is applied once both
+  // steps are held, long before the march's first read.
   int                    test_busy         = 0;
   logic [NUM_MACROS-1:0] fail_allowed      = '0;
   logic [NUM_MACROS-1:0] fail_required     = '0;
@@ -371,15 +371,15 @@ module samphire_pue_tb;
     test_busy = mem_test_en ? test_busy + 1 : 0;
     if (!core_rst_n || test_busy == 1)
       fail_required = '0;
-    if (test_busy == FLAG_CLEAR_CYCLES) begin
+    if (test_busy == FAIL_CLEAR_AT) begin
       if (x_armed_core && core_rst_n && mem_test_fail !== '0)
         fail($sformatf("mem_test_fail = %b %0d core cycles after mem_test_en rose", mem_test_fail,
                        test_busy));
       fail_allowed = next_fail_allowed;
     end
-    if (test_busy == FAULT_ARM_CYCLES)
+    if (test_busy == FAULT_ARM_AT)
       sram_fault_pkg::faulty_macro = next_faulty_macro;
-    if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FLAG_CLEAR_CYCLES))
+    if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FAIL_CLEAR_AT))
       fail_required = fail_required | (mem_test_fail & fail_allowed);
     test_idle = mem_test_en ? 0 : test_idle + 1;
     if (x_armed_core && core_rst_n && test_idle > 8 && mem_test_done !== 1'b0)
