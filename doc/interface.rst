@@ -267,8 +267,10 @@ a fall in the last core_clk cycle before ``mem_test_done`` would rise is seen
 too late: ``mem_test_done`` then rises for exactly one cycle, and the test
 counts as complete.
 
-``mem_test_fail[i]`` is cleared when a test starts and set on any mismatch in
-macro i. Its bits are assigned as follows.
+``mem_test_fail[i]`` is cleared when a test starts, within four ``core_clk``
+cycles of the rise of ``mem_test_en``, and set on any mismatch in macro i. A
+set bit holds until the next test starts or the core is reset. The bits are
+assigned as follows.
 
 ======= ===================================================
 Bit     Macro
