@@ -10,7 +10,8 @@ working concrete cases through it in ordinary operation, at its limits, in
 error cases and mode changes, and across its budgets. A second review covered
 the changes made for the first findings (S1 to S4). Rows I1 to I3 come from
 implementation: two faults that the testbench showed, and one case that it was
-extended to cover. Each finding is listed below with its failing case,
+extended to cover. Rows V1 to V6 come from the review of runs 07 and 08,
+ahead of release 1.0. Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
 
@@ -189,6 +190,64 @@ Specification unless another document is named.
        only (sections 5 and 6).
      - Bench run ``latency``, which checks every beat against one whole
        frame.
+   * - V1
+     - The SRAM test never met a failing macro. The macro models never
+       miscompare, so ``mem_test_fail`` was only ever checked low, and a
+       compare stuck at 0 in the 512 x 32 wrapper survived as a mutant.
+     - Serious
+     - None in the design. The testbench's macro models can hold one read
+       bit of one macro at 0 or 1. The bench runs one test with a stuck bit
+       in each of the ten macros and checks that exactly the matching
+       ``mem_test_fail`` bit rises and holds, that ``mem_test_done`` comes at
+       its usual cycle, and that a following test without the fault passes
+       with clear flags and traffic resumes (Samphire-PUE Interface,
+       section 8).
+     - Bench run ``memtest``, on the RTL and both netlists. The mutant check
+       of run 09 kills the stuck compare.
+   * - V2
+     - Rows that leave flagged after an SRAM test were not compared, and no
+       document said what they carry.
+     - Minor
+     - Their distance, wrap and grade are undefined, because the test
+       overwrites the macros that hold their data. Their beat count,
+       ``m_axis_tlast``, ``m_axis_tuser``, the zero bits and the row count
+       and order are specified (Samphire-PUE Interface, section 8).
+     - Bench run ``memtest``, which compares those fields of every such
+       row.
+   * - V3
+     - The sign-off figures gave one setup and one hold slack per mode, and
+       no record showed the worst path of each path class.
+     - Minor
+     - ``make path-report`` writes the worst setup path at the slow corner
+       and the worst hold path at the fast corner of each class, from the
+       sign-off command's parasitics, for both revisions.
+     - Run 09, whose record lists every class.
+   * - V4
+     - The west-edge pins were in the pin placer's order, with interfaces
+       interleaved (Samphire-PUE Integration Notes, section 9).
+     - Minor
+     - Each west interface is one run in bus order. Clocks and resets lie at
+       the root of the clock spine, the SRAM test port beside its
+       controller, and each scan pair at its chain's ends. A hold buffer that
+       the new placement pushed from a macro pin then broke the slew limit,
+       and slews are now repaired again after legalization.
+     - Run 09, both revisions laid out and signed off again.
+   * - V5
+     - The testbench and lockstep builds and the clock, loop and utilization
+       reports ran in open tools where the team's own tools serve.
+     - Minor
+     - The testbench and lockstep builds and the three reports moved to the
+       team's tools. OpenROAD still extracts the reports' parasitics and
+       times the worst path report, because the team's router gave other
+       figures than the sign-off command there, as the tools README records.
+     - Run 09, with the same bench and report figures.
+   * - V6
+     - The statement that both revisions sign off from one clean rebuild
+       rested on two runs of the ECO level with a commit between them.
+     - Minor
+     - ``make release`` builds both revisions from a clean checkout and
+       judges both at the release bars in one run.
+     - Run 09.
 
 2 Found sound
 =============
