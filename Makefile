@@ -61,11 +61,14 @@ signoff-scripts: final
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-scripts
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue
 	$(MAKE) path-report
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/samphire_pue_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco
 	$(MAKE) path-report PATH_LEVEL=eco
 
 # ----------------------------------------------------------------------------
@@ -73,16 +76,15 @@ signoff: signoff-scripts
 # ----------------------------------------------------------------------------
 # Both revisions from one build, judged at the release bars. The ECO level is
 # built and judged even when the base fails, so one run shows every miss, and
-# the target fails if either verdict is not SIGNOFF PASS. RELEASE_FLAGS=--record
-# writes runs/signoff.csv from this run.
-RELEASE_FLAGS ?=
-
+# the target fails if either verdict is not SIGNOFF PASS. The release bars
+# compare figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record
+# writes beforehand.
 release: signoff-scripts
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
 	$(MAKE) path-report || failed=1; \
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
 	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
 	for level in samphire_pue samphire_pue_eco; do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null); \
