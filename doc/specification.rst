@@ -680,7 +680,9 @@ stay as they are, so that its database can be rebuilt.
 Each new cell is placed in its register's loop region, next to the register.
 In run 08 the change took 142 cells (84 multiplexers, 56 zeroing gates and 2
 OR gates), and repair added 54 buffers on the mark nets and for hold, resized
-16 cells and moved 13.
+16 cells and moved 13. On the base layout of release 1.0 (run 09) the same
+142 cells came with 233 cells added, 5 removed, 101 resized and 75 moved in
+all, 308 added or moved.
 
 15 Verification
 ===============

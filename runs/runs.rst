@@ -90,6 +90,16 @@ timer unless the stage is sign-off.
      - incremental route
      - 0
      - 52.00% utilization, 196 cells added
+   * - 09 release 1.0
+     - 9125233 (record from ceb11e6)
+     - both revisions from a clean checkout, ``make release``, SIGNOFF PASS
+     - +0.252 base, +0.271 ECO (sign-off)
+     - 0
+     - +0.100 base, +0.096 ECO (sign-off)
+     - 3 edges over adjusted capacity
+     - 0
+     - 52.06% and 52.20% utilization, 308 ECO cells added or moved
 
-runs/signoff.csv holds the figures of runs 07 and 08 as the sign-off command wrote
-them with ``--record``. It is generated and is not edited by hand.
+runs/signoff.csv holds the figures of both revisions as the sign-off command
+wrote them with ``--record`` for run 09. It is generated and is not edited by
+hand.

@@ -8,9 +8,9 @@ re-decides doubtful pixels in three relabel stages and sends a 14-bit
 distance in raster order. It is one flat block in IHP SG13G2 with ten
 single-port SRAM macros, closed at 120 MHz at the slow corner.
 
-![Layout of run 07](doc/images/samphire_pue_layout.png)
+![Layout of run 09](doc/images/samphire_pue_layout.png)
 
-The picture is resized from the one that `make final` draws for run 07.
+The picture is resized from the one that `make final` draws for run 09.
 
 Two revisions ship from one layout. The base revision (`samphire_pue`)
 absorbs an invalid pixel's maximum costs. The ECO revision
@@ -18,89 +18,124 @@ absorbs an invalid pixel's maximum costs. The ECO revision
 grades the pixel 3. It is made by a script on the routed base database, with
 its RTL and testbench change as a patch in eco/.
 
+## Release 1.0
+
+Release 1.0 is commit 9125233. From a clean checkout of it, with an empty
+build folder, one `make release` rebuilt both revisions to GDS, ran the
+project's own checks, built and checked the hand-off views of both, and
+gave SIGNOFF PASS for `samphire_pue` and `samphire_pue_eco` at the sign-off
+command's release bars, in 20 minutes (run 09). The figures
+below come from that run. runs/signoff.csv was written beforehand with
+`--record` by `make signoff` on a clean checkout of ceb11e6, which has the
+same design and flow inputs, because the release bars compare a run with
+the record and the command refuses both in one run.
+
 ## Targets and results
 
-Figures name their run (records in runs/). The base figures are those of run
-07 (layout of commit 55ee362, RTL at freeze 3e4b229), the ECO figures those
-of run 08 (commit 0d93a8c), both from the sign-off command unless the row
-says otherwise.
+Figures come from the sign-off command in run 09 unless the row names a
+make target. Earlier runs are in runs/runs.rst.
 
-| Target | Specification | Base, run 07 | ECO, run 08 |
+| Target | Specification | Base | ECO |
 |---|---|---|---|
-| core_clk setup, slow corner, 5% OCV | 8.333 ns, slack >= 0 | +0.311 ns | +0.291 ns |
-| hold, fast corner | slack >= 0 | +0.114 ns | +0.117 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.472 / +0.116 ns | +16.472 / +0.117 ns |
+| core_clk setup, slow corner, 5% OCV | 8.333 ns, slack >= 0 | +0.252 ns | +0.271 ns |
+| hold, fast corner | slack >= 0 | +0.100 ns | +0.096 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.638 / +0.100 ns | +16.638 / +0.108 ns |
 | throughput | >= 0.83 pixels per clock | 0.8334 | 0.8334 |
 | latency | <= (3 + R) row periods, 38.4 us at R = 3 | every row of every run within its bound | same |
 | cells | about 30,000 | 23,547 synthesized at R = 3 (nearest of 1 to 3, run 01); 25,705 with kept registers | 25,931 synthesized |
-| utilization | 52% | 51.91% routed | 52.00% routed |
-| outline | near 4.5:1 | 3678.72 x 816.48 um die (4.51:1) | unchanged |
-| register clock skew, slow | <= 200 ps | 175 ps (`make clock-report`); SRAM clock pins lead by 261 ps on average | 174 ps |
-| static IR drop | <= 3% per rail | 0.062% | 0.061% |
+| utilization | 52% | 52.06% routed (`make utilization`) | 52.20% routed |
+| outline | 3,003,700 um2 at most, aspect 4.4 to 4.6 | 3678.72 x 816.48 um die, 3,003,601 um2, 4.506 | unchanged |
+| register clock skew, slow | <= 200 ps | 194 ps (`make clock-report`); SRAM clock pins lead by 269 ps on average | 193 ps |
+| static IR drop | <= 3% per rail | 0.053% | 0.077% |
 | layers | Metal1 to TopMetal1, no TopMetal2 | TopMetal2 wire length 0 | same |
 | DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean |
-| power, workload, typical | not specified | 63.6 mW | 63.5 mW |
-| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.35 ns kept for the late change | +1.363 / +1.646 / +1.534 ns (`make loop-report`); +1.168 / +1.047 / +0.984 ns placed before the restructure (run 02) | +1.110 / +1.415 / +1.249 ns |
-| lockstep with the first-written loop | every beat equal | 216,886 beats over 11 runs, 0 differences | not applicable |
-| late change size | at most 600 cells added or moved | not applicable | 196 added, 13 moved, 16 resized |
+| power, workload, typical | not specified | 63.7 mW | 63.5 mW |
+| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.35 ns kept for the late change | +1.257 / +1.797 / +1.459 ns on the sign-off parasitics (`make path-report`) | +0.967 / +1.576 / +1.169 ns |
+| lockstep with the first-written loop | every beat equal | 256,566 beats over 11 runs, 0 differences | not applicable |
+| late change size | at most 600 cells added or moved | not applicable | 308 added or moved (233 added, 75 moved, 101 resized) |
 | frozen macros, pins, clock tree, grid | unchanged | not applicable | ports, pins, pin order, outline, clock tree unchanged |
-| coverage | 90% of lines and branches | 98.6% lines, 98.1% branches, no exclusions | 98.6%, 98.2% |
-| mutants | sign-off bars | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| coverage | 90% of lines and branches | 99.4% lines, 99.2% branches, no exclusions | 99.4%, 99.2% |
+| mutants | sign-off bars | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
 
-Sign-off report excerpts of runs 07 and 08:
+The worst setup path of the base revision is the reset recovery check from
+`u_core_reset_sync.released` to `u_row_buffer.capture[126]` (+0.252 ns), and
+of the ECO revision the SRAM read from `u_row_buffer.u_bank0.u_macro/A_DOUT[27]`
+to `u_row_buffer.u_bank0.group_mismatch[3]` (+0.271 ns). The worst hold path
+of the base revision is the scan shift path from `u_reverse_pass.agg[1]` to
+the scan input of `u_row_buffer.capture[90]` (+0.100 ns), and of the ECO
+revision the SRAM input path from `u_row_buffer.u_bank0.bist_ren_q` to the
+macro's `A_BIST_REN` (+0.096 ns). Run 09 lists the worst path of every class.
 
+Sign-off report excerpts of run 09 (release bars):
+
+    signoff 1.6d: samphire_pue (block, ihp-sg13g2); logs in build/signoff/samphire_pue
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed
     PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
     PASS  lvs          11 of 11 items passed
-    SIGNOFF PASS samphire_pue: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS samphire_pue: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+    signoff 1.6d: samphire_pue_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_eco
     PASS  frozen       5 of 5 items passed
     PASS  equiv        6 of 6 items passed
-    SIGNOFF PASS samphire_pue_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS samphire_pue_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a clean checkout that stands alone,
+where the locked limits have no original to compare with. In the project's
+work tree `signoff lock` gives LOCK PASS, and CI compares the lock.
 
 ## Status
 
-Both revisions are signed off: SIGNOFF PASS for `samphire_pue` in run 07
-and for `samphire_pue_eco` in run 08, both modes at the slow, typical and
-fast corners. The sign-off command (`signoff`, version 1.6d) is the
-project's sign-off and must be installed; only SIGNOFF PASS counts.
+Release 1.0 is signed off: SIGNOFF PASS for `samphire_pue` and
+`samphire_pue_eco` in run 09 with `--release`, both modes at the slow,
+typical and fast corners. The sign-off command (`signoff`, version 1.6d) is
+the project's sign-off and must be installed; only SIGNOFF PASS counts.
 signoff/pending is empty.
 
-RTL freeze is declared at commit 3e4b229. Later RTL changes need a reason
-from a report, a review or a failing test. The outline is fixed since commit
-990ae62 (Samphire-PUE Specification, section 10).
+RTL freeze is declared at commit 3e4b229, and the RTL has not changed since.
+The outline is fixed since commit 990ae62 (Samphire-PUE Specification,
+section 10), and the locked goals on die area and aspect ratio hold it.
 
 Closed: full-size RTL, reference model and testbench; synthesis with the
 stage sweep; floorplan, grid, scan, placement, clock tree, routing and GDS;
 the loop restructure with its lockstep comparison; the ECO revision with its
 patch, layout script, equivalence proof and sign-off; hand-off views of both
-revisions (`make handoff`, `make eco-handoff`) and the pin order of both
-neighbours (Samphire-PUE Integration Notes, section 9); the project's own
-scripts (scan shift through every chain, four-state check of the control
-outputs after reset, floorplan and scan targets, hand-off view check, clock
-and loop reports, utilization). The design is flat, so flat timing across a
-hierarchy does not apply. The kit's extra DRC rules ran clean in run 03 and
-are left out from then on, as at a release.
-
-Both revisions sign off from one clean rebuild. `make signoff` on a clean
-checkout of commit 2cf06ea (30 minutes on this machine) gave SIGNOFF PASS
-for `samphire_pue` with run 07's figures to the last digit. The ECO level
-passed every check but `record`, because its new size goal was missing from
-runs/signoff.csv. Once commit d6cb41c had recorded it, the ECO sign-off ran
-again on the same rebuild and gave SIGNOFF PASS (30 checks). The testbench
-gained SRAM test edge cases after that (commits 78be7c5 and 79d5055), and the
-sign-off command's bench, gate simulation, mutant and coverage checks then
-passed again on both revisions' layouts, with the same figures.
+revisions (`make handoff`, `make eco-handoff`) and the pin order of every
+edge, the west edge by interface (Samphire-PUE Integration Notes, section
+9); the project's own scripts (scan shift through every chain, four-state
+check of the control outputs after reset, floorplan and scan targets,
+hand-off view check, clock, loop, utilization and worst path reports). The
+findings V1 to V6 of the review of runs 07 and 08 are closed with their
+fixes and covering runs (Samphire-PUE Design Review). The SRAM test now
+meets a macro with a stuck read bit in every macro, and rows flagged by an
+SRAM test are compared on what Samphire-PUE Interface, section 8,
+specifies. The design is flat, so flat timing across a hierarchy does not
+apply. The kit's extra DRC rules ran clean in run 03 and are left out from
+then on.
 
 Open and listed:
 
 - six mutants survive in each revision, although the bars are met. None
   changes an output port in any run, and no port-level test was found for
-  them (run 06 gives each reason). Mutants 12 and 95 of that run are now
-  caught by the memtest run, 12 by its tests with a stuck read bit in each
-  macro, which the bench's macro models allow (tb/sram_fault_models.sv).
+  them (run 06 gives each reason). Mutant 12 of that run is now caught by
+  the memtest run's tests with a stuck read bit;
+- a row flagged in error during an SRAM test would not be caught, since the
+  pixel fields of rows flagged by a test are undefined;
+- the hand-off SPEF and Liberty views are extracted by the team's router,
+  whose extraction gave 3.9% more capacitance than the sign-off command's
+  on run 07 (tools/README.rst, section 3). They were not compared with the
+  sign-off parasitics;
+- the sign-off command's output setup item reads +2.292 ns where the worst
+  path report gives +2.311 ns for the egress class, a 19 ps difference that
+  was not traced.
 
 ## Use
 
@@ -116,18 +151,22 @@ and for the ECO revision its function checks and early sign-off on its
 synthesized netlist. `make final` builds the routed base layout and GDS,
 `make eco-final` the ECO layout on it, and `make handoff` and
 `make eco-handoff` their views. `make signoff` rebuilds everything, runs the
-project's scripts and signs off both revisions.
+project's scripts and signs off both revisions, and `make release` does the
+same at the sign-off command's release bars. `make signoff
+SIGNOFF_FLAGS=--record` writes runs/signoff.csv. `make path-report` gives
+the worst path of each path class on the sign-off parasitics.
 
 Synthesis, layout, simulation and equivalence run in the tools named in
-[tools/README.rst](tools/README.rst), with Verilator, OpenROAD, KLayout,
-Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT`.
+[tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Python 3 and
+the IHP SG13G2 PDK at `$PDK_ROOT`. The sign-off command runs the testbench
+in Verilator itself.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | reference model and testbench |
+| tb/ | reference model, testbench and its SRAM macro models |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | floorplan, grid, scan, placement, clock tree and routing scripts |
 | scripts/ | floorplan check, GDS merge, reports |
