@@ -135,7 +135,10 @@ Open and listed:
   sign-off parasitics;
 - the sign-off command's output setup item reads +2.292 ns where the worst
   path report gives +2.311 ns for the egress class, a 19 ps difference that
-  was not traced.
+  was not traced;
+- the path report's func classes leave out the scan data paths that the
+  func mode also times. The base's worst func hold (+0.100 ns) is one of
+  them, and the report shows it under the scan shift class.
 
 ## Use
 
