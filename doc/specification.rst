@@ -551,6 +551,42 @@ and the row buffer's pins span 784 um, so an unbounded loop would be spread
 along the strip. Signals and clocks route on Metal1 to TopMetal1, with Metal5 crossing
 the macros. TopMetal2 is left to the chip.
 
+Spare cells stand in islands for metal-only changes after tapeout. Each island
+holds one cell of each type in the following table, with its inputs tied low
+through three tie cells of the island (eight inputs each) and its outputs open.
+The cells are named spare_<island>_<type> and the tie cells
+spare_<island>_tie_<index>, and their nets
+spare_<island>_low_<index>.
+
+=================== =====================================================
+Type                Use in a metal-only change
+=================== =====================================================
+inv_1, inv_4        inversion at two drive strengths
+buf_1, buf_4        buffering at two drive strengths
+nand2_1, nor2_1     inverting gates, or inverters with both inputs joined
+and2_1, or2_1       gating and merging
+xnor2_1             comparison, or an inverter with one input left tied low
+mux2_1              selection
+a21oi_1             and-or-invert, or an inverter on B1
+sdfrbpq_1           a register with reset, clock connected, reset tied active
+=================== =====================================================
+
+The islands follow one rule, which the floorplan check tests on the placed
+design. Every cell of the units' logic (the cells that synthesis names after
+their unit, and the top level's own) lies within 200 um of a spare cell of
+each type. The spare cells, tie cells included, make up 1 to 2% of the placed
+standard cells. The flow's own buffer trees (clock, scan enable and resets)
+are left out of the rule, because a change edits logic and not those trees.
+
+The islands are chosen after placement by a greedy cover of the unit logic
+on a 20 um grid, which keeps 12 um of the radius for an island's own spread,
+and are then legalized, fixed and kept from repair and buffer removal. The
+spare register of an island is clocked from the clock port of its nearest
+register, ahead of any clock gate, and is a sink of the clock tree from the
+start. A change that uses it then adds no sink and leaves the tree as built,
+which a clock tied off could not do. Its reset is tied active, so its output
+stays at 0 until a change uses it.
+
 11 Power grid and clock distribution
 ====================================
 

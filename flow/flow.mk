@@ -108,6 +108,22 @@ export PLACE_DENSITY       = 0.60
 export PLACE_REPORT_PATHS  = 20
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands for metal-only changes, placed after placement and fixed before the
+# clock tree. Every logic cell lies within SPARE_RADIUS of an island, and the
+# greedy cover keeps SPARE_MARGIN of that for the island's own spread.
+export SPARE_RADIUS         = 200
+export SPARE_MARGIN         = 12
+export SPARE_GRID           = 20
+export SPARE_CELLS          = sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 \
+                              sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 \
+                              sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1
+export SPARE_TIE_CELL       = sg13g2_tielo
+export SPARE_TIE_FANOUT     = 8
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

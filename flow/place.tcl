@@ -96,6 +96,11 @@ repair_design
 adopt_into_regions
 global_connect
 detailed_placement
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+source $::env(FLOW_DIR)/spares.tcl
 check_placement -verbose
 require_legal_macros
 require_connected_supplies

@@ -26,6 +26,11 @@ PORT_END_SHARE = 0.25
 
 FORBIDDEN_LAYERS = ("TopMetal2", "TopVia2")
 
+# Spare cells are named spare_<island>_<type>, and tie cells of an island
+# spare_<island>_tie_<index>. They make up 1 to 2% of the logic cells.
+SPARE_NAME = re.compile(r"^spare_(\d+)_(.+)$")
+SPARE_SHARE = (1.0, 2.0)
+
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -387,7 +392,8 @@ def check_chains(design, masters, settings, report):
             net = pins_of.get((source[0], pin))
         return None
 
-    flops = [name for name, component in components.items() if component["master"] in scan_masters]
+    flops = [name for name, component in components.items()
+             if component["master"] in scan_masters and not SPARE_NAME.match(name)]
     domain = {name: clock_of(name) for name in flops}
 
     def first_stage(inst):
@@ -495,6 +501,124 @@ def check_chains(design, masters, settings, report):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def is_logic(component, masters):
+    master = masters[component["master"]]
+    return master["class"] == "CORE" and not re.search(r"fill|decap|tap|antenna", component["master"])
+
+
+def centre(component, masters):
+    box = box_of(component, masters)
+    return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+
+
+def check_spares(design, masters, settings, report):
+    radius = float(settings["SPARE_RADIUS"])
+    types = [name.replace("sg13g2_", "") for name in settings["SPARE_CELLS"].split()]
+    tie_master = settings["SPARE_TIE_CELL"]
+    components = design["components"]
+
+    # The share counts every placed standard cell, spares included. The reach
+    # counts the units' logic, named by synthesis after its unit or as the
+    # top level's own, and leaves out the flow's buffer trees.
+    islands, placed, logic = {}, 0, []
+    for name, component in components.items():
+        if component["origin"] is None or not is_logic(component, masters):
+            continue
+        placed += 1
+        match = SPARE_NAME.match(name)
+        if match:
+            islands.setdefault(match.group(1), {})[match.group(2)] = name
+        elif re.match(r"^(u_|_\d+_$)", name.replace("\\", "")):
+            logic.append(name)
+
+    spares = sum(len(members) for members in islands.values())
+    share = 100.0 * spares / placed if placed else 0.0
+    report.line(SPARE_SHARE[0] <= share <= SPARE_SHARE[1], "spare share",
+                f"{spares} spare cells in {len(islands)} islands, {share:.2f}% of {placed} placed cells, "
+                f"band {SPARE_SHARE[0]:.0f} to {SPARE_SHARE[1]:.0f}%")
+
+    # Every type once an island, with tie cells of the tie master alone
+    faults = []
+    for island, members in sorted(islands.items()):
+        missing = [kind for kind in types if kind not in members]
+        extra = [kind for kind, name in members.items()
+                 if kind not in types and not (kind.startswith("tie_") and components[name]["master"] == tie_master)]
+        if missing or extra:
+            faults.append(f"island {island} lacks {', '.join(missing) or 'nothing'}, "
+                          f"has {', '.join(extra) or 'nothing'} beyond the mix")
+    report.line(bool(islands) and not faults, "spare islands",
+                f"{len(islands)} islands, each {len(types)} types and their tie cells" if islands and not faults
+                else "; ".join(faults[:3]) or "no spare cells")
+
+    # Inputs tied low through the island's tie cells, clocks on a clock port's
+    # net or tree, outputs open
+    net_of, terminals = {}, design["nets"]
+    for net, pins in terminals.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+    faults = []
+    for island, members in sorted(islands.items()):
+        for kind, name in members.items():
+            pins = masters[components[name]["master"]]["pins"]
+            for pin, info in pins.items():
+                if info["use"] not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = net_of.get((name, pin))
+                others = [entry for entry in terminals.get(net, []) if entry[0] != name] if net else []
+                if kind.startswith("tie_"):
+                    if not others or any(not SPARE_NAME.match(inst) or SPARE_NAME.match(inst).group(1) != island
+                                         for inst, _ in others):
+                        faults.append(f"{name} drives {len(others)} pins outside its island or none")
+                elif info["direction"] == "OUTPUT":
+                    if others:
+                        faults.append(f"{name}/{pin} is connected")
+                elif pin == "CLK":
+                    if net is None:
+                        faults.append(f"{name}/CLK is open")
+                else:
+                    drivers = [inst for inst, _ in others if SPARE_NAME.match(inst)
+                               and SPARE_NAME.match(inst).group(2).startswith("tie_")]
+                    if not drivers or len(others) != len([entry for entry in others if SPARE_NAME.match(entry[0])]):
+                        faults.append(f"{name}/{pin} is not tied by its island")
+    report.line(bool(islands) and not faults, "spare connections",
+                "inputs tied low by their island, outputs open, flop clocks connected" if islands and not faults
+                else f"{len(faults)} faults, first {'; '.join(faults[:3])}" if faults else "no spare cells")
+
+    # Reach: each logic cell to the nearest spare of every type
+    places = {kind: [] for kind in types}
+    for members in islands.values():
+        for kind, name in members.items():
+            if kind in places and components[name]["origin"] is not None:
+                places[kind].append(centre(components[name], masters))
+    grid = {}
+    for kind, points in places.items():
+        for x, y in points:
+            grid.setdefault((int(x // radius), int(y // radius)), []).append((kind, x, y))
+    worst, worst_cell, beyond = 0.0, None, 0
+    for name in logic:
+        x, y = centre(components[name], masters)
+        nearest = {}
+        for i in range(int(x // radius) - 1, int(x // radius) + 2):
+            for j in range(int(y // radius) - 1, int(y // radius) + 2):
+                for kind, sx, sy in grid.get((i, j), []):
+                    distance = math.hypot(sx - x, sy - y)
+                    if distance < nearest.get(kind, math.inf):
+                        nearest[kind] = distance
+        farthest = max(nearest.get(kind, math.inf) for kind in types)
+        if farthest > radius:
+            beyond += 1
+        if farthest > worst:
+            worst, worst_cell = farthest, name
+    report.line(bool(islands) and beyond == 0, "spare reach",
+                f"{len(logic)} unit logic cells within {radius:.0f} um of each spare type, farthest {worst:.1f} um ({worst_cell})"
+                if beyond == 0 else
+                f"{beyond} of {len(logic)} unit logic cells beyond {radius:.0f} um of some spare type, farthest "
+                f"{'none in reach' if math.isinf(worst) else f'{worst:.1f} um'} ({worst_cell})")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -514,6 +638,7 @@ def main():
         check_pins(design, settings, report)
         check_layers(design, settings, report)
         check_chains(design, masters, settings, report)
+        check_spares(design, masters, settings, report)
     except (OSError, KeyError, ValueError, IndexError, AttributeError, StopIteration) as error:
         report.line(False, "run", f"the check could not run: {type(error).__name__} {error}")
 
