@@ -28,7 +28,7 @@ STAMP    = sh scripts/content_stamp.sh
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/flow.mk tools/pnr.mk \
                    flow/views.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
-                   flow/views.tcl flow/place.tcl flow/scan_stitch.tcl
+                   flow/views.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
                    flow/views.tcl flow/cts.tcl
