@@ -68,7 +68,8 @@
       "+test=memtest",
       "+test=extremes",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=noconfig"
     ],
     "timescale": "1ns/1ps"
   },

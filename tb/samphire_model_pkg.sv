@@ -10,6 +10,7 @@ package samphire_model_pkg;
   // Revision and geometry
   // --------------------------------------------------------------------------
   localparam bit ECO_REVISION = 1'b0;
+  localparam bit A1_REVISION  = 1'b0;
 
   localparam int ROW_WIDTH      = 640;
   localparam int MIN_HEIGHT     = 4;
@@ -36,15 +37,34 @@ package samphire_model_pkg;
     logic [9:0]  frame_height;
   } model_config_t;
 
+  // AMP_FLOOR and VOTE_MIN from reset, base revision and A1
+  localparam logic [11:0] AMP_FLOOR_BASE = 12'd64;
+  localparam logic [11:0] AMP_FLOOR_A1   = 12'd96;
+  localparam logic [3:0]  VOTE_MIN_BASE  = 4'd3;
+  localparam logic [3:0]  VOTE_MIN_A1    = 4'd4;
+
   localparam model_config_t MODEL_CONFIG_RESET = '{
     penalty_h:    7'd12,
     penalty_v:    7'd12,
-    amp_floor:    12'd64,
+    amp_floor:    A1_REVISION ? AMP_FLOOR_A1 : AMP_FLOOR_BASE,
     grade_medium: 9'd16,
     grade_high:   9'd48,
-    vote_min:     4'd3,
+    vote_min:     A1_REVISION ? VOTE_MIN_A1 : VOTE_MIN_BASE,
     frame_height: 10'd480
   };
+
+  // Cases where the two revisions' reset values decide, counted by
+  // compute_frame over the rows that leave in the last model run: pixels
+  // that only one floor makes invalid, and votes of one stage that only one
+  // threshold passes.
+  int floor_band_pixels;
+  int vote_band_pixels [RELABEL_STAGES];
+
+  function automatic void clear_case_counts();
+    floor_band_pixels = 0;
+    for (int stage = 0; stage < RELABEL_STAGES; stage++)
+      vote_band_pixels[stage] = 0;
+  endfunction
 
   function automatic model_config_t config_write(model_config_t current, logic [7:0] address,
                                                  logic [31:0] data);
@@ -263,6 +283,9 @@ package samphire_model_pkg;
       for (int x = 0; x < ROW_WIDTH; x++) begin
         index = y * ROW_WIDTH + x;
         invalid[index] = rows[y].pad[x] || rows[y].sat[x] || (rows[y].amp[x] < set.amp_floor);
+        if (y < keep_rows && !rows[y].pad[x] && !rows[y].sat[x] && rows[y].amp[x] >= AMP_FLOOR_BASE &&
+            rows[y].amp[x] < AMP_FLOOR_A1)
+          floor_band_pixels++;
         costs[index] = pixel_costs(rows[y].p60[x], rows[y].p80[x], rows[y].amp[x], invalid[index]);
       end
 
@@ -326,6 +349,8 @@ package samphire_model_pkg;
             for (int k = 1; k < WRAPS; k++)
               if (count[k] > count[best])
                 best = k;
+            if (y < keep_rows && count[best] >= int'(VOTE_MIN_BASE) && count[best] < int'(VOTE_MIN_A1))
+              vote_band_pixels[stage]++;
             if (count[best] >= vote_min) begin
               next_wrap[index]  = 2'(best);
               next_grade[index] = 2'd1;

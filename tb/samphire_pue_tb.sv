@@ -516,9 +516,26 @@ module samphire_pue_tb;
     return scene_pixel(y, x);
   endfunction
 
+  // Pixels of the noconfig run. Rows 2 to 7 between columns 24 and 615 are
+  // a block of random phases at amplitudes from 64 to 95, so the block's
+  // edge rows have three confident neighbours on one side. Elsewhere one
+  // pixel in five takes an amplitude from 64 to 95.
+  function automatic logic [39:0] noconfig_pixel(int y, int x);
+    logic [39:0] pixel;
+    if (y >= 2 && y < 8 && x >= 24 && x < ROW_WIDTH - 24)
+      return phase_pixel(random_range(stimulus_state, 0, 16383), 8000,
+                         random_range(stimulus_state, int'(AMP_FLOOR_BASE), int'(AMP_FLOOR_A1) - 1), 1'b0);
+    pixel = scene_pixel(y, x);
+    if (random_range(stimulus_state, 0, 99) < 20)
+      pixel[36:24] = {1'b0, 12'(random_range(stimulus_state, int'(AMP_FLOOR_BASE), int'(AMP_FLOOR_A1) - 1))};
+    return pixel;
+  endfunction
+
   function automatic logic [39:0] make_pixel(int y, int x);
     if (pixel_style == 1)
       return extreme_pixel(y, x);
+    if (pixel_style == 3)
+      return noconfig_pixel(y, x);
     return scene_pixel(y, x);
   endfunction
 
@@ -576,6 +593,7 @@ module samphire_pue_tb;
     int            next_event;
     int            dropped_until;
     model = new();
+    clear_case_counts();
     next_event = 0;
     dropped_until = 0;
     for (int i = 0; i <= in_data.size(); i++) begin
@@ -1650,6 +1668,47 @@ module samphire_pue_tb;
     extreme_frame(12, 12, 4095, 381, 0, 8, 1'b0);
   endtask
 
+  // Frames from reset with no configuration packet, so that every unit
+  // works with its reset values. The default height is never reached, so
+  // each frame is ended by the next frame start. A readout reset with the
+  // input idle ends the last one, which adds a row of pad pixels as its last
+  // row and lets every row leave.
+  task automatic run_noconfig();
+    latency_checks = 1'b1;
+    pixel_style    = 3;
+    for (int f = 0; f < 3; f++)
+      push_frame(10);
+    wait_sent();
+    repeat (200) @(posedge core_clk);
+    readout_reset_pulse(1'b0);
+    readout_rst_n = 1'b1;
+    wait_ingress_ready("the readout reset after the last frame");
+  endtask
+
+  // The run must have met the cases that tell the revisions' reset values
+  // apart, in every relabel stage, with no configuration beat taken.
+  function automatic void check_noconfig_cases();
+    int    config_beats;
+    string stages;
+    config_beats = 0;
+    foreach (in_user[i])
+      config_beats += int'(in_user[i][1]);
+    stages = "";
+    for (int stage = 0; stage < RELABEL_STAGES; stage++)
+      stages = {stages, $sformatf(" %0d", vote_band_pixels[stage])};
+    $display("noconfig cases: %0d unsaturated pixels of amplitude %0d to %0d, votes with exactly %0d confident neighbours of one wrap by stage:%s",
+             floor_band_pixels, AMP_FLOOR_BASE, AMP_FLOOR_A1 - 1, VOTE_MIN_BASE, stages);
+    if (config_beats != 0)
+      fail($sformatf("%0d configuration beats taken in the noconfig run", config_beats));
+    if (floor_band_pixels == 0)
+      fail($sformatf("no pixel of amplitude %0d to %0d in the noconfig run", AMP_FLOOR_BASE,
+                     AMP_FLOOR_A1 - 1));
+    for (int stage = 0; stage < RELABEL_STAGES; stage++)
+      if (vote_band_pixels[stage] == 0)
+        fail($sformatf("no vote with exactly %0d confident neighbours of one wrap in relabel stage %0d",
+                       VOTE_MIN_BASE, stage));
+  endfunction
+
   task automatic run_random();
     int frames;
     int height;
@@ -1702,6 +1761,7 @@ module samphire_pue_tb;
   initial begin : main
     string self_check;
     string simulation;
+    string revision;
     real   throughput;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1711,8 +1771,13 @@ module samphire_pue_tb;
     stimulus_state = stimulus_state ^ (32'(seed) * 32'h9e37_79b9);
     if (stimulus_state == 0)
       stimulus_state = 1;
+    revision = "base";
+    if (ECO_REVISION)
+      revision = "ECO";
+    if (A1_REVISION)
+      revision = "A1";
     $display("run %s, seed %0d, core period %0.3f ns, %s revision", test_name, seed, core_period,
-             ECO_REVISION ? "ECO" : "base");
+             revision);
 
     self_check = model_self_check();
     if (self_check != "")
@@ -1730,6 +1795,7 @@ module samphire_pue_tb;
       "memtest":       run_memtest();
       "extremes":      run_extremes();
       "random":        run_random();
+      "noconfig":      run_noconfig();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1740,6 +1806,8 @@ module samphire_pue_tb;
              in_data.size(), pixels_accepted, refused_offers, out_data.size());
     $display("s_axis_tready low for at most %0d readout cycles in a row after rising", longest_ready_low);
     check_results();
+    if (!finished && test_name == "noconfig")
+      check_noconfig_cases();
 
     if (!finished && test_name == "workload") begin
       throughput = real'(pixels_accepted) / real'(last_pixel_cycle - first_pixel_cycle);
