@@ -68,8 +68,8 @@
       "+test=memtest",
       "+test=extremes",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=eco"
+      "+test=eco",
+      "+test=noconfig"
     ],
     "timescale": "1ns/1ps"
   },

@@ -159,10 +159,10 @@ diff -ruN a/tb/samphire_model_pkg.sv b/tb/samphire_model_pkg.sv
    // --------------------------------------------------------------------------
 -  localparam bit ECO_REVISION = 1'b0;
 +  localparam bit ECO_REVISION = 1'b1;
+   localparam bit A1_REVISION  = 1'b0;
  
    localparam int ROW_WIDTH      = 640;
-   localparam int MIN_HEIGHT     = 4;
-@@ -574,6 +574,9 @@
+@@ -599,6 +599,9 @@
      label = decide({7'd90, 7'd60, 7'd20, 7'd100}, '0, '0, 16, 40, 1'b0);
      if (label != {2'd2, 2'd1})
        return $sformatf("decision with margin 40 at grade high 40 %h", label);
@@ -183,8 +183,8 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    int gap_percent   = 0;
    int pending_pause = 0;
  
-@@ -516,9 +517,30 @@
-     return scene_pixel(y, x);
+@@ -531,9 +532,30 @@
+     return pixel;
    endfunction
  
 +  // Invalid pixels of the late change: scattered ones in the first row, a
@@ -211,12 +211,12 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
        return extreme_pixel(y, x);
 +    if (pixel_style == 2)
 +      return invalid_pattern_pixel(y, x);
+     if (pixel_style == 3)
+       return noconfig_pixel(y, x);
      return scene_pixel(y, x);
+@@ -1709,6 +1731,30 @@
+                        VOTE_MIN_BASE, stage));
    endfunction
- 
-@@ -1650,6 +1672,30 @@
-     extreme_frame(12, 12, 4095, 381, 0, 8, 1'b0);
-   endtask
  
 +  // Frames back to back, so that a first row meets the previous frame's
 +  // vectors in the top-down memory. Holding a vector and absorbing four
@@ -245,11 +245,11 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    task automatic run_random();
      int frames;
      int height;
-@@ -1730,6 +1776,7 @@
+@@ -1795,6 +1841,7 @@
        "memtest":       run_memtest();
        "extremes":      run_extremes();
        "random":        run_random();
 +      "eco":           run_eco();
+       "noconfig":      run_noconfig();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
- 
