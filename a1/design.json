@@ -1,0 +1,97 @@
+{
+  "top": "samphire_pue",
+  "files": [
+    "build/a1/src/rtl/samphire_pkg.sv",
+    "build/a1/src/rtl/clock_gate.sv",
+    "build/a1/src/rtl/sync_cell.sv",
+    "build/a1/src/rtl/reset_sync.sv",
+    "build/a1/src/rtl/sram_512x64.sv",
+    "build/a1/src/rtl/sram_512x32.sv",
+    "build/a1/src/rtl/ingress_fifo.sv",
+    "build/a1/src/rtl/config_regs.sv",
+    "build/a1/src/rtl/step_control.sv",
+    "build/a1/src/rtl/cost_unit.sv",
+    "build/a1/src/rtl/recurrence_step.sv",
+    "build/a1/src/rtl/forward_pass.sv",
+    "build/a1/src/rtl/row_buffer.sv",
+    "build/a1/src/rtl/reverse_pass.sv",
+    "build/a1/src/rtl/topdown_pass.sv",
+    "build/a1/src/rtl/decision_unit.sv",
+    "build/a1/src/rtl/relabel_vote.sv",
+    "build/a1/src/rtl/relabel_stage.sv",
+    "build/a1/src/rtl/egress.sv",
+    "build/a1/src/rtl/mem_test.sv",
+    "build/a1/src/rtl/samphire_pue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "readout_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "readout_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "samphire_pue_tb",
+    "files": [
+      "build/a1/src/tb/samphire_model_pkg.sv",
+      "build/a1/src/tb/samphire_pue_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls",
+      "+test=reset_readout",
+      "+test=reset_core",
+      "+test=malformed",
+      "+test=config",
+      "+test=memtest",
+      "+test=extremes",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=noconfig"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/a1/src/tb/samphire_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/samphire_pue.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
