@@ -1,0 +1,171 @@
+# ============================================================================
+# a1.mk : patched sources of revision A1 and their testbench runs
+# ============================================================================
+
+A1_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+A1_PATCH     := $(A1_ROOT)/a1/samphire_pue_a1.patch
+A1_DESIGN    := $(A1_ROOT)/a1/design.json
+A1_BUILD     := $(A1_ROOT)/build/a1
+A1_SRC       := $(A1_BUILD)/src
+A1_STAMP     := $(A1_BUILD)/src.stamp
+A1_PERIOD_NS ?= 8.333
+A1_THREADS   ?= 4
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# As for the ECO revision: rtl/ and tb/ are copied afresh, and the patch
+# must apply exactly, with no fuzz and no rejected hunk.
+A1_BASE_SOURCES := $(wildcard $(A1_ROOT)/rtl/*.sv $(A1_ROOT)/tb/*.sv)
+
+$(A1_STAMP): $(A1_PATCH) $(A1_BASE_SOURCES)
+	@rm -rf $(A1_SRC) $@
+	@mkdir -p $(A1_SRC)
+	@cp -r $(A1_ROOT)/rtl $(A1_ROOT)/tb $(A1_SRC)/
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -d $(A1_SRC) -i $(A1_PATCH) > $(A1_BUILD)/patch.log 2>&1 || \
+	  { cat $(A1_BUILD)/patch.log; rm -rf $(A1_SRC); \
+	    echo "a1-src: FAIL, $(A1_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	@cat $(A1_BUILD)/patch.log
+	@touch $@
+
+.PHONY: a1-src
+a1-src: $(A1_STAMP)
+
+# ----------------------------------------------------------------------------
+# Sources and runs of the A1 design
+# ----------------------------------------------------------------------------
+a1_design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(A1_DESIGN))
+
+A1_RTL_FILES   := $(call a1_design_list,d["files"])
+A1_BENCH_FILES := $(call a1_design_list,d["bench"]["files"])
+A1_BENCH_TOP   := $(call a1_design_list,[d["bench"]["top"]])
+
+A1_SRAM_FILES  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(A1_SRC)/tb/sram_fault_models.sv
+A1_CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+A1_CELL_ARGS   := -v $(A1_CELL_DIR)/sg13g2_stdcell.v -v $(A1_CELL_DIR)/sg13g2_udp.v
+
+# Runs as name:plusargs, with commas for spaces (random_1:+test=random,+seed=1)
+A1_RUN_TABLE := $(shell python3 -c 'import json, sys; \
+  entries = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  args = [dict(a.lstrip("+").split("=", 1) for a in e.split()) for e in entries]; \
+  print(" ".join(a["test"] + ("_" + a["seed"] if "seed" in a else "") + ":" + ",".join(e.split()) for a, e in zip(args, entries)))' \
+  $(A1_DESIGN))
+
+# The run that tells the reset values apart, for the bad inputs below
+A1_BAD_RUN  := noconfig
+A1_BAD_ARGS := $(subst $(comma), ,$(patsubst $(A1_BAD_RUN):%,%,$(filter $(A1_BAD_RUN):%,$(A1_RUN_TABLE)))) \
+               +period_ns=$(A1_PERIOD_NS)
+
+# ----------------------------------------------------------------------------
+# Verilated runs
+# ----------------------------------------------------------------------------
+A1_MAKEFILE := $(A1_ROOT)/tools/a1.mk
+A1_SIM_DIR  := $(A1_BUILD)/sim
+A1_SIM_BIN  := $(A1_SIM_DIR)/patched/V$(A1_BENCH_TOP)
+A1_BAD_BIN  := $(A1_SIM_DIR)/base_rtl/V$(A1_BENCH_TOP)
+A1_GATE_BIN := $(A1_SIM_DIR)/base_netlist/V$(A1_BENCH_TOP)
+
+# $(1) build folder, cleared first, $(2) sources
+define a1_verilate
+@rm -rf $(1) && mkdir -p $(1)
+cd $(A1_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL -j $(A1_THREADS) \
+  --top-module $(A1_BENCH_TOP) -Mdir $(1) $(A1_SRAM_FILES) $(2) $(A1_CELL_ARGS) \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+$(A1_SIM_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE)
+	$(call a1_verilate,$(dir $@),$(A1_RTL_FILES) $(A1_BENCH_FILES))
+
+# The base RTL under the A1 bench, the bad input of a1-sim-bad
+$(A1_BAD_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE)
+	$(call a1_verilate,$(dir $@),$(patsubst build/a1/src/%,%,$(A1_RTL_FILES)) $(A1_BENCH_FILES))
+
+# Every run of $(1), logs in $(2). A run passes on a last bench line of BENCH
+# PASS with exit 0, and only when the bench says it ran revision A1.
+define a1_runs
+@mkdir -p $(2)
+@cd $(A1_ROOT) && failed=0; start_all=$$(date +%s.%N); \
+for entry in $(A1_RUN_TABLE); do \
+  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(A1_PERIOD_NS)"; \
+  $(1) $$args > $(2)/$$run.log 2>&1; status=$$?; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -n 1); \
+  if ! grep -q ' A1 revision$$' $(2)/$$run.log; then \
+    echo "FAIL $$run: the bench did not run revision A1"; failed=$$((failed + 1)); \
+  elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+    echo "PASS $$run"; \
+  else \
+    echo "FAIL $$run: $${verdict:-no verdict, exit $$status}"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "runs: $(words $(A1_RUN_TABLE)), failed: $$failed, wall time $$(echo "$$(date +%s.%N) - $$start_all" | bc) s"; \
+echo $$failed > $(2)/failed.count
+endef
+
+# The noconfig run of the A1 bench on $(1), log $(2). Passes only when the
+# bench ran revision A1 and failed at a compared beat, so that it tells the
+# reset values apart. $(3) names the design in the messages.
+define a1_bad_run
+@[ -n "$(filter $(A1_BAD_RUN):%,$(A1_RUN_TABLE))" ] || \
+  { echo "no $(A1_BAD_RUN) run among the bench plusargs of $(A1_DESIGN)"; exit 1; }
+@mkdir -p $(dir $(2))
+@cd $(A1_ROOT) && start=$$(date +%s.%N); \
+$(1) $(A1_BAD_ARGS) > $(2) 2>&1; status=$$?; \
+echo "$(A1_BAD_RUN) on $(3): exit $$status after $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+if ! grep -q ' A1 revision$$' $(2); then \
+  tail -n 5 $(2); echo "the bench did not run revision A1 on $(3)"; exit 1; \
+elif grep -q '^BENCH FAIL first differing beat' $(2); then \
+  grep '^BENCH FAIL' $(2) | cut -c 1-300; \
+  echo "the A1 bench failed on $(3), as it must"; \
+else \
+  tail -n 5 $(2); echo "$(3) was not caught by the A1 bench"; exit 1; \
+fi
+endef
+
+.PHONY: a1-sim a1-sim-bad
+a1-sim: $(A1_SIM_BIN)
+	@[ -n "$(A1_RUN_TABLE)" ] || { echo "a1-sim: no bench plusargs read from $(A1_DESIGN)"; exit 1; }
+	$(call a1_runs,$(A1_SIM_BIN),$(A1_SIM_DIR)/logs)
+	@[ $$(cat $(A1_SIM_DIR)/logs/failed.count) -eq 0 ]
+
+a1-sim-bad: $(A1_BAD_BIN)
+	$(call a1_bad_run,$(A1_BAD_BIN),$(A1_SIM_DIR)/logs-base-rtl/$(A1_BAD_RUN).log,the base RTL)
+
+# ----------------------------------------------------------------------------
+# The A1 bench on the base revision's routed netlist
+# ----------------------------------------------------------------------------
+# The netlist is copied first, keeping its time, so that the build follows a
+# new base netlist. This target never starts the layout flow: it stops when
+# make final has not run.
+A1_GATE_NETLIST ?= $(A1_ROOT)/build/pnr/$(DESIGN_NAME).final.v
+A1_GATE_COPY    := $(A1_SIM_DIR)/base_netlist.v
+
+.PHONY: a1-gatesim-inputs a1-gatesim-bad
+a1-gatesim-inputs:
+	@[ -f $(A1_GATE_NETLIST) ] || { echo "a1-gatesim-bad: $(A1_GATE_NETLIST) is missing, run make final first"; exit 1; }
+	@mkdir -p $(A1_SIM_DIR)
+	@cmp -s $(A1_GATE_NETLIST) $(A1_GATE_COPY) || cp -p $(A1_GATE_NETLIST) $(A1_GATE_COPY)
+
+$(A1_GATE_BIN): $(A1_GATE_COPY) $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE)
+	$(call a1_verilate,$(dir $@),$(A1_GATE_COPY) $(A1_BENCH_FILES))
+
+a1-gatesim-bad: a1-gatesim-inputs
+	@$(MAKE) --no-print-directory $(A1_GATE_BIN)
+	$(call a1_bad_run,$(A1_GATE_BIN),$(A1_SIM_DIR)/logs-base-netlist/$(A1_BAD_RUN).log,the base routed netlist)
+
+# ============================================================================
+# Synthesis of the patched RTL
+# ============================================================================
+# A1's reference netlist for sign-off's equivalence check. The layout does
+# not use it: A1 is rewired on the routed base.
+A1_SYNTH_DIR := $(A1_BUILD)/synth
+
+.PHONY: a1-synth
+a1-synth: $(A1_SYNTH_DIR)/samphire_pue.synth.v
+
+$(A1_SYNTH_DIR)/samphire_pue.synth.v: RTL_FILES = $(A1_RTL_FILES)
+$(A1_SYNTH_DIR)/samphire_pue.synth.v: $(A1_STAMP) tools/synth.tcl $(SDC_FILES)
+	$(call run_synth,$(A1_SYNTH_DIR),$(RELABEL_STAGES))
+	cp $(SDC_FILES) $(A1_SYNTH_DIR)/
