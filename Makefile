@@ -15,8 +15,10 @@ include tools/sim.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
+include tools/a1.mk
 
 .PHONY: help ci early signoff release signoff-function signoff-scripts eco-function eco-early
+.PHONY: a1-function a1-early
 
 help:
 	@echo "make sim            every testbench run on the RTL"
@@ -28,6 +30,7 @@ help:
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
+	@echo "make a1-sim         revision A1's patched copy and testbench runs"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make release        the same with the release bars, both revisions"
 	@echo "make ci             what continuous integration runs"
@@ -50,6 +53,15 @@ eco-function: eco-src
 
 eco-early: eco-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --early build/eco/synth/samphire_pue.synth.v --out build/signoff-eco-early
+
+# Revision A1 is rewired on the routed base in the same way.
+A1_SIGNOFF_CONFIG := signoff/samphire_pue_a1.toml
+
+a1-function: a1-src
+	signoff run $(A1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-a1-function
+
+a1-early: a1-synth
+	signoff run $(A1_SIGNOFF_CONFIG) --early build/a1/synth/samphire_pue.synth.v --out build/signoff-a1-early
 
 # ----------------------------------------------------------------------------
 # Full sign-off
@@ -104,3 +116,5 @@ ci:
 	$(MAKE) early
 	$(MAKE) eco-function
 	$(MAKE) eco-early
+	$(MAKE) a1-function
+	$(MAKE) a1-early
