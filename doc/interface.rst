@@ -137,22 +137,25 @@ Configuration is written only by configuration beats and cannot be read back.
 The registers are listed below. Each value is staged, and applies to the frame
 whose start pixel the core takes after the write. A unit switches to the new
 value when that frame's first row reaches it, so one frame is always processed
-with one set.
+with one set. The reset values of the base and ECO revisions are those under
+Reset. Revision A1 differs only in the two values under A1, so that it can
+process frames from reset without a configuration packet.
 
-====== ================ ===== ====== =============================================== ========================
-Addr   Name             Bits  Reset  Meaning                                         Used by
-====== ================ ===== ====== =============================================== ========================
-0x00   ``PENALTY_H``    6:0   12     penalty P of the forward and reverse passes     forward, reverse pass
-0x01   ``PENALTY_V``    6:0   12     penalty P of the top-down pass                  top-down pass
-0x02   ``AMP_FLOOR``    11:0  64     a pixel with amplitude below this is invalid    cost unit
-0x03   ``GRADE_MEDIUM`` 8:0   16     margin at or above this is at least medium      decision unit
-0x04   ``GRADE_HIGH``   8:0   48     margin at or above this is high                 decision unit
-0x05   ``VOTE_MIN``     3:0   3      confident neighbours needed to relabel          each relabel stage
-                                     (0 acts as 1)
-0x06   ``FRAME_HEIGHT`` 9:0   480    rows per frame (values below 4 act as 4)        front end
-====== ================ ===== ====== =============================================== ========================
+====== ================ ===== ====== ==== =============================================== ========================
+Addr   Name             Bits  Reset  A1   Meaning                                         Used by
+====== ================ ===== ====== ==== =============================================== ========================
+0x00   ``PENALTY_H``    6:0   12     12   penalty P of the forward and reverse passes     forward, reverse pass
+0x01   ``PENALTY_V``    6:0   12     12   penalty P of the top-down pass                  top-down pass
+0x02   ``AMP_FLOOR``    11:0  64     96   a pixel with amplitude below this is invalid    cost unit
+0x03   ``GRADE_MEDIUM`` 8:0   16     16   margin at or above this is at least medium      decision unit
+0x04   ``GRADE_HIGH``   8:0   48     48   margin at or above this is high                 decision unit
+0x05   ``VOTE_MIN``     3:0   3      4    confident neighbours needed to relabel          each relabel stage
+                                          (0 acts as 1)
+0x06   ``FRAME_HEIGHT`` 9:0   480    480  rows per frame (values below 4 act as 4)        front end
+====== ================ ===== ====== ==== =============================================== ========================
 
-A core reset returns the staged, frame and active sets to the reset values. A
+A core reset returns the staged, frame and active sets to the reset values of
+the revision. A
 write to an address from 0x07 to 0xFF is ignored and changes no register. A
 ``GRADE_HIGH`` at or below ``GRADE_MEDIUM`` leaves no pixel medium, and a
 ``VOTE_MIN`` above 8 stops all relabelling. These follow from the formulas and

@@ -21,6 +21,9 @@ module and the sign-off level are both named ``samphire_pue``. As built it has
 three relabel stages, 23,547 cells after synthesis and ten single-port SRAM
 macros. The late functional change of section 14 is a second revision of the
 same layout, signed off as ``samphire_pue_eco``, and both revisions ship.
+Revision A1 (``samphire_pue_a1``) is the base revision's first metal-only
+respin. It differs only in the reset values of ``AMP_FLOOR`` and ``VOTE_MIN``
+(Samphire-PUE Interface, section 4) and ships beside the base revision.
 
 The number of relabel stages is the parameter ``RELABEL_STAGES``, written R
 below (1 to 3, default 3). Each stage adds two 512x32 macros and one row of
@@ -700,7 +703,7 @@ holds until the next test starts. A watchdog ends a run that hangs.
 The macro models of the bench are the kit's behavioral core under wrappers
 that can hold one read bit of one macro at 0 or 1. The bench selects the macro
 by the end of its instance path, which the RTL and the flat netlists share, so
-the same runs serve both. The bench has eleven runs, with ``random`` at two
+the same runs serve both. The bench has twelve runs, with ``random`` at two
 seeds, as follows.
 
 ===================== ====== =====================================================
@@ -764,6 +767,17 @@ Run                   Timed  Covers
                              random short rows, configuration beats in
                              mid-frame and egress stalls, with ingress gaps at
                              seed 1
+``noconfig``          yes    three frames of ten rows from reset with no
+                             configuration packet, each ended by the next frame
+                             start and the last by a readout reset with the
+                             input idle. Rows 2 to 7 hold a block of random
+                             phases at amplitudes from 64 to 95, which are
+                             also scattered over the other rows. The run
+                             prints how many compared pixels have an amplitude
+                             from 64 to 95 and, for each relabel stage, how
+                             many votes have exactly three confident
+                             neighbours of one wrap, and fails when a count is
+                             zero.
 ===================== ====== =====================================================
 
 The ECO revision runs the same bench with the model's late change switched on
@@ -774,6 +788,15 @@ each pass a penalty above 64 in at least one frame. Its first rows meet the
 previous frame's vectors in the top-down memory, which the held vector must
 not take. The saturated column and the invalid first row of ``extremes`` check
 the same behaviour on other data. The ECO bench must fail on the base RTL.
+Sign-off allows twelve runs, so the ECO revision runs ``random`` at seed 1
+only.
+
+Revision A1 runs the same bench with the model's reset values of
+``AMP_FLOOR`` and ``VOTE_MIN`` set to those of A1 by its patch. Its pixels of
+amplitude 64 to 95 are invalid, and a vote with three confident neighbours
+leaves the pixel unchanged. Every run prints the revision that it ran. The
+A1 bench's ``noconfig`` run must fail at a compared beat on the base RTL and
+on the base revision's routed netlist.
 
 Sign-off runs the bench on the RTL and the netlists and measures coverage and
 mutants. The project adds the following checks of its own, each of which is
