@@ -169,3 +169,92 @@ $(A1_SYNTH_DIR)/samphire_pue.synth.v: RTL_FILES = $(A1_RTL_FILES)
 $(A1_SYNTH_DIR)/samphire_pue.synth.v: $(A1_STAMP) tools/synth.tcl $(SDC_FILES)
 	$(call run_synth,$(A1_SYNTH_DIR),$(RELABEL_STAGES))
 	cp $(SDC_FILES) $(A1_SYNTH_DIR)/
+
+# ============================================================================
+# Metal-only layout on the routed base database
+# ============================================================================
+# The change rewires spare cells of the base layout. No cell is added, moved
+# or resized, and fill stays, so only metal and via layers change.
+A1_PNR_DIR   := $(A1_BUILD)/pnr
+A1_PNR_BASE  := $(A1_PNR_DIR)/$(DESIGN_NAME)
+A1_BASE_DB   ?= build/pnr/$(DESIGN_NAME).final.odb
+A1_BASE_DEF  ?= build/pnr/$(DESIGN_NAME).final.def
+A1_INPUTS     = $(A1_BASE_DB) $(SDC_FILES) flow/flow.mk tools/pnr.mk tools/a1.mk \
+                flow/views.tcl flow/a1.tcl
+
+.PHONY: a1-layout a1-gds a1-final a1-metal-report a1-equiv a1-equiv-base a1-equiv-bad a1-handoff a1-reports a1-signoff
+
+$(A1_PNR_DIR)/a1.stamp: pnr-inputs-changed $(A1_BASE_DB)
+	@mkdir -p $(A1_PNR_DIR)
+	@$(STAMP) $@ $(A1_INPUTS)
+
+a1-layout: $(A1_PNR_BASE).final.odb
+
+$(A1_PNR_BASE).final.odb: $(A1_PNR_DIR)/a1.stamp
+	RESULTS_DIR=$(A1_PNR_DIR) A1_BASE_DB=$(A1_BASE_DB) \
+	  $(LAYPNR) -log $(A1_PNR_DIR)/a1.log flow/a1.tcl
+
+$(A1_PNR_BASE).final.def $(A1_PNR_BASE).final.v: $(A1_PNR_BASE).final.odb
+
+a1-gds: $(A1_PNR_BASE).gds
+
+$(A1_PNR_BASE).gds: $(A1_PNR_BASE).final.def scripts/stream_gds.py
+	GDS_DEF=$(A1_PNR_BASE).final.def GDS_OUT=$@ GDS_TOP=$(DESIGN_NAME) \
+	GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  klayout -b -r scripts/stream_gds.py > $(A1_PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(A1_PNR_DIR)/gds.log; exit 1; }
+	tail -n 4 $(A1_PNR_DIR)/gds.log
+
+# Cells, pins and supply wiring unchanged, and the nets and layers that the
+# change rerouted
+a1-metal-report: $(A1_PNR_DIR)/reports/metal_diff.rpt
+
+$(A1_PNR_DIR)/reports/metal_diff.rpt: $(A1_PNR_BASE).final.def $(A1_BASE_DEF) scripts/metal_diff.py
+	@mkdir -p $(dir $@)
+	python3 scripts/metal_diff.py --base $(A1_BASE_DEF) --revision $(A1_PNR_BASE).final.def --report $@
+	@sed -n '4,9p' $@
+
+a1-final: a1-layout a1-gds a1-synth a1-reports a1-metal-report
+
+# The routed A1 netlist against the changed RTL
+a1-equiv: RTL_FILES = $(A1_RTL_FILES)
+a1-equiv: $(A1_PNR_BASE).final.odb $(A1_SYNTH_DIR)/samphire_pue.synth.v
+	$(call run_equiv,$(A1_PNR_BASE).final.v,$(A1_BUILD)/equiv,$(A1_SYNTH_DIR)/stages)
+
+# The base netlist against the changed RTL must not be proved equal
+a1-equiv-base: RTL_FILES = $(A1_RTL_FILES)
+a1-equiv-base: $(A1_SYNTH_DIR)/samphire_pue.synth.v
+	$(call run_equiv,$(PNR_BASE).final.v,$(A1_BUILD)/equiv-base,$(A1_SYNTH_DIR)/stages)
+
+a1-equiv-bad:
+	@if $(MAKE) --no-print-directory a1-equiv-base > $(A1_BUILD)/equiv-base.log 2>&1; then \
+	  echo "a1-equiv-bad: the base netlist was proved equal to the changed RTL"; exit 1; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(A1_BUILD)/equiv-base/eqcheck.out; then \
+	  grep -m 1 'Verdict' $(A1_BUILD)/equiv-base/eqcheck.out | cut -c 1-200; \
+	  echo "a1-equiv-bad: the base netlist differs from the changed RTL, as it must"; \
+	else \
+	  tail -n 5 $(A1_BUILD)/equiv-base.log; echo "a1-equiv-bad: no verdict on the base netlist"; exit 1; \
+	fi
+
+a1-handoff: $(A1_PNR_BASE).final.odb $(A1_PNR_BASE).gds
+	$(MAKE) --no-print-directory handoff RESULTS_DIR=$(A1_PNR_DIR) HANDOFF_DIR=build/handoff/a1
+
+A1_REPORTS := $(A1_PNR_DIR)/reports
+
+a1-reports: $(A1_REPORTS)/clock_report.rpt $(A1_REPORTS)/loop_report.rpt $(A1_REPORTS)/utilization.rpt
+
+$(A1_REPORTS)/routed.spef: $(A1_PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
+	$(call parasitics_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
+
+$(A1_REPORTS)/clock_report.rpt: $(A1_REPORTS)/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
+	$(call clock_report_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
+
+$(A1_REPORTS)/loop_report.rpt: $(A1_REPORTS)/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
+	$(call loop_report_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
+
+$(A1_REPORTS)/utilization.rpt: $(A1_PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
+	$(call utilization_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
+
+a1-signoff: a1-final
+	signoff run signoff/samphire_pue_a1.toml --out build/signoff/samphire_pue_a1
