@@ -31,8 +31,9 @@ help:
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make a1-sim         revision A1's patched copy and testbench runs"
+	@echo "make a1-final       A1 rewired on the routed base, its GDS and synthesis"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
-	@echo "make release        the same with the release bars, both revisions"
+	@echo "make release        the same with the release bars, all three levels"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -82,13 +83,16 @@ signoff: signoff-scripts
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco
 	$(MAKE) path-report PATH_LEVEL=eco
+	$(MAKE) a1-final a1-sim a1-sim-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff
+	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_a1
+	$(MAKE) path-report PATH_LEVEL=a1
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# Both revisions from one build, judged at the release bars. The ECO level is
-# built and judged even when the base fails, so one run shows every miss, and
-# the target fails if either verdict is not SIGNOFF PASS. The release bars
+# All three levels from one build, judged at the release bars. The ECO and A1
+# levels are built and judged even when the base fails, so one run shows
+# every miss, and the target fails if any verdict is not SIGNOFF PASS. The release bars
 # compare figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record
 # writes beforehand.
 release: signoff-scripts
@@ -98,7 +102,10 @@ release: signoff-scripts
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
 	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
-	for level in samphire_pue samphire_pue_eco; do \
+	$(MAKE) a1-final a1-sim a1-sim-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff || failed=1; \
+	signoff run $(A1_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_a1 || failed=1; \
+	$(MAKE) path-report PATH_LEVEL=a1 || failed=1; \
+	for level in samphire_pue samphire_pue_eco samphire_pue_a1; do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null); \
 	  echo "release: $$level $${verdict:-no verdict}"; \
 	done; \
