@@ -354,11 +354,12 @@ sources.VSS = [
 # Size of the change
 # ----------------------------------------------------------------------------
 
-# The specification allows at most 600 cells added or moved by the change.
+# A metal-only change adds, removes, moves and resizes no cell. The frozen
+# check holds the same on every layer below the metals.
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value  = "cells_added + cells_moved"
-max    = 600
+figure = "a1_cells_changed"
+value  = "cells_added + cells_removed + cells_moved + cells_resized"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Decks
