@@ -124,6 +124,23 @@ export CTS_SRAM_LEAD        = 0.30
 export PORT_BUFFER_CELL     = sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+
+# Each synchronized reset is built as a trunk along the clock spine, a tap a
+# segment and leaf clusters within the kit's fanout limit of 8. A buffer
+# whose place falls on a macro or its halo moves to the margin's edge. The
+# trees are kept from repair, so their slew is held to a target of their
+# own, well inside the kit's 2.5 ns.
+export RESET_CLUSTER_SIZE   = 8
+export RESET_TRUNK_CELL     = sg13g2_buf_16
+export RESET_TAP_CELL       = sg13g2_buf_8
+export RESET_BRANCH_CELL    = sg13g2_buf_4
+export RESET_LEAF_CELL      = sg13g2_buf_4
+export RESET_MACRO_MARGIN   = 12
+export RESET_MAX_SLEW       = 0.50
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
