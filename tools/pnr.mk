@@ -17,7 +17,8 @@ PNR_BASE = $(RESULTS_DIR)/$(DESIGN_NAME)
 STAMP    = sh scripts/content_stamp.sh
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-inputs-changed \
-        cts global-route route gds final clock-report loop-report utilization power-sources
+        cts global-route route gds final clock-report loop-report reset-report utilization \
+        power-sources
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -31,7 +32,7 @@ PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) flow/flow.mk tools/pnr
                    flow/views.tcl flow/place.tcl flow/scan_stitch.tcl
 
 CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
-                   flow/views.tcl flow/cts.tcl
+                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl
 GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
                    flow/views.tcl flow/route.tcl
 DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
@@ -160,6 +161,18 @@ define loop_report_run
 	cat $@
 endef
 
+# Reset trees: recovery at the slow corner, removal at the fast one
+define reset_report_run
+	rm -f $@
+	for corner in slow fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	    $(LAYPNR) -threads $(NUM_CORES) -log $(2)/reset_report_$$corner.log \
+	    scripts/reset_report.tcl > /dev/null || { tail -n 5 $(2)/reset_report_$$corner.log; exit 1; }; \
+	done
+	cat $@
+endef
+
 define utilization_run
 	REPORT_DEF=$(1) REPORT_OUT=$@ \
 	  $(LAYPNR) -log $(2)/utilization.log scripts/utilization.tcl > /dev/null
@@ -181,6 +194,11 @@ loop-report: $(RESULTS_DIR)/reports/loop_report.rpt
 $(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
+reset-report: $(RESULTS_DIR)/reports/reset_report.rpt
+
+$(RESULTS_DIR)/reports/reset_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/reset_report.tcl $(REPORT_INPUTS)
+	$(call reset_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
+
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
 
 $(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
@@ -201,7 +219,7 @@ power-sources: $(PNR_BASE).final.def scripts/power_sources.py
 # ----------------------------------------------------------------------------
 # Everything from the netlist to GDS
 # ----------------------------------------------------------------------------
-final: route gds clock-report loop-report utilization
+final: route gds clock-report loop-report reset-report utilization
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
