@@ -568,6 +568,12 @@ Each SRAM's clock pins arrive up to 300 ps before its capture registers, which
 helps both the read path and the hold of the SRAM inputs. ``readout_clk`` serves
 only the FIFO's write side at the west end.
 
+Each synchronized reset is distributed along the same spine. Its trunk starts
+beside its ``reset_sync`` and has one buffer in each column and channel, whose
+tap feeds clusters of at most 8 reset pins grouped by location. The trees are
+built before the clock tree and kept from timing repair, so the recovery check
+at the east end depends on the trunk and not on repair's buffering.
+
 12 Timing budgets
 =================
 
