@@ -19,8 +19,11 @@ foreach lib $::env(REPORT_LIBS) {
 }
 read_def $::env(REPORT_DEF)
 
-# The parasitics are read after the constraints, because a port load set
-# later than the SPEF is not applied to its net.
+# The parasitics are read before the constraints, so that the port budgets
+# refer to the register nearest the mean clock arrival on the extracted
+# layout, and again after them, because a port load set later than the
+# SPEF is not applied to its net.
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 read_spef $::env(REPORT_SPEF)
@@ -143,8 +146,9 @@ foreach pin [get_pins -of_objects $registers -filter "direction == input && is_r
 }
 
 # Scan data pins are those of the kinds that the scan inputs reach. The
-# functional classes leave them out, since in the functional mode their
-# hold paths (register to register, no logic) are the worst of any region.
+# other functional classes leave them out, since in the functional mode
+# their hold paths (register to register, no logic) are the worst of any
+# region, and they form a class of their own.
 set scan_pin_names [dict create]
 foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
   dict set scan_pin_names [get_property $pin name] 1
@@ -229,6 +233,9 @@ if {$mode eq "func"} {
 
   set gates [get_cells -filter "is_clock_gate == 1" *]
   lappend classes clock_gate [list -to [get_pins -of_objects $gates -filter "direction == input && is_register_clock == 0"]]
+
+  # Scan data pins stay timed with scan_en held low
+  lappend classes scan_data [list -to $scan_data]
 } else {
   lappend classes scan_shift [list -to $scan_data]
 }
