@@ -248,11 +248,29 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-# One session a corner, with that corner's Liberty alone
-$(HANDOFF_BASE)_%.lib $(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(VIEW_SDC_FILES)
+# Each corner's SPEF is OpenROAD's extraction of the routed DEF, the one that
+# the reports read, with its capacitance scaled as the sign-off command
+# scales its own for that corner (C_UNIT 1.12 slow, 1 typical, 0.88 fast in
+# its SPEF). laypnr's extraction gave 3.9% more capacitance (README.rst,
+# section 3), so the views are no longer written from it.
+HANDOFF_CAP_SCALE_slow = 1.12
+HANDOFF_CAP_SCALE_typ  = 1
+HANDOFF_CAP_SCALE_fast = 0.88
+
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(RESULTS_DIR)/reports/routed.spef
+	@mkdir -p $(dir $@)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF/' $(RESULTS_DIR)/reports/routed.spef > $@
+	@test "$$(grep -c '^\*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF$$' $@)" = 1 \
+	  || { echo "handoff: $@ has no C_UNIT line of $(HANDOFF_CAP_SCALE_$*) PF"; rm -f $@; exit 1; }
+
+# One session a corner, with that corner's Liberty alone. laypnr writes the
+# timing model on that SPEF, with tables by slew and load and early tables
+# of their own, where OpenROAD's model holds scalar checks and late delays
+# alone.
+$(HANDOFF_BASE)_%.lib: $(HANDOFF_DIR)/handoff.stamp $(VIEW_SDC_FILES) $(HANDOFF_BASE)_%.spef
 	HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
 	HANDOFF_SDC=$(VIEW_SDC) \
-	  $(LAYPNR) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl > /dev/null \
+	  $(LAYPNR) -threads $(NUM_CORES) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl > /dev/null \
 	  || { tail -n 20 $(HANDOFF_DIR)/corner_$*.log; exit 1; }
 
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DIR)/handoff.stamp
