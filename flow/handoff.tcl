@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.tcl : abstract, netlist, timing views, parasitics and constraints
+# handoff.tcl : abstract, netlist, timing views and constraints
 # ============================================================================
 
 set step    $::env(HANDOFF_STEP)
@@ -23,11 +23,14 @@ if {$step eq "abstract"} {
 }
 
 # ============================================================================
-# Parasitics and timing model of one corner
+# Timing model of one corner
 # ============================================================================
 
 # Only this corner's Liberty is loaded. With several corners in one session
-# the fast model takes the slow corner's figures.
+# the fast model takes the slow corner's figures. The corner's SPEF is the
+# report extraction with its capacitance scaled for the corner, as the
+# sign-off command's parasitics are, so the model is timed on the wires that
+# sign-off times.
 if {$step eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
   set_thread_count $::env(NUM_CORES)
@@ -36,36 +39,14 @@ if {$step eq "corner"} {
   }
   read_db $result.final.odb
 
-  # The routing stages load the platform's wire estimates, whose cut
-  # resistances the database keeps. Extraction takes the technology LEF's
-  # values instead, as the kit gives them.
-  set lef   [open $::env(TECH_LEF)]
-  set layer ""
-  set type  ""
-  foreach line [split [read $lef] "\n"] {
-    switch -regexp -matchvar words -- $line {
-      {^\s*LAYER\s+(\S+)\s*$} { set layer [lindex $words 1] }
-      {^\s*TYPE\s+(\S+)\s*;}  { set type  [lindex $words 1] }
-      {^\s*END\s+(\S+)\s*$}   { set type  "" }
-      {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} {
-        if {$type eq "CUT"} {
-          [[ord::get_db_tech] findLayer $layer] setResistance [lindex $words 1]
-          puts "cut resistance $layer [lindex $words 1] ohm"
-        }
-      }
-    }
-  }
-  close $lef
-
   # The view's constraints have no driving cell. A driver on the clock port
-  # would be counted into every arc of the model.
+  # would be counted into every arc of the model. The SPEF is read before
+  # the constraints for the port budgets, and again after them for the
+  # port loads.
+  read_spef ${handoff}_$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
-
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef ${handoff}_$corner.spef
-  read_spef  ${handoff}_$corner.spef
+  read_spef ${handoff}_$corner.spef
 
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${handoff}_$corner.lib
 }
