@@ -26,6 +26,7 @@ help:
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
+	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
@@ -55,7 +56,8 @@ eco-early: eco-synth
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The project's own checks run first; the sign-off command then judges the
-# routed layout. Its verdict is the last line.
+# routed layout. The path report and the comparison of the hand-off timing
+# views read its output, so they follow it at each level.
 signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad xcheck xcheck-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
@@ -67,9 +69,118 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-scripts
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue
 	$(MAKE) path-report
+	$(MAKE) views-compare views-compare-bad
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco
 	$(MAKE) path-report PATH_LEVEL=eco
+	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco
+
+# ----------------------------------------------------------------------------
+# Hand-off timing views against sign-off
+# ----------------------------------------------------------------------------
+# Each port's figures are timed twice with the same constraints at each
+# corner and mode: on the routed layout with the sign-off command's
+# parasitics and Liberty, and on the hand-off timing view held in a wrapper
+# of the same ports. Inputs give the latest and earliest arrival that their
+# checks allow, outputs their latest and earliest arrival. The layout's
+# figures are held to the sign-off command's own port slacks, and the hand-off
+# SPEF to its parasitics. A difference over VIEWS_LIMIT_PS fails, unless
+# signoff/pending lists it under the level's key with a figure at least as
+# large. VIEWS_LEVEL=eco compares the ECO revision.
+VIEWS_LEVEL         ?= base
+VIEWS_DEF_base       = $(PNR_BASE).final.def
+VIEWS_DEF_eco        = build/eco/pnr/$(DESIGN_NAME).final.def
+VIEWS_HANDOFF_base   = build/handoff
+VIEWS_HANDOFF_eco    = build/handoff/eco
+VIEWS_SIGNOFF_base   = $(SIGNOFF_OUT)/$(DESIGN_NAME)
+VIEWS_SIGNOFF_eco    = $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco
+VIEWS_DEF            = $(VIEWS_DEF_$(VIEWS_LEVEL))
+VIEWS_HANDOFF        = $(VIEWS_HANDOFF_$(VIEWS_LEVEL))
+VIEWS_SIGNOFF        = $(VIEWS_SIGNOFF_$(VIEWS_LEVEL))
+VIEWS_OUT            = $(VIEWS_HANDOFF)/compare
+VIEWS_KEY            = handoff_views_$(VIEWS_LEVEL)
+VIEWS_LIMIT_PS       = 10
+VIEWS_THREADS        = 4
+VIEWS_CORNERS        = slow typ fast
+VIEWS_MODES          = func shift
+
+VIEWS_NAME_slow      = slow_1p08V_125C
+VIEWS_NAME_typ       = typ_1p20V_25C
+VIEWS_NAME_fast      = fast_1p32V_m40C
+VIEWS_SRAM_slow      = slow_1p08V_125C
+VIEWS_SRAM_typ       = typ_1p20V_25C
+VIEWS_SRAM_fast      = fast_1p32V_m55C
+views_libs           = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_NAME_$(1)).lib \
+                       $(VIEWS_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(VIEWS_SRAM_$(1)).lib
+views_spef           = $(VIEWS_SIGNOFF)/parasitics/$(VIEWS_NAME_$(1)).spef
+
+# The shell variables corner, mode, view (the view's Liberty) and folder
+# name one pair of sessions. The layout session writes the port constraints
+# that the view session reads.
+define views_sessions
+case $$corner in \
+  slow) libs="$(call views_libs,slow)"; spef=$(call views_spef,slow); cells=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_NAME_slow).lib;; \
+  typ)  libs="$(call views_libs,typ)";  spef=$(call views_spef,typ);  cells=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_NAME_typ).lib;; \
+  fast) libs="$(call views_libs,fast)"; spef=$(call views_spef,fast); cells=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEWS_NAME_fast).lib;; \
+  *) echo "views-compare: no corner $$corner"; exit 1;; \
+esac; \
+echo "views-compare: $$mode $$corner"; \
+COMPARE_STEP=layout COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_LIBS="$$libs" \
+COMPARE_INPUTS="$(VIEWS_DEF) $$spef" COMPARE_DEF=$(VIEWS_DEF) COMPARE_SPEF=$$spef \
+COMPARE_SDC=$(dir $(SDC_FILE))$(DESIGN_NAME).$$mode.sdc COMPARE_OUT=$$folder/layout.$$mode.$$corner.rpt \
+  openroad -exit -no_splash -threads $(VIEWS_THREADS) -log $$folder/layout.$$mode.$$corner.log scripts/compare_views.tcl > /dev/null \
+  || { tail -n 20 $$folder/layout.$$mode.$$corner.log; echo "views-compare: the $$mode $$corner layout session failed"; exit 1; }; \
+COMPARE_STEP=view COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_LIBS="$$cells $$view" \
+COMPARE_INPUTS="$(VIEWS_OUT)/wrapper.v $$folder/layout.$$mode.$$corner.rpt.ports.sdc" \
+COMPARE_WRAPPER=$(VIEWS_OUT)/wrapper.v COMPARE_TOP=$(DESIGN_NAME)_view \
+COMPARE_PORT_SDC=$$folder/layout.$$mode.$$corner.rpt.ports.sdc COMPARE_OUT=$$folder/view.$$mode.$$corner.rpt \
+  sta -no_splash -threads $(VIEWS_THREADS) -exit scripts/compare_views.tcl > $$folder/view.$$mode.$$corner.log 2>&1 \
+  || { tail -n 20 $$folder/view.$$mode.$$corner.log; echo "views-compare: the $$mode $$corner view session failed"; exit 1; }
+endef
+
+.PHONY: views-compare views-compare-bad
+
+# The sessions take the sign-off command's output and the views as they
+# stand, and rebuild neither.
+views-compare: scripts/compare_views.tcl scripts/compare_views.py
+	@test -n "$(VIEWS_DEF)" || { echo "views-compare: VIEWS_LEVEL is base or eco, not $(VIEWS_LEVEL)"; exit 1; }
+	@missing=0; for input in $(VIEWS_DEF) $(VIEWS_HANDOFF)/$(DESIGN_NAME).v \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$(corner).lib $(call views_libs,$(corner)) $(call views_spef,$(corner))); do \
+	  test -s $$input || { echo "views-compare: missing input $$input"; missing=1; }; \
+	done; test $$missing -eq 0
+	@rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)/sessions
+	python3 scripts/compare_views.py wrapper --netlist $(VIEWS_HANDOFF)/$(DESIGN_NAME).v --top $(DESIGN_NAME) --out $(VIEWS_OUT)/wrapper.v
+	@folder=$(VIEWS_OUT)/sessions; \
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    view=$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$$corner.lib; \
+	    $(views_sessions); \
+	  done; \
+	done
+	python3 scripts/compare_views.py compare --sessions $(VIEWS_OUT)/sessions \
+	  --corners $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_NAME_$(corner))) --modes $(VIEWS_MODES) \
+	  --signoff $(VIEWS_SIGNOFF) --spef $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$(corner).spef) \
+	  --limit-ps $(VIEWS_LIMIT_PS) --pending signoff/pending --key $(VIEWS_KEY) \
+	  --out $(VIEWS_OUT)/compare.tsv --rst $(VIEWS_OUT)/compare.rst
+
+# The bad fast model carries the slow corner's clock-to-output and no arcs
+# on most ports, so the comparison must fail on it at the fast corner.
+views-compare-bad: scripts/compare_views.tcl scripts/compare_views.py
+	@test -s $(VIEWS_OUT)/wrapper.v || { echo "views-compare-bad: run views-compare first"; exit 1; }
+	@rm -rf $(VIEWS_OUT)/bad && mkdir -p $(VIEWS_OUT)/bad
+	@folder=$(VIEWS_OUT)/bad; corner=fast; mode=func; view=tests/cases/handoff_fast_bad.lib; \
+	$(views_sessions)
+	@if python3 scripts/compare_views.py compare --sessions $(VIEWS_OUT)/bad --corners fast=$(VIEWS_NAME_fast) --modes func \
+	     --limit-ps $(VIEWS_LIMIT_PS) --pending signoff/pending --key $(VIEWS_KEY) \
+	     --out $(VIEWS_OUT)/bad/compare.tsv --rst $(VIEWS_OUT)/bad/compare.rst > $(VIEWS_OUT)/bad/compare.log 2>&1; then \
+	  cat $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: the bad fast model passed"; exit 1; \
+	elif grep -q 'differ by more than' $(VIEWS_OUT)/bad/compare.log; then \
+	  grep -E '^(largest|compare_views)' $(VIEWS_OUT)/bad/compare.log; \
+	  echo "views-compare-bad: the bad fast model failed, as it must"; \
+	else \
+	  tail -n 5 $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: the bad fast model failed for another reason"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Release
@@ -83,9 +194,11 @@ release: signoff-scripts
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
 	$(MAKE) path-report || failed=1; \
+	$(MAKE) views-compare views-compare-bad || failed=1; \
 	$(MAKE) eco-final eco-sim eco-sim-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
 	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
+	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco || failed=1; \
 	for level in samphire_pue samphire_pue_eco; do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null); \
 	  echo "release: $$level $${verdict:-no verdict}"; \
