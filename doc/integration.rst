@@ -174,11 +174,48 @@ SPEF        extracted parasitics at the slow, typical and fast corners
 SDC         constraints of the ``func`` and ``shift`` modes
 =========== ===============================================================
 
-The kit's extraction rules hold one nominal model, so the three SPEF files
-differ only by the corner's cell views. Sign-off scales the capacitance by
-1.12 and 0.88 for its slow and fast timing, which the views do not. The
-Liberty models leave out the crossing constraints of the FIFO pointers,
-which the timing model writer does not carry.
+The kit's extraction rules hold one nominal model. Each SPEF view is that
+extraction with its capacitance scaled by 1.12 at the slow corner, 1 at the
+typical and 0.88 at the fast corner, which makes it equal to the sign-off
+command's parasitics of that corner, and each Liberty model is timed on its
+corner's SPEF. The Liberty models leave out the crossing constraints of the
+FIFO pointers, which the timing model writer does not carry, and carry no
+arc for ``core_rst_n`` and ``readout_rst_n``, whose bound is a max delay in
+the constraints. The chip's own constraints must bound those two inputs.
+
+``make views-compare`` (``VIEWS_LEVEL=eco`` for the ECO revision) times
+every port twice at each corner and mode with the same constraints, on the
+routed layout as the sign-off command times it and on the Liberty model in
+a wrapper of the same ports, and gives the largest difference of each port
+class. It runs after each level's sign-off, since it reads that output.
+Run 09's layout of the base revision gave the differences below, in ps,
+view minus layout, in the ``func`` mode. The ``shift`` mode's are within
+0.1 ps of them. A positive difference is a later
+arrival allowed (inputs, setup and hold) or a later arrival (outputs).
+
+================================ ========= ========= ========= ========= =========
+Port class                       Check     Slow      Typical   Fast      Side
+================================ ========= ========= ========= ========= =========
+ingress inputs                   setup     +2.9      +2.7      +2.1      optimistic
+ingress inputs                   hold      +40.3     +27.6     +18.2     pessimistic
+``s_axis_tready``                setup     +3.9      +3.9      +2.9      pessimistic
+``s_axis_tready``                hold      +3.1      +2.7      +2.2      optimistic
+egress outputs                   setup     +7.4      +6.0      +5.3      pessimistic
+egress outputs                   hold      +4.1      +3.5      +3.2      optimistic
+``m_axis_tready``                setup     +3.1      +2.7      +2.9      optimistic
+``m_axis_tready``                hold      +3.7      +3.1      +3.4      pessimistic
+scan and test inputs             setup     +4.2      +3.7      +3.6      optimistic
+scan and test inputs             hold      +4.7      +4.2      +4.2      pessimistic
+scan and test outputs            setup     +7.1      +6.2      +5.3      pessimistic
+scan and test outputs            hold      +4.8      +4.7      +3.9      optimistic
+================================ ========= ========= ========= ========= =========
+
+Hold of the ingress inputs differs by more than 10 ps at every corner, up to
+40.3 ps at ``s_axis_tvalid`` at the slow corner and from 10.1 to 10.7 ps at
+six ``s_axis_tdata`` bits there. The models ask for a later earliest
+arrival than the layout needs, so a chip timed by them is safe on these
+inputs. The difference is listed as a miss in signoff/pending, with the two
+reset inputs.
 
 9 Pin order
 ===========

@@ -45,7 +45,7 @@ make target. Earlier runs are in runs/runs.rst.
 | cells | about 30,000 | 23,547 synthesized at R = 3 (nearest of 1 to 3, run 01); 25,705 with kept registers | 25,931 synthesized |
 | utilization | 52% | 52.06% routed (`make utilization`) | 52.20% routed |
 | outline | 3,003,700 um2 at most, aspect 4.4 to 4.6 | 3678.72 x 816.48 um die, 3,003,601 um2, 4.506 | unchanged |
-| register clock skew, slow | <= 200 ps | 194 ps (`make clock-report`); SRAM clock pins lead by 269 ps on average | 193 ps |
+| register clock skew, slow | <= 200 ps | 254 ps on the sign-off parasitics (its `clock_skew_ns`), 194 ps on nominal ones (`make clock-report`); SRAM clock pins lead by 269 ps on average | 253 ps, 193 ps |
 | static IR drop | <= 3% per rail | 0.053% | 0.077% |
 | layers | Metal1 to TopMetal1, no TopMetal2 | TopMetal2 wire length 0 | same |
 | DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean |
@@ -92,13 +92,34 @@ The lock check is not applicable in a clean checkout that stands alone,
 where the locked limits have no original to compare with. In the project's
 work tree `signoff lock` gives LOCK PASS, and CI compares the lock.
 
+## Register skew
+
+`make clock-report` and the sign-off command's `clock_skew_ns` count the
+same sinks: the 4,331 rising-edge registers of `core_clk`, without the ten
+SRAM clock pins (which the clock report lists apart) and without the clock
+gates. They differ only in the parasitics. The clock report times every
+corner on one nominal extraction of the routed DEF. The sign-off command
+times its slow corner on the same extraction with the capacitance scaled by
+1.12, and its fast corner by 0.88. How a latency is taken does not matter
+here. The sign-off command takes the midpoint of the early and late arrival
+with the 5% derates, and the clock report the late arrival with the derates
+taken off, and both give 197 ps at the typical corner, where both read the
+nominal capacitance. Timed by the clock report's script on the sign-off
+command's slow SPEF, run 09's base layout gives arrivals from 2.234 to
+2.488 ns, a mean of 2.356 ns and 254 ps of skew, the sign-off command's own
+figures. The specification's 200 ps at the slow corner is therefore missed
+by 54 ps on the slow corner's parasitics. At the fast corner the scaled
+capacitance gives 145 ps against the clock report's 176 ps.
+
 ## Status
 
 Release 1.0 is signed off: SIGNOFF PASS for `samphire_pue` and
 `samphire_pue_eco` in run 09 with `--release`, both modes at the slow,
 typical and fast corners. The sign-off command (`signoff`, version 1.6d) is
 the project's sign-off and must be installed; only SIGNOFF PASS counts.
-signoff/pending is empty.
+signoff/pending holds no row of the sign-off command's checks. It lists the
+hand-off views' comparison of each revision, one of the project's own
+checks, under keys of its own.
 
 RTL freeze is declared at commit 3e4b229, and the RTL has not changed since.
 The outline is fixed since commit 990ae62 (Samphire-PUE Specification,
@@ -129,16 +150,16 @@ Open and listed:
   the memtest run's tests with a stuck read bit;
 - a row flagged in error during an SRAM test would not be caught, since the
   pixel fields of rows flagged by a test are undefined;
-- the hand-off SPEF and Liberty views are extracted by the team's router,
-  whose extraction gave 3.9% more capacitance than the sign-off command's
-  on run 07 (tools/README.rst, section 3). They were not compared with the
-  sign-off parasitics;
-- the sign-off command's output setup item reads +2.292 ns where the worst
-  path report gives +2.311 ns for the egress class, a 19 ps difference that
-  was not traced;
-- the path report's func classes leave out the scan data paths that the
-  func mode also times. The base's worst func hold (+0.100 ns) is one of
-  them, and the report shows it under the scan shift class.
+- register skew at the slow corner is 254 ps on the sign-off command's
+  parasitics, above the 200 ps of Samphire-PUE Specification, section 11.
+  `make clock-report` gives 194 ps because it times every corner on the
+  nominal extraction (Register skew, above);
+- the hand-off Liberty models ask up to 40.3 ps more hold margin of the
+  ingress inputs than the layout needs (`s_axis_tvalid`, slow corner), and
+  carry no arc for `core_rst_n` and `readout_rst_n`. Every other port
+  figure is within 10 ps of the sign-off timing (`make views-compare`,
+  Samphire-PUE Integration Notes, section 8). Both stand in
+  signoff/pending.
 
 ## Use
 
@@ -157,7 +178,10 @@ synthesized netlist. `make final` builds the routed base layout and GDS,
 project's scripts and signs off both revisions, and `make release` does the
 same at the sign-off command's release bars. `make signoff
 SIGNOFF_FLAGS=--record` writes runs/signoff.csv. `make path-report` gives
-the worst path of each path class on the sign-off parasitics.
+the worst path of each path class on the sign-off parasitics, and
+`make views-compare` the largest difference of the hand-off timing views
+from the sign-off port timing by port class. Both read the sign-off
+command's output and run after it.
 
 Synthesis, layout, simulation and equivalence run in the tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Python 3 and
