@@ -212,10 +212,11 @@ eco-reports: $(ECO_REPORTS)/clock_report.rpt $(ECO_REPORTS)/loop_report.rpt $(EC
 $(ECO_REPORTS)/routed.spef: $(ECO_PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
 	$(call parasitics_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
-$(ECO_REPORTS)/clock_report.rpt: $(ECO_REPORTS)/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
+$(ECO_REPORTS)/clock_report.rpt: $(foreach corner,slow typ fast,$(ECO_REPORTS)/routed.$(corner).spef) \
+                                 scripts/clock_report.tcl $(REPORT_INPUTS)
 	$(call clock_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
-$(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
+$(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/routed.slow.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
 $(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk

@@ -128,6 +128,32 @@ CORNER_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
+# The kit's rules hold one nominal model. Each corner's SPEF scales its
+# capacitance as the sign-off command scales its own for that corner
+# (C_UNIT 1.12 slow, 1 typical, 0.88 fast in its SPEF), so the reports and
+# the hand-off views are timed on the wires that sign-off times.
+CORNER_CAP_SCALE_slow = 1.12
+CORNER_CAP_SCALE_typ  = 1
+CORNER_CAP_SCALE_fast = 0.88
+
+# $(1) corner: the nominal SPEF of the target's folder, scaled
+define corner_spef_run
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CORNER_CAP_SCALE_$(1)) PF/' $(dir $@)routed.spef > $@
+	@test "$$(grep -c '^\*C_UNIT $(CORNER_CAP_SCALE_$(1)) PF$$' $@)" = 1 \
+	  || { echo "$@ has no C_UNIT line of $(CORNER_CAP_SCALE_$(1)) PF"; rm -f $@; exit 1; }
+endef
+
+.PRECIOUS: %/routed.slow.spef %/routed.typ.spef %/routed.fast.spef
+
+%/routed.slow.spef: %/routed.spef
+	$(call corner_spef_run,slow)
+
+%/routed.typ.spef: %/routed.spef
+	$(call corner_spef_run,typ)
+
+%/routed.fast.spef: %/routed.spef
+	$(call corner_spef_run,fast)
+
 # Each report takes a routed DEF ($(1)) and the folder of its logs ($(2)),
 # and writes the recipe's target. The parasitics are extracted in OpenROAD,
 # whose extractor the sign-off command also uses. laypnr's own extraction of
@@ -141,12 +167,12 @@ define parasitics_run
 endef
 
 # The clock report runs one session a corner, with that corner's Liberty
-# alone, so that no latency mixes corners.
+# and SPEF alone, so that no latency mixes corners.
 define clock_report_run
 	rm -f $@
 	for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.$$corner.spef REPORT_OUT=$@ \
 	    $(LAYPNR) -threads $(NUM_CORES) -log $(2)/clock_report_$$corner.log \
 	    scripts/clock_report.tcl > /dev/null || exit 1; \
 	done
@@ -155,7 +181,7 @@ endef
 
 # Loop slack at the slow corner
 define loop_report_run
-	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	REPORT_LIBS="$(CORNER_LIBS_slow)" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.slow.spef REPORT_OUT=$@ \
 	  $(LAYPNR) -threads $(NUM_CORES) -log $(2)/loop_report.log scripts/loop_report.tcl > /dev/null
 	cat $@
 endef
@@ -173,12 +199,13 @@ $(RESULTS_DIR)/reports/routed.spef: $(PNR_BASE).final.def scripts/extract_parasi
 
 clock-report: $(RESULTS_DIR)/reports/clock_report.rpt
 
-$(RESULTS_DIR)/reports/clock_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
+$(RESULTS_DIR)/reports/clock_report.rpt: $(foreach corner,slow typ fast,$(RESULTS_DIR)/reports/routed.$(corner).spef) \
+                                          scripts/clock_report.tcl $(REPORT_INPUTS)
 	$(call clock_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 loop-report: $(RESULTS_DIR)/reports/loop_report.rpt
 
-$(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
+$(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.slow.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
@@ -248,20 +275,13 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-# Each corner's SPEF is OpenROAD's extraction of the routed DEF, the one that
-# the reports read, with its capacitance scaled as the sign-off command
-# scales its own for that corner (C_UNIT 1.12 slow, 1 typical, 0.88 fast in
-# its SPEF). laypnr's extraction gave 3.9% more capacitance (README.rst,
-# section 3), so the views are no longer written from it.
-HANDOFF_CAP_SCALE_slow = 1.12
-HANDOFF_CAP_SCALE_typ  = 1
-HANDOFF_CAP_SCALE_fast = 0.88
-
-$(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(RESULTS_DIR)/reports/routed.spef
+# Each corner's SPEF is the reports' one, OpenROAD's extraction of the
+# routed DEF scaled for the corner. laypnr's extraction gave 3.9% more
+# capacitance (README.rst, section 3), so the views are no longer written
+# from it.
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(RESULTS_DIR)/reports/routed.%.spef
 	@mkdir -p $(dir $@)
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF/' $(RESULTS_DIR)/reports/routed.spef > $@
-	@test "$$(grep -c '^\*C_UNIT $(HANDOFF_CAP_SCALE_$*) PF$$' $@)" = 1 \
-	  || { echo "handoff: $@ has no C_UNIT line of $(HANDOFF_CAP_SCALE_$*) PF"; rm -f $@; exit 1; }
+	cp $(RESULTS_DIR)/reports/routed.$*.spef $@
 
 # One session a corner, with that corner's Liberty alone. laypnr writes the
 # timing model on that SPEF, with tables by slew and load and early tables
