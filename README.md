@@ -45,7 +45,7 @@ make target. Earlier runs are in runs/runs.rst.
 | cells | about 30,000 | 23,547 synthesized at R = 3 (nearest of 1 to 3, run 01); 25,705 with kept registers | 25,931 synthesized |
 | utilization | 52% | 52.06% routed (`make utilization`) | 52.20% routed |
 | outline | 3,003,700 um2 at most, aspect 4.4 to 4.6 | 3678.72 x 816.48 um die, 3,003,601 um2, 4.506 | unchanged |
-| register clock skew, slow | <= 200 ps | 254 ps on the sign-off parasitics (its `clock_skew_ns`), 194 ps on nominal ones (`make clock-report`); SRAM clock pins lead by 269 ps on average | 253 ps, 193 ps |
+| register clock skew, slow | <= 200 ps | 254 ps (`make clock-report` on the sign-off parasitics, and the sign-off command's `clock_skew_ns`), missed; SRAM clock pins lead by 285 ps on average | 253 ps, missed |
 | static IR drop | <= 3% per rail | 0.053% | 0.077% |
 | layers | Metal1 to TopMetal1, no TopMetal2 | TopMetal2 wire length 0 | same |
 | DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean |
@@ -94,22 +94,24 @@ work tree `signoff lock` gives LOCK PASS, and CI compares the lock.
 
 ## Register skew
 
-`make clock-report` and the sign-off command's `clock_skew_ns` count the
-same sinks: the 4,331 rising-edge registers of `core_clk`, without the ten
-SRAM clock pins (which the clock report lists apart) and without the clock
-gates. They differ only in the parasitics. The clock report times every
-corner on one nominal extraction of the routed DEF. The sign-off command
-times its slow corner on the same extraction with the capacitance scaled by
-1.12, and its fast corner by 0.88. How a latency is taken does not matter
-here. The sign-off command takes the midpoint of the early and late arrival
-with the 5% derates, and the clock report the late arrival with the derates
-taken off, and both give 197 ps at the typical corner, where both read the
-nominal capacitance. Timed by the clock report's script on the sign-off
-command's slow SPEF, run 09's base layout gives arrivals from 2.234 to
-2.488 ns, a mean of 2.356 ns and 254 ps of skew, the sign-off command's own
-figures. The specification's 200 ps at the slow corner is therefore missed
-by 54 ps on the slow corner's parasitics. At the fast corner the scaled
-capacitance gives 145 ps against the clock report's 176 ps.
+Run 09 recorded 194 ps of register skew at the slow corner from
+`make clock-report`, where the sign-off command's `clock_skew_ns` read
+254 ps. Both count the same sinks: the 4,331 rising-edge registers of
+`core_clk`, without the ten SRAM clock pins (which the clock report lists
+apart) and without the clock gates. They differed only in the parasitics.
+The clock report then timed every corner on one nominal extraction of the
+routed DEF, while the sign-off command times its slow corner on the same
+extraction with the capacitance scaled by 1.12, and its fast corner by
+0.88. How a latency is taken does not matter here. The sign-off command
+takes the midpoint of the early and late arrival with the 5% derates, and
+the clock report the late arrival with the derates taken off, and both gave
+197 ps at the typical corner, where both read the nominal capacitance. The
+clock report now reads each corner's scaled SPEF, and on run 09's base
+layout it gives arrivals from 2.234 to 2.488 ns, a mean of 2.356 ns and
+254 ps of skew at the slow corner, the sign-off command's own figures, and
+145 ps at the fast corner where it gave 176 ps. The specification's 200 ps
+at the slow corner is missed by 54 ps. The loop report reads the slow SPEF
+too, and now gives the path report's loop slacks within 2 ps.
 
 ## Status
 
@@ -117,9 +119,10 @@ Release 1.0 is signed off: SIGNOFF PASS for `samphire_pue` and
 `samphire_pue_eco` in run 09 with `--release`, both modes at the slow,
 typical and fast corners. The sign-off command (`signoff`, version 1.6d) is
 the project's sign-off and must be installed; only SIGNOFF PASS counts.
-signoff/pending holds no row of the sign-off command's checks. It lists the
-hand-off views' comparison of each revision, one of the project's own
-checks, under keys of its own.
+signoff/pending holds no row of the sign-off command's checks. Under keys
+of the project's own it lists the register skew at the slow corner, which
+the sign-off command does not judge against the specification, and the
+hand-off views' comparison of each revision.
 
 RTL freeze is declared at commit 3e4b229, and the RTL has not changed since.
 The outline is fixed since commit 990ae62 (Samphire-PUE Specification,
@@ -151,9 +154,8 @@ Open and listed:
 - a row flagged in error during an SRAM test would not be caught, since the
   pixel fields of rows flagged by a test are undefined;
 - register skew at the slow corner is 254 ps on the sign-off command's
-  parasitics, above the 200 ps of Samphire-PUE Specification, section 11.
-  `make clock-report` gives 194 ps because it times every corner on the
-  nominal extraction (Register skew, above);
+  parasitics, above the 200 ps of Samphire-PUE Specification, section 11
+  (Register skew, above). Run 09 recorded 194 ps from nominal parasitics;
 - the hand-off Liberty models ask up to 40.3 ps more hold margin of the
   ingress inputs than the layout needs (`s_axis_tvalid`, slow corner), and
   carry no arc for `core_rst_n` and `readout_rst_n`. Every other port
