@@ -242,16 +242,22 @@ a1-handoff: $(A1_PNR_BASE).final.odb $(A1_PNR_BASE).gds
 
 A1_REPORTS := $(A1_PNR_DIR)/reports
 
-a1-reports: $(A1_REPORTS)/clock_report.rpt $(A1_REPORTS)/loop_report.rpt $(A1_REPORTS)/utilization.rpt
+a1-reports: $(A1_REPORTS)/clock_report.rpt $(A1_REPORTS)/loop_report.rpt $(A1_REPORTS)/reset_report.rpt \
+            $(A1_REPORTS)/utilization.rpt
 
 $(A1_REPORTS)/routed.spef: $(A1_PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
 	$(call parasitics_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
 
-$(A1_REPORTS)/clock_report.rpt: $(A1_REPORTS)/routed.spef scripts/clock_report.tcl $(REPORT_INPUTS)
+$(A1_REPORTS)/clock_report.rpt: $(foreach corner,slow typ fast,$(A1_REPORTS)/routed.$(corner).spef) \
+                                scripts/clock_report.tcl $(REPORT_INPUTS)
 	$(call clock_report_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
 
-$(A1_REPORTS)/loop_report.rpt: $(A1_REPORTS)/routed.spef scripts/loop_report.tcl $(REPORT_INPUTS)
+$(A1_REPORTS)/loop_report.rpt: $(A1_REPORTS)/routed.slow.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
+
+$(A1_REPORTS)/reset_report.rpt: $(A1_REPORTS)/routed.slow.spef $(A1_REPORTS)/routed.fast.spef \
+                                scripts/reset_report.tcl $(REPORT_INPUTS)
+	$(call reset_report_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))
 
 $(A1_REPORTS)/utilization.rpt: $(A1_PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
 	$(call utilization_run,$(A1_PNR_BASE).final.def,$(A1_PNR_DIR))

@@ -207,7 +207,8 @@ eco-handoff: $(ECO_PNR_BASE).final.odb $(ECO_PNR_BASE).gds
 ECO_REPORTS := $(ECO_PNR_DIR)/reports
 
 .PHONY: eco-reports
-eco-reports: $(ECO_REPORTS)/clock_report.rpt $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/utilization.rpt
+eco-reports: $(ECO_REPORTS)/clock_report.rpt $(ECO_REPORTS)/loop_report.rpt $(ECO_REPORTS)/reset_report.rpt \
+             $(ECO_REPORTS)/utilization.rpt
 
 $(ECO_REPORTS)/routed.spef: $(ECO_PNR_BASE).final.def scripts/extract_parasitics.tcl tools/pnr.mk
 	$(call parasitics_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
@@ -218,6 +219,10 @@ $(ECO_REPORTS)/clock_report.rpt: $(foreach corner,slow typ fast,$(ECO_REPORTS)/r
 
 $(ECO_REPORTS)/loop_report.rpt: $(ECO_REPORTS)/routed.slow.spef scripts/loop_report.tcl $(REPORT_INPUTS)
 	$(call loop_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
+
+$(ECO_REPORTS)/reset_report.rpt: $(ECO_REPORTS)/routed.slow.spef $(ECO_REPORTS)/routed.fast.spef \
+                                 scripts/reset_report.tcl $(REPORT_INPUTS)
+	$(call reset_report_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))
 
 $(ECO_REPORTS)/utilization.rpt: $(ECO_PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
 	$(call utilization_run,$(ECO_PNR_BASE).final.def,$(ECO_PNR_DIR))

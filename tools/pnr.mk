@@ -192,7 +192,7 @@ define reset_report_run
 	rm -f $@
 	for corner in slow fast; do \
 	  case $$corner in slow) libs="$(CORNER_LIBS_slow)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.spef REPORT_OUT=$@ \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_DEF=$(1) REPORT_SPEF=$(dir $@)routed.$$corner.spef REPORT_OUT=$@ \
 	    $(LAYPNR) -threads $(NUM_CORES) -log $(2)/reset_report_$$corner.log \
 	    scripts/reset_report.tcl > /dev/null || { tail -n 5 $(2)/reset_report_$$corner.log; exit 1; }; \
 	done
@@ -223,7 +223,8 @@ $(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.slow.spef 
 
 reset-report: $(RESULTS_DIR)/reports/reset_report.rpt
 
-$(RESULTS_DIR)/reports/reset_report.rpt: $(RESULTS_DIR)/reports/routed.spef scripts/reset_report.tcl $(REPORT_INPUTS)
+$(RESULTS_DIR)/reports/reset_report.rpt: $(RESULTS_DIR)/reports/routed.slow.spef $(RESULTS_DIR)/reports/routed.fast.spef \
+                                          scripts/reset_report.tcl $(REPORT_INPUTS)
 	$(call reset_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
