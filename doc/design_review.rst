@@ -11,7 +11,8 @@ error cases and mode changes, and across its budgets. A second review covered
 the changes made for the first findings (S1 to S4). Rows I1 to I3 come from
 implementation: two faults that the testbench showed, and one case that it was
 extended to cover. Rows V1 to V6 come from the review of runs 07 and 08,
-ahead of release 1.0. Each finding is listed below with its failing case,
+ahead of release 1.0, and rows W1 to W5 from the review of release 1.0.
+Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
 
@@ -248,6 +249,65 @@ Specification unless another document is named.
      - ``make release`` builds both revisions from a clean checkout and
        judges both at the release bars in one run.
      - Run 09.
+   * - W1
+     - The hand-off Liberty and SPEF came from the router's own extraction,
+       which gave 3.9% more capacitance than the sign-off parasitics, and were
+       never compared with sign-off. Timed with the block's constraints on the
+       layout of run 09, the views differed from the layout by up to 140.1 ps
+       (``mem_test_fail[5]`` clock to output, slow corner, optimistic), and
+       1,092 of 1,320 port figures differed by more than 10 ps.
+     - Serious
+     - Each corner's SPEF is OpenROAD's extraction, scaled by corner as the
+       sign-off command scales it, and the timing models are written on it.
+       ``make views-compare`` times every port at three corners in both
+       modes on the layout and on its view, after each level's sign-off, and
+       fails over 10 ps unless signoff/pending lists the figure. The largest
+       difference left is pessimistic hold on the ingress inputs (Samphire-PUE
+       Integration Notes, section 8).
+     - Run 10, all three levels.
+   * - W2
+     - The path report gave +2.311 ns for the egress output class where the
+       sign-off command gave +2.292 ns. The report chose the register nearest
+       the mean clock arrival before it read the parasitics, so every port
+       budget of ``core_clk`` moved by 19.1 ps (18.2 ps of latency times the
+       1.05 derate).
+     - Minor
+     - The report reads the parasitics before and after the constraints, as
+       the sign-off command does, and its port classes then equal the
+       sign-off items.
+     - Run 10, path reports of all three levels.
+   * - W3
+     - The scan data paths that the ``func`` mode also times were left out of
+       the path report's ``func`` classes, although the worst ``func`` hold of
+       the base revision (+0.100 ns in run 09) is one of them.
+     - Minor
+     - A ``scan_data`` class in the ``func`` mode.
+     - Run 10, path reports of all three levels.
+   * - W4
+     - The core reset's recovery check rested on timing repair. In run 09 the
+       base revision's worst setup path ran from ``u_core_reset_sync.released``
+       to ``u_row_buffer.capture[126]/RESET_B`` (+0.252 ns), with 7.48 ns of
+       data delay through repair buffers up to 47 deep, and the ECO's repair
+       moved it by 0.96 ns.
+     - Major
+     - Each synchronized reset is built before the clock tree as a planned
+       buffer tree (section 11), with a trunk along the clock spine, one tap
+       a column or channel, and leaf clusters of at most 8 pins, and is kept
+       from repair. ``make reset-report`` gives its depth, fan-out and worst
+       recovery and removal per region.
+     - Run 10, reset reports of all three levels.
+   * - W5
+     - The clock report gave 194 ps of register skew for run 09, against the
+       specification's 200 ps, where the sign-off command's ``clock_skew_ns``
+       gave 254 ps. The report timed every corner on the nominal
+       capacitance, and the sign-off command times the slow corner on 1.12
+       times it. On the same parasitics both give 254 ps, so release 1.0 was
+       over the specification's skew by 54 ps.
+     - Serious
+     - The clock, loop and reset reports read each corner's scaled
+       parasitics. With the spare cells and the planned reset trees the skew
+       falls below the limit at every level.
+     - Run 10, clock reports of all three levels.
 
 2 Found sound
 =============
