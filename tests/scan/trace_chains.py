@@ -15,6 +15,10 @@ INVERTER    = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE  = re.compile(r"sg13g2_slgcp_\d+$")
 OUTPUT_PINS = ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
 
+# Spare flops of the islands hold no state and join no chain until a change
+# uses one.
+SPARE       = re.compile(r"^\\?spare_\d+_")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -37,8 +41,11 @@ def main():
     # ------------------------------------------------------------------------
     driver = {}
     flop_clock = {}
+    spares = 0
     for cell, name, pins, _, _ in read_instances(text):
-        if SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell) and SPARE.match(name):
+            spares += 1
+        elif SCAN_FLOP.match(cell):
             flop_clock[name] = pins.get("CLK", "")
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
@@ -126,7 +133,7 @@ def main():
             handle.write(f"{index:<6} {clock:<12} {length:>6}  {first:<40} {last}\n")
 
     print(f"trace: {len(flop_clock)} scan flops, {len(chained)} on {args.count} chains of "
-          f"{', '.join(str(row[2]) for row in rows)}")
+          f"{', '.join(str(row[2]) for row in rows)}, and {spares} spare flops on none")
     for line in errors:
         print(f"trace: ERROR {line}")
     if not errors:
