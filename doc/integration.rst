@@ -52,7 +52,7 @@ sit at mid height because they reach every macro pair. ``scan_en`` and
 ``test_mode`` lie just south of the clocks. Each pair of ``scan_in[i]`` and
 ``scan_out[i]`` is moved, once the chains are stitched, to the height of its
 chain's first and last flops. The order is listed in section 9 and is the
-same in both revisions.
+same in all three levels.
 
 3 Clocks
 ========
@@ -157,10 +157,11 @@ power straps and its own routing.
 ================
 
 ``make handoff`` builds the following views of the routed base revision in
-build/handoff/, and ``make eco-handoff`` those of the ECO revision in
-build/handoff/eco/. Each target checks that its views agree with each
-other. Both revisions have the same outline, pins and supply pins, so their
-LEF views are the same. The Liberty models and parasitics are written one
+build/handoff/, ``make eco-handoff`` those of the ECO revision in
+build/handoff/eco/ and ``make a1-handoff`` those of revision A1 in
+build/handoff/a1/. Each target checks that its views agree with each other.
+The three levels have the same outline, pins and supply pins, so their LEF
+views are the same. The Liberty models and parasitics are written one
 corner at a time, with only that corner's libraries loaded.
 
 =========== ===============================================================
@@ -186,39 +187,40 @@ FIFO pointers, which the timing model writer does not carry, and carry no
 arc for ``core_rst_n`` and ``readout_rst_n``, whose bound is a max delay in
 the constraints. The chip's own constraints must bound those two inputs.
 
-``make views-compare`` (``VIEWS_LEVEL=eco`` for the ECO revision) times
-every port twice at each corner and mode with the same constraints, on the
-routed layout as the sign-off command times it and on the Liberty model in
-a wrapper of the same ports, and gives the largest difference of each port
-class. It runs after each level's sign-off, since it reads that output.
-Run 09's layout of the base revision gave the differences below, in ps,
-view minus layout, in the ``func`` mode. The ``shift`` mode's are within
-0.1 ps of them. A positive difference is a later
-arrival allowed (inputs, setup and hold) or a later arrival (outputs).
+``make views-compare`` (``VIEWS_LEVEL=eco`` or ``a1`` for the revisions)
+times every port twice at each corner and mode with the same constraints,
+on the routed layout as the sign-off command times it and on the Liberty
+model in a wrapper of the same ports, and gives the largest difference of
+each port class. It runs after each level's sign-off, since it reads that
+output. Run 10's layout of the base revision gave the differences below, in
+ps, view minus layout, in the ``func`` mode. The ``shift`` mode's are within
+0.3 ps of them, those of A1 within 0.1 ps and those of the ECO revision
+within 1.1 ps. A
+positive difference is a later arrival allowed (inputs, setup and hold) or
+a later arrival (outputs).
 
-================================ ========= ========= ========= ========= =========
+================================ ========= ========= ========= ========= ===========
 Port class                       Check     Slow      Typical   Fast      Side
-================================ ========= ========= ========= ========= =========
-ingress inputs                   setup     +2.9      +2.7      +2.1      optimistic
-ingress inputs                   hold      +40.3     +27.6     +18.2     pessimistic
-``s_axis_tready``                setup     +3.9      +3.9      +2.9      pessimistic
-``s_axis_tready``                hold      +3.1      +2.7      +2.2      optimistic
-egress outputs                   setup     +7.4      +6.0      +5.3      pessimistic
-egress outputs                   hold      +4.1      +3.5      +3.2      optimistic
-``m_axis_tready``                setup     +3.1      +2.7      +2.9      optimistic
-``m_axis_tready``                hold      +3.7      +3.1      +3.4      pessimistic
-scan and test inputs             setup     +4.2      +3.7      +3.6      optimistic
-scan and test inputs             hold      +4.7      +4.2      +4.2      pessimistic
-scan and test outputs            setup     +7.1      +6.2      +5.3      pessimistic
-scan and test outputs            hold      +4.8      +4.7      +3.9      optimistic
-================================ ========= ========= ========= ========= =========
+================================ ========= ========= ========= ========= ===========
+ingress inputs                   setup     +3.0      +3.0      +2.6      optimistic
+ingress inputs                   hold      +37.2     +23.4     +17.4     pessimistic
+``s_axis_tready``                setup     +4.2      +4.1      +3.2      pessimistic
+``s_axis_tready``                hold      +3.3      +2.7      +2.6      optimistic
+egress outputs                   setup     +7.1      +6.2      +5.3      pessimistic
+egress outputs                   hold      +3.8      +3.4      +3.2      optimistic
+``m_axis_tready``                setup     +2.8      +2.9      +3.1      optimistic
+``m_axis_tready``                hold      +3.5      +3.3      +3.4      pessimistic
+scan and test inputs             setup     +4.1      +3.8      +3.6      optimistic
+scan and test inputs             hold      +4.6      +4.3      +4.0      pessimistic
+scan and test outputs            setup     +7.2      +6.3      +5.2      pessimistic
+scan and test outputs            hold      +5.9      +4.7      +3.5      optimistic
+================================ ========= ========= ========= ========= ===========
 
 Hold of the ingress inputs differs by more than 10 ps at every corner, up to
-40.3 ps at ``s_axis_tvalid`` at the slow corner and from 10.1 to 10.7 ps at
-six ``s_axis_tdata`` bits there. The models ask for a later earliest
-arrival than the layout needs, so a chip timed by them is safe on these
-inputs. The difference is listed as a miss in signoff/pending, with the two
-reset inputs.
+37.2 ps at ``s_axis_tvalid`` at the slow corner. The models ask for a later
+earliest arrival than the layout needs, so a chip timed by them is safe on
+these inputs. The cause of the difference was not traced. It is listed as a
+miss in signoff/pending for each level, with the two reset inputs.
 
 9 Pin order
 ===========
@@ -228,14 +230,15 @@ Each bus of the ingress and egress interfaces is in bit order from west to
 east, so that the abutting neighbours can wire straight across. The west
 edge is placed by interface as section 2 describes, and its buses are in bit
 order from south to north. The tables are generated by
-``scripts/pin_order.py`` from the routed DEF of run 09 and are regenerated
+``scripts/pin_order.py`` from the routed DEF of run 09, gave the same
+tables for run 10 and are regenerated
 after a new layout with
 ``python3 scripts/pin_order.py --def build/pnr/samphire_pue.final.def --rst``.
 ``make handoff`` writes the same order for every pin, with its direction,
 layer and both coordinates, as ``samphire_pue.pins.csv`` among the hand-off
 views. Coordinates are pin centres in um from the lower left corner of the
-die, which is 3,678.72 x 816.48 um. The ECO revision keeps the pins, so the
-order holds for both revisions. The east edge has no pins.
+die, which is 3,678.72 x 816.48 um. The ECO revision and A1 keep the pins, so the
+order holds for all three levels. The east edge has no pins.
 
 The 45 ingress pins face the phase engine. Each is a Metal2 rectangle of
 0.2 x 0.72 um centred at y = 816.12 um, and they are numbered from west to

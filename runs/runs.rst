@@ -99,7 +99,35 @@ timer unless the stage is sign-off.
      - 3 edges over adjusted capacity
      - 0
      - 52.06% and 52.20% utilization, 308 ECO cells added or moved
+   * - 10a spare cells alone
+     - fdbc3c5
+     - base with 39 spare islands, full sign-off, SIGNOFF PASS
+     - +0.368 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - not recorded
+     - 0
+     - 52.24% utilization, 585 spare cells
+   * - 10b reset trees alone
+     - 8792f17
+     - base with planned reset trees, sign-off slack, electrical and clocks
+     - +0.363 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - not run
+     - 52.04% utilization
+   * - 10 release 1.1
+     - 1ec8e8a (record from 6e84a15)
+     - all three levels from a clean checkout, ``make release``, SIGNOFF PASS
+     - +0.387 base, +0.384 ECO, +0.387 A1 (sign-off)
+     - 0
+     - +0.065 base, +0.104 ECO, +0.065 A1 (sign-off)
+     - 7 edges over adjusted capacity
+     - 0
+     - 52.36%, 52.46% and 52.36% utilization, 254 ECO cells added or moved,
+       A1 none
 
-runs/signoff.csv holds the figures of both revisions as the sign-off command
-wrote them with ``--record`` for run 09. It is generated and is not edited by
+runs/signoff.csv holds the figures of all three levels as the sign-off
+command wrote them with ``--record`` for run 10. It is generated and is not edited by
 hand.
