@@ -306,7 +306,8 @@ Specification unless another document is named.
      - Serious
      - The clock, loop and reset reports read each corner's scaled
        parasitics. With the spare cells and the planned reset trees the skew
-       falls below the limit at every level.
+       falls below the limit at every level (177, 179 and 177 ps for the
+       base, ECO and A1 in run 10).
      - Run 10, clock reports of all three levels.
 
 2 Found sound
