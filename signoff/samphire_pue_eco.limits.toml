@@ -115,3 +115,23 @@ figure = "die_aspect_ratio"
 value  = "die_width_um / die_height_um"
 min    = 4.4
 max    = 4.6
+
+# ----------------------------------------------------------------------------
+# Power, recovered in release 1.2
+# ----------------------------------------------------------------------------
+
+# 10% below release 1.1's 64.15 mW, on the workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max    = 57.7
+
+# The window covers at least the cycles that the workload measures
+[[goal]]
+figure = "power_window_ratio"
+value  = "workload_ns / (bench_cycles * period_ns)"
+min    = 1.0
+
+[power]
+workload = "+test=workload"
+mode     = "func"
+corner   = "typ_1p20V_25C"
