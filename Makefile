@@ -230,6 +230,26 @@ release: signoff-scripts
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Kit's extra DRC rules
+# ----------------------------------------------------------------------------
+# The sign-off configurations leave the kit's extra rules out, as a release
+# of this size does. drc-extra runs the sign-off command's drc on a build-time
+# copy of the level's configuration with them on, once for each release.
+# DRC_LEVEL=eco or a1 takes the other levels, which need their GDS built.
+DRC_LEVEL          ?= base
+DRC_CONFIG_base     = signoff/samphire_pue.toml
+DRC_CONFIG_eco      = signoff/samphire_pue_eco.toml
+DRC_CONFIG_a1       = signoff/samphire_pue_a1.toml
+DRC_EXTRA_DIR       = build/drc-extra/$(DRC_LEVEL)
+
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$(DRC_LEVEL)) > $(DRC_EXTRA_DIR)/$(notdir $(DRC_CONFIG_$(DRC_LEVEL)))
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(notdir $(DRC_CONFIG_$(DRC_LEVEL)))
+	signoff run $(DRC_EXTRA_DIR)/$(notdir $(DRC_CONFIG_$(DRC_LEVEL))) --only drc --out build/signoff-drc-extra-$(DRC_LEVEL)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
