@@ -155,6 +155,29 @@ a1-gatesim-bad: a1-gatesim-inputs
 	@$(MAKE) --no-print-directory $(A1_GATE_BIN)
 	$(call a1_bad_run,$(A1_GATE_BIN),$(A1_SIM_DIR)/logs-base-netlist/$(A1_BAD_RUN).log,the base routed netlist)
 
+# ----------------------------------------------------------------------------
+# Lockstep against release 1.1
+# ----------------------------------------------------------------------------
+# The patched RTL beside release 1.1's A1 copy under the A1 bench, with the
+# wrapper and runs of sim.mk
+A1_RELEASE_BIN      := $(RELEASE_DIR)/a1/match/obj/V$(SIM_TOP)
+A1_RELEASE_LATE_BIN := $(RELEASE_DIR)/a1/late/obj/V$(SIM_TOP)
+
+$(A1_RELEASE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call release_inputs,a1)
+	$(call release_build,$(RELEASE_DIR)/a1/match,$(A1_RTL_FILES),a1,,$(A1_SRAM_FILES),$(A1_BENCH_FILES))
+
+$(A1_RELEASE_LATE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call release_inputs,a1) $(A1_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RELEASE_DIR)/a1/late,$(A1_RTL_FILES),a1,tests/release_1_1/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(A1_BENCH_FILES))
+
+.PHONY: a1-lockstep-release a1-lockstep-release-bad
+a1-lockstep-release: $(A1_RELEASE_BIN)
+	$(call release_runs,$(A1_RELEASE_BIN),$(RELEASE_DIR)/a1/logs,$(A1_RUN_TABLE),$(A1_PERIOD_NS),A1)
+	$(call release_pass,$(RELEASE_DIR)/a1/logs)
+
+a1-lockstep-release-bad: $(A1_RELEASE_LATE_BIN)
+	$(call release_runs,$(A1_RELEASE_LATE_BIN),$(RELEASE_DIR)/a1/logs-late,$(A1_RUN_TABLE),$(A1_PERIOD_NS),A1)
+	$(call release_bad,$(RELEASE_DIR)/a1/logs-late,a1-lockstep-release-bad)
+
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================

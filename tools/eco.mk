@@ -118,6 +118,29 @@ eco-sim-bad: $(ECO_BAD_BIN)
 	  tail -n 5 $$log; echo "eco-sim-bad: the base RTL was not caught by the eco run"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Lockstep against release 1.1
+# ----------------------------------------------------------------------------
+# The patched RTL beside release 1.1's ECO copy under the ECO bench, with the
+# wrapper and runs of sim.mk
+ECO_RELEASE_BIN      := $(RELEASE_DIR)/eco/match/obj/V$(SIM_TOP)
+ECO_RELEASE_LATE_BIN := $(RELEASE_DIR)/eco/late/obj/V$(SIM_TOP)
+
+$(ECO_RELEASE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call release_inputs,eco)
+	$(call release_build,$(RELEASE_DIR)/eco/match,$(ECO_RTL_FILES),eco,,$(ECO_SRAM_FILES),$(ECO_BENCH_FILES))
+
+$(ECO_RELEASE_LATE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call release_inputs,eco) $(ECO_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RELEASE_DIR)/eco/late,$(ECO_RTL_FILES),eco,tests/release_1_1/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(ECO_BENCH_FILES))
+
+.PHONY: eco-lockstep-release eco-lockstep-release-bad
+eco-lockstep-release: $(ECO_RELEASE_BIN)
+	$(call release_runs,$(ECO_RELEASE_BIN),$(RELEASE_DIR)/eco/logs,$(ECO_RUN_TABLE),$(ECO_PERIOD_NS),ECO)
+	$(call release_pass,$(RELEASE_DIR)/eco/logs)
+
+eco-lockstep-release-bad: $(ECO_RELEASE_LATE_BIN)
+	$(call release_runs,$(ECO_RELEASE_LATE_BIN),$(RELEASE_DIR)/eco/logs-late,$(ECO_RUN_TABLE),$(ECO_PERIOD_NS),ECO)
+	$(call release_bad,$(RELEASE_DIR)/eco/logs-late,eco-lockstep-release-bad)
+
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================

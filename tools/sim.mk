@@ -222,6 +222,122 @@ lockstep-bad: $(SIM_VERILATED_BIN) $(LOCKSTEP_WRONG_BIN)
 	fi
 
 # ----------------------------------------------------------------------------
+# Lockstep against release 1.1
+# ----------------------------------------------------------------------------
+# A level's bench runs on a wrapper that it takes as samphire_pue. The wrapper
+# holds the level's current RTL, renamed samphire_pue_design, beside that
+# level's release 1.1 copy from tests/release_1_1, whose modules, package and
+# macro models take the prefix release_1_1_. Both get the same inputs, the
+# bench sees the current RTL, and every output port is compared at every
+# edge of both clocks. The release copy's macros have behavioral cores of
+# their own, and each takes the stuck read bit of its twin.
+RELEASE_DIR      := $(SIM_BUILD)/lockstep_release
+RELEASE_RENAME   := tests/lockstep/rename_modules.py
+RELEASE_MACROS   := tests/lockstep/release_macros.sv
+RELEASE_WRAPPER  := tests/lockstep/release_lockstep.sv
+RELEASE_MODELS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+RELEASE_LATE     := tests/cases/release_1_1_egress_late.sv
+
+# Release 1.1 files of level $(1), in compile order
+release_files  = $(addprefix tests/release_1_1/$(1)/,$(shell cat $(SIM_ROOT)/tests/release_1_1/$(1)/files.txt))
+release_inputs = $(addprefix $(SIM_ROOT)/,$(RELEASE_RENAME) $(RELEASE_MACROS) $(RELEASE_WRAPPER) \
+                   tests/release_1_1/$(1)/files.txt $(call release_files,$(1))) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+
+# $(1) build folder, cleared first, $(2) current RTL files, $(3) level of the
+# release copy, $(4) a file of that copy replaced (FILE=BY) or nothing,
+# $(5) macro models, $(6) bench files
+define release_build
+@rm -rf $(1) && mkdir -p $(1)
+@cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/design --rename samphire_pue=samphire_pue_design \
+  --list $(1)/design.f $(2) > $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
+@cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/release_1_1 --prefix release_1_1_ \
+  $(addprefix --extra ,$(RELEASE_MODELS)) $(if $(4),--replace $(4)) \
+  --list $(1)/release_1_1.f $(call release_files,$(3)) >> $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
+@cat $(1)/rename.log
+cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
+  --top-module $(SIM_TOP) -Mdir $(1)/obj $(5) $(RELEASE_MACROS) $$(cat $(1)/design.f) $$(cat $(1)/release_1_1.f) \
+  $(RELEASE_WRAPPER) $(6) $(SIM_CELL_ARGS) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+# Every run of a level's table $(3) on binary $(1), logs in $(2), core
+# period $(4). A run passes when its comparison summary counts cycles of
+# both clocks and no difference, the bench says it ran revision $(5), and its
+# last bench line is BENCH PASS with exit 0. The totals go to $(2)/totals as
+# runs, failed runs, runs without a summary, differences and runs with a
+# difference.
+define release_runs
+@rm -rf $(2) && mkdir -p $(2)
+@cd $(SIM_ROOT) && runs=0; failed=0; unsummarized=0; differing=0; \
+core_cycles=0; core_beats=0; readout_cycles=0; readout_beats=0; differences=0; \
+for entry in $(3); do \
+  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(4)"; \
+  $(1) $$args > $(2)/$$run.log 2>&1; status=$$?; \
+  runs=$$((runs + 1)); \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | tail -n 1); \
+  summary=$$(grep -E '^LOCKSTEP core_clk ' $(2)/$$run.log | tail -n 1); \
+  set -- $$(echo "$$summary" | grep -oE '[0-9]+'); \
+  if [ $$# -ne 6 ]; then \
+    echo "FAIL $$run: no comparison summary, $${verdict:-no verdict}, exit $$status"; \
+    grep -m 3 -E '^(%Error|%Fatal|.*fatal)' $(2)/$$run.log; \
+    failed=$$((failed + 1)); unsummarized=$$((unsummarized + 1)); continue; \
+  fi; \
+  count=$$(($$3 + $$6)); \
+  core_cycles=$$((core_cycles + $$1)); core_beats=$$((core_beats + $$2)); \
+  readout_cycles=$$((readout_cycles + $$4)); readout_beats=$$((readout_beats + $$5)); \
+  differences=$$((differences + count)); \
+  problem=""; \
+  if [ $$count -ne 0 ]; then problem="$$count differences"; differing=$$((differing + 1)); fi; \
+  if [ $$1 -eq 0 ] || [ $$4 -eq 0 ]; then problem="$${problem:+$$problem, }no cycles of one clock"; fi; \
+  if ! grep -q ' $(5) revision$$' $(2)/$$run.log; then problem="$${problem:+$$problem, }the bench did not run the $(5) revision"; fi; \
+  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then problem="$${problem:+$$problem, }$${verdict:-no verdict}, exit $$status"; fi; \
+  printf '%-14s core_clk %7d cycles %6d beats %d differences, readout_clk %7d cycles %6d beats %d differences\n' \
+    $$run $$1 $$2 $$3 $$4 $$5 $$6; \
+  if [ -n "$$problem" ]; then \
+    echo "FAIL $$run: $$problem"; grep -m 1 '^LOCKSTEP DIFFERENCE' $(2)/$$run.log; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$runs $$failed $$unsummarized $$differences $$differing" > $(2)/totals; \
+echo "lockstep against release 1.1, $(5) level: $$runs runs, core_clk $$core_cycles cycles $$core_beats beats, readout_clk $$readout_cycles cycles $$readout_beats beats, $$differences differences, $$failed runs failed"
+endef
+
+# Passes when runs were made and none of those logged in $(1) failed
+define release_pass
+@set -- $$(cat $(1)/totals); [ $$1 -gt 0 ] && [ $$2 -eq 0 ]
+endef
+
+# Passes only when every run reached its comparison summary and the late
+# egress of the release copy was seen as a difference.
+define release_bad
+@set -- $$(cat $(1)/totals); \
+if [ $$3 -ne 0 ]; then \
+  echo "$(2): $$3 runs ended without a comparison summary"; exit 1; \
+elif [ $$4 -eq 0 ]; then \
+  echo "$(2): the release copy whose egress is a cycle late was not told apart"; exit 1; \
+else \
+  echo "$(2): $$4 differences in $$5 of $$1 runs against the late egress, caught as it must be"; \
+fi
+endef
+
+RELEASE_BASE_BIN      := $(RELEASE_DIR)/base/match/obj/V$(SIM_TOP)
+RELEASE_BASE_LATE_BIN := $(RELEASE_DIR)/base/late/obj/V$(SIM_TOP)
+
+$(RELEASE_BASE_BIN): $(SIM_SOURCES) $(call release_inputs,base)
+	$(call release_build,$(RELEASE_DIR)/base/match,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(SIM_BENCH_FILES))
+
+$(RELEASE_BASE_LATE_BIN): $(SIM_SOURCES) $(call release_inputs,base) $(SIM_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RELEASE_DIR)/base/late,$(SIM_RTL_FILES),base,tests/release_1_1/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(SIM_BENCH_FILES))
+
+.PHONY: lockstep-release lockstep-release-bad
+lockstep-release: $(RELEASE_BASE_BIN)
+	$(call release_runs,$(RELEASE_BASE_BIN),$(RELEASE_DIR)/base/logs,$(SIM_RUN_TABLE),$(CORE_PERIOD_NS),base)
+	$(call release_pass,$(RELEASE_DIR)/base/logs)
+
+lockstep-release-bad: $(RELEASE_BASE_LATE_BIN)
+	$(call release_runs,$(RELEASE_BASE_LATE_BIN),$(RELEASE_DIR)/base/logs-late,$(SIM_RUN_TABLE),$(CORE_PERIOD_NS),base)
+	$(call release_bad,$(RELEASE_DIR)/base/logs-late,lockstep-release-bad)
+
+# ----------------------------------------------------------------------------
 # Poppy (four-state)
 # ----------------------------------------------------------------------------
 SIM_POPPY_DIR := $(SIM_BUILD)/poppy
@@ -289,7 +405,7 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR)
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
