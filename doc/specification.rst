@@ -850,6 +850,10 @@ Check                 Compares                                               Bad
 lockstep              every bench run on the RTL and on the RTL with the     a recurrence step that saturates at 126
                       first-written recurrence step. Every output beat must
                       match in value and ``core_clk`` cycle.
+release lockstep      every bench run of each level on its RTL beside the    a release copy whose egress words leave
+                      same level of release 1.1 (commit 1ec8e8a, with that   one ``core_clk`` cycle late
+                      commit's own patches for the revisions). Every output
+                      port must match at every edge of both clocks.
 xcheck                ``reset_core`` in the four-state simulator. No         ``mem_test_done`` left unconnected
                       control output may be unknown once each reset has
                       acted.
