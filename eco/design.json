@@ -66,9 +66,9 @@
       "+test=malformed",
       "+test=config",
       "+test=memtest",
-      "+test=extremes",
+      "+test=eco_extremes",
       "+test=random +seed=1",
-      "+test=eco",
+      "+test=random +seed=2",
       "+test=noconfig"
     ],
     "timescale": "1ns/1ps"

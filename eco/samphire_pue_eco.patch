@@ -214,7 +214,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
      if (pixel_style == 3)
        return noconfig_pixel(y, x);
      return scene_pixel(y, x);
-@@ -1709,6 +1731,30 @@
+@@ -1709,6 +1731,38 @@
                         VOTE_MIN_BASE, stage));
    endfunction
  
@@ -242,14 +242,22 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
 +    push_frame(5);
 +  endtask
 +
++  // The ECO frames, then those of extremes, in one run, so that random keeps
++  // both seeds within the twelve runs that sign-off takes. Each extreme frame
++  // writes the whole configuration before it starts.
++  task automatic run_eco_extremes();
++    run_eco();
++    run_extremes();
++  endtask
++
    task automatic run_random();
      int frames;
      int height;
-@@ -1795,6 +1841,7 @@
+@@ -1795,6 +1849,7 @@
        "memtest":       run_memtest();
        "extremes":      run_extremes();
        "random":        run_random();
-+      "eco":           run_eco();
++      "eco_extremes":  run_eco_extremes();
        "noconfig":      run_noconfig();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
