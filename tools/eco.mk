@@ -106,16 +106,21 @@ eco-sim: $(ECO_SIM_BIN)
 	$(call eco_runs,$(ECO_SIM_BIN),$(ECO_SIM_DIR)/logs)
 	@[ $$(cat $(ECO_SIM_DIR)/logs/failed.count) -eq 0 ]
 
-# Passes only when the eco run reached its comparison on the base RTL and
-# failed there, so the bench tells the two revisions apart.
+# Passes only when the run of the ECO frames reached its comparison on the
+# base RTL and failed there, so the bench tells the two revisions apart. The
+# ECO frames come first in that run.
+ECO_BAD_RUN := eco_extremes
+
 eco-sim-bad: $(ECO_BAD_BIN)
+	@[ -n "$(filter $(ECO_BAD_RUN):%,$(ECO_RUN_TABLE))" ] || \
+	  { echo "eco-sim-bad: no $(ECO_BAD_RUN) run among the bench plusargs of $(ECO_DESIGN)"; exit 1; }
 	$(call eco_runs,$(ECO_BAD_BIN),$(ECO_SIM_DIR)/logs-base-rtl)
-	@log=$(ECO_SIM_DIR)/logs-base-rtl/eco.log; \
+	@log=$(ECO_SIM_DIR)/logs-base-rtl/$(ECO_BAD_RUN).log; \
 	if grep -q '^BENCH FAIL first differing beat' $$log; then \
 	  grep '^BENCH FAIL' $$log; \
-	  echo "eco-sim-bad: the base RTL failed the eco run, as it must"; \
+	  echo "eco-sim-bad: the base RTL failed the $(ECO_BAD_RUN) run, as it must"; \
 	else \
-	  tail -n 5 $$log; echo "eco-sim-bad: the base RTL was not caught by the eco run"; exit 1; \
+	  tail -n 5 $$log; echo "eco-sim-bad: the base RTL was not caught by the $(ECO_BAD_RUN) run"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
