@@ -95,8 +95,9 @@ Specification unless another document is named.
      - Minor
      - The input stage of that register holds the mark, the previous vector
        after first-row zeroing, and the new vector (section 14).
-     - Bench run ``eco`` of the ECO revision, with invalid pixels in every
-       frame's first row and an invalid double column, frames back to back.
+     - The ECO frames of the ECO revision's bench run ``eco_extremes``, with
+       invalid pixels in every frame's first row and an invalid double column,
+       frames back to back.
    * - M4
      - The outline was sized from the placed area, but utilization is defined
        on the routed design. At R = 2, (0.55 + 0.78) / (3.4 x 0.755) is 51.8%

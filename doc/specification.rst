@@ -823,15 +823,19 @@ Run                   Timed  Covers
 ===================== ====== =====================================================
 
 The ECO revision runs the same bench with the model's late change switched on
-by its patch, which also adds the run ``eco``. It sends three frames back to
+by its patch, which also adds the ECO frames. These are three frames back to
 back with invalid pixels scattered over each first row, in a double column, in
-runs at both ends of a row, in part of row 2 and in all of row 4, and gives
-each pass a penalty above 64 in at least one frame. Its first rows meet the
+runs at both ends of a row, in part of row 2 and in all of row 4, and each
+pass gets a penalty above 64 in at least one frame. Their first rows meet the
 previous frame's vectors in the top-down memory, which the held vector must
 not take. The saturated column and the invalid first row of ``extremes`` check
-the same behaviour on other data. The ECO bench must fail on the base RTL.
-Sign-off allows twelve runs, so the ECO revision runs ``random`` at seed 1
-only.
+the same behaviour on other data. Sign-off allows twelve runs, so the ECO
+frames and then the frames of ``extremes`` are sent in one run,
+``eco_extremes``, which takes the place of ``extremes``. Every frame of
+``extremes`` writes the whole configuration before it starts, so none of its
+cases changes. The ECO revision thus runs ``random`` at both seeds and
+``noconfig``, and its ``workload`` run is the base's. The ECO bench must fail
+on the base RTL in ``eco_extremes``.
 
 Revision A1 runs the same bench with the model's reset values of
 ``AMP_FLOOR`` and ``VOTE_MIN`` set to those of A1 by its patch. Its pixels of

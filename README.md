@@ -60,7 +60,7 @@ make target. Earlier runs are in runs/runs.rst.
 | power, workload, typical | not specified | 64.2 mW | 64.0 mW | 64.1 mW |
 | recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.35 ns kept for the late change | +1.515 / +1.571 / +1.505 ns on the sign-off parasitics (`make path-report`) | +1.197 / +1.362 / +1.079 ns | +1.515 / +1.571 / +1.505 ns |
 | lockstep with the first-written loop | every beat equal | 276,406 beats over 12 runs, 0 differences | not applicable | not applicable |
-| lockstep with release 1.1 (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 528,780 core and 440,625 readout cycles over 12 runs, 0 differences | 521,448 and 434,515, 0 differences | 528,780 and 440,625, 0 differences |
+| lockstep with release 1.1 (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 528,780 core and 440,625 readout cycles over 12 runs, 0 differences | 541,849 and 451,515, 0 differences | 528,780 and 440,625, 0 differences |
 | late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 254 added or moved (238 added, 16 moved, 19 resized) | 0 added, removed, moved or resized, 86 nets rerouted |
 | frozen items | unchanged | not applicable | ports, pins, pin order, outline, clock tree | the base's cells and fill in place, ports, pins, pin order, outline, clock tree |
 | spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 585 in 39 islands, 1.97% (`make check-floorplan`) | kept | 18 used |
@@ -188,9 +188,7 @@ Open and listed:
   registers. The frame set and each relabel stage's copy of `VOTE_MIN` are
   reloaded at every frame start before they are used, so a netlist that
   kept their base values would pass the A1 testbench. Only the equivalence
-  proofs of the A1 netlist against the A1 RTL cover them;
-- the ECO revision runs `random` at one seed, since the sign-off command
-  takes twelve runs and `noconfig` took the place of the second seed.
+  proofs of the A1 netlist against the A1 RTL cover them.
 
 ## Use
 
