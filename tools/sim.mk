@@ -364,3 +364,33 @@ scan-shift-bad: scan-shift-inputs
 	else \
 	  echo "scan-shift-bad: FAIL, the cut link of chain $(SCAN_SHIFT_CUT_CHAIN) was not caught ($${verdict:-no verdict}, exit $$status)"; exit 1; \
 	fi
+
+# ============================================================================
+# SRAM access counts (workload, RTL)
+# ============================================================================
+# A wrapper top holds the bench as it stands and counts each macro's
+# accesses by hierarchical reference. The counts are printed from its final
+# block once the bench has passed.
+POWER_SRAM_DIR   := $(SIM_BUILD)/sram_access
+POWER_SRAM_TOP   := sram_access_tb
+POWER_SRAM_BENCH := $(SIM_ROOT)/tests/power/sram_access_tb.sv
+POWER_SRAM_BIN   := $(POWER_SRAM_DIR)/V$(POWER_SRAM_TOP)
+POWER_SRAM_RUN   ?= workload
+
+$(POWER_SRAM_BIN): $(SIM_SOURCES) $(POWER_SRAM_BENCH) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	@rm -rf $(POWER_SRAM_DIR) && mkdir -p $(POWER_SRAM_DIR)
+	@cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
+	  --top-module $(POWER_SRAM_TOP) -Mdir $(POWER_SRAM_DIR) $(SIM_SOURCES) $(POWER_SRAM_BENCH) $(SIM_CELL_ARGS) \
+	  > $(POWER_SRAM_DIR)/build.log 2>&1 || { tail -n 30 $(POWER_SRAM_DIR)/build.log; exit 1; }
+
+.PHONY: power-sram
+power-sram: $(POWER_SRAM_BIN)
+	@cd $(SIM_ROOT) && $(POWER_SRAM_BIN) $(call sim_plusargs,$(POWER_SRAM_RUN)) > $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || ! grep -q '^SRAM core cycles' $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).log; then \
+	  tail -n 20 $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).log; \
+	  echo "power-sram: FAIL, $${verdict:-no verdict}, exit $$status"; exit 1; \
+	fi; \
+	grep '^SRAM ' $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).log | sed 's/^SRAM //' | tee $(POWER_SRAM_DIR)/$(POWER_SRAM_RUN).counts
