@@ -29,6 +29,7 @@ help:
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
+	@echo "make power-report   workload power by unit, class and register bank, after a power run"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make a1-sim         revision A1's patched copy and testbench runs"
@@ -201,6 +202,40 @@ views-compare-bad: scripts/compare_views.tcl scripts/compare_views.py
 	else \
 	  tail -n 5 $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: the bad fast model failed for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Workload power by unit, class and register bank
+# ----------------------------------------------------------------------------
+# Reads the folder of a sign-off power run, made with
+#   signoff run signoff/samphire_pue.toml --only power --out build/signoff-power
+# and rebuilds nothing. POWER_RUN names the layout in the tables' title.
+.PHONY: power-report
+
+POWER_SIGNOFF  ?= build/signoff-power
+POWER_OUT      ?= build/power-report
+POWER_RUN      ?= $(POWER_SIGNOFF)
+POWER_MIN_BANK ?= 4
+# The macros' Liberty is the copy that the power run read. The kit's own
+# 512x32 view gives 0.27 mW less, which the table script refuses.
+POWER_LIBS      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(POWER_SIGNOFF)/power/macro0.lib $(POWER_SIGNOFF)/power/macro1.lib
+
+power-report: scripts/power_split.tcl scripts/power_table.py
+	@missing=0; for input in $(POWER_LIBS) $(POWER_SIGNOFF)/layout/final.odb $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/power/instances.tsv; do \
+	  test -s $$input || { echo "power-report: missing input $$input"; missing=1; }; \
+	done; test $$missing -eq 0
+	@rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+	POWER_LIBS="$(POWER_LIBS)" POWER_ODB=$(POWER_SIGNOFF)/layout/final.odb \
+	POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	POWER_OUT=$(POWER_OUT) POWER_PORT_LOAD_PF=0.010 POWER_REGISTER_CELLS='sg13g2_sdfrbpq*' \
+	  openroad -exit -no_splash -threads 4 -log $(POWER_OUT)/split.log scripts/power_split.tcl > /dev/null \
+	  || { tail -n 20 $(POWER_OUT)/split.log; echo "power-report: the power session failed"; exit 1; }
+	@grep -q '^power split written' $(POWER_OUT)/split.log || { echo "power-report: the power session did not finish"; exit 1; }
+	python3 scripts/power_table.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --clock-pins $(POWER_OUT)/clock_pins.tsv --pins $(POWER_OUT)/pins.tsv \
+	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --run "$(POWER_RUN)" \
+	  --annotated $(POWER_OUT)/annotated.tsv --min-bank $(POWER_MIN_BANK) --out $(POWER_OUT)/power_tables.txt
 
 # ----------------------------------------------------------------------------
 # Release
