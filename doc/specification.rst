@@ -859,3 +859,268 @@ floorplan check       the placed design against the floorplan and scan       a l
                       routing layers without TopMetal2, and the scan chains
                       (count, coverage, domains, lengths and ends)
 ===================== ====================================================== ===========================================
+
+16 Power
+========
+
+The power figures of this section come from the sign-off command's power run
+on run 10's base layout, rebuilt at commit e77c52d (``signoff run
+signoff/samphire_pue.toml --only power``), which gives 64.155 mW. The run
+takes the activity of the ``workload`` bench run on the routed netlist over its
+whole length of 197.68 us (23,723 ``core_clk`` cycles), at the typical corner
+in mode ``func``. Release 1.2 must bring it to 57.7 mW or less at every level
+with no change of function in value or cycle. ``make power-report`` writes the
+tables below from such a run's folder (POWER_SIGNOFF), and ``make power-sram``
+writes the SRAM access counts from the RTL. All figures are estimates from the
+typical Liberty views, glitch power left out.
+
+16.1 Power by unit
+------------------
+
+Every cell is counted in the unit of its instance path. Repair and hold
+buffers at the top level are counted in the unit that they drive, or in the
+unit that drives them when their loads lie in several. The clock tree holds
+every buffer and inverter between the clock ports and the clock gates or
+registers. The power by unit is as follows (mW).
+
+=================== ======= ========= ====== ============= ======= =====
+Unit                Clock   Registers SRAM   Combinational Total   Cells
+=================== ======= ========= ====== ============= ======= =====
+``u_ingress_fifo``  0.000   2.741     0.000  0.327         3.069   2994
+``u_config_regs``   0.000   0.603     0.000  0.001         0.604   445
+``u_step_control``  0.000   1.320     0.000  0.173         1.494   1735
+``u_cost_unit``     0.005   0.678     0.000  0.728         1.411   2283
+``u_forward_pass``  0.010   0.645     0.000  0.507         1.162   1697
+``u_row_buffer``    0.007   1.624     10.534 0.446         12.613  2259
+``u_reverse_pass``  0.010   0.370     0.000  0.400         0.780   1469
+``u_topdown``       0.005   1.186     5.055  0.511         6.758   2229
+``u_decision_unit`` 0.005   1.416     0.000  0.254         1.675   1043
+``u_relabel[0]``    0.007   3.366     3.141  0.483         6.998   3954
+``u_relabel[1]``    0.005   3.374     3.137  0.471         6.989   4002
+``u_relabel[2]``    0.006   3.831     3.453  0.591         7.883   4747
+``u_egress``        0.009   0.948     0.000  0.171         1.129   1295
+``u_mem_test``      0.000   0.193     0.000  0.003         0.196   256
+clock tree          11.041  0.000     0.000  0.000         11.042  1440
+spare cells         0.000   0.194     0.000  0.000         0.194   585
+other               0.000   0.055     0.000  0.103         0.158   732
+total               11.110  22.549    25.321 5.170         64.155
+=================== ======= ========= ====== ============= ======= =====
+
+The clock column of a unit is its clock gates. Leakage (0.010 mW in all) is
+included in the totals. "other" holds the scan enable and reset trees and the
+top level's own cells.
+
+16.2 Power by class
+-------------------
+
+The switching power of a clock net is charged to its driver, so the clock
+network holds the clock pins' load as well as the wires. A register's power is
+split into its clock pin and its data part by a second power session with the
+same layout, parasitics and activity, in which the transition density of every
+register pin other than ``CLK`` is set to zero and its duty is kept
+(``scripts/power_split.tcl``). What remains is the internal power that the
+clock edges alone cost. The session reproduces the sign-off run's 64.155 mW
+before the change, and the table script refuses a session that differs by
+more than 0.1%. The power by class is as follows.
+
+====================================== ====== =====
+Class                                  mW     Share
+====================================== ====== =====
+clock network (buffers, gates, wires)  11.110 17.3%
+register clock pins                    18.641 29.1%
+register data                          3.904  6.1%
+``u_row_buffer`` bank 0 (512x64)       5.266  8.2%
+``u_row_buffer`` bank 1 (512x64)       5.267  8.2%
+``u_topdown`` bank 0 (512x32)          2.528  3.9%
+``u_topdown`` bank 1 (512x32)          2.528  3.9%
+``u_relabel[0]`` bank 0 (512x32)       2.561  4.0%
+``u_relabel[0]`` bank 1 (512x32)       0.580  0.9%
+``u_relabel[1]`` bank 0 (512x32)       2.559  4.0%
+``u_relabel[1]`` bank 1 (512x32)       0.578  0.9%
+``u_relabel[2]`` bank 0 (512x32)       1.727  2.7%
+``u_relabel[2]`` bank 1 (512x32)       1.726  2.7%
+combinational                          5.170  8.1%
+leakage                                0.010  0.0%
+====================================== ====== =====
+
+The 5,089 registers cost 3.66 uW each at their clock pin when clocked every
+cycle, whether or not their data changes, so clock edges and clock wires
+together make up 46% of the block's power. Of the combinational power,
+1.68 mW is in the timing repair buffers and 0.39 mW in the hold buffers.
+
+The clock network has 21 levels from the ports. The leaf levels 15 to 21 take
+8.6 mW, mostly ``sg13g2_inv_4`` and ``sg13g2_inv_8`` pairs, and the 947 leaf
+nets carry 5.4 loads on average of the 8 allowed. Levels 6 to 13 are chains of
+``sg13g2_buf_2`` that delay the spine's branches, 0.7 mW in all.
+
+16.3 Clock gates and ungated registers
+--------------------------------------
+
+The step gates are open in the following share of the workload's cycles, read
+from the activity of their ``GATE`` pins.
+
+=================================================== ===== =========
+Clock gate                                          Open  Registers
+=================================================== ===== =========
+``u_cost_unit.u_clock_gate``                        0.772 120
+``u_forward_pass.u_step_gate``                      0.772 49
+``u_forward_pass.u_advance_gate``                   0.647 67
+``u_row_buffer.u_step_gate``                        0.840 158
+``u_reverse_pass.u_step_gate``                      0.840 34
+``u_reverse_pass.u_advance_gate``                   0.647 28
+``u_topdown.u_step_gate``                           0.840 159
+``u_decision_unit.u_step_gate``                     0.840 249
+``u_relabel[s].u_stage.u_step_gate`` (s = 0, 1, 2)  0.840 748, 748, 882
+``u_egress.u_push_gate``                            0.647 37
+``u_egress.u_converted_gate``                       0.647 168
+=================================================== ===== =========
+
+The other 1,642 registers sit on no clock gate: 919 on ``core_clk`` and 723
+on ``readout_clk``. They are 743 in the ingress FIFO, 238 in step control, 173
+in the row buffer, 116 in the configuration registers, 63 in the top-down
+pass, 51 in egress, 45 in each relabel stage, 39 spare flops, 36 in the SRAM
+test unit and 189 elsewhere. Of these, 228 are the SRAM test command and
+compare registers at the macro pairs (52 at the row buffer, 44 at each other
+pair), which load the idle test inputs every cycle in mode ``func``.
+
+16.4 Registers with an enable
+-----------------------------
+
+A register holds through its data input when its own output reaches its D
+pin through at most three gates, which is how synthesis builds an enable
+without a clock gate. Such registers are grouped into banks by the net that
+selects the hold term, followed back through buffers and inverters. A bank's
+load duty is the share of all cycles in which the hold term is off. The
+registers found are as follows (clock pin and data power in mW, including the
+clock pins' share of their leaf drivers).
+
+=================== ===== ===== ===== ========= ===== ========= ===== ======
+Unit                Clock Banks Width Registers Load  Clock pin Data  Saving
+=================== ===== ===== ===== ========= ===== ========= ===== ======
+``u_ingress_fifo``  none  22    1-44  694       0.049 2.928     0.136 2.674
+``u_config_regs``   none  8     2-43  87        0.000 0.533     0.002 0.484
+``u_step_control``  none  58    1-47  224       0.433 1.200     0.271 0.459
+``u_row_buffer``    none  25    1-78  112       0.287 0.593     0.100 0.292
+``u_decision_unit`` none  1     15    15        0.000 0.092     0.000 0.087
+``u_topdown``       none  10    1     10        0.647 0.057     0.008 0.000
+``u_forward_pass``  none  1     5     5         0.000 0.031     0.000 0.026
+``u_reverse_pass``  none  1     5     5         0.000 0.033     0.001 0.027
+``u_relabel[0]``    step  59    1-64  528       0.206 2.273     0.274 1.498
+``u_relabel[1]``    step  55    1-58  521       0.196 2.243     0.265 1.490
+``u_relabel[2]``    step  70    1-119 657       0.163 2.808     0.258 1.980
+``u_egress``        step  9     7-21  168       0.125 0.583     0.040 0.422
+``u_egress``        none  7     1-35  42        0.980 0.253     0.038 0.000
+``u_mem_test``      none  14    1-10  26        0.000 0.172     0.006 0.000
+=================== ===== ===== ===== ========= ===== ========= ===== ======
+
+Five single registers behind the forward and reverse passes' step gates, and
+two in each relabel stage on no gate, hold through their data input too, with
+0.06 mW of clock pins and leaf share in all. Load is the load duty, and
+Clock is the clock gate that the bank sits on (none, or the unit's step gate).
+
+The saving assumes a ``clock_gate`` for every bank of four or more registers,
+opened in the cycles that load the bank, at the cost of one existing step
+gate (0.005 mW). It is the clock pin and leaf share of the cycles in which the
+present clock runs and the bank holds, 9.44 mW with 104 new gates over 2,804
+registers, or 8.85 mW with 76 gates for banks of eight or more. The widest
+banks are the 16 FIFO entries of 43 bits (load 0.049 each), the row buffer's
+write buffer of 78 bits (0.279), a step control bank of 47 bits (0.647) and
+the staged configuration set of 43 bits. The egress output register loads in
+almost every cycle, because ``m_axis_tready`` is high, and gains nothing.
+
+16.5 SRAM accesses
+------------------
+
+A read is used when the captured word is consumed by a step that acts on a
+valid pixel or record. In the row buffer this is the capture at the step after
+the read, which every read has. In the top-down pass it is the input stage's
+previous vector, which a frame's first row zeroes instead. In the relabel
+stages a record pair is used when a decision takes it from the pair queue, an
+upper-row label word unless the row opens its frame, and a lower-row label
+word unless the row ends it, because the vote masks those neighbours. The
+counts of the ``workload`` run on the RTL are as follows. An access is one
+cycle with ``A_MEN`` high, so the enabled cycles are the sum of reads and
+writes at every macro, and ``A_BIST_MEN`` stayed low throughout.
+
+================================ ======= ====== ====== ===== ========= =========
+Macro                            Enabled Writes Reads  Used  First row Last row
+================================ ======= ====== ====== ===== ========= =========
+``u_row_buffer.u_bank0``         15360   7680   7680   7680  0         0
+``u_row_buffer.u_bank1``         15360   7680   7680   7680  0         0
+``u_topdown.u_bank0``            15360   7680   7680   6720  960       0
+``u_topdown.u_bank1``            15360   7680   7680   6720  960       0
+``u_relabel[0].u_stage.u_bank0`` 15360   7680   7680   7680  0         0
+``u_relabel[0].u_stage.u_bank1`` 3074    1536   1538   1344  192       0
+``u_relabel[1].u_stage.u_bank0`` 15360   7680   7680   7680  0         0
+``u_relabel[1].u_stage.u_bank1`` 3074    1536   1538   1344  192       0
+``u_relabel[2].u_stage.u_bank0`` 9984    4608   5376   5184  96        96
+``u_relabel[2].u_stage.u_bank1`` 9984    4608   5376   5184  96        96
+================================ ======= ====== ====== ===== ========= =========
+
+The two unused reads of each ``u_relabel[0]`` and ``u_relabel[1]`` label bank
+are prefetched words that the run ends before any decision takes. The
+top-down pass also writes the 640 vectors of each frame's last row (960 per
+bank), which only the next frame's first row reads and zeroes, so these
+writes are not needed either. No macro is enabled in a cycle without an
+access, and no read is issued on a bubble step or in blanking.
+
+16.6 Plan of release 1.2
+------------------------
+
+The levers below are ranked by expected saving on the ``workload`` run. The
+goal needs 6.46 mW. The savings are estimates from the tables above and do
+not add exactly, because gated banks also take load off the clock tree.
+
+1. Register banks with a common enable are clocked through ``clock_gate``
+   wrappers (``sg13g2_slgcp_1``, test enable ``scan_en`` as at the step gates)
+   instead of holding through a multiplexer: the ingress FIFO entries (2.67
+   mW, on ``readout_clk``), the relabel stages' window, queue and label
+   registers (4.97 mW), the configuration copies (0.48 mW), step control's
+   counters and tags (0.46 mW), the egress conversion entries (0.42 mW), the
+   row buffer's write buffer and pointers (0.29 mW) and the decision unit's
+   frame set (0.09 mW). Expected saving 8.9 to 9.4 mW, worth it. Each gate's
+   enable must settle before the clock edge at the gate, which comes about
+   0.3 to 0.5 ns ahead of its leaf registers, so enables decoded late in a
+   cycle (the relabel decision terms) are taken from registered state or
+   from the step's early signal, one cycle ahead, as the step gates are. The
+   registers keep their scan chains, and in shift every gate is forced open.
+   The tree gains 76 to 104 gates, each a new leaf root of 8 to 119
+   registers, so a bank wider than eight loads gets its leaf buffers below
+   the gate. Banks of fewer than four registers keep their multiplexer.
+2. The SRAM test command and compare registers at each macro pair (228) and
+   the test unit's own registers (36) are clocked through a gate that opens
+   only while ``mem_test_en`` is set and for the cycles in which its last
+   command drains. In mode ``func`` these registers hold their reset value, so
+   the function is unchanged. Expected saving 1.5 mW (1.37 mW of clock pins
+   and 0.2 mW of leaf share), worth it. The memory test path is unchanged in
+   behaviour, and its timing gains one gate on the clock.
+3. The clock tree is rebuilt for power as well as skew after levers 1 and 2:
+   clock gates are placed among their sinks, leaf nets are filled toward 8
+   loads, the leaf inverter pairs are sized from the power by level, and the
+   ``sg13g2_buf_2`` delay chains are shortened where the register skew stays
+   at 200 ps or less. Expected saving 1.0 to 1.5 mW of the 8.6 mW in the leaf
+   levels and 0.7 mW in the delay chains, worth it once the gated tree is
+   known. The register skew (177 ps in run 10) and the SRAM clock lead must be
+   held, so each change is judged by the clock report before sign-off.
+4. The top-down banks are enabled only when the read data are used or the
+   write is needed: no read on a frame's first row and no write on its last
+   row. The relabel label banks skip the upper-row words of a frame's first
+   row and the lower-row words of its last row. The memory test path is
+   unchanged. Expected saving 0.63 mW in the top-down pass and 0.13 mW in the
+   relabel stages, 0.76 mW in all, worth it because it costs a few gates on
+   registered row tags. The macros' enable setup gains one term, and a
+   skipped access leaves a word that no step reads, so the function stays
+   the same.
+5. Cells with slack after routing are downsized, and the hold buffers are
+   reviewed. The repair buffers take 1.68 mW and the hold buffers 0.39 mW.
+   Expected saving 0.2 to 0.4 mW. It is worth it only as a last step, because
+   each change needs the routed timing at both corners again.
+6. Wide data paths are held still while their step gate is closed. The
+   registers behind a closed gate hold already, so only logic fed from
+   ungated sources toggles. Expected saving below 0.3 mW of the 5.17 mW of
+   combinational power, not worth it unless the other levers fall short.
+
+Levers 1 and 2 alone are expected to reach about 53 mW. Lever 4 and the
+tree's rebuild give margin to the goal. Each lever is reviewed before its RTL
+change, and the lockstep comparison against release 1.1 checks every output
+port in every cycle at every level.

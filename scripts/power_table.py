@@ -388,6 +388,8 @@ def main():
     emit(f"  unit, clock, banks, width range, registers, load duty, clock pin mW, data mW, leaf share mW, "
          f"saving mW of banks of {args.min_bank} or more")
     summary = collections.defaultdict(lambda: [0, 0, [], 0.0, 0.0, 0.0, [], 0.0])
+    new_gates = 0
+    new_gated = 0
     for (owner, hold_net), members in banks.items():
         any_register = members[0][0]
         gate = gate_of.get(any_register)
@@ -411,13 +413,16 @@ def main():
         if duties and len(members) >= args.min_bank:
             load = min(1.0, max(duties) / clock_duty)
             row[7] += max(0.0, bank_clock * (1.0 - load) - gate_power)
+            new_gates += 1
+            new_gated += len(members)
     saving_total = 0.0
     for (owner, state), row in sorted(summary.items(), key=lambda item: (unit_order.index(item[0][0]), item[0][1])):
         duty = f"{sum(row[6]) / len(row[6]):.3f}" if row[6] else "n/a"
         saving_total += row[7]
         emit(f"  {owner:16s} {state:8s} {row[0]:4d} {min(row[2]):3d}-{max(row[2]):<3d} {row[1]:5d} {duty:>6s} "
              f"{mw(row[3]):>7s} {mw(row[4]):>7s} {mw(row[5]):>7s} {mw(row[7]):>7s}")
-    emit(f"  gating saving in total {mw(saving_total)} mW, new gate {mw(gate_power)} mW each")
+    emit(f"  gating saving in total {mw(saving_total)} mW with {new_gates} new gates over {new_gated} registers, "
+         f"new gate {mw(gate_power)} mW each")
     emit()
     emit("Banks of 8 or more ungated registers: unit, hold net, width, load duty")
     for (owner, hold_net), members in sorted(banks.items(), key=lambda item: -len(item[1])):
