@@ -275,7 +275,8 @@ HANDOFF_VIEWS    = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) \
                    $(HANDOFF_BASE).pins.csv
 HANDOFF_SOURCES  = $(PNR_BASE).final.odb $(PNR_BASE).final.def $(PNR_BASE).gds
-HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) flow/flow.mk flow/handoff.tcl tools/pnr.mk
+HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) flow/flow.mk flow/handoff.tcl tools/pnr.mk \
+                   tools/handoff_timer.tcl
 VIEW_SDC_FILES   = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
 VIEW_SDC         = $(HANDOFF_DIR)/constraints/$(notdir $(SDC_FILE))
 
@@ -305,12 +306,13 @@ $(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(RESULTS_DIR)/reports/rout
 # One session a corner, with that corner's Liberty alone. laypnr writes the
 # timing model on that SPEF, with tables by slew and load and early tables
 # of their own, where OpenROAD's model holds scalar checks and late delays
-# alone.
+# alone. Its timer is first set to read gates as the sign-off timer does
+# (handoff_timer.tcl).
 $(HANDOFF_BASE)_%.lib: $(HANDOFF_DIR)/handoff.stamp $(VIEW_SDC_FILES) $(HANDOFF_BASE)_%.spef
 	HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
-	HANDOFF_SDC=$(VIEW_SDC) \
+	HANDOFF_SDC=$(VIEW_SDC) HANDOFF_TIMER_TCL=tools/handoff_timer.tcl HANDOFF_RESETS="$(HANDOFF_RESETS)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl > /dev/null \
-	  || { tail -n 20 $(HANDOFF_DIR)/corner_$*.log; exit 1; }
+	  || { tail -n 20 $(HANDOFF_DIR)/corner_$*.log; rm -f $@; exit 1; }
 
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DIR)/handoff.stamp
 	HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) \
