@@ -39,6 +39,9 @@ if {$step eq "corner"} {
   }
   read_db $result.final.odb
 
+  # Gates timed as at sign-off
+  source $::env(HANDOFF_TIMER_TCL)
+
   # The view's constraints have no driving cell. A driver on the clock port
   # would be counted into every arc of the model. The SPEF is read before
   # the constraints for the port budgets, and again after them for the
