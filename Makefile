@@ -119,10 +119,19 @@ VIEWS_HANDOFF        = $(VIEWS_HANDOFF_$(VIEWS_LEVEL))
 VIEWS_SIGNOFF        = $(VIEWS_SIGNOFF_$(VIEWS_LEVEL))
 VIEWS_OUT            = $(VIEWS_HANDOFF)/compare
 VIEWS_KEY            = handoff_views_$(VIEWS_LEVEL)
+VIEWS_RESET_ARGS     = --top $(DESIGN_NAME) --resets $(HANDOFF_RESETS) --reset-clocks $(HANDOFF_RESET_CLOCKS) \
+                       --min-pulse-ns $(HANDOFF_RESET_PULSE_NS)
 VIEWS_LIMIT_PS       = 10
 VIEWS_THREADS        = 4
 VIEWS_CORNERS        = slow typ fast
 VIEWS_MODES          = func shift
+
+# Each reset is synchronized in both clock domains. Its views carry recovery
+# and removal to both clocks and the minimum pulse width of Samphire-PUE
+# Interface, section 7, and the comparison checks all three.
+HANDOFF_RESETS         = core_rst_n readout_rst_n
+HANDOFF_RESET_CLOCKS   = core_clk readout_clk
+HANDOFF_RESET_PULSE_NS = 40.0
 
 VIEWS_NAME_slow      = slow_1p08V_125C
 VIEWS_NAME_typ       = typ_1p20V_25C
@@ -146,6 +155,7 @@ case $$corner in \
   *) echo "views-compare: no corner $$corner"; exit 1;; \
 esac; \
 echo "views-compare: $$mode $$corner"; \
+export COMPARE_RESETS="$(HANDOFF_RESETS)" COMPARE_RESET_CLOCKS="$(HANDOFF_RESET_CLOCKS)"; \
 COMPARE_STEP=layout COMPARE_CORNER=$$corner COMPARE_MODE=$$mode COMPARE_LIBS="$$libs" \
 COMPARE_INPUTS="$(VIEWS_DEF) $$spef" COMPARE_DEF=$(VIEWS_DEF) COMPARE_SPEF=$$spef \
 COMPARE_SDC=$(dir $(SDC_FILE))$(DESIGN_NAME).$$mode.sdc COMPARE_OUT=$$folder/layout.$$mode.$$corner.rpt \
@@ -181,26 +191,33 @@ views-compare: scripts/compare_views.tcl scripts/compare_views.py
 	python3 scripts/compare_views.py compare --sessions $(VIEWS_OUT)/sessions \
 	  --corners $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_NAME_$(corner))) --modes $(VIEWS_MODES) \
 	  --signoff $(VIEWS_SIGNOFF) --spef $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$(corner).spef) \
+	  --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$(corner).lib) $(VIEWS_RESET_ARGS) \
 	  --limit-ps $(VIEWS_LIMIT_PS) --pending signoff/pending --key $(VIEWS_KEY) \
 	  --out $(VIEWS_OUT)/compare.tsv --rst $(VIEWS_OUT)/compare.rst
 
-# The bad fast model carries the slow corner's clock-to-output and no arcs
-# on most ports, so the comparison must fail on it at the fast corner.
+# The bad fast model carries the slow corner's clock-to-output, no arcs on
+# most ports, and neither reset checks nor a pulse width on the resets, so
+# the comparison must fail on it at the fast corner for each of these.
+VIEWS_BAD_FAULTS = 'differ by more than' 'MISS func fast core_rst_n recovery/core_clk' \
+                   'MISS func fast readout_rst_n removal/readout_clk' 'core_rst_n in .* has no minimum pulse width'
+
 views-compare-bad: scripts/compare_views.tcl scripts/compare_views.py
 	@test -s $(VIEWS_OUT)/wrapper.v || { echo "views-compare-bad: run views-compare first"; exit 1; }
 	@rm -rf $(VIEWS_OUT)/bad && mkdir -p $(VIEWS_OUT)/bad
 	@folder=$(VIEWS_OUT)/bad; corner=fast; mode=func; view=tests/cases/handoff_fast_bad.lib; \
 	$(views_sessions)
 	@if python3 scripts/compare_views.py compare --sessions $(VIEWS_OUT)/bad --corners fast=$(VIEWS_NAME_fast) --modes func \
+	     --liberty fast=tests/cases/handoff_fast_bad.lib $(VIEWS_RESET_ARGS) \
 	     --limit-ps $(VIEWS_LIMIT_PS) --pending signoff/pending --key $(VIEWS_KEY) \
 	     --out $(VIEWS_OUT)/bad/compare.tsv --rst $(VIEWS_OUT)/bad/compare.rst > $(VIEWS_OUT)/bad/compare.log 2>&1; then \
 	  cat $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: the bad fast model passed"; exit 1; \
-	elif grep -q 'differ by more than' $(VIEWS_OUT)/bad/compare.log; then \
-	  grep -E '^(largest|compare_views)' $(VIEWS_OUT)/bad/compare.log; \
-	  echo "views-compare-bad: the bad fast model failed, as it must"; \
-	else \
-	  tail -n 5 $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: the bad fast model failed for another reason"; exit 1; \
 	fi
+	@for fault in $(VIEWS_BAD_FAULTS); do \
+	  grep -q -- "$$fault" $(VIEWS_OUT)/bad/compare.log \
+	    || { tail -n 5 $(VIEWS_OUT)/bad/compare.log; echo "views-compare-bad: no fault matches $$fault"; exit 1; }; \
+	done
+	@grep -E '^(largest|compare_views|MISS .*_rst_n|FAULT .*_rst_n)' $(VIEWS_OUT)/bad/compare.log
+	@echo "views-compare-bad: the bad fast model failed on each of its faults, as it must"
 
 # ----------------------------------------------------------------------------
 # Release

@@ -51,6 +51,20 @@ if {$step eq "corner"} {
   read_sdc $::env(HANDOFF_SDC)
   read_spef ${handoff}_$corner.spef
 
+  # Reset recovery and removal
+  # The block's constraints bound each reset by a max delay, which a timing
+  # model cannot carry. The bound is lifted here, and an input delay on
+  # every clock has the writer model the recovery and removal checks at the
+  # reset synchronizers of both domains instead.
+  foreach reset $::env(HANDOFF_RESETS) {
+    set port [get_ports $reset]
+    unset_path_exceptions -setup -from $port
+    unset_path_exceptions -hold -from $port
+    foreach clock [all_clocks] {
+      set_input_delay 0.0 -clock $clock -add_delay $port
+    }
+  }
+
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${handoff}_$corner.lib
 }
 

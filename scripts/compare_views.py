@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+from check_views import read_liberty
+
 # Port classes, in the order of the table; every port that is not a clock
 # falls in exactly one
 CLASSES = (
@@ -29,10 +31,13 @@ FIGURES = {
     ("input", "hold"): ("earliest arrival allowed", -1),
     ("output", "setup"): ("latest arrival", -1),
     ("output", "hold"): ("earliest arrival", +1),
+    ("input", "recovery"): ("latest release allowed", +1),
+    ("input", "removal"): ("earliest release allowed", -1),
 }
 
 HEADER = re.compile(r"^step (layout|view) mode (\w+) corner (\w+)$")
-PORT = re.compile(r"^port (\S+) (input|output) (setup|hold) (?:(-?\d+\.\d+) slack (-?\d+\.\d+)|(untimed))$")
+PORT = re.compile(r"^port (\S+) (input|output) ((?:setup|hold|recovery|removal)(?:/\w+)?) "
+                  r"(?:(-?\d+\.\d+) slack (-?\d+\.\d+)|(untimed))$")
 
 
 def fail(message):
@@ -143,6 +148,32 @@ def same_spef(first, second):
 
 
 # ----------------------------------------------------------------------------
+# Reset pulse width in the view
+# ----------------------------------------------------------------------------
+def reset_pulses(path, corner, args, faults):
+    if not args.resets:
+        return
+    if path is None:
+        faults.append(f"{corner}: no view Liberty given for the resets' pulse width")
+        return
+    try:
+        pins = read_liberty(path, args.top)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        faults.append(f"{corner}: {path} unreadable, {error}")
+        return
+    for name in args.resets:
+        value = pins.get(name, {"attributes": {}})["attributes"].get("min_pulse_width_low")
+        try:
+            value = float(value)
+        except (TypeError, ValueError):
+            faults.append(f"{corner}: {name} in {path} has no minimum pulse width")
+            continue
+        if abs(value - args.min_pulse_ns) > 1e-6:
+            faults.append(f"{corner}: {name} in {path} has a minimum pulse width of {value:g} ns, "
+                          f"not {args.min_pulse_ns:g} ns")
+
+
+# ----------------------------------------------------------------------------
 # Listed miss
 # ----------------------------------------------------------------------------
 def listed_row(pending, key):
@@ -165,12 +196,17 @@ def listed_row(pending, key):
 def compare(args):
     corners = pairs(args.corners, "--corners")
     spefs = pairs(args.spef, "--spef") if args.spef else {}
+    libraries = pairs(args.liberty, "--liberty")
     faults = []
     untimed = []
     rows = []
     worst = {}
+    reset_checks = {(reset, f"{check}/{clock}") for reset in args.resets
+                    for check in ("recovery", "removal") for clock in args.reset_clocks}
 
     for corner, signoff_corner in corners.items():
+        reset_pulses(libraries.get(corner), corner, args, faults)
+        reset_timed = set()
         if args.signoff:
             spef = spefs.get(corner)
             if spef is None:
@@ -200,6 +236,7 @@ def compare(args):
                     elif direction == "output":
                         faults.append(f"{mode} {corner} {name} {check}: not among the sign-off command's port items")
 
+            reset_timed |= {key for key in reset_checks if key in layout and layout[key][1] is not None}
             if set(layout) != set(view):
                 faults.append(f"{mode} {corner}: the sessions time different ports, "
                               f"{sorted(set(layout) ^ set(view))[:6]}")
@@ -217,11 +254,15 @@ def compare(args):
                     untimed.append((mode, corner, name, check))
                     continue
                 difference = (view_figure - figure) * 1000.0
-                meaning, optimistic = FIGURES[(direction, check)]
+                meaning, optimistic = FIGURES[(direction, check.split("/")[0])]
                 rows.append((label, mode, corner, check, name, figure, view_figure, difference))
                 group = (label, mode, corner, check)
                 if group not in worst or abs(difference) > abs(worst[group][1]):
                     worst[group] = (name, difference, difference * optimistic > 0)
+
+        # Each reset's checks at both synchronizers must be timed in some mode
+        for name, check in sorted(reset_checks - reset_timed):
+            faults.append(f"{corner}: the layout times no {check} of {name} in any mode")
 
     # ------------------------------------------------------------------------
     # Report and table
@@ -236,12 +277,12 @@ def compare(args):
              "   :header-rows: 1", "",
              "   * - Class", "     - Mode", "     - Corner", "     - Check", "     - Port",
              "     - Difference (ps)", "     - Side"]
-    print(f"{'class':22s} {'mode':5s} {'corner':6s} {'check':5s} {'difference':>10s}  port")
+    print(f"{'class':22s} {'mode':5s} {'corner':6s} {'check':20s} {'difference':>10s}  port")
     for group in sorted(worst, key=lambda group: (order[group[0]], group[1], list(corners).index(group[2]), group[3])):
         name, difference, optimistic = worst[group]
         side = "optimistic" if optimistic else "pessimistic"
         mark = "  miss" if abs(difference) > args.limit_ps else ""
-        print(f"{group[0]:22s} {group[1]:5s} {group[2]:6s} {group[3]:5s} {difference:+8.1f} ps  {name} ({side}){mark}")
+        print(f"{group[0]:22s} {group[1]:5s} {group[2]:6s} {group[3]:20s} {difference:+8.1f} ps  {name} ({side}){mark}")
         table.extend([f"   * - {group[0]}", f"     - {group[1]}", f"     - {group[2]}", f"     - {group[3]}",
                       f"     - ``{name}``", f"     - {difference:+.1f}", f"     - {side}"])
     with open(args.rst, "w") as handle:
@@ -298,6 +339,11 @@ def main():
     check.add_argument("--modes", nargs="+", required=True)
     check.add_argument("--signoff", help="the sign-off command's output folder")
     check.add_argument("--spef", nargs="*", help="CORNER=PATH of the hand-off SPEF")
+    check.add_argument("--liberty", nargs="*", default=[], help="CORNER=PATH of the view's Liberty")
+    check.add_argument("--top", help="the view's cell")
+    check.add_argument("--resets", nargs="*", default=[], help="reset ports, timed by recovery and removal")
+    check.add_argument("--reset-clocks", nargs="*", default=[], help="clocks of the reset synchronizers")
+    check.add_argument("--min-pulse-ns", type=float, help="low pulse that each reset's view must carry")
     check.add_argument("--limit-ps", type=float, default=10.0)
     check.add_argument("--pending", help="list of open items")
     check.add_argument("--key", default="handoff_views")
@@ -308,6 +354,8 @@ def main():
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.top, args.out)
     else:
+        if args.resets and (not args.reset_clocks or args.min_pulse_ns is None or not args.top):
+            parser.error("--resets needs --reset-clocks, --min-pulse-ns and --top")
         compare(args)
 
 

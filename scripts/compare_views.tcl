@@ -84,7 +84,7 @@ foreach clock [all_clocks] {
 foreach port [lsort -dictionary [get_ports *]] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
-  if {$name in $clock_ports || $direction ni {input output}} {
+  if {$name in $clock_ports || $name in $::env(COMPARE_RESETS) || $direction ni {input output}} {
     continue
   }
   foreach {delay check} {max setup min hold} {
@@ -106,6 +106,42 @@ foreach port [lsort -dictionary [get_ports *]] {
       set figure [expr {[$end data_arrival_time] * 1e9}]
     }
     puts $report [format "port %s %s %s %.4f slack %.4f" $name $direction $check $figure $slack]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reset figures
+# ----------------------------------------------------------------------------
+
+# A reset gives, for each clock, the latest and earliest release at its pin
+# that the recovery and removal checks at that clock's synchronizer allow.
+# The layout's constraints bound the reset by a max delay, which a view
+# cannot carry, so that bound is lifted here. Each clock is timed alone, from
+# an input delay of 0, so that no path crosses between the clocks.
+foreach reset $::env(COMPARE_RESETS) {
+  set port [get_ports $reset]
+  if {$step eq "layout"} {
+    unset_path_exceptions -setup -from $port
+    unset_path_exceptions -hold -from $port
+  }
+  foreach clock $::env(COMPARE_RESET_CLOCKS) {
+    set_input_delay 0.0 -clock [get_clocks $clock] $port
+    foreach {delay check} {max recovery min removal} {
+      set end [lindex [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay \
+                         -group_path_count 1 -sort_by_slack] 0]
+      if {$end eq ""} {
+        puts $report "port $reset input $check/$clock untimed"
+        continue
+      }
+
+      # A check of another kind is reported as such, so that a view whose
+      # arcs are typed as setup and hold differs from the layout.
+      set slack [expr {[$end slack] * 1e9}]
+      set at [get_property [lindex [get_property $end points] 0] arrival]
+      set figure [expr {$delay eq "max" ? $slack + $at : $at - $slack}]
+      puts $report [format "port %s input %s/%s %.4f slack %.4f" $reset [$end check_role] $clock $figure $slack]
+    }
+    unset_input_delay -clock [get_clocks $clock] $port
   }
 }
 close $report
