@@ -276,7 +276,7 @@ HANDOFF_VIEWS    = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
                    $(HANDOFF_BASE).pins.csv
 HANDOFF_SOURCES  = $(PNR_BASE).final.odb $(PNR_BASE).final.def $(PNR_BASE).gds
 HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) flow/flow.mk flow/handoff.tcl tools/pnr.mk \
-                   tools/handoff_timer.tcl
+                   tools/handoff_timer.tcl scripts/view_resets.py
 VIEW_SDC_FILES   = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
 VIEW_SDC         = $(HANDOFF_DIR)/constraints/$(notdir $(SDC_FILE))
 
@@ -307,12 +307,16 @@ $(HANDOFF_BASE)_%.spef: $(HANDOFF_DIR)/handoff.stamp $(RESULTS_DIR)/reports/rout
 # timing model on that SPEF, with tables by slew and load and early tables
 # of their own, where OpenROAD's model holds scalar checks and late delays
 # alone. Its timer is first set to read gates as the sign-off timer does
-# (handoff_timer.tcl).
+# (handoff_timer.tcl). The model writer types the checks at the reset
+# synchronizers as setup and hold, so view_resets.py types them as recovery
+# and removal and adds the resets' minimum pulse width.
 $(HANDOFF_BASE)_%.lib: $(HANDOFF_DIR)/handoff.stamp $(VIEW_SDC_FILES) $(HANDOFF_BASE)_%.spef
 	HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
 	HANDOFF_SDC=$(VIEW_SDC) HANDOFF_TIMER_TCL=tools/handoff_timer.tcl HANDOFF_RESETS="$(HANDOFF_RESETS)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -log $(HANDOFF_DIR)/corner_$*.log flow/handoff.tcl > /dev/null \
 	  || { tail -n 20 $(HANDOFF_DIR)/corner_$*.log; rm -f $@; exit 1; }
+	python3 scripts/view_resets.py --liberty $@ --top $(DESIGN_NAME) --resets $(HANDOFF_RESETS) \
+	  --clocks $(HANDOFF_RESET_CLOCKS) --min-pulse-ns $(HANDOFF_RESET_PULSE_NS) || { rm -f $@; exit 1; }
 
 $(HANDOFF_BASE).lef $(HANDOFF_BASE).v &: $(HANDOFF_DIR)/handoff.stamp
 	HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) \
