@@ -11,7 +11,8 @@ error cases and mode changes, and across its budgets. A second review covered
 the changes made for the first findings (S1 to S4). Rows I1 to I3 come from
 implementation: two faults that the testbench showed, and one case that it was
 extended to cover. Rows V1 to V6 come from the review of runs 07 and 08,
-ahead of release 1.0, and rows W1 to W5 from the review of release 1.0.
+ahead of release 1.0, rows W1 to W5 from the review of release 1.0, and row
+X3 from the review of release 1.1.
 Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
@@ -309,6 +310,19 @@ Specification unless another document is named.
        falls below the limit at every level (177, 179 and 177 ps for the
        base, ECO and A1 in run 10).
      - Run 10, clock reports of all three levels.
+   * - X3
+     - The hand-off Liberty models asked up to 37.2 ps more hold margin of
+       ``s_axis_tvalid`` than the layout needs (slow corner, both modes), for
+       no traced cause, and gave the chip no checks of ``core_rst_n`` and
+       ``readout_rst_n`` that the comparison could time.
+     - Minor
+     - The models are written with the timer taking the inputs of a gate one
+       at a time, as the sign-off timer does. Each reset's view carries
+       recovery and removal to both synchronizer clocks and the minimum pulse
+       width, which the comparison checks (Samphire-PUE Integration Notes,
+       sections 4 and 8).
+     - Run 11, ``make views-compare`` and ``views-compare-bad`` of all three
+       levels.
 
 2 Found sound
 =============

@@ -78,15 +78,52 @@ by its Liberty views (section 8).
 4 Resets
 ========
 
-``core_rst_n`` and ``readout_rst_n`` are active low. Each may be asserted and
-released at any time without regard to either clock, because assertion is
-asynchronous and release is synchronized inside. A reset of one domain alone is
-allowed in mid-traffic, and its effect at the ports is given in Samphire-PUE
-Interface, section 7, with the minimum pulse width that each reset must meet.
-Both clocks must run while a reset is released, since each release is also
-synchronized into the other domain before ``s_axis_tready`` rises.
-``test_mode`` is tied to 0 in operation. In scan shift it is 1 and both resets
-are held high.
+``core_rst_n`` and ``readout_rst_n`` are active low. Each reset clears a
+``reset_sync`` in each clock domain. The one in its own domain resets that
+domain's logic, and the one in the other domain tells that domain of the
+reset, which then clears its side of the ingress FIFO (Samphire-PUE
+Interface, section 7). A ``reset_sync`` is two flops whose asynchronous clear
+is the reset pin. It is cleared as soon as the pin falls, and its output
+rises on the second edge of its clock after the pin rises. The synchronizers
+of each reset are listed below.
+
+================== ================================ ================================
+Reset              ``core_clk`` synchronizer        ``readout_clk`` synchronizer
+================== ================================ ================================
+``core_rst_n``     ``u_core_reset_sync``            ``u_core_reset_readout_sync``
+``readout_rst_n``  ``u_readout_reset_core_sync``    ``u_readout_reset_sync``
+================== ================================ ================================
+
+The chip must meet the following at each reset pin.
+
+=================== =========================================================
+Event               Requirement
+=================== =========================================================
+assertion           None towards either clock. The clear acts at once, and a
+                    reset of one domain alone is allowed in mid-traffic.
+release             None towards either clock, because each synchronizer takes
+                    the rising pin on an edge of its own clock. A release close
+                    to an edge moves the first cycle out of reset by one
+                    cycle, which the interface allows. Both clocks must run
+                    until ``s_axis_tready`` has risen, since each release also
+                    passes through the other domain's synchronizer.
+pulse               Low for at least the minimum pulse width of Samphire-PUE
+                    Interface, section 7, at the block's pin. A shorter pulse,
+                    a glitch included, can corrupt the FIFO pointers.
+operation           ``test_mode`` tied to 0, so that the synchronizers drive
+                    the block's resets.
+scan shift          Both resets held high, with ``test_mode`` at 1.
+=================== =========================================================
+
+The Liberty views (section 8) carry these requirements. Each reset pin has a
+``min_pulse_width_low`` of the interface's minimum pulse width, and recovery
+and removal arcs (``recovery_rising`` and ``removal_rising``) to ``core_clk``
+and ``readout_clk``. The arcs are the checks of the two synchronizers' flops,
+seen at the block's pin. A chip that releases a reset from a register on one
+of these clocks may time them, and then knows the cycle in which that domain
+leaves reset. A chip whose reset source is asynchronous to a clock declares
+the reset pin's paths to that clock asynchronous in its own constraints, for
+example by a false path, since the synchronizer takes a release at any time.
 
 5 I/O budgets
 =============
@@ -171,7 +208,8 @@ GDS         full layout with the SRAM macros merged
 LEF         abstract with outline, pins, TopMetal1 supply pins and
             obstructions on every layer that the block uses
 Liberty     timing model of the ``func`` mode at the slow, typical and fast
-            corners, with the clock insertion delay
+            corners, with the clock insertion delay and the resets'
+            recovery, removal and pulse width (section 4)
 netlist     routed Verilog netlist without fill cells, with scan chains
             stitched
 SPEF        extracted parasitics at the slow, typical and fast corners
@@ -182,45 +220,56 @@ The kit's extraction rules hold one nominal model. Each SPEF view is that
 extraction with its capacitance scaled by 1.12 at the slow corner, 1 at the
 typical and 0.88 at the fast corner, which makes it equal to the sign-off
 command's parasitics of that corner, and each Liberty model is timed on its
-corner's SPEF. The Liberty models leave out the crossing constraints of the
-FIFO pointers, which the timing model writer does not carry, and carry no
-arc for ``core_rst_n`` and ``readout_rst_n``, whose bound is a max delay in
-the constraints. The chip's own constraints must bound those two inputs.
+corner's SPEF. The models are written with the timer set to time the inputs
+of a gate one at a time, as the sign-off timer does. The Liberty models leave
+out the crossing constraints of the FIFO pointers, which the timing model
+writer does not carry. The block's constraints bound each reset by a max
+delay from its pin, which a model cannot carry either, so the models give the
+resets the recovery and removal arcs and the pulse width of section 4 instead.
 
 ``make views-compare`` (``VIEWS_LEVEL=eco`` or ``a1`` for the revisions)
 times every port twice at each corner and mode with the same constraints,
 on the routed layout as the sign-off command times it and on the Liberty
 model in a wrapper of the same ports, and gives the largest difference of
-each port class. It runs after each level's sign-off, since it reads that
-output. Run 10's layout of the base revision gave the differences below, in
-ps, view minus layout, in the ``func`` mode. The ``shift`` mode's are within
-0.3 ps of them, those of A1 within 0.1 ps and those of the ECO revision
-within 1.1 ps. A
-positive difference is a later arrival allowed (inputs, setup and hold) or
-a later arrival (outputs).
+each port class. Each reset is timed once for each clock, from an input
+delay of 0 on that clock alone, by the recovery and removal checks of that
+clock's synchronizer. The layout's max delay on the resets is lifted for
+these figures, and both sessions must report the same kind of check. The
+comparison also checks that each view carries the resets' pulse width. It
+runs after each level's sign-off, since it reads that output. Run 11, on
+run 10's layouts, gave the differences below, in ps, view minus layout, in
+the ``func`` mode. The ``shift`` mode's are within 0.1 ps of them, and it
+times no reset, since both are held high there. Those of the ECO revision
+and of A1 are within 0.1 ps of the base revision's. A positive difference is
+a later arrival allowed (inputs, setup and hold), a later release allowed
+(resets) or a later arrival (outputs).
 
-================================ ========= ========= ========= ========= ===========
-Port class                       Check     Slow      Typical   Fast      Side
-================================ ========= ========= ========= ========= ===========
-ingress inputs                   setup     +3.0      +3.0      +2.6      optimistic
-ingress inputs                   hold      +37.2     +23.4     +17.4     pessimistic
-``s_axis_tready``                setup     +4.2      +4.1      +3.2      pessimistic
-``s_axis_tready``                hold      +3.3      +2.7      +2.6      optimistic
-egress outputs                   setup     +7.1      +6.2      +5.3      pessimistic
-egress outputs                   hold      +3.8      +3.4      +3.2      optimistic
-``m_axis_tready``                setup     +2.8      +2.9      +3.1      optimistic
-``m_axis_tready``                hold      +3.5      +3.3      +3.4      pessimistic
-scan and test inputs             setup     +4.1      +3.8      +3.6      optimistic
-scan and test inputs             hold      +4.6      +4.3      +4.0      pessimistic
-scan and test outputs            setup     +7.2      +6.3      +5.2      pessimistic
-scan and test outputs            hold      +5.9      +4.7      +3.5      optimistic
-================================ ========= ========= ========= ========= ===========
+================================ ======================= ========= ========= ========= ===========
+Port class                       Check                   Slow      Typical   Fast      Side
+================================ ======================= ========= ========= ========= ===========
+ingress inputs                   setup                   +3.0      +3.0      +2.6      optimistic
+ingress inputs                   hold                    +3.4      +3.3      +2.9      pessimistic
+``s_axis_tready``                setup                   +4.2      +4.1      +3.2      pessimistic
+``s_axis_tready``                hold                    +3.3      +2.7      +2.6      optimistic
+egress outputs                   setup                   +7.1      +6.2      +5.3      pessimistic
+egress outputs                   hold                    +3.8      +3.4      +3.2      optimistic
+``m_axis_tready``                setup                   +2.8      +2.9      +3.1      optimistic
+``m_axis_tready``                hold                    +3.5      +3.3      +3.4      pessimistic
+scan and test inputs             setup                   +4.1      +3.8      +3.6      optimistic
+scan and test inputs             hold                    +4.6      +4.3      +4.0      pessimistic
+scan and test outputs            setup                   +7.2      +6.3      +5.2      pessimistic
+scan and test outputs            hold                    +5.9      +4.7      +3.5      optimistic
+resets                           recovery to core_clk    +3.6      +3.6      +3.5      optimistic
+resets                           recovery to readout_clk +2.7      +2.7      +2.5      optimistic
+resets                           removal to core_clk     +4.1      +4.1      +3.9      pessimistic
+resets                           removal to readout_clk  +3.1      +3.1      +2.8      pessimistic
+================================ ======================= ========= ========= ========= ===========
 
-Hold of the ingress inputs differs by more than 10 ps at every corner, up to
-37.2 ps at ``s_axis_tvalid`` at the slow corner. The models ask for a later
-earliest arrival than the layout needs, so a chip timed by them is safe on
-these inputs. The cause of the difference was not traced. It is listed as a
-miss in signoff/pending for each level, with the two reset inputs.
+Every figure is within 7.2 ps of the layout's, so signoff/pending lists no
+miss of the views. Until run 11 the models asked up to 37.2 ps more hold
+margin of ``s_axis_tvalid`` than the layout needs, because their timer took
+the inputs of a gate that carry one signal as switching together, which
+shortens early paths and which the sign-off timer does not do.
 
 9 Pin order
 ===========

@@ -127,6 +127,16 @@ timer unless the stage is sign-off.
      - 0
      - 52.36%, 52.46% and 52.36% utilization, 254 ECO cells added or moved,
        A1 none
+   * - 11 hand-off views
+     - f99dde4 (layouts of e77c52d)
+     - hand-off views of all three levels against sign-off, ``views-compare``
+       PASS at every level
+     - +0.387 base, +0.384 ECO, +0.387 A1 (sign-off slack)
+     - 0
+     - +0.065 base, +0.104 ECO, +0.065 A1 (sign-off slack)
+     - not recorded
+     - not run
+     - as run 10
 
 runs/signoff.csv holds the figures of all three levels as the sign-off
 command wrote them with ``--record`` for run 10. It is generated and is not edited by

@@ -146,8 +146,7 @@ Release 1.1 is signed off: SIGNOFF PASS for all three levels in run 10 with
 `--release`, both modes at the slow, typical and fast corners. The sign-off
 command (`signoff`, version 1.6d) is the project's sign-off and must be
 installed; only SIGNOFF PASS counts. signoff/pending holds no row of the
-sign-off command's checks. Under keys of the project's own it lists the
-hand-off views' comparison of each level.
+sign-off command's checks.
 
 RTL freeze is declared at commit 3e4b229, and the base RTL has not changed
 since. The outline is fixed since commit 990ae62 (Samphire-PUE
@@ -177,12 +176,6 @@ Open and listed:
   them (run 06 gives each reason);
 - a row flagged in error during an SRAM test would not be caught, since the
   pixel fields of rows flagged by a test are undefined;
-- the hand-off Liberty models ask up to 37.2 ps more hold margin of the
-  ingress inputs than the layout needs (slow corner, pessimistic), and
-  carry no arc for `core_rst_n` and `readout_rst_n`. The cause of the
-  37.2 ps was not traced. Every other port figure is within 10 ps of the
-  sign-off timing (`make views-compare`, Samphire-PUE Integration Notes,
-  section 8). The three levels' rows stand in signoff/pending;
 - the reset values of A1 are seen at the ports only through the staging
   registers. The frame set and each relabel stage's copy of `VOTE_MIN` are
   reloaded at every frame start before they are used, so a netlist that
