@@ -39,6 +39,9 @@ if {$step eq "corner"} {
   }
   read_db $result.final.odb
 
+  # Gates timed as at sign-off
+  source $::env(HANDOFF_TIMER_TCL)
+
   # The view's constraints have no driving cell. A driver on the clock port
   # would be counted into every arc of the model. The SPEF is read before
   # the constraints for the port budgets, and again after them for the
@@ -47,6 +50,20 @@ if {$step eq "corner"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   read_spef ${handoff}_$corner.spef
+
+  # Reset recovery and removal
+  # The block's constraints bound each reset by a max delay, which a timing
+  # model cannot carry. The bound is lifted here, and an input delay on
+  # every clock has the writer model the recovery and removal checks at the
+  # reset synchronizers of both domains instead.
+  foreach reset $::env(HANDOFF_RESETS) {
+    set port [get_ports $reset]
+    unset_path_exceptions -setup -from $port
+    unset_path_exceptions -hold -from $port
+    foreach clock [all_clocks] {
+      set_input_delay 0.0 -clock $clock -add_delay $port
+    }
+  }
 
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${handoff}_$corner.lib
 }
