@@ -11,9 +11,10 @@ error cases and mode changes, and across its budgets. A second review covered
 the changes made for the first findings (S1 to S4). Rows I1 to I3 come from
 implementation: two faults that the testbench showed, and one case that it was
 extended to cover. Rows V1 to V6 come from the review of runs 07 and 08,
-ahead of release 1.0, rows W1 to W5 from the review of release 1.0, and row
-X3 from the review of release 1.1.
-Each finding is listed below with its failing case,
+ahead of release 1.0, and rows W1 to W5 from the review of release 1.0.
+Rows P1 to P13 come from the review of the power plan of release 1.2
+(section 16.6), made before its RTL changes, and rows X1 to X5 from the
+review of release 1.1. Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
 
@@ -311,6 +312,150 @@ Specification unless another document is named.
        falls below the limit at every level (177, 179 and 177 ps for the
        base, ECO and A1 in run 10).
      - Run 10, clock reports of all three levels.
+   * - P1
+     - The plan put every register of the SRAM test unit behind one gate that
+       opens while ``mem_test_en`` is set and while the last command drains.
+       The register that samples ``mem_test_en`` would then never see its
+       rise, and at the end of a test the done and step-hold registers would
+       miss the edge at which they return to 0, so ``mem_test_done`` stays
+       high, both steps stay held and ``s_axis_tready`` stays low until a
+       core reset.
+     - Serious
+     - The register that samples ``mem_test_en`` and the fail flags stay on
+       the ungated clock. The gate of the sequence registers is open while
+       the sampled enable is set or the sequencer is not idle, so every
+       register that returns to its idle value does so with the clock
+       running (section 13).
+     - Run ``memtest`` in the lockstep against release 1.1 at all three
+       levels. Random lockstep with ``mem_test_en`` pulses of random length.
+   * - P2
+     - A read issued just before an early fall of ``mem_test_en`` is compared
+       several cycles later at its pair. With a stuck bit at the east-most
+       pair (``u_relabel[2]`` bank 1), a drain window sized at the west edge
+       misses the compare and ``mem_test_fail[9]`` stays 0 where release 1.1
+       sets it. No bench run has a stuck bit together with an early fall.
+     - Moderate
+     - The fail flags and the compare at each pair stay on the ungated clock,
+       so a compare in flight is captured whatever the test unit's gate
+       does. The pair command registers are gated only where their inputs
+       are proved idle (section 16.6, lever 2).
+     - Run ``memtest`` in the lockstep against release 1.1. The case of a
+       stuck bit with an early fall has no run, because the testbench is
+       locked in this release, and is listed as open.
+   * - P3
+     - The accesses that lever 4 skips are offset from the current row. A
+       top-down word is written three steps after its read, so after an
+       egress stall that lets row H-1 start at the next step, the writes of
+       row H-2's columns 2 to 0 fall in row H-1's first steps. A write skip
+       keyed on the current row's last tag drops them, and row H-1 reads row
+       H-3's vectors. The relabel stages fetch label words ahead across rows
+       in the same way.
+     - Serious
+     - Each skip is keyed on the row that owns the access. A top-down write
+       takes the last tag carried with the written vector, a top-down read
+       the tag at its own read stage, and a relabel word the tag of the row
+       that consumes it (section 4).
+     - Runs ``stalls`` and ``workload`` in the lockstep against release 1.1.
+       Random lockstep with long egress stalls, and its run against a
+       deliberately wrong top-down copy that keys the write on the current
+       row.
+   * - P4
+     - The plan asked only that an enable be the step's early signal. In
+       release 1.1 a bank's hold term is also off without a step (a
+       synchronous clear from ``readout_reset_seen``, a state change while
+       the steps are held) and in the reset state. A gate opened by the step
+       alone loses those loads.
+     - Moderate
+     - Every gate's enable is the complement of release 1.1's hold term of
+       its bank, clears and reset-state loads included, and every register
+       keeps its load condition behind the gate.
+     - Lockstep against release 1.1 at all three levels. Random lockstep
+       with core and readout resets alone in mid-traffic.
+   * - P5
+     - A relabel bank whose load needs the vote over the window of the same
+       step has no register that holds its enable a cycle ahead. A
+       registered copy loads a step late, and one gated on the step alone
+       saves nothing, which would leave levers 1 and 2 short of the goal.
+     - Moderate
+     - The relabel banks are gated on terms that registers hold a step
+       ahead (arrival, row start, column arrival, decide, pair shift,
+       window and count valid). The vote stays in the data path. The
+       measured saving replaces the estimate (section 16.6).
+     - Run 11, sign-off power and the clock gating checks of the slack
+       check at the slow corner.
+   * - P6
+     - The plan did not say how the ECO and revision A1 follow the new
+       base. An A1 on release 1.1's front-end masks keeps release 1.1's
+       cells and misses the power goal, and A1's spare cells and registers
+       must be found again on the new layout.
+     - Moderate
+     - The ECO script and A1's rewiring run on the routed release 1.2 base,
+       find their registers and spare cells by query, and are signed off
+       against that base (section 14).
+     - Run 11, sign-off of ``samphire_pue_eco`` and ``samphire_pue_a1`` with
+       their frozen tables and power.
+   * - P7
+     - Lever 5 downsizes cells with slack. Slack on the recurrence loop and
+       on the cones of A1's 17 registers is what the late change and the
+       metal-only respin need: a loop path downsized to +0.05 ns leaves the
+       ECO's multiplexer at -0.30 ns, and a metal-only change cannot resize.
+     - Moderate
+     - Lever 5 is not used in release 1.2, because levers 1, 2 and 4 meet
+       the goal with margin (section 16.6).
+     - Run 11, loop report and ECO and A1 timing.
+   * - P8
+     - The ECO's hold of the forward and reverse recurrence registers at an
+       invalid pixel is itself a bank with a common enable. A rebased ECO
+       in lever 1's style would add gates to the frozen tree and take an
+       enable from the late invalid mark.
+     - Minor
+     - The ECO keeps its multiplexers. Lever 1 does not apply to the ECO's
+       registers (sections 14 and 16.6).
+     - Run 11, ECO equivalence and the frozen clock tree check.
+   * - P9
+     - The lockstep against release 1.1 compares the ports. A register that
+       loads a step late, where the ports mask it (a relabel stage's
+       ``VOTE_MIN`` copy at a frame start with no pixel at the threshold),
+       passes it.
+     - Moderate
+     - The random lockstep drives configuration changes between frames and
+       short frames, which widens the cases that reach the ports. A
+       comparison of every register against release 1.1 is not built in
+       this release and is listed as open.
+     - Lockstep and random lockstep against release 1.1.
+   * - P10
+     - The FIFO entries and the egress registers are the port registers. A
+       change of their mean clock arrival moves the chip's ingress hold and
+       egress setup by the same amount.
+     - Minor
+     - The port registers' insertion delay of release 1.2 is given in
+       Samphire-PUE Integration Notes, section 3, and the hand-off views
+       carry it.
+     - Run 11, ``make views-compare`` at all three levels.
+   * - P11
+     - The plan's lead of 0.3 to 0.5 ns of a gate's clock over its registers
+       is optimistic for a wide bank, whose tree below the gate needs a
+       buffer level more.
+     - Minor
+     - Every enable is timed by the sign-off command's clock gating checks
+       at the gate's own clock arrival.
+     - Run 11, slack check at the slow corner.
+   * - P12
+     - Removing hold multiplexers leaves direct register-to-register paths
+       in windows, queues and the FIFO entries, and the chains cross the new
+       gated trees. Both add hold buffers that the plan did not count.
+     - Minor
+     - The hold buffers of release 1.2 are counted in cells and power.
+     - Run 11 record, hold buffer count and power.
+   * - P13
+     - Section 16 gave 3.66 uW per register clocked every cycle, the average
+       over all registers, where a register clocked every ``core_clk`` cycle
+       costs about 4.3 uW. Its count of ungated registers by unit summed to
+       1,783 where 1,642 was stated, and lever 1 gave banks of 8 to 119
+       registers where it allowed four.
+     - Minor
+     - Section 16 corrected.
+     - None needed.
    * - X3
      - The hand-off Liberty models asked up to 37.2 ps more hold margin of
        ``s_axis_tvalid`` than the layout needs (slow corner, both modes), for

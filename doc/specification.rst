@@ -951,8 +951,10 @@ combinational                          5.170  8.1%
 leakage                                0.010  0.0%
 ====================================== ====== =====
 
-The 5,089 registers cost 3.66 uW each at their clock pin when clocked every
-cycle, whether or not their data changes, so clock edges and clock wires
+The clock pins of the 5,089 registers take 3.66 uW each on average over the
+workload, whether or not their data changes. A register clocked at every
+``core_clk`` edge costs about 4.3 uW there, since most registers sit behind a
+step gate or on the slower ``readout_clk``. Clock edges and clock wires
 together make up 46% of the block's power. Of the combinational power,
 1.68 mW is in the timing repair buffers and 0.39 mW in the hold buffers.
 
@@ -984,12 +986,13 @@ Clock gate                                          Open  Registers
 =================================================== ===== =========
 
 The other 1,642 registers sit on no clock gate: 919 on ``core_clk`` and 723
-on ``readout_clk``. They are 743 in the ingress FIFO, 238 in step control, 173
+on ``readout_clk``. They are 742 in the ingress FIFO, 238 in step control, 173
 in the row buffer, 116 in the configuration registers, 63 in the top-down
-pass, 51 in egress, 45 in each relabel stage, 39 spare flops, 36 in the SRAM
-test unit and 189 elsewhere. Of these, 228 are the SRAM test command and
-compare registers at the macro pairs (52 at the row buffer, 44 at each other
-pair), which load the idle test inputs every cycle in mode ``func``.
+pass, 51 in egress, 135 in the relabel stages, 39 spare flops, 36 in the SRAM
+test unit and 49 in the other units and the synchronizers. The SRAM test
+command and compare registers at the macro pairs (228, 52 at the row buffer
+and 44 at each other pair) are counted in their units above. They load the
+idle test inputs every cycle in mode ``func``.
 
 16.4 Registers with an enable
 -----------------------------
@@ -1092,9 +1095,11 @@ not add exactly, because gated banks also take load off the clock tree.
    cycle (the relabel decision terms) are taken from registered state or
    from the step's early signal, one cycle ahead, as the step gates are. The
    registers keep their scan chains, and in shift every gate is forced open.
-   The tree gains 76 to 104 gates, each a new leaf root of 8 to 119
-   registers, so a bank wider than eight loads gets its leaf buffers below
-   the gate. Banks of fewer than four registers keep their multiplexer.
+   The tree gains 76 to 104 gates, each a new root of 4 to 119 registers,
+   so a bank wider than eight loads gets its leaf buffers below the gate.
+   Banks of fewer than four registers keep their multiplexer. Every enable
+   is the complement of release 1.1's hold term of its bank, synchronous
+   clears and loads in the reset state included.
 2. The SRAM test command and compare registers at each macro pair (228) and
    the test unit's own registers (36) are clocked through a gate that opens
    only while ``mem_test_en`` is set and for the cycles in which its last
@@ -1127,6 +1132,14 @@ not add exactly, because gated banks also take load off the clock tree.
    registers behind a closed gate hold already, so only logic fed from
    ungated sources toggles. Expected saving below 0.3 mW of the 5.17 mW of
    combinational power, not worth it unless the other levers fall short.
+
+The ECO's own hold multiplexers (section 14) stay as they are, since lever 1
+would add gates to the frozen tree. The ECO script and revision A1's rewiring
+run on the routed release 1.2 base, find their registers and spare cells by
+query, and are signed off against that base. Lever 5 also spends slack that
+the late change and the metal-only respin need, on the recurrence loop and on
+the cones of A1's registers, so it is used only if the other levers fall
+short.
 
 Levers 1 and 2 alone are expected to reach about 53 mW. Lever 4 and the
 tree's rebuild give margin to the goal. Each lever is reviewed before its RTL
