@@ -7,6 +7,7 @@ module ingress_fifo
 (
   input  logic                  readout_clk,
   input  logic                  readout_rst_n,
+  input  logic                  scan_en,
   input  logic                  core_reset_seen,
   input  logic                  s_axis_tvalid,
   output logic                  s_axis_tready,
@@ -93,9 +94,29 @@ module ingress_fifo
     end
   end
 
-  always_ff @(posedge readout_clk) begin
-    if (push) begin
-      storage[write_pointer[POINTER_BITS-2:0]] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+  // --------------------------------------------------------------------------
+  // Storage, one clock gate an entry
+  // --------------------------------------------------------------------------
+  // An entry is clocked only on the beat that writes it. s_axis_tvalid meets
+  // the entry's open flag, decoded from registers, in one gate ahead of the
+  // clock gate, to keep the port within its two-gate input budget.
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_open[i]  = s_axis_tready & (write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(i));
+    assign entry_write[i] = s_axis_tvalid & entry_open[i];
+
+    clock_gate u_entry_gate (
+      .clk         (readout_clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      storage[i] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
   end
 

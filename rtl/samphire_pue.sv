@@ -122,6 +122,7 @@ module samphire_pue
   ingress_fifo u_ingress_fifo (
     .readout_clk        (readout_clk),
     .readout_rst_n      (readout_reset_n),
+    .scan_en            (scan_en),
     .core_reset_seen    (core_reset_seen),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
