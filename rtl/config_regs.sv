@@ -7,6 +7,7 @@ module config_regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_write,
   input  logic [7:0]   cfg_addr,
   input  config_data_t cfg_data,
@@ -17,9 +18,24 @@ module config_regs
   config_t staged;
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  // Both banks share one gate, open on a configuration write or a frame load,
+  // and keep their own load conditions behind it. One gate rather than two
+  // leaves a root free on the clock spine of the west column.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (cfg_write | frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Staging registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       staged <= CONFIG_RESET;
     end else if (cfg_write) begin
@@ -52,7 +68,7 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_config <= CONFIG_RESET;
     end else if (frame_load) begin

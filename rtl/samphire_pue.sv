@@ -140,6 +140,7 @@ module samphire_pue
   config_regs u_config_regs (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
