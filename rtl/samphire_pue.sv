@@ -203,6 +203,7 @@ module samphire_pue
   step_control u_step_control (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .beat_count         (beat_count),
     .beat_data          (beat_data),
     .beat_pop           (beat_pop),

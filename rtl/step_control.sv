@@ -9,6 +9,7 @@ module step_control
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Ingress FIFO read side
   input  logic [4:0]            beat_count,
@@ -292,16 +293,17 @@ module step_control
   // follows it in the same cycle. A spare register takes the popped beat
   // while the current one is still being decided.
   logic beat_free;
+  logic spare_load;
 
-  assign beat_pop  = ~readout_reset_seen & (beat_count != '0) & ~spare_valid;
-  assign beat_free = ~beat_valid | beat_taken;
+  assign beat_pop   = ~readout_reset_seen & (beat_count != '0) & ~spare_valid;
+  assign beat_free  = ~beat_valid | beat_taken;
+  assign spare_load = ~readout_reset_seen & ~beat_free & beat_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid  <= 1'b0;
       beat        <= '0;
       spare_valid <= 1'b0;
-      spare       <= '0;
     end else if (readout_reset_seen) begin
       beat_valid  <= 1'b0;
       spare_valid <= 1'b0;
@@ -311,7 +313,6 @@ module step_control
       spare_valid <= 1'b0;
     end else if (beat_pop) begin
       spare_valid <= 1'b1;
-      spare       <= beat_data;
     end
   end
 
@@ -321,15 +322,41 @@ module step_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_write   <= 1'b0;
-      cfg_addr    <= '0;
-      cfg_data    <= '0;
       frame_load  <= 1'b0;
       height_load <= 1'b0;
-      height      <= CONFIG_RESET.frame_height;
     end else begin
       cfg_write   <= take_config;
       frame_load  <= start_load;
       height_load <= frame_load;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Rarely loaded registers
+  // --------------------------------------------------------------------------
+  // The spare beat, the configuration beat and the frame height share one
+  // clock gate, open when any of them loads, and keep their own load
+  // conditions behind it. The enable is decoded from registers through the
+  // row assembly logic, well inside the period.
+  logic sparse_clk;
+
+  clock_gate u_sparse_gate (
+    .clk         (clk),
+    .enable      (spare_load | take_config | height_load),
+    .test_enable (scan_en),
+    .gated_clk   (sparse_clk)
+  );
+
+  always_ff @(posedge sparse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare    <= '0;
+      cfg_addr <= '0;
+      cfg_data <= '0;
+      height   <= CONFIG_RESET.frame_height;
+    end else begin
+      if (spare_load) begin
+        spare <= beat_data;
+      end
       if (take_config) begin
         cfg_addr <= beat[39:32];
         cfg_data <= beat[CONFIG_DATA_BITS-1:0];
