@@ -109,7 +109,8 @@ module row_buffer
   // --------------------------------------------------------------------------
   // A fresh word is written in the cycle after the forward pass produced it.
   // When its bank is being read, it waits one cycle in the write buffer, and
-  // the next read is then in the other bank.
+  // the next read is then in the other bank. The buffer has a clock gate of
+  // its own, open only for such a word.
   logic [COL_BITS-1:0] write_slot;
   logic                write_direction;
   logic                write_row_end;
@@ -143,21 +144,37 @@ module row_buffer
     end
   end
 
+  logic buffer_load;
+  logic buffer_clk;
+
+  assign buffer_load = write_fresh & fresh_conflict;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_valid   <= 1'b0;
+      buffer_valid <= 1'b0;
+    end else begin
+      buffer_valid <= buffer_load;
+    end
+  end
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       buffer_slot    <= '0;
       buffer_word    <= '0;
       buffer_row_end <= 1'b0;
       buffer_tag     <= '0;
     end else begin
-      buffer_valid <= write_fresh & fresh_conflict;
-      if (write_fresh && fresh_conflict) begin
-        buffer_slot    <= write_slot;
-        buffer_word    <= fresh_word;
-        buffer_row_end <= write_row_end;
-        buffer_tag     <= fresh_tag;
-      end
+      buffer_slot    <= write_slot;
+      buffer_word    <= fresh_word;
+      buffer_row_end <= write_row_end;
+      buffer_tag     <= fresh_tag;
     end
   end
 
