@@ -49,7 +49,6 @@ module egress
   logic push;
   logic converted;
   logic push_clk;
-  logic converted_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,13 +67,6 @@ module egress
     .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (push_clk)
-  );
-
-  clock_gate u_converted_gate (
-    .clk         (clk),
-    .enable      (converted),
-    .test_enable (scan_en),
-    .gated_clk   (converted_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -148,13 +140,29 @@ module egress
   assign load       = m_axis_tready | ~m_axis_tvalid;
   assign count_next = count + count_t'(push) - count_t'(popped);
 
-  always_ff @(posedge converted_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entries[i] <= '0;
+  // Entries are clocked in pairs, each pair through its own gate, which is
+  // open when the conversion stage delivers a word to one of the two.
+  localparam int PAIRS = DEPTH / 2;
+
+  logic [PAIRS-1:0] pair_clk;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (converted & (write_index[INDEX_BITS-1:1] == (INDEX_BITS-1)'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[p])
+    );
+
+    always_ff @(posedge pair_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        entries[2*p]   <= '0;
+        entries[2*p+1] <= '0;
+      end else if (write_index[0]) begin
+        entries[2*p+1] <= entry_in;
+      end else begin
+        entries[2*p] <= entry_in;
       end
-    end else begin
-      entries[write_index] <= entry_in;
     end
   end
 
