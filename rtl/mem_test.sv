@@ -7,6 +7,7 @@ module mem_test #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  mem_test_en,
   output logic                  mem_test_done,
@@ -64,6 +65,24 @@ module mem_test #(
   end
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  // In IDLE with enable_q low every register below keeps its value (the
+  // start pulse is already low there), so their clock stops until a test is
+  // requested. Only enable_q samples the port on every cycle.
+  logic active;
+  logic test_clk;
+
+  assign active = enable_q | (state != IDLE);
+
+  clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   // March phases: 0 write, 1 read, 2 write inverted, 3 read inverted
@@ -75,7 +94,7 @@ module mem_test #(
   assign next_address = bist_addr + 9'd1;
   assign next_phase   = (bist_addr == LAST_ADDRESS) ? march_phase + 2'd1 : march_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       wait_count    <= '0;
@@ -190,7 +209,7 @@ module mem_test #(
 
   assign collecting = (state == MARCH) || (state == LEAVE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_test_fail <= '0;
     end else if (test_start) begin

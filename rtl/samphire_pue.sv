@@ -167,6 +167,7 @@ module samphire_pue
   ) u_mem_test (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .mem_test_en   (mem_test_en),
     .mem_test_done (mem_test_done),
     .mem_test_fail (mem_test_fail),
