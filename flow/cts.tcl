@@ -275,7 +275,46 @@ detailed_placement
 # Each leaf tap and each clock gate gets a tree of its own, limited to the
 # fanout that the kit's Liberty allows on every net. readout_clk is built
 # from its port, and stays at the FIFO's write side where its registers are.
-lappend tree_nets [[[$block findBTerm readout_clk] getNet] getName]
+# The FIFO's entry gates hang on readout_clk. Each gate's net gets a tree of
+# its own, and the registers on readout_clk itself move behind a tap, which
+# is delayed below to the arrival behind the gates.
+set readout_net       [[$block findBTerm readout_clk] getNet]
+set readout_gates     {}
+set readout_registers {}
+foreach iterm [$readout_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  if {[is_clock_gate [$iterm getInst]]} {
+    lappend readout_gates $iterm
+    lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  } else {
+    lappend readout_registers $iterm
+  }
+}
+set readout_tap NULL
+if {[llength $readout_gates] && [llength $readout_registers]} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $readout_registers {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  set tap [new_clock_cell $::env(CTS_TAP_CELL) clock_readout_tap_buffer \
+             [expr {$sum_x / [llength $readout_registers]}] [expr {$sum_y / [llength $readout_registers]}]]
+  set net [new_clock_net clock_readout_leaf]
+  foreach iterm $readout_registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [input_iterm $tap] connect $readout_net
+  [output_iterm $tap] connect $net
+  set readout_tap [input_iterm $tap]
+  lappend tree_nets [$net getName]
+  detailed_placement
+}
+lappend tree_nets [$readout_net getName]
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
                      -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
                      -clk_nets $tree_nets
@@ -511,6 +550,26 @@ measure_delay_cell
 balance {registers gate} second round
 balance {sram} first floor
 balance {sram} second round
+
+# readout_clk: each entry gate and the tap of the registers on the clock
+# itself wait for the latest of them, as the roots of core_clk do.
+if {$readout_tap ne "NULL"} {
+  foreach rounding {floor round} {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach iterm [concat $readout_gates [list $readout_tap]] {
+      set latest [expr {max($latest, [mean_arrival [tree_sinks $iterm]])}]
+    }
+    foreach iterm [concat $readout_gates [list $readout_tap]] {
+      set short [expr {$latest - [mean_arrival [tree_sinks $iterm]]}]
+      set count [expr {max(0, int([tcl::mathfunc::$rounding [expr {$short / $unit_delay}]]))}]
+      delay_root $iterm $count
+      puts [format "balance %-6s readout   %-48s short %6.3f ns  +%d cells" \
+        $rounding [[$iterm getInst] getName] $short $count]
+    }
+    detailed_placement
+  }
+}
 
 # The spine, taps and delay chains are hand-built, so the repairs below
 # must neither resize nor remove them.
