@@ -100,9 +100,27 @@ module ingress_fifo
   // An entry is clocked only on the beat that writes it. s_axis_tvalid meets
   // the entry's open flag, decoded from registers, in one gate ahead of the
   // clock gate, to keep the port within its two-gate input budget.
-  logic [DEPTH-1:0] entry_open;
-  logic [DEPTH-1:0] entry_write;
-  logic [DEPTH-1:0] entry_clk;
+  //
+  // The write data reaches only the group of four entries that holds the
+  // write pointer and is forced low at the others. A stopped entry still
+  // spends power on every change at its data pins, so this keeps the beats
+  // from toggling the other twelve.
+  localparam int GROUPS      = 4;
+  localparam int GROUP_BITS  = 2;
+
+  logic [BEAT_BITS-1:0] write_beat;
+  logic [BEAT_BITS-1:0] group_beat [GROUPS];
+  logic [GROUPS-1:0]    group_open;
+  logic [DEPTH-1:0]     entry_open;
+  logic [DEPTH-1:0]     entry_write;
+  logic [DEPTH-1:0]     entry_clk;
+
+  assign write_beat = {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_open[g] = s_axis_tready & (write_pointer[POINTER_BITS-2 -: GROUP_BITS] == GROUP_BITS'(g));
+    assign group_beat[g] = write_beat & {BEAT_BITS{group_open[g]}};
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign entry_open[i]  = s_axis_tready & (write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(i));
@@ -116,7 +134,7 @@ module ingress_fifo
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      storage[i] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+      storage[i] <= group_beat[i / (DEPTH / GROUPS)];
     end
   end
 
