@@ -475,6 +475,29 @@ Registers that advance only on a step sit behind their unit's clock gate, a
 ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is the unit's
 registered step and its test enable is ``scan_en``.
 
+Banks that load rarely have gates of their own, open exactly in the cycles in
+which one of their registers loads, and keep their own load conditions behind
+the gate. They are listed in the following table.
+
+=================== =========================== ====== ==========================================
+Unit                Bank                        Bits   Gate open when
+=================== =========================== ====== ==========================================
+``ingress_fifo``    each storage entry (16)     43     a beat is written to that entry
+``config_regs``     staging and frame set       116    ``cfg_write`` or ``frame_load``
+``step_control``    spare beat, configuration   73     one of the three loads
+                    beat, frame height
+``row_buffer``      write buffer                78     a fresh word meets a read of its bank
+``egress``          each pair of buffer entries 42     a converted word is written to the pair
+``mem_test``        sequence and fail flags     35     ``mem_test_en`` is registered high, or the
+                                                       sequence is out of IDLE
+=================== =========================== ====== ==========================================
+
+Every enable is decoded from registers, except that ``s_axis_tvalid`` meets
+each FIFO entry's decoded write pointer in one gate ahead of its clock gate.
+The FIFO write data reaches only the four entries around the write pointer
+and is held low at the others, because a stopped flop still spends power on
+each change at its data pin.
+
 10 Floorplan
 ============
 
@@ -605,7 +628,9 @@ block's length, with a leaf tree in each column and channel. Every leaf net has
 at most 8 loads. Skew among registers is at most 200 ps at the slow corner.
 Each SRAM's clock pins arrive up to 300 ps before its capture registers, which
 helps both the read path and the hold of the SRAM inputs. ``readout_clk`` serves
-only the FIFO's write side at the west end.
+only the FIFO's write side at the west end. Each FIFO entry gate has a tree of
+its own, and the other ``readout_clk`` registers hang on a tap that is delayed
+to the mean arrival behind the gates.
 
 Each synchronized reset is distributed along the same spine. Its trunk starts
 beside its ``reset_sync`` and has one buffer in each column and channel, whose
