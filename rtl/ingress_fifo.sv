@@ -37,7 +37,9 @@ module ingress_fifo
     return binary;
   endfunction
 
-  logic [BEAT_BITS-1:0] storage [DEPTH];
+  // Storage is a packed array, because its entries have clocks of their own
+  // and an unpacked one would be read as a memory with 16 write clocks.
+  logic [DEPTH-1:0][BEAT_BITS-1:0] storage;
   pointer_t             write_gray;
   pointer_t             read_gray;
 
