@@ -488,7 +488,7 @@ Unit                Bank                        Bits   Gate open when
                     beat, frame height
 ``row_buffer``      write buffer                78     a fresh word meets a read of its bank
 ``egress``          each pair of buffer entries 42     a converted word is written to the pair
-``mem_test``        sequence and fail flags     35     ``mem_test_en`` is registered high, or the
+``mem_test``        sequence                    25     ``mem_test_en`` is registered high, or the
                                                        sequence is out of IDLE
 =================== =========================== ====== ==========================================
 

@@ -67,9 +67,11 @@ module mem_test #(
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
-  // In IDLE with enable_q low every register below keeps its value (the
+  // In IDLE with enable_q low every sequence register keeps its value (the
   // start pulse is already low there), so their clock stops until a test is
-  // requested. Only enable_q samples the port on every cycle.
+  // requested. The fail flags stay on the ungated clock, because they are
+  // placed beside the macros along the whole block and a tree spanning them
+  // would arrive late against the rest.
   logic active;
   logic test_clk;
 
@@ -209,7 +211,7 @@ module mem_test #(
 
   assign collecting = (state == MARCH) || (state == LEAVE);
 
-  always_ff @(posedge test_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_test_fail <= '0;
     end else if (test_start) begin
