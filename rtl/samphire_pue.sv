@@ -122,6 +122,7 @@ module samphire_pue
   ingress_fifo u_ingress_fifo (
     .readout_clk        (readout_clk),
     .readout_rst_n      (readout_reset_n),
+    .scan_en            (scan_en),
     .core_reset_seen    (core_reset_seen),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
@@ -139,6 +140,7 @@ module samphire_pue
   config_regs u_config_regs (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_data     (cfg_data),
@@ -165,6 +167,7 @@ module samphire_pue
   ) u_mem_test (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .mem_test_en   (mem_test_en),
     .mem_test_done (mem_test_done),
     .mem_test_fail (mem_test_fail),
@@ -201,6 +204,7 @@ module samphire_pue
   step_control u_step_control (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .beat_count         (beat_count),
     .beat_data          (beat_data),
     .beat_pop           (beat_pop),
