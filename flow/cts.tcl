@@ -111,6 +111,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "input ports buffered: $port_index"
 
+# An output whose net also feeds logic inside (a test flag read back, a
+# scan chain's next input) gets a buffer of its own at the pin. Without it
+# the port hangs on the register's net, unless a hold repair happens to put
+# a delay cell there.
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [centre [lindex [$bterm getBPins] 0]] x y
+  set x [expr {min(max($x, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins [get_ports [$bterm getName]] \
+                -buffer_name port_output_buffer_$port_index -net_name port_output_net_$port_index -location [list $x $y]]
+  set_dont_touch $buffer
+  incr port_index
+}
+puts "output ports buffered: $port_index"
+
 # ============================================================================
 # Columns and channels
 # ============================================================================
@@ -155,8 +179,61 @@ proc segment_of {inst} {
 source $::env(FLOW_DIR)/reset_tree.tcl
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# Each gate stands at the centre of the sinks that it clocks, so that its
+# own tree below is short, and it becomes a sink of the tree above it. A
+# gate with no sinks keeps its place.
+proc sink_centre {net} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
+}
+set gated_nets {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $net setSigType CLOCK
+  lappend gated_nets [$net getName]
+  set centre [sink_centre $net]
+  if {[llength $centre] && [$gate getPlacementStatus] ni {FIRM LOCKED}} {
+    lassign $centre x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    join_region $gate
+  }
+}
+puts "clock gates placed among their sinks: [llength $gated_nets]"
+
+# ============================================================================
 # Sinks of core_clk
 # ============================================================================
+
+# Each segment's registers hang on its leaf tap and its gates on a gate tap,
+# by where the gates now stand. The SRAM pairs get drivers of their own.
 set clock_port [$block findBTerm core_clk]
 set clock_net  [$clock_port getNet]
 
@@ -184,28 +261,96 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # ============================================================================
-# Spine
+# Trunk
 # ============================================================================
 
 # core_clk enters on the west edge, where a root buffer takes the port. The
-# spine runs east along the middle of the core with one buffer a segment.
-# Each spine buffer feeds the next one and the roots of its segment: the leaf
-# tap, the clock gates placed there and, in a channel, the SRAM pair.
+# trunk is a binary tree along the middle of the core: each node stands
+# midway between its two branches, so both branches see the same wire. The serial spine that it
+# replaces reached its east end 1.6 ns after its west end, which took about
+# 240 delay buffers to balance.
 set box [[lindex [$clock_port getBPins] 0] getBBox]
-set root [new_clock_cell $::env(CTS_SPINE_CELL) clock_root_buffer [expr {[$core xMin] + 5 * $dbu}] [$box yMin]]
+set root [new_clock_cell $::env(CTS_TRUNK_CELL) clock_root_buffer [expr {[$core xMin] + 5 * $dbu}] [$box yMin]]
 [input_iterm $root] connect $clock_net
-set spine_net [new_clock_net clock_spine_root]
-[output_iterm $root] connect $spine_net
+set root_net [new_clock_net clock_trunk_root]
+[output_iterm $root] connect $root_net
 
-set spine_nets {}
-for {set i 0} {$i < [llength $segments]} {incr i} {
-  lassign [lindex $segments $i] kind x0 x1
-  set cell [new_clock_cell $::env(CTS_SPINE_CELL) clock_spine_buffer_$i [expr {($x0 + $x1) / 2}] $spine_y]
-  [input_iterm $cell] connect $spine_net
-  set spine_net [new_clock_net clock_spine_$i]
-  [output_iterm $cell] connect $spine_net
-  lappend spine_nets $spine_net
+# The segments are split where the middle of their extent falls, so that
+# the two halves span about the same length. A plan node is a segment index
+# or a list of its centre and two branches.
+proc extent_centre {first last} {
+  return [expr {([lindex $::segments $first 1] + [lindex $::segments $last 2]) / 2}]
 }
+
+proc trunk_plan {first last} {
+  if {$first == $last} {
+    return $first
+  }
+  set centre [extent_centre $first $last]
+  set middle $first
+  for {set i $first} {$i < $last} {incr i} {
+    if {abs([lindex $::segments $i 2] - $centre) < abs([lindex $::segments $middle 2] - $centre)} {
+      set middle $i
+    }
+  }
+  return [list $centre [trunk_plan $first $middle] [trunk_plan [expr {$middle + 1}] $last]]
+}
+
+proc plan_depth {plan} {
+  if {[llength $plan] == 1} {
+    return 0
+  }
+  return [expr {1 + max([plan_depth [lindex $plan 1]], [plan_depth [lindex $plan 2]])}]
+}
+
+proc plan_x {plan} {
+  if {[llength $plan] == 1} {
+    return [extent_centre $plan $plan]
+  }
+  return [lindex $plan 0]
+}
+
+set trunk_plan  [trunk_plan 0 [expr {[llength $segments] - 1}]]
+set trunk_depth [plan_depth $trunk_plan]
+set trunk_span  [expr {round($::env(CTS_TRUNK_SPAN) * $dbu)}]
+set trunk_index 0
+
+proc trunk_cell {net x y} {
+  set cell [new_clock_cell $::env(CTS_TRUNK_CELL) clock_trunk_buffer_[incr ::trunk_index] $x $y]
+  [input_iterm $cell] connect $net
+  set out [new_clock_net clock_trunk_$::trunk_index]
+  [output_iterm $cell] connect $out
+  return $out
+}
+
+# A wire longer than CTS_TRUNK_SPAN gets repeaters at equal steps. Both
+# branches of a node take the count of the longer one.
+proc trunk_wire {net x0 x1 steps} {
+  for {set k 1} {$k < $steps} {incr k} {
+    set net [trunk_cell $net [expr {$x0 + ($x1 - $x0) * $k / $steps}] $::spine_y]
+  }
+  return $net
+}
+
+# Builds the subtree of a plan, fed by net at x, with a buffer at each
+# branching node. Returns a dict from segment to the net of its drop. Drops
+# above the full depth are made up by the balance below, in delay cells.
+proc trunk_node {plan net x} {
+  if {[llength $plan] == 1} {
+    return [dict create $plan $net]
+  }
+  lassign $plan centre left right
+  set net    [trunk_cell $net $centre $::spine_y]
+  set length [expr {max(abs([plan_x $left] - $centre), abs([plan_x $right] - $centre))}]
+  set steps  [expr {max(1, int(ceil($length / double($::trunk_span))))}]
+  return [dict merge \
+    [trunk_node $left  [trunk_wire $net $centre [plan_x $left]  $steps] $centre] \
+    [trunk_node $right [trunk_wire $net $centre [plan_x $right] $steps] $centre]]
+}
+
+set root_x [expr {[$core xMin] + 5 * $dbu}]
+set root_steps [expr {max(1, int(ceil(abs([plan_x $trunk_plan] - $root_x) / double($trunk_span))))}]
+set drop_nets [trunk_node $trunk_plan [trunk_wire $root_net $root_x [plan_x $trunk_plan] $root_steps] $root_x]
 
 # ----------------------------------------------------------------------------
 # Roots of each segment
@@ -213,32 +358,44 @@ for {set i 0} {$i < [llength $segments]} {incr i} {
 
 # A root is the pin where a tree of this segment begins: the input of its
 # leaf tap, the clock pin of a gate, or the input of the buffer that drives
-# an SRAM pair's clock pins.
-set roots {}
-set tree_nets {}
-for {set i 0} {$i < [llength $segments]} {incr i} {
-  lassign [lindex $segments $i] kind x0 x1
-  set feed [lindex $spine_nets $i]
-
-  if {[dict exists $registers_of $i]} {
-    set tap [new_clock_cell $::env(CTS_TAP_CELL) clock_tap_buffer_$i [expr {($x0 + $x1) / 2}] $spine_y]
+# an SRAM pair's clock pins. The gates of a segment share a tree of their
+# own from the gate tap, and each is balanced at its clock pin, since a
+# gate's own tree is deeper than the registers' tree beside it.
+proc segment_roots {clock name feed x y registers gates} {
+  set roots {}
+  if {[llength $registers]} {
+    set tap [new_clock_cell $::env(CTS_TAP_CELL) clock_tap_buffer_$name $x $y]
     [input_iterm $tap] connect $feed
-    set net [new_clock_net clock_leaf_$i]
+    set net [new_clock_net clock_leaf_$name]
     [output_iterm $tap] connect $net
-    foreach iterm [dict get $registers_of $i] {
+    foreach iterm $registers {
       $iterm connect $net
     }
-    lappend roots [list registers $i [input_iterm $tap]]
-    lappend tree_nets [$net getName]
+    lappend roots [list registers $name [input_iterm $tap] $clock]
+    lappend ::tree_nets [$net getName]
   }
-
-  if {[dict exists $gates_of $i]} {
-    foreach iterm [dict get $gates_of $i] {
-      $iterm connect $feed
-      lappend roots [list gate $i $iterm]
-      lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+  if {[llength $gates]} {
+    set tap [new_clock_cell $::env(CTS_TAP_CELL) clock_gate_tap_$name $x $y]
+    [input_iterm $tap] connect $feed
+    set net [new_clock_net clock_gates_$name]
+    [output_iterm $tap] connect $net
+    foreach iterm $gates {
+      $iterm connect $net
+      lappend roots [list gate $name $iterm $clock]
     }
+    lappend ::tree_nets [$net getName]
   }
+  return $roots
+}
+
+set roots {}
+set tree_nets $gated_nets
+for {set i 0} {$i < [llength $segments]} {incr i} {
+  lassign [lindex $segments $i] kind x0 x1
+  set feed [dict get $drop_nets $i]
+  set registers [expr {[dict exists $registers_of $i] ? [dict get $registers_of $i] : {}}]
+  set gates     [expr {[dict exists $gates_of $i] ? [dict get $gates_of $i] : {}}]
+  lappend roots {*}[segment_roots core_clk $i $feed [expr {($x0 + $x1) / 2}] $spine_y $registers $gates]
 
   if {[dict exists $sram_pins $i]} {
     set pins [dict get $sram_pins $i]
@@ -257,15 +414,47 @@ for {set i 0} {$i < [llength $segments]} {incr i} {
     foreach iterm $pins {
       $iterm connect $net
     }
-    lappend roots [list sram $i [input_iterm $driver]]
-  }
-
-  set loads [expr {[llength [$feed getITerms]] - 1}]
-  if {$loads > $::env(CTS_CLUSTER_SIZE)} {
-    puts "Error: spine segment $i feeds $loads roots, more than CTS_CLUSTER_SIZE"
-    exit 1
+    lappend roots [list sram $i [input_iterm $driver] core_clk]
   }
 }
+puts "trunk: [llength $segments] drops at depth $trunk_depth, $trunk_index cells and nets"
+
+# ----------------------------------------------------------------------------
+# Roots of readout_clk
+# ----------------------------------------------------------------------------
+
+# readout_clk stays at the FIFO's write side where its registers are. A root
+# buffer at the port feeds one tap for the registers and one for the gates.
+set readout_port [$block findBTerm readout_clk]
+set readout_net  [$readout_port getNet]
+set registers {}
+set gates {}
+foreach iterm [$readout_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+}
+foreach iterm [concat $registers $gates] {
+  $iterm disconnect
+}
+set box [[lindex [$readout_port getBPins] 0] getBBox]
+set readout_root [new_clock_cell $::env(CTS_TAP_CELL) clock_readout_root [expr {[$core xMin] + 5 * $dbu}] [$box yMin]]
+[input_iterm $readout_root] connect $readout_net
+set feed [new_clock_net clock_readout_trunk]
+[output_iterm $readout_root] connect $feed
+set sum_x 0
+set sum_y 0
+foreach iterm [concat $registers $gates] {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  incr sum_x $pin_x
+  incr sum_y $pin_y
+}
+set count [llength [concat $registers $gates]]
+lappend roots {*}[segment_roots readout_clk readout $feed [expr {$sum_x / $count}] [expr {$sum_y / $count}] $registers $gates]
 detailed_placement
 
 # ============================================================================
@@ -273,11 +462,12 @@ detailed_placement
 # ============================================================================
 
 # Each leaf tap and each clock gate gets a tree of its own, limited to the
-# fanout that the kit's Liberty allows on every net. readout_clk is built
-# from its port, and stays at the FIFO's write side where its registers are.
-lappend tree_nets [[[$block findBTerm readout_clk] getNet] getName]
+# fanout that the kit's Liberty allows on every net. A gate is a sink of its
+# gate tap's tree.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
                      -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+                     -buf_list $::env(CTS_BUFFER_CELLS) \
+                     -max_slew $::env(CTS_MAX_SLEW) \
                      -clk_nets $tree_nets
 
 # The tree builder knows no fences. A clock buffer whose loads all lie in
@@ -357,7 +547,7 @@ detailed_placement
 # Balance
 # ============================================================================
 
-# The spine reaches its east end later than its west end. Each root is
+# The trunk's drops differ by their wires and leaf trees alone. Each root is
 # delayed by a chain of small buffers until the mean arrival at its
 # registers matches the latest segment, and the SRAM pairs until their clock
 # pins lead their read capture registers by CTS_SRAM_LEAD.
@@ -469,24 +659,25 @@ proc delay_root {iterm count} {
 # arrival at their capture registers is settled.
 proc balance {kinds pass rounding} {
   estimate_parasitics -placement
-  set latest 0.0
+  set latest [dict create]
   foreach root $::roots {
+    lassign $root kind segment iterm clock
     lassign [root_latency $root] late target
-    if {[lindex $root 0] ne "sram" && $late > $latest} {
-      set latest $late
+    if {$kind ne "sram" && (![dict exists $latest $clock] || $late > [dict get $latest $clock])} {
+      dict set latest $clock $late
     }
   }
   foreach root $::roots {
-    lassign $root kind segment iterm
+    lassign $root kind segment iterm clock
     if {$kind ni $kinds} {
       continue
     }
     lassign [root_latency $root] late target
-    set short [expr {$kind eq "sram" ? $target - $late : $latest - $late}]
+    set short [expr {$kind eq "sram" ? $target - $late : [dict get $latest $clock] - $late}]
     set count [expr {max(0, int([tcl::mathfunc::$rounding [expr {$short / $::unit_delay}]]))}]
     delay_root $iterm $count
-    puts [format "balance %-6s %-9s segment %2d  %-48s short %6.3f ns  +%d cells" \
-      $pass $kind $segment [[$iterm getInst] getName] $short $count]
+    puts [format "balance %-6s %-9s %-11s %-7s %-48s short %6.3f ns  +%d cells" \
+      $pass $kind $clock $segment [[$iterm getInst] getName] $short $count]
   }
   detailed_placement
 }
@@ -512,7 +703,7 @@ balance {registers gate} second round
 balance {sram} first floor
 balance {sram} second round
 
-# The spine, taps and delay chains are hand-built, so the repairs below
+# The trunk, taps and delay chains are hand-built, so the repairs below
 # must neither resize nor remove them.
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
@@ -614,6 +805,22 @@ foreach root $roots {
 }
 close $summary
 
-set channel [open $report_dir/cts_summary.rpt]
-puts [read $channel]
+# Clock network power by role and level, slow corner, clock activity alone
+# on the placement's wires
+source $::env(FLOW_DIR)/clock_levels.tcl
+set power_of [dict create]
+set scene [sta::find_corner slow]
+foreach inst [dict keys [clock_network {core_clk readout_clk}]] {
+  set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
+  dict set power_of [string map {\\ {}} [$inst getName]] $watts
+}
+set channel [open $report_dir/cts_clock_power.rpt w]
+puts $channel "clock network power at the slow corner, placement wires, clock activity alone"
+report_clock_levels $channel {core_clk readout_clk} $power_of
 close $channel
+
+foreach file {cts_summary.rpt cts_clock_power.rpt} {
+  set channel [open $report_dir/$file]
+  puts [read $channel]
+  close $channel
+}

@@ -130,10 +130,17 @@ export SPARE_TIE_FANOUT     = 8
 # The kit's fanout limit of 8 binds clock nets too. Leaf clusters stay
 # within a column or channel. The SRAM clock pins lead their read capture
 # registers, which gives the read path and the SRAM input hold more room.
+# The trunk gets a repeater every CTS_TRUNK_SPAN um. The leaf trees pick
+# their cells from CTS_BUFFER_CELLS and aim at CTS_MAX_SLEW (ns) at the
+# registers, the tree builder's own aim for the kit.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_SPINE_CELL       = sg13g2_buf_16
+export CTS_TRUNK_CELL       = sg13g2_buf_8
+export CTS_TRUNK_SPAN       = 600
 export CTS_TAP_CELL         = sg13g2_buf_8
+export CTS_BUFFER_CELLS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+                              sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_MAX_SLEW         = 0.0836
 export CTS_DELAY_CELL       = sg13g2_buf_2
 export CTS_DELAY_ESTIMATE   = 0.12
 export CTS_SRAM_LEAD        = 0.30
