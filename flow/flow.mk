@@ -183,3 +183,10 @@ export DIODE_CELL            = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN  = 30
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The rules hold one nominal model. Each corner scales its capacitance as
+# the sign-off command scales its own for that corner.
+export CORNER_CAP_SCALE_slow  = 1.12
+export CORNER_CAP_SCALE_typ   = 1
+export CORNER_CAP_SCALE_fast  = 0.88
+export HOLD_REPORT_ENDPOINTS  = 200

@@ -88,7 +88,7 @@ if {$stage eq "detail"} {
   set_dont_use $::env(DONT_USE_CELLS)
 
   detailed_route -output_drc $report_dir/detailed_route_drc.rpt -verbose 1
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_corner_parasitics detailed_route_initial
   report_stage_timing detailed_route_initial
 
   # --------------------------------------------------------------------------
@@ -96,8 +96,10 @@ if {$stage eq "detail"} {
   # --------------------------------------------------------------------------
 
   # Extraction moves the clock arrivals at the SRAMs by tens of ps against
-  # the global routes, which eats into the hold margin at their inputs. The
-  # repair runs as an ECO: fill out, new cells placed, the wires of every
+  # the global routes, which eats into the hold margin at their inputs. Each
+  # corner is timed on its own scaled extraction, as at sign-off, since one
+  # nominal extraction gave the fast corner 20 ps more hold than sign-off
+  # found on an SRAM address pin. The repair runs as an ECO: fill out, new cells placed, the wires of every
   # net whose pins changed or moved taken up, and those nets routed again.
   remove_fillers
   set before [cell_places]
@@ -132,6 +134,6 @@ if {$stage eq "detail"} {
   write_def     $result.final.def
   write_verilog $result.final.v
 
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_corner_parasitics detailed_route
   report_stage_timing detailed_route
 }

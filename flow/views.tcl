@@ -25,6 +25,36 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 # ----------------------------------------------------------------------------
+# Extracted parasitics by corner
+# ----------------------------------------------------------------------------
+
+# The kit's rules hold one nominal model, and sign-off scales its
+# capacitance by corner. The extraction is written once and read back for
+# each corner with that corner's factor in the SPEF's capacitance unit, so
+# that the repairs time hold at the fast corner on the wires sign-off times.
+proc extract_corner_parasitics {name} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  set nominal $::report_dir/$name.spef
+  write_spef $nominal
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text line value unit]} {
+    puts "Error: $nominal has no C_UNIT line"
+    exit 1
+  }
+  foreach corner {slow fast} {
+    set scale $::env(CORNER_CAP_SCALE_$corner)
+    set file $::report_dir/$name.$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT\s+\S+\s+\S+\s*$} $text "*C_UNIT [expr {$value * $scale}] $unit"]
+    close $channel
+    read_spef -corner $corner $file
+  }
+  puts "parasitics: $nominal read with capacitance scaled by $::env(CORNER_CAP_SCALE_slow) slow, $::env(CORNER_CAP_SCALE_fast) fast"
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
@@ -184,6 +214,8 @@ proc report_stage_timing {name} {
     -fields {slew cap fanout} -digits 3 > $::report_dir/${name}_setup_slow.rpt
   report_checks -path_delay min -corner fast -group_path_count $::env(PLACE_REPORT_PATHS) \
     -digits 3 > $::report_dir/${name}_hold_fast.rpt
+  report_checks -path_delay min -corner fast -group_path_count $::env(HOLD_REPORT_ENDPOINTS) \
+    -endpoint_path_count 1 -format end -digits 4 > $::report_dir/${name}_hold_fast_ends.rpt
   set channel [open $::report_dir/${name}_summary.rpt]
   puts [read $channel]
   close $channel
