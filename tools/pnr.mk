@@ -18,7 +18,7 @@ STAMP    = sh scripts/content_stamp.sh
 
 .PHONY: floorplan place place-picture check-floorplan check-floorplan-bad pnr-inputs-changed \
         cts global-route route gds final clock-report loop-report reset-report utilization \
-        power-sources
+        power-sources clock-power hold-correlation
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -32,7 +32,7 @@ PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) flow/flow.mk tools/pnr
                    flow/views.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
-                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl
+                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl flow/clock_levels.tcl
 GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
                    flow/views.tcl flow/route.tcl
 DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
@@ -130,12 +130,9 @@ CORNER_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
 
 # The kit's rules hold one nominal model. Each corner's SPEF scales its
-# capacitance as the sign-off command scales its own for that corner
-# (C_UNIT 1.12 slow, 1 typical, 0.88 fast in its SPEF), so the reports and
-# the hand-off views are timed on the wires that sign-off times.
-CORNER_CAP_SCALE_slow = 1.12
-CORNER_CAP_SCALE_typ  = 1
-CORNER_CAP_SCALE_fast = 0.88
+# capacitance by CORNER_CAP_SCALE_* (flow/flow.mk), as the sign-off command
+# scales its own, so the reports and the hand-off views are timed on the
+# wires that sign-off times.
 
 # $(1) corner: the nominal SPEF of the target's folder, scaled
 define corner_spef_run
@@ -231,6 +228,27 @@ utilization: $(RESULTS_DIR)/reports/utilization.rpt
 
 $(RESULTS_DIR)/reports/utilization.rpt: $(PNR_BASE).final.def scripts/utilization.tcl tools/pnr.mk
 	$(call utilization_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
+
+# ----------------------------------------------------------------------------
+# Clock power and hold correlation against sign-off
+# ----------------------------------------------------------------------------
+
+# Both read a sign-off run of the routed layout as it stands: the power
+# run's instance table, and the timer's table of the func mode at the fast
+# corner. POWER_RUN and TIMING_RUN name other runs' folders.
+POWER_RUN  ?= build/signoff/$(DESIGN_NAME)
+TIMING_RUN ?= build/signoff/$(DESIGN_NAME)
+
+clock-power: scripts/clock_power.tcl flow/clock_levels.tcl
+	@test -s $(POWER_RUN)/power/instances.tsv || { echo "clock-power: no $(POWER_RUN)/power/instances.tsv"; exit 1; }
+	REPORT_DEF=$(PNR_BASE).final.def POWER_TABLE=$(POWER_RUN)/power/instances.tsv \
+	REPORT_OUT=$(RESULTS_DIR)/reports/clock_power.rpt \
+	  openroad -exit -no_splash -threads 4 -log $(RESULTS_DIR)/clock_power.log scripts/clock_power.tcl > /dev/null
+	cat $(RESULTS_DIR)/reports/clock_power.rpt
+
+hold-correlation: scripts/hold_correlation.py
+	python3 scripts/hold_correlation.py --flow $(RESULTS_DIR)/reports/detailed_route_hold_fast_ends.rpt \
+	  --signoff $(TIMING_RUN)/timing/func/fast_1p32V_m40C/sta.tsv
 
 # ----------------------------------------------------------------------------
 # Supply feed points for static IR
