@@ -700,6 +700,77 @@ set unit_delay $::env(CTS_DELAY_ESTIMATE)
 balance {registers gate} first floor
 measure_delay_cell
 balance {registers gate} second round
+
+# ----------------------------------------------------------------------------
+# Trim
+# ----------------------------------------------------------------------------
+
+# A whole delay cell leaves each root up to half a cell (about 50 ps) off
+# its target, and with some thirty roots that alone spread the registers by
+# 100 ps. Every register and gate root gets one more cell, whose size is
+# chosen from CTS_TRIM_CELLS to bring its mean arrival closest to the
+# latest root's. The last cell of the root's delay chain, where there is
+# one, is sized with it, which doubles the range.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc trim_roots {} {
+  set trims {}
+  foreach root $::roots {
+    lassign $root kind segment iterm clock
+    if {$kind ne "sram"} {
+      delay_root $iterm 1
+      lappend trims [list $root [$iterm getNet]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set latest [dict create]
+  foreach trim $trims {
+    lassign $trim root
+    set clock [lindex $root 3]
+    set late [lindex [root_latency $root] 0]
+    if {![dict exists $latest $clock] || $late > [dict get $latest $clock]} {
+      dict set latest $clock $late
+    }
+  }
+  foreach trim $trims {
+    lassign $trim root net
+    lassign $root kind segment iterm clock
+    set cells [list [driver_of $net]]
+    set upstream [driver_of [[input_iterm [lindex $cells 0]] getNet]]
+    if {$upstream ne "NULL" && [string match clock_delay_buffer_* [$upstream getName]]} {
+      lappend cells $upstream
+    }
+    set error 0.0
+    for {set round 0} {$round < 2} {incr round} {
+      foreach cell $cells {
+        set best {}
+        foreach master $::env(CTS_TRIM_CELLS) {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+          set error [expr {abs([dict get $latest $clock] - [lindex [root_latency $root] 0])}]
+          if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list $master $error]
+          }
+        }
+        $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set error [lindex $best 1]
+      }
+    }
+    puts [format "trim %-9s %-11s %-7s %-48s %-36s off %6.3f ns" $kind $clock $segment \
+      [[$iterm getInst] getName] [join [lmap cell $cells {regsub {^sg13g2_} [[$cell getMaster] getName] {}}] " "] $error]
+  }
+  detailed_placement
+}
+trim_roots
+
 balance {sram} first floor
 balance {sram} second round
 
