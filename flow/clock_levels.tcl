@@ -7,7 +7,8 @@ proc clock_cell_kind {inst} {
   if {[$inst findITerm GCLK] ne "NULL"} {
     return gate
   }
-  if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
+  if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master] ||
+      [string match "sg13g2_dlygate*" $master]} {
     return buffer
   }
   return sink

@@ -190,4 +190,4 @@ export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrc
 export CORNER_CAP_SCALE_slow  = 1.12
 export CORNER_CAP_SCALE_typ   = 1
 export CORNER_CAP_SCALE_fast  = 0.88
-export HOLD_REPORT_ENDPOINTS  = 200
+export HOLD_REPORT_ENDPOINTS  = 1000

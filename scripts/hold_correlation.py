@@ -46,7 +46,6 @@ arguments = parser.parse_args()
 
 flow = flow_slacks(arguments.flow)
 signoff = signoff_slacks(arguments.signoff)
-flow_floor = max(flow.values())
 
 print(f"{'endpoint':64s} {'flow_ns':>8s} {'signoff_ns':>10s} {'flow-signoff':>12s}")
 differences = []
@@ -56,7 +55,7 @@ for pin, slack in sorted(signoff.items(), key=lambda item: item[1])[:arguments.c
         differences.append(difference)
         print(f"{pin:64s} {flow[pin]:8.3f} {slack:10.3f} {difference:12.3f}")
     else:
-        print(f"{pin:64s} {'>' + format(flow_floor, '.3f'):>8s} {slack:10.3f} {'':>12s}")
+        print(f"{pin:64s} {'unlisted':>8s} {slack:10.3f} {'':>12s}")
 if differences:
     mean = sum(differences) / len(differences)
     print(f"{len(differences)} of {arguments.count} endpoints in the flow report, "
