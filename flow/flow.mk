@@ -132,14 +132,16 @@ export SPARE_TIE_FANOUT     = 8
 # registers, which gives the read path and the SRAM input hold more room.
 # The trunk gets a repeater every CTS_TRUNK_SPAN um. The leaf trees pick
 # their cells from CTS_BUFFER_CELLS and aim at CTS_MAX_SLEW (ns) at the
-# registers, the tree builder's own aim for the kit.
+# registers, the tree builder's own aim for the kit. Inverters up to size 8
+# alone took the tree from 10.13 to 9.44 mW at sign-off. With every buffer
+# and inverter, the levels above the leaves were mostly 16-size cells of
+# 20 to 30 uW each.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_TRUNK_CELL       = sg13g2_buf_8
 export CTS_TRUNK_SPAN       = 600
 export CTS_TAP_CELL         = sg13g2_buf_8
-export CTS_BUFFER_CELLS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
-                              sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_BUFFER_CELLS     = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export CTS_MAX_SLEW         = 0.0836
 export CTS_DELAY_CELL       = sg13g2_buf_2
 export CTS_DELAY_ESTIMATE   = 0.12
