@@ -130,12 +130,22 @@ export SPARE_TIE_FANOUT     = 8
 # The kit's fanout limit of 8 binds clock nets too. Leaf clusters stay
 # within a column or channel. The SRAM clock pins lead their read capture
 # registers, which gives the read path and the SRAM input hold more room.
+# The trunk gets a repeater every CTS_TRUNK_SPAN um. The leaf trees pick
+# their cells from CTS_BUFFER_CELLS and aim at CTS_MAX_SLEW (ns) at the
+# registers, the tree builder's own aim for the kit. Inverters up to size 8
+# alone took the tree from 10.13 to 9.44 mW at sign-off. With every buffer
+# and inverter, the levels above the leaves were mostly 16-size cells of
+# 20 to 30 uW each.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_SPINE_CELL       = sg13g2_buf_16
+export CTS_TRUNK_CELL       = sg13g2_buf_8
+export CTS_TRUNK_SPAN       = 600
 export CTS_TAP_CELL         = sg13g2_buf_8
+export CTS_BUFFER_CELLS     = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+export CTS_MAX_SLEW         = 0.0836
 export CTS_DELAY_CELL       = sg13g2_buf_2
 export CTS_DELAY_ESTIMATE   = 0.12
+export CTS_TRIM_CELLS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
 export CTS_SRAM_LEAD        = 0.30
 export PORT_BUFFER_CELL     = sg13g2_buf_4
 
@@ -176,3 +186,10 @@ export DIODE_CELL            = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN  = 30
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES             = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The rules hold one nominal model. Each corner scales its capacitance as
+# the sign-off command scales its own for that corner.
+export CORNER_CAP_SCALE_slow  = 1.12
+export CORNER_CAP_SCALE_typ   = 1
+export CORNER_CAP_SCALE_fast  = 0.88
+export HOLD_REPORT_ENDPOINTS  = 1000
