@@ -232,9 +232,32 @@ for {set i 0} {$i < [llength $segments]} {incr i} {
     lappend tree_nets [$net getName]
   }
 
+  # Gates beyond the room left on the segment share feed buffers, up to
+  # CTS_CLUSTER_SIZE gates each, grouped by x.
   if {[dict exists $gates_of $i]} {
-    foreach iterm [dict get $gates_of $i] {
-      $iterm connect $feed
+    set gate_pins [dict get $gates_of $i]
+    set room [expr {$::env(CTS_CLUSTER_SIZE) - ([llength [$feed getITerms]] - 1) - [dict exists $sram_pins $i]}]
+    set feeds [lrepeat [llength $gate_pins] $feed]
+    if {[llength $gate_pins] > $room} {
+      set gate_pins [lsort -integer -index 1 [lmap iterm $gate_pins {list $iterm {*}[centre [$iterm getInst]]}]]
+      set groups [expr {int(ceil(double([llength $gate_pins]) / $::env(CTS_CLUSTER_SIZE)))}]
+      set feeds {}
+      set count [llength $gate_pins]
+      for {set g 0} {$g < $groups} {incr g} {
+        set members [lrange $gate_pins [expr {$g * $count / $groups}] [expr {($g + 1) * $count / $groups - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+        set cell [new_clock_cell $::env(CTS_TAP_CELL) clock_gate_feed_buffer_${i}_$g $x $y]
+        [input_iterm $cell] connect $feed
+        set net [new_clock_net clock_gate_feed_${i}_$g]
+        [output_iterm $cell] connect $net
+        lappend feeds {*}[lrepeat [llength $members] $net]
+      }
+      set gate_pins [lmap member $gate_pins {lindex $member 0}]
+      puts "spine segment $i: [llength $gate_pins] clock gates behind $groups feed buffers"
+    }
+    foreach iterm $gate_pins gate_feed $feeds {
+      $iterm connect $gate_feed
       lappend roots [list gate $i $iterm]
       lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
