@@ -125,14 +125,24 @@ module relabel_stage
   assign pair_done  = in_record.valid & ~in_record.col[0];
   assign word_done  = in_record.valid & (in_digit == 4'd0);
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  // Arrival bank, 56 bits here and 19 more in the next-stage kind
+  logic arrival_clk;
+
+  clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (step & in_record.valid),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_row   <= 3'd7;
       arrival_digit <= '0;
       arrival_word  <= '0;
       pair_high     <= '0;
       label_shift   <= '0;
-    end else if (in_record.valid) begin
+    end else begin
       arrival_row   <= in_row;
       arrival_digit <= in_digit;
       arrival_word  <= in_word;
@@ -159,7 +169,17 @@ module relabel_stage
   assign row_vote_min  = in_record.first_row ? frame_config.vote_min : frame_vote_min;
   assign row_threshold = (row_vote_min == 4'd0) ? 4'd1 : row_vote_min;
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  // Ring bank, 36 bits, clocked at row starts only
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (step & row_start),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_first     <= '0;
       ring_last      <= '0;
@@ -170,18 +190,18 @@ module relabel_stage
         ring_threshold[i] <= 4'd1;
       end
     end else begin
-      if (row_start & in_record.first_row) begin
+      if (in_record.first_row) begin
         frame_vote_min <= frame_config.vote_min;
       end
       for (int i = 0; i < 4; i++) begin
-        if (row_start & (in_row[1:0] == 2'(i))) begin
+        if (in_row[1:0] == 2'(i)) begin
           ring_first[i]     <= in_record.first_row;
           ring_last[i]      <= in_record.last_row;
           ring_flag[i]      <= in_record.row_flag;
           ring_learned[i]   <= 1'b0;
           ring_threshold[i] <= row_threshold;
         end
-        if (row_start & in_record.first_row & (in_row[1:0] == 2'(i + 1))) begin
+        if (in_record.first_row & (in_row[1:0] == 2'(i + 1))) begin
           ring_learned[i] <= 1'b1;
         end
       end
@@ -215,32 +235,64 @@ module relabel_stage
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_write_pending <= 1'b0;
-      record_write_word    <= '0;
-      record_write_address <= '0;
-      record_write_bank    <= 1'b0;
-      record_write_row     <= '0;
       label_write_pending  <= 1'b0;
-      label_write_word     <= '0;
-      label_write_address  <= '0;
-      label_write_bank     <= 1'b0;
     end else begin
       if (pair_done) begin
         record_write_pending <= 1'b1;
-        record_write_word    <= {pair_high, in_payload};
-        record_write_address <= pair_address;
-        record_write_bank    <= pair_bank;
-        record_write_row     <= in_row;
       end else if (record_write_issue) begin
         record_write_pending <= 1'b0;
       end
       if (word_done) begin
         label_write_pending <= 1'b1;
-        label_write_word    <= {label_shift, in_label};
-        label_write_address <= word_address;
-        label_write_bank    <= word_bank;
       end else if (label_write_issue) begin
         label_write_pending <= 1'b0;
       end
+    end
+  end
+
+  // Record write bank, 45 bits (46 in the last stage)
+  logic record_write_clk;
+
+  clock_gate u_record_write_gate (
+    .clk         (clk),
+    .enable      (step & pair_done),
+    .test_enable (scan_en),
+    .gated_clk   (record_write_clk)
+  );
+
+  always_ff @(posedge record_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_write_word    <= '0;
+      record_write_address <= '0;
+      record_write_bank    <= 1'b0;
+      record_write_row     <= '0;
+    end else begin
+      record_write_word    <= {pair_high, in_payload};
+      record_write_address <= pair_address;
+      record_write_bank    <= pair_bank;
+      record_write_row     <= in_row;
+    end
+  end
+
+  // Label write bank, 40 bits
+  logic label_write_clk;
+
+  clock_gate u_label_write_gate (
+    .clk         (clk),
+    .enable      (step & word_done),
+    .test_enable (scan_en),
+    .gated_clk   (label_write_clk)
+  );
+
+  always_ff @(posedge label_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      label_write_word    <= '0;
+      label_write_address <= '0;
+      label_write_bank    <= 1'b0;
+    end else begin
+      label_write_word    <= {label_shift, in_label};
+      label_write_address <= word_address;
+      label_write_bank    <= word_bank;
     end
   end
 
@@ -293,10 +345,10 @@ module relabel_stage
     assign word_address = {in_row[1], 2'b11, in_row[0], in_word[5:1]};
     assign word_bank    = ~(in_word[0] ^ in_row[1]);
 
-    always_ff @(posedge step_clk or negedge rst_n) begin
+    always_ff @(posedge record_write_clk or negedge rst_n) begin
       if (!rst_n) begin
         record_write_row_end <= 1'b0;
-      end else if (pair_done) begin
+      end else begin
         record_write_row_end <= (in_record.col == '0);
       end
     end
@@ -470,11 +522,11 @@ module relabel_stage
     logic [9:0]              arrival_col;
     logic [3*LABEL_BITS-1:0] history;
 
-    always_ff @(posedge step_clk or negedge rst_n) begin
+    always_ff @(posedge arrival_clk or negedge rst_n) begin
       if (!rst_n) begin
         arrival_col <= '0;
         history     <= '0;
-      end else if (in_record.valid) begin
+      end else begin
         arrival_col <= in_record.col;
         history     <= {history[2*LABEL_BITS-1:0], in_label};
       end
@@ -693,18 +745,37 @@ module relabel_stage
   // --------------------------------------------------------------------------
   // The macro holds a read word until its next read, so the capture register
   // takes it on the next step however long the step is stalled, and it is
-  // moved on one step later.
+  // moved on one step later. A bank's capture register is clocked only at
+  // the step after a read of that bank, the one step whose word is moved on.
   logic [31:0] capture [2];
   logic [1:0]  record_return_bank;
   logic [1:0]  word_return_bank [STREAMS];
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture[0] <= '0;
-      capture[1] <= '0;
-    end else begin
-      capture[0] <= bank_rdata[0];
-      capture[1] <= bank_rdata[1];
+  for (genvar b = 0; b < 2; b++) begin : g_capture
+    logic capture_due;
+    logic capture_clk;
+
+    always_comb begin
+      capture_due = record_return[0] & (record_return_bank[0] == 1'(b));
+      for (int s = 0; s < STREAMS; s++) begin
+        capture_due = capture_due | (word_return[s][0] & (word_return_bank[s][0] == 1'(b)));
+      end
+    end
+
+    // Capture bank, 32 bits
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (step & capture_due),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[b] <= '0;
+      end else begin
+        capture[b] <= bank_rdata[b];
+      end
     end
   end
 
@@ -758,33 +829,63 @@ module relabel_stage
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_head   <= '0;
-      pair_tail   <= '0;
-      pair_count  <= '0;
-      pair_newest <= '0;
-      pair_near   <= '0;
-      pair_far    <= '0;
-      for (int i = 0; i < PAIR_DEPTH; i++) begin
-        pair_queue[i] <= '0;
-      end
+      pair_head  <= '0;
+      pair_tail  <= '0;
+      pair_count <= '0;
     end else begin
       if (pair_push) begin
-        pair_queue[pair_tail] <= capture[record_return_bank[1]];
-        pair_tail             <= (pair_tail == PAIR_INDEX_BITS'(PAIR_DEPTH - 1)) ? '0 : pair_tail + 1'b1;
+        pair_tail <= (pair_tail == PAIR_INDEX_BITS'(PAIR_DEPTH - 1)) ? '0 : pair_tail + 1'b1;
       end
       if (decide & pair_pop) begin
         pair_head <= (pair_head == PAIR_INDEX_BITS'(PAIR_DEPTH - 1)) ? '0 : pair_head + 1'b1;
       end
       pair_count <= pair_count + 3'(pair_push) - 3'(decide & pair_pop);
-      if (decide & pair_shift) begin
-        pair_newest <= pair_incoming;
-        if (LAST) begin
-          pair_near <= pair_newest[2*RECORD_BITS-1:RECORD_BITS];
-          pair_far  <= pair_newest[3:0];
-        end else begin
-          pair_near <= pair_newest[RECORD_BITS-1:0];
-          pair_far  <= pair_newest[RECORD_BITS+3:RECORD_BITS];
-        end
+    end
+  end
+
+  // One 32-bit bank per queue entry
+  for (genvar i = 0; i < PAIR_DEPTH; i++) begin : g_pair_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (step & pair_push & (pair_tail == PAIR_INDEX_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_queue[i] <= '0;
+      end else begin
+        pair_queue[i] <= capture[record_return_bank[1]];
+      end
+    end
+  end
+
+  // Record window bank, 52 bits
+  logic pair_window_clk;
+
+  clock_gate u_pair_window_gate (
+    .clk         (clk),
+    .enable      (step & decide & pair_shift),
+    .test_enable (scan_en),
+    .gated_clk   (pair_window_clk)
+  );
+
+  always_ff @(posedge pair_window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_newest <= '0;
+      pair_near   <= '0;
+      pair_far    <= '0;
+    end else begin
+      pair_newest <= pair_incoming;
+      if (LAST) begin
+        pair_near <= pair_newest[2*RECORD_BITS-1:RECORD_BITS];
+        pair_far  <= pair_newest[3:0];
+      end else begin
+        pair_near <= pair_newest[RECORD_BITS-1:0];
+        pair_far  <= pair_newest[RECORD_BITS+3:RECORD_BITS];
       end
     end
   end
@@ -797,6 +898,16 @@ module relabel_stage
   logic        word_tail [STREAMS];
   label_word_t word_window [STREAMS][2];
 
+  // Label window bank, 60 bits a stream, one gate for every stream
+  logic word_window_clk;
+
+  clock_gate u_word_window_gate (
+    .clk         (clk),
+    .enable      (step & decide & word_shift),
+    .test_enable (scan_en),
+    .gated_clk   (word_window_clk)
+  );
+
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic        word_push;
     label_word_t word_incoming;
@@ -806,30 +917,51 @@ module relabel_stage
 
     always_ff @(posedge step_clk or negedge rst_n) begin
       if (!rst_n) begin
-        word_head[s]      <= 1'b0;
-        word_tail[s]      <= 1'b0;
-        word_count[s]     <= '0;
-        word_window[s][0] <= '0;
-        word_window[s][1] <= '0;
-        word_queue[s][0]  <= '0;
-        word_queue[s][1]  <= '0;
+        word_head[s]  <= 1'b0;
+        word_tail[s]  <= 1'b0;
+        word_count[s] <= '0;
       end else begin
         if (word_push) begin
-          word_queue[s][word_tail[s]] <= capture[word_return_bank[s][1]][LABEL_WORD_BITS-1:0];
-          word_tail[s]                <= ~word_tail[s];
+          word_tail[s] <= ~word_tail[s];
         end
         if (decide & word_pop) begin
           word_head[s] <= ~word_head[s];
         end
         word_count[s] <= word_count[s] + 2'(word_push) - 2'(decide & word_pop);
-        if (decide & word_shift) begin
-          if (LAST) begin
-            word_window[s][0] <= word_window[s][1];
-            word_window[s][1] <= word_incoming;
-          end else begin
-            word_window[s][1] <= word_window[s][0];
-            word_window[s][0] <= word_incoming;
-          end
+      end
+    end
+
+    // One 30-bit bank per queue entry
+    for (genvar i = 0; i < WORD_DEPTH; i++) begin : g_word_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (step & word_push & (word_tail[s] == 1'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_queue[s][i] <= '0;
+        end else begin
+          word_queue[s][i] <= capture[word_return_bank[s][1]][LABEL_WORD_BITS-1:0];
+        end
+      end
+    end
+
+    always_ff @(posedge word_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_window[s][0] <= '0;
+        word_window[s][1] <= '0;
+      end else begin
+        if (LAST) begin
+          word_window[s][0] <= word_window[s][1];
+          word_window[s][1] <= word_incoming;
+        end else begin
+          word_window[s][1] <= word_window[s][0];
+          word_window[s][0] <= word_incoming;
         end
       end
     end
