@@ -74,6 +74,8 @@ module topdown_pass
   logic [COL_BITS-1:0] read_column;
   logic [COL_BITS-1:0] write_column;
   logic                write_valid;
+  logic                write_last;
+  logic                read_unused;
   logic [1:0]          bank_read;
   logic [1:0]          bank_write;
 
@@ -85,9 +87,17 @@ module topdown_pass
     end
   end
 
+  // A frame's first row takes the zero vector in place of the word above,
+  // so its reads are dropped once the read capture shows that row: a
+  // capture column above the read column is of the same row. The first
+  // three reads of the row, issued while the capture still shows the row
+  // before, stay. A frame's last row is always followed by a first row,
+  // which reads nothing, so its writes are dropped.
+  assign read_unused = read_tag.valid & read_tag.first_row & (read_tag.col > read_column);
+
   for (genvar b = 0; b < 2; b++) begin : g_bank_select
-    assign bank_read[b]  = read & (read_column[0] == 1'(b));
-    assign bank_write[b] = step & write_valid & (write_column[0] == 1'(b));
+    assign bank_read[b]  = read & ~read_unused & (read_column[0] == 1'(b));
+    assign bank_write[b] = step & write_valid & ~write_last & (write_column[0] == 1'(b));
   end
 
   // --------------------------------------------------------------------------
@@ -140,15 +150,50 @@ module topdown_pass
     .bist_fail    (bist_fail[1])
   );
 
-  // Both banks are captured at every step; a bank's output changes only
-  // after its next read, which is at least two reads later.
+  // A bank is captured at the step after its read, and both banks at the
+  // first step after any SRAM test access, which changes the macros' output
+  // too. The output then holds until the bank's next read, which is at least
+  // two reads later, so the capture registers hold what a capture at every
+  // step would hold.
+  logic [1:0] capture_due;
+  logic       test_recent;
+  logic       test_seen;
+
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture[0] <= '0;
-      capture[1] <= '0;
+      capture_due <= '0;
     end else begin
-      capture[0] <= read_word[0][AGG_VEC_BITS-1:0];
-      capture[1] <= read_word[1][AGG_VEC_BITS-1:0];
+      capture_due <= bank_read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_recent <= 1'b0;
+      test_seen   <= 1'b0;
+    end else begin
+      test_recent <= bist_en;
+      test_seen   <= bist_en | test_recent | (test_seen & ~step);
+    end
+  end
+
+  // Capture banks, 28 bits each
+  for (genvar b = 0; b < 2; b++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (step & (capture_due[b] | test_seen)),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[b] <= '0;
+      end else begin
+        capture[b] <= read_word[b][AGG_VEC_BITS-1:0];
+      end
     end
   end
 
@@ -164,6 +209,7 @@ module topdown_pass
   logic [6:0]          penalty_q;
   logic [COL_BITS-1:0] column_q;
   logic                valid_q;
+  logic                last_q;
   logic                frame_begin;
   agg_vec_t            previous_word;
 
@@ -177,12 +223,14 @@ module topdown_pass
       previous_q <= '0;
       column_q   <= '0;
       valid_q    <= 1'b0;
+      last_q     <= 1'b0;
     end else begin
       cost_q     <= read_cost;
       mark_q     <= (read_cost == {WRAPS{6'(COST_MAX)}});
       previous_q <= read_tag.first_row ? '0 : previous_word;
       column_q   <= read_tag.col;
       valid_q    <= read_tag.valid;
+      last_q     <= read_tag.last_row;
     end
   end
 
@@ -216,6 +264,14 @@ module topdown_pass
       agg          <= agg_next;
       write_column <= column_q;
       write_valid  <= valid_q;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_last <= 1'b0;
+    end else begin
+      write_last <= last_q;
     end
   end
 
