@@ -223,6 +223,7 @@ module relabel_stage
   label_word_t label_write_word;
   logic [8:0]  label_write_address;
   logic        label_write_bank;
+  logic        label_write_last;
   logic        label_write_issue;
   logic [8:0]  pair_address;
   logic        pair_bank;
@@ -274,7 +275,7 @@ module relabel_stage
     end
   end
 
-  // Label write bank, 40 bits
+  // Label write bank, 41 bits
   logic label_write_clk;
 
   clock_gate u_label_write_gate (
@@ -289,10 +290,12 @@ module relabel_stage
       label_write_word    <= '0;
       label_write_address <= '0;
       label_write_bank    <= 1'b0;
+      label_write_last    <= 1'b0;
     end else begin
       label_write_word    <= {label_shift, in_label};
       label_write_address <= word_address;
       label_write_bank    <= word_bank;
+      label_write_last    <= in_record.last_row;
     end
   end
 
@@ -304,6 +307,7 @@ module relabel_stage
   logic [8:0]           record_read_address;
   logic [STREAMS-1:0]   word_read_issue;
   logic [STREAMS-1:0]   word_read_bank;
+  logic [STREAMS-1:0]   word_read_used;
   logic [8:0]           word_read_address [STREAMS];
 
   logic                    decide;
@@ -414,6 +418,14 @@ module relabel_stage
     assign word_read_bank[1]    = ~(fetch_group[0] ^ lower_region[1]);
     assign word_read_address[0] = {upper_region[1], 2'b11, upper_region[0], fetch_group[5:1]};
     assign word_read_address[1] = {lower_region[1], 2'b11, lower_region[0], fetch_group[5:1]};
+
+    // The vote masks the upper labels of a frame's first row and the lower
+    // labels of its last row, so those words are not read from the banks.
+    // The queues still take a word for each, which is never counted. Both
+    // row tags are final when the fetch starts, since the fetch waits for
+    // the row below unless the row ends its frame.
+    assign word_read_used[0] = ~ring_first[fetch_row];
+    assign word_read_used[1] = ~(ring_last[fetch_row] | ring_learned[fetch_row]);
 
     always_ff @(posedge step_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -558,6 +570,14 @@ module relabel_stage
     assign word_read_bank[0]    = 1'b1;
     assign word_read_address[0] = {1'b0, word_region, word_index};
 
+    // The vote masks the upper labels of a frame's first row, so those words
+    // are not read from the bank. A row's tag is in the ring before its upper
+    // words are fetched, unless the row above ends its frame, and then the
+    // row is a first row whatever the older entry says. A frame's last row
+    // has no row below it in this kind of stage, so its label words are
+    // never read and not written either.
+    assign word_read_used[0] = ~ring_first[word_row];
+
     always_ff @(posedge step_clk or negedge rst_n) begin
       if (!rst_n) begin
         written_row  <= 3'd7;
@@ -676,12 +696,12 @@ module relabel_stage
 
     assign record_read_here  = record_read_issue & (record_read_bank == 1'(b));
     assign record_write_here = record_write_issue & (record_write_bank == 1'(b));
-    assign label_write_here  = label_write_issue & (label_write_bank == 1'(b));
+    assign label_write_here  = label_write_issue & (label_write_bank == 1'(b)) & (LAST | ~label_write_last);
 
     always_comb begin
       word_read_address_here = '0;
       for (int s = 0; s < STREAMS; s++) begin
-        word_read_here[s] = word_read_issue[s] & (word_read_bank[s] == 1'(b));
+        word_read_here[s] = word_read_issue[s] & word_read_used[s] & (word_read_bank[s] == 1'(b));
         if (word_read_here[s]) begin
           word_read_address_here = word_read_address[s];
         end
