@@ -63,57 +63,22 @@ module decision_unit
   be_tag_t               tag_b;
   logic                  mark_b;
 
-  // The tags move at every step. The data of a stage are clocked only when
-  // its tag is valid, because the first relabel stage reads a record's
-  // fields only when the record is valid.
   always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_a <= '0;
-      tag_b <= '0;
-    end else begin
-      tag_a <= read_tag;
-      tag_b <= tag_a;
-    end
-  end
-
-  // Data bank a, 40 bits
-  logic data_a_clk;
-
-  clock_gate u_data_a_gate (
-    .clk         (clk),
-    .enable      (step & read_tag.valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_a_clk)
-  );
-
-  always_ff @(posedge data_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_a <= '0;
       p80_a     <= '0;
+      tag_a     <= '0;
+      forward_b <= '0;
+      p80_b     <= '0;
+      tag_b     <= '0;
+      mark_b    <= 1'b0;
     end else begin
       forward_a <= read_agg;
       p80_a     <= read_p80;
-    end
-  end
-
-  // Data bank b, 41 bits
-  logic data_b_clk;
-
-  clock_gate u_data_b_gate (
-    .clk         (clk),
-    .enable      (step & tag_a.valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_b_clk)
-  );
-
-  always_ff @(posedge data_b_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      forward_b <= '0;
-      p80_b     <= '0;
-      mark_b    <= 1'b0;
-    end else begin
+      tag_a     <= read_tag;
       forward_b <= forward_a;
       p80_b     <= p80_a;
+      tag_b     <= tag_a;
       mark_b    <= reverse_mark;
     end
   end
@@ -128,26 +93,9 @@ module decision_unit
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_c <= '0;
-    end else begin
-      tag_c <= tag_b;
-    end
-  end
-
-  // Data bank c, 49 bits
-  logic data_c_clk;
-
-  clock_gate u_data_c_gate (
-    .clk         (clk),
-    .enable      (step & tag_b.valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_c_clk)
-  );
-
-  always_ff @(posedge data_c_clk or negedge rst_n) begin
-    if (!rst_n) begin
       sum_c  <= '0;
       p80_c  <= '0;
+      tag_c  <= '0;
       mark_c <= 1'b0;
     end else begin
       for (int k = 0; k < WRAPS; k++) begin
@@ -156,6 +104,7 @@ module decision_unit
                   + sum_t'(topdown_agg[k*AGG_BITS +: AGG_BITS]);
       end
       p80_c  <= p80_b;
+      tag_c  <= tag_b;
       mark_c <= mark_b;
     end
   end
@@ -231,34 +180,18 @@ module decision_unit
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_d <= '0;
-    end else begin
-      tag_d <= tag_c;
-    end
-  end
-
-  // Data bank d, 33 bits
-  logic data_d_clk;
-
-  clock_gate u_data_d_gate (
-    .clk         (clk),
-    .enable      (step & tag_c.valid),
-    .test_enable (scan_en),
-    .gated_clk   (data_d_clk)
-  );
-
-  always_ff @(posedge data_d_clk or negedge rst_n) begin
-    if (!rst_n) begin
       min_d    <= '0;
       second_d <= '0;
       wrap_d   <= '0;
       p80_d    <= '0;
+      tag_d    <= '0;
       mark_d   <= 1'b0;
     end else begin
       min_d    <= min_value;
       second_d <= second_value;
       wrap_d   <= wrap;
       p80_d    <= p80_c;
+      tag_d    <= tag_c;
       mark_d   <= mark_c;
     end
   end
