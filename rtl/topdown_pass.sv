@@ -150,50 +150,15 @@ module topdown_pass
     .bist_fail    (bist_fail[1])
   );
 
-  // A bank is captured at the step after its read, and both banks at the
-  // first step after any SRAM test access, which changes the macros' output
-  // too. The output then holds until the bank's next read, which is at least
-  // two reads later, so the capture registers hold what a capture at every
-  // step would hold.
-  logic [1:0] capture_due;
-  logic       test_recent;
-  logic       test_seen;
-
+  // Both banks are captured at every step; a bank's output changes only
+  // after its next read, which is at least two reads later.
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_due <= '0;
+      capture[0] <= '0;
+      capture[1] <= '0;
     end else begin
-      capture_due <= bank_read;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      test_recent <= 1'b0;
-      test_seen   <= 1'b0;
-    end else begin
-      test_recent <= bist_en;
-      test_seen   <= bist_en | test_recent | (test_seen & ~step);
-    end
-  end
-
-  // Capture banks, 28 bits each
-  for (genvar b = 0; b < 2; b++) begin : g_capture
-    logic capture_clk;
-
-    clock_gate u_capture_gate (
-      .clk         (clk),
-      .enable      (step & (capture_due[b] | test_seen)),
-      .test_enable (scan_en),
-      .gated_clk   (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        capture[b] <= '0;
-      end else begin
-        capture[b] <= read_word[b][AGG_VEC_BITS-1:0];
-      end
+      capture[0] <= read_word[0][AGG_VEC_BITS-1:0];
+      capture[1] <= read_word[1][AGG_VEC_BITS-1:0];
     end
   end
 
