@@ -325,6 +325,19 @@ module relabel_stage
   logic [1:0]              record_return;
   logic [1:0]              word_return [STREAMS];
 
+  // Window stage bank, 27 bits (36 in the next-stage kind), clocked only for
+  // a column computed. The vote, the following stage and egress read a
+  // record's fields only when it is valid, so the window, count and output
+  // data of a step without a column are never used.
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (step & decide),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   if (LAST) begin : g_last
 
     // ------------------------------------------------------------------------
@@ -654,7 +667,7 @@ module relabel_stage
     assign lower_history = ((col_count == '0) & newest_below) ? {history[5:0], 3'b000} : history;
 
     // Window stage copy of the lower row's labels
-    always_ff @(posedge step_clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         window_history <= '0;
       end else begin
@@ -1005,7 +1018,14 @@ module relabel_stage
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_valid     <= 1'b0;
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= decide;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_col       <= '0;
       window_pair_base <= 1'b0;
       window_word_base <= '0;
@@ -1018,7 +1038,6 @@ module relabel_stage
       window_flag      <= 1'b0;
       window_threshold <= 4'd1;
     end else begin
-      window_valid     <= decide;
       window_col       <= compute_col;
       window_pair_base <= ~compute_col[0];
       window_word_base <= word_base;
@@ -1129,30 +1148,62 @@ module relabel_stage
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
+      out_valid   <= 1'b0;
+    end else begin
+      count_valid <= window_valid;
+      out_valid   <= count_valid;
+    end
+  end
+
+  // Count bank, 25 bits
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (step & window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       count_col   <= '0;
       count_first <= 1'b0;
       count_last  <= 1'b0;
       count_flag  <= 1'b0;
       count_p80   <= '0;
-      out_valid   <= 1'b0;
-      out_col     <= '0;
-      out_first   <= 1'b0;
-      out_last    <= 1'b0;
-      out_flag    <= 1'b0;
-      out_p80     <= '0;
     end else begin
-      count_valid <= window_valid;
       count_col   <= window_col;
       count_first <= window_first;
       count_last  <= window_last;
       count_flag  <= window_flag;
       count_p80   <= center[RECORD_BITS-1:4];
-      out_valid   <= count_valid;
-      out_col     <= count_col;
-      out_first   <= count_first;
-      out_last    <= count_last;
-      out_flag    <= count_flag;
-      out_p80     <= count_p80;
+    end
+  end
+
+  // Output bank, 25 bits
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (step & count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_col   <= '0;
+      out_first <= 1'b0;
+      out_last  <= 1'b0;
+      out_flag  <= 1'b0;
+      out_p80   <= '0;
+    end else begin
+      out_col   <= count_col;
+      out_first <= count_first;
+      out_last  <= count_last;
+      out_flag  <= count_flag;
+      out_p80   <= count_p80;
     end
   end
 
