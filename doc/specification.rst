@@ -253,6 +253,14 @@ top-down 0, 1    RM_IHPSG13_1P_512x32_c2_bm_bist  2 x 320      one read, one wri
 relabel s 0, 1   RM_IHPSG13_1P_512x32_c2_bm_bist  448 or 768   1.2 to 1.4 of 2
 ================ ================================ ============ ============================
 
+An access whose word is never used is left out. The top-down pass reads
+nothing for a frame's first row once its read capture shows that row, which
+keeps the row's first three reads, and writes nothing for a frame's last row,
+because a first row always follows it. The relabel stages read no label word
+that the vote masks (the upper words of a frame's first row and the lower words
+of its last row), and a stage other than the last writes no label word of a
+frame's last row.
+
 The row buffer word holds the data of one pixel in 64 bits.
 
 ============== ====== ========================================
@@ -473,7 +481,11 @@ during shift.
 
 Registers that advance only on a step sit behind their unit's clock gate, a
 ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable is the unit's
-registered step and its test enable is ``scan_en``.
+registered step and its test enable is ``scan_en``. In the relabel stages and
+the decision unit, a bank of registers that loads on few steps (queue entries,
+write buffers, windows, row tags, read capture and the active thresholds) has a
+gate of its own on ``core_clk``, enabled by the registered step and a condition
+made from registers.
 
 10 Floorplan
 ============
