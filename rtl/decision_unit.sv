@@ -196,12 +196,22 @@ module decision_unit
     end
   end
 
-  // Active thresholds, taken from the frame set at the frame's first pixel
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Active thresholds, taken from the frame set at the frame's first pixel,
+  // 18 bits behind their own gate
+  logic threshold_clk;
+
+  clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (step & frame_begin),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
     if (!rst_n) begin
       grade_medium <= CONFIG_RESET.grade_medium;
       grade_high   <= CONFIG_RESET.grade_high;
-    end else if (step && frame_begin) begin
+    end else begin
       grade_medium <= frame_config.grade_medium;
       grade_high   <= frame_config.grade_high;
     end

@@ -7,6 +7,7 @@ module mem_test #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  mem_test_en,
   output logic                  mem_test_done,
@@ -64,6 +65,26 @@ module mem_test #(
   end
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  // In IDLE with enable_q low every sequence register keeps its value (the
+  // start pulse is already low there), so their clock stops until a test is
+  // requested. The fail flags stay on the ungated clock, because they are
+  // placed beside the macros along the whole block and a tree spanning them
+  // would arrive late against the rest.
+  logic active;
+  logic test_clk;
+
+  assign active = enable_q | (state != IDLE);
+
+  clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   // March phases: 0 write, 1 read, 2 write inverted, 3 read inverted
@@ -75,7 +96,7 @@ module mem_test #(
   assign next_address = bist_addr + 9'd1;
   assign next_phase   = (bist_addr == LAST_ADDRESS) ? march_phase + 2'd1 : march_phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       wait_count    <= '0;
