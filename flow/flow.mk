@@ -113,10 +113,13 @@ export PLACE_REPORT_PATHS  = 20
 
 # Islands for metal-only changes, placed after placement and fixed before the
 # clock tree. Every logic cell lies within SPARE_RADIUS of an island, and the
-# greedy cover keeps SPARE_MARGIN of that for the island's own spread.
+# greedy cover keeps SPARE_MARGIN of that for the island's own spread. The
+# cover counts a bin by its farthest corner, so 10 um bins lose less of the
+# radius than 20 um ones: with release 1.2's smaller cell count, 20 um bins
+# needed 35 islands (2.11% of the placed cells) and 10 um bins need 32.
 export SPARE_RADIUS         = 200
-export SPARE_MARGIN         = 12
-export SPARE_GRID           = 20
+export SPARE_MARGIN         = 9
+export SPARE_GRID           = 10
 export SPARE_CELLS          = sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 \
                               sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 \
                               sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_sdfrbpq_1
