@@ -16,6 +16,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eco.mk
 include tools/a1.mk
+include tools/mutants.mk
 
 .PHONY: help ci early signoff release signoff-function signoff-scripts eco-function eco-early
 .PHONY: a1-function a1-early
