@@ -172,9 +172,12 @@ extra DRC rules ran clean in run 03 and are left out from then on.
 
 Open and listed:
 
-- six mutants survive in each level, although the bars are met. None
-  changes an output port in any run, and no port-level test was found for
-  them (run 06 gives each reason);
+- six mutants survive in each level, although the bars are met (run 11,
+  Surviving mutants). One is proved equivalent from reset. One changes the
+  ports in the `memtest` run, the pixel fields of a flagged row and the
+  cycle in which a fail flag rises, and waits for a better test. One is
+  caught by the design's own assertions, which the mutant check removes, and
+  three are undecided;
 - a row flagged in error during an SRAM test would not be caught, since the
   pixel fields of rows flagged by a test are undefined;
 - the hand-off Liberty models ask up to 37.2 ps more hold margin of the
