@@ -456,6 +456,18 @@ Specification unless another document is named.
      - Minor
      - Section 16 corrected.
      - None needed.
+   * - X1
+     - The post-route repair timed both corners on one nominal extraction,
+       while the sign-off command scales capacitance by 1.12 at the slow and
+       0.88 at the fast corner. The base's worst hold was +0.065 ns at
+       sign-off on ``u_relabel[2].u_stage.u_bank0.u_macro/A_ADDR[3]``, where
+       the flow's timer gave +0.085 ns after a repair to a 0.10 ns margin.
+     - Moderate
+     - The post-route repair times each corner on its own extraction,
+       scaled as the sign-off command scales it. The stage reports list the
+       worst fast-corner hold endpoints, and ``make hold-correlation`` sets
+       the twenty worst against the sign-off command's.
+     - Run 11, ``make hold-correlation`` before and after.
    * - X3
      - The hand-off Liberty models asked up to 37.2 ps more hold margin of
        ``s_axis_tvalid`` than the layout needs (slow corner, both modes), for
@@ -469,6 +481,33 @@ Specification unless another document is named.
        sections 4 and 8).
      - Run 11, ``make views-compare`` and ``views-compare-bad`` of all three
        levels.
+   * - X4
+     - The ECO revision's bench ran ``random`` at one seed, since
+       ``noconfig`` had taken the second seed's place within the sign-off
+       command's twelve runs.
+     - Minor
+     - The ECO patch joins the ECO frames and the frames of ``extremes`` in
+       one run, ``eco_extremes``, which frees the place of ``random`` at
+       seed 2. ``workload`` and ``noconfig`` are unchanged (section 15).
+     - Run 11, ECO bench with all twelve runs.
+   * - X5
+     - Six mutants of release 1.1 survived at every level, though the bars
+       were met (28 of 30, 16 of 20). Each was reproduced as an RTL patch
+       and compared at every output port in every cycle. The SRAM test read
+       enable stuck at 1 changes the ports in run ``memtest``
+       (``mem_test_fail[0]`` rises 504 cycles early with the bench's stuck
+       read bit). The last relabel stage writing every label word to bank 0
+       stops every run on the design's own assertion, which the mutant
+       check removes. The decision unit's step without reset is equivalent
+       from reset. The other three showed no port difference in 82 runs
+       and are undecided.
+     - Minor
+     - The testbench is locked in this release, so no test is added and
+       the design is not changed. The undecided and distinguished mutants
+       stay listed for a better test: a cycle-by-cycle check of
+       ``mem_test_fail`` with a stuck read bit, and a test cut short in its
+       first write phase.
+     - Run 11 record, surviving mutants (``tests/mutants/run_all.sh``).
 
 2 Found sound
 =============
