@@ -17,65 +17,7 @@ require_constrained_endpoints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [expr {[$inst findITerm GCLK] ne "NULL"}]
-}
-
-# A region whose box holds the point takes the new cell, so that
-# legalization does not push clock cells out of a loop's fence.
-proc join_region {inst} {
-  lassign [centre $inst] x y
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $inst
-        return
-      }
-    }
-  }
-}
-
-proc new_clock_cell {master_name name x y} {
-  set master [[ord::get_db] findMaster $master_name]
-  set inst   [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  join_region $inst
-  return $inst
-}
-
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
+source $::env(FLOW_DIR)/clock_cells.tcl
 
 # ============================================================================
 # Port buffers
@@ -554,45 +496,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
-proc arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-
-# Clock pins of the registers behind a root, down through the tree's
-# buffers and inverters.
-proc tree_sinks {iterm} {
-  set sinks {}
-  set frontier [list [$iterm getInst]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach inst $frontier {
-      set out [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [output_iterm $inst]}]
-      foreach load [[$out getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set cell [$load getInst]
-        set master [[$cell getMaster] getName]
-        if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master]} {
-          lappend next $cell
-        } else {
-          lappend sinks $load
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $sinks
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [arrival $iterm]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
 # Read capture registers of a channel: flops whose data comes from an SRAM
 # output pin of that segment, through buffers at most.
 proc capture_clock_pins {segment} {
@@ -636,21 +539,6 @@ proc root_latency {root} {
                  [mean_arrival $target_pins]]
   }
   return [list [mean_arrival [tree_sinks $iterm]] {}]
-}
-
-# A chain of delay buffers goes in front of the root, placed at the root.
-set chain_index 0
-proc delay_root {iterm count} {
-  lassign [centre [$iterm getInst]] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set feed [$iterm getNet]
-    set cell [new_clock_cell $::env(CTS_DELAY_CELL) clock_delay_buffer_[incr ::chain_index] $x $y]
-    set net  [new_clock_net clock_delay_$::chain_index]
-    $iterm disconnect
-    [input_iterm $cell] connect $feed
-    [output_iterm $cell] connect $net
-    $iterm connect $net
-  }
 }
 
 # The register roots are balanced first, in two passes: the first inserts
@@ -711,15 +599,6 @@ balance {registers gate} second round
 # chosen from CTS_TRIM_CELLS to bring its mean arrival closest to the
 # latest root's. The last cell of the root's delay chain, where there is
 # one, is sized with it, which doubles the range.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc trim_roots {} {
   set trims {}
   foreach root $::roots {
@@ -749,21 +628,7 @@ proc trim_roots {} {
     if {$upstream ne "NULL" && [string match clock_delay_buffer_* [$upstream getName]]} {
       lappend cells $upstream
     }
-    set error 0.0
-    for {set round 0} {$round < 2} {incr round} {
-      foreach cell $cells {
-        set best {}
-        foreach master $::env(CTS_TRIM_CELLS) {
-          $cell swapMaster [[ord::get_db] findMaster $master]
-          set error [expr {abs([dict get $latest $clock] - [lindex [root_latency $root] 0])}]
-          if {$best eq "" || $error < [lindex $best 1]} {
-            set best [list $master $error]
-          }
-        }
-        $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-        set error [lindex $best 1]
-      }
-    }
+    set error [size_trim $cells [dict get $latest $clock] [tree_sinks $iterm]]
     puts [format "trim %-9s %-11s %-7s %-48s %-36s off %6.3f ns" $kind $clock $segment \
       [[$iterm getInst] getName] [join [lmap cell $cells {regsub {^sg13g2_} [[$cell getMaster] getName] {}}] " "] $error]
   }

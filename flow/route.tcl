@@ -104,6 +104,14 @@ if {$stage eq "detail"} {
   remove_fillers
   set before [cell_places]
   global_route -start_incremental
+
+  # The clock tree balances its roots on the placement's wires, and routing
+  # lengthens some more than others (the row buffer channel's came 100 ps
+  # late). Each root's trim is sized again on the extracted wires.
+  source $::env(FLOW_DIR)/clock_cells.tcl
+  rebalance_clock_roots
+  detailed_placement
+
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
