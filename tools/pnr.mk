@@ -32,10 +32,10 @@ PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) flow/flow.mk tools/pnr
                    flow/views.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
-                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl flow/clock_levels.tcl
+                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl flow/clock_levels.tcl flow/clock_cells.tcl
 GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
                    flow/views.tcl flow/route.tcl
-DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
+DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk flow/clock_cells.tcl \
                    flow/views.tcl flow/route.tcl
 GDS_INPUTS       = $(PNR_BASE).final.def flow/flow.mk tools/pnr.mk scripts/stream_gds.py
 
