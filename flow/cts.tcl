@@ -26,7 +26,9 @@ source $::env(FLOW_DIR)/clock_cells.tcl
 # Every input that switches reaches the logic through a buffer of its own,
 # placed at the pin and kept from the repairs, which would remove it on a
 # late path. Clock ports get theirs from the tree, and an input that already
-# drives one buffer alone (scan_en) keeps it.
+# drives one buffer alone (scan_en) keeps it, kept from the repairs too: a
+# placement repair buffer on core_rst_n was otherwise rebuilt by the repair
+# below with part of its loads on the port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -41,6 +43,7 @@ foreach bterm [$block getBTerms] {
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
     continue
   }
   lassign [centre [lindex [$bterm getBPins] 0]] x y
