@@ -623,18 +623,26 @@ Static IR drop is at most 3% of the supply per rail, with the feed points where
 the chip's TopMetal2 straps cross the TopMetal1 straps at the pitch stated in
 Samphire-PUE Integration Notes, section 6.
 
-``core_clk`` enters on the west edge and runs as a buffered spine along the
-block's length, with a leaf tree in each column and channel. Every leaf net has
-at most 8 loads. Skew among registers is at most 200 ps at the slow corner.
-Each SRAM's clock pins arrive up to 300 ps before its capture registers, which
-helps both the read path and the hold of the SRAM inputs. ``readout_clk`` serves
-only the FIFO's write side at the west end. Each FIFO entry gate has a tree of
-its own, and the other ``readout_clk`` registers hang on a tap that is delayed
-to the mean arrival behind the gates.
+``core_clk`` enters on the west edge, where a root buffer drives a binary trunk
+along the middle of the core. Each node of the trunk stands midway between its
+two branches, so that both see the same wire, and each column and channel takes
+a drop from it. A drop feeds the leaf tap of its segment's registers, a gate tap
+whose tree reaches the segment's clock gates, and in a channel the driver of the
+SRAM pair. Each clock gate stands at the centre of the registers that it clocks,
+and its own tree starts at its output. The leaf trees are built from inverters
+of sizes 2 to 8, and every leaf net has at most 8 loads. Each register tap and
+each gate is a root, delayed by a chain of small buffers and a sized trim cell
+until the mean arrival behind it matches the latest root of its clock, first on
+the placement and again on the extracted wires after routing. Skew among
+registers is at most 200 ps at the slow corner. Each SRAM's clock pins arrive
+up to 300 ps before its capture registers, which helps both the read path and
+the hold of the SRAM inputs. ``readout_clk`` serves only the FIFO's write side
+at the west end. A root buffer at its port feeds one tap for its registers and
+one for the FIFO entry gates, balanced in the same way.
 
-Each synchronized reset is distributed along the same spine. Its trunk starts
-beside its ``reset_sync`` and has one buffer in each column and channel, whose
-tap feeds clusters of at most 8 reset pins grouped by location. The trees are
+Each synchronized reset is distributed along the middle of the core beside the
+clock trunk. Its trunk starts beside its ``reset_sync`` and has one buffer in
+each column and channel, whose tap feeds clusters of at most 8 reset pins grouped by location. The trees are
 built before the clock tree and kept from timing repair, so the recovery check
 at the east end depends on the trunk and not on repair's buffering.
 
