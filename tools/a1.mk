@@ -178,6 +178,29 @@ a1-lockstep-release-bad: $(A1_RELEASE_LATE_BIN)
 	$(call release_runs,$(A1_RELEASE_LATE_BIN),$(RELEASE_DIR)/a1/logs-late,$(A1_RUN_TABLE),$(A1_PERIOD_NS),A1)
 	$(call release_bad,$(RELEASE_DIR)/a1/logs-late,a1-lockstep-release-bad)
 
+# The same pair under the random bench of sim.mk
+A1_RANDOM_BIN      := $(RANDOM_DIR)/a1/match/obj/V$(RANDOM_TOP)
+A1_RANDOM_LATE_BIN := $(RANDOM_DIR)/a1/late/obj/V$(RANDOM_TOP)
+
+$(A1_RANDOM_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call random_inputs,a1)
+	$(call release_build,$(RANDOM_DIR)/a1/match,$(A1_RTL_FILES),a1,,$(A1_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+$(A1_RANDOM_LATE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call random_inputs,a1) $(A1_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RANDOM_DIR)/a1/late,$(A1_RTL_FILES),a1,tests/release_1_1/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+.PHONY: a1-lockstep-random a1-lockstep-random-long a1-lockstep-random-bad
+a1-lockstep-random: $(A1_RANDOM_BIN)
+	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/a1/logs)
+
+a1-lockstep-random-long: $(A1_RANDOM_BIN)
+	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(A1_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/a1/logs-long)
+
+a1-lockstep-random-bad: $(A1_RANDOM_LATE_BIN)
+	$(call random_runs,$(A1_RANDOM_LATE_BIN),$(RANDOM_DIR)/a1/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS))
+	$(call random_bad,$(RANDOM_DIR)/a1/logs-late,a1-lockstep-random-bad,the release copy whose egress is a cycle late)
+
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================

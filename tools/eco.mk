@@ -146,6 +146,29 @@ eco-lockstep-release-bad: $(ECO_RELEASE_LATE_BIN)
 	$(call release_runs,$(ECO_RELEASE_LATE_BIN),$(RELEASE_DIR)/eco/logs-late,$(ECO_RUN_TABLE),$(ECO_PERIOD_NS),ECO)
 	$(call release_bad,$(RELEASE_DIR)/eco/logs-late,eco-lockstep-release-bad)
 
+# The same pair under the random bench of sim.mk
+ECO_RANDOM_BIN      := $(RANDOM_DIR)/eco/match/obj/V$(RANDOM_TOP)
+ECO_RANDOM_LATE_BIN := $(RANDOM_DIR)/eco/late/obj/V$(RANDOM_TOP)
+
+$(ECO_RANDOM_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call random_inputs,eco)
+	$(call release_build,$(RANDOM_DIR)/eco/match,$(ECO_RTL_FILES),eco,,$(ECO_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+$(ECO_RANDOM_LATE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call random_inputs,eco) $(ECO_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RANDOM_DIR)/eco/late,$(ECO_RTL_FILES),eco,tests/release_1_1/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+.PHONY: eco-lockstep-random eco-lockstep-random-long eco-lockstep-random-bad
+eco-lockstep-random: $(ECO_RANDOM_BIN)
+	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/eco/logs)
+
+eco-lockstep-random-long: $(ECO_RANDOM_BIN)
+	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(ECO_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/eco/logs-long)
+
+eco-lockstep-random-bad: $(ECO_RANDOM_LATE_BIN)
+	$(call random_runs,$(ECO_RANDOM_LATE_BIN),$(RANDOM_DIR)/eco/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS))
+	$(call random_bad,$(RANDOM_DIR)/eco/logs-late,eco-lockstep-random-bad,the release copy whose egress is a cycle late)
+
 # ============================================================================
 # Synthesis of the patched RTL
 # ============================================================================

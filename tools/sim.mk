@@ -245,18 +245,19 @@ release_inputs = $(addprefix $(SIM_ROOT)/,$(RELEASE_RENAME) $(RELEASE_MACROS) $(
 
 # $(1) build folder, cleared first, $(2) current RTL files, $(3) level of the
 # release copy, $(4) a file of that copy replaced (FILE=BY) or nothing,
-# $(5) macro models, $(6) bench files
+# $(5) macro models, $(6) bench files, $(7) bench top (the level's bench when
+# empty), $(8) a file of the current RTL replaced (FILE=BY) or nothing
 define release_build
 @rm -rf $(1) && mkdir -p $(1)
 @cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/design --rename samphire_pue=samphire_pue_design \
-  --list $(1)/design.f $(2) > $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
+  $(if $(8),--replace $(8)) --list $(1)/design.f $(2) > $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
 @cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/release_1_1 --prefix release_1_1_ \
   $(addprefix --extra ,$(RELEASE_MODELS)) $(if $(4),--replace $(4)) \
   --list $(1)/release_1_1.f $(call release_files,$(3)) >> $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
 @cat $(1)/rename.log
 cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
-  --top-module $(SIM_TOP) -Mdir $(1)/obj $(5) $(RELEASE_MACROS) $$(cat $(1)/design.f) $$(cat $(1)/release_1_1.f) \
+  --top-module $(or $(7),$(SIM_TOP)) -Mdir $(1)/obj $(5) $(RELEASE_MACROS) $$(cat $(1)/design.f) $$(cat $(1)/release_1_1.f) \
   $(RELEASE_WRAPPER) $(6) $(SIM_CELL_ARGS) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
@@ -338,6 +339,109 @@ lockstep-release-bad: $(RELEASE_BASE_LATE_BIN)
 	$(call release_bad,$(RELEASE_DIR)/base/logs-late,lockstep-release-bad)
 
 # ----------------------------------------------------------------------------
+# Random lockstep against release 1.1
+# ----------------------------------------------------------------------------
+# The same wrapper under a bench of its own, which drives random legal port
+# traffic from +seed: egress stalls, ingress gaps, short, cut and surplus
+# frames, configuration between and inside frames, each reset alone and SRAM
+# test pulses of any length. lockstep-random runs RANDOM_SEEDS for CI, and
+# lockstep-random-long runs seeds 1 to SEEDS with longer streams. The seeds
+# run RANDOM_JOBS at a time, each on one thread.
+RANDOM_DIR          := $(SIM_BUILD)/lockstep_random
+RANDOM_TOP          := release_random_tb
+RANDOM_BENCH        := tests/lockstep/release_random_tb.sv
+RANDOM_SEEDS        ?= 1 2 3 4 5 6 7 8
+RANDOM_FRAMES       ?= 24
+RANDOM_LONG_FRAMES  ?= 40
+RANDOM_JOBS         ?= 4
+SEEDS               ?= 50
+RANDOM_TOPDOWN_SKIP := tests/cases/topdown_pass_skip_read_tag.sv
+
+# Seeds $(3) on binary $(1), logs in $(2), streams of $(4) frames, core
+# period $(5). A seed passes when it exits 0 after RANDOM LOCKSTEP PASS,
+# which the bench prints only with no difference and at least one output
+# beat. The totals go to $(2)/totals as seeds, failed seeds, seeds without a
+# summary, differences and seeds with a difference.
+define random_runs
+@rm -rf $(2) && mkdir -p $(2)
+@cd $(SIM_ROOT) && start=$$(date +%s); \
+printf '%s\n' $(3) | xargs -P $(RANDOM_JOBS) -I SEED sh -c \
+  '$(1) +seed=SEED +frames=$(4) +period_ns=$(5) > $(2)/seed_SEED.log 2>&1; echo $$? > $(2)/seed_SEED.status'; \
+seeds=0; failed=0; unsummarized=0; differing=0; differences=0; \
+core_cycles=0; core_beats=0; readout_cycles=0; readout_beats=0; \
+for seed in $(3); do \
+  log=$(2)/seed_$$seed.log; status=$$(cat $(2)/seed_$$seed.status 2>/dev/null || echo none); \
+  seeds=$$((seeds + 1)); \
+  summary=$$(grep -E '^RANDOM LOCKSTEP seed [0-9]+: ' $$log | tail -n 1); \
+  set -- $$(echo "$${summary#*:}" | grep -oE '[0-9]+'); \
+  if [ -z "$$summary" ] || [ $$# -ne 5 ]; then \
+    echo "FAIL seed $$seed: no comparison summary, exit $$status"; \
+    grep -m 3 -E '(%Error|%Fatal|FAIL)' $$log; \
+    failed=$$((failed + 1)); unsummarized=$$((unsummarized + 1)); continue; \
+  fi; \
+  core_cycles=$$((core_cycles + $$1)); core_beats=$$((core_beats + $$2)); \
+  readout_cycles=$$((readout_cycles + $$3)); readout_beats=$$((readout_beats + $$4)); \
+  differences=$$((differences + $$5)); \
+  probe=$$(grep -oE 'last row.s read [0-9]+' $$log | grep -oE '[0-9]+$$'); \
+  printf 'seed %-4s core_clk %8d cycles %7d beats, readout_clk %8d cycles %7d beats, %d differences, %s late top-down writes\n' \
+    $$seed $$1 $$2 $$3 $$4 $$5 "$${probe:-no}"; \
+  if [ $$5 -ne 0 ]; then differing=$$((differing + 1)); fi; \
+  if [ "$$status" != 0 ] || ! grep -q '^RANDOM LOCKSTEP PASS' $$log; then \
+    echo "FAIL seed $$seed: exit $$status"; grep -m 1 '^LOCKSTEP DIFFERENCE' $$log; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$seeds $$failed $$unsummarized $$differences $$differing" > $(2)/totals; \
+echo "random lockstep against release 1.1: $$seeds seeds of $(4) frames, core_clk $$core_cycles cycles $$core_beats beats, readout_clk $$readout_cycles cycles $$readout_beats beats, $$differences differences, $$failed seeds failed, $$(( $$(date +%s) - start )) s"
+endef
+
+# Passes only when every seed reached its summary and some seed saw a
+# difference against the wrong copy named in $(2).
+define random_bad
+@set -- $$(cat $(1)/totals); \
+if [ $$3 -ne 0 ]; then \
+  echo "$(2): $$3 seeds ended without a comparison summary"; exit 1; \
+elif [ $$4 -eq 0 ]; then \
+  echo "$(2): $(3) was not told apart"; exit 1; \
+else \
+  echo "$(2): $$4 differences in $$5 of $$1 seeds against $(3), caught as it must be"; \
+fi
+endef
+
+RANDOM_BASE_BIN         := $(RANDOM_DIR)/base/match/obj/V$(RANDOM_TOP)
+RANDOM_BASE_LATE_BIN    := $(RANDOM_DIR)/base/late/obj/V$(RANDOM_TOP)
+RANDOM_BASE_TOPDOWN_BIN := $(RANDOM_DIR)/base/topdown/obj/V$(RANDOM_TOP)
+random_inputs = $(call release_inputs,$(1)) $(SIM_ROOT)/$(RANDOM_BENCH)
+
+$(RANDOM_BASE_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)) $(call random_inputs,base)
+	$(call release_build,$(RANDOM_DIR)/base/match,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+$(RANDOM_BASE_LATE_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)) $(call random_inputs,base) $(SIM_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RANDOM_DIR)/base/late,$(SIM_RTL_FILES),base,tests/release_1_1/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+
+$(RANDOM_BASE_TOPDOWN_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)) $(call random_inputs,base) $(SIM_ROOT)/$(RANDOM_TOPDOWN_SKIP)
+	$(call release_build,$(RANDOM_DIR)/base/topdown,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP),rtl/topdown_pass.sv=$(RANDOM_TOPDOWN_SKIP))
+
+.PHONY: lockstep-random lockstep-random-long lockstep-random-bad lockstep-random-topdown-bad
+lockstep-random: $(RANDOM_BASE_BIN)
+	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/base/logs)
+
+lockstep-random-long: $(RANDOM_BASE_BIN)
+	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(CORE_PERIOD_NS))
+	$(call release_pass,$(RANDOM_DIR)/base/logs-long)
+
+lockstep-random-bad: $(RANDOM_BASE_LATE_BIN)
+	$(call random_runs,$(RANDOM_BASE_LATE_BIN),$(RANDOM_DIR)/base/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_bad,$(RANDOM_DIR)/base/logs-late,lockstep-random-bad,the release copy whose egress is a cycle late)
+
+# The current top-down pass with its last-row write skip taken from the tag
+# of the row being read, which differs only when a row starts within a few
+# steps of the last read of the row before
+lockstep-random-topdown-bad: $(RANDOM_BASE_TOPDOWN_BIN)
+	$(call random_runs,$(RANDOM_BASE_TOPDOWN_BIN),$(RANDOM_DIR)/base/logs-topdown,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_bad,$(RANDOM_DIR)/base/logs-topdown,lockstep-random-topdown-bad,the top-down pass that skips writes by the read row's tag)
+
+# ----------------------------------------------------------------------------
 # Poppy (four-state)
 # ----------------------------------------------------------------------------
 SIM_POPPY_DIR := $(SIM_BUILD)/poppy
@@ -405,7 +509,7 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR)
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
