@@ -26,6 +26,7 @@ help:
 	@echo "make place          floorplan, scan and placement"
 	@echo "make lockstep       restructured loop against the first-written one"
 	@echo "make lockstep-release  every port against release 1.1 (eco-, a1- for the revisions)"
+	@echo "make lockstep-random   the same under random port traffic (-long SEEDS=N for more)"
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
@@ -75,6 +76,7 @@ a1-early: a1-synth
 # views read its output, so they follow it at each level.
 signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad
+	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
@@ -85,11 +87,11 @@ signoff: signoff-scripts
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue
 	$(MAKE) path-report
 	$(MAKE) views-compare views-compare-bad
-	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-equiv eco-equiv-bad eco-handoff
+	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco
 	$(MAKE) path-report PATH_LEVEL=eco
 	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco
-	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff
+	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff
 	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_a1
 	$(MAKE) path-report PATH_LEVEL=a1
 	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=a1
@@ -268,11 +270,11 @@ release: signoff-scripts
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
 	$(MAKE) path-report || failed=1; \
 	$(MAKE) views-compare views-compare-bad || failed=1; \
-	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
+	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
 	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
 	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco || failed=1; \
-	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff || failed=1; \
+	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff || failed=1; \
 	signoff run $(A1_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_a1 || failed=1; \
 	$(MAKE) path-report PATH_LEVEL=a1 || failed=1; \
 	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=a1 || failed=1; \
@@ -309,13 +311,16 @@ ci:
 	$(MAKE) signoff-function
 	$(MAKE) lockstep lockstep-bad
 	$(MAKE) lockstep-release lockstep-release-bad
+	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) eco-function
 	$(MAKE) eco-lockstep-release eco-lockstep-release-bad
+	$(MAKE) eco-lockstep-random eco-lockstep-random-bad
 	$(MAKE) eco-early
 	$(MAKE) a1-function
 	$(MAKE) a1-lockstep-release a1-lockstep-release-bad
+	$(MAKE) a1-lockstep-random a1-lockstep-random-bad
 	$(MAKE) a1-early

@@ -895,6 +895,10 @@ release lockstep      every bench run of each level on its RTL beside the    a r
                       same level of release 1.1 (commit 1ec8e8a, with that   one ``core_clk`` cycle late
                       commit's own patches for the revisions). Every output
                       port must match at every edge of both clocks.
+random lockstep       the same pairs under a bench of their own that drives  the same late release copy, and a top-down
+                      random legal port traffic from its seeds. Every        pass that skips a row's last writes by the
+                      output port must match at every edge of both clocks,   tag of the row being read
+                      and a seed with no output beat fails.
 xcheck                ``reset_core`` in the four-state simulator. No         ``mem_test_done`` left unconnected
                       control output may be unknown once each reset has
                       acted.
@@ -904,6 +908,17 @@ floorplan check       the placed design against the floorplan and scan       a l
                       routing layers without TopMetal2, and the scan chains
                       (count, coverage, domains, lengths and ends)
 ===================== ====================================================== ===========================================
+
+The random lockstep bench keeps every input within Samphire-PUE Interface and
+draws its traffic at random in place of the fixed sequences of the testbench
+runs. Both clocks start at a random phase. The egress is often slower than the input, so the FIFO stays
+full and a row can start in the first steps after the previous row's last read,
+where the top-down pass still writes that row. Frames of 4 to 16 rows are
+ended complete, early at a row boundary, in mid-row or after surplus rows.
+Each reset is asserted alone at the minimum width or longer, and the SRAM test
+is held from one cycle to beyond ``mem_test_done``, also in the first cycles
+after a reset. ``make lockstep-random`` runs eight seeds for CI and ``make
+lockstep-random-long SEEDS=N`` runs seeds 1 to N with longer streams.
 
 16 Power
 ========
