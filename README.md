@@ -61,6 +61,7 @@ make target. Earlier runs are in runs/runs.rst.
 | recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.35 ns kept for the late change | +1.515 / +1.571 / +1.505 ns on the sign-off parasitics (`make path-report`) | +1.197 / +1.362 / +1.079 ns | +1.515 / +1.571 / +1.505 ns |
 | lockstep with the first-written loop | every beat equal | 276,406 beats over 12 runs, 0 differences | not applicable | not applicable |
 | lockstep with release 1.1 (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 528,780 core and 440,625 readout cycles over 12 runs, 0 differences | 541,849 and 451,515, 0 differences | 528,780 and 440,625, 0 differences |
+| lockstep with release 1.1 under random port traffic (`make lockstep-random-long`, SEEDS=60 at the base, 20 seeds of 24 frames at `eco-` and `a1-`) | every output port equal at every edge of both clocks | 60 seeds of 40 frames, 21,637,461 core and 18,030,516 readout cycles, 5,697,231 output beats, 0 differences | 4,587,840 and 3,823,054 cycles, 1,155,361 beats, 0 differences | 4,587,840 and 3,823,054 cycles, 1,155,361 beats, 0 differences |
 | late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 254 added or moved (238 added, 16 moved, 19 resized) | 0 added, removed, moved or resized, 86 nets rerouted |
 | frozen items | unchanged | not applicable | ports, pins, pin order, outline, clock tree | the base's cells and fill in place, ports, pins, pin order, outline, clock tree |
 | spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 585 in 39 islands, 1.97% (`make check-floorplan`) | kept | 18 used |
@@ -191,8 +192,8 @@ The test command, which CI runs:
 
 It runs the sign-off command's function checks (lock, design, bench,
 mutants, coverage), the lockstep and four-state checks with their bad
-inputs, the lockstep of every level against release 1.1 with its bad
-input, the flow through placement with the floorplan check, equivalence of
+inputs, the lockstep of every level against release 1.1 under the
+testbench and under random port traffic with their bad inputs, the flow through placement with the floorplan check, equivalence of
 the placed netlist with the RTL and the early sign-off on the placed DEF,
 and for the ECO revision and A1 their function checks and early sign-off on
 their synthesized netlists. `make final` builds the routed base layout and
