@@ -25,6 +25,7 @@ module relabel_stage
   input  logic [8:0] bist_addr,
   input  logic       bist_pattern,
   input  logic       bist_clear,
+  input  logic       bist_active,
   output logic [1:0] bist_fail
 );
 
@@ -751,6 +752,7 @@ module relabel_stage
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[0])
   );
 
@@ -770,6 +772,7 @@ module relabel_stage
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[1])
   );
 

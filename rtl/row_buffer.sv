@@ -34,6 +34,7 @@ module row_buffer
   input  logic [8:0]            bist_addr,
   input  logic                  bist_pattern,
   input  logic                  bist_clear,
+  input  logic                  bist_active,
   output logic [1:0]            bist_fail
 );
 
@@ -208,6 +209,7 @@ module row_buffer
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[0])
   );
 
@@ -227,6 +229,7 @@ module row_buffer
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[1])
   );
 

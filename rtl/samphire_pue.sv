@@ -160,6 +160,7 @@ module samphire_pue
   logic [8:0]            bist_addr;
   logic                  bist_pattern;
   logic                  bist_clear;
+  logic                  bist_active;
   logic [NUM_MACROS-1:0] bist_fail;
 
   mem_test #(
@@ -180,6 +181,7 @@ module samphire_pue
     .bist_addr     (bist_addr),
     .bist_pattern  (bist_pattern),
     .bist_clear    (bist_clear),
+    .bist_active   (bist_active),
     .bist_fail     (bist_fail)
   );
 
@@ -311,6 +313,7 @@ module samphire_pue
     .bist_addr        (bist_addr),
     .bist_pattern     (bist_pattern),
     .bist_clear       (bist_clear),
+    .bist_active      (bist_active),
     .bist_fail        (bist_fail[1:0])
   );
 
@@ -351,6 +354,7 @@ module samphire_pue
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[3:2])
   );
 
@@ -394,6 +398,7 @@ module samphire_pue
       .bist_addr    (bist_addr),
       .bist_pattern (bist_pattern),
       .bist_clear   (bist_clear),
+      .bist_active  (bist_active),
       .bist_fail    (bist_fail[4+2*s +: 2])
     );
   end

@@ -20,12 +20,30 @@ module sram_512x32 (
   input  logic [8:0]  bist_addr,
   input  logic        bist_pattern,
   input  logic        bist_clear,
+  input  logic        bist_active,
   output logic        bist_fail
 );
 
   localparam int DATA_BITS  = 32;
   localparam int GROUP_BITS = 8;
   localparam int GROUPS     = DATA_BITS / GROUP_BITS;
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  // The command and compare registers below are clocked only while the test
+  // controller holds bist_active, which covers every cycle in which the test
+  // bus can change and the cycles in which its last command reaches the fail
+  // flag. Outside it the bus is idle, so these registers already hold. The
+  // macro itself keeps the free-running clock.
+  logic bist_clk;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
 
   // --------------------------------------------------------------------------
   // BIST command registers at the pair
@@ -38,7 +56,7 @@ module sram_512x32 (
   logic       bist_pattern_q;
   logic       bist_clear_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_q      <= 1'b0;
       bist_men_q     <= 1'b0;
@@ -98,7 +116,7 @@ module sram_512x32 (
   // The word is reduced in groups of neighbouring bits at the first edge and
   // the groups are joined at the next, because the read data arrive late in
   // the cycle and span the whole macro width.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pending <= 1'b0;
       compare_pattern <= 1'b0;
