@@ -27,6 +27,7 @@ help:
 	@echo "make lockstep       restructured loop against the first-written one"
 	@echo "make lockstep-release  every port against release 1.1 (eco-, a1- for the revisions)"
 	@echo "make xcheck         four-state check of the control outputs after reset"
+	@echo "make bist-gate-proof  SRAM test registers behind their gates against ungated copies"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
@@ -68,6 +69,51 @@ a1-early: a1-synth
 	signoff run $(A1_SIGNOFF_CONFIG) --early build/a1/synth/samphire_pue.synth.v --out build/signoff-a1-early
 
 # ----------------------------------------------------------------------------
+# SRAM test clock gate proof
+# ----------------------------------------------------------------------------
+# The test registers of both wrapper sizes, behind their clock gates, are
+# proved equal in every cycle to the ungated registers of release 1.1, with
+# every input free. bist-gate-proof-bad gives the gates a window that
+# follows test_hold, which closes one cycle before a cleared flag's clear
+# register has fallen, and passes only when the proof finds that.
+BIST_PROOF_DIR     := build/formal/bist_gate
+BIST_PROOF_RELEASE := tests/release_1_1/base/rtl
+BIST_PROOF_BAD     := tests/cases/mem_test_window_hold.sv
+BIST_PROOF_FILES   := tests/formal/bist_gate_cells.sv tests/formal/bist_gate_check.sv \
+                      rtl/clock_gate.sv rtl/sram_512x32.sv rtl/sram_512x64.sv
+
+define bist_proof
+rm -rf $(1) && mkdir -p $(1)/src/release
+cp tests/formal/bist_gate.sby $(1)/
+cp $(BIST_PROOF_FILES) $(1)/src/
+cp $(2) $(1)/src/mem_test.sv
+python3 tests/lockstep/rename_modules.py --out $(1)/src/release --prefix release_1_1_ --list $(1)/src/release/files.f \
+  $(BIST_PROOF_RELEASE)/sram_512x32.sv $(BIST_PROOF_RELEASE)/sram_512x64.sv > $(1)/rename.log
+cd $(1) && timeout 600 sby -f bist_gate.sby > proof.log 2>&1; echo $$? > $(1)/proof.rc
+endef
+
+.PHONY: bist-gate-proof bist-gate-proof-bad
+
+bist-gate-proof:
+	@$(call bist_proof,$(CURDIR)/$(BIST_PROOF_DIR)/design,rtl/mem_test.sv)
+	@log=$(BIST_PROOF_DIR)/design/proof.log; \
+	if [ "$$(cat $(BIST_PROOF_DIR)/design/proof.rc)" = 0 ] && grep -q 'DONE (PASS' $$log; then \
+	  echo "bist-gate-proof: every pair test register equals its ungated copy"; \
+	else \
+	  tail -n 20 $$log; echo "bist-gate-proof: not proved"; exit 1; \
+	fi
+
+bist-gate-proof-bad:
+	@$(call bist_proof,$(CURDIR)/$(BIST_PROOF_DIR)/window_hold,$(BIST_PROOF_BAD))
+	@log=$(BIST_PROOF_DIR)/window_hold/proof.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion' $$log; then \
+	  grep 'failed assertion' $$log | head -n 3; \
+	  echo "bist-gate-proof-bad: the proof failed on the short window, as it must"; \
+	else \
+	  tail -n 20 $$log; echo "bist-gate-proof-bad: the short window was not found"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The project's own checks run first; the sign-off command then judges the
@@ -75,7 +121,7 @@ a1-early: a1-synth
 # views read its output, so they follow it at each level.
 signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad
-	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad
+	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
@@ -310,6 +356,7 @@ ci:
 	$(MAKE) lockstep lockstep-bad
 	$(MAKE) lockstep-release lockstep-release-bad
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place
 	$(MAKE) early
