@@ -502,7 +502,21 @@ Unit                Bank                        Bits   Gate open when
 ``egress``          each pair of buffer entries 42     a converted word is written to the pair
 ``mem_test``        sequence                    25     ``mem_test_en`` is registered high, or the
                                                        sequence is out of IDLE
+``sram_512x32``,    test command, compare and   22, 26 ``bist_active`` is high
+``sram_512x64``     fail registers, at each
+                    wrapper (10)
 =================== =========================== ====== ==========================================
+
+``bist_active`` is a register of ``mem_test`` on the free-running clock. It is
+high in the cycle after every cycle in which the sequence's gate is open, and
+for three cycles more, so each wrapper's gate stays open for four edges after
+the last change of the test bus. These four edges carry the last command
+through the pair register, the macro access, the group compare and the fail
+flag. Outside that window the bus holds its last value and the compare sees no
+read, so every gated register already holds. This is proved for both wrapper
+sizes against the ungated registers of release 1.1 (``make bist-gate-proof``),
+with every input free, resets and ``scan_en`` included. The macros keep the
+free-running clock.
 
 Every enable is decoded from registers, except that ``s_axis_tvalid`` meets
 each FIFO entry's decoded write pointer in one gate ahead of its clock gate.
@@ -898,6 +912,10 @@ release lockstep      every bench run of each level on its RTL beside the    a r
 xcheck                ``reset_core`` in the four-state simulator. No         ``mem_test_done`` left unconnected
                       control output may be unknown once each reset has
                       acted.
+SRAM test gate proof  the test registers of both wrapper sizes behind their  a ``bist_active`` that follows
+                      clock gates, driven by ``mem_test``, against the       ``test_hold``
+                      ungated registers of release 1.1, with every input
+                      free. Each must equal its copy in every cycle.
 floorplan check       the placed design against the floorplan and scan       a layout that breaks the targets
                       targets: utilization, aspect ratio, macro keep-outs,
                       channels, orientation and order, pin edges and layers,
@@ -1135,8 +1153,8 @@ not add exactly, because gated banks also take load off the clock tree.
 2. The SRAM test command and compare registers at each macro pair (228) and
    the test unit's own registers (36) are clocked through a gate that opens
    only while ``mem_test_en`` is set and for the cycles in which its last
-   command drains. In mode ``func`` these registers hold their reset value, so
-   the function is unchanged. Expected saving 1.5 mW (1.37 mW of clock pins
+   command drains. Outside that window the test bus holds its last value, so
+   these registers hold already and the function is unchanged. Expected saving 1.5 mW (1.37 mW of clock pins
    and 0.2 mW of leaf share), worth it. The memory test path is unchanged in
    behaviour, and its timing gains one gate on the clock.
 3. The clock tree is rebuilt for power as well as skew after levers 1 and 2:

@@ -190,14 +190,15 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage), the lockstep and four-state checks with their bad
-inputs, the lockstep of every level against release 1.1 with its bad
-input, the flow through placement with the floorplan check, equivalence of
-the placed netlist with the RTL and the early sign-off on the placed DEF,
-and for the ECO revision and A1 their function checks and early sign-off on
-their synthesized netlists. `make final` builds the routed base layout and
-GDS, `make eco-final` and `make a1-final` the revisions on it, and
-`make handoff`, `make eco-handoff` and `make a1-handoff` their views.
+mutants, coverage), the lockstep and four-state checks and the proof of
+the SRAM test clock gates with their bad inputs, the lockstep of every
+level against release 1.1 with its bad input, the flow through placement
+with the floorplan check, equivalence of the placed netlist with the RTL
+and the early sign-off on the placed DEF, and for the ECO revision and A1
+their function checks and early sign-off on their synthesized netlists.
+`make final` builds the routed base layout and GDS, `make eco-final` and
+`make a1-final` the revisions on it, and `make handoff`,
+`make eco-handoff` and `make a1-handoff` their views.
 `make signoff` rebuilds everything, runs the project's scripts and signs off
 all three levels, and `make release` does the same at the sign-off
 command's release bars. `make signoff SIGNOFF_FLAGS=--record` writes
@@ -226,5 +227,5 @@ in Verilator itself.
 | runs/ | table of runs and their records |
 | eco/ | RTL and testbench patch and design description of the ECO revision |
 | a1/ | RTL and testbench patch and design description of revision A1 |
-| tests/ | lockstep references (first-written loop, release 1.1 RTL of each level), scan shift bench, bad inputs of the project's checks |
+| tests/ | lockstep references (first-written loop, release 1.1 RTL of each level), scan shift bench, proof of the SRAM test clock gates, bad inputs of the project's checks |
 | tools/ | make includes and scripts that name the tools |
