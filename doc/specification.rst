@@ -507,13 +507,14 @@ Unit                Bank                        Bits   Gate open when
                     wrapper (10)
 =================== =========================== ====== ==========================================
 
-``bist_active`` is a register of ``mem_test`` on the free-running clock. It is
-high in the cycle after every cycle in which the sequence's gate is open, and
-for three cycles more, so each wrapper's gate stays open for four edges after
-the last change of the test bus. These four edges carry the last command
+``bist_active`` is a register of ``mem_test`` on the free-running clock, set
+in the cycle after every cycle in which the sequence's gate is open, so each
+wrapper's gate takes every change of the test bus one edge later. A test that
+has issued a command ends through LEAVE, whose four cycles carry the last read
 through the pair register, the macro access, the group compare and the fail
-flag. Outside that window the bus holds its last value and the compare sees no
-read, so every gated register already holds. This is proved for both wrapper
+flag before the sequence's gate closes. Outside that window the bus holds its
+last value and the compare sees no read, so every gated register already
+holds. This is proved for both wrapper
 sizes against the ungated registers of release 1.1 (``make bist-gate-proof``),
 with every input free, resets and ``scan_en`` included. The macros keep the
 free-running clock.

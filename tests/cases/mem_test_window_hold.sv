@@ -88,27 +88,17 @@ module mem_test #(
   // --------------------------------------------------------------------------
   // Pair register window
   // --------------------------------------------------------------------------
-  // The bus above changes only on an edge of test_clk. bist_active opens the
-  // clock gates at the pairs from the cycle after such an edge until
-  // FAIL_LATENCY edges after the last one, so that the last command has
-  // passed the pair register, the compare and the fail flag before they
-  // stop. It runs on the free clock, because it must close after test_clk
+  // The bus above changes only on an edge of test_clk, and bist_active opens
+  // the clock gates at the pairs one cycle after each such edge. A test that
+  // has issued a command ends through LEAVE, which lasts until the last read
+  // has reached the fail flags, so the pairs have drained before test_clk
+  // stops. It runs on the free clock, because it must fall after test_clk
   // has stopped.
-  localparam int WINDOW_BITS = $clog2(FAIL_LATENCY);
-
-  logic [WINDOW_BITS-1:0] window_count;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_count <= '0;
-      bist_active  <= 1'b0;
+      bist_active <= 1'b0;
     end else begin
       bist_active <= test_hold;
-      if (active) begin
-        window_count <= WINDOW_BITS'(FAIL_LATENCY - 1);
-      end else if (window_count != '0) begin
-        window_count <= window_count - 1'b1;
-      end
     end
   end
 
