@@ -23,6 +23,7 @@ module mem_test #(
   output logic [8:0]            bist_addr,
   output logic                  bist_pattern,
   output logic                  bist_clear,
+  output logic                  bist_active,
   input  logic [NUM_MACROS-1:0] bist_fail
 );
 
@@ -83,6 +84,23 @@ module mem_test #(
     .test_enable (scan_en),
     .gated_clk   (test_clk)
   );
+
+  // --------------------------------------------------------------------------
+  // Pair register window
+  // --------------------------------------------------------------------------
+  // The bus above changes only on an edge of test_clk, and bist_active opens
+  // the clock gates at the pairs one cycle after each such edge. A test that
+  // has issued a command ends through LEAVE, which lasts until the last read
+  // has reached the fail flags, so the pairs have drained before test_clk
+  // stops. It runs on the free clock, because it must fall after test_clk
+  // has stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= active;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Sequence
