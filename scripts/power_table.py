@@ -163,7 +163,8 @@ def main():
                     gate_of[inst] = gate
                 continue
             cell_kind = kind(cells[inst])
-            if cell_kind in {"buf", "inv"} or (cell_kind == "slgcp" and pin == "CLK"):
+            # Delay gates serve as trim cells of the clock roots
+            if is_buffer(inst) or (cell_kind == "slgcp" and pin == "CLK"):
                 clock_cells[inst] = cell_kind
                 clock_level[inst] = level + 1
                 following = output_net(inst)
