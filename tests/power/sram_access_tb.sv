@@ -185,11 +185,12 @@ module sram_access_tb;
   // --------------------------------------------------------------------------
   final begin
     $display("SRAM core cycles %0d", cycles);
+    // first and edge count the words that a step masks, read or not
     $display("SRAM %-32s %8s %8s %8s %8s %8s %8s %8s %8s", "macro", "enabled", "writes", "reads", "used",
-             "first", "edge", "other", "bist");
+             "unused", "first", "edge", "bist");
     for (int m = 0; m < MACROS; m++) begin
       $display("SRAM %-32s %8d %8d %8d %8d %8d %8d %8d %8d", macro_name[m], enabled[m], writes[m], reads[m], used[m],
-               first_row[m], frame_edge[m], reads[m] - used[m] - first_row[m] - frame_edge[m], bist_cycles[m]);
+               reads[m] - used[m], first_row[m], frame_edge[m], bist_cycles[m]);
     end
     for (int m = 2; m < 4; m++)
       $display("SRAM %-32s last-row writes %0d", macro_name[m], last_write[m]);
