@@ -1224,3 +1224,77 @@ Levers 1 and 2 alone are expected to reach about 53 mW. Lever 4 and the
 tree's rebuild give margin to the goal. Each lever is reviewed before its RTL
 change, and the lockstep comparison against release 1.1 checks every output
 port in every cycle at every level.
+
+16.7 Results of release 1.2
+---------------------------
+
+Levers 1, 2 and 4 and the clock tree's rebuild are in release 1.2. Lever 5
+is left out: ``repair_timing -recover_power`` after routing resized 206
+cells for 0.04 mW and brought 441 more hold buffers, since nearly every
+logic cell is already of size 1. Lever 6 is left out as planned. The measured
+power of each lever is given below, each from the sign-off command's power
+run on a routed layout of its own. The levers were built side by side on the
+release 1.1 base, so their savings overlap and do not add exactly.
+
+================================================== ======== ======= ==========
+Layout                                             Power mW Saving  Clock tree
+================================================== ======== ======= ==========
+release 1.1 base (run 10, rebuilt at e77c52d)      64.155   0       release 1.1
+clock tree rebuilt alone                           63.564   0.59    release 1.2
+gates of lever 1 outside the back end, lever 2 at  59.748   4.41    release 1.1
+the test unit, FIFO write data held still
+gates of lever 1 in the back end, lever 4          58.103   6.05    release 1.1
+all of the above                                   52.885   11.27   release 1.2
+all of the above and lever 2 at the macro pairs    51.561   12.59   release 1.2
+================================================== ======== ======= ==========
+
+The last row is the release 1.2 base. Its power by class is as follows,
+beside that of release 1.1, from the same power run and the same table script
+(``make power-report``).
+
+====================================== ========== ==========
+Class                                  Release 1.1 Release 1.2
+====================================== ========== ==========
+clock network (buffers, gates, wires)  11.110     9.307
+register clock pins                    18.641     8.267
+register data                          3.904      4.810
+SRAM macros                            25.321     24.569
+combinational                          5.170      4.599
+leakage                                0.010      0.010
+total                                  64.155     51.561
+====================================== ========== ==========
+
+The clock pins fell by 10.4 mW, because 3,459 registers now sit behind one of
+89 new clock gates, most of them registers that held through a multiplexer
+before. The block has 101 gates, where release 1.1 had 13, since the egress
+conversion gate gave way to four pair gates. Only 410 registers stay on no
+gate. The clock network fell by 1.8 mW although it carries 88 more gates,
+because its
+leaf nets are driven by ``sg13g2_inv_2`` to ``sg13g2_inv_8`` pairs instead of
+``sg13g2_inv_16`` and ``sg13g2_buf_16`` (section 11). Register data rose by
+0.9 mW, since a register whose clock stops still takes power at each change
+of its D pin. The FIFO's write data therefore reach only the group of four
+entries that holds the write pointer and are held low at the others, which
+saved 0.54 mW for 178 cells.
+
+The SRAM accesses of the ``workload`` run on the RTL of release 1.2 are as
+follows (``make power-sram``). The row buffer and the first two relabel
+stages' record banks are as before. Unused reads are reads less used ones.
+The masked columns count the words of a frame's first row and its last row
+that a step masks, read or not.
+
+================================ ======= ====== ===== ===== ====== ====== ======
+Macro                            Enabled Writes Reads Used  Unused Masked Masked
+                                                                   first  last
+================================ ======= ====== ===== ===== ====== ====== ======
+``u_topdown.u_bank0``            13443   6720   6723  6720  3      960    0
+``u_topdown.u_bank1``            13446   6720   6726  6720  6      960    0
+``u_relabel[0].u_stage.u_bank1`` 2692    1344   1348  1344  4      192    0
+``u_relabel[1].u_stage.u_bank1`` 2692    1344   1348  1344  4      192    0
+``u_relabel[2].u_stage.u_bank0`` 9792    4608   5184  5184  0      96     96
+``u_relabel[2].u_stage.u_bank1`` 9792    4608   5184  5184  0      96     96
+================================ ======= ====== ===== ===== ====== ====== ======
+
+The top-down pass reads the first three columns of a frame's first row
+before its capture shows the row, and writes none of a last row. The macros
+took 0.75 mW less, as lever 4 expected.
