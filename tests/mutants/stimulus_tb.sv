@@ -171,6 +171,17 @@ module stimulus_tb;
              seed, gap_percent, stall_percent, odd_row_percent, config_percent, start_percent,
              invalid_percent, reset_percent, test_percent);
 
+    // Power-on reset
+    // Both resets are released once and asserted again before the real
+    // release. A two-state simulator resets a flop behind a closed clock gate
+    // only on a falling edge of its synchronized reset, which a reset held
+    // from time zero never gives.
+    repeat (5) @(posedge readout_clk);
+    core_rst_n    = 1'b1;
+    readout_rst_n = 1'b1;
+    repeat (4) @(posedge readout_clk);
+    core_rst_n    = 1'b0;
+    readout_rst_n = 1'b0;
     repeat (5) @(posedge readout_clk);
     #1.3 core_rst_n = 1'b1;
     #2.9 readout_rst_n = 1'b1;
