@@ -137,13 +137,47 @@ Nothing was proved for the four undecided mutants. No distinguishing
 sequence was sought by bounded model checking from reset, because each
 needs at least one row of 640 pixels (more than 768 cycles) before its
 change can act, and the SRAM macros would have to be modelled. The random
-port stimulus trips the design's own ``read_before_overwrite`` assertion of
-``u_relabel[1]`` about 6.4 us after its first pixel in every seed, also with
-full rows, no gaps, no configuration beat and constant pixel data
-(``+plain +min_rows=9``), while every bench run keeps it. The cause was not
-found. The comparisons above were built without assertions, as the mutant
-check reads the RTL, so they do not depend on it, but the stimulus may run
-the design outside a case that the bench covers.
+port stimulus as first written tripped the design's own
+``read_before_overwrite`` assertion of ``u_relabel[1]`` about 6.4 us after its
+first pixel in every seed, also with full rows, no gaps, no configuration
+beat and constant pixel data (``+plain +min_rows=9``), while every bench run
+kept it. The cause is the stimulus's power-on reset, which was held low from
+time zero only. In a two-state simulation the synchronized reset nets are
+then 0 from the start and never fall, so a flop behind a clock gate that is
+closed during reset keeps its initial 0 instead of its reset value. In the
+first two relabel stages ``read_pair`` started at 0 instead of 319,
+``written_row`` and ``arrival_row`` at 0 instead of 7 and ``col_count`` at 0
+instead of 639. At the first pixel of row 0, ``u_relabel[0]`` computed a
+column 0 of no row and sent it on at 6825 ns. ``u_relabel[1]`` wrote it as
+pair 0 of row 0 while its own read pointer stood at row 1, pair 319, and the
+assertion failed at 6845.6 ns. The output then began with a row of
+0x00010000 beats and no frame start. Release 1.1 and the current RTL behave
+alike.
+
+The design is not at fault, and the input is legal. The reset lasts about
+51 ns, over the 40 ns of Samphire-PUE Interface, section 7, and the frames of
+nine rows, each ended by the next frame start, are a case of section 6. The
+directed case ``tests/cases/power_on_reset_tb.sv`` sends three such frames
+after a reset held from time zero and compares every beat with the model.
+All 20,512 beats that leave are equal to the model in four states, and in
+two states when ``+reset_edge`` asserts the reset a second time, as the bench
+does. With the time-zero reset in two states it stops on
+``read_before_overwrite`` at 6870.6 ns and, built without assertions, its
+first beat differs from the model. The stimulus now asserts the reset
+twice. With that change 60 plain and 60 random seeds passed with assertions
+on release 1.1 and on the current RTL, where all 240 runs of the old form
+failed.
+
+The base figures above came from the old stimulus. Run again on release
+1.1's base with the new one, the port comparison gives the same verdicts,
+and ``test_read_stuck`` differs in the ``memtest`` run and 14 of the 60
+stimulus seeds (15 before). The activation counts change where the
+relabel stages had started from zero state. ``label_shift_gap`` has 176 and
+162 steps without a record inside a label word of the later stages, in 41
+and 40 of the 82 runs (21,893 and 21,535 in 61 before).
+``last_row_constant`` acts in 128 cycles of 40 runs, and ``label_bank_stuck``
+has no lone label write among 277,512. The ECO and A1 levels were not run
+again.
 
 The draw of release 1.2 was checked on a scratch merge of the two clock
 gating branches on e77c52d, which was not committed. The mutant check gave
