@@ -31,6 +31,7 @@ module topdown_pass
   input  logic [8:0] bist_addr,
   input  logic       bist_pattern,
   input  logic       bist_clear,
+  input  logic       bist_active,
   output logic [1:0] bist_fail
 );
 
@@ -131,6 +132,7 @@ module topdown_pass
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[0])
   );
 
@@ -150,6 +152,7 @@ module topdown_pass
     .bist_addr    (bist_addr),
     .bist_pattern (bist_pattern),
     .bist_clear   (bist_clear),
+    .bist_active  (bist_active),
     .bist_fail    (bist_fail[1])
   );
 
