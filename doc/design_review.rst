@@ -479,7 +479,7 @@ Specification unless another document is named.
        recovery and removal to both synchronizer clocks and the minimum pulse
        width, which the comparison checks (Samphire-PUE Integration Notes,
        sections 4 and 8).
-     - Run 11, ``make views-compare`` and ``views-compare-bad`` of all three
+     - Run 11b, ``make views-compare`` and ``views-compare-bad`` of all three
        levels.
    * - X4
      - The ECO revision's bench ran ``random`` at one seed, since

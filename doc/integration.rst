@@ -260,7 +260,7 @@ delay of 0 on that clock alone, by the recovery and removal checks of that
 clock's synchronizer. The layout's max delay on the resets is lifted for
 these figures, and both sessions must report the same kind of check. The
 comparison also checks that each view carries the resets' pulse width. It
-runs after each level's sign-off, since it reads that output. Run 11, on
+runs after each level's sign-off, since it reads that output. Run 11b, on
 run 10's layouts, gave the differences below, in ps, view minus layout, in
 the ``func`` mode. The ``shift`` mode's are within 0.1 ps of them, and it
 times no reset, since both are held high there. Those of the ECO revision
@@ -290,7 +290,7 @@ resets                           removal to readout_clk  +3.1      +3.1      +2.
 ================================ ======================= ========= ========= ========= ===========
 
 Every figure is within 7.2 ps of the layout's, so signoff/pending lists no
-miss of the views. Until run 11 the models asked up to 37.2 ps more hold
+miss of the views. Until run 11b the models asked up to 37.2 ps more hold
 margin of ``s_axis_tvalid`` than the layout needs, because their timer took
 the inputs of a gate that carry one signal as switching together, which
 shortens early paths and which the sign-off timer does not do.

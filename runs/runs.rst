@@ -127,7 +127,7 @@ timer unless the stage is sign-off.
      - 0
      - 52.36%, 52.46% and 52.36% utilization, 254 ECO cells added or moved,
        A1 none
-   * - 11 hand-off views
+   * - 11b hand-off views
      - f99dde4 (layouts of e77c52d)
      - hand-off views of all three levels against sign-off, ``views-compare``
        PASS at every level

@@ -1,8 +1,8 @@
-=====================================================
-Run 11: hand-off views, ingress hold and reset checks
-=====================================================
+======================================================
+Run 11b: hand-off views, ingress hold and reset checks
+======================================================
 
-Run 11 traces the one difference between the hand-off Liberty models and
+Run 11b traces the one difference between the hand-off Liberty models and
 the sign-off timing that run 10 left open, and gives the two reset inputs
 checks that the chip can time (Samphire-PUE Design Review, row X3). Up to
 run 10 the models asked up to 37.2 ps more hold margin of ``s_axis_tvalid``
