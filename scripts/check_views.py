@@ -323,7 +323,7 @@ def main():
     parser.add_argument("--spef", nargs="+", required=True, help="CORNER=PATH")
     parser.add_argument("--sdc", nargs="+", required=True, help="MODE=PATH")
     parser.add_argument("--supply-layer", required=True)
-    parser.add_argument("--setup-ports", required=True, help="inputs that need a positive setup, a pattern")
+    parser.add_argument("--setup-ports", required=True, help="inputs whose setup and hold span a window, a pattern")
     parser.add_argument("--setup-clock", required=True)
     parser.add_argument("--output-ports", required=True, help="outputs that need a positive clock-to-output")
     parser.add_argument("--output-clock", required=True)
@@ -395,10 +395,15 @@ def main():
         for name in sorted(set(pins) & set(ports)):
             faults.check(pins[name]["attributes"].get("direction") == ports[name],
                          f"{path}: pin {name} is {pins[name]['attributes'].get('direction')}, netlist port {ports[name]}")
+        # The ingress data reach their FIFO entries through one gate, behind a
+        # gated clock, so their setup can be negative. Their setup and hold
+        # must still span a window of positive width.
         for name in setup_ports:
-            value = arc_value(arcs(pins.get(name, {"groups": []}), "setup_rising", args.setup_clock),
-                              ("rise_constraint", "fall_constraint"))
-            faults.check(value is not None and value > 0, f"{path}: setup of {name} to {args.setup_clock} is {value}")
+            pin = pins.get(name, {"groups": []})
+            setup = arc_value(arcs(pin, "setup_rising", args.setup_clock), ("rise_constraint", "fall_constraint"))
+            hold = arc_value(arcs(pin, "hold_rising", args.setup_clock), ("rise_constraint", "fall_constraint"))
+            faults.check(setup is not None and hold is not None and setup + hold > 0,
+                         f"{path}: setup {setup} and hold {hold} of {name} to {args.setup_clock} span no window")
         outputs[corner] = {}
         for name in output_ports:
             value = arc_value(arcs(pins.get(name, {"groups": []}), "rising_edge", args.output_clock, late_only=True),
