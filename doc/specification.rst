@@ -773,7 +773,10 @@ holds the mark, the previous vector after first-row zeroing, and the new vector
 together. In the forward and reverse passes the held vector is zeroed at the
 row's first column (column 0 and column 639) by the registered row start. The
 change adds no flop and keeps every register name, and the relabel stages and
-the egress are unchanged.
+the egress are unchanged. The hold of the recurrence registers stays a
+multiplexer in release 1.2, although it is a bank with a common enable,
+because a clock gate would add a root to the frozen tree and would take its
+enable from the late invalid mark.
 
 Macros, pins, clock tree and grid stay frozen. At most 600 cells are added or
 moved (about 150 expected, estimate), and new flops join existing clock leaves
