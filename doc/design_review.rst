@@ -468,6 +468,18 @@ Specification unless another document is named.
        worst fast-corner hold endpoints, and ``make hold-correlation`` sets
        the twenty worst against the sign-off command's.
      - Run 11, ``make hold-correlation`` before and after.
+   * - X2
+     - The kit's extra DRC rules had last run on run 03's layout. The spare
+       islands, the reset trees, the ECO's cells and A1's rewiring came
+       after it, and the sign-off command leaves the extra rules out of a
+       release of this size.
+     - Minor
+     - ``make drc-extra`` runs the sign-off command's drc with the extra
+       rules on a build-time copy of a level's configuration. It ran once on
+       each level of release 1.2, each into its own folder beside other
+       work: 862 rules and no marker at the base, the ECO and A1. On release
+       1.1's base it gave the same.
+     - Run 11, ``make drc-extra`` with ``DRC_LEVEL`` base, eco and a1.
    * - X3
      - The hand-off Liberty models asked up to 37.2 ps more hold margin of
        ``s_axis_tvalid`` than the layout needs (slow corner, both modes), for
