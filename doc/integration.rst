@@ -289,8 +289,16 @@ resets                           removal to core_clk     +4.1      +4.1      +3.
 resets                           removal to readout_clk  +3.1      +3.1      +2.8      pessimistic
 ================================ ======================= ========= ========= ========= ===========
 
-Every figure is within 7.2 ps of the layout's, so signoff/pending lists no
-miss of the views. Until run 11b the models asked up to 37.2 ps more hold
+Every figure of run 10's layouts is within 7.2 ps of the layout's. On the
+layouts of release 1.2 (run 11) the ``readout_clk`` figures stay within
+1.7 ps, but every ``core_clk`` figure of the views is 8 to 17.5 ps later than
+the layout's at the slow corner, at every level, as if the views' insertion
+delay were longer. The flat timers agree within 1 ps on the same clock path,
+so the cause lies in the model writing, and signoff/pending lists the miss.
+A chip that times the block from its views therefore sees its ``core_clk``
+outputs up to 17.5 ps late and its inputs' hold up to 17.5 ps larger than
+the layout gives, which is pessimistic for the outputs' setup and the
+inputs' hold and optimistic by as much for the others. Until run 11b the models asked up to 37.2 ps more hold
 margin of ``s_axis_tvalid`` than the layout needs, because their timer took
 the inputs of a gate that carry one signal as switching together, which
 shortens early paths and which the sign-off timer does not do.

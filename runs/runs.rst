@@ -137,7 +137,18 @@ timer unless the stage is sign-off.
      - not recorded
      - not run
      - as run 10
+   * - 11 release 1.2
+     - @RELEASE@ (record from @REC_COMMIT@)
+     - all three levels from a clean checkout, ``make release``, SIGNOFF PASS,
+       power 51.561, 51.462 and 51.550 mW
+     - +0.474 base, +0.474 ECO, +0.474 A1 (sign-off)
+     - 0
+     - +0.112 base, +0.112 ECO, +0.112 A1 (sign-off)
+     - 6 edges over adjusted capacity
+     - 0
+     - 51.68%, 51.77% and 51.68% utilization, 208 ECO cells added or moved,
+       A1 none
 
 runs/signoff.csv holds the figures of all three levels as the sign-off
-command wrote them with ``--record`` for run 10. It is generated and is not edited by
+command wrote them with ``--record`` for run 11. It is generated and is not edited by
 hand.
