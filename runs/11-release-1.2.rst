@@ -18,7 +18,7 @@ review of release 1.1 (rows X1 to X5) are closed or listed below.
 
 The record of figures, runs/signoff.csv, was written by the sign-off command
 with ``--record`` from ``make signoff`` on a clean checkout of commit
-@REC_COMMIT@ and committed as @REC_CSV_COMMIT@. Four record attempts came
+981ec2e and committed as the release commit. Four record attempts came
 before it, and each stopped on a check that was then fixed at its cause.
 
 .. list-table:: Record attempts of release 1.2
@@ -50,7 +50,7 @@ before it, and each stopped on a check that was then fixed at its cause.
        than the layout's (section 8). The rows of the three levels were put
        into signoff/pending with the figure.
 
-The release run started from a clean checkout of @RELEASE@, with an empty
+The release run started from a clean checkout of the release commit, with an empty
 build folder, and ran ``make release`` once. It rebuilt synthesis, all three
 layouts and GDS, ran the project's own checks, built and checked the
 hand-off views of each level and compared them with sign-off, and ran the
@@ -65,15 +65,15 @@ sign-off command with ``--release`` on all three levels.
      - Wall time
      - Verdicts
    * - record
-     - @REC_COMMIT@
+     - 981ec2e
      - ``make signoff SIGNOFF_FLAGS=--record``
-     - @REC_TIME@
+     - 47 min 44 s in all
      - SIGNOFF PASS for all three
    * - release
-     - @RELEASE@
+     - release commit
      - ``make release``
-     - @REL_TIME@
-     - @REL_VERDICTS@
+     - running
+     - running
    * - extra DRC rules
      - 95b3796 (the GDS of bb7d6e8)
      - ``make drc-extra`` with ``DRC_LEVEL`` base, eco and a1, side by side
@@ -674,11 +674,11 @@ mid-traffic, and SRAM tests cut at any cycle.
    * - testbench, 12 runs (``make lockstep-release``)
      - 528,780 core and 440,625 readout cycles, 276,406 output beats, 0 differences
      - 541,849 and 451,515 cycles, 287,286 beats, 0 differences
-     - @A1_LSR@
+     - 528,780 and 440,625 cycles, 276,406 beats, 0 differences
    * - random traffic, 8 seeds of 24 frames (``make lockstep-random``)
      - 1,934,328 core and 1,611,879 readout cycles, 470,111 output beats, 0 differences
      - the same counts, 0 differences
-     - @A1_LSRAND@
+     - the same counts, 0 differences
    * - random traffic, 60 seeds of 40 frames (``make lockstep-random-long SEEDS=60``)
      - 21,637,461 core and 18,030,516 readout cycles, 5,697,231 output beats, 0 differences, 258 s
      - not run
