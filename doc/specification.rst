@@ -1259,17 +1259,17 @@ The last row is the release 1.2 base. Its power by class is as follows,
 beside that of release 1.1, from the same power run and the same table script
 (``make power-report``).
 
-====================================== ========== ==========
+====================================== =========== ===========
 Class                                  Release 1.1 Release 1.2
-====================================== ========== ==========
-clock network (buffers, gates, wires)  11.110     9.307
-register clock pins                    18.641     8.267
-register data                          3.904      4.810
-SRAM macros                            25.321     24.569
-combinational                          5.170      4.599
-leakage                                0.010      0.010
-total                                  64.155     51.561
-====================================== ========== ==========
+====================================== =========== ===========
+clock network (buffers, gates, wires)  11.110      9.307
+register clock pins                    18.641      8.267
+register data                          3.904       4.810
+SRAM macros                            25.321      24.569
+combinational                          5.170       4.599
+leakage                                0.010       0.010
+total                                  64.155      51.561
+====================================== =========== ===========
 
 The clock pins fell by 10.4 mW, because 3,459 registers now sit behind one of
 89 new clock gates, most of them registers that held through a multiplexer

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 01: first synthesis at 1 to 3 stages
-=======================================
+========================================
 
 The first synthesis of the complete RTL was run at ``RELABEL_STAGES`` = 1, 2
 and 3 (``make synth-sweep``, slow corner, commit da6bb02), to choose the stage

@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 02: trial placement of the full-size netlist
-===============================================
+================================================
 
 The synthesized netlist of commit da6bb02 (23,547 cells, three relabel
 stages) was taken through the floorplan, scan swap, global placement, scan
