@@ -292,7 +292,10 @@ row buffer's SRAM read to its mismatch register. Hold improved from +0.065 to
 on its scaled parasitics (section 6). The insertion delay of ``core_clk``
 rose from about 2.4 to 3.28 ns at the slow corner, since most registers now
 sit below a gate tap and a gate, and Samphire-PUE Integration Notes, section
-3, gives it for the chip.
+3, gives it for the chip. The hold repair placed 2,160 hold buffers, 218 more
+than release 1.1's 1,942, for direct register paths that the multiplexers
+had lengthened, and they take 0.350 mW against 0.394 mW before (the sign-off
+command's power instances, Samphire-PUE Design Review, row P12).
 
 5 Worst path of each class
 ==========================
