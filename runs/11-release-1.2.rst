@@ -18,7 +18,7 @@ review of release 1.1 (rows X1 to X5) are closed or listed below.
 
 The record of figures, runs/signoff.csv, was written by the sign-off command
 with ``--record`` from ``make signoff`` on a clean checkout of commit
-981ec2e and committed as the release commit. Four record attempts came
+981ec2e and committed as fb2c2dd, the release commit. Four record attempts came
 before it, and each stopped on a check that was then fixed at its cause.
 
 .. list-table:: Record attempts of release 1.2
@@ -50,7 +50,7 @@ before it, and each stopped on a check that was then fixed at its cause.
        than the layout's (section 8). The rows of the three levels were put
        into signoff/pending with the figure.
 
-The release run started from a clean checkout of the release commit, with an empty
+The release run started from a clean checkout of fb2c2dd, with an empty
 build folder, and ran ``make release`` once. It rebuilt synthesis, all three
 layouts and GDS, ran the project's own checks, built and checked the
 hand-off views of each level and compared them with sign-off, and ran the
@@ -70,12 +70,12 @@ sign-off command with ``--release`` on all three levels.
      - 47 min 44 s in all
      - SIGNOFF PASS for all three
    * - release
-     - release commit
+     - fb2c2dd
      - ``make release``
-     - running
-     - running
+     - 42 min 53 s in all
+     - SIGNOFF PASS for all three, with ``--release``
    * - extra DRC rules
-     - 95b3796 (the GDS of bb7d6e8)
+     - bb7d6e8 (its layouts and GDS)
      - ``make drc-extra`` with ``DRC_LEVEL`` base, eco and a1, side by side
      - 28.8, 29.2 and 28.5 min, one core each
      - drc PASS at each level
@@ -137,6 +137,52 @@ total                                      64.155      51.561
 
 The ECO revision takes 51.462 mW and A1 51.550 mW on their own layouts
 (64.02 and 64.14 mW in run 10).
+
+The sign-off command's report lines of the release run read::
+
+    signoff 1.6d: samphire_pue (block, ihp-sg13g2); logs in build/signoff/samphire_pue
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS samphire_pue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: samphire_pue_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_eco
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS samphire_pue_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff 1.6d: samphire_pue_a1 (block, ihp-sg13g2); logs in build/signoff/samphire_pue_a1
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS samphire_pue_a1: 31 passed; not applicable: rebuilt, levels, faults
 
 3 RTL changes for power
 =======================
@@ -583,9 +629,12 @@ flow's last report against the sign-off command's slack.
 The kit's extra rules had last run on run 03's layout (Samphire-PUE Design
 Review, row X2). ``make drc-extra`` runs the sign-off command's drc with
 them on a build-time copy of a level's configuration. It ran once on each
-level's GDS of release 1.2, which the release run rebuilt byte for byte
-(the MD5 sums of the three GDS files are equal), each into its own folder
-beside other work, and once on release 1.1's base as a reference.
+level's GDS of release 1.2, each into its own folder beside other work, and
+once on release 1.1's base as a reference. The GDS came from a build of
+bb7d6e8, whose design and flow inputs are those of the release. The release
+run's routed DEF of each level is equal line for line to the one that the
+rules' GDS was streamed from, and the GDS files are equal record for record
+but for the dates in their library and structure headers.
 
 .. list-table:: Kit's extra DRC rules
    :header-rows: 1

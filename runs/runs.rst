@@ -138,7 +138,7 @@ timer unless the stage is sign-off.
      - not run
      - as run 10
    * - 11 release 1.2
-     - release commit (record from 981ec2e)
+     - fb2c2dd (record from 981ec2e)
      - all three levels from a clean checkout, ``make release``, SIGNOFF PASS,
        power 51.561, 51.462 and 51.550 mW
      - +0.474 base, +0.474 ECO, +0.474 A1 (sign-off)
