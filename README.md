@@ -46,6 +46,8 @@ which has the same design and flow inputs.
 Earlier releases stay buildable, each with an empty build folder:
 `git checkout 1ec8e8a` and `make release` rebuild release 1.1 and its A1
 (run 10), and `git checkout 9125233` and `make release` release 1.0 (run 09).
+Each holds its own locked limits, so it is judged in a clone that stands
+alone, where the lock check does not apply.
 
 ## Targets and results
 
