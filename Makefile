@@ -40,6 +40,7 @@ help:
 	@echo "make a1-final       A1 rewired on the routed base, its GDS and synthesis"
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make release        the same with the release bars, all three levels"
+	@echo "make layout-compare routed DEF and GDS of every level against LAYOUT_REF=other build"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -330,6 +331,42 @@ release: signoff-scripts
 	  echo "release: $$level $${verdict:-no verdict}"; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Layouts against an earlier build
+# ----------------------------------------------------------------------------
+# Each level's routed DEF is compared line for line and its GDS record for
+# record with another build's, the dates in the GDS headers masked, since two
+# builds of one input differ only there. LAYOUT_REF is the other build folder.
+# layout-compare-bad changes one DEF line and one GDS coordinate of the base
+# in copies and passes only when both are found.
+LAYOUT_REF    ?=
+LAYOUT_LEVELS  = --level base $(LAYOUT_REF)/pnr/$(DESIGN_NAME).final.def build/pnr/$(DESIGN_NAME).final.def \
+                   $(LAYOUT_REF)/pnr/$(DESIGN_NAME).gds build/pnr/$(DESIGN_NAME).gds \
+                 --level eco $(LAYOUT_REF)/eco/pnr/$(DESIGN_NAME).final.def build/eco/pnr/$(DESIGN_NAME).final.def \
+                   $(LAYOUT_REF)/eco/pnr/$(DESIGN_NAME).gds build/eco/pnr/$(DESIGN_NAME).gds \
+                 --level a1 $(LAYOUT_REF)/a1/pnr/$(DESIGN_NAME).final.def build/a1/pnr/$(DESIGN_NAME).final.def \
+                   $(LAYOUT_REF)/a1/pnr/$(DESIGN_NAME).gds build/a1/pnr/$(DESIGN_NAME).gds
+LAYOUT_BAD     = build/layout-compare-bad
+
+.PHONY: layout-compare layout-compare-bad
+layout-compare: scripts/compare_layouts.py
+	@test -n "$(LAYOUT_REF)" || { echo "layout-compare: set LAYOUT_REF to the other build folder"; exit 1; }
+	python3 scripts/compare_layouts.py $(LAYOUT_LEVELS)
+
+layout-compare-bad: scripts/compare_layouts.py
+	@rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD)
+	sed '0,/^COMPONENTS/{/^COMPONENTS/s/$$/ /}' build/pnr/$(DESIGN_NAME).final.def > $(LAYOUT_BAD)/bad.def
+	python3 -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); i = d.find(bytes([0, 12, 0x10, 0x03])); \
+	  assert i > 0; d[i + 7] ^= 1; open(sys.argv[2], "wb").write(d)' build/pnr/$(DESIGN_NAME).gds $(LAYOUT_BAD)/bad.gds
+	@if python3 scripts/compare_layouts.py --level base build/pnr/$(DESIGN_NAME).final.def $(LAYOUT_BAD)/bad.def \
+	     build/pnr/$(DESIGN_NAME).gds $(LAYOUT_BAD)/bad.gds > $(LAYOUT_BAD)/compare.log; then \
+	  cat $(LAYOUT_BAD)/compare.log; echo "layout-compare-bad: the changed copies passed"; exit 1; \
+	fi
+	@grep -q '1 differ; GDS .* 1 differ' $(LAYOUT_BAD)/compare.log || { cat $(LAYOUT_BAD)/compare.log; \
+	  echo "layout-compare-bad: the changed line and record were not both found"; exit 1; }
+	@head -n 2 $(LAYOUT_BAD)/compare.log
+	@echo "layout-compare-bad: the changed DEF line and GDS record were found, as they must be"
 
 # ----------------------------------------------------------------------------
 # Kit's extra DRC rules
