@@ -119,125 +119,13 @@ proc worst {args} {
   return [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args] 0]
 }
 
-proc name_set {objects} {
-  set names [dict create]
-  foreach object $objects {
-    dict set names [get_full_name $object] 1
-  }
-  return $names
-}
-
 # ----------------------------------------------------------------------------
 # Classes by query
 # ----------------------------------------------------------------------------
-set macros    [get_cells -filter "is_memory == 1" *]
-set registers {}
-foreach cell [all_registers -cells] {
-  if {![get_property $cell is_memory]} {
-    lappend registers $cell
-  }
-}
-set async_names   [name_set [all_registers -async_pins]]
-set register_data {}
-foreach pin [get_pins -of_objects $registers -filter "direction == input && is_register_clock == 0"] {
-  if {![dict exists $async_names [get_full_name $pin]]} {
-    lappend register_data $pin
-  }
-}
-
-# Scan data pins are those of the kinds that the scan inputs reach. The
-# other functional classes leave them out, since in the functional mode
-# their hold paths (register to register, no logic) are the worst of any
-# region, and they form a class of their own.
-set scan_pin_names [dict create]
-foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
-  dict set scan_pin_names [get_property $pin name] 1
-}
-set scan_data       {}
-set functional_data {}
-foreach pin $register_data {
-  if {[dict exists $scan_pin_names [get_property $pin name]]} {
-    lappend scan_data $pin
-  } else {
-    lappend functional_data $pin
-  }
-}
-
-set classes {}
-
-if {$mode eq "func"} {
-  # Recurrence loops, register to register inside each loop region
-  set block [ord::get_db_block]
-  set register_by_name [dict create]
-  foreach cell $registers {
-    dict set register_by_name [get_full_name $cell] $cell
-  }
-  foreach {name region} {loop_forward forward_loop loop_reverse reverse_loop loop_topdown topdown_loop} {
-    set group [$block findGroup $region]
-    if {$group eq "NULL"} {
-      puts stderr "path_classes: no region $region in $::env(REPORT_DEF)"
-      exit 1
-    }
-    set loop_registers {}
-    foreach inst [$group getInsts] {
-      set inst_name [string map {\\ {}} [$inst getName]]
-      if {[dict exists $register_by_name $inst_name]} {
-        lappend loop_registers [dict get $register_by_name $inst_name]
-      }
-    }
-    set loop_names [name_set $loop_registers]
-    set loop_data {}
-    foreach pin $functional_data {
-      if {[dict exists $loop_names [get_full_name [get_cells -of_objects $pin]]]} {
-        lappend loop_data $pin
-      }
-    }
-    lappend classes $name [list -from $loop_registers -to $loop_data]
-  }
-
-  # SRAM read data to its capture registers, and every SRAM input
-  set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
-  set macro_inputs  [get_pins -of_objects $macros -filter "direction == input && is_register_clock == 0"]
-  lappend classes sram_read   [list -through $macro_outputs -to $functional_data]
-  lappend classes sram_input  [list -to $macro_inputs]
-
-  # Ports. A reset port is an input that reaches an asynchronous pin.
-  set data_inputs {}
-  foreach port [all_inputs -no_clocks] {
-    set reset 0
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[dict exists $async_names [get_full_name $pin]]} {
-        set reset 1
-        break
-      }
-    }
-    if {!$reset} {
-      lappend data_inputs $port
-    }
-  }
-  lappend classes ingress [list -from $data_inputs]
-  lappend classes egress  [list -to [all_outputs]]
-
-  # Clock domain crossings, each ordered pair of clocks
-  set crossing_ends {}
-  foreach launch [all_clocks] {
-    foreach capture [all_clocks] {
-      if {$launch ne $capture} {
-        lappend crossing_ends [list -from $launch -to $capture]
-      }
-    }
-  }
-  lappend classes crossing $crossing_ends
-
-  lappend classes reset [list -to [all_registers -async_pins]]
-
-  set gates [get_cells -filter "is_clock_gate == 1" *]
-  lappend classes clock_gate [list -to [get_pins -of_objects $gates -filter "direction == input && is_register_clock == 0"]]
-
-  # Scan data pins stay timed with scan_en held low
-  lappend classes scan_data [list -to $scan_data]
-} else {
-  lappend classes scan_shift [list -to $scan_data]
+source [file join [file dirname [info script]] path_class_queries.tcl]
+if {[catch {path_class_queries $mode $::env(REPORT_DEF)} classes]} {
+  puts stderr "path_classes: $classes"
+  exit 1
 }
 
 # ----------------------------------------------------------------------------
@@ -252,9 +140,6 @@ set report [open $::env(REPORT_OUT) w]
 puts $report "mode $mode corner $corner check $check"
 set failed 0
 dict for {class queries} $classes {
-  if {$class ne "crossing"} {
-    set queries [list $queries]
-  }
   set worst_query ""
   foreach query $queries {
     set candidate [worst {*}$query]
