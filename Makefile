@@ -34,6 +34,7 @@ help:
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
 	@echo "make power-report   workload power by unit, class and register bank, after a power run"
+	@echo "make faster-clocks  the routed base timed at faster clocks, after sign-off"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make a1-sim         revision A1's patched copy and testbench runs"
@@ -303,6 +304,84 @@ power-report: scripts/power_split.tcl scripts/power_table.py
 	  --clock-pins $(POWER_OUT)/clock_pins.tsv --pins $(POWER_OUT)/pins.tsv \
 	  --activity $(POWER_SIGNOFF)/activity/activity.tcl --run "$(POWER_RUN)" \
 	  --annotated $(POWER_OUT)/annotated.tsv --min-bank $(POWER_MIN_BANK) --out $(POWER_OUT)/power_tables.txt
+
+# ----------------------------------------------------------------------------
+# Timing at faster clocks
+# ----------------------------------------------------------------------------
+# Reads the routed DEF and the sign-off command's parasitics and Liberty of
+# the base, as path-report does, and rebuilds nothing. Each case is timed
+# from a copy of the func constraints in which only core_period and
+# readout_period change, so the bounds derived from them (the 50% test and
+# scan port budgets, the crossing and reset maximum delays) follow. The first
+# case is release 1.2's clocks and must give the sign-off command's slack.
+.PHONY: faster-clocks
+
+FASTER_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+FASTER_DEF     ?= $(PNR_BASE).final.def
+FASTER_OUT     ?= build/faster-clocks
+FASTER_CASES   ?= base=8.333/10.000 core7500_readout10000=7.500/10.000 core7500_readout8000=7.500/8.000 \
+                  core6667_readout10000=6.667/10.000 core6667_readout8000=6.667/8.000
+FASTER_THREADS  = 4
+FASTER_NAME_slow = slow_1p08V_125C
+FASTER_NAME_typ  = typ_1p20V_25C
+FASTER_NAME_fast = fast_1p32V_m40C
+FASTER_SRAM_slow = slow_1p08V_125C
+FASTER_SRAM_typ  = typ_1p20V_25C
+FASTER_SRAM_fast = fast_1p32V_m55C
+faster_libs     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FASTER_NAME_$(1)).lib \
+                  $(FASTER_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(FASTER_SRAM_$(1)).lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(FASTER_SRAM_$(1)).lib
+faster_spef     = $(FASTER_SIGNOFF)/parasitics/$(FASTER_NAME_$(1)).spef
+FASTER_INPUTS   = $(FASTER_DEF) constraints/$(DESIGN_NAME).func.sdc constraints/$(DESIGN_NAME).shared.sdc \
+                  $(FASTER_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv $(FASTER_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv \
+                  $(foreach corner,slow typ fast,$(call faster_libs,$(corner)) $(call faster_spef,$(corner)))
+
+# One session: the shell variables step, corner, case and sdc name it
+define faster_session
+case $$corner in \
+  slow) libs="$(call faster_libs,slow)"; spef=$(call faster_spef,slow);; \
+  typ)  libs="$(call faster_libs,typ)";  spef=$(call faster_spef,typ);; \
+  fast) libs="$(call faster_libs,fast)"; spef=$(call faster_spef,fast);; \
+esac; \
+report=$(FASTER_OUT)/sessions/$$label.rpt; \
+echo "faster-clocks: $$step $$case $$corner"; \
+FASTER_STEP=$$step FASTER_CORNER=$$corner FASTER_CASE=$$case FASTER_LIBS="$$libs" FASTER_DEF=$(FASTER_DEF) \
+FASTER_SPEF=$$spef FASTER_SDC=$$sdc FASTER_OUT=$$report \
+  openroad -exit -no_splash -threads $(FASTER_THREADS) -log $(FASTER_OUT)/sessions/$$label.log scripts/faster_clocks.tcl > /dev/null \
+  || { tail -n 20 $(FASTER_OUT)/sessions/$$label.log; echo "faster-clocks: the $$label session failed"; exit 1; }
+endef
+
+faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_class_queries.tcl
+	@missing=0; for input in $(FASTER_INPUTS); do \
+	  test -s $$input || { echo "faster-clocks: missing input $$input"; missing=1; }; \
+	done; test $$missing -eq 0
+	@rm -rf $(FASTER_OUT) && mkdir -p $(FASTER_OUT)/sessions
+	@for entry in $(FASTER_CASES); do \
+	  case=$${entry%%=*}; periods=$${entry#*=}; core=$${periods%/*}; readout=$${periods#*/}; \
+	  folder=$(FASTER_OUT)/constraints/$$case; mkdir -p $$folder; \
+	  sed -e "s/^set core_period    8\.333$$/set core_period    $$core/" \
+	      -e "s/^set readout_period 10\.000$$/set readout_period $$readout/" \
+	      constraints/$(DESIGN_NAME).func.sdc > $$folder/$(DESIGN_NAME).func.sdc; \
+	  cp constraints/$(DESIGN_NAME).shared.sdc $$folder/; \
+	  changed=$$(diff constraints/$(DESIGN_NAME).func.sdc $$folder/$(DESIGN_NAME).func.sdc | grep -c '^>'); \
+	  test "$$changed" = "$$(awk -v c=$$core -v r=$$readout 'BEGIN { print (c != 8.333) + (r != 10.000) }')" \
+	    || { echo "faster-clocks: the $$case constraints change $$changed lines"; exit 1; }; \
+	  grep -q "^set core_period    $$core$$" $$folder/$(DESIGN_NAME).func.sdc \
+	    && grep -q "^set readout_period $$readout$$" $$folder/$(DESIGN_NAME).func.sdc \
+	    || { echo "faster-clocks: the $$case periods were not set"; exit 1; }; \
+	done
+	@for entry in $(FASTER_CASES); do \
+	  case=$${entry%%=*}; sdc=$(FASTER_OUT)/constraints/$$case/$(DESIGN_NAME).func.sdc; step=case; \
+	  for corner in slow fast; do \
+	    label=$$case.$$corner; $(faster_session); \
+	  done; \
+	done
+	@base=$(firstword $(FASTER_CASES)); case=$${base%%=*}; sdc=$(FASTER_OUT)/constraints/$$case/$(DESIGN_NAME).func.sdc; step=clock; \
+	for corner in slow typ fast; do \
+	  label=clock.$$corner; $(faster_session); \
+	done
+	python3 scripts/faster_clocks.py --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_SIGNOFF) \
+	  --cases $(FASTER_CASES) --rst $(FASTER_OUT)/faster_clocks.rst
 
 # ----------------------------------------------------------------------------
 # Release
