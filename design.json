@@ -59,8 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=stalls",
+      "+test=latency_stalls",
       "+test=reset_readout",
       "+test=reset_core",
       "+test=malformed",
@@ -69,7 +68,8 @@
       "+test=extremes",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=noconfig"
+      "+test=noconfig",
+      "+test=fast_readout +readout_period_ns=6"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,8 +12,6 @@ module samphire_pue_tb;
   // Bench constants
   // --------------------------------------------------------------------------
   localparam int  NUM_MACROS      = 4 + 2 * RELABEL_STAGES;
-  localparam real READOUT_PERIOD  = 10.0;
-  localparam real LATENCY_BOUND   = (3 + RELABEL_STAGES) * ROW_WIDTH * READOUT_PERIOD;
   localparam real RUN_LIMIT       = 2.5e6;
   localparam int  QUIET_CYCLES    = 2000;
   localparam int  READY_TIMEOUT   = 40;
@@ -26,6 +24,17 @@ module samphire_pue_tb;
   localparam real MIN_THROUGHPUT  = 0.83;
   localparam int  READY_LOW_LIMIT = 4;
   localparam real EDGE_LEAD       = 0.1;
+
+  // Core row time with the input never waiting, in core clocks, after
+  // Samphire-PUE Specification, section 5. The fast-readout run measures it
+  // within ROW_TIME_TOLERANCE. BENCH_CORE_ROW_CLOCKS sets a wrong value for
+  // the bad input of that check.
+`ifdef BENCH_CORE_ROW_CLOCKS
+  localparam int  CORE_ROW_CLOCKS    = `BENCH_CORE_ROW_CLOCKS;
+`else
+  localparam int  CORE_ROW_CLOCKS    = 648;
+`endif
+  localparam real ROW_TIME_TOLERANCE = 0.005;
 
   localparam logic [7:0] ADDR_PENALTY_H    = 8'h00;
   localparam logic [7:0] ADDR_PENALTY_V    = 8'h01;
@@ -99,7 +108,11 @@ module samphire_pue_tb;
   // --------------------------------------------------------------------------
   string       test_name        = "";
   int          seed             = 1;
-  real         core_period      = 8.333;
+  real         core_period      = period_plusarg("period_ns", 8.333);
+  real         readout_period   = period_plusarg("readout_period_ns", 10.0);
+  real         row_period       = 0.0;
+  real         latency_bound    = 0.0;
+  real         latency_end      = 1.0e30;
   bit          finished         = 1'b0;
   bit          latency_checks   = 1'b0;
   bit          trace_beats      = 1'b0;
@@ -114,6 +127,13 @@ module samphire_pue_tb;
   // Left unknown on purpose, so that the report can tell a four-state
   // simulator from a two-state one.
   logic        four_state_probe;
+
+  function automatic real period_plusarg(string name, real default_ns);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value))
+      return value;
+    return default_ns;
+  endfunction
 
   function automatic void fail(string message);
     if (!finished) begin
@@ -143,8 +163,6 @@ module samphire_pue_tb;
   // --------------------------------------------------------------------------
   initial begin : core_clock
     real high;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 8.333;
     high = real'($rtoi(core_period * 500.0)) / 1000.0;
     forever begin
       #(high);
@@ -157,7 +175,7 @@ module samphire_pue_tb;
   initial begin : readout_clock
     #1.3;
     forever begin
-      #(READOUT_PERIOD / 2.0);
+      #(readout_period / 2.0);
       readout_clk = ~readout_clk;
     end
   end
@@ -186,6 +204,11 @@ module samphire_pue_tb;
   int          pixels_accepted   = 0;
   longint      first_pixel_cycle = 0;
   longint      last_pixel_cycle  = 0;
+  longint      row_start_cycle [$];
+  bit          input_row_open    = 1'b0;
+`ifdef BENCH_LOSE_PIXEL
+  bit          pixel_lost        = 1'b0;
+`endif
   real         pause_end    [$];
   real         pause_length [$];
 
@@ -200,16 +223,28 @@ module samphire_pue_tb;
       in_lost.push_back(!core_rst_n);
       if (offer.pause > 0) begin
         pause_end.push_back($realtime);
-        pause_length.push_back(real'(offer.pause) * READOUT_PERIOD);
+        pause_length.push_back(real'(offer.pause) * readout_period);
       end
       if (!s_axis_tuser[1]) begin
         if (pixels_accepted == 0)
           first_pixel_cycle = core_cycles;
         pixels_accepted++;
         last_pixel_cycle = core_cycles;
+        if (!input_row_open || s_axis_tuser[0])
+          row_start_cycle.push_back(core_cycles);
+        input_row_open = !s_axis_tlast;
       end
       offer_busy = 1'b0;
     end
+`ifdef BENCH_LOSE_PIXEL
+    // Bad input of the delivery check: the first refused pixel after the
+    // first row is dropped as if it had been taken.
+    if (s_axis_tvalid && s_axis_tready !== 1'b1 && !s_axis_tuser[1] && !pixel_lost &&
+        pixels_accepted > ROW_WIDTH) begin
+      pixel_lost = 1'b1;
+      offer_busy = 1'b0;
+    end
+`endif
     if (offer_abort) begin
       offer_busy  = 1'b0;
       offer_abort = 1'b0;
@@ -422,6 +457,8 @@ module samphire_pue_tb;
   int gap_percent   = 0;
   int pending_pause = 0;
 
+  beat_t sent_beats [$];
+
   function automatic void push_beat(logic [39:0] data, logic last, logic [1:0] user);
     beat_t beat;
     beat.data  = data;
@@ -437,6 +474,7 @@ module samphire_pue_tb;
       pending_pause = 0;
     end
     send_queue.push_back(beat);
+    sent_beats.push_back(beat);
   endfunction
 
   // the next beat is offered this many readout cycles late
@@ -717,7 +755,9 @@ module samphire_pue_tb;
     return allowance;
   endfunction
 
-  int test_flagged_rows = 0;
+  int  test_flagged_rows = 0;
+  int  timed_rows        = 0;
+  real worst_latency     = 0.0;
 
   // A row of a test's frames counts as flagged by the test when its last
   // beat leaves flagged after the test has started.
@@ -730,6 +770,8 @@ module samphire_pue_tb;
     bit              stopped;
     bit              cut;
     bit              test_flagged;
+    bit              timed;
+    string           late_message;
     real             allowance;
     real             waiting;
     real             latency;
@@ -739,6 +781,9 @@ module samphire_pue_tb;
     matched  = 0;
     message  = "";
     test_flagged_rows = 0;
+    timed_rows        = 0;
+    worst_latency     = 0.0;
+    late_message      = "";
     latency_notes.delete();
     for (int segment = 0; segment <= core_resets; segment++) begin
       cut = (segment < core_resets);
@@ -770,29 +815,30 @@ module samphire_pue_tb;
         end
         waiting   = (row.stamp >= 0.0) ? pause_allowance(model, r) : 0.0;
         allowance = real'(row.held_pads) * core_period + waiting;
+        timed     = timing && latency_checks && row.stamp >= 0.0 && row.stamp < latency_end;
         if (stopped) begin
-          if (timing && latency_checks && row.stamp >= 0.0 &&
-              row.stamp + LATENCY_BOUND + allowance < core_reset_time[segment]) begin
+          if (timed && row.stamp + latency_bound + allowance < core_reset_time[segment]) begin
             message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
                                 row.frame, row.row, core_reset_time[segment] - row.stamp);
             return 1'b0;
           end
-        end else if (timing && latency_checks && row.stamp >= 0.0) begin
+        end else if (timed) begin
           latency = out_time[position - 1] - row.stamp;
-          if (latency > LATENCY_BOUND + allowance) begin
-            message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
-                                row.frame, row.row, latency, LATENCY_BOUND, allowance - waiting,
-                                row.held_pads, waiting);
-            return 1'b0;
-          end
+          timed_rows++;
+          if (latency - allowance > worst_latency)
+            worst_latency = latency - allowance;
+          if (latency > latency_bound + allowance && late_message == "")
+            late_message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
+                                     row.frame, row.row, latency, latency_bound, allowance - waiting,
+                                     row.held_pads, waiting);
           if (waiting > 0.0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d waits across a pause: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
-              row.frame, row.row, latency, latency - LATENCY_BOUND, LATENCY_BOUND, allowance));
+              row.frame, row.row, latency, latency - latency_bound, latency_bound, allowance));
           if (row.held_pads > 0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d after %0d pad pixels: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
-              row.frame, row.row, row.held_pads, latency, latency - LATENCY_BOUND, LATENCY_BOUND, allowance));
+              row.frame, row.row, row.held_pads, latency, latency - latency_bound, latency_bound, allowance));
         end
         r++;
       end
@@ -801,6 +847,11 @@ module samphire_pue_tb;
                             segment, beat_text(out_data[position], out_last[position], out_user[position]));
         return 1'b0;
       end
+    end
+    // the first row over its bound, once every beat has been compared
+    if (late_message != "") begin
+      message = {late_message, "; every beat equals the model"};
+      return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -889,6 +940,9 @@ module samphire_pue_tb;
     model = run_model(placement);
     if (!compare_output(model, 1'b1, matched, message)) begin
       print_context(message);
+      if (timed_rows > 0)
+        $display("latency of %0d rows checked, worst %0.1f ns without allowances, bound %0.1f ns",
+                 timed_rows, worst_latency, latency_bound);
       fail(message);
     end
     if (!finished) begin
@@ -896,6 +950,9 @@ module samphire_pue_tb;
         $display("%s", latency_notes[n]);
       $display("checked %0d output beats against the model, %0d rows flagged by SRAM tests without their pixel fields",
                out_data.size(), test_flagged_rows);
+      if (timed_rows > 0)
+        $display("latency of %0d rows checked, worst %0.1f ns without allowances, bound %0.1f ns",
+                 timed_rows, worst_latency, latency_bound);
     end
   endfunction
 
@@ -955,7 +1012,7 @@ module samphire_pue_tb;
   task automatic core_reset_pulse(bit near_readout_edge, bit keep_traffic);
     if (near_readout_edge) begin
       @(posedge readout_clk);
-      #(READOUT_PERIOD - EDGE_LEAD);
+      #(readout_period - EDGE_LEAD);
     end else begin
       @(posedge core_clk);
       #2.7;
@@ -999,8 +1056,11 @@ module samphire_pue_tb;
   endtask
 
   task automatic run_latency();
-    latency_checks  = 1'b1;
-    ready_low_limit = READY_LOW_LIMIT;
+    latency_checks = 1'b1;
+
+    // The FIFO fills by design when the readout outpaces the core
+    if (ROW_WIDTH * readout_period >= CORE_ROW_CLOCKS * core_period)
+      ready_low_limit = READY_LOW_LIMIT;
     push_config(ADDR_FRAME_HEIGHT, 32'd4);
     push_frame(4);
     push_frame(4);
@@ -1079,6 +1139,18 @@ module samphire_pue_tb;
     stall_mode = 1;
     repeat (3000) @(posedge core_clk);
     stall_mode = 0;
+  endtask
+
+  // The latency frames, then the stall frames once every row has left. The
+  // stall frames are not timed, because latency counts with m_axis_tready
+  // high, and their back-pressure fills the FIFO.
+  task automatic run_latency_stalls();
+    run_latency();
+    wait_sent();
+    wait_quiet();
+    latency_end     = $realtime;
+    ready_low_limit = 0;
+    run_stalls();
   endtask
 
   task automatic run_reset_readout();
@@ -1543,7 +1615,7 @@ module samphire_pue_tb;
     // core clock, and holds the FIFO meanwhile.
     mem_test_cut(60, 1'b1);
     wait_ingress_ready("an SRAM test ended early",
-                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+                       int'($ceil(ROW_WIDTH * core_period / readout_period)) + READY_TIMEOUT);
 
     // early end late in the march, input idle in mid-row of the last row
     wait_sent();
@@ -1596,7 +1668,7 @@ module samphire_pue_tb;
     wait_accepted(resumed + 1 + 3 * ROW_WIDTH + 150);
     mem_test_late_fall(0, 1'b1);
     wait_ingress_ready("a fall of mem_test_en in the last cycle of an SRAM test",
-                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+                       int'($ceil(ROW_WIDTH * core_period / readout_period)) + READY_TIMEOUT);
 
     // fall one cycle earlier, input idle in mid-row, a frame start offered
     // in the first readout cycle after it
@@ -1750,12 +1822,118 @@ module samphire_pue_tb;
     stall_mode = 0;
   endtask
 
+  // Whole frames back to back from a readout faster than the core, which
+  // holds the input back with s_axis_tready. A configuration packet stands
+  // between two of them.
+  task automatic run_fast_readout();
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd6);
+    push_frame(6);
+    push_frame(6);
+    push_config(ADDR_PENALTY_V, 32'd40);
+    push_config(ADDR_VOTE_MIN, 32'd2);
+    push_frame(6);
+  endtask
+
+  // Every beat sent was taken once and in order. A difference is named by
+  // the frame, row and column of the sent stream.
+  function automatic void check_delivery();
+    int frame;
+    int row;
+    int column;
+    int frame_pixels [$];
+    int taken;
+    frame  = -1;
+    row    = 0;
+    column = 0;
+    taken  = 0;
+    foreach (sent_beats[i]) begin
+      if (!sent_beats[i].user[1]) begin
+        if (sent_beats[i].user[0]) begin
+          frame++;
+          row    = 0;
+          column = 0;
+          frame_pixels.push_back(0);
+        end
+        if (frame >= 0)
+          frame_pixels[frame]++;
+      end
+      if (i >= in_data.size()) begin
+        fail($sformatf("%0d of %0d beats sent were taken, first missing: frame %0d row %0d column %0d",
+                       in_data.size(), sent_beats.size(), frame, row, column));
+        return;
+      end
+      if ({in_data[i], in_last[i], in_user[i]} !== {sent_beats[i].data, sent_beats[i].last,
+                                                    sent_beats[i].user}) begin
+        fail($sformatf("beat %0d taken differs from the one sent at frame %0d row %0d column %0d: sent %h %b %b, taken %h %b %b",
+                       i, frame, row, column, sent_beats[i].data, sent_beats[i].last, sent_beats[i].user,
+                       in_data[i], in_last[i], in_user[i]));
+        return;
+      end
+      if (!sent_beats[i].user[1]) begin
+        taken++;
+        column++;
+        if (sent_beats[i].last) begin
+          row++;
+          column = 0;
+        end
+      end
+    end
+    if (in_data.size() != sent_beats.size()) begin
+      fail($sformatf("%0d beats taken, %0d sent", in_data.size(), sent_beats.size()));
+      return;
+    end
+    foreach (frame_pixels[f])
+      $display("frame %0d: %0d pixels sent, each taken once and in order", f, frame_pixels[f]);
+    $display("%0d beats sent and taken, %0d of them pixels", sent_beats.size(), taken);
+  endfunction
+
+  // The core's own row time, from the first pixels of the rows taken after
+  // the first two, which fill the row buffer without waiting for the back end
+  function automatic void check_row_time();
+    int     rows;
+    real    row_clocks;
+    real    rate;
+    longint shortest;
+    longint longest;
+    rows = row_start_cycle.size() - 3;
+    if (rows < 8) begin
+      fail($sformatf("%0d rows taken, too few to measure the core row time", row_start_cycle.size()));
+      return;
+    end
+    shortest = row_start_cycle[3] - row_start_cycle[2];
+    longest  = shortest;
+    for (int r = 3; r < row_start_cycle.size(); r++) begin
+      if (row_start_cycle[r] - row_start_cycle[r - 1] < shortest)
+        shortest = row_start_cycle[r] - row_start_cycle[r - 1];
+      if (row_start_cycle[r] - row_start_cycle[r - 1] > longest)
+        longest = row_start_cycle[r] - row_start_cycle[r - 1];
+    end
+    row_clocks = real'(row_start_cycle[row_start_cycle.size() - 1] - row_start_cycle[2]) / real'(rows);
+    rate       = real'(ROW_WIDTH) / row_clocks;
+    $display("core row time %0.2f core clocks over %0d rows (%0d to %0d), %0d expected, tolerance %0.1f%%",
+             row_clocks, rows, shortest, longest, CORE_ROW_CLOCKS, ROW_TIME_TOLERANCE * 100.0);
+    $display("FIGURE core_pixels_per_clock %0.4f", rate);
+    $display("s_axis_tready refused %0d of %0d offers", refused_offers, refused_offers + in_data.size());
+    if (refused_offers == 0)
+      fail("s_axis_tready never held the input back");
+    if (row_clocks > CORE_ROW_CLOCKS * (1.0 + ROW_TIME_TOLERANCE) ||
+        row_clocks < CORE_ROW_CLOCKS * (1.0 - ROW_TIME_TOLERANCE))
+      fail($sformatf("core row time %0.2f core clocks, expected %0d within %0.1f%%", row_clocks,
+                     CORE_ROW_CLOCKS, ROW_TIME_TOLERANCE * 100.0));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
+  // A readout slower than the default stretches the traffic in proportion
   initial begin : watchdog
-    #(RUN_LIMIT);
-    fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, RUN_LIMIT));
+    real limit;
+    limit = RUN_LIMIT;
+    if (readout_period > 10.0)
+      limit = RUN_LIMIT * readout_period / 10.0;
+    #(limit);
+    fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, limit));
   end
 
   initial begin : main
@@ -1779,6 +1957,14 @@ module samphire_pue_tb;
     $display("run %s, seed %0d, core period %0.3f ns, %s revision", test_name, seed, core_period,
              revision);
 
+    // A row period is the longer of the input's row and the core's own
+    row_period = ROW_WIDTH * readout_period;
+    if (CORE_ROW_CLOCKS * core_period > row_period)
+      row_period = CORE_ROW_CLOCKS * core_period;
+    latency_bound = (3 + RELABEL_STAGES) * row_period;
+    $display("readout period %0.3f ns, row period %0.1f ns, latency bound %0.1f ns", readout_period,
+             row_period, latency_bound);
+
     self_check = model_self_check();
     if (self_check != "")
       fail($sformatf("model known answer: %s", self_check));
@@ -1788,6 +1974,7 @@ module samphire_pue_tb;
       "workload":      run_workload();
       "latency":       run_latency();
       "stalls":        run_stalls();
+      "latency_stalls": run_latency_stalls();
       "reset_readout": run_reset_readout();
       "reset_core":    run_reset_core();
       "malformed":     run_malformed();
@@ -1796,6 +1983,7 @@ module samphire_pue_tb;
       "extremes":      run_extremes();
       "random":        run_random();
       "noconfig":      run_noconfig();
+      "fast_readout":  run_fast_readout();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1805,7 +1993,13 @@ module samphire_pue_tb;
     $display("%0d beats accepted (%0d pixels) with %0d cycles of back-pressure, %0d beats out",
              in_data.size(), pixels_accepted, refused_offers, out_data.size());
     $display("s_axis_tready low for at most %0d readout cycles in a row after rising", longest_ready_low);
-    check_results();
+    if (test_name == "fast_readout") begin
+      check_delivery();
+      if (!finished)
+        check_row_time();
+    end
+    if (!finished)
+      check_results();
     if (!finished && test_name == "noconfig")
       check_noconfig_cases();
 
