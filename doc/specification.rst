@@ -329,10 +329,20 @@ must not fill while the core keeps up. Its pointer round trip is about 11
 read, three ``readout_clk`` stages and the registered ``s_axis_tready``), which
 16 entries cover.
 
+A readout faster than the core fills the FIFO, and ``s_axis_tready`` then holds
+the input back, so the core sets the pace. With the input never waiting and
+``m_axis_tready`` high, the core row time is 648 ``core_clk`` cycles (5.40 us
+at 8.333 ns), which is 640 back-end steps and 8 bubble steps. The bubbles
+cover the front end's path from the back end's last read of a row, through
+the injection of the next row's last pixel into the slot just read, the cost
+unit and the forward pass, to the row buffer write and the ready flag. Their
+count is even, as section 4 requires between reads. The core's own rate is
+therefore 640 / 648 = 0.988 pixels per clock.
+
 The latency of row y is counted from its first input pixel to its last output
-beat, with ``m_axis_tready`` high. Time below is in row periods of 640
-``readout_clk`` cycles after that first pixel, and clocks are ``core_clk``
-cycles.
+beat, with ``m_axis_tready`` high. A row period is the longer of 640
+``readout_clk`` cycles and the core row time. Time below is in row periods
+after that first pixel, and clocks are ``core_clk`` cycles.
 
 =================================================== ==================================
 Event                                               Time
@@ -347,9 +357,12 @@ last stage emits row y left to right                from R + 2, for 640 clocks
 Row y's last beat thus leaves (R + 2) row periods plus 640 clocks plus the
 pipeline depth and the crossing after its first pixel. This stays within the
 bound of (3 + R) row periods while the depth and the crossing together take
-less than 128 clocks. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and
-38.4 us at R = 3, which is six row periods as built. Each pass has one row in
-flight.
+less than the spare clocks of a row period, which are 128 at the 10 ns
+readout. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and 38.4 us at R = 3,
+which is six row periods as built. Each pass has one row in flight. At the
+core row time only 8 clocks are spare, and a full FIFO adds its own wait to
+the crossing, so rows then leave up to about 40 clocks (0.33 us) after
+(3 + R) row periods.
 
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
 has arrived, or, for the last row of a frame, as soon as its window is
