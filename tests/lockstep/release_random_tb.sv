@@ -22,6 +22,8 @@ module release_random_tb;
   localparam int  QUIET_CYCLES    = 12000;
   localparam int  TEST_TIMEOUT    = 40000;
   localparam int  TEST_CYCLES     = 2061;
+  localparam int  EDGE_COLUMNS    = 8;
+  localparam int  EDGE_THROTTLE   = 600;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -183,6 +185,7 @@ module release_random_tb;
     logic        last;
     logic [1:0]  user;
     logic [15:0] gap;
+    logic        throttle;
   } beat_t;
 
   localparam logic [7:0] ADDR_FRAME_HEIGHT = 8'h06;
@@ -206,6 +209,16 @@ module release_random_tb;
   int     scene_slope_y = 0;
   int     scene_noise   = 0;
   int     scene_floor   = 64;
+
+  // A top-down edge frame gives the first columns of every row random phases
+  // and saturates its last row. Those columns are the top-down words that a
+  // row writes last, and a last row of flat costs decides them by the word
+  // above alone, so a word lost there shows at the egress.
+  bit     edge_frame    = 1'b0;
+  int     edge_last_row = -1;
+  int     edge_row      = -1;
+  int     edge_frames   = 0;
+  int     edge_throttle_left = 0;
 
   // Stimulus counts
   int     frames_made         = 0;
@@ -239,6 +252,7 @@ module release_random_tb;
     beat.last = last;
     beat.user = user;
     beat.gap  = 16'(gap);
+    beat.throttle = edge_frame && edge_last_row >= 0 && edge_row >= edge_last_row - 1;
     send_queue.push_back(beat);
   endfunction
 
@@ -308,7 +322,7 @@ module release_random_tb;
     logic [11:0] p80;
     logic [11:0] amplitude;
     logic        saturated;
-    case (scene)
+    case ((edge_frame && column < EDGE_COLUMNS) ? 0 : scene)
       0: begin
         p60       = 12'(draw(stream_state));
         p80       = 12'(draw(stream_state));
@@ -328,7 +342,7 @@ module release_random_tb;
         amplitude = 12'(scene_floor + 200);
       end
     endcase
-    saturated = chance(stream_state, 2);
+    saturated = chance(stream_state, 2) || (edge_frame && row == edge_last_row);
     return {3'(draw(stream_state)), saturated, amplitude, p80, p60};
   endfunction
 
@@ -380,11 +394,17 @@ module release_random_tb;
 
     if (!height_known || staged_height > 16 || chance(stream_state, 50))
       push_config_packet(!height_known || staged_height > 16);
+    edge_frame = chance(stream_state, 40);
+    if (edge_frame) begin
+      push_config(8'h01, config_value(pick(stream_state, 64, 127), 7));
+      gap_style = 0;
+      edge_frames++;
+    end
     height = (staged_height < 4) ? 4 : staged_height;
     height_counts[(staged_height > 16) ? 16 : staged_height]++;
 
     // How the frame ends
-    ending = final_frame ? 0 : pick(stream_state, 0, 99);
+    ending = (final_frame || edge_frame) ? 0 : pick(stream_state, 0, 99);
     if (ending < 55) begin
       rows = height;
       frames_complete++;
@@ -399,8 +419,12 @@ module release_random_tb;
       frames_surplus++;
     end
 
-    for (int row = 0; row < rows; row++)
+    edge_last_row = rows - 1;
+    for (int row = 0; row < rows; row++) begin
+      edge_row = row;
       push_frame_row(row, 1'b1);
+    end
+    edge_last_row = -1;
 
     // An open row cut by the next frame start, mostly early enough that the
     // padded row ends right behind the row before it
@@ -431,6 +455,8 @@ module release_random_tb;
     beat_t head;
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       beats_taken++;
+      if (offer.throttle)
+        edge_throttle_left = EDGE_THROTTLE;
       if (!s_axis_tuser[1]) begin
         pixels_taken++;
         if (s_axis_tuser[0])
@@ -474,9 +500,17 @@ module release_random_tb;
   longint flagged_rows    = 0;
   longint quiet_cycles    = 0;
 
+  // The egress is held to a low rate while an edge frame's last two rows
+  // come in and for a while after, so that the back end stops at the end of
+  // the row before the last and starts the last row within a few steps of
+  // its last read.
   function automatic logic next_ready();
     if (ready_free)
       return 1'b1;
+    if (edge_throttle_left > 0) begin
+      edge_throttle_left--;
+      return chance(ready_state, 12);
+    end
     if (forced_percent > 0)
       return chance(ready_state, forced_percent);
     if (ready_left == 0) begin
@@ -717,8 +751,8 @@ module release_random_tb;
     for (int h = 0; h <= 16; h++)
       if (height_counts[h] > 0)
         heights = {heights, $sformatf(" %0d:%0d", h, height_counts[h])};
-    $display("STIMULUS frames %0d (complete %0d, ended early %0d, cut in mid-row %0d, surplus rows %0d), rows %0d (short %0d, long %0d), stray runs %0d",
-             frames_made, frames_complete, frames_short, frames_cut_mid_row, frames_surplus,
+    $display("STIMULUS frames %0d (complete %0d, ended early %0d, cut in mid-row %0d, surplus rows %0d, top-down edge %0d), rows %0d (short %0d, long %0d), stray runs %0d",
+             frames_made, frames_complete, frames_short, frames_cut_mid_row, frames_surplus, edge_frames,
              rows_made, rows_short, rows_long, stray_runs);
     $display("STIMULUS FRAME_HEIGHT staged per frame (16 for above 16):%s", heights);
     $display("STIMULUS configuration packets %0d, mid-frame groups %0d; ingress beats %0d, pixels %0d, frame starts %0d",
