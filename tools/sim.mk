@@ -507,9 +507,43 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 	  tail -n 5 $$log; echo "xcheck-bad: the open mem_test_done was not caught"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Bad inputs of the fast-readout checks
+# ----------------------------------------------------------------------------
+# The fast_readout run on a bench that drops one refused pixel as if it had
+# been taken, and on one that expects a core row time of 640 clocks. Each
+# must fail on its own check.
+FAST_BAD_DIR  := $(SIM_BUILD)/fast_readout_bad
+FAST_BAD_RUN  := fast_readout
+FAST_LOST_BIN := $(FAST_BAD_DIR)/lost_pixel/V$(SIM_TOP)
+FAST_ROW_BIN  := $(FAST_BAD_DIR)/row_time/V$(SIM_TOP)
+
+$(FAST_LOST_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	$(call sim_verilate,$(FAST_BAD_DIR)/lost_pixel,+define+BENCH_LOSE_PIXEL $(SIM_SOURCES))
+
+$(FAST_ROW_BIN): $(SIM_SOURCES) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	$(call sim_verilate,$(FAST_BAD_DIR)/row_time,+define+BENCH_CORE_ROW_CLOCKS=640 $(SIM_SOURCES))
+
+# $(1) binary, $(2) log name, $(3) pattern of the expected failure, $(4) what it is
+define fast_bad_run
+$(1) $(call sim_plusargs,$(FAST_BAD_RUN)) > $(FAST_BAD_DIR)/$(2).log 2>&1; \
+if grep -qE '^BENCH FAIL $(3)' $(FAST_BAD_DIR)/$(2).log; then \
+  grep '^BENCH FAIL' $(FAST_BAD_DIR)/$(2).log; echo "fast-readout-bad: $(4) was caught, as it must be"; \
+else \
+  tail -n 5 $(FAST_BAD_DIR)/$(2).log; echo "fast-readout-bad: $(4) was not caught"; failed=1; \
+fi
+endef
+
+.PHONY: fast-readout-bad
+fast-readout-bad: $(FAST_LOST_BIN) $(FAST_ROW_BIN)
+	@cd $(SIM_ROOT) && failed=0; \
+	$(call fast_bad_run,$(FAST_LOST_BIN),lost_pixel,(beat [0-9]+ taken differs|[0-9]+ of [0-9]+ beats sent were taken),the lost pixel); \
+	$(call fast_bad_run,$(FAST_ROW_BIN),row_time,core row time [0-9.]+ core clocks$(comma) expected 640,the wrong core row time); \
+	[ $$failed -eq 0 ]
+
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR)
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
