@@ -361,8 +361,9 @@ less than the spare clocks of a row period, which are 128 at the 10 ns
 readout. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and 38.4 us at R = 3,
 which is six row periods as built. Each pass has one row in flight. At the
 core row time only 8 clocks are spare, and a full FIFO adds its own wait to
-the crossing, so rows then leave up to about 40 clocks (0.33 us) after
-(3 + R) row periods.
+the crossing. The bound therefore holds down to a readout period of 9 ns,
+and below about 8.5 ns rows leave up to 40 clocks (0.33 us) after (3 + R)
+row periods.
 
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
 has arrived, or, for the last row of a frame, as soon as its window is

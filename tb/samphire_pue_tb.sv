@@ -1975,6 +1975,7 @@ module samphire_pue_tb;
       "latency":       run_latency();
       "stalls":        run_stalls();
       "latency_stalls": run_latency_stalls();
+      "fast_readout":  run_fast_readout();
       "reset_readout": run_reset_readout();
       "reset_core":    run_reset_core();
       "malformed":     run_malformed();
@@ -1983,7 +1984,6 @@ module samphire_pue_tb;
       "extremes":      run_extremes();
       "random":        run_random();
       "noconfig":      run_noconfig();
-      "fast_readout":  run_fast_readout();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
