@@ -336,7 +336,8 @@ at 8.333 ns), which is 640 back-end steps and 8 bubble steps. The bubbles
 cover the front end's path from the back end's last read of a row, through
 the injection of the next row's last pixel into the slot just read, the cost
 unit and the forward pass, to the row buffer write and the ready flag. Their
-count is even, as section 4 requires between reads. The core's own rate is
+count is even, which keeps the top-down read and write of every step in
+opposite banks (section 4). The core's own rate is
 therefore 640 / 648 = 0.988 pixels per clock.
 
 The latency of row y is counted from its first input pixel to its last output
@@ -362,7 +363,7 @@ readout. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and 38.4 us at R = 3,
 which is six row periods as built. Each pass has one row in flight. At the
 core row time only 8 clocks are spare, and a full FIFO adds its own wait to
 the crossing. The bound therefore holds down to a readout period of 9 ns,
-and below about 8.5 ns rows leave up to 40 clocks (0.33 us) after (3 + R)
+and at 8.5 ns and below rows leave up to 40 clocks (0.33 us) after (3 + R)
 row periods.
 
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
