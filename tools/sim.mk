@@ -541,9 +541,58 @@ fast-readout-bad: $(FAST_LOST_BIN) $(FAST_ROW_BIN)
 	$(call fast_bad_run,$(FAST_ROW_BIN),row_time,core row time [0-9.]+ core clocks$(comma) expected 640,the wrong core row time); \
 	[ $$failed -eq 0 ]
 
+# ----------------------------------------------------------------------------
+# Latency bound of plain row periods at a fast readout
+# ----------------------------------------------------------------------------
+# The fast_readout run again, with every row held to (3 + R) row periods
+# alone. Where the core sets the pace no row period has spare clocks for the
+# pipeline depth and the FIFO wait, so the rows miss that bound. The check
+# fails on any other bench miss, and on a miss that signoff/pending does not
+# list under LATENCY_KEY with a figure at least as large. A pending row that
+# nothing misses fails too. latency-row-periods-bad judges the same log
+# against an empty pending list, which must fail.
+LATENCY_DIR  := $(SIM_BUILD)/latency_row_periods
+LATENCY_LOG  := $(LATENCY_DIR)/fast_readout.log
+LATENCY_KEY  := latency_row_periods
+
+# $(1) pending list
+define latency_judge
+log=$(LATENCY_LOG); \
+line=$$(grep -E '^latency of [0-9]+ rows checked, worst [0-9.]+ ns without allowances, bound [0-9.]+ ns$$' $$log | tail -n 1); \
+[ -n "$$line" ] || { tail -n 5 $$log; echo "latency-row-periods: no latency line in $$log"; exit 1; }; \
+other=$$(grep '^BENCH FAIL' $$log | grep -vE '^BENCH FAIL frame [0-9]+ row [0-9]+ latency [0-9.]+ ns, bound ' || true); \
+[ -z "$$other" ] || { echo "$$other"; echo "latency-row-periods: the run failed on another check"; exit 1; }; \
+over=$$(echo "$$line" | awk '{ printf "%.1f", $$7 - $$12 }'); \
+listed=$$(awk -v key=$(LATENCY_KEY) '$$1 == key { print $$2 }' $(1)); \
+echo "$$line"; echo "latency-row-periods: worst row $$over ns over (3 + R) row periods, pending $${listed:-none}"; \
+if awk -v over=$$over 'BEGIN { exit !(over > 0) }'; then \
+  [ -n "$$listed" ] && awk -v over=$$over -v listed=$$listed 'BEGIN { exit !(listed >= over) }' \
+    || { echo "latency-row-periods: FAIL, the miss is not listed in $(1) with a figure of at least $$over ns"; exit 1; }; \
+  echo "latency-row-periods: the miss is listed as pending"; \
+else \
+  [ -z "$$listed" ] || { echo "latency-row-periods: FAIL, $(LATENCY_KEY) is pending but no row misses"; exit 1; }; \
+  echo "latency-row-periods: every row within (3 + R) row periods"; \
+fi
+endef
+
+.PHONY: latency-row-periods latency-row-periods-bad
+latency-row-periods: $(SIM_VERILATED_BIN)
+	@mkdir -p $(LATENCY_DIR)
+	@cd $(SIM_ROOT) && $(SIM_VERILATED_BIN) $(call sim_plusargs,fast_readout) +latency_bound=row_periods > $(LATENCY_LOG) 2>&1; \
+	$(call latency_judge,signoff/pending)
+
+latency-row-periods-bad:
+	@test -s $(LATENCY_LOG) || { echo "latency-row-periods-bad: run latency-row-periods first"; exit 1; }
+	@: > $(LATENCY_DIR)/empty_pending
+	@if ( $(call latency_judge,$(LATENCY_DIR)/empty_pending) ) > $(LATENCY_DIR)/bad.log 2>&1; then \
+	  cat $(LATENCY_DIR)/bad.log; echo "latency-row-periods-bad: the unlisted miss passed"; exit 1; \
+	fi
+	@tail -n 1 $(LATENCY_DIR)/bad.log
+	@echo "latency-row-periods-bad: the unlisted miss failed, as it must"
+
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR)
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
