@@ -124,7 +124,7 @@ bist-gate-proof-bad:
 # routed layout. The path report and the comparison of the hand-off timing
 # views read its output, so they follow it at each level.
 signoff-scripts: final
-	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad fast-readout-bad
+	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad fast-readout-bad latency-row-periods latency-row-periods-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
 	$(MAKE) loop-report handoff handoff-check-bad
@@ -475,7 +475,7 @@ ci:
 	$(MAKE) lockstep lockstep-bad
 	$(MAKE) lockstep-release lockstep-release-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
-	$(MAKE) xcheck xcheck-bad fast-readout-bad
+	$(MAKE) xcheck xcheck-bad fast-readout-bad latency-row-periods latency-row-periods-bad
 	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place

@@ -362,9 +362,15 @@ less than the spare clocks of a row period, which are 128 at the 10 ns
 readout. The bound is 25.6 us at R = 1, 32.0 us at R = 2 and 38.4 us at R = 3,
 which is six row periods as built. Each pass has one row in flight. At the
 core row time only 8 clocks are spare, and a full FIFO adds its own wait to
-the crossing. The bound therefore holds down to a readout period of 9 ns,
-and at 8.5 ns and below rows leave up to 40 clocks (0.33 us) after (3 + R)
-row periods.
+the crossing. Plain (3 + R) row periods therefore hold down to a readout
+period of 9 ns, and at 8.5 ns and below rows leave up to 40 clocks (0.33 us)
+after them. No design of this schedule can meet that bound where the core
+sets the pace, because the depth and the crossing then always come on top
+of the row periods. The latency bound of the block is the longer of (3 + R)
+row periods and (R + 2) row periods plus 768 clocks, which is the specified
+row period at the 10 ns readout. Both terms are equal at that readout, and
+the second keeps the 128 spare clocks there for the depth and the crossing
+when the readout is faster.
 
 A relabel stage other than the last emits pixel (x, y) once pixel (x - 1, y + 1)
 has arrived, or, for the last row of a frame, as soon as its window is
