@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_fault_models.sv : SRAM macro models with a stuck read bit
+// sram_fault_models.sv : SRAM macro models with read and cell faults
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -7,14 +7,23 @@
 // The testbench selects a macro by the end of its instance path, which is
 // the same in the RTL and in the flat netlists once escapes and blanks are
 // removed. A flattened netlist may prefix the instance name, so the end is
-// matched as text, and it must match exactly one macro. With no macro
-// selected the models read as the kit's own.
+// matched as text, and it must match exactly one macro. With no fault set
+// the models read as the kit's own.
+//
+// Two faults are modelled. A stuck read bit holds one output bit of one
+// macro on every read. A stuck cell holds one bit of one word of a macro,
+// so every plain read of that word returns the stuck value, whichever port
+// wrote it. Each macro can hold one stuck cell.
 package sram_fault_pkg;
 
   string macro_paths [$];
   int    faulty_macro = -1;
   int    stuck_bit    = 0;
   bit    stuck_value  = 1'b0;
+
+  int    cell_word  [int];
+  int    cell_bit   [int];
+  bit    cell_value [int];
 
   function automatic string plain_path(string path);
     string plain;
@@ -45,11 +54,78 @@ package sram_fault_pkg;
     return found;
   endfunction
 
+  function automatic void stick_cell(int macro, int word, int data_bit, bit value);
+    cell_word[macro]  = word;
+    cell_bit[macro]   = data_bit;
+    cell_value[macro] = value;
+  endfunction
+
+  function automatic bit cell_in(int macro, int address);
+    return cell_word.exists(macro) && cell_word[macro] == address;
+  endfunction
+
   function automatic void clear();
     faulty_macro = -1;
+    cell_word.delete();
+    cell_bit.delete();
+    cell_value.delete();
   endfunction
 
 endpackage
+
+// ----------------------------------------------------------------------------
+// Read port faults
+// ----------------------------------------------------------------------------
+// The port is selected as in the kit's core. A write with the read enable set
+// returns the written word there, so a stuck cell shows only on plain reads.
+module sram_fault_read #(
+  parameter int DATA_BITS = 32
+) (
+  input  int                   macro,
+  input  logic                 A_CLK,
+  input  logic                 A_MEN,
+  input  logic                 A_WEN,
+  input  logic                 A_REN,
+  input  logic [8:0]           A_ADDR,
+  input  logic                 A_BIST_CLK,
+  input  logic                 A_BIST_EN,
+  input  logic                 A_BIST_MEN,
+  input  logic                 A_BIST_WEN,
+  input  logic                 A_BIST_REN,
+  input  logic [8:0]           A_BIST_ADDR,
+  input  logic [DATA_BITS-1:0] read_word,
+  output logic [DATA_BITS-1:0] A_DOUT
+);
+
+  logic       access_clk;
+  logic       access_men;
+  logic       access_wen;
+  logic       access_ren;
+  logic [8:0] access_addr;
+  logic       cell_read = 1'b0;
+
+  assign access_clk  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  assign access_men  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  assign access_wen  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  assign access_ren  = A_BIST_EN ? A_BIST_REN  : A_REN;
+  assign access_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+
+  always @(posedge access_clk) begin
+    if (access_men && access_wen && access_ren)
+      cell_read <= 1'b0;
+    else if (access_men && access_ren)
+      cell_read <= sram_fault_pkg::cell_in(macro, int'(access_addr));
+  end
+
+  always_comb begin
+    A_DOUT = read_word;
+    if (macro >= 0 && sram_fault_pkg::faulty_macro == macro)
+      A_DOUT[sram_fault_pkg::stuck_bit % DATA_BITS] = sram_fault_pkg::stuck_value;
+    if (cell_read && sram_fault_pkg::cell_word.exists(macro))
+      A_DOUT[sram_fault_pkg::cell_bit[macro] % DATA_BITS] = sram_fault_pkg::cell_value[macro];
+  end
+
+endmodule
 
 // ----------------------------------------------------------------------------
 // 512 x 64
@@ -102,11 +178,24 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   initial own_index = sram_fault_pkg::enrol($sformatf("%m"));
 
-  always_comb begin
-    A_DOUT = read_word;
-    if (own_index >= 0 && sram_fault_pkg::faulty_macro == own_index)
-      A_DOUT[sram_fault_pkg::stuck_bit[5:0]] = sram_fault_pkg::stuck_value;
-  end
+  sram_fault_read #(
+    .DATA_BITS (64)
+  ) u_fault (
+    .macro       (own_index),
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .read_word   (read_word),
+    .A_DOUT      (A_DOUT)
+  );
 
 endmodule
 
@@ -161,10 +250,23 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   initial own_index = sram_fault_pkg::enrol($sformatf("%m"));
 
-  always_comb begin
-    A_DOUT = read_word;
-    if (own_index >= 0 && sram_fault_pkg::faulty_macro == own_index)
-      A_DOUT[sram_fault_pkg::stuck_bit[4:0]] = sram_fault_pkg::stuck_value;
-  end
+  sram_fault_read #(
+    .DATA_BITS (32)
+  ) u_fault (
+    .macro       (own_index),
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .read_word   (read_word),
+    .A_DOUT      (A_DOUT)
+  );
 
 endmodule

@@ -5,9 +5,10 @@
 `timescale 1ns / 1ps
 
 // Each macro of the release 1.1 copy has its own behavioral core. It takes
-// the stuck read bit of its twin, the macro at the same place in the current
-// RTL, so that both designs see the same fault. It does not enrol with the
-// bench's fault models, whose paths must end uniquely.
+// every fault of its twin, the macro at the same place in the current RTL
+// (a stuck read bit or a stuck cell), so that both designs see the same
+// fault. It does not enrol with the bench's fault models, whose paths must
+// end uniquely.
 package release_twin_pkg;
 
   localparam string RELEASE_INSTANCE = ".u_release_1_1.";
@@ -82,11 +83,24 @@ module release_1_1_RM_IHPSG13_1P_512x64_c2_bm_bist (
       $fatal(1, "no single twin of release 1.1 macro %m among the bench's SRAM models");
   end
 
-  always_comb begin
-    A_DOUT = read_word;
-    if (twin_index >= 0 && sram_fault_pkg::faulty_macro == twin_index)
-      A_DOUT[sram_fault_pkg::stuck_bit[5:0]] = sram_fault_pkg::stuck_value;
-  end
+  sram_fault_read #(
+    .DATA_BITS (64)
+  ) u_fault (
+    .macro       (twin_index),
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .read_word   (read_word),
+    .A_DOUT      (A_DOUT)
+  );
 
 endmodule
 
@@ -146,10 +160,23 @@ module release_1_1_RM_IHPSG13_1P_512x32_c2_bm_bist (
       $fatal(1, "no single twin of release 1.1 macro %m among the bench's SRAM models");
   end
 
-  always_comb begin
-    A_DOUT = read_word;
-    if (twin_index >= 0 && sram_fault_pkg::faulty_macro == twin_index)
-      A_DOUT[sram_fault_pkg::stuck_bit[4:0]] = sram_fault_pkg::stuck_value;
-  end
+  sram_fault_read #(
+    .DATA_BITS (32)
+  ) u_fault (
+    .macro       (twin_index),
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .read_word   (read_word),
+    .A_DOUT      (A_DOUT)
+  );
 
 endmodule
