@@ -61,11 +61,11 @@
       "+test=workload",
       "+test=latency",
       "+test=stalls",
-      "+test=reset_readout",
-      "+test=reset_core",
+      "+test=resets",
       "+test=malformed",
       "+test=config",
       "+test=memtest",
+      "+test=memtest_early_fall",
       "+test=extremes",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -20,6 +20,8 @@ module samphire_pue_tb;
   localparam int  TEST_TIMEOUT    = 40000;
   localparam int  TEST_MIN_CYCLES = 2055;
   localparam int  FAIL_CLEAR_AT   = 4;
+  localparam int  MARCH_WORDS     = 512;
+  localparam int  MARCH_ACCESSES  = 4 * MARCH_WORDS;
   localparam int  FAULT_ARM_AT    = 16;
   localparam int  WINDOW_BEFORE   = 24;
   localparam int  WINDOW_AFTER    = 8;
@@ -311,6 +313,15 @@ module samphire_pue_tb;
   logic [NUM_MACROS-1:0] next_fail_allowed = '0;
   int                    next_faulty_macro = -1;
 
+  typedef struct {
+    int macro;
+    int word;
+    int data_bit;
+    bit value;
+  } stuck_cell_t;
+
+  stuck_cell_t           next_cells [$];
+
   function automatic logic next_ready();
     int unsigned draw;
     draw = random_next(stall_state);
@@ -377,8 +388,13 @@ module samphire_pue_tb;
                        test_busy));
       fail_allowed = next_fail_allowed;
     end
-    if (test_busy == FAULT_ARM_AT)
+    if (test_busy == FAULT_ARM_AT) begin
       sram_fault_pkg::faulty_macro = next_faulty_macro;
+      foreach (next_cells[c])
+        sram_fault_pkg::stick_cell(next_cells[c].macro, next_cells[c].word, next_cells[c].data_bit,
+                                   next_cells[c].value);
+      next_cells.delete();
+    end
     if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FAIL_CLEAR_AT))
       fail_required = fail_required | (mem_test_fail & fail_allowed);
     test_idle = mem_test_en ? 0 : test_idle + 1;
@@ -393,6 +409,126 @@ module samphire_pue_tb;
     #1.0;
     if (x_armed_core && m_axis_tvalid === 1'b1)
       fail("m_axis_tvalid still high 1 ns after core reset");
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM test model
+  // --------------------------------------------------------------------------
+  // mem_test_done and mem_test_fail are compared on every edge with the march
+  // of Samphire-PUE Interface, section 8, where edge 0 is the edge at which
+  // mem_test_en is first sampled high with the test idle. A mismatch of
+  // access k shows after edge k + 11, each access's read evaluated against
+  // the faults set in the macro models when it is made.
+  typedef enum {MARCH_IDLE, MARCH_RUN, MARCH_DONE} march_state_t;
+
+  localparam int MARCH_FAIL_CLEAR = 2;
+  localparam int MARCH_START      = 6;
+  localparam int MARCH_FLAG_DELAY = 5;
+  localparam int MARCH_DONE_EDGE  = MARCH_START + MARCH_ACCESSES + 4;
+
+  march_state_t          march_state    = MARCH_IDLE;
+  int                    march_edge     = 0;
+  int                    march_fall     = -1;
+  bit                    march_enable   = 1'b0;
+  logic [NUM_MACROS-1:0] march_fail     = '0;
+  logic                  march_done     = 1'b0;
+  logic [NUM_MACROS-1:0] march_pending [MARCH_FLAG_DELAY];
+  int                    flag_model    [NUM_MACROS];
+  bit                    flag_models_found = 1'b0;
+
+  // Read mismatches of access k in each macro, as the faults stand now
+  function automatic logic [NUM_MACROS-1:0] march_mismatch(int k);
+    logic [NUM_MACROS-1:0] mismatch;
+    int                    phase;
+    int                    address;
+    bit                    pattern;
+    int                    model;
+    mismatch = '0;
+    phase    = k / MARCH_WORDS;
+    address  = k % MARCH_WORDS;
+    pattern  = address[0] ^ phase[1];
+    if (phase % 2 == 0)
+      return mismatch;
+    if (!flag_models_found) begin
+      for (int flag = 0; flag < NUM_MACROS; flag++)
+        flag_model[flag] = sram_fault_pkg::find(flag_macro_path(flag));
+      flag_models_found = 1'b1;
+    end
+    for (int flag = 0; flag < NUM_MACROS; flag++) begin
+      model = flag_model[flag];
+      if (model < 0)
+        continue;
+      if (sram_fault_pkg::faulty_macro == model && sram_fault_pkg::stuck_value != pattern)
+        mismatch[flag] = 1'b1;
+      if (sram_fault_pkg::cell_in(model, address) && sram_fault_pkg::cell_value[model] != pattern)
+        mismatch[flag] = 1'b1;
+    end
+    return mismatch;
+  endfunction
+
+  always @(posedge core_clk) begin : march_model
+    int access;
+    if (x_armed_core && core_rst_n &&
+        (mem_test_fail !== march_fail || mem_test_done !== march_done))
+      fail($sformatf("mem_test_fail = %b and mem_test_done = %b after edge %0d of the SRAM test, the march gives %b and %b",
+                     mem_test_fail, mem_test_done, march_edge, march_fail, march_done));
+
+    if (!core_rst_n) begin
+      march_state = MARCH_IDLE;
+      march_fail  = '0;
+      march_done  = 1'b0;
+      foreach (march_pending[d])
+        march_pending[d] = '0;
+    end else begin
+      case (march_state)
+        MARCH_IDLE: begin
+          if (march_enable) begin
+            march_state = MARCH_RUN;
+            march_edge  = 1;
+            march_fall  = -1;
+          end else begin
+            march_edge++;
+          end
+        end
+        MARCH_RUN: march_edge++;
+        MARCH_DONE: begin
+          march_edge++;
+          if (!march_enable) begin
+            march_state = MARCH_IDLE;
+            march_done  = 1'b0;
+          end
+        end
+      endcase
+
+      if (march_state == MARCH_RUN) begin
+        if (march_edge == MARCH_FAIL_CLEAR)
+          march_fail = '0;
+        march_fail = march_fail | march_pending[0];
+        for (int d = 0; d + 1 < MARCH_FLAG_DELAY; d++)
+          march_pending[d] = march_pending[d + 1];
+        march_pending[MARCH_FLAG_DELAY - 1] = '0;
+
+        // accesses need mem_test_en high at every edge before their own
+        access = march_edge - MARCH_START;
+        if (access >= 0 && access < MARCH_ACCESSES &&
+            (march_fall < 0 || access <= march_fall - MARCH_START)) begin
+          march_pending[MARCH_FLAG_DELAY - 1] = march_mismatch(access);
+        end
+
+        if (march_fall > 0 && march_fall < MARCH_START - 1 && march_edge == march_fall + 1)
+          march_state = MARCH_IDLE;
+        else if (march_fall >= MARCH_START - 1 && march_fall < MARCH_START + MARCH_ACCESSES &&
+                 march_edge == march_fall + MARCH_FLAG_DELAY)
+          march_state = MARCH_IDLE;
+        else if (march_edge == MARCH_DONE_EDGE) begin
+          march_state = march_enable ? MARCH_DONE : MARCH_IDLE;
+          march_done  = march_enable;
+        end
+        if (!mem_test_en && march_fall < 0)
+          march_fall = march_edge;
+      end
+    end
+    march_enable = mem_test_en;
   end
 
   // --------------------------------------------------------------------------
@@ -1146,8 +1282,10 @@ module samphire_pue_tb;
   endtask
 
   task automatic run_reset_core();
+    int started;
     int resumed;
     latency_checks = 1'b1;
+    started = in_data.size();
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_config(ADDR_PENALTY_H, 32'd5);
     push_config(ADDR_PENALTY_V, 32'd30);
@@ -1155,7 +1293,7 @@ module samphire_pue_tb;
     push_config(ADDR_VOTE_MIN, 32'd2);
     push_frame(5);
     push_frame(5);
-    wait_accepted(5 + 8 * ROW_WIDTH + 250);
+    wait_accepted(started + 5 + 8 * ROW_WIDTH + 250);
     core_reset_pulse(1'b0, 1'b0);
 
     // the beat on offer stays there and is discarded after the release
@@ -1206,6 +1344,16 @@ module samphire_pue_tb;
       fail("no transfer offered in the first cycle after the test mode release");
     wait_ingress_ready("test mode release");
     $display("%0d beats accepted in the first readout cycles of the core resets", beats_in_reset_window);
+  endtask
+
+  // The readout reset's cases come first, because its stale FIFO entries
+  // rely on the pointers' state after the power-on reset. The core reset's
+  // frames follow once the last of them has left.
+  task automatic run_resets();
+    run_reset_readout();
+    wait_sent();
+    wait_quiet();
+    run_reset_core();
   endtask
 
   task automatic run_malformed();
@@ -1489,6 +1637,126 @@ module samphire_pue_tb;
                        mem_test_done, edge_count, fall_edge, expected));
     end
     done_barred = !complete;
+  endtask
+
+  // Model index of the macro behind flag, from the end of its instance path
+  function automatic int flag_macro(int flag);
+    string path;
+    int    macro;
+    path  = flag_macro_path(flag);
+    macro = sram_fault_pkg::find(path);
+    if (macro == -1)
+      fail($sformatf("no SRAM model of %0d ends in %s", sram_fault_pkg::macro_paths.size(), path));
+    else if (macro < 0)
+      fail($sformatf("several SRAM models end in %s", path));
+    return macro;
+  endfunction
+
+  // A cell of word in the macro of flag stuck at the value that the march
+  // reads wrong only in read phase phase (1 or 3), and mem_test_en first low
+  // at the edge at which that read is made, so that it is the march's last
+  // access and its compare is still in flight when the test leaves. The flag
+  // must show after edge fall + 5 and hold until the next test. The cell is
+  // mended then, before the traffic after the test reads that memory.
+  task automatic mem_test_early_fall(int flag, int phase, int word, int data_bit, bit traffic);
+    stuck_cell_t           stuck;
+    int                    fall_edge;
+    bit                    ready_fell;
+    logic [NUM_MACROS-1:0] expected;
+    stuck.macro    = flag_macro(flag);
+    stuck.word     = word;
+    stuck.data_bit = data_bit;
+    stuck.value    = ~(word[0] ^ (phase >= 2));
+    if (stuck.macro < 0)
+      return;
+    fall_edge = MARCH_START + phase * MARCH_WORDS + word;
+    expected  = '0;
+    expected[flag] = 1'b1;
+    next_cells.push_back(stuck);
+    next_fail_allowed = expected;
+    $display("SRAM test with bit %0d of word %0d of %s stuck at %b, mem_test_en first low at edge %0d, after the read of that word in read phase %0d",
+             data_bit, word, sram_fault_pkg::macro_paths[stuck.macro], stuck.value, fall_edge, phase);
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+    done_barred = 1'b1;
+    record_event(EVENT_MEM_TEST);
+    mem_test_start.push_back($realtime);
+    ready_fell = 1'b0;
+    repeat (fall_edge) begin
+      @(posedge core_clk);
+      if (s_axis_tready !== 1'b1)
+        ready_fell = 1'b1;
+    end
+    #1.0;
+    mem_test_en = 1'b0;
+    mem_test_end.push_back($realtime);
+    next_fail_allowed = '0;
+    repeat (MARCH_FLAG_DELAY + 1) @(posedge core_clk);
+    #1.0;
+    if (mem_test_fail !== expected)
+      fail($sformatf("mem_test_fail = %b after edge %0d of an SRAM test cut at edge %0d after the read of a stuck cell, expected %b",
+                     mem_test_fail, fall_edge + MARCH_FLAG_DELAY, fall_edge, expected));
+    else
+      $display("mem_test_fail[%0d] set after edge %0d, %0d edges after mem_test_en was first low",
+               flag, fall_edge + MARCH_FLAG_DELAY, MARCH_FLAG_DELAY);
+    sram_fault_pkg::clear();
+    if (traffic && !ready_fell)
+      fail($sformatf("s_axis_tready stayed high in %0d core cycles of an SRAM test with traffic running",
+                     fall_edge));
+  endtask
+
+  // A complete test with a stuck cell in every macro, each at its own word
+  // and bit. The values alternate, so half the flags rise in the first read
+  // phase and half in the second, each at its own edge.
+  task automatic mem_cell_test();
+    stuck_cell_t stuck;
+    next_fail_allowed = '0;
+    for (int flag = 0; flag < NUM_MACROS; flag++) begin
+      stuck.macro    = flag_macro(flag);
+      stuck.word     = (flag * 53 + 17) % MARCH_WORDS;
+      stuck.data_bit = (flag * 29 + 5) % ((flag < 2) ? 64 : 32);
+      stuck.value    = ~(stuck.word[0] ^ (flag % 2 == 1));
+      if (stuck.macro < 0)
+        return;
+      next_cells.push_back(stuck);
+      next_fail_allowed[flag] = 1'b1;
+    end
+    $display("SRAM test with a stuck cell in each of the %0d macros", NUM_MACROS);
+    mem_test_sequence();
+    next_fail_allowed = '0;
+  endtask
+
+  // Row P2 of Samphire-PUE Design Review: a stuck cell in the east-most pair
+  // and a fall of mem_test_en just after its read, in each read phase, first
+  // with traffic running and then with the input idle in mid-row. A complete
+  // test with a stuck cell in every macro follows.
+  task automatic run_memtest_early_fall();
+    int flag;
+    flag = 2 * RELABEL_STAGES + 3;
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    push_frame(4);
+    wait_accepted(1 + 2 * ROW_WIDTH + 150);
+    mem_test_early_fall(flag, 1, 165, 11, 1'b1);
+    send_queue.delete();
+    wait_ingress_ready("an SRAM test cut in its first read phase",
+                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+    push_config(ADDR_PENALTY_V, 32'd20);
+    push_frame(4);
+
+    wait_sent();
+    new_scene();
+    push_row(0, 1'b1);
+    push_pixels(1, 0, 230, 1'b0, -1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    mem_test_early_fall(flag, 3, 338, 27, 1'b0);
+    push_frame(4);
+    wait_sent();
+    wait_quiet();
+
+    mem_cell_test();
+    push_frame(4);
   endtask
 
   task automatic run_memtest();
@@ -1788,10 +2056,12 @@ module samphire_pue_tb;
       "workload":      run_workload();
       "latency":       run_latency();
       "stalls":        run_stalls();
+      "resets":        run_resets();
       "reset_readout": run_reset_readout();
       "reset_core":    run_reset_core();
       "malformed":     run_malformed();
       "config":        run_config();
+      "memtest_early_fall": run_memtest_early_fall();
       "memtest":       run_memtest();
       "extremes":      run_extremes();
       "random":        run_random();
