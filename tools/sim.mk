@@ -222,6 +222,41 @@ lockstep-bad: $(SIM_VERILATED_BIN) $(LOCKSTEP_WRONG_BIN)
 	fi
 
 # ----------------------------------------------------------------------------
+# SRAM test cut after a faulty read
+# ----------------------------------------------------------------------------
+# The memtest_early_fall run on a copy whose test unit leaves before the
+# compare of the march's last read has reached mem_test_fail. Passes only
+# when the run fails on that flag.
+EARLY_FALL_RUN      := memtest_early_fall
+EARLY_FALL_REPLACED := rtl/mem_test.sv
+EARLY_FALL_WRONG    := tests/cases/mem_test_short_drain.sv
+EARLY_FALL_DIR      := $(SIM_BUILD)/memtest_short_drain
+EARLY_FALL_BIN      := $(EARLY_FALL_DIR)/V$(SIM_TOP)
+
+early_fall_sources = $(SIM_MACRO_FILES) \
+                     $(addprefix $(SIM_ROOT)/,$(patsubst $(EARLY_FALL_REPLACED),$(EARLY_FALL_WRONG),$(SIM_RTL_FILES)) $(SIM_BENCH_FILES))
+
+$(EARLY_FALL_BIN): $(early_fall_sources) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	$(if $(filter $(EARLY_FALL_REPLACED),$(SIM_RTL_FILES)),,$(error $(EARLY_FALL_REPLACED) is not among the design files))
+	$(call sim_verilate,$(EARLY_FALL_DIR),$(early_fall_sources))
+
+.PHONY: memtest-early-fall-bad
+memtest-early-fall-bad: $(EARLY_FALL_BIN)
+	@[ -n "$(filter $(EARLY_FALL_RUN):%,$(SIM_RUN_TABLE))" ] || \
+	  { echo "memtest-early-fall-bad: no $(EARLY_FALL_RUN) run among the bench plusargs of design.json"; exit 1; }
+	@mkdir -p $(EARLY_FALL_DIR)/logs
+	@cd $(SIM_ROOT) && log=$(EARLY_FALL_DIR)/logs/$(EARLY_FALL_RUN).log; \
+	$(EARLY_FALL_BIN) $(call sim_plusargs,$(EARLY_FALL_RUN)) > $$log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	if echo "$$verdict" | grep -q '^BENCH FAIL mem_test_fail = '; then \
+	  grep -E '^SRAM test with' $$log | head -n 1; echo "$$verdict"; \
+	  echo "memtest-early-fall-bad: the short drain window was caught by $(EARLY_FALL_RUN), as it must be"; \
+	else \
+	  tail -n 5 $$log; \
+	  echo "memtest-early-fall-bad: the short drain window was not caught ($${verdict:-no verdict}, exit $$status)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Lockstep against release 1.1
 # ----------------------------------------------------------------------------
 # A level's bench runs on a wrapper that it takes as samphire_pue. The wrapper
@@ -230,7 +265,8 @@ lockstep-bad: $(SIM_VERILATED_BIN) $(LOCKSTEP_WRONG_BIN)
 # macro models take the prefix release_1_1_. Both get the same inputs, the
 # bench sees the current RTL, and every output port is compared at every
 # edge of both clocks. The release copy's macros have behavioral cores of
-# their own, and each takes the stuck read bit of its twin.
+# their own, and each takes every fault of its twin, a stuck read bit or a
+# stuck cell.
 RELEASE_DIR      := $(SIM_BUILD)/lockstep_release
 RELEASE_RENAME   := tests/lockstep/rename_modules.py
 RELEASE_MACROS   := tests/lockstep/release_macros.sv
@@ -469,9 +505,10 @@ sim-poppy: $(SIM_POPPY_DIR)/files.f
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset (four-state)
 # ----------------------------------------------------------------------------
-# reset_core applies both resets twice and a core reset in mid-traffic. The
-# bench fails on an unknown control output once each reset has acted.
-XCHECK_RUN := reset_core
+# resets applies both resets twice, each reset alone in mid-traffic and the
+# raw resets in test mode. The bench fails on an unknown control output once
+# each reset has acted.
+XCHECK_RUN := resets
 
 # $(1) log name, $(2) extra options
 define xcheck_run
