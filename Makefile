@@ -122,7 +122,7 @@ bist-gate-proof-bad:
 # routed layout. The path report and the comparison of the hand-off timing
 # views read its output, so they follow it at each level.
 signoff-scripts: final
-	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad
+	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad memtest-early-fall-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
 	$(MAKE) loop-report handoff handoff-check-bad
@@ -360,6 +360,7 @@ ci:
 	$(MAKE) lockstep-release lockstep-release-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) xcheck xcheck-bad
+	$(MAKE) memtest-early-fall-bad
 	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place

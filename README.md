@@ -214,8 +214,9 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage), the lockstep and four-state checks and the proof of
-the SRAM test clock gates with their bad inputs, the lockstep of every
+mutants, coverage), the lockstep and four-state checks, the SRAM test run
+with an early fall against a test unit that misses its last compare, and the
+proof of the SRAM test clock gates with their bad inputs, the lockstep of every
 level against release 1.1 under the testbench and under random port
 traffic with their bad inputs, the flow through placement with the
 floorplan check, equivalence of the placed netlist with the RTL and the
