@@ -271,9 +271,9 @@ too late: ``mem_test_done`` then rises for exactly one cycle, and the test
 counts as complete.
 
 ``mem_test_fail[i]`` is cleared when a test starts, within four ``core_clk``
-cycles of the rise of ``mem_test_en``, and set on any mismatch in macro i. A
-set bit holds until the next test starts or the core is reset. The bits are
-assigned as follows.
+cycles of the rise of ``mem_test_en`` (at edge 2 of the table below), and set
+on any mismatch in macro i. A set bit holds until the next test starts or the
+core is reset. The bits are assigned as follows.
 
 ======= ===================================================
 Bit     Macro
@@ -287,6 +287,35 @@ Bit     Macro
 ======= ===================================================
 
 ``mem_test_done`` and ``mem_test_fail`` are 0 after a core reset.
+
+Both outputs follow the march cycle by cycle. Edges are rising edges of
+``core_clk``, and edge 0 is the first edge at which ``mem_test_en`` is sampled
+high while the test is idle. The test is idle after a core reset and from the
+edge at which a test ends. The march makes 2,048 accesses. Access k (k = 0 to
+2047) is in phase k / 512 (0 write, 1 read, 2 write inverted, 3 read
+inverted) at address k mod 512, and every bit of its pattern is bit 0 of the
+address, inverted in phases 2 and 3. A read whose word differs from the
+pattern in any bit is a mismatch. F is the first edge after edge 0 at which
+``mem_test_en`` is sampled low. The ports change at the following edges, and
+each value holds from its edge to the next change.
+
+=================================== ==========================================
+Event                               Edge
+=================================== ==========================================
+``mem_test_fail`` cleared           2
+access k made                       k + 6, for k up to F - 6
+``mem_test_fail[i]`` set by a       k + 11
+mismatch of access k in macro i
+``mem_test_done`` rises             2058, if F is 2058 or later
+``mem_test_done`` falls             F + 1
+test ends, steps resume             F + 1 for F from 1 to 4, F + 5 for F from
+                                    5 to 2053, 2058 for F from 2054 to 2057,
+                                    F + 1 after ``mem_test_done``
+=================================== ==========================================
+
+A fall of ``mem_test_en`` never loses the compare of a read already made. The
+last access of a test cut at edge F is access F - 6, and its mismatch sets the
+flag at edge F + 5, the edge at which the test ends.
 
 The test holds both steps, so it meets traffic as follows. The FIFO fills and
 ``s_axis_tready`` falls. The open frame is ended as after a readout reset
