@@ -819,90 +819,90 @@ port wrote it). The bench selects the macro by the end of its instance path,
 which the RTL and the flat netlists share, so the same runs serve both. The
 bench has twelve runs, with ``random`` at two seeds, as follows.
 
-====================== ====== =====================================================
-Run                    Timed  Covers
-====================== ====== =====================================================
-``workload``           yes    three frames of eight rows back to back, a pixel
-                              offered on every ``readout_clk`` cycle. Prints
-                              ``FIGURE pixels_per_clock`` (at least 0.83) and
-                              gives the activity for power.
-``latency``            yes    frames of four to six rows: two back to back, one
-                              ended by the next frame start, two separated by a
-                              ten-beat configuration packet, a pause of five row
-                              periods in mid-frame, and a frame after a gap of
-                              five row periods. ``s_axis_tready`` may stay low for
-                              at most four ``readout_clk`` cycles once it has
-                              risen.
-``stalls``             no     frames of five rows under random egress stalls of up
-                              to 1,440 cycles, with and without ingress gaps
-``resets``             yes    readout reset alone in mid-row, a frame start offered
-                              in the first cycle after the release, then a second
-                              reset just before a ``core_clk`` edge followed by
-                              pixels in mid-row. Once its frames have left, core
-                              reset alone in mid-row, a beat offered in the
-                              first cycle after the release, then a second reset
-                              just before a ``readout_clk`` edge with traffic
-                              running, so that the cut row and two more rows come
-                              without a frame start
-``malformed``          no     pixels before any frame start, short, long and
-                              one-pixel rows, rows beyond the frame height, a
-                              one-row frame, and frame starts after four rows, in
-                              mid-row and while a long row is discarded
-``config``             yes    a set written in mid-row for the next frame, unlisted
-                              addresses up to 0xFF, a configuration beat with
-                              TLAST and TUSER[0] set, data with upper bits set,
-                              ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
-                              a set written between frames
-``memtest``            no     the SRAM test started in mid-frame, then traffic
-                              after ``mem_test_en`` falls. Tests are also ended
-                              early by a fall of ``mem_test_en`` before the
-                              march, soon after it starts, in its first read
-                              pass and late in it, with traffic running or the
-                              input idle, and a frame start is offered in the
-                              first cycle after the fall. ``mem_test_done``
-                              must stay low, and a complete test afterwards
-                              must take as long as the first and set no fail
-                              flag. A fall in the last cycle before
-                              ``mem_test_done`` would rise must give it for
-                              exactly one cycle, and a fall one cycle earlier
-                              none. A read bit stuck in each macro in turn,
-                              the first with traffic running, must set that
-                              macro's flag alone in a test of the usual length.
-                              The flag must hold through what follows until
-                              the next test clears it, and a clean test then
-                              sets none.
-``memtest_early_fall`` no     a cell of ``u_relabel[2]`` bank 1 stuck, and
-                              ``mem_test_en`` first low at the edge at which the
-                              march reads that word, so that the read's compare
-                              is in flight when the test ends. Once in read
-                              phase 1 with traffic running (edge 683) and once
-                              in read phase 3 with the input idle in mid-row
-                              (edge 1880). ``mem_test_fail[9]`` alone must be
-                              set five edges after the fall and hold until the
-                              next test, and the frames that follow are compared
-                              beat by beat. Then a complete test with a stuck
-                              cell in every macro, each flag at its own edge.
-``extremes``           yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
-                              grade thresholds 0 and 381 and medium above high,
-                              ``VOTE_MIN`` 1 and 8, phases and amplitudes at their
-                              limits and at the floor, a saturated column and a
-                              frame whose first row is invalid
-``random``             no     seeds 1 and 2, four frames of 4 to 8 rows with
-                              random short rows, configuration beats in
-                              mid-frame and egress stalls, with ingress gaps at
-                              seed 1
-``noconfig``           yes    three frames of ten rows from reset with no
-                              configuration packet, each ended by the next frame
-                              start and the last by a readout reset with the
-                              input idle. Rows 2 to 7 hold a block of random
-                              phases at amplitudes from 64 to 95, which are
-                              also scattered over the other rows. The run
-                              prints how many compared pixels have an amplitude
-                              from 64 to 95 and, for each relabel stage, how
-                              many votes have exactly three confident
-                              neighbours of one wrap, and fails when a count is
-                              zero.
-====================== ====== =====================================================
+===================== ====== =====================================================
+Run                   Timed  Covers
+===================== ====== =====================================================
+``workload``          yes    three frames of eight rows back to back, a pixel
+                             offered on every ``readout_clk`` cycle. Prints
+                             ``FIGURE pixels_per_clock`` (at least 0.83) and
+                             gives the activity for power.
+``latency``           yes    frames of four to six rows: two back to back, one
+                             ended by the next frame start, two separated by a
+                             ten-beat configuration packet, a pause of five row
+                             periods in mid-frame, and a frame after a gap of
+                             five row periods. ``s_axis_tready`` may stay low for
+                             at most four ``readout_clk`` cycles once it has
+                             risen.
+``stalls``            no     frames of five rows under random egress stalls of up
+                             to 1,440 cycles, with and without ingress gaps
+``resets``            yes    readout reset alone in mid-row, a frame start offered
+                             in the first cycle after the release, then a second
+                             reset just before a ``core_clk`` edge followed by
+                             pixels in mid-row. Once its frames have left, core
+                             reset alone in mid-row, a beat offered in the
+                             first cycle after the release, then a second reset
+                             just before a ``readout_clk`` edge with traffic
+                             running, so that the cut row and two more rows come
+                             without a frame start
+``malformed``         no     pixels before any frame start, short, long and
+                             one-pixel rows, rows beyond the frame height, a
+                             one-row frame, and frame starts after four rows, in
+                             mid-row and while a long row is discarded
+``config``            yes    a set written in mid-row for the next frame, unlisted
+                             addresses up to 0xFF, a configuration beat with
+                             TLAST and TUSER[0] set, data with upper bits set,
+                             ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
+                             a set written between frames
+``memtest``           no     the SRAM test started in mid-frame, then traffic
+                             after ``mem_test_en`` falls. Tests are also ended
+                             early by a fall of ``mem_test_en`` before the
+                             march, soon after it starts, in its first read
+                             pass and late in it, with traffic running or the
+                             input idle, and a frame start is offered in the
+                             first cycle after the fall. ``mem_test_done``
+                             must stay low, and a complete test afterwards
+                             must take as long as the first and set no fail
+                             flag. A fall in the last cycle before
+                             ``mem_test_done`` would rise must give it for
+                             exactly one cycle, and a fall one cycle earlier
+                             none. A read bit stuck in each macro in turn,
+                             the first with traffic running, must set that
+                             macro's flag alone in a test of the usual length.
+                             The flag must hold through what follows until
+                             the next test clears it, and a clean test then
+                             sets none.
+memtest_early_fall    no     a cell of ``u_relabel[2]`` bank 1 stuck, and
+                             ``mem_test_en`` first low at the edge at which the
+                             march reads that word, so that the read's compare
+                             is in flight when the test ends. Once in read
+                             phase 1 with traffic running (edge 683) and once
+                             in read phase 3 with the input idle in mid-row
+                             (edge 1880). ``mem_test_fail[9]`` alone must be
+                             set five edges after the fall and hold until the
+                             next test, and the frames that follow are compared
+                             beat by beat. Then a complete test with a stuck
+                             cell in every macro, each flag at its own edge.
+``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
+                             grade thresholds 0 and 381 and medium above high,
+                             ``VOTE_MIN`` 1 and 8, phases and amplitudes at their
+                             limits and at the floor, a saturated column and a
+                             frame whose first row is invalid
+``random``            no     seeds 1 and 2, four frames of 4 to 8 rows with
+                             random short rows, configuration beats in
+                             mid-frame and egress stalls, with ingress gaps at
+                             seed 1
+``noconfig``          yes    three frames of ten rows from reset with no
+                             configuration packet, each ended by the next frame
+                             start and the last by a readout reset with the
+                             input idle. Rows 2 to 7 hold a block of random
+                             phases at amplitudes from 64 to 95, which are
+                             also scattered over the other rows. The run
+                             prints how many compared pixels have an amplitude
+                             from 64 to 95 and, for each relabel stage, how
+                             many votes have exactly three confident
+                             neighbours of one wrap, and fails when a count is
+                             zero.
+===================== ====== =====================================================
 
 The ECO revision runs the same bench with the model's late change switched on
 by its patch, which also adds the ECO frames. These are three frames back to
