@@ -1729,8 +1729,9 @@ module samphire_pue_tb;
 
   // Row P2 of Samphire-PUE Design Review: a stuck cell in the east-most pair
   // and a fall of mem_test_en just after its read, in each read phase, first
-  // with traffic running and then with the input idle in mid-row. A complete
-  // test with a stuck cell in every macro follows.
+  // with traffic running and then with the input idle in mid-row. A cut as
+  // A_BIST_EN rises and a complete test with a stuck cell in every macro
+  // follow.
   task automatic run_memtest_early_fall();
     int flag;
     flag = 2 * RELABEL_STAGES + 3;
@@ -1754,6 +1755,9 @@ module samphire_pue_tb;
     push_frame(4);
     wait_sent();
     wait_quiet();
+
+    // cut at the edge at which A_BIST_EN rises, before the march
+    mem_test_cut(MARCH_START - 1, 1'b0);
 
     mem_cell_test();
     push_frame(4);
