@@ -21,6 +21,8 @@ package sram_fault_pkg;
   int    stuck_bit    = 0;
   bit    stuck_value  = 1'b0;
 
+  int    cells = 0;
+  event  cell_stuck;
   int    cell_word  [int];
   int    cell_bit   [int];
   bit    cell_value [int];
@@ -55,17 +57,21 @@ package sram_fault_pkg;
   endfunction
 
   function automatic void stick_cell(int macro, int word, int data_bit, bit value);
+    if (!cell_word.exists(macro))
+      cells++;
     cell_word[macro]  = word;
     cell_bit[macro]   = data_bit;
     cell_value[macro] = value;
+    -> cell_stuck;
   endfunction
 
   function automatic bit cell_in(int macro, int address);
-    return cell_word.exists(macro) && cell_word[macro] == address;
+    return cells > 0 && cell_word.exists(macro) && cell_word[macro] == address;
   endfunction
 
   function automatic void clear();
     faulty_macro = -1;
+    cells        = 0;
     cell_word.delete();
     cell_bit.delete();
     cell_value.delete();
@@ -102,7 +108,9 @@ module sram_fault_read #(
   logic       access_wen;
   logic       access_ren;
   logic [8:0] access_addr;
-  logic       cell_read = 1'b0;
+  logic       cell_read  = 1'b0;
+  int         cell_bit   = 0;
+  logic       cell_value = 1'b0;
 
   assign access_clk  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
   assign access_men  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
@@ -110,19 +118,34 @@ module sram_fault_read #(
   assign access_ren  = A_BIST_EN ? A_BIST_REN  : A_REN;
   assign access_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
 
-  always @(posedge access_clk) begin
-    if (access_men && access_wen && access_ren)
-      cell_read <= 1'b0;
-    else if (access_men && access_ren)
-      cell_read <= sram_fault_pkg::cell_in(macro, int'(access_addr));
+  // Reads are followed only while a cell is stuck somewhere, because a
+  // process on every edge of every macro adds a sixth to every run. The cell
+  // is looked up at the read's edge, so the output logic reads plain
+  // variables.
+  initial forever begin
+    @(sram_fault_pkg::cell_stuck);
+    while (sram_fault_pkg::cells > 0) begin
+      @(posedge access_clk);
+      if (access_men && access_wen && access_ren) begin
+        cell_read <= 1'b0;
+      end else if (access_men && access_ren) begin
+        cell_read <= 1'b0;
+        if (sram_fault_pkg::cell_in(macro, int'(access_addr))) begin
+          cell_read  <= 1'b1;
+          cell_bit   <= sram_fault_pkg::cell_bit[macro] % DATA_BITS;
+          cell_value <= sram_fault_pkg::cell_value[macro];
+        end
+      end
+    end
+    cell_read <= 1'b0;
   end
 
   always_comb begin
     A_DOUT = read_word;
     if (macro >= 0 && sram_fault_pkg::faulty_macro == macro)
       A_DOUT[sram_fault_pkg::stuck_bit % DATA_BITS] = sram_fault_pkg::stuck_value;
-    if (cell_read && sram_fault_pkg::cell_word.exists(macro))
-      A_DOUT[sram_fault_pkg::cell_bit[macro] % DATA_BITS] = sram_fault_pkg::cell_value[macro];
+    if (cell_read)
+      A_DOUT[cell_bit] = cell_value;
   end
 
 endmodule
