@@ -60,11 +60,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency_stalls",
-      "+test=reset_readout",
-      "+test=reset_core",
+      "+test=resets",
       "+test=malformed",
       "+test=config",
       "+test=memtest",
+      "+test=memtest_early_fall",
       "+test=extremes",
       "+test=random +seed=1",
       "+test=random +seed=2",
