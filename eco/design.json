@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=stalls",
-      "+test=reset_readout",
-      "+test=reset_core",
+      "+test=latency_stalls",
+      "+test=resets",
       "+test=malformed",
       "+test=config",
       "+test=memtest",
+      "+test=memtest_early_fall",
       "+test=eco_extremes",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=noconfig"
+      "+test=noconfig",
+      "+test=fast_readout +readout_period_ns=6"
     ],
     "timescale": "1ns/1ps"
   },

@@ -175,7 +175,7 @@ diff -ruN a/tb/samphire_model_pkg.sv b/tb/samphire_model_pkg.sv
 diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
 --- a/tb/samphire_pue_tb.sv
 +++ b/tb/samphire_pue_tb.sv
-@@ -419,6 +419,7 @@
+@@ -594,6 +594,7 @@
    int pixel_style   = 0;
    int extreme_floor = 64;
    bit invalid_first_row = 1'b0;
@@ -183,7 +183,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    int gap_percent   = 0;
    int pending_pause = 0;
  
-@@ -531,9 +532,30 @@
+@@ -709,9 +710,30 @@
      return pixel;
    endfunction
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
      if (pixel_style == 3)
        return noconfig_pixel(y, x);
      return scene_pixel(y, x);
-@@ -1709,6 +1731,38 @@
+@@ -2057,6 +2079,38 @@
                         VOTE_MIN_BASE, stage));
    endfunction
  
@@ -253,7 +253,7 @@ diff -ruN a/tb/samphire_pue_tb.sv b/tb/samphire_pue_tb.sv
    task automatic run_random();
      int frames;
      int height;
-@@ -1795,6 +1849,7 @@
+@@ -2274,6 +2328,7 @@
        "memtest":       run_memtest();
        "extremes":      run_extremes();
        "random":        run_random();

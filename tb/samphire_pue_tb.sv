@@ -1817,7 +1817,7 @@ module samphire_pue_tb;
     mem_test_early_fall(flag, 1, 165, 11, 1'b1);
     send_queue.delete();
     wait_ingress_ready("an SRAM test cut in its first read phase",
-                       int'($ceil(ROW_WIDTH * core_period / READOUT_PERIOD)) + READY_TIMEOUT);
+                       int'($ceil(ROW_WIDTH * core_period / readout_period)) + READY_TIMEOUT);
     push_config(ADDR_PENALTY_V, 32'd20);
     push_frame(4);
 
