@@ -184,6 +184,10 @@ HANDOFF_RESETS         = core_rst_n readout_rst_n
 HANDOFF_RESET_CLOCKS   = core_clk readout_clk
 HANDOFF_RESET_PULSE_NS = 40.0
 
+# The corner step corrects each model's clock arcs for the drive at the
+# clock pins, so the views follow these scripts too.
+HANDOFF_INPUTS += scripts/clock_port_boundary.tcl scripts/view_clock_ports.py
+
 VIEWS_NAME_slow      = slow_1p08V_125C
 VIEWS_NAME_typ       = typ_1p20V_25C
 VIEWS_NAME_fast      = fast_1p32V_m40C

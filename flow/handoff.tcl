@@ -66,6 +66,31 @@ if {$step eq "corner"} {
   }
 
   write_timing_model -library_name $::env(DESIGN_NAME)_$corner ${handoff}_$corner.lib
+
+  # Clock pins as the chip drives them
+  # The model's clock arcs start from an ideal edge at the pin, while the
+  # chip drives the pin through a cell into the pin's capacitance. Where a
+  # wire runs from the pin to the first clock cell (620 um to the core_clk
+  # root buffer, which stands in the reverse loop's fence), the model then
+  # counts the wire's delay and slew again. OpenROAD times the clock
+  # registers both ways on this corner's SPEF, with each of the kit's
+  # buffers of strength 1 to 8 on the pin, and the difference is taken off
+  # the model's clock arcs.
+  set ::env(BOUNDARY_LIBS)     $::env(HANDOFF_LIBS)
+  set ::env(BOUNDARY_DEF)      $result.final.def
+  set ::env(BOUNDARY_SPEF)     ${handoff}_$corner.spef
+  set ::env(BOUNDARY_SDC)      $::env(HANDOFF_SDC)
+  set ::env(BOUNDARY_DRIVERS)  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set ::env(BOUNDARY_ARRIVALS) ${handoff}_$corner.clock_arrivals.txt
+  set ::env(BOUNDARY_OUT)      ${handoff}_$corner.clock_ports.tsv
+  foreach boundary_step {drivers ideal} {
+    set ::env(BOUNDARY_STEP) $boundary_step
+    exec openroad -exit -no_splash -threads $::env(NUM_CORES) \
+      -log ${handoff}_$corner.clock_ports_$boundary_step.log scripts/clock_port_boundary.tcl > /dev/null 2>@ stderr
+  }
+  file delete $::env(BOUNDARY_ARRIVALS)
+  puts [exec python3 scripts/view_clock_ports.py --liberty ${handoff}_$corner.lib --top $::env(DESIGN_NAME) \
+          --boundary $::env(BOUNDARY_OUT) 2>@ stderr]
 }
 
 # ============================================================================
