@@ -232,8 +232,9 @@ GDS         full layout with the SRAM macros merged
 LEF         abstract with outline, pins, TopMetal1 supply pins and
             obstructions on every layer that the block uses
 Liberty     timing model of the ``func`` mode at the slow, typical and fast
-            corners, with the clock insertion delay and the resets'
-            recovery, removal and pulse width (section 4)
+            corners, with the clock insertion delay, clock arcs for a cell
+            that drives the clock pin, and the resets' recovery, removal
+            and pulse width (section 4)
 netlist     routed Verilog netlist without fill cells, with scan chains
             stitched
 SPEF        extracted parasitics at the slow, typical and fast corners
@@ -251,6 +252,47 @@ writer does not carry. The block's constraints bound each reset by a max
 delay from its pin, which a model cannot carry either, so the models give the
 resets the recovery and removal arcs and the pulse width of section 4 instead.
 
+The model writer times every clock arc from an ideal edge at the clock pin,
+while the chip drives the pin through a cell into the pin's capacitance
+(84 fF for ``core_clk`` at the slow corner, 10 fF for ``readout_clk``). The
+``core_clk`` pin reaches its root buffer over 620 um of wire, whose delay
+and slew the ideal edge would count again. Each model's clock arcs are
+therefore corrected by the sign-off timer on the same SPEF: it times every
+register of each clock with a buffer of strength 1, 2, 4 and 8 on the pin,
+over the routed wire and into the pin's capacitance alone, and the
+difference at the pin slew of each buffer is taken off the arcs of that
+clock, interpolated between the buffers and held beyond the strongest and
+the weakest. The difference is the same at every register within 0.01 ps.
+For the port driver of section 5 (``sg13g2_buf_2``) it is as follows, in ps,
+rising edge, late.
+
+=============== ========= ========= =========
+Clock           Slow      Typical   Fast
+=============== ========= ========= =========
+``core_clk``    13.6      10.4      8.6
+``readout_clk`` 1.5       1.0       0.7
+=============== ========= ========= =========
+
+The views therefore assume a driving cell at each clock pin, as the block's
+sign-off does. A chip that times the block with an ideal edge at the pin
+sees ``core_clk`` up to 13.7 ps earlier in the views than in the layout.
+With the port driver, the views give the following insertion delays from the
+pin to the block's registers (the models' clock tree paths, underated), and
+the driver's own delay into the pin.
+
+=============== ======= ================= ================= =================
+Clock           Corner  Pin slew, driver  Latest register   Earliest register
+=============== ======= ================= ================= =================
+``core_clk``    slow    0.277, 0.194 ns   3.163 ns          2.617 ns
+``core_clk``    typical 0.164, 0.113 ns   1.952 ns          1.623 ns
+``core_clk``    fast    0.097, 0.066 ns   1.283 ns          1.072 ns
+``readout_clk`` slow    0.048, 0.023 ns   1.309 ns          1.246 ns
+``readout_clk`` typical 0.032, 0.015 ns   0.819 ns          0.773 ns
+``readout_clk`` fast    0.022, 0.010 ns   0.544 ns          0.509 ns
+=============== ======= ================= ================= =================
+
+The sign-off timer gives the same latest and earliest arrivals within 2.1 ps.
+
 ``make views-compare`` (``VIEWS_LEVEL=eco`` or ``a1`` for the revisions)
 times every port twice at each corner and mode with the same constraints,
 on the routed layout as the sign-off command times it and on the Liberty
@@ -260,48 +302,44 @@ delay of 0 on that clock alone, by the recovery and removal checks of that
 clock's synchronizer. The layout's max delay on the resets is lifted for
 these figures, and both sessions must report the same kind of check. The
 comparison also checks that each view carries the resets' pulse width. It
-runs after each level's sign-off, since it reads that output. Run 11b, on
-run 10's layouts, gave the differences below, in ps, view minus layout, in
-the ``func`` mode. The ``shift`` mode's are within 0.1 ps of them, and it
+runs after each level's sign-off, since it reads that output. Run 12, on
+release 1.2's layouts, gave the differences below, in ps, view minus layout,
+in the ``func`` mode. The ``shift`` mode's are within 0.3 ps of them, and it
 times no reset, since both are held high there. Those of the ECO revision
-and of A1 are within 0.1 ps of the base revision's. A positive difference is
+and of A1 are within 1.5 ps of the base revision's. A positive difference is
 a later arrival allowed (inputs, setup and hold), a later release allowed
 (resets) or a later arrival (outputs).
 
 ================================ ======================= ========= ========= ========= ===========
 Port class                       Check                   Slow      Typical   Fast      Side
 ================================ ======================= ========= ========= ========= ===========
-ingress inputs                   setup                   +3.0      +3.0      +2.6      optimistic
-ingress inputs                   hold                    +3.4      +3.3      +2.9      pessimistic
-``s_axis_tready``                setup                   +4.2      +4.1      +3.2      pessimistic
-``s_axis_tready``                hold                    +3.3      +2.7      +2.6      optimistic
-egress outputs                   setup                   +7.1      +6.2      +5.3      pessimistic
-egress outputs                   hold                    +3.8      +3.4      +3.2      optimistic
-``m_axis_tready``                setup                   +2.8      +2.9      +3.1      optimistic
-``m_axis_tready``                hold                    +3.5      +3.3      +3.4      pessimistic
-scan and test inputs             setup                   +4.1      +3.8      +3.6      optimistic
-scan and test inputs             hold                    +4.6      +4.3      +4.0      pessimistic
-scan and test outputs            setup                   +7.2      +6.3      +5.2      pessimistic
-scan and test outputs            hold                    +5.9      +4.7      +3.5      optimistic
-resets                           recovery to core_clk    +3.6      +3.6      +3.5      optimistic
-resets                           recovery to readout_clk +2.7      +2.7      +2.5      optimistic
-resets                           removal to core_clk     +4.1      +4.1      +3.9      pessimistic
-resets                           removal to readout_clk  +3.1      +3.1      +2.8      pessimistic
+ingress inputs                   setup                   -0.8      -0.6      -0.4      pessimistic
+ingress inputs                   hold                    +0.9      -0.2      +0.3      pessimistic
+``s_axis_tready``                setup                   +0.4      +0.4      +0.5      pessimistic
+``s_axis_tready``                hold                    +0.2      +0.4      +0.3      optimistic
+egress outputs                   setup                   +0.5      +1.5      +2.2      pessimistic
+egress outputs                   hold                    -2.5      -1.6      -0.4      pessimistic
+``m_axis_tready``                setup                   -3.7      -1.8      -0.3      pessimistic
+``m_axis_tready``                hold                    -3.0      -1.7      -0.3      optimistic
+scan and test inputs             setup                   -2.3      -1.3      -0.7      pessimistic
+scan and test inputs             hold                    -2.6      -1.2      -0.3      optimistic
+scan and test outputs            setup                   +4.1      +2.3      +3.1      pessimistic
+scan and test outputs            hold                    -4.0      -2.0      -1.1      pessimistic
+resets                           recovery to core_clk    -3.0      -1.4      -0.2      pessimistic
+resets                           recovery to readout_clk -0.1      -0.2      -0.1      pessimistic
+resets                           removal to core_clk     -2.7      -1.2      +0.0      optimistic
+resets                           removal to readout_clk  +0.1      -0.2      +0.1      optimistic
 ================================ ======================= ========= ========= ========= ===========
 
-Every figure of run 10's layouts is within 7.2 ps of the layout's. On the
-layouts of release 1.2 (run 11) the ``readout_clk`` figures stay within
-1.7 ps, but every ``core_clk`` figure of the views is 8 to 17.5 ps later than
-the layout's at the slow corner, at every level, as if the views' insertion
-delay were longer. The flat timers agree within 1 ps on the same clock path,
-so the cause lies in the model writing, and signoff/pending lists the miss.
-A chip that times the block from its views therefore sees its ``core_clk``
-outputs up to 17.5 ps late and its inputs' hold up to 17.5 ps larger than
-the layout gives, which is pessimistic for the outputs' setup and the
-inputs' hold and optimistic by as much for the others. Until run 11b the models asked up to 37.2 ps more hold
-margin of ``s_axis_tvalid`` than the layout needs, because their timer took
-the inputs of a gate that carry one signal as switching together, which
-shortens early paths and which the sign-off timer does not do.
+Every figure of every level is within 4.2 ps of the layout's. The largest
+differences left come from the tables' interpolation between their slew and
+load points. Up to release 1.2 the models were written without the clock
+correction, and every ``core_clk`` figure of the views was 8 to 17.5 ps
+later than the layout's (run 11). Until run 11b the models also asked up to
+37.2 ps more hold margin of ``s_axis_tvalid`` than the layout needs, because
+their timer took the inputs of a gate that carry one signal as switching
+together, which shortens early paths and which the sign-off timer does not
+do.
 
 9 Pin order
 ===========
