@@ -14,7 +14,9 @@ extended to cover. Rows V1 to V6 come from the review of runs 07 and 08,
 ahead of release 1.0, and rows W1 to W5 from the review of release 1.0.
 Rows P1 to P13 come from the review of the power plan of release 1.2
 (section 16.6), made before its RTL changes, and rows X1 to X5 from the
-review of release 1.1. Each finding is listed below with its failing case,
+review of release 1.1. Rows Y1 to Y7 come from the plan of release 1.2.1,
+made before its testbench changes, and row Y8 from its fast-readout run.
+Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
 
@@ -520,6 +522,95 @@ Specification unless another document is named.
        ``mem_test_fail`` with a stuck read bit, and a test cut short in its
        first write phase.
      - Run 11 record, surviving mutants (``tests/mutants/run_all.sh``).
+   * - Y1
+     - Every ``core_clk`` port figure of the hand-off timing views was 8 to
+       17.5 ps later than the layout's (slow corner, ``mem_test_done`` setup
+       worst), over the comparison's 10 ps, while ``readout_clk`` agreed
+       within 1.7 ps.
+     - Moderate
+     - The model writer times every clock arc from an ideal edge at the
+       clock pin, and the chip's timer adds its own driver into the pin's
+       lumped capacitance. The ``core_clk`` pin reaches its root buffer over
+       620 um of wire, which the views thus counted twice (13.6 ps at every
+       register at the slow corner). The writer has no option for the pin's
+       drive, so each corner's models are corrected after writing, by the
+       difference that the sign-off timer gives with the kit's buffers of
+       strength 1 to 8 on the pin (Samphire-PUE Integration Notes, section
+       8). Every port figure is then within 4.2 ps of the layout.
+     - Run 12, ``make views-compare`` and ``views-compare-bad`` of all three
+       levels.
+   * - Y2
+     - Five mutants of release 1.2 survived at every level. The SRAM test
+       read enable stuck at 1, the write enable held through the march and
+       the pair write enable register ``bist_wen_q`` stuck at 1 change only
+       what a stored-bit fault or the exact flag timing shows, and no macro
+       model had such a fault.
+     - Minor
+     - The macro models can hold a stuck cell, and the testbench compares
+       ``mem_test_done`` and ``mem_test_fail`` with a model of the march at
+       every edge (Samphire-PUE Interface, section 8). The three are caught.
+       ``step_no_reset`` is equivalent from reset (proof of run 11), and
+       ``last_row_constant`` changes only the last-row tag of a frame's
+       column 0 pixel, which no unit reads, and stays undecided.
+     - Run 12, sign-off mutant check at every level.
+   * - Y3
+     - No run had a stuck SRAM bit with ``mem_test_en`` falling while a
+       compare of the faulty word was in flight (row P2).
+     - Minor
+     - Run ``memtest_early_fall`` holds a cell of ``u_relabel[2]`` bank 1
+       stuck and ends the test at the edge of its read, once in read phase 1
+       and once in read phase 3. The bench requires ``mem_test_fail[9]``
+       from five edges after the fall until the next test, then compares
+       every beat of the following frames with the model.
+     - Run 12, ``memtest_early_fall``.
+   * - Y4
+     - The random lockstep against release 1.1 caught the deliberately
+       wrong top-down pass in one of its eight CI seeds.
+     - Minor
+     - Two in five frames of the random traffic are complete frames with a
+       high vertical penalty, random phases in the first eight columns, a
+       saturated last row and a slow egress while the last rows arrive,
+       which exercises the top-down write skip. The wrong pass is caught in
+       six of the eight seeds.
+     - Run 12, ``make lockstep-random-topdown-bad``.
+   * - Y5
+     - A latency bound of 640 readout periods per row cannot be met when
+       the readout is faster than the core (6 ns readout, R = 3: 23.0 us
+       against at least 6 x 640 x 8.333 ns = 32 us).
+     - Serious
+     - A row period is the longer of 640 readout periods and the core row
+       time of 648 clocks (section 5), which the fast-readout run measures
+       within 0.5%. The latency check stays on in every run.
+     - Run 12, ``fast_readout``.
+   * - Y6
+     - A run with a stuck bit and an early fall passes whether or not the
+       flag is set, unless the bench requires the flag.
+     - Serious
+     - The bench requires the flag, and ``make memtest-early-fall-bad`` runs
+       ``memtest_early_fall`` on a test unit that leaves one cycle early, so
+       the last compare never reaches the flag. The run fails on it.
+     - Run 12, ``make memtest-early-fall-bad``.
+   * - Y7
+     - A fault added only to the current design's macro models makes the
+       lockstep against release 1.1 differ on a correct design.
+     - Serious
+     - Release 1.1's twin macros take every fault that the macro models
+       take, so the lockstep runs the new fault runs with both sides
+       faulted.
+     - Run 12, ``make lockstep-release`` at every level.
+   * - Y8
+     - With the bound of row Y5, every row of ``fast_readout`` left up to
+       325.8 ns (40 clocks) late. Where the core sets the pace, no row
+       period has spare clocks for the pipeline depth and the FIFO wait,
+       which then always come on top of (3 + R) row periods. No design of
+       this schedule meets that bound, and release 1.1 behaves alike.
+     - Moderate
+     - The latency bound is the longer of (3 + R) row periods and (R + 2)
+       row periods plus 768 clocks (section 5), equal to the former bound at
+       the 10 ns readout. The plain bound stays as a listed miss
+       (``latency_row_periods``, 325.8 ns), which ``make
+       latency-row-periods`` checks against the pending list.
+     - Run 12, ``fast_readout`` and ``make latency-row-periods``.
 
 2 Found sound
 =============
