@@ -1,6 +1,6 @@
-===========================================================
-Run 12 (draft): SRAM test checks and the early-fall runs
-===========================================================
+===================================
+Run 12b: testbench of release 1.2.1
+===================================
 
 Release 1.2 left five mutants of its draw alive at every level and had no
 run with a stuck SRAM bit and an early fall of ``mem_test_en``
@@ -8,10 +8,10 @@ run with a stuck SRAM bit and an early fall of ``mem_test_en``
 ``mem_test_done`` and ``mem_test_fail`` in every cycle of every run with a
 model of the march, the macro models can hold a stuck cell, and a new run
 cuts the test just after the read of such a cell. The RTL, constraints and
-flow are those of release 1.2 (fb2c2dd). This record covers the base level.
-The ECO and A1 design descriptions still name the runs ``reset_readout`` and
-``reset_core``, which the bench keeps, and their merges and patch rebases
-are not part of it.
+flow are those of release 1.2 (fb2c2dd). The ECO and A1 design
+descriptions take the same runs as the base, with ``eco_extremes`` in the
+ECO's place of ``extremes``. Sections 5 and 6 cover the readout clock, the
+fast-readout run and the random lockstep.
 
 1 Changes
 =========
@@ -199,11 +199,121 @@ The stuck cell's tracking first ran on every edge of every macro, which
 added about 4 s over the twelve runs. It now wakes only while a cell is
 stuck.
 
-5 Not checked
+5 Readout clock and the fast-readout run
+========================================
+
+The readout period is the plusarg ``+readout_period_ns`` (10 ns unless
+given), and the pause allowances, reset edges, ready time-outs and the
+watchdog follow it. The runs ``latency`` and ``stalls`` are one run,
+``latency_stalls``, whose stall frames start once the latency frames have
+left. The new run ``fast_readout`` sends three frames of six rows back to
+back at a 6 ns readout, with a configuration packet before the third, and
+checks every beat against the model and every accepted pixel against the
+one sent, by frame, row and column. Its lines::
+
+    readout period 6.000 ns, row period 5399.8 ns, latency bound 33398.7 ns
+    FIGURE core_pixels_per_clock 0.9877
+    latency of 18 rows checked, worst 32724.5 ns without allowances, bound 33398.7 ns
+
+``s_axis_tready`` refused 4,656 of 16,179 offers, and all 11,520 pixels
+were taken once and in order. The core row time was 648.00 clocks after the
+first two rows (646 to 651 for single rows), within the 0.5% that the
+bench allows around Samphire-PUE Specification, section 5. ``make
+fast-readout-bad`` runs the same on a bench that drops one refused pixel and
+on one that expects 640 clocks, and each fails on its own check::
+
+    BENCH FAIL beat 644 taken differs from the one sent at frame 0 row 1 column 3: sent 077ac23d20 0 00, taken 609ec07d14 0 00 (at 141115.188 ns)
+    BENCH FAIL core row time 648.00 core clocks, expected 640 within 0.5% (at 141115.188 ns)
+
+With the bound held to (3 + R) row periods, a row period being the longer
+of 640 readout periods and the core row time, every row of
+``fast_readout`` missed it, by up to 325.8 ns (32,724.5 against
+32,398.7 ns). A sweep of the ``workload`` run's readout period gave the
+following, unchanged design and bench.
+
+============== ============================================
+Readout period Worst row against (3 + R) row periods (ns)
+============== ============================================
+9.5 ns         within
+9 ns           34,130.8 of 34,560
+8.5 ns         32,860.7 of 32,640, missed
+8 ns           32,713.0 of 32,398.7, missed
+7 ns           32,720.5 of 32,398.7, missed
+============== ============================================
+
+A row's last beat leaves (R + 2) row periods plus 640 clocks plus the
+pipeline depth and the FIFO wait after its first pixel. At the 10 ns
+readout a row period has 128 spare clocks for those; at the core's own pace
+it has 8, and a full FIFO adds its own wait. No design of this schedule can
+meet (3 + R) row periods where the core sets the pace, and release 1.1
+behaves alike in the lockstep. The bench now holds every run to the longer
+of (3 + R) row periods and (R + 2) row periods plus 768 clocks
+(Specification, section 5; Design Review, row Y8), which equals the former
+bound at the 10 ns readout. The plain bound stays as a listed miss:
+``make latency-row-periods`` runs ``fast_readout`` with
+``+latency_bound=row_periods`` and passes only while signoff/pending lists
+``latency_row_periods`` with at least its figure, and
+``latency-row-periods-bad`` fails the same log against an empty list::
+
+    latency of 18 rows checked, worst 32724.5 ns without allowances, bound 32398.7 ns
+    latency-row-periods: worst row 325.8 ns over (3 + R) row periods, pending 325.8
+    latency-row-periods: the miss is listed as pending
+
+6 Random lockstep
+=================
+
+The deliberately wrong top-down pass (tests/cases/topdown_pass_skip_read_tag.sv)
+loses the top-down words of the last two to four columns of a row only when a
+last-tagged row starts within a few steps of the row before, which needs the
+egress to hold the back end at that row's end. The random traffic of
+tests/lockstep/release_random_tb.sv now makes two in five frames complete
+frames with no input gaps, a vertical penalty of 64 to 127, random phases in
+the first eight columns of every row, a saturated last row and the egress at
+12% while the last two rows arrive and for 600 cycles after. The catches in
+the eight CI seeds are as follows.
+
+====== ============================== ==============================
+Seed   Differences before             Differences after
+====== ============================== ==============================
+1      0                              4
+2      0                              0
+3      21                             13
+4      0                              44
+5      0                              40
+6      0                              3
+7      0                              27
+8      0                              0
+====== ============================== ==============================
+
+The correct design still matches release 1.1 in all eight seeds, and the late
+egress copy still fails all eight.
+
+7 Other levels
+==============
+
+The ECO and A1 levels ran the sign-off command's function checks on the
+merged benches, each into its own folder:
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+          note: survivor 5 (all): .../rtl/step_control.sv:428: bit 0 of a constant inverted in 'mode != MODE_LOAD', in the logic of u_step_control.pixel_last_row
+          note: survivor 7 (all): .../rtl/decision_unit.sv:40: u_decision_unit.step is never reset
+
+Both gave 28 of 30 and 20 of 20, with the same two survivors as the base.
+Coverage is 99.69% of lines and 99.21% of branches at the ECO and 99.69% and
+99.19% at A1. ``make eco-lockstep-release``, ``a1-lockstep-release`` and the
+random lockstep of both passed with 0 differences, and their bad copies
+failed.
+
+8 Not checked
 =============
 
-The ECO and A1 levels were not run: their design descriptions are not
-merged and their patches not rebased. The port comparison of
-tests/mutants/run_all.sh was not repeated. No formal proof was made for
-``last_row_constant``. The cut in read phase 3 was not seen failing on the
-bad copy on its own.
+The port comparison of tests/mutants/run_all.sh was not repeated. No formal
+proof was made for ``last_row_constant``. The cut in read phase 3 was not
+seen failing on the bad copy on its own, because the run stops at its first
+miss. The stuck cell is not seen on a write-through read, as in the kit's
+model. If the macro returned the stored cell there, the kills of 97 and 103
+would rest on the model alone. The failing case of row Y7 (twin macros
+without the stuck cell) was not built. The random lockstep misses the wrong
+top-down pass in two of its eight CI seeds.

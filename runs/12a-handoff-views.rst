@@ -1,6 +1,6 @@
-==============
-Hand-off views
-==============
+========================================
+Run 12a: hand-off views of release 1.2.1
+========================================
 
 On release 1.2's layouts every ``core_clk`` port figure of the hand-off
 Liberty views was 8 to 17.5 ps later than the layout's (run 11, section 8),

@@ -1,6 +1,6 @@
-=======================================
-Run 12 (draft): timing at faster clocks
-=======================================
+================================
+Run 12c: timing at faster clocks
+================================
 
 Release 1.2's routed base is timed at faster clocks as data for a faster
 speed grade. Nothing in the design, constraints or flow is changed for it.
@@ -1000,44 +1000,38 @@ injects at most one pixel per ``core_clk`` cycle, so the core's own row time
 sets the highest sustained rate when the readout offers pixels faster than
 the core can take them (Samphire-PUE Specification, section 5).
 
-sustained rate: from run 12's fast-readout bench run
+The testbench's ``fast_readout`` run offers pixels at a 6 ns readout to the
+core at 8.333 ns, so that ``s_axis_tready`` holds the input back for whole
+frames. It measured a core row time of 648.00 clocks after the first two rows
+(646 to 651 for single rows, the longest at a configuration packet) and
+printed ``FIGURE core_pixels_per_clock 0.9877``, which is 640 / 648. The
+rates below take that figure at each core period. The core keeps its pace
+in clocks at a faster clock, because the row time is a count of steps.
 
-Until that run is in, an estimate was taken from the testbench's
-``workload`` run, unchanged, with the core clock slower than the readout
-(``+period_ns`` of 12, 14 and 20 ns, so that ``s_axis_tready`` holds the
-input back). The run accepted 15,360 pixels (24 rows) with 3,284, 6,391 and
-15,712 readout cycles of back-pressure, which is 15,537 core clocks in each
-case, or 647.4 core clocks a row, start-up included. Those runs fail the
-testbench's latency check, whose bound still counts readout periods, so the
-figure is an estimate and not a bench result. The rates below follow from
-it, with the bound of 640 clocks a row beside them.
-
-.. list-table:: Core rate at each core period (estimate, 647.4 core clocks a row)
+.. list-table:: Core's sustained rate at each core period, 0.9877 pixels per clock
    :header-rows: 1
 
    * - ``core_clk`` (ns)
-     - Pixels per second, 647.4 clocks a row
-     - Pixels per second, 640 clocks a row
+     - Core rate
      - Offered at 10 ns readout
      - Offered at 8 ns readout
    * - 8.333
-     - 118.6 M
-     - 120.0 M
+     - 118.5 M pixels/s
      - 100 M
      - 125 M
    * - 7.5
-     - 131.8 M
-     - 133.3 M
+     - 131.7 M pixels/s
      - 100 M
      - 125 M
    * - 6.667
-     - 148.3 M
-     - 150.0 M
+     - 148.1 M pixels/s
      - 100 M
      - 125 M
 
 The core keeps up with an 8 ns readout from a 7.5 ns core clock on, and with
-a 10 ns readout at every period.
+a 10 ns readout at every period. Where it does not keep up, the latency
+bound of Samphire-PUE Specification, section 5, applies with the core row
+time as the row period.
 
 7 Not measured
 ==============
@@ -1048,4 +1042,5 @@ mode does not depend on the func periods. The cause of each hold buffer rests
 on the worst path through it, with its cell delay taken off and its wire
 left, and is not a proof that a buffer can go. No path was repaired or
 re-timed after a change, since nothing is changed for this record. The
-sustained rate of the core awaits the fast-readout bench run of run 12.
+core's rate at 7.5 and 6.667 ns is scaled from the bench's clock count at
+8.333 ns and was not simulated at those periods.
