@@ -1,4 +1,5 @@
 name,figure,value
+samphire_pue,bench_core_pixels_per_clock,0.9877
 samphire_pue,bench_cycles,23722
 samphire_pue,bench_pixels_per_clock,0.8334
 samphire_pue,cell_area_um2,562910
@@ -17,6 +18,7 @@ samphire_pue,synth_cells,20981
 samphire_pue,timed_endpoints,25867
 samphire_pue,wire_length_um,1.68124e+06
 samphire_pue_a1,a1_cells_changed,0
+samphire_pue_a1,bench_core_pixels_per_clock,0.9877
 samphire_pue_a1,bench_cycles,23722
 samphire_pue_a1,bench_pixels_per_clock,0.8334
 samphire_pue_a1,cell_area_um2,562910
@@ -34,6 +36,7 @@ samphire_pue_a1,setup_slack_ns,0.473501
 samphire_pue_a1,synth_cells,20916
 samphire_pue_a1,timed_endpoints,25867
 samphire_pue_a1,wire_length_um,1.68819e+06
+samphire_pue_eco,bench_core_pixels_per_clock,0.9877
 samphire_pue_eco,bench_cycles,23722
 samphire_pue_eco,bench_pixels_per_clock,0.8334
 samphire_pue_eco,cell_area_um2,565420
