@@ -292,7 +292,7 @@ egress copy still fails all eight.
 ==============
 
 The ECO and A1 levels ran the sign-off command's function checks on the
-merged benches, each into its own folder:
+merged benches, each into its own folder. Their lines read::
 
     PASS  bench        16 of 16 items passed
     PASS  coverage     3 of 3 items passed

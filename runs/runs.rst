@@ -148,7 +148,17 @@ timer unless the stage is sign-off.
      - 0
      - 51.68%, 51.77% and 51.68% utilization, 208 ECO cells added or moved,
        A1 none
+   * - 12 release 1.2.1
+     - 9a6415c (record from 384464f)
+     - release 1.2's layouts rebuilt unchanged, views corrected, testbench
+       extended, ``make release``, SIGNOFF PASS for all three, with ``--release``
+     - +0.474 base, +0.474 ECO, +0.474 A1 (sign-off)
+     - 0
+     - +0.112 base, +0.112 ECO, +0.112 A1 (sign-off)
+     - 6 edges over adjusted capacity
+     - 0
+     - as run 11, DEF and GDS equal to run 11's
 
 runs/signoff.csv holds the figures of all three levels as the sign-off
-command wrote them with ``--record`` for run 11. It is generated and is not edited by
+command wrote them with ``--record`` for runs 11 and 12. It is generated and is not edited by
 hand.
