@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "readout_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": 9.0,
+      "target_ns": 9.0
     }
   ],
   "reset": {

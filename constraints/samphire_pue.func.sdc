@@ -2,8 +2,8 @@
 # samphire_pue.func.sdc : functional mode constraints
 # ============================================================================
 
-set core_period    8.333
-set readout_period 10.000
+set core_period    7.500
+set readout_period 9.000
 set ingress_max    4.000
 set egress_max     3.300
 

@@ -17,16 +17,18 @@ top_supply_layer = "TopMetal1"
 # Clocks
 # ----------------------------------------------------------------------------
 
+# Speed grade of release 1.3: both clocks 10% faster than specified, so a
+# row still takes 768 core clocks to arrive
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 8.333
+period_ns      = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name           = "readout_clk"
 modes          = ["func"]
-period_ns      = 10.0
+period_ns      = 9.0
 uncertainty_ns = [0.05, 0.30]
 
 [[timing.clock]]
@@ -45,7 +47,7 @@ uncertainty_ns = [0.05, 0.30]
 [[timing.clock]]
 name           = "*"
 modes          = ["func", "shift"]
-period_ns      = 8.333
+period_ns      = 7.5
 uncertainty_ns = [0.05, 0.30]
 optional       = true
 
@@ -97,9 +99,15 @@ load_ff = 10
 # Throughput
 # ----------------------------------------------------------------------------
 
+# Rows arrive at 111.1 Mpixel/s, 0.8333 pixels per 7.5 ns clock
 [[goal]]
 figure = "bench_pixels_per_clock"
 min    = 0.83
+
+# The core's own rate, with the readout faster than the core
+[[goal]]
+figure = "bench_core_pixels_per_clock"
+min    = 0.834
 
 # ----------------------------------------------------------------------------
 # Outline, fixed at RTL freeze
@@ -117,13 +125,14 @@ min    = 4.4
 max    = 4.6
 
 # ----------------------------------------------------------------------------
-# Power, recovered in release 1.2
+# Power
 # ----------------------------------------------------------------------------
 
-# 10% below release 1.1's 64.15 mW, on the workload run at the typical corner
+# Release 1.2's 51.56 mW with both clocks 10% faster is 57.3 mW for the same
+# work, and 2% is allowed for the grade's closure. Workload run, typical corner
 [[goal]]
 figure = "power_mw"
-max    = 57.7
+max    = 58.4
 
 # The window covers at least the cycles that the workload measures
 [[goal]]
@@ -132,6 +141,6 @@ value  = "workload_ns / (bench_cycles * period_ns)"
 min    = 1.0
 
 [power]
-workload = "+test=workload"
+workload = "+test=workload +readout_period_ns=9"
 mode     = "func"
 corner   = "typ_1p20V_25C"
