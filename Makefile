@@ -390,6 +390,23 @@ faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_c
 	  --cases $(FASTER_CASES) --rst $(FASTER_OUT)/faster_clocks.rst
 
 # ----------------------------------------------------------------------------
+# Path classes at placement and clock tree
+# ----------------------------------------------------------------------------
+# Judges a stage's DEF before routing, on wires estimated from placement.
+# STAGE is placed or cts; the clock tree counts as built only at cts.
+.PHONY: stage-classes
+
+STAGE       ?= cts
+STAGE_DEF   ?= $(PNR_BASE).$(STAGE).def
+STAGE_OUT   ?= $(RESULTS_DIR)/reports/$(STAGE)_classes.rpt
+stage-classes: scripts/stage_classes.tcl scripts/path_class_queries.tcl
+	@test "$(STAGE)" = placed -o "$(STAGE)" = cts || { echo "stage-classes: STAGE is placed or cts"; exit 1; }
+	NUM_CORES=4 STAGE_DEF=$(STAGE_DEF) STAGE_TREE_BUILT=$(if $(filter cts,$(STAGE)),1,0) STAGE_OUT=$(STAGE_OUT) \
+	  openroad -exit -no_splash -threads 4 -log $(STAGE_OUT:.rpt=.log) scripts/stage_classes.tcl > /dev/null \
+	  || { tail -n 20 $(STAGE_OUT:.rpt=.log); exit 1; }
+	@cat $(STAGE_OUT)
+
+# ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # All three levels from one build, judged at the release bars. The ECO and A1

@@ -4,6 +4,10 @@
 
 source $::env(FLOW_DIR)/views.tcl
 
+# A trial on the clock-tree base stops after the repairs, on placement
+# wires, to show what the change costs the loops before the base is routed.
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
 set result     $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
 set report_dir $::env(RESULTS_DIR)/reports
 file mkdir $report_dir
@@ -111,8 +115,10 @@ proc hold_vector {unit registers held_registers mark_register row_start_register
   }
 }
 
-remove_fillers
-global_route -start_incremental
+if {!$trial} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 set forward [find_vector u_forward_pass.out_agg 28]
 hold_vector forward $forward $forward \
@@ -158,11 +164,18 @@ foreach inst $base_cells {
 }
 
 set before [cell_places]
-estimate_parasitics -global_routing
+estimate_parasitics [expr {$trial ? "-placement" : "-global_routing"}]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+if {$trial} {
+  puts "eco: trial on the clock-tree base, [expr {[llength [$block getInsts]] - [dict size $before] + [llength $added]}] cells added in all"
+  write_def $result.trial.def
+  report_stage_timing eco_trial
+  exit 0
+}
 
 # ============================================================================
 # Routing

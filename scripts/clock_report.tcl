@@ -55,4 +55,35 @@ foreach clock [all_clocks] {
     puts $report [format "  %-12s %-10s %6d %9.3f %9.3f %9.3f %9.3f" [get_name $clock] $kind {*}[summary $pins]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The lead of each macro is the arrival at the registers that capture its
+# read data, through any logic, less the arrival at its own clock pin.
+puts $report [format "  %-44s %6s %9s %9s %9s" "sram lead" count min_ns mean_ns max_ns]
+foreach macro [get_cells -filter "is_memory == 1" *] {
+  set clock_pin [lindex [get_pins -of_objects $macro -filter "is_register_clock == 1"] 0]
+  set macro_arrival [get_property $clock_pin arrival_max_rise]
+  set leads {}
+  foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $pin is_port]} {
+      continue
+    }
+    set capture_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] 0]
+    if {$capture_pin ne ""} {
+      lappend leads [expr {[get_property $capture_pin arrival_max_rise] - $macro_arrival}]
+    }
+  }
+  if {[llength $leads] == 0} {
+    puts stderr "clock_report: no register captures the read data of [get_full_name $macro]"
+    exit 1
+  }
+  set leads [lsort -real $leads]
+  set mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+  puts $report [format "  %-44s %6d %9.3f %9.3f %9.3f" [get_full_name $macro] [llength $leads] \
+    [lindex $leads 0] $mean [lindex $leads end]]
+}
 close $report
