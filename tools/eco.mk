@@ -245,6 +245,24 @@ eco-equiv-bad:
 	fi
 
 # ============================================================================
+# Trial of the ECO on the clock-tree base
+# ============================================================================
+# The change and its repairs on the base before routing, timed by class on
+# placement wires, so that the loops' reserve is seen before the base is
+# routed.
+ECO_TRIAL_DIR := $(ECO_BUILD)/trial
+
+.PHONY: eco-trial
+eco-trial: $(PNR_BASE).cts.odb flow/eco.tcl
+	@rm -rf $(ECO_TRIAL_DIR) && mkdir -p $(ECO_TRIAL_DIR)
+	ECO_TRIAL=1 RESULTS_DIR=$(ECO_TRIAL_DIR) ECO_BASE_DB=$(PNR_BASE).cts.odb \
+	  $(LAYPNR) -log $(ECO_TRIAL_DIR)/eco.log flow/eco.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_TRIAL_DIR)/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_TRIAL_DIR)/eco.log
+	@$(MAKE) --no-print-directory stage-classes STAGE=cts STAGE_DEF=$(ECO_TRIAL_DIR)/$(DESIGN_NAME).trial.def \
+	  STAGE_OUT=$(ECO_TRIAL_DIR)/reports/trial_classes.rpt
+
+# ============================================================================
 # Hand-off views of the ECO revision
 # ============================================================================
 # The base's view targets, pointed at the ECO's routed database
