@@ -26,9 +26,13 @@ source $::env(FLOW_DIR)/clock_cells.tcl
 # Every input that switches reaches the logic through a buffer of its own,
 # placed at the pin and kept from the repairs, which would remove it on a
 # late path. Clock ports get theirs from the tree, and an input that already
-# drives one buffer alone (scan_en) keeps it, kept from the repairs too: a
-# placement repair buffer on core_rst_n was otherwise rebuilt by the repair
-# below with part of its loads on the port.
+# drives one buffer alone within PORT_BUFFER_REACH of its pin (scan_en)
+# keeps it, kept from the repairs too: a placement repair buffer on
+# core_rst_n was otherwise rebuilt by the repair below with part of its loads
+# on the port. A lone buffer farther away gets a port buffer in front, since
+# the chip's driver would otherwise see the whole wire (1.1 mm on
+# mem_test_en at the 7.5 ns grade), which the timing view models as a lumped
+# load.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -42,11 +46,15 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
-    continue
-  }
   lassign [centre [lindex [$bterm getBPins] 0]] x y
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set lone [[lindex $loads 0] getInst]
+    lassign [centre $lone] lone_x lone_y
+    set_dont_touch [get_cells [$lone getName]]
+    if {abs($lone_x - $x) + abs($lone_y - $y) <= $::env(PORT_BUFFER_REACH) * $dbu} {
+      continue
+    }
+  }
   set x [expr {min(max($x, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax]) / double($dbu)}]
   set y [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax]) / double($dbu)}]
   set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] \

@@ -151,6 +151,7 @@ export CTS_DELAY_ESTIMATE   = 0.12
 export CTS_TRIM_CELLS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1
 export CTS_SRAM_LEAD        = 0.80
 export PORT_BUFFER_CELL     = sg13g2_buf_4
+export PORT_BUFFER_REACH    = 50
 
 # ----------------------------------------------------------------------------
 # Reset tree
