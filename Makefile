@@ -34,7 +34,7 @@ help:
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
 	@echo "make power-report   workload power by unit, class and register bank, after a power run"
-	@echo "make faster-clocks  the routed base timed at faster clocks, after sign-off"
+	@echo "make faster-clocks  the routed base timed at sign-off's and other clocks, after sign-off (-bad)"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make a1-sim         revision A1's patched copy and testbench runs"
@@ -312,22 +312,27 @@ power-report: scripts/power_split.tcl scripts/power_table.py
 	  --annotated $(POWER_OUT)/annotated.tsv --min-bank $(POWER_MIN_BANK) --out $(POWER_OUT)/power_tables.txt
 
 # ----------------------------------------------------------------------------
-# Timing at faster clocks
+# Timing at other clocks
 # ----------------------------------------------------------------------------
 # Reads the routed DEF and the sign-off command's parasitics and Liberty of
-# the base, as path-report does, and rebuilds nothing. Each case is timed
-# from a copy of the func constraints in which only core_period and
-# readout_period change, so the bounds derived from them (the 50% test and
-# scan port budgets, the crossing and reset maximum delays) follow. The first
-# case is release 1.2's clocks and must give the sign-off command's slack.
-.PHONY: faster-clocks
+# the base, as path-report does, and rebuilds nothing. The first case is timed
+# at the periods of the func constraints, which are sign-off's, and must give
+# the sign-off command's slack. Each other case is a pair of core_clk and
+# readout_clk periods, slower or faster, timed from a copy of the func
+# constraints in which only the period lines whose value changes differ, so
+# the bounds derived from them (the 50% test and scan port budgets, the
+# crossing and reset maximum delays) follow. The default cases are the
+# specified clocks, the specified readout at the grade's core clock, and the
+# 8 ns readout that the latency bound rules out.
+.PHONY: faster-clocks faster-clocks-bad
 
-FASTER_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
-FASTER_DEF     ?= $(PNR_BASE).final.def
-FASTER_OUT     ?= build/faster-clocks
-FASTER_CASES   ?= base=8.333/10.000 core7500_readout10000=7.500/10.000 core7500_readout8000=7.500/8.000 \
-                  core6667_readout10000=6.667/10.000 core6667_readout8000=6.667/8.000
-FASTER_THREADS  = 4
+FASTER_SIGNOFF     ?= build/signoff/$(DESIGN_NAME)
+FASTER_DEF         ?= $(PNR_BASE).final.def
+FASTER_CONSTRAINTS ?= constraints/$(DESIGN_NAME).func.sdc
+FASTER_OUT         ?= build/faster-clocks
+FASTER_CASES       ?= 8.333/10.000 7.500/10.000 7.500/8.000
+FASTER_THREADS      = 4
+FASTER_OUTSIDE      = 25
 FASTER_NAME_slow = slow_1p08V_125C
 FASTER_NAME_typ  = typ_1p20V_25C
 FASTER_NAME_fast = fast_1p32V_m40C
@@ -338,9 +343,10 @@ faster_libs     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FASTER_NAME_$(1)).lib \
                   $(FASTER_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(FASTER_SRAM_$(1)).lib \
                   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(FASTER_SRAM_$(1)).lib
 faster_spef     = $(FASTER_SIGNOFF)/parasitics/$(FASTER_NAME_$(1)).spef
-FASTER_INPUTS   = $(FASTER_DEF) constraints/$(DESIGN_NAME).func.sdc constraints/$(DESIGN_NAME).shared.sdc \
+FASTER_INPUTS   = $(FASTER_DEF) $(FASTER_CONSTRAINTS) $(FASTER_SIGNOFF)/report.json \
                   $(FASTER_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv $(FASTER_SIGNOFF)/timing/func/fast_1p32V_m40C/sta.tsv \
                   $(foreach corner,slow typ fast,$(call faster_libs,$(corner)) $(call faster_spef,$(corner)))
+FASTER_TABLES   = python3 scripts/faster_clocks.py tables --outside-listed $(FASTER_OUTSIDE)
 
 # One session: the shell variables step, corner, case and sdc name it
 define faster_session
@@ -352,7 +358,7 @@ esac; \
 report=$(FASTER_OUT)/sessions/$$label.rpt; \
 echo "faster-clocks: $$step $$case $$corner"; \
 FASTER_STEP=$$step FASTER_CORNER=$$corner FASTER_CASE=$$case FASTER_LIBS="$$libs" FASTER_DEF=$(FASTER_DEF) \
-FASTER_SPEF=$$spef FASTER_SDC=$$sdc FASTER_OUT=$$report \
+FASTER_SPEF=$$spef FASTER_SDC=$$sdc FASTER_OUT=$$report FASTER_OUTSIDE_LISTED=$(FASTER_OUTSIDE) \
   openroad -exit -no_splash -threads $(FASTER_THREADS) -log $(FASTER_OUT)/sessions/$$label.log scripts/faster_clocks.tcl > /dev/null \
   || { tail -n 20 $(FASTER_OUT)/sessions/$$label.log; echo "faster-clocks: the $$label session failed"; exit 1; }
 endef
@@ -362,32 +368,68 @@ faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_c
 	  test -s $$input || { echo "faster-clocks: missing input $$input"; missing=1; }; \
 	done; test $$missing -eq 0
 	@rm -rf $(FASTER_OUT) && mkdir -p $(FASTER_OUT)/sessions
-	@for entry in $(FASTER_CASES); do \
-	  case=$${entry%%=*}; periods=$${entry#*=}; core=$${periods%/*}; readout=$${periods#*/}; \
-	  folder=$(FASTER_OUT)/constraints/$$case; mkdir -p $$folder; \
-	  sed -e "s/^set core_period    8\.333$$/set core_period    $$core/" \
-	      -e "s/^set readout_period 10\.000$$/set readout_period $$readout/" \
-	      constraints/$(DESIGN_NAME).func.sdc > $$folder/$(DESIGN_NAME).func.sdc; \
-	  cp constraints/$(DESIGN_NAME).shared.sdc $$folder/; \
-	  changed=$$(diff constraints/$(DESIGN_NAME).func.sdc $$folder/$(DESIGN_NAME).func.sdc | grep -c '^>'); \
-	  test "$$changed" = "$$(awk -v c=$$core -v r=$$readout 'BEGIN { print (c != 8.333) + (r != 10.000) }')" \
-	    || { echo "faster-clocks: the $$case constraints change $$changed lines"; exit 1; }; \
-	  grep -q "^set core_period    $$core$$" $$folder/$(DESIGN_NAME).func.sdc \
-	    && grep -q "^set readout_period $$readout$$" $$folder/$(DESIGN_NAME).func.sdc \
-	    || { echo "faster-clocks: the $$case periods were not set"; exit 1; }; \
-	done
-	@for entry in $(FASTER_CASES); do \
-	  case=$${entry%%=*}; sdc=$(FASTER_OUT)/constraints/$$case/$(DESIGN_NAME).func.sdc; step=case; \
+	python3 scripts/faster_clocks.py cases --constraints $(FASTER_CONSTRAINTS) --out $(FASTER_OUT)/constraints $(FASTER_CASES)
+	@cases=$$(cut -f 1 $(FASTER_OUT)/constraints/cases.tsv); test -n "$$cases" || { echo "faster-clocks: no case"; exit 1; }; \
+	for case in $$cases; do \
+	  sdc=$(FASTER_OUT)/constraints/$$case/$(notdir $(FASTER_CONSTRAINTS)); step=case; \
 	  for corner in slow fast; do \
 	    label=$$case.$$corner; $(faster_session); \
 	  done; \
-	done
-	@base=$(firstword $(FASTER_CASES)); case=$${base%%=*}; sdc=$(FASTER_OUT)/constraints/$$case/$(DESIGN_NAME).func.sdc; step=clock; \
+	done; \
+	case=$$(head -n 1 $(FASTER_OUT)/constraints/cases.tsv | cut -f 1); \
+	sdc=$(FASTER_OUT)/constraints/$$case/$(notdir $(FASTER_CONSTRAINTS)); step=clock; \
 	for corner in slow typ fast; do \
 	  label=clock.$$corner; $(faster_session); \
 	done
-	python3 scripts/faster_clocks.py --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_SIGNOFF) \
-	  --cases $(FASTER_CASES) --rst $(FASTER_OUT)/faster_clocks.rst
+	$(FASTER_TABLES) --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_SIGNOFF) \
+	  --cases $(FASTER_OUT)/constraints/cases.tsv --rst $(FASTER_OUT)/faster_clocks.rst
+
+# Each bad input must stop the target with its own message: a case that is
+# not a period pair, the sign-off periods after the first case, a case given
+# twice, constraints that set a period twice, by an expression or not at
+# all, a sign-off figure 10 ps away from the sign-off case's, and a sign-off
+# run at another readout period.
+FASTER_BAD = $(FASTER_OUT)/bad
+faster_bad_cases = python3 scripts/faster_clocks.py cases --constraints $(1) --out $(FASTER_BAD)/$(2) $(3) \
+  > $(FASTER_BAD)/$(2).log 2>&1 && { cat $(FASTER_BAD)/$(2).log; echo "faster-clocks-bad: $(2) passed"; exit 1; }; \
+  grep -q -- '$(4)' $(FASTER_BAD)/$(2).log || { cat $(FASTER_BAD)/$(2).log; echo "faster-clocks-bad: $(2) failed otherwise"; exit 1; }; \
+  tail -n 1 $(FASTER_BAD)/$(2).log
+
+faster-clocks-bad: scripts/faster_clocks.py
+	@test -s $(FASTER_OUT)/constraints/cases.tsv || { echo "faster-clocks-bad: run faster-clocks first"; exit 1; }
+	@rm -rf $(FASTER_BAD) && mkdir -p $(FASTER_BAD)/sdc
+	@cp $(dir $(FASTER_CONSTRAINTS))*.sdc $(FASTER_BAD)/sdc/
+	@sed '/^set core_period/p' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/twice.sdc
+	@sed 's/^set readout_period .*/set readout_period [expr {1.2 * $$core_period}]/' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/expression.sdc
+	@sed '/^set readout_period/d' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/unset.sdc
+	@signoff_pair=$$(head -n 1 $(FASTER_OUT)/constraints/cases.tsv | cut -f 2,3 --output-delimiter=/); \
+	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),not_a_pair,7.500/9.000/1,is not CORE_NS/READOUT_NS); \
+	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),signoff_later,6.000/8.000 $$signoff_pair,timed as the first case only); \
+	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),given_twice,6.000/8.000 6.0/8.0,is given twice); \
+	$(call faster_bad_cases,$(FASTER_BAD)/sdc/twice.sdc,set_twice,6.000/8.000,core_period is set on 2 lines); \
+	$(call faster_bad_cases,$(FASTER_BAD)/sdc/expression.sdc,expression,6.000/8.000,unparsed readout_period line); \
+	$(call faster_bad_cases,$(FASTER_BAD)/sdc/unset.sdc,unset,6.000/8.000,readout_period is set on 0 lines)
+	@for copy in shifted period; do \
+	  mkdir -p $(FASTER_BAD)/$$copy/timing/func; \
+	  cp $(FASTER_SIGNOFF)/report.json $(FASTER_BAD)/$$copy/; \
+	  cp -r $(FASTER_SIGNOFF)/timing/func/slow_1p08V_125C $(FASTER_SIGNOFF)/timing/func/fast_1p32V_m40C $(FASTER_BAD)/$$copy/timing/func/; \
+	done
+	@awk -F '\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" { $$3 = sprintf("%+.4f", $$3 + 0.010) } { print }' \
+	  $(FASTER_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv > $(FASTER_BAD)/shifted/timing/func/slow_1p08V_125C/sta.tsv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["period_readout_clk_ns"] += 1.0; \
+	  json.dump(report, open(sys.argv[1], "w"))' $(FASTER_BAD)/period/report.json
+	@for copy in shifted period; do \
+	  if $(FASTER_TABLES) --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_BAD)/$$copy \
+	       --cases $(FASTER_OUT)/constraints/cases.tsv --rst $(FASTER_BAD)/$$copy.rst > $(FASTER_BAD)/$$copy.log 2>&1; then \
+	    cat $(FASTER_BAD)/$$copy.log; echo "faster-clocks-bad: the $$copy sign-off copy passed"; exit 1; \
+	  fi; \
+	done
+	@grep -q 'differs from sign-off by 10.0 ps at slow (max)' $(FASTER_BAD)/shifted.log \
+	  || { cat $(FASTER_BAD)/shifted.log; echo "faster-clocks-bad: the shifted sign-off figure failed otherwise"; exit 1; }
+	@grep -q 'sign-off was timed at' $(FASTER_BAD)/period.log \
+	  || { cat $(FASTER_BAD)/period.log; echo "faster-clocks-bad: the other sign-off period failed otherwise"; exit 1; }
+	@tail -q -n 1 $(FASTER_BAD)/shifted.log $(FASTER_BAD)/period.log
+	@echo "faster-clocks-bad: every bad case, constraint and sign-off figure stopped the target, as it must"
 
 # ----------------------------------------------------------------------------
 # Release

@@ -38,6 +38,7 @@ set step   $::env(FASTER_STEP)
 set corner $::env(FASTER_CORNER)
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+set outside_listed $::env(FASTER_OUTSIDE_LISTED)
 
 source [file join [file dirname [info script]] path_class_queries.tcl]
 if {[catch {path_class_queries func $::env(FASTER_DEF)} classes]} {
@@ -93,6 +94,15 @@ proc clock_pin_of {pin} {
     return ""
   }
   return [lindex [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] 0]
+}
+
+# Loads on the net that an output pin drives
+proc fanout_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
 }
 
 proc is_hold_buffer {name} {
@@ -171,16 +181,23 @@ proc split_path {end} {
   set wire 0.0
   set hold_count 0
   set hold_delay 0.0
+  set depth 0
+  set fanout 0
   set previous $launch
   foreach {pin arrival} $points {
     set delta [expr {$arrival - $previous}]
     set previous $arrival
+    set driver [expr {![get_property $pin is_port] && [get_property $pin direction] eq "output"}]
+    if {$driver} {
+      set fanout [expr {max($fanout, [fanout_of $pin])}]
+    }
     if {$first} {
       dict set result launch_stage [format %.4f $delta]
       set first 0
       continue
     }
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+    if {$driver} {
+      incr depth
       set cell [expr {$cell + $delta}]
       if {[is_hold_buffer [instance_of $pin]]} {
         incr hold_count
@@ -194,6 +211,8 @@ proc split_path {end} {
   dict set result wire [format %.4f $wire]
   dict set result hold_count $hold_count
   dict set result hold_delay [format %.4f $hold_delay]
+  dict set result depth $depth
+  dict set result fanout $fanout
   return $result
 }
 
@@ -227,6 +246,7 @@ if {$step eq "case"} {
   # its worst slack.
   set all_classes [dict merge [dict create all [list {}]] $classes]
   set classified [dict create]
+  set endpoints [dict create]
   dict for {class queries} $all_classes {
     set worst ""
     set failing [dict create]
@@ -236,6 +256,7 @@ if {$step eq "case"} {
                      -slack_max 0 {*}$query] {
         set pin [get_full_name [get_property $end endpoint]]
         set slack [$end slack]
+        dict set endpoints $pin [get_property $end endpoint]
         if {![dict exists $failing $pin] || $slack < [dict get $failing $pin]} {
           dict set failing $pin $slack
         }
@@ -283,6 +304,31 @@ if {$step eq "case"} {
     }
   }
   emit class outside $check [expr {$worst eq "" ? "met" : [ns $worst]}] $count [ns $tns]
+
+  # The worst of those endpoints, each with its worst path split
+  if {$check eq "setup"} {
+    set outside {}
+    dict for {pin slack} $every_failing {
+      if {![dict exists $classified $pin]} {
+        lappend outside [list $pin $slack]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 1 $outside] 0 [expr {$outside_listed - 1}]] {
+      set pin [lindex $entry 0]
+      set end [worst_path max -to [dict get $endpoints $pin]]
+      if {$end eq ""} {
+        puts stderr "faster_clocks: no setup path to $pin"
+        exit 1
+      }
+      set fields [split_path $end]
+      set row [list outside]
+      foreach name {start end launch_clock capture_clock slack launch_stage cell wire margin depth fanout hold_count hold_delay} {
+        lappend row $name=[dict get $fields $name]
+      }
+      lappend row distance=[distance [dict get $fields start_pin] [dict get $fields end_pin]]
+      emit {*}$row
+    }
+  }
 
   if {$check eq "setup"} {
     # ------------------------------------------------------------------------
