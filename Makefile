@@ -368,7 +368,8 @@ faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_c
 	  test -s $$input || { echo "faster-clocks: missing input $$input"; missing=1; }; \
 	done; test $$missing -eq 0
 	@rm -rf $(FASTER_OUT) && mkdir -p $(FASTER_OUT)/sessions
-	python3 scripts/faster_clocks.py cases --constraints $(FASTER_CONSTRAINTS) --out $(FASTER_OUT)/constraints $(FASTER_CASES)
+	python3 scripts/faster_clocks.py cases --constraints $(FASTER_CONSTRAINTS) --signoff $(FASTER_SIGNOFF) \
+	  --out $(FASTER_OUT)/constraints $(FASTER_CASES)
 	@cases=$$(cut -f 1 $(FASTER_OUT)/constraints/cases.tsv); test -n "$$cases" || { echo "faster-clocks: no case"; exit 1; }; \
 	for case in $$cases; do \
 	  sdc=$(FASTER_OUT)/constraints/$$case/$(notdir $(FASTER_CONSTRAINTS)); step=case; \
@@ -387,13 +388,14 @@ faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_c
 # Each bad input must stop the target with its own message: a case that is
 # not a period pair, the sign-off periods after the first case, a case given
 # twice, constraints that set a period twice, by an expression or not at
-# all, a sign-off figure 10 ps away from the sign-off case's, and a sign-off
-# run at another readout period.
+# all, a sign-off run at another readout period (before the sessions and
+# again at the tables), and a sign-off figure 10 ps away from the sign-off
+# case's.
 FASTER_BAD = $(FASTER_OUT)/bad
-faster_bad_cases = python3 scripts/faster_clocks.py cases --constraints $(1) --out $(FASTER_BAD)/$(2) $(3) \
-  > $(FASTER_BAD)/$(2).log 2>&1 && { cat $(FASTER_BAD)/$(2).log; echo "faster-clocks-bad: $(2) passed"; exit 1; }; \
-  grep -q -- '$(4)' $(FASTER_BAD)/$(2).log || { cat $(FASTER_BAD)/$(2).log; echo "faster-clocks-bad: $(2) failed otherwise"; exit 1; }; \
-  tail -n 1 $(FASTER_BAD)/$(2).log
+faster_bad_cases = python3 scripts/faster_clocks.py cases --constraints $(2) --signoff $(1) --out $(FASTER_BAD)/$(3) $(4) \
+  > $(FASTER_BAD)/$(3).log 2>&1 && { cat $(FASTER_BAD)/$(3).log; echo "faster-clocks-bad: $(3) passed"; exit 1; }; \
+  grep -q -- '$(5)' $(FASTER_BAD)/$(3).log || { cat $(FASTER_BAD)/$(3).log; echo "faster-clocks-bad: $(3) failed otherwise"; exit 1; }; \
+  tail -n 1 $(FASTER_BAD)/$(3).log
 
 faster-clocks-bad: scripts/faster_clocks.py
 	@test -s $(FASTER_OUT)/constraints/cases.tsv || { echo "faster-clocks-bad: run faster-clocks first"; exit 1; }
@@ -402,13 +404,6 @@ faster-clocks-bad: scripts/faster_clocks.py
 	@sed '/^set core_period/p' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/twice.sdc
 	@sed 's/^set readout_period .*/set readout_period [expr {1.2 * $$core_period}]/' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/expression.sdc
 	@sed '/^set readout_period/d' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/unset.sdc
-	@signoff_pair=$$(head -n 1 $(FASTER_OUT)/constraints/cases.tsv | cut -f 2,3 --output-delimiter=/); \
-	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),not_a_pair,7.500/9.000/1,is not CORE_NS/READOUT_NS); \
-	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),signoff_later,6.000/8.000 $$signoff_pair,timed as the first case only); \
-	$(call faster_bad_cases,$(FASTER_CONSTRAINTS),given_twice,6.000/8.000 6.0/8.0,is given twice); \
-	$(call faster_bad_cases,$(FASTER_BAD)/sdc/twice.sdc,set_twice,6.000/8.000,core_period is set on 2 lines); \
-	$(call faster_bad_cases,$(FASTER_BAD)/sdc/expression.sdc,expression,6.000/8.000,unparsed readout_period line); \
-	$(call faster_bad_cases,$(FASTER_BAD)/sdc/unset.sdc,unset,6.000/8.000,readout_period is set on 0 lines)
 	@for copy in shifted period; do \
 	  mkdir -p $(FASTER_BAD)/$$copy/timing/func; \
 	  cp $(FASTER_SIGNOFF)/report.json $(FASTER_BAD)/$$copy/; \
@@ -418,6 +413,14 @@ faster-clocks-bad: scripts/faster_clocks.py
 	  $(FASTER_SIGNOFF)/timing/func/slow_1p08V_125C/sta.tsv > $(FASTER_BAD)/shifted/timing/func/slow_1p08V_125C/sta.tsv
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["period_readout_clk_ns"] += 1.0; \
 	  json.dump(report, open(sys.argv[1], "w"))' $(FASTER_BAD)/period/report.json
+	@signoff_pair=$$(head -n 1 $(FASTER_OUT)/constraints/cases.tsv | cut -f 2,3 --output-delimiter=/); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_CONSTRAINTS),not_a_pair,7.500/9.000/1,is not CORE_NS/READOUT_NS); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_CONSTRAINTS),signoff_later,6.000/8.000 $$signoff_pair,timed as the first case only); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_CONSTRAINTS),given_twice,6.000/8.000 6.0/8.0,is given twice); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/twice.sdc,set_twice,6.000/8.000,core_period is set on 2 lines); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/expression.sdc,expression,6.000/8.000,unparsed readout_period line); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/unset.sdc,unset,6.000/8.000,readout_period is set on 0 lines); \
+	$(call faster_bad_cases,$(FASTER_BAD)/period,$(FASTER_CONSTRAINTS),signoff_period,6.000/8.000,sign-off was timed at)
 	@for copy in shifted period; do \
 	  if $(FASTER_TABLES) --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_BAD)/$$copy \
 	       --cases $(FASTER_OUT)/constraints/cases.tsv --rst $(FASTER_BAD)/$$copy.rst > $(FASTER_BAD)/$$copy.log 2>&1; then \

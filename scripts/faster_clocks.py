@@ -86,6 +86,20 @@ def read_session(path):
     return session
 
 
+def signoff_periods(signoff):
+    path = os.path.join(signoff, "report.json")
+    if not os.path.isfile(path):
+        fail(f"missing sign-off report {path}")
+    with open(path) as handle:
+        figures = json.load(handle).get("figures", {})
+    periods = []
+    for key in ("period_core_clk_ns", "period_readout_clk_ns"):
+        if not isinstance(figures.get(key), (int, float)):
+            fail(f"{path}: no figure {key}")
+        periods.append(float(figures[key]))
+    return periods
+
+
 # ============================================================================
 # Cases and their constraints
 # ============================================================================
@@ -120,6 +134,10 @@ def write_cases(args):
         lines = handle.read().split("\n")
     found = period_lines(lines, source)
     signoff = tuple(float(found[name][1].group(2)) for name in PERIODS)
+    timed = signoff_periods(args.signoff)
+    if not all(same(one, other) for one, other in zip(timed, signoff)):
+        fail(f"sign-off was timed at {timed[0]:.3f} / {timed[1]:.3f} ns, the constraints give "
+             f"{signoff[0]:.3f} / {signoff[1]:.3f} ns")
 
     # Files that the constraints source from their own folder go beside
     # each copy unchanged
@@ -249,20 +267,6 @@ def list_table(title, header, rows, widths=None):
 
 def signed(value, digits=3):
     return f"{value:+.{digits}f}"
-
-
-def signoff_periods(signoff):
-    path = os.path.join(signoff, "report.json")
-    if not os.path.isfile(path):
-        fail(f"missing sign-off report {path}")
-    with open(path) as handle:
-        figures = json.load(handle).get("figures", {})
-    periods = []
-    for key in ("period_core_clk_ns", "period_readout_clk_ns"):
-        if not isinstance(figures.get(key), (int, float)):
-            fail(f"{path}: no figure {key}")
-        periods.append(float(figures[key]))
-    return periods
 
 
 def write_tables(args):
@@ -500,6 +504,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     cases = commands.add_parser("cases", help="constraints of each case from the func constraints")
     cases.add_argument("--constraints", required=True, help="func constraints, whose periods are sign-off's")
+    cases.add_argument("--signoff", required=True, help="sign-off output folder of the base")
     cases.add_argument("--out", required=True, help="folder of the copies and the case list")
     cases.add_argument("cases", nargs="*", help="CORE_NS/READOUT_NS of each other case")
     tables = commands.add_parser("tables", help="session reports into tables")
