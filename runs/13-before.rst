@@ -40,10 +40,10 @@ with the thread count that its make target pins.
      - 5 min 7 s
      - tables of sections 2 to 6
    * - endpoint split
-     - bcaaef1
+     - 7a15e7f
      - ``make faster-clocks`` with ``FASTER_CONSTRAINTS``, ``FASTER_SIGNOFF`` and ``FASTER_DEF`` set to the
        9a6415c checkout and build, ``FASTER_CASES="7.500/9.000 7.500/10.000 7.500/8.000 9.167/11.000"``
-     - 6 min 5 s
+     - 6 min 4 s
      - the endpoint table of section 4
 
 The sign-off timing run extracted the parasitics of every corner and
@@ -58,12 +58,14 @@ else was measured::
     base slow max: +0.4735 ns here, +0.4735 ns at sign-off
     base fast min: +0.1120 ns here, +0.1120 ns at sign-off
 
-The last run is the reworked target of commit bcaaef1, which reads the
+The last run is the reworked target of commit 7a15e7f, which reads the
 periods from the func constraints and splits the failing endpoints outside
 the path classes. Pointed at the old base, it took 8.333 / 10 ns as its
 sign-off case and gave the same figures as the run of 9a6415c in every table
 that both print, for the grade and the 8 ns readout alike. Its 9.167 / 11 ns
 case, 10% slower than specified, met with +1.308 ns of setup slack.
+``make faster-clocks-bad`` on that output then stopped at each of its nine
+bad inputs with its own message, as it must.
 
 2 Setup and hold by path class
 ==============================
