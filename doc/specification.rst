@@ -15,8 +15,12 @@ Relabel stages then re-decide doubtful pixels by a vote of their confident
 neighbours, and the distance in millimetres goes to the depth filter in raster
 order.
 
-The block is one flat partition in IHP SG13G2, closed at 120 MHz at the slow
-corner (1.08 V, 125 C) with 5% OCV, with hold met at the fast corner. The top
+The block is one flat partition in IHP SG13G2, specified at 120 MHz at the
+slow corner (1.08 V, 125 C) with 5% OCV, with hold met at the fast corner.
+Release 1.3 is a speed grade 10% faster, with ``core_clk`` at 7.5 ns
+(133.3 MHz) and ``readout_clk`` at 9.0 ns (111.1 MHz), at which all three
+levels are signed off. The specified clocks are timed on the same layout
+(section 12). The top
 module and the sign-off level are both named ``samphire_pue``. As built it has
 three relabel stages, 23,547 cells after synthesis and ten single-port SRAM
 macros. The late functional change of section 14 is a second revision of the
@@ -435,12 +439,20 @@ followed by silence leaves completely, including its last beat with
 
 The block has two clocks, which are asynchronous to each other.
 
-================= ========== ======== ================================================
-Clock             func       shift    Domain
-================= ========== ======== ================================================
-``core_clk``      8.333 ns   40 ns    all core logic and every SRAM (A_CLK, A_BIST_CLK)
-``readout_clk``   10.0 ns    40 ns    ingress port and FIFO write side
-================= ========== ======== ================================================
+The periods of both grades are as follows. The func constraints hold the
+grade's periods, and every bound derived from a period follows it.
+
+================= ============ ========== ======== ================================================
+Clock             func, grade  specified  shift    Domain
+================= ============ ========== ======== ================================================
+``core_clk``      7.5 ns       8.333 ns   40 ns    all core logic and every SRAM (A_CLK, A_BIST_CLK)
+``readout_clk``   9.0 ns       10.0 ns    40 ns    ingress port and FIFO write side
+================= ============ ========== ======== ================================================
+
+A row still takes 768 ``core_clk`` cycles to arrive at the grade. A readout
+faster than about 1.16 core periods (8.7 ns at the 7.5 ns core) is not part of
+the grade, because the trailing rows of a frame that ends without its last-row
+tag then leave after the latency bound (Samphire-PUE Design Review, row Z1).
 
 Setup uncertainty is 0.25 ns on ``core_clk`` and 0.30 ns on ``readout_clk``,
 and hold uncertainty is 0.05 ns on both, in both modes. The crossings are the
@@ -687,8 +699,9 @@ each gate is a root, delayed by a chain of small buffers and a sized trim cell
 until the mean arrival behind it matches the latest root of its clock, first on
 the placement and again on the extracted wires after routing. Skew among
 registers is at most 200 ps at the slow corner. Each SRAM's clock pins arrive
-up to 300 ps before its capture registers, which helps both the read path and
-the hold of the SRAM inputs. ``readout_clk`` serves only the FIFO's write side
+about 0.8 ns before its capture registers at the slow corner, as derived in
+section 12, which carries the read path and helps the hold of the SRAM
+inputs. ``readout_clk`` serves only the FIFO's write side
 at the west end. A root buffer at its port feeds one tap for its registers and
 one for the FIFO entry gates, balanced in the same way.
 
@@ -701,54 +714,98 @@ at the east end depends on the trunk and not on repair's buffering.
 12 Timing budgets
 =================
 
-All budgets hold at the slow corner with the 5% OCV derate. The main paths are
-budgeted as follows.
+All budgets hold at the slow corner with the 5% OCV derate, at the grade's
+periods. The main paths are budgeted as follows. At the specified periods
+every ``core_clk`` budget grows by 0.833 ns and every ``readout_clk`` budget
+by 1.0 ns.
 
 +----------------------------+----------------------------------------------+----------------------+
 | Path                       | Derivation                                   | Budget               |
 +============================+==============================================+======================+
-| recurrence loop (min,      | 8.333 - 0.25 uncertainty - 0.35 kept for the | 7.73 ns              |
-| penalty compare, add,      | late change's multiplexer                    |                      |
-| saturate)                  |                                              |                      |
+| recurrence loop (min,      | 7.5 - 0.25 uncertainty - 0.40 kept for the   | 6.85 ns, 6.70 ns     |
+| penalty compare, add,      | late change's multiplexer (0.55 in the       | top-down             |
+| saturate)                  | top-down pass)                               |                      |
 +----------------------------+----------------------------------------------+----------------------+
-| SRAM clock to read capture | 8.333 - 0.25 - 1.05 x (6.42 to 6.56)         | 1.34 to 1.20 ns,     |
-|                            | clock-to-output, then about 0.3 capture      | about 0.9 ns after   |
-|                            | setup                                        | setup                |
+| SRAM clock to read capture | 7.5 - 0.25 - 1.05 x (6.42 to 6.56)           | 0.51 to 0.36 ns,     |
+|                            | clock-to-output, then 0.36 to 0.45 capture   | about 0 after setup, |
+|                            | setup                                        | plus the clock lead  |
 +----------------------------+----------------------------------------------+----------------------+
-| ingress port to first      | 10.0 - 4.0 input delay - 0.30                | 5.7 ns               |
+| ingress port to first      | 9.0 - 4.0 input delay - 0.30                 | 4.7 ns               |
 | register                   |                                              |                      |
 +----------------------------+----------------------------------------------+----------------------+
-| ``s_axis_tready`` register | 10.0 - 4.0 output delay - 0.30               | 5.7 ns               |
+| ``s_axis_tready`` register | 9.0 - 4.0 output delay - 0.30                | 4.7 ns               |
 | to port                    |                                              |                      |
 +----------------------------+----------------------------------------------+----------------------+
-| egress register to port    | 8.333 - 3.3 output delay - 0.25              | 4.8 ns               |
+| egress register to port    | 7.5 - 3.3 output delay - 0.25                | 3.95 ns              |
 +----------------------------+----------------------------------------------+----------------------+
-| ``m_axis_tready`` port to  | 8.333 - 3.3 input delay - 0.25               | 4.8 ns               |
+| ``m_axis_tready`` port to  | 7.5 - 3.3 input delay - 0.25                 | 3.95 ns              |
 | register                   |                                              |                      |
 +----------------------------+----------------------------------------------+----------------------+
-| test ports (func)          | 8.333 - 4.17 (50% of the period) - 0.25      | 3.9 ns               |
+| test ports (func)          | 7.5 - 3.75 (50% of the period) - 0.25        | 3.5 ns               |
 +----------------------------+----------------------------------------------+----------------------+
 | stream, scan and test      | 40 - 20 (50% of the period) - 0.30           | 19.7 ns              |
 | ports (shift)              |                                              |                      |
 +----------------------------+----------------------------------------------+----------------------+
 
-The recurrence loop budget includes clock-to-output and setup of its register,
-and corresponds to about 7.36 ns before the 5% derate. The first-written loop
-takes about 9.5 ns and a restructured one about 6.5 ns (estimates). The loop is
-restructured only in ways that keep every output beat identical in value and
-cycle to the first-written RTL. A lockstep comparison over the full testbench
-shows this, and the loop's slack is recorded before and after.
+The recurrence loop budget includes clock-to-output and setup of its register.
+The reserve for the late change's multiplexer is larger than the 0.35 ns of
+the specified grade, because the change of section 14 cost the loops 0.20 to
+0.22 ns (forward, reverse) and 0.48 ns (top-down) in release 1.2. The first-
+written loop takes about 9.5 ns and a restructured one about 6.5 ns
+(estimates). The loop is restructured only in ways that keep every output
+beat identical in value and cycle to the first-written RTL. A lockstep
+comparison over the full testbench shows this, and the loop's slack is
+recorded before and after.
 
-The SRAM read path leaves about 0.9 ns for the wire at the slowest
-clock-to-output. The capture setup is the kit's figure for the scan flop at the
-slow corner, and the early SRAM clock of section 11 adds to this margin without
-being counted. The ingress path has no more than two gates before its first
-register, every egress output is driven directly by a register, and the test
-ports are registered at the west edge and again at each pair.
+The ingress path has no more than two gates before its first register, every
+egress output is driven directly by a register, and the test ports are
+registered at the west edge and again at each pair.
 
-Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so about 250
-SRAM input nets take a delay cell (estimate). Section 10 counts them in the
-growth of the cell area after placement.
+12.1 SRAM clock lead
+--------------------
+
+The lead L of a macro is the clock arrival at the registers that capture its
+read data, through any logic, less the arrival at the macro's clock pin. The
+read path and the register paths into the macro's inputs share it with
+opposite signs, so L is bounded from both sides. With T the period, U the
+uncertainty, C the common-path credit and every delay taken with its OCV
+derate, the four checks give the following bounds.
+
+========================== ======= =============================================== ==================
+Check                      Corner  Bound on the derated lead                       Binds
+========================== ======= =============================================== ==================
+read to capture, setup     slow    L >= access + logic + setup + U - T - C          from below
+register to SRAM, setup    slow    L <= T - U - (clock-to-output + logic + setup)   from above
+                                   + C
+register to SRAM, hold     fast    L >= hold + U - (clock-to-output + logic) - C    from below
+read to capture, hold      fast    L <= access + logic - hold - U + C               from above
+========================== ======= =============================================== ==================
+
+On the worst paths of run 13 the first bound is 6.744 + 0.531 + 0.452 + 0.25 -
+7.5 - 0.194 = 0.28 ns (bank 0 of the top-down pass into its capture
+register), and the second is 7.5 - 0.25 - 5.426 - 0.369 + 0.194 = 1.65 ns
+(``A_MEN`` of the second relabel stage's bank 0). The derated lead must
+therefore lie between 0.28 and 1.65 ns at the slow corner. At the specified
+8.333 ns period the first bound is -0.55 ns, so there the read needed no
+lead. At the fast corner the read hold allows about 1.8 ns more than the
+lead has, while the kit's hold tables of the SRAM inputs reach 0.64 ns
+(0.360 ns on the worst hold path of run 13, ``A_DIN[31]`` of the row buffer's
+bank 0). The shortest input paths take the rest from hold buffers, so a longer
+lead also removes hold buffers.
+
+The clock tree aims at a lead of 0.80 ns at the slow corner over the registers
+that take the read data through buffers alone (``CTS_SRAM_LEAD``), which puts
+the derated lead near the middle of its window. The OCV derate of the clock
+paths that the macro and its registers do not share takes about 0.26 ns of the
+nominal lead. Routed, the lead over every capture register is 0.82 to 0.93 ns
+at the slow corner and 0.32 to 0.39 ns at the fast corner (``make
+clock-report``, run 13), with 0.299 ns of read setup slack and 0.529 ns of
+input setup slack left. Release 1.2.1 aimed at 0.30 ns, which left the read
+0.36 ns short at 7.5 ns.
+
+Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so SRAM
+input nets take delay cells where the lead alone does not cover the hold. Section 10 counts them in the growth of
+the cell area after placement.
 
 13 SRAM test
 ============
@@ -1006,6 +1063,14 @@ with no change of function in value or cycle. ``make power-report`` writes the
 tables below from such a run's folder (POWER_SIGNOFF), and ``make power-sram``
 writes the SRAM access counts from the RTL. All figures are estimates from the
 typical Liberty views, glitch power left out.
+
+At the speed grade the power run is the ``workload`` bench run with
+``+readout_period_ns=9`` at the 7.5 ns core, which is also the bench's own
+``workload`` run. Both clocks are 10% faster for the same work in the same
+23,722 ``core_clk`` cycles, so release 1.2's 51.56 mW becomes 51.56 x 8.333 /
+7.5 = 57.3 mW, and 2% is allowed for the grade's closure. The goal is 58.4 mW
+at every level. Run 13 gives 57.194 mW at the base, 57.097 mW at the ECO
+revision and 57.183 mW at revision A1.
 
 16.1 Power by unit
 ------------------
