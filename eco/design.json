@@ -58,17 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency_stalls",
-      "+test=resets",
-      "+test=malformed",
-      "+test=config",
-      "+test=memtest",
-      "+test=memtest_early_fall",
-      "+test=eco_extremes",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=noconfig",
+      "+test=workload +readout_period_ns=9",
+      "+test=latency_stalls +readout_period_ns=9",
+      "+test=resets +readout_period_ns=9",
+      "+test=malformed +readout_period_ns=9",
+      "+test=config +readout_period_ns=9",
+      "+test=memtest +readout_period_ns=9",
+      "+test=memtest_early_fall +readout_period_ns=9",
+      "+test=eco_extremes +readout_period_ns=9",
+      "+test=random +seed=1 +readout_period_ns=9",
+      "+test=random +seed=2 +readout_period_ns=10",
+      "+test=noconfig +readout_period_ns=9",
       "+test=fast_readout +readout_period_ns=6"
     ],
     "timescale": "1ns/1ps"
