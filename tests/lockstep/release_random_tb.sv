@@ -15,7 +15,6 @@ module release_random_tb;
   localparam int  RELABEL_STAGES  = 3;
   localparam int  NUM_MACROS      = 4 + 2 * RELABEL_STAGES;
   localparam int  ROW_WIDTH       = 640;
-  localparam real READOUT_PERIOD  = 10.0;
   localparam real RESET_MIN_NS    = 40.0;
   localparam real EDGE_CLEARANCE  = 0.1;
   localparam int  QUEUE_LOW       = 48;
@@ -117,6 +116,7 @@ module release_random_tb;
   // --------------------------------------------------------------------------
   // Both clocks run at their func periods, each started at a random phase.
   real    core_period       = 8.333;
+  real    readout_period    = 10.0;
   real    core_phase        = 0.0;
   real    readout_phase     = 0.0;
   real    last_core_edge    = 0.0;
@@ -139,9 +139,9 @@ module release_random_tb;
   task automatic run_readout_clock();
     #(readout_phase);
     forever begin
-      #(READOUT_PERIOD / 2.0);
+      #(readout_period / 2.0);
       readout_clk = 1'b1;
-      #(READOUT_PERIOD / 2.0);
+      #(readout_period / 2.0);
       readout_clk = 1'b0;
     end
   endtask
@@ -165,7 +165,7 @@ module release_random_tb;
     since_core    = $realtime - last_core_edge;
     since_readout = $realtime - last_readout_edge;
     return since_core > EDGE_CLEARANCE && since_core < core_period - EDGE_CLEARANCE &&
-           since_readout > EDGE_CLEARANCE && since_readout < READOUT_PERIOD - EDGE_CLEARANCE;
+           since_readout > EDGE_CLEARANCE && since_readout < readout_period - EDGE_CLEARANCE;
   endfunction
 
   task automatic settle_off_edges();
@@ -798,15 +798,17 @@ module release_random_tb;
       frames_wanted = int'(value);
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.333;
+    if (!$value$plusargs("readout_period_ns=%f", readout_period))
+      readout_period = 10.0;
     core_phase    = real'(pick(event_state, 0, $rtoi(core_period * 1000.0) - 1)) / 1000.0;
-    readout_phase = real'(pick(event_state, 0, 9999)) / 1000.0;
+    readout_phase = real'(pick(event_state, 0, $rtoi(readout_period * 1000.0) - 1)) / 1000.0;
     if ($value$plusargs("core_phase_ns=%f", phase_ps))
       core_phase = phase_ps;
     if ($value$plusargs("readout_phase_ns=%f", phase_ps))
       readout_phase = phase_ps;
     run_limit_ns = 1.0e6 + real'(frames_wanted) * 4.0e5;
     $display("RANDOM LOCKSTEP seed %0d, %0d frames, core_clk %0.3f ns from %0.3f ns, readout_clk %0.3f ns from %0.3f ns",
-             seed, frames_wanted, core_period, core_phase, READOUT_PERIOD, readout_phase);
+             seed, frames_wanted, core_period, core_phase, readout_period, readout_phase);
 
     fork
       run_core_clock();
