@@ -8,7 +8,7 @@ A1_DESIGN    := $(A1_ROOT)/a1/design.json
 A1_BUILD     := $(A1_ROOT)/build/a1
 A1_SRC       := $(A1_BUILD)/src
 A1_STAMP     := $(A1_BUILD)/src.stamp
-A1_PERIOD_NS ?= 8.333
+A1_PERIOD_NS ?= 7.5
 A1_THREADS   ?= 4
 
 # ----------------------------------------------------------------------------
@@ -190,15 +190,15 @@ $(A1_RANDOM_LATE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call random_inp
 
 .PHONY: a1-lockstep-random a1-lockstep-random-long a1-lockstep-random-bad
 a1-lockstep-random: $(A1_RANDOM_BIN)
-	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS))
+	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/a1/logs)
 
 a1-lockstep-random-long: $(A1_RANDOM_BIN)
-	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(A1_PERIOD_NS))
+	$(call random_runs,$(A1_RANDOM_BIN),$(RANDOM_DIR)/a1/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(A1_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/a1/logs-long)
 
 a1-lockstep-random-bad: $(A1_RANDOM_LATE_BIN)
-	$(call random_runs,$(A1_RANDOM_LATE_BIN),$(RANDOM_DIR)/a1/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS))
+	$(call random_runs,$(A1_RANDOM_LATE_BIN),$(RANDOM_DIR)/a1/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(A1_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call random_bad,$(RANDOM_DIR)/a1/logs-late,a1-lockstep-random-bad,the release copy whose egress is a cycle late)
 
 # ============================================================================

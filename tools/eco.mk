@@ -8,7 +8,7 @@ ECO_DESIGN     := $(ECO_ROOT)/eco/design.json
 ECO_BUILD      := $(ECO_ROOT)/build/eco
 ECO_SRC        := $(ECO_BUILD)/src
 ECO_STAMP      := $(ECO_BUILD)/src.stamp
-ECO_PERIOD_NS  ?= 8.333
+ECO_PERIOD_NS  ?= 7.5
 ECO_THREADS    ?= 4
 
 # ----------------------------------------------------------------------------
@@ -158,15 +158,15 @@ $(ECO_RANDOM_LATE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call random
 
 .PHONY: eco-lockstep-random eco-lockstep-random-long eco-lockstep-random-bad
 eco-lockstep-random: $(ECO_RANDOM_BIN)
-	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS))
+	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/eco/logs)
 
 eco-lockstep-random-long: $(ECO_RANDOM_BIN)
-	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(ECO_PERIOD_NS))
+	$(call random_runs,$(ECO_RANDOM_BIN),$(RANDOM_DIR)/eco/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(ECO_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/eco/logs-long)
 
 eco-lockstep-random-bad: $(ECO_RANDOM_LATE_BIN)
-	$(call random_runs,$(ECO_RANDOM_LATE_BIN),$(RANDOM_DIR)/eco/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS))
+	$(call random_runs,$(ECO_RANDOM_LATE_BIN),$(RANDOM_DIR)/eco/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(ECO_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call random_bad,$(RANDOM_DIR)/eco/logs-late,eco-lockstep-random-bad,the release copy whose egress is a cycle late)
 
 # ============================================================================

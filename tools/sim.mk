@@ -5,7 +5,7 @@
 SIM_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_BUILD      := $(SIM_ROOT)/build/sim
 SIM_TOP        := samphire_pue_tb
-CORE_PERIOD_NS ?= 8.333
+CORE_PERIOD_NS ?= 7.5
 SIM_THREADS    ?= 4
 
 # ----------------------------------------------------------------------------
@@ -390,19 +390,20 @@ RANDOM_SEEDS        ?= 1 2 3 4 5 6 7 8
 RANDOM_FRAMES       ?= 24
 RANDOM_LONG_FRAMES  ?= 40
 RANDOM_JOBS         ?= 4
+RANDOM_READOUT_NS   ?= 9.0
 SEEDS               ?= 50
 RANDOM_TOPDOWN_SKIP := tests/cases/topdown_pass_skip_read_tag.sv
 
 # Seeds $(3) on binary $(1), logs in $(2), streams of $(4) frames, core
-# period $(5). A seed passes when it exits 0 after RANDOM LOCKSTEP PASS,
-# which the bench prints only with no difference and at least one output
-# beat. The totals go to $(2)/totals as seeds, failed seeds, seeds without a
-# summary, differences and seeds with a difference.
+# period $(5), readout period $(6). A seed passes when it exits 0 after
+# RANDOM LOCKSTEP PASS, which the bench prints only with no difference and at
+# least one output beat. The totals go to $(2)/totals as seeds, failed
+# seeds, seeds without a summary, differences and seeds with a difference.
 define random_runs
 @rm -rf $(2) && mkdir -p $(2)
 @cd $(SIM_ROOT) && start=$$(date +%s); \
 printf '%s\n' $(3) | xargs -P $(RANDOM_JOBS) -I SEED sh -c \
-  '$(1) +seed=SEED +frames=$(4) +period_ns=$(5) > $(2)/seed_SEED.log 2>&1; echo $$? > $(2)/seed_SEED.status'; \
+  '$(1) +seed=SEED +frames=$(4) +period_ns=$(5) +readout_period_ns=$(6) > $(2)/seed_SEED.log 2>&1; echo $$? > $(2)/seed_SEED.status'; \
 seeds=0; failed=0; unsummarized=0; differing=0; differences=0; \
 core_cycles=0; core_beats=0; readout_cycles=0; readout_beats=0; \
 for seed in $(3); do \
@@ -459,22 +460,22 @@ $(RANDOM_BASE_TOPDOWN_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RT
 
 .PHONY: lockstep-random lockstep-random-long lockstep-random-bad lockstep-random-topdown-bad
 lockstep-random: $(RANDOM_BASE_BIN)
-	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/base/logs)
 
 lockstep-random-long: $(RANDOM_BASE_BIN)
-	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_runs,$(RANDOM_BASE_BIN),$(RANDOM_DIR)/base/logs-long,$(shell seq 1 $(SEEDS)),$(RANDOM_LONG_FRAMES),$(CORE_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call release_pass,$(RANDOM_DIR)/base/logs-long)
 
 lockstep-random-bad: $(RANDOM_BASE_LATE_BIN)
-	$(call random_runs,$(RANDOM_BASE_LATE_BIN),$(RANDOM_DIR)/base/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_runs,$(RANDOM_BASE_LATE_BIN),$(RANDOM_DIR)/base/logs-late,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call random_bad,$(RANDOM_DIR)/base/logs-late,lockstep-random-bad,the release copy whose egress is a cycle late)
 
 # The current top-down pass with its last-row write skip taken from the tag
 # of the row being read, which differs only when a row starts within a few
 # steps of the last read of the row before
 lockstep-random-topdown-bad: $(RANDOM_BASE_TOPDOWN_BIN)
-	$(call random_runs,$(RANDOM_BASE_TOPDOWN_BIN),$(RANDOM_DIR)/base/logs-topdown,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS))
+	$(call random_runs,$(RANDOM_BASE_TOPDOWN_BIN),$(RANDOM_DIR)/base/logs-topdown,$(RANDOM_SEEDS),$(RANDOM_FRAMES),$(CORE_PERIOD_NS),$(RANDOM_READOUT_NS))
 	$(call random_bad,$(RANDOM_DIR)/base/logs-topdown,lockstep-random-topdown-bad,the top-down pass that skips writes by the read row's tag)
 
 # ----------------------------------------------------------------------------
