@@ -20,12 +20,19 @@ LEVELS = {
     'a1': ('build/a1/src', 'a1/design.json'),
 }
 
-# Stimuli beyond the bench's own runs: other seeds of its random run
-EXTRA_RUNS = ['+test=random +seed=%d' % seed for seed in range(3, 13)]
+# Stimuli beyond the bench's own runs: other seeds of its random run, at the
+# readout period of the speed grade
+EXTRA_RUNS = ['+test=random +seed=%d +readout_period_ns=9' % seed for seed in range(3, 13)]
+
+
+def core_period(design):
+    with open(os.path.join(ROOT, design)) as handle:
+        return json.load(handle)['clocks'][0]['period_ns']
 
 
 def run_name(plusargs):
-    return '_'.join(part.lstrip('+').replace('test=', '').replace('seed=', '') for part in plusargs.split())
+    return '_'.join(part.lstrip('+').replace('test=', '').replace('seed=', '') for part in plusargs.split()
+                    if not part.startswith('+readout_period_ns='))
 
 
 def make_tree(source, target, patch):
@@ -55,9 +62,9 @@ def build(tree, design, out, threads, assertions, stimulus=False):
     return os.path.join(out, 'Vstimulus_tb' if stimulus else 'Vsamphire_pue_tb')
 
 
-def simulate(binary, plusargs, log):
+def simulate(binary, plusargs, log, period_ns):
     with open(log, 'w') as handle:
-        status = subprocess.run([binary] + plusargs.split() + ['+period_ns=8.333'], cwd=ROOT,
+        status = subprocess.run([binary] + plusargs.split() + ['+period_ns=%g' % period_ns], cwd=ROOT,
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
     verdict = 'none'
     trace = []
@@ -126,7 +133,7 @@ def main():
                 name, _, kind = variant.partition(':')
                 for run in (stimulus_runs if kind == 'stimulus' else runs):
                     log = os.path.join(args.out, level, name, 'logs_' + kind if kind else 'logs', run_name(run) + '.log')
-                    jobs[(variant, run)] = pool.submit(simulate, binaries[variant], run, log)
+                    jobs[(variant, run)] = pool.submit(simulate, binaries[variant], run, log, core_period(design))
         outcome = {key: job.result() for key, job in jobs.items()}
 
         for variant in variants[1:]:

@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
-from compare_ports import EXTRA_RUNS, LEVELS, ROOT, STIMULUS_BENCH, make_tree, run_name
+from compare_ports import EXTRA_RUNS, LEVELS, ROOT, STIMULUS_BENCH, core_period, make_tree, run_name
 
 ACTIVATION = os.path.join(ROOT, 'tests', 'mutants', 'activation.sv')
 
@@ -30,9 +30,9 @@ def build(tree, design, out, bench, top, threads):
     return os.path.join(out, 'V' + top)
 
 
-def run(binary, plusargs, log):
+def run(binary, plusargs, log, period_ns):
     with open(log, 'w') as handle:
-        status = subprocess.run([binary] + plusargs.split() + ['+period_ns=8.333'], cwd=ROOT,
+        status = subprocess.run([binary] + plusargs.split() + ['+period_ns=%g' % period_ns], cwd=ROOT,
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
     counts = {}
     with open(log, errors='replace') as handle:
@@ -73,8 +73,11 @@ def main():
         os.makedirs(os.path.join(folder, 'logs'), exist_ok=True)
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            jobs = [pool.submit(run, bench_binary, r, os.path.join(folder, 'logs', run_name(r) + '.log')) for r in runs]
-            jobs += [pool.submit(run, stimulus_binary, r, os.path.join(folder, 'logs', 'stimulus_' + run_name(r) + '.log'))
+            period_ns = core_period(design)
+            jobs = [pool.submit(run, bench_binary, r, os.path.join(folder, 'logs', run_name(r) + '.log'), period_ns)
+                    for r in runs]
+            jobs += [pool.submit(run, stimulus_binary, r, os.path.join(folder, 'logs', 'stimulus_' + run_name(r) + '.log'),
+                                 period_ns)
                      for r in stimulus_runs]
         totals = collections.defaultdict(lambda: [0, 0, 0])
         for job in jobs:
