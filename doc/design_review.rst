@@ -16,6 +16,8 @@ Rows P1 to P13 come from the review of the power plan of release 1.2
 (section 16.6), made before its RTL changes, and rows X1 to X5 from the
 review of release 1.1. Rows Y1 to Y7 come from the plan of release 1.2.1,
 made before its testbench changes, and row Y8 from its fast-readout run.
+Rows Z1 to Z4 come from the review of the plan of release 1.3, the speed
+grade at a 7.5 ns ``core_clk`` and a 9.0 ns ``readout_clk``.
 Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
@@ -611,6 +613,36 @@ Specification unless another document is named.
        (``latency_row_periods``, 325.8 ns), which ``make
        latency-row-periods`` checks against the pending list.
      - Run 12, ``fast_readout`` and ``make latency-row-periods``.
+   * - Z1
+     - With a 7.5 ns ``core_clk`` and an 8 ns readout, a frame that ends
+       without its last-row tag (idle input, then a readout reset) is closed
+       by a 640-pixel pad row at one pixel per core clock, and its last four
+       rows wait for it. In ``noconfig`` rows 6, 7 and 8 of frame 2 left
+       31,560, 31,720 and 31,392 ns after their first pixel, against
+       31,360 ns, and rows 6 to 9 missed six row periods (30,720 ns) by 344
+       to 1,000 ns. ``resets`` missed alike in frame 7, by up to 351.5 ns.
+     - Serious
+     - The grade keeps the specified ratio of the periods, 7.5 ns core and
+       9.0 ns readout, so a row arrives in 768 core clocks. The fourth-last
+       row of such a frame leaves four input rows plus about 1,478 core
+       clocks after its first pixel, which fits six row periods only while
+       the readout period is at least 1.155 core periods (8.66 ns at the
+       7.5 ns core), and the bound of the block while it is at least 1.109
+       (8.32 ns). At 9.0 ns every run passes, worst 34,117 of 34,560 ns
+       (section 5).
+     - Run 13a, bench run of ``noconfig`` and ``resets`` at 7.5 / 8 ns.
+   * - Z4
+     - With the power run's plusargs at one readout period and the workload
+       run's at another, the sign-off command finds no run equal to the
+       power string. It then takes throughput and cycles from one run and
+       power from another, and the power window check still passes.
+     - Serious
+     - The workload run's plusargs at every level are exactly the locked
+       power string, ``+test=workload +readout_period_ns=9``, so the
+       workload figures and the power activity come from one run.
+     - Run 13a, sign-off bench check of all three levels, whose
+       ``bench_pixels_per_clock`` and ``bench_cycles`` come from that run;
+       the power figure from the same run at each level's full sign-off.
 
 2 Found sound
 =============

@@ -399,6 +399,25 @@ The bound holds while the input arrives without pauses. Two cases add to it:
 
 Every other row keeps the plain bound.
 
+At the speed grade of release 1.3 (7.5 ns ``core_clk``, 9.0 ns
+``readout_clk``) a row period is 640 x 9 ns = 5.76 us, again 768 core
+clocks, so the schedule, its 128 spare clocks and the rate of 0.833 pixels
+per clock are those above in clocks. The bound is 34.56 us at R = 3, and the
+core row time of 648 clocks is 4.86 us.
+
+The trailing rows of a frame that ends without its last-row tag set the
+fastest readout for a given core clock. Such a frame is closed by a pad row
+once the ending event is seen, and its last R + 1 rows wait for that row.
+With a readout reset 200 core clocks after the last pixel, as in the
+testbench, the fourth-last row leaves four input rows plus about 1,478 core
+clocks after its first pixel. The clocks are 200 of idle input, about 20
+until the padding starts, 640 of padding and about 618 for the pad row's
+pass and the relabel stages. The three rows after it leave 704, 640 and 640
+clocks apart. The plain bound holds for these rows while the readout period
+is at least 1.155 core periods, and the bound of the block while it is at
+least 1.109 core periods (8.66 and 8.32 ns at the 7.5 ns core). Both grades
+keep the ratio at 1.2.
+
 6 Frames
 ========
 
