@@ -469,9 +469,10 @@ Clock             func, grade  specified  shift    Domain
 ================= ============ ========== ======== ================================================
 
 A row still takes 768 ``core_clk`` cycles to arrive at the grade. A readout
-faster than about 1.16 core periods (8.7 ns at the 7.5 ns core) is not part of
+period under 1.109 core periods (8.32 ns at the 7.5 ns core) is not part of
 the grade, because the trailing rows of a frame that ends without its last-row
-tag then leave after the latency bound (Samphire-PUE Design Review, row Z1).
+tag then leave after the latency bound (section 5, Samphire-PUE Design Review,
+row Z1).
 
 Setup uncertainty is 0.25 ns on ``core_clk`` and 0.30 ns on ``readout_clk``,
 and hold uncertainty is 0.05 ns on both, in both modes. The crossings are the
