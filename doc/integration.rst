@@ -57,35 +57,93 @@ same in all three levels.
 3 Clocks
 ========
 
-The block has two clock inputs, which may come from unrelated sources. They run
-at the frequencies below, no phase relation between them is assumed, and every
-crossing inside the block is synchronized and constrained there. The chip
-treats the two clocks as asynchronous to each other.
+The block has two clock inputs, which may come from unrelated sources. No
+phase relation between them is assumed, every crossing inside the block is
+synchronized and constrained there, and the chip treats the two clocks as
+asynchronous to each other.
 
-=============== ============== =========== ===================================
-Clock           func           shift       Used by
-=============== ============== =========== ===================================
-``core_clk``    120 MHz        25 MHz      core logic, SRAMs, egress, test ports
-``readout_clk`` 100 MHz        25 MHz      ingress port and FIFO write side
-=============== ============== =========== ===================================
+Release 1.3 is a speed grade 10% faster than the specified clocks. The grade
+is the sign-off case of all three levels: their func constraints, sign-off
+limits and layouts are at the grade's periods. The same layouts are also
+timed at the specified clocks, which they meet with more margin. The clocks
+of both grades are as follows.
+
+=============== =================== =================== ======== =====================================
+Clock           func, grade         func, specified     shift    Used by
+=============== =================== =================== ======== =====================================
+``core_clk``    133.3 MHz (7.5 ns)  120 MHz (8.333 ns)  25 MHz   core logic, SRAMs, egress, test ports
+``readout_clk`` 111.1 MHz (9.0 ns)  100 MHz (10.0 ns)   25 MHz   ingress port and FIFO write side
+=============== =================== =================== ======== =====================================
+
+Both grades have the same ratio of the two periods, so a row of 640 pixels
+arrives in 768 ``core_clk`` cycles at either, and the throughput and latency
+of Samphire-PUE Specification, section 5, hold in core clocks. The readout
+period must be at least about 1.16 core periods (Samphire-PUE Specification,
+section 7), and both grades have 1.2. A faster readout is therefore not part
+of the grade, even where the core runs at 7.5 ns. At an 8 ns readout the
+layout still meets setup and hold (``make faster-clocks``, run 13), but the
+trailing rows of a frame that ends without its last-row tag leave after the
+latency bound (Samphire-PUE Design Review, row Z1). The same rule excludes
+the grade's 9.0 ns readout with the specified 8.333 ns core.
+
+The chip team should use the following figures for each grade. The grade's
+figures of each level come from runs of the sign-off command's timing and
+layout groups alone on run 13's layouts (commit 381db91). The specified clocks' figures
+come from ``make faster-clocks`` on run 13's base layout, which times it with
+a copy of the func constraints in which only the two periods differ, so every
+bound derived from a period follows. The port budgets of each grade are
+given in section 5.
+
++--------------------------------+------------------------------------------+------------------------------+
+| Figure                         | Grade, 7.5 / 9.0 ns                      | Specified, 8.333 / 10.0 ns   |
++================================+==========================================+==============================+
+| Case                           | sign-off case of base, ECO and A1        | timed on the base alone      |
++--------------------------------+------------------------------------------+------------------------------+
+| Worst setup slack, slow corner | +0.299 ns (base), +0.300 ns (ECO),       | +1.132 ns, every path        |
+|                                | +0.299 ns (A1)                           | class met                    |
++--------------------------------+------------------------------------------+------------------------------+
+| Worst hold slack, fast corner  | +0.108 ns (base), +0.113 ns (ECO),       | +0.108 ns, every path        |
+|                                | +0.108 ns (A1)                           | class met                    |
++--------------------------------+------------------------------------------+------------------------------+
+| Power, ``workload`` run,       | 57.2 mW (base), 57.1 mW (ECO),           | not measured, about 51.5 mW  |
+| typical corner                 | 57.2 mW (A1)                             | (estimate, section 6)        |
++--------------------------------+------------------------------------------+------------------------------+
+| Hand-off views and their SDC   | as delivered (section 8)                 | the same views, with the     |
+|                                |                                          | chip's own periods           |
++--------------------------------+------------------------------------------+------------------------------+
+
+At the specified clocks every path inside the block and every port with a
+fixed external delay gains the difference of the periods, 0.833 ns on
+``core_clk`` and 1.0 ns on ``readout_clk``. A port whose external delay is
+50% of the period gains half of that, and hold does not depend on the period.
+The worst setup path at both grades is the SRAM read into its capture
+register (bank 0 of ``u_topdown``), and the worst hold path is a register
+into an SRAM data input.
 
 The port budgets of section 5 are counted from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore deliver each clock to
 the neighbours' port registers at the same time as to the block's registers,
 within the stated uncertainty. The block's clock insertion delay is given by
-its Liberty views (section 8). Release 1.2 clocks most registers through
-clock gates behind a balanced trunk, so its insertion delay is longer than
-release 1.1's, and a chip built for release 1.1 must balance its tree again.
-The mean clock arrival of release 1.2 at the block's registers is as follows
-(``make clock-report``, run 11).
+its Liberty views (section 8). Release 1.3 has a new layout and clock tree.
+Its mean ``core_clk`` arrival at the registers is 21 to 35 ps earlier than
+release 1.2.1's (3.281, 2.022 and 1.314 ns in run 11), and its
+``readout_clk`` arrival is within 2 ps of it, so a chip built for release
+1.2.1 must balance its ``core_clk`` tree again. The SRAM clock pins now arrive
+about 0.87 ns before the registers at the slow corner, which the block's own
+timing covers (Samphire-PUE Specification, section 12.1). The mean clock
+arrival of release 1.3 is as follows (``make clock-report``, run 13).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
 =============== ======================= ======== ======== ========
-``core_clk``    registers               3.281 ns 2.022 ns 1.314 ns
-``core_clk``    SRAM clock pins         2.876 ns 1.772 ns 1.158 ns
-``readout_clk`` registers               1.300 ns 0.811 ns 0.540 ns
+``core_clk``    registers               3.246 ns 1.996 ns 1.293 ns
+``core_clk``    SRAM clock pins         2.379 ns 1.458 ns 0.940 ns
+``readout_clk`` registers               1.298 ns 0.812 ns 0.541 ns
 =============== ======================= ======== ======== ========
+
+The arrivals count the port driver of section 5 on each clock pin. The skew
+among the registers is at most 103 ps for ``core_clk`` and 108 ps for
+``readout_clk``, both at the slow corner.
 
 4 Resets
 ========
@@ -148,37 +206,55 @@ does in four states and in silicon.
 
 Both neighbours abut the block, and the external delays are their share of the
 period. Every input is driven by an ``sg13g2_buf_2`` and every output drives
-10 fF. The external delays and the budgets left inside the block are as
-follows, with a minimum external delay of 0 ns for hold.
+10 fF. The external delays and the budgets left inside the block at each
+grade are as follows, with a minimum external delay of 0 ns for hold. The
+hand-off SDC holds the grade's values.
 
-+--------------------------------------+--------------+--------------------+----------------------+
-| Ports                                | Clock        | External delay     | Inside               |
-+======================================+==============+====================+======================+
-| ``s_axis_tvalid``, ``s_axis_tdata``, | readout_clk  | 4.0 ns input       | 5.7 ns               |
-| ``s_axis_tlast``, ``s_axis_tuser``   |              |                    |                      |
-+--------------------------------------+--------------+--------------------+----------------------+
-| ``s_axis_tready``                    | readout_clk  | 4.0 ns output      | 5.7 ns               |
-+--------------------------------------+--------------+--------------------+----------------------+
-| ``m_axis_tvalid``, ``m_axis_tdata``, | core_clk     | 3.3 ns output      | 4.8 ns               |
-| ``m_axis_tlast``, ``m_axis_tuser``   |              |                    |                      |
-+--------------------------------------+--------------+--------------------+----------------------+
-| ``m_axis_tready``                    | core_clk     | 3.3 ns input       | 4.8 ns               |
-+--------------------------------------+--------------+--------------------+----------------------+
-| ``scan_en``, ``test_mode``,          | core_clk     | 50% of the period  | 3.9 ns               |
-| ``mem_test_*``                       |              |                    |                      |
-+--------------------------------------+--------------+--------------------+----------------------+
-| ``scan_in``, ``scan_out``            | the chain's  | 50% of the period  | 3.9 ns (core_clk),   |
-|                                      | clock        |                    | 4.7 ns (readout_clk) |
-+--------------------------------------+--------------+--------------------+----------------------+
-| every stream, scan and test port in  | 25 MHz       | 50% of the period  | 19.7 ns              |
-| shift                                |              |                    |                      |
-+--------------------------------------+--------------+--------------------+----------------------+
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| Ports                                | Clock        | External delay     | Inside, grade        | Inside, specified    |
++======================================+==============+====================+======================+======================+
+| ``s_axis_tvalid``, ``s_axis_tdata``, | readout_clk  | 4.0 ns input       | 4.7 ns               | 5.7 ns               |
+| ``s_axis_tlast``, ``s_axis_tuser``   |              |                    |                      |                      |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| ``s_axis_tready``                    | readout_clk  | 4.0 ns output      | 4.7 ns               | 5.7 ns               |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| ``m_axis_tvalid``, ``m_axis_tdata``, | core_clk     | 3.3 ns output      | 3.95 ns              | 4.8 ns               |
+| ``m_axis_tlast``, ``m_axis_tuser``   |              |                    |                      |                      |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| ``m_axis_tready``                    | core_clk     | 3.3 ns input       | 3.95 ns              | 4.8 ns               |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| ``scan_en``, ``test_mode``,          | core_clk     | 50% of the period  | 3.5 ns               | 3.9 ns               |
+| ``mem_test_*``                       |              |                    |                      |                      |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| ``scan_in``, ``scan_out``            | the chain's  | 50% of the period  | 3.5 ns (core_clk),   | 3.9 ns (core_clk),   |
+|                                      | clock        |                    | 4.2 ns (readout_clk) | 4.7 ns (readout_clk) |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
+| every stream, scan and test port in  | 25 MHz       | 50% of the period  | 19.7 ns              | 19.7 ns              |
+| shift                                |              |                    |                      |                      |
++--------------------------------------+--------------+--------------------+----------------------+----------------------+
 
-The inside budgets subtract the clock uncertainty (0.25 ns on ``core_clk``,
-0.30 ns on ``readout_clk``) from the rest of the period. A scan port is timed
-on the clock of the chain that it reaches. The input ports reach their first
-register through at most two gates, and every output is driven directly by a
-register.
+The inside budgets subtract the external delay and the clock uncertainty
+(0.25 ns on ``core_clk``, 0.30 ns on ``readout_clk``) from the period. At the
+grade the ingress gets 9.0 - 4.0 - 0.30 = 4.7 ns, the egress 7.5 - 3.3 - 0.25
+= 3.95 ns, a test port 7.5 - 3.75 - 0.25 = 3.5 ns and a scan port on
+``readout_clk`` 9.0 - 4.5 - 0.30 = 4.2 ns. The ingress and egress delays are
+fixed in ns, so their budgets shrink by the whole change of the period, while
+the 50% delays of the test and scan ports follow the period. Shift runs at
+40 ns at both grades. A scan port is timed on the clock of the chain that it
+reaches. The input ports reach their first register through at most two
+gates, and every output is driven directly by a register.
+
+The port paths that ``make faster-clocks`` reports on run 13's base layout
+leave the following setup slack at the slow corner.
+
+======================================== ============ ============
+Path                                     Grade        Specified
+======================================== ============ ============
+``s_axis_tvalid`` to its first register  +2.773 ns    +3.773 ns
+``s_axis_tready`` register to the port   +3.620 ns    +4.620 ns
+``m_axis_tready`` to its first register  +0.961 ns    +1.794 ns
+``m_axis_tdata`` register to the port    +3.018 ns    +3.851 ns
+======================================== ============ ============
 
 6 Power
 =======
@@ -196,16 +272,37 @@ feed points. A coarser chip grid must be checked against the block's IR drop aga
 
 The block's static IR drop is at most 3% of the supply per rail (36 mV at
 1.20 V), from the feed points to every cell and macro pin, at the power of the
-workload run. The drop is planned to be measured with the feed points above.
+workload run. The sign-off command measures it with the feed points above.
 The drops of the levels add, so this 3% is part of the chip's IR budget. The
 chip's own grid, from its pads to the feed points, gets the chip's total budget
 less the block's 3%.
 
-The block takes 51.6 mW on the testbench's ``workload`` run at the typical
-corner: 9.3 mW in the clock network, 13.1 mW in the registers, 24.6 mW in
-the SRAM macros and 4.6 mW in the logic (the sign-off command's power figures,
-run 11). Nearly all of it is dynamic, so it
-scales with the share of cycles in which pixels arrive.
+The block takes 57.2 mW at the grade on the testbench's ``workload`` run
+(``+test=workload +readout_period_ns=9``, with ``core_clk`` at 7.5 ns) at the
+typical corner. The ECO revision takes 57.1 mW and revision A1 57.2 mW on the
+same run (the sign-off command's power figures, run 13). The base's power is
+split by class as follows (``make power-report``, run 13).
+
+====================================== ====== =====
+Class                                  mW     Share
+====================================== ====== =====
+clock network (buffers, gates, wires)  10.309 18.0%
+register clock pins                    9.223  16.1%
+register data                          5.363  9.4%
+SRAM macros (ten)                      27.279 47.7%
+combinational                          5.025  8.8%
+leakage                                0.010  0.0%
+total                                  57.207
+====================================== ====== =====
+
+The SRAM macros take 11.700 mW in the row buffer, 4.986 mW in the top-down
+pass and 3.416, 3.413 and 3.764 mW in the three relabel stages. Nearly all of
+the power is dynamic, so it scales with the share of cycles in which pixels
+arrive and with the clock frequency. The power at the specified clocks was
+not measured on this layout. For the same work at 8.333 and 10 ns it would be
+about 57.2 x 7.5 / 8.333 = 51.5 mW (estimate). The static IR drop at the
+grade's power is 1.3 mV (0.11%) on VDD and 0.8 mV (0.06%) on VSS (the
+sign-off command's IR figures, run 13).
 
 7 Routing layers
 ================
@@ -220,10 +317,11 @@ power straps and its own routing.
 ``make handoff`` builds the following views of the routed base revision in
 build/handoff/, ``make eco-handoff`` those of the ECO revision in
 build/handoff/eco/ and ``make a1-handoff`` those of revision A1 in
-build/handoff/a1/. Each target checks that its views agree with each other.
-The three levels have the same outline, pins and supply pins, so their LEF
-views are the same. The Liberty models and parasitics are written one
-corner at a time, with only that corner's libraries loaded.
+build/handoff/a1/. The views are built at the grade's periods of section 3.
+Each target checks that its views agree with each other. The three levels
+have the same outline, pins and supply pins, so their LEF views are the
+same. The Liberty models and parasitics are written one corner at a time,
+with only that corner's libraries loaded.
 
 =========== ===============================================================
 View        Content
@@ -238,7 +336,9 @@ Liberty     timing model of the ``func`` mode at the slow, typical and fast
 netlist     routed Verilog netlist without fill cells, with scan chains
             stitched
 SPEF        extracted parasitics at the slow, typical and fast corners
-SDC         constraints of the ``func`` and ``shift`` modes
+SDC         constraints of the ``func`` mode at the grade (``core_clk``
+            7.5 ns, ``readout_clk`` 9.0 ns) and of the ``shift`` mode
+            (40 ns), with the budgets of section 5
 =========== ===============================================================
 
 The kit's extraction rules hold one nominal model. Each SPEF view is that
@@ -254,9 +354,9 @@ resets the recovery and removal arcs and the pulse width of section 4 instead.
 
 The model writer times every clock arc from an ideal edge at the clock pin,
 while the chip drives the pin through a cell into the pin's capacitance
-(84 fF for ``core_clk`` at the slow corner, 10 fF for ``readout_clk``). The
-``core_clk`` pin reaches its root buffer over 620 um of wire, whose delay
-and slew the ideal edge would count again. Each model's clock arcs are
+(88 fF for ``core_clk`` at the slow corner, 10 fF for ``readout_clk``, in the
+run 13 models). The ``core_clk`` pin reaches its root buffer over about 620 um
+of wire, whose delay and slew the ideal edge would count again. Each model's clock arcs are
 therefore corrected by the sign-off timer on the same SPEF: it times every
 register of each clock with a buffer of strength 1, 2, 4 and 8 on the pin,
 over the routed wire and into the pin's capacitance alone, and the
@@ -264,34 +364,41 @@ difference at the pin slew of each buffer is taken off the arcs of that
 clock, interpolated between the buffers and held beyond the strongest and
 the weakest. The difference is the same at every register within 0.01 ps.
 For the port driver of section 5 (``sg13g2_buf_2``) it is as follows, in ps,
-rising edge, late.
+rising edge, late (``make handoff``, run 13, the models' clock port tables).
 
 =============== ========= ========= =========
 Clock           Slow      Typical   Fast
 =============== ========= ========= =========
-``core_clk``    13.6      10.4      8.6
-``readout_clk`` 1.5       1.0       0.7
+``core_clk``    14.1      10.3      9.0
+``readout_clk`` 1.4       1.0       0.7
 =============== ========= ========= =========
 
 The views therefore assume a driving cell at each clock pin, as the block's
 sign-off does. A chip that times the block with an ideal edge at the pin
-sees ``core_clk`` up to 13.7 ps earlier in the views than in the layout.
+sees ``core_clk`` up to 14.0 ps earlier in the views than in the layout.
 With the port driver, the views give the following insertion delays from the
-pin to the block's registers (the models' clock tree paths, underated), and
-the driver's own delay into the pin.
+pin to the block's clock sinks, and the driver's own delay into the pin. The
+latest and earliest sinks are the models' clock tree paths (underated, rising
+edge) at the pin slew that ``sg13g2_buf_2`` gives, and the slew and the
+driver's delay are those of the models' clock port tables (run 13, ``make
+handoff``). The earliest ``core_clk`` sink is an SRAM clock pin, since the
+macros' clocks lead their capture registers (section 3).
 
 =============== ======= ================= ================= =================
-Clock           Corner  Pin slew, driver  Latest register   Earliest register
+Clock           Corner  Pin slew, driver  Latest sink       Earliest sink
 =============== ======= ================= ================= =================
-``core_clk``    slow    0.277, 0.194 ns   3.163 ns          2.617 ns
-``core_clk``    typical 0.164, 0.113 ns   1.952 ns          1.623 ns
-``core_clk``    fast    0.097, 0.066 ns   1.283 ns          1.072 ns
-``readout_clk`` slow    0.048, 0.023 ns   1.309 ns          1.246 ns
-``readout_clk`` typical 0.032, 0.015 ns   0.819 ns          0.773 ns
-``readout_clk`` fast    0.022, 0.010 ns   0.544 ns          0.509 ns
+``core_clk``    slow    0.287, 0.201 ns   3.091 ns          2.150 ns
+``core_clk``    typical 0.170, 0.117 ns   1.915 ns          1.331 ns
+``core_clk``    fast    0.100, 0.069 ns   1.257 ns          0.863 ns
+``readout_clk`` slow    0.048, 0.023 ns   1.334 ns          1.226 ns
+``readout_clk`` typical 0.032, 0.015 ns   0.832 ns          0.766 ns
+``readout_clk`` fast    0.022, 0.010 ns   0.555 ns          0.510 ns
 =============== ======= ================= ================= =================
 
-The sign-off timer gives the same latest and earliest arrivals within 2.1 ps.
+With the driver's delay added, these agree within 1.8 ps with the latest
+register and the earliest sink of ``make clock-report`` (run 13), which
+counts the same driver: the latest ``core_clk`` register, the earliest
+SRAM clock pin and the earliest and latest ``readout_clk`` registers.
 
 ``make views-compare`` (``VIEWS_LEVEL=eco`` or ``a1`` for the revisions)
 times every port twice at each corner and mode with the same constraints,
@@ -302,44 +409,59 @@ delay of 0 on that clock alone, by the recovery and removal checks of that
 clock's synchronizer. The layout's max delay on the resets is lifted for
 these figures, and both sessions must report the same kind of check. The
 comparison also checks that each view carries the resets' pulse width. It
-runs after each level's sign-off, since it reads that output. Run 12, on
-release 1.2's layouts, gave the differences below, in ps, view minus layout,
-in the ``func`` mode. The ``shift`` mode's are within 0.3 ps of them, and it
-times no reset, since both are held high there. Those of the ECO revision
-and of A1 are within 1.5 ps of the base revision's. A positive difference is
-a later arrival allowed (inputs, setup and hold), a later release allowed
-(resets) or a later arrival (outputs).
+runs after each level's sign-off, since it reads that output. Run 13 gave
+the differences below on the base revision's views, in ps, view minus
+layout, in the ``func`` mode at the grade's periods (``make views-compare``).
+The ``shift`` mode's differ from them by at most 0.3 ps port by port, and it
+times no reset, since both are held high there. A positive difference is a
+later arrival allowed (inputs, setup and hold), a later release allowed
+(resets) or a later arrival (outputs). Figures marked (o) lie on the
+optimistic side, where the view allows more than the layout, and the others
+on the pessimistic side.
 
-================================ ======================= ========= ========= ========= ===========
-Port class                       Check                   Slow      Typical   Fast      Side
-================================ ======================= ========= ========= ========= ===========
-ingress inputs                   setup                   -0.8      -0.6      -0.4      pessimistic
-ingress inputs                   hold                    +0.9      -0.2      +0.3      pessimistic
-``s_axis_tready``                setup                   +0.4      +0.4      +0.5      pessimistic
-``s_axis_tready``                hold                    +0.2      +0.4      +0.3      optimistic
-egress outputs                   setup                   +0.5      +1.5      +2.2      pessimistic
-egress outputs                   hold                    -2.5      -1.6      -0.4      pessimistic
-``m_axis_tready``                setup                   -3.7      -1.8      -0.3      pessimistic
-``m_axis_tready``                hold                    -3.0      -1.7      -0.3      optimistic
-scan and test inputs             setup                   -2.3      -1.3      -0.7      pessimistic
-scan and test inputs             hold                    -2.6      -1.2      -0.3      optimistic
-scan and test outputs            setup                   +4.1      +2.3      +3.1      pessimistic
-scan and test outputs            hold                    -4.0      -2.0      -1.1      pessimistic
-resets                           recovery to core_clk    -3.0      -1.4      -0.2      pessimistic
-resets                           recovery to readout_clk -0.1      -0.2      -0.1      pessimistic
-resets                           removal to core_clk     -2.7      -1.2      +0.0      optimistic
-resets                           removal to readout_clk  +0.1      -0.2      +0.1      optimistic
-================================ ======================= ========= ========= ========= ===========
+================================ ======================= ========= ========= =========
+Port class                       Check                   Slow      Typical   Fast
+================================ ======================= ========= ========= =========
+ingress inputs                   setup                   -0.8      -0.7      +0.3 (o)
+ingress inputs                   hold                    +0.7      -0.4 (o)  +0.4
+``s_axis_tready``                setup                   +0.8      +0.4      +0.4
+``s_axis_tready``                hold                    +0.3 (o)  +0.4 (o)  +0.3 (o)
+egress outputs                   setup                   -0.4 (o)  +2.3      +2.2
+egress outputs                   hold                    -2.5      -0.9      -0.6
+``m_axis_tready``                setup                   -3.2      -0.8      -0.4
+``m_axis_tready``                hold                    -3.0 (o)  -0.8 (o)  -0.3 (o)
+scan and test inputs             setup                   -2.9      -0.5      +0.2 (o)
+scan and test inputs             hold                    -3.7 (o)  -0.4 (o)  -0.2 (o)
+scan and test outputs            setup                   +2.9      +3.9      +3.0
+scan and test outputs            hold                    -4.7      -1.8      -1.3
+resets                           recovery to core_clk    -3.6      -0.6      -0.2
+resets                           recovery to readout_clk +0.0      -0.2      +0.1 (o)
+resets                           removal to core_clk     -3.3 (o)  -0.4 (o)  -0.1 (o)
+resets                           removal to readout_clk  +0.2      -0.1 (o)  +0.1
+================================ ======================= ========= ========= =========
 
-Every figure of every level is within 4.2 ps of the layout's. The largest
-differences left come from the tables' interpolation between their slew and
-load points. Up to release 1.2 the models were written without the clock
-correction, and every ``core_clk`` figure of the views was 8 to 17.5 ps
-later than the layout's (run 11). Until run 11b the models also asked up to
-37.2 ps more hold margin of ``s_axis_tvalid`` than the layout needs, because
-their timer took the inputs of a gate that carry one signal as switching
-together, which shortens early paths and which the sign-off timer does not
-do.
+Every figure of the base revision's views is within 4.7 ps of the layout's,
+over 1,344 figures of both modes and all three corners, and none is over
+10 ps. The largest differences left come from the tables' interpolation
+between their slew and load points. Run 13 compared the base revision's
+views alone. The views of the ECO revision and of revision A1 at the grade
+have not been compared, and on release 1.2's layouts they lay within 1.5 ps
+of the base revision's (run 12). Up to release 1.2 the models were written
+without the clock correction, and every ``core_clk`` figure of the views was
+8 to 17.5 ps later than the layout's (run 11). Until run 11b the models also
+asked up to 37.2 ps more hold margin of ``s_axis_tvalid`` than the layout
+needs, because their timer took the inputs of a gate that carry one signal
+as switching together, which shortens early paths and which the sign-off
+timer does not do.
+
+The views describe the block at the grade. Their ports' timing arcs do not
+depend on the period, and each model's ``minimum_period`` of ``core_clk``
+(7.204 ns at the slow corner) and of ``readout_clk`` (3.980 ns) lies below
+the periods of both grades. A chip at the specified clocks therefore uses the
+same views with its own periods of 8.333 and 10 ns and the specified grade's
+port budgets of section 5. Inside the block it then has the margins of the
+specified column of section 3, since the models carry no path between two
+registers of the block.
 
 9 Pin order
 ===========
