@@ -14,8 +14,10 @@ listed below.
 ================== ==== ========== ============= ==============================================
 Port               Dir  Width      Clock         Meaning
 ================== ==== ========== ============= ==============================================
-``core_clk``       in   1                        core clock, 120 MHz
-``readout_clk``    in   1                        ingress clock, 100 MHz, asynchronous to
+``core_clk``       in   1                        core clock, 133.3 MHz at the grade,
+                                                 120 MHz specified
+``readout_clk``    in   1                        ingress clock, 111.1 MHz at the grade,
+                                                 100 MHz specified, asynchronous to
                                                  ``core_clk``
 ``core_rst_n``     in   1          async         core reset, active low
 ``readout_rst_n``  in   1          async         readout reset, active low
@@ -46,6 +48,14 @@ the egress output registers through one gate, and is registered before it
 reaches any step logic. The scan chains are stitched in the layout, so in the
 RTL ``scan_in`` is unused and ``scan_out`` is 0. A scan port is timed on the
 clock of the chain that it reaches.
+
+Release 1.3 is closed at a speed grade 10% faster than the specified clocks,
+with ``core_clk`` at 7.5 ns and ``readout_clk`` at 9.0 ns, which is its
+sign-off case. It is also timed at the specified 8.333 and 10 ns. The latency
+bound of section 3 holds only while the readout period is at least about 1.16
+core periods (Samphire-PUE Specification, section 7), so ``readout_clk``
+never runs at a faster grade than ``core_clk``. Shift runs at 40 ns on both
+clocks.
 
 2 Ingress
 =========
@@ -216,8 +226,8 @@ cut or added leaves flagged. The cases are handled as follows.
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain, and reaches the other domain as a synchronous clear. A reset pulse on
-either port must last at least 40 ns (four ``readout_clk`` periods), because a
-shorter pulse can corrupt the FIFO pointers. The table gives what is seen at
+either port must last at least 40 ns (four ``readout_clk`` periods at 100 MHz),
+because a shorter pulse can corrupt the FIFO pointers. The table gives what is seen at
 the ports when one reset is asserted alone, in mid-traffic.
 
 =============================== =====================================================================
