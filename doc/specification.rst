@@ -695,7 +695,12 @@ stays at 0 until a change uses it. The release 1.2 base holds 32 islands, 480
 cells or 1.93% of the placed cells, and its farthest unit cell lies 197.3 um
 from a spare cell of some type. A 20 um grid, which keeps 12 um, had needed 35
 islands there, 2.11% of the placed cells, because the clock gates took
-multiplexers out of the logic.
+multiplexers out of the logic. On the netlist of release 1.3, mapped for
+7.5 ns, the greedy cover alone needed 38 islands (2.24%, over the band). After
+the cover, an island is therefore removed wherever one neighbour, moved to a
+new centre, covers the bins that only the two of them covered. This gives 31
+islands, 465 cells or 1.84% of the placed cells, with the farthest unit cell
+197.3 um from a spare cell of some type (run 13).
 
 11 Power grid and clock distribution
 ====================================

@@ -207,6 +207,101 @@ foreach island [lreverse $spare_islands] {
   }
 }
 
+# An island whose own bins a neighbour could take over, moved to a new
+# centre that still covers the neighbour's own bins, is removed too. The
+# greedy order leaves such pairs where islands meet.
+foreach candidate $spare_candidates {
+  set spare_free([join $candidate ,]) 1
+}
+foreach offset $spare_offsets {
+  set spare_in_reach([join $offset ,]) 1
+}
+
+proc spare_own {island {without ""}} {
+  set own {}
+  set gone {}
+  if {$without ne ""} {
+    set gone [spare_covers $without]
+  }
+  foreach key [spare_covers $island] {
+    set count $::spare_cover_count($key)
+    if {$key in $gone} {
+      incr count -1
+    }
+    if {$count == 1} {
+      lappend own $key
+    }
+  }
+  return $own
+}
+
+proc spare_centre_for {bins} {
+  lassign [split [lindex $bins 0] ,] i0 j0
+  foreach offset $::spare_offsets {
+    lassign $offset di dj
+    set i [expr {$i0 + $di}]
+    set j [expr {$j0 + $dj}]
+    if {![info exists ::spare_free($i,$j)]} {
+      continue
+    }
+    set fits 1
+    foreach key $bins {
+      lassign [split $key ,] bi bj
+      if {![info exists ::spare_in_reach([expr {$bi - $i}],[expr {$bj - $j}])]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      return [list $i $j]
+    }
+  }
+  return ""
+}
+
+set spare_improved 1
+while {$spare_improved} {
+  set spare_improved 0
+  foreach island $spare_islands {
+    set orphans [spare_own $island]
+    lassign $island ki kj
+    foreach other $spare_islands {
+      lassign $other oi oj
+      if {$other eq $island || abs($oi - $ki) > 2 * $spare_span || abs($oj - $kj) > 2 * $spare_span} {
+        continue
+      }
+      set centre [spare_centre_for [lsort -unique [concat $orphans [spare_own $other $island]]]]
+      if {$centre eq ""} {
+        continue
+      }
+      foreach key [spare_covers $island] {
+        incr spare_cover_count($key) -1
+      }
+      foreach key [spare_covers $other] {
+        incr spare_cover_count($key) -1
+      }
+      foreach key [spare_covers $centre] {
+        incr spare_cover_count($key)
+      }
+      set kept {}
+      foreach entry $spare_islands {
+        if {$entry eq $other} {
+          lappend kept $centre
+        } elseif {$entry ne $island} {
+          lappend kept $entry
+        }
+      }
+      set spare_islands $kept
+      puts "spares: island at bin $island removed, the one at bin $other moves to bin $centre"
+      set spare_improved 1
+      break
+    }
+    if {$spare_improved} {
+      break
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Island cells
 # ----------------------------------------------------------------------------
