@@ -806,25 +806,25 @@ register to SRAM, hold     fast    L >= hold + U - (clock-to-output + logic) - C
 read to capture, hold      fast    L <= access + logic - hold - U + C               from above
 ========================== ======= =============================================== ==================
 
-On the worst paths of run 13 the first bound is 6.744 + 0.531 + 0.452 + 0.25 -
-7.5 - 0.194 = 0.28 ns (bank 0 of the top-down pass into its capture
-register), and the second is 7.5 - 0.25 - 5.426 - 0.369 + 0.194 = 1.65 ns
-(``A_MEN`` of the second relabel stage's bank 0). The derated lead must
-therefore lie between 0.28 and 1.65 ns at the slow corner. At the specified
-8.333 ns period the first bound is -0.55 ns, so there the read needed no
-lead. At the fast corner the read hold allows about 1.8 ns more than the
+On the worst paths of run 13 the first bound is 6.789 + 0.525 + 0.352 + 0.25 -
+7.5 - 0.175 = 0.24 ns (the SRAM test's compare into ``group_mismatch`` of the
+row buffer's bank 0), and the second is 7.5 - 0.25 - 4.968 - 0.368 + 0.193 =
+2.11 ns (``A_MEN`` of the second relabel stage's bank 0). The derated lead
+must therefore lie between 0.24 and 2.11 ns at the slow corner. At the
+specified 8.333 ns period the first bound is -0.59 ns, so there the read
+needed no lead. At the fast corner the read hold allows about 1.8 ns more than the
 lead has, while the kit's hold tables of the SRAM inputs reach 0.64 ns
-(0.360 ns on the worst hold path of run 13, ``A_DIN[31]`` of the row buffer's
-bank 0). The shortest input paths take the rest from hold buffers, so a longer
+(0.361 ns on the worst hold path of run 13, ``A_DIN[22]`` of the row buffer's
+bank 1). The shortest input paths take the rest from hold buffers, so a longer
 lead also removes hold buffers.
 
 The clock tree aims at a lead of 0.80 ns at the slow corner over the registers
 that take the read data through buffers alone (``CTS_SRAM_LEAD``), which puts
 the derated lead near the middle of its window. The OCV derate of the clock
 paths that the macro and its registers do not share takes about 0.26 ns of the
-nominal lead. Routed, the lead over every capture register is 0.82 to 0.93 ns
-at the slow corner and 0.32 to 0.39 ns at the fast corner (``make
-clock-report``, run 13), with 0.299 ns of read setup slack and 0.529 ns of
+nominal lead. Routed, the lead over every capture register is 0.83 to 0.93 ns
+at the slow corner and 0.33 to 0.39 ns at the fast corner (``make
+clock-report``, run 13), with 0.343 ns of read setup slack and 0.962 ns of
 input setup slack left. Release 1.2.1 aimed at 0.30 ns, which left the read
 0.36 ns short at 7.5 ns.
 
@@ -1094,8 +1094,8 @@ At the speed grade the power run is the ``workload`` bench run with
 ``workload`` run. Both clocks are 10% faster for the same work in the same
 23,722 ``core_clk`` cycles, so release 1.2's 51.56 mW becomes 51.56 x 8.333 /
 7.5 = 57.3 mW, and 2% is allowed for the grade's closure. The goal is 58.4 mW
-at every level. Run 13 gives 57.194 mW at the base, 57.097 mW at the ECO
-revision and 57.183 mW at revision A1.
+at every level. Run 13 gives 57.261 mW at the base, 57.158 mW at the ECO
+revision and 57.248 mW at revision A1.
 
 16.1 Power by unit
 ------------------
