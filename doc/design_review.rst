@@ -631,6 +631,33 @@ Specification unless another document is named.
        (8.32 ns). At 9.0 ns every run passes, worst 34,117 of 34,560 ns
        (section 5).
      - Run 13a, bench run of ``noconfig`` and ``resets`` at 7.5 / 8 ns.
+   * - Z2
+     - The plan kept 0.35 ns of loop slack for the late change, but the
+       change cost the loops 0.20 to 0.22 ns (forward, reverse) and 0.48 ns
+       (top-down) in release 1.2. A grade closed to that reserve could leave
+       its ECO revision failing in the top-down loop, and this would show
+       only after the base was routed.
+     - Moderate
+     - The loop reserve at the grade is 0.40 ns (forward, reverse) and
+       0.55 ns (top-down), section 12. The ECO script runs on the grade's
+       clock-tree base before it is routed (``make eco-trial``), and its
+       loop slack must be at least 0 there.
+     - Run 13: the ECO trial on the clock-tree base kept +1.090, +1.092 and
+       +0.546 ns, the routed base +1.236, +1.101 and +1.028 ns, and the
+       routed ECO +0.959, +0.812 and +0.697 ns.
+   * - Z3
+     - The power goal of release 1.2 (57.7 mW) was set at the specified
+       clocks. At 10% faster clocks the same work in the same 23,722-clock
+       workload takes 10% more power, so that goal would leave the grade
+       0.4 mW, or a goal carried over without its basis would not say what
+       it limits.
+     - Minor
+     - The grade's goal is 58.4 mW: release 1.2's 51.56 mW scaled by
+       8.333 / 7.5 is 57.3 mW, and 2% is allowed for closure, on the
+       workload run at the grade's readout (section 16). It is a goal of the
+       sign-off command at each level.
+     - Run 13, the sign-off power goal at each level: 57.261, 57.158 and
+       57.248 mW.
    * - Z4
      - With the power run's plusargs at one readout period and the workload
        run's at another, the sign-off command finds no run equal to the

@@ -54,24 +54,39 @@ routing. The decided runs were as follows.
    * - 13.2
      - port buffer at the pin in front of a lone buffer farther than 50 um
      - clock tree, then route
-     - setup +0.299 ns, hold +0.108 ns, views within 4.7 ps; this is the
-       release layout
+     - setup +0.299 ns, hold +0.108 ns, views within 4.7 ps, but the
+       floorplan check failed: 38 spare islands, 2.24% of the placed cells,
+       over the band of 1 to 2%
+   * - 13.3
+     - spare cover: an island is removed where a neighbour moved to a new
+       centre covers both islands' own bins
+     - placement (floorplan check), clock tree: read +0.325, loops +1.289 /
+       +1.302 / +0.907 ns
+     - 31 islands, 1.84%, farthest unit cell 197.3 um; setup +0.343 ns,
+       hold +0.109 ns, views within 4.8 ps. This is the release layout.
+
+Two other cover settings were tried at placement in 13.2 and dropped: bins
+of 5 um gave 36 islands (2.12%), and weighting the greedy cover by occupied
+bins instead of cells gave 36 at 10 um and 35 at 5 um. With the removal
+step the weighting makes no difference (31 islands either way), so the
+cover keeps its weighting by cells.
 
 The SRAM read failed first at the grade. Its worst path had 4 ps of wire, so
 placement could not help, and the lead of the macro clocks over their
 capture registers had to carry it. The lead was derived from the read path
 and the register paths into the macro inputs at the slow and fast corners
-(Samphire-PUE Specification, section 12.1), which gave a window of 0.28 to
-1.65 ns for the derated lead on the worst paths. The tree now aims at 0.80 ns
-at the slow corner, and routed the lead is 0.82 to 0.93 ns there and 0.32 to
-0.39 ns at the fast corner. No RTL change was needed.
+(Samphire-PUE Specification, section 12.1), which on the release layout
+gives a window of 0.24 to 2.11 ns for the derated lead on the worst paths.
+The tree aims at 0.80 ns at the slow corner, and routed the lead is 0.83 to
+0.93 ns there and 0.33 to 0.39 ns at the fast corner (``make
+clock-report``). No RTL change was needed.
 
 The 8 other failing endpoints of release 1.2.1 were all in the cost unit,
 from ``weight_q[2]`` to bits of the ``costs`` register, with 30 to 33 cells in
 one cycle and three repair buffers in series (Run 13, before, section 4).
 Their cause was logic depth mapped for 8.333 ns. Synthesis now maps for
-7.5 ns, and the same paths keep +0.418 ns (``costs[5]``, worst of them) on
-the new base.
+7.5 ns, and the paths from ``weight_q`` to ``costs`` keep +0.385 ns or more
+on the release layout (``costs[17]`` worst, sign-off parasitics).
 
 In run 13.1 the placement repair had put a ``sg13g2_buf_1`` on
 ``mem_test_en`` 1.1 mm from its pin. The clock-tree script keeps an input's
@@ -83,6 +98,14 @@ output ports whose registers lie far from the pins (``mem_test_fail``,
 ``mem_test_done``, ``scan_out``) have a driver of their own, and their views
 agree within the limit.
 
+In run 13.2 the netlist mapped for 7.5 ns spread the unit logic so that the
+greedy cover of the spare islands needed 38 islands, and ``make
+check-floorplan`` failed on the share. The greedy order leaves islands
+where two neighbours together cover bins that one of them, moved, covers
+alone, and the new step removes such islands until none is left. The
+islands are placed before the clock tree, so the tree and the routing were
+built again, and every layout figure below is from run 13.3.
+
 The figures before and after are given in the following table.
 
 .. list-table:: Release 1.2.1's base and release 1.3's at 7.5 / 9 ns (slow setup, fast hold; ns unless stated)
@@ -93,74 +116,74 @@ The figures before and after are given in the following table.
      - After
    * - worst setup (failing endpoints, TNS)
      - -0.359 (66, -7.773)
-     - +0.299 (0)
+     - +0.343 (0)
    * - SRAM read
      - -0.359 (58, -7.106)
-     - +0.299
+     - +0.343
    * - outside the classes
      - -0.152 (8, -0.667)
      - met
    * - loops, forward / reverse / top-down
      - +0.676 / +0.635 / +0.723
-     - +1.310 / +1.107 / +1.006
+     - +1.236 / +1.101 / +1.028
    * - SRAM input setup
      - +1.541
-     - +0.529
+     - +0.962
    * - SRAM read, capture less launch clock (derated)
      - +0.036
-     - +0.581
+     - +0.584
    * - SRAM clock lead, slow corner, nominal
      - 0.30 aimed
-     - 0.82 to 0.93 (0.80 aimed)
+     - 0.83 to 0.93 (0.80 aimed)
    * - ingress / egress setup
      - +0.887 / +1.480
-     - +0.961 / +1.262
+     - +0.878 / +1.435
    * - worst hold
      - +0.112
-     - +0.108
+     - +0.109
    * - SRAM input hold
      - +0.126
-     - +0.108
+     - +0.109
    * - insertion at the registers, slow / typ / fast, mean
      - 3.281 / 2.022 / 1.313
-     - 3.247 / 1.996 / 1.293
+     - 3.236 / 1.991 / 1.290
    * - insertion at the macros, slow, mean
      - 2.877
-     - 2.379
+     - 2.360
    * - tree depth, registers, cells from the port
      - 18 to 23
      - 18 to 23
    * - register skew, slow (ps)
      - 132
-     - 103
+     - 136
    * - hold buffers (scan, SRAM input, register, ingress, egress, loops)
      - 2,160 (1,018, 780, 218, 59, 72, 13)
-     - 1,049 (571, 214, 126, 88, 50, 0)
+     - 1,003 (581, 214, 101, 63, 44, 0)
    * - power, workload (mW)
      - 51.561 at 8.333 / 10 ns
-     - 57.207
+     - 57.261
 
 Release 1.2.1's SRAM input hold buffers were 568 on short paths and 212 for
 the repair's margin. With the longer lead no SRAM input path is short at the
 fast corner, and the 214 left are there for the margin alone (hold buffers
 by class and cause from ``make faster-clocks``). The scan hold buffers fell
-from 1,018 to 571 with the new netlist and placement.
+from 1,018 to 581 with the new netlist and placement.
 
 Power by class at the grade is given below, beside release 1.2.1's at the
 specified clocks (run 11, which release 1.2.1 kept). Every class grows
-within a few percent of the clocks' 11.1%, and the total by 10.9%, inside
-the goal of 58.4 mW.
+within two points of the clocks' 11.1%, and the total by 11.1%, inside the
+goal of 58.4 mW.
 
 ========================================== ============= =============
 Class (mW)                                 1.2.1, 8.333  1.3, 7.5
 ========================================== ============= =============
-clock network                              9.307         10.309
-register clock pins                        8.267         9.223
-register data                              4.810         5.363
+clock network                              9.307         10.399
+register clock pins                        8.267         9.187
+register data                              4.810         5.367
 SRAM macros, all ten                       24.568        27.279
-combinational                              4.599         5.025
+combinational                              4.599         5.021
 leakage                                    0.010         0.010
-total                                      51.561        57.207
+total                                      51.561        57.261
 ========================================== ============= =============
 
 3 Loop reserve for the late change
@@ -183,25 +206,27 @@ required, and the routed base keeps more than the reserve of 0.40 ns
      - ECO, routed
      - A1, routed
    * - forward
-     - +1.400
-     - +1.121
-     - +1.310
-     - +1.009
-     - +1.310
+     - +1.289
+     - +1.090
+     - +1.236
+     - +0.959
+     - +1.236
    * - reverse
-     - +1.006
-     - +0.818
-     - +1.107
-     - +0.848
-     - +1.107
+     - +1.302
+     - +1.092
+     - +1.101
+     - +0.812
+     - +1.101
    * - top-down
-     - +0.909
-     - +0.738
-     - +1.006
-     - +0.760
-     - +1.005
+     - +0.907
+     - +0.546
+     - +1.028
+     - +0.697
+     - +1.027
 
-The routed ECO cost 0.30, 0.26 and 0.25 ns.
+The routed ECO cost 0.28, 0.29 and 0.33 ns (``make loop-report`` on each
+level, the clock-tree figures from ``make stage-classes STAGE=cts`` and
+``make eco-trial``).
 
 4 The specified grade
 =====================
@@ -220,50 +245,50 @@ every case, and hold does not depend on the periods.
      - 7.5 / 10
      - 7.5 / 8
    * - every endpoint
-     - +0.299
-     - +1.132
-     - +0.299
-     - +0.299
+     - +0.343
+     - +1.176
+     - +0.343
+     - +0.343
    * - loops, forward / reverse / top-down
-     - +1.310 / +1.107 / +1.006
-     - +2.143 / +1.940 / +1.839
+     - +1.236 / +1.101 / +1.028
+     - +2.069 / +1.934 / +1.861
      - same as 7.5 / 9
      - same as 7.5 / 9
    * - SRAM read
-     - +0.299
-     - +1.132
-     - +0.299
-     - +0.299
+     - +0.343
+     - +1.176
+     - +0.343
+     - +0.343
    * - SRAM input
-     - +0.529
-     - +1.362
-     - +0.529
-     - +0.529
+     - +0.962
+     - +1.795
+     - +0.962
+     - +0.962
    * - ingress
-     - +0.961
-     - +1.778
-     - +0.961
-     - +0.961
+     - +0.878
+     - +1.711
+     - +0.878
+     - +0.878
    * - egress
-     - +1.262
-     - +1.678
-     - +1.262
-     - +1.262
+     - +1.435
+     - +1.852
+     - +1.435
+     - +1.435
    * - clock gate
-     - +2.026
-     - +2.859
-     - +2.026
-     - +1.821
+     - +2.018
+     - +2.851
+     - +2.018
+     - +1.926
    * - scan data
-     - +1.960
-     - +2.377
-     - +1.960
-     - +1.960
+     - +1.950
+     - +2.367
+     - +1.950
+     - +1.950
    * - hold, every endpoint, fast
-     - +0.108
-     - +0.108
-     - +0.108
-     - +0.108
+     - +0.109
+     - +0.109
+     - +0.109
+     - +0.109
 
 The 8 ns readout meets timing, but the testbench rules it out on latency
 (Samphire-PUE Design Review, row Z1).
