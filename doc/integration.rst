@@ -77,10 +77,12 @@ Clock           func, grade         func, specified     shift    Used by
 
 Both grades have the same ratio of the two periods, so a row of 640 pixels
 arrives in 768 ``core_clk`` cycles at either, and the throughput and latency
-of Samphire-PUE Specification, section 5, hold in core clocks. The readout
-period must be at least about 1.16 core periods (Samphire-PUE Specification,
-section 7), and both grades have 1.2. A faster readout is therefore not part
-of the grade, even where the core runs at 7.5 ns. At an 8 ns readout the
+of Samphire-PUE Specification, section 5, hold in core clocks. The block's
+latency bound holds while the readout period is at least 1.109 core periods
+(8.32 ns at the 7.5 ns core), and six plain row periods hold while it is at
+least 1.155 core periods (8.66 ns), as Samphire-PUE Specification, sections
+5 and 7, derives. Both grades have 1.2. A faster readout is therefore not
+part of the grade, even where the core runs at 7.5 ns. At an 8 ns readout the
 layout still meets setup and hold (``make faster-clocks``, run 13), but the
 trailing rows of a frame that ends without its last-row tag leave after the
 latency bound (Samphire-PUE Design Review, row Z1). The same rule excludes
@@ -88,25 +90,25 @@ the grade's 9.0 ns readout with the specified 8.333 ns core.
 
 The chip team should use the following figures for each grade. The grade's
 figures of each level come from runs of the sign-off command's timing and
-layout groups alone on run 13's layouts (commit 381db91). The specified clocks' figures
-come from ``make faster-clocks`` on run 13's base layout, which times it with
-a copy of the func constraints in which only the two periods differ, so every
-bound derived from a period follows. The port budgets of each grade are
-given in section 5.
+layout groups alone on run 13's layouts (commit 4bf25e5). The specified
+clocks' figures come from ``make faster-clocks`` on run 13's base layout,
+which times it with a copy of the func constraints in which only the two
+periods differ, so every bound derived from a period follows. The port
+budgets of each grade are given in section 5.
 
 +--------------------------------+------------------------------------------+------------------------------+
 | Figure                         | Grade, 7.5 / 9.0 ns                      | Specified, 8.333 / 10.0 ns   |
 +================================+==========================================+==============================+
 | Case                           | sign-off case of base, ECO and A1        | timed on the base alone      |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst setup slack, slow corner | +0.299 ns (base), +0.300 ns (ECO),       | +1.132 ns, every path        |
-|                                | +0.299 ns (A1)                           | class met                    |
+| Worst setup slack, slow corner | +0.343 ns (base), +0.345 ns (ECO),       | +1.176 ns, every path        |
+|                                | +0.343 ns (A1)                           | class met                    |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst hold slack, fast corner  | +0.108 ns (base), +0.113 ns (ECO),       | +0.108 ns, every path        |
-|                                | +0.108 ns (A1)                           | class met                    |
+| Worst hold slack, fast corner  | +0.109 ns (base), +0.109 ns (ECO),       | +0.109 ns, every path        |
+|                                | +0.109 ns (A1)                           | class met                    |
 +--------------------------------+------------------------------------------+------------------------------+
-| Power, ``workload`` run,       | 57.2 mW (base), 57.1 mW (ECO),           | not measured, about 51.5 mW  |
-| typical corner                 | 57.2 mW (A1)                             | (estimate, section 6)        |
+| Power, ``workload`` run,       | 57.26 mW (base), 57.16 mW (ECO),         | not measured, about 51.5 mW  |
+| typical corner                 | 57.25 mW (A1)                            | (estimate, section 6)        |
 +--------------------------------+------------------------------------------+------------------------------+
 | Hand-off views and their SDC   | as delivered (section 8)                 | the same views, with the     |
 |                                |                                          | chip's own periods           |
@@ -116,33 +118,36 @@ At the specified clocks every path inside the block and every port with a
 fixed external delay gains the difference of the periods, 0.833 ns on
 ``core_clk`` and 1.0 ns on ``readout_clk``. A port whose external delay is
 50% of the period gains half of that, and hold does not depend on the period.
-The worst setup path at both grades is the SRAM read into its capture
-register (bank 0 of ``u_topdown``), and the worst hold path is a register
-into an SRAM data input.
+The worst setup path at both grades is an SRAM read, the SRAM test's compare
+of bank 0 of ``u_row_buffer`` into its ``group_mismatch`` register. The worst
+hold path is a register into an SRAM data input (``A_DIN[22]`` of bank 1 of
+``u_row_buffer``), as ``make faster-clocks`` reports on run 13's base.
 
 The port budgets of section 5 are counted from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore deliver each clock to
 the neighbours' port registers at the same time as to the block's registers,
 within the stated uncertainty. The block's clock insertion delay is given by
 its Liberty views (section 8). Release 1.3 has a new layout and clock tree.
-Its mean ``core_clk`` arrival at the registers is 21 to 35 ps earlier than
+Its mean ``core_clk`` arrival at the registers is 23 to 46 ps earlier than
 release 1.2.1's (3.281, 2.022 and 1.314 ns in run 11), and its
-``readout_clk`` arrival is within 2 ps of it, so a chip built for release
-1.2.1 must balance its ``core_clk`` tree again. The SRAM clock pins now arrive
-about 0.87 ns before the registers at the slow corner, which the block's own
-timing covers (Samphire-PUE Specification, section 12.1). The mean clock
-arrival of release 1.3 is as follows (``make clock-report``, run 13).
+``readout_clk`` arrival is up to 8 ps earlier (1.300, 0.811 and 0.540 ns in
+run 11). A chip built for release 1.2.1 must therefore balance its
+``core_clk`` tree again and check its ``readout_clk`` tree. The SRAM clock
+pins now arrive about 0.88 ns before the registers at the slow corner, which
+the block's own timing covers (Samphire-PUE Specification, section 12.1).
+The mean clock arrival of release 1.3 is as follows (``make clock-report``,
+run 13).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
 =============== ======================= ======== ======== ========
-``core_clk``    registers               3.246 ns 1.996 ns 1.293 ns
-``core_clk``    SRAM clock pins         2.379 ns 1.458 ns 0.940 ns
-``readout_clk`` registers               1.298 ns 0.812 ns 0.541 ns
+``core_clk``    registers               3.235 ns 1.991 ns 1.291 ns
+``core_clk``    SRAM clock pins         2.359 ns 1.447 ns 0.933 ns
+``readout_clk`` registers               1.292 ns 0.809 ns 0.539 ns
 =============== ======================= ======== ======== ========
 
 The arrivals count the port driver of section 5 on each clock pin. The skew
-among the registers is at most 103 ps for ``core_clk`` and 108 ps for
+among the registers is at most 136 ps for ``core_clk`` and 86 ps for
 ``readout_clk``, both at the slow corner.
 
 4 Resets
@@ -250,10 +255,10 @@ leave the following setup slack at the slow corner.
 ======================================== ============ ============
 Path                                     Grade        Specified
 ======================================== ============ ============
-``s_axis_tvalid`` to its first register  +2.773 ns    +3.773 ns
-``s_axis_tready`` register to the port   +3.620 ns    +4.620 ns
-``m_axis_tready`` to its first register  +0.961 ns    +1.794 ns
-``m_axis_tdata`` register to the port    +3.018 ns    +3.851 ns
+``s_axis_tvalid`` to its first register  +2.797 ns    +3.797 ns
+``s_axis_tready`` register to the port   +3.685 ns    +4.685 ns
+``m_axis_tready`` to its first register  +0.878 ns    +1.711 ns
+``m_axis_tdata`` register to the port    +3.071 ns    +3.904 ns
 ======================================== ============ ============
 
 6 Power
@@ -261,14 +266,15 @@ Path                                     Grade        Specified
 
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays. Its
 supply pins are TopMetal1 straps that run north to south across the block's
-full height. The strap pitch is set in the power grid script and will be listed
-from the placed design.
+full height. There are 61 straps of each net, 4 um wide and 60 um apart, and
+VDD and VSS alternate every 30 um (run 13's routed DEF).
 
 The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1
 straps. The block's IR analysis assumes a TopMetal2 strap of each net every
 100 um. This pitch is an assumption, not a property of the chip. At the
-current height of about 798 um it gives every TopMetal1 strap seven or eight
-feed points. A coarser chip grid must be checked against the block's IR drop again.
+block's height of 816.48 um it gives every TopMetal1 strap eight feed points,
+488 for each net. A coarser chip grid must be checked against the block's IR
+drop again.
 
 The block's static IR drop is at most 3% of the supply per rail (36 mV at
 1.20 V), from the feed points to every cell and macro pin, at the power of the
@@ -277,22 +283,22 @@ The drops of the levels add, so this 3% is part of the chip's IR budget. The
 chip's own grid, from its pads to the feed points, gets the chip's total budget
 less the block's 3%.
 
-The block takes 57.2 mW at the grade on the testbench's ``workload`` run
+The block takes 57.26 mW at the grade on the testbench's ``workload`` run
 (``+test=workload +readout_period_ns=9``, with ``core_clk`` at 7.5 ns) at the
-typical corner. The ECO revision takes 57.1 mW and revision A1 57.2 mW on the
-same run (the sign-off command's power figures, run 13). The base's power is
-split by class as follows (``make power-report``, run 13).
+typical corner. The ECO revision takes 57.16 mW and revision A1 57.25 mW on
+the same run (the sign-off command's power figures, run 13). The base's power
+is split by class as follows (``make power-report``, run 13).
 
 ====================================== ====== =====
 Class                                  mW     Share
 ====================================== ====== =====
-clock network (buffers, gates, wires)  10.309 18.0%
-register clock pins                    9.223  16.1%
-register data                          5.363  9.4%
-SRAM macros (ten)                      27.279 47.7%
-combinational                          5.025  8.8%
+clock network (buffers, gates, wires)  10.399 18.2%
+register clock pins                    9.187  16.0%
+register data                          5.367  9.4%
+SRAM macros (ten)                      27.279 47.6%
+combinational                          5.021  8.8%
 leakage                                0.010  0.0%
-total                                  57.207
+total                                  57.261
 ====================================== ====== =====
 
 The SRAM macros take 11.700 mW in the row buffer, 4.986 mW in the top-down
@@ -300,9 +306,10 @@ pass and 3.416, 3.413 and 3.764 mW in the three relabel stages. Nearly all of
 the power is dynamic, so it scales with the share of cycles in which pixels
 arrive and with the clock frequency. The power at the specified clocks was
 not measured on this layout. For the same work at 8.333 and 10 ns it would be
-about 57.2 x 7.5 / 8.333 = 51.5 mW (estimate). The static IR drop at the
-grade's power is 1.3 mV (0.11%) on VDD and 0.8 mV (0.06%) on VSS (the
-sign-off command's IR figures, run 13).
+about 57.26 x 7.5 / 8.333 = 51.5 mW (estimate). The static IR drop at the
+grade's power is 1.11 mV (0.09%) on VDD and 0.63 mV (0.05%) on VSS, and the
+ECO revision and A1 differ from it by at most 0.01 mV (the sign-off command's
+IR figures, run 13).
 
 7 Routing layers
 ================
@@ -354,10 +361,10 @@ resets the recovery and removal arcs and the pulse width of section 4 instead.
 
 The model writer times every clock arc from an ideal edge at the clock pin,
 while the chip drives the pin through a cell into the pin's capacitance
-(88 fF for ``core_clk`` at the slow corner, 10 fF for ``readout_clk``, in the
+(87 fF for ``core_clk`` at the slow corner, 10 fF for ``readout_clk``, in the
 run 13 models). The ``core_clk`` pin reaches its root buffer over about 620 um
-of wire, whose delay and slew the ideal edge would count again. Each model's clock arcs are
-therefore corrected by the sign-off timer on the same SPEF: it times every
+of wire, whose delay and slew the ideal edge would count again. Each model's
+clock arcs are therefore corrected by the sign-off timer on the same SPEF: it times every
 register of each clock with a buffer of strength 1, 2, 4 and 8 on the pin,
 over the routed wire and into the pin's capacitance alone, and the
 difference at the pin slew of each buffer is taken off the arcs of that
@@ -369,13 +376,13 @@ rising edge, late (``make handoff``, run 13, the models' clock port tables).
 =============== ========= ========= =========
 Clock           Slow      Typical   Fast
 =============== ========= ========= =========
-``core_clk``    14.1      10.3      9.0
+``core_clk``    13.8      10.0      8.7
 ``readout_clk`` 1.4       1.0       0.7
 =============== ========= ========= =========
 
 The views therefore assume a driving cell at each clock pin, as the block's
 sign-off does. A chip that times the block with an ideal edge at the pin
-sees ``core_clk`` up to 14.0 ps earlier in the views than in the layout.
+sees ``core_clk`` up to 13.8 ps earlier in the views than in the layout.
 With the port driver, the views give the following insertion delays from the
 pin to the block's clock sinks, and the driver's own delay into the pin. The
 latest and earliest sinks are the models' clock tree paths (underated, rising
@@ -387,15 +394,15 @@ macros' clocks lead their capture registers (section 3).
 =============== ======= ================= ================= =================
 Clock           Corner  Pin slew, driver  Latest sink       Earliest sink
 =============== ======= ================= ================= =================
-``core_clk``    slow    0.287, 0.201 ns   3.091 ns          2.150 ns
-``core_clk``    typical 0.170, 0.117 ns   1.915 ns          1.331 ns
-``core_clk``    fast    0.100, 0.069 ns   1.257 ns          0.863 ns
-``readout_clk`` slow    0.048, 0.023 ns   1.334 ns          1.226 ns
-``readout_clk`` typical 0.032, 0.015 ns   0.832 ns          0.766 ns
-``readout_clk`` fast    0.022, 0.010 ns   0.555 ns          0.510 ns
+``core_clk``    slow    0.286, 0.200 ns   3.109 ns          2.126 ns
+``core_clk``    typical 0.170, 0.117 ns   1.923 ns          1.310 ns
+``core_clk``    fast    0.100, 0.068 ns   1.268 ns          0.852 ns
+``readout_clk`` slow    0.048, 0.023 ns   1.318 ns          1.232 ns
+``readout_clk`` typical 0.032, 0.015 ns   0.820 ns          0.770 ns
+``readout_clk`` fast    0.022, 0.010 ns   0.548 ns          0.512 ns
 =============== ======= ================= ================= =================
 
-With the driver's delay added, these agree within 1.8 ps with the latest
+With the driver's delay added, these agree within 2 ps with the latest
 register and the earliest sink of ``make clock-report`` (run 13), which
 counts the same driver: the latest ``core_clk`` register, the earliest
 SRAM clock pin and the earliest and latest ``readout_clk`` registers.
@@ -422,27 +429,28 @@ on the pessimistic side.
 ================================ ======================= ========= ========= =========
 Port class                       Check                   Slow      Typical   Fast
 ================================ ======================= ========= ========= =========
-ingress inputs                   setup                   -0.8      -0.7      +0.3 (o)
-ingress inputs                   hold                    +0.7      -0.4 (o)  +0.4
-``s_axis_tready``                setup                   +0.8      +0.4      +0.4
-``s_axis_tready``                hold                    +0.3 (o)  +0.4 (o)  +0.3 (o)
-egress outputs                   setup                   -0.4 (o)  +2.3      +2.2
-egress outputs                   hold                    -2.5      -0.9      -0.6
-``m_axis_tready``                setup                   -3.2      -0.8      -0.4
-``m_axis_tready``                hold                    -3.0 (o)  -0.8 (o)  -0.3 (o)
-scan and test inputs             setup                   -2.9      -0.5      +0.2 (o)
-scan and test inputs             hold                    -3.7 (o)  -0.4 (o)  -0.2 (o)
-scan and test outputs            setup                   +2.9      +3.9      +3.0
-scan and test outputs            hold                    -4.7      -1.8      -1.3
-resets                           recovery to core_clk    -3.6      -0.6      -0.2
-resets                           recovery to readout_clk +0.0      -0.2      +0.1 (o)
-resets                           removal to core_clk     -3.3 (o)  -0.4 (o)  -0.1 (o)
-resets                           removal to readout_clk  +0.2      -0.1 (o)  +0.1
+ingress inputs                   setup                   -1.0      -0.8      -0.4
+ingress inputs                   hold                    +0.8      +0.4      -0.3 (o)
+``s_axis_tready``                setup                   +0.6      +0.3      +0.3
+``s_axis_tready``                hold                    +0.4 (o)  +0.3 (o)  +0.3 (o)
+egress outputs                   setup                   -0.5 (o)  +2.5      +2.3
+egress outputs                   hold                    -2.6      -0.8      -0.6
+``m_axis_tready``                setup                   -3.6      -0.7      -0.2
+``m_axis_tready``                hold                    -3.3 (o)  -0.5 (o)  -0.3 (o)
+scan and test inputs             setup                   -2.8      -1.2      -0.4
+scan and test inputs             hold                    -3.8 (o)  -0.9 (o)  -0.2 (o)
+scan and test outputs            setup                   +3.0      +2.8      +2.2
+scan and test outputs            hold                    -4.5      -2.5      -1.1
+resets                           recovery to core_clk    -3.5      -1.0      -0.4
+resets                           recovery to readout_clk -0.1      -0.3      +0.0
+resets                           removal to core_clk     -3.1 (o)  -0.8 (o)  -0.3 (o)
+resets                           removal to readout_clk  +0.1      -0.2 (o)  +0.0
 ================================ ======================= ========= ========= =========
 
-Every figure of the base revision's views is within 4.7 ps of the layout's,
+Every figure of the base revision's views is within 4.8 ps of the layout's,
 over 1,344 figures of both modes and all three corners, and none is over
-10 ps. The largest differences left come from the tables' interpolation
+10 ps. The largest is the hold figure of ``scan_out[3]`` in ``shift`` at the
+slow corner (-4.8 ps, -4.5 ps in ``func``). The largest differences left come from the tables' interpolation
 between their slew and load points. Run 13 compared the base revision's
 views alone. The views of the ECO revision and of revision A1 at the grade
 have not been compared, and on release 1.2's layouts they lay within 1.5 ps
@@ -456,7 +464,7 @@ timer does not do.
 
 The views describe the block at the grade. Their ports' timing arcs do not
 depend on the period, and each model's ``minimum_period`` of ``core_clk``
-(7.204 ns at the slow corner) and of ``readout_clk`` (3.980 ns) lies below
+(7.158 ns at the slow corner) and of ``readout_clk`` (3.936 ns) lies below
 the periods of both grades. A chip at the specified clocks therefore uses the
 same views with its own periods of 8.333 and 10 ns and the specified grade's
 port budgets of section 5. Inside the block it then has the margins of the
@@ -550,19 +558,19 @@ No.      y (um)           Group             Pins, south to north
 10 Spare cells
 ==============
 
-The base layout holds 38 islands of spare cells for metal-only changes after
+The base layout holds 31 islands of spare cells for metal-only changes after
 its masks are made. Each island has one cell of each of twelve types
 (``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``, ``nand2_1``, ``nor2_1``,
 ``and2_1``, ``or2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1`` and
 ``sdfrbpq_1``), with their inputs tied low by three tie cells of the island
 and their outputs open. Every cell of the units' logic lies within 200 um of a
-spare cell of each type (Samphire-PUE Specification, section 10). The 456
-spare cells and their 114 tie cells are 1.96% of the 29,152 placed cells that
-the sign-off command counts on run 13's base. The spare flop of
-each island is a sink of the clock named below, ahead of every clock gate,
-with its reset tied active. The cells are named ``spare_<island>_<type>`` and
-are fixed, so that every revision of the base keeps them in place. Revision A1
-uses 23 of them on run 13's base (``make a1-layout``).
+spare cell of each type (Samphire-PUE Specification, section 10). The 372
+spare cells and their 93 tie cells are 1.60% of the 29,041 placed cells that
+the sign-off command counts on run 13's base. The spare flop of each island
+is a sink of the clock named below, ahead of every clock gate, with its reset
+tied active. The cells are named ``spare_<island>_<type>`` and are fixed, so
+that every revision of the base keeps them in place. Revision A1 uses 23 of
+them on run 13's base (``make a1-layout``).
 
 The islands lie as follows, by the centre of their cells in um from the lower
 left corner of the die. The table is generated by ``scripts/spare_table.py``
@@ -572,42 +580,35 @@ from the routed DEF of run 13 and is regenerated after a new layout with
 ======== ====== ====== ===================================== ===== ========= ===========
 Island   x (um) y (um) Place                                 Cells Tie cells Flop clock
 ======== ====== ====== ===================================== ===== ========= ===========
-spare_00 274.8  296.7  west of u_row_buffer                  12    3         core_clk
-spare_01 1205.3 385.6  between u_row_buffer and u_topdown    12    3         core_clk
-spare_02 197.3  616.1  west of u_row_buffer                  12    3         readout_clk
-spare_03 738.7  396.9  u_row_buffer channel                  12    3         core_clk
-spare_04 2374.6 525.4  between u_relabel[0] and u_relabel[1] 12    3         core_clk
-spare_05 2855.5 680.4  u_relabel[1] north band               12    3         core_clk
-spare_06 3424.8 83.2   u_relabel[2] south band               12    3         core_clk
-spare_07 3075.8 94.5   between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_08 1777.2 487.6  between u_topdown and u_relabel[0]    12    3         core_clk
-spare_09 1174.1 686.1  between u_row_buffer and u_topdown    12    3         core_clk
-spare_10 2511.6 336.4  between u_relabel[0] and u_relabel[1] 12    3         core_clk
-spare_11 3453.6 415.8  u_relabel[2] channel                  12    3         core_clk
-spare_12 2975.5 519.8  between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_13 2272.8 657.7  u_relabel[0] north band               12    3         core_clk
-spare_14 2074.1 398.8  u_relabel[0] channel                  12    3         core_clk
-spare_15 657.1  695.5  u_row_buffer north band               12    3         core_clk
-spare_16 1437.1 396.9  u_topdown channel                     12    3         core_clk
-spare_17 333.6  245.7  west of u_row_buffer                  12    3         core_clk
-spare_18 845.8  415.8  u_row_buffer channel                  12    3         core_clk
-spare_19 364.6  413.9  west of u_row_buffer                  12    3         core_clk
-spare_20 75.8   602.9  west of u_row_buffer                  12    3         readout_clk
-spare_21 2537.0 756.0  u_relabel[1] north band               12    3         core_clk
-spare_22 2653.2 395.0  u_relabel[1] channel                  12    3         core_clk
-spare_23 3145.7 550.0  between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_24 1157.0 124.7  u_row_buffer south band               12    3         core_clk
-spare_25 1617.1 646.4  u_topdown north band                  12    3         core_clk
-spare_26 127.0  245.7  west of u_row_buffer                  12    3         core_clk
-spare_27 219.8  769.2  west of u_row_buffer                  12    3         readout_clk
-spare_28 2885.8 688.0  u_relabel[1] north band               12    3         core_clk
-spare_29 3617.0 245.7  east of u_relabel[2]                  12    3         core_clk
-spare_30 3087.1 351.5  between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_31 617.0  86.9   u_row_buffer south band               12    3         core_clk
-spare_32 3423.8 17.0   u_relabel[2] south band               12    3         core_clk
-spare_33 1797.1 495.2  between u_topdown and u_relabel[0]    12    3         core_clk
-spare_34 2207.0 147.4  u_relabel[0] south band               12    3         core_clk
-spare_35 295.9  727.7  west of u_row_buffer                  12    3         readout_clk
-spare_36 665.0  688.0  u_row_buffer north band               12    3         core_clk
-spare_37 1225.0 595.3  between u_row_buffer and u_topdown    12    3         core_clk
+spare_00 1205.3 385.6  between u_row_buffer and u_topdown    12    3         core_clk
+spare_01 738.7  396.9  u_row_buffer channel                  12    3         core_clk
+spare_02 2374.6 525.4  between u_relabel[0] and u_relabel[1] 12    3         core_clk
+spare_03 3106.3 96.4   between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_04 1174.1 686.1  between u_row_buffer and u_topdown    12    3         core_clk
+spare_05 3453.6 415.8  u_relabel[2] channel                  12    3         core_clk
+spare_06 2975.5 519.8  between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_07 2272.8 657.7  u_relabel[0] north band               12    3         core_clk
+spare_08 2074.1 398.8  u_relabel[0] channel                  12    3         core_clk
+spare_09 1464.5 395.0  u_topdown channel                     12    3         core_clk
+spare_10 333.6  245.7  west of u_row_buffer                  12    3         core_clk
+spare_11 845.8  415.8  u_row_buffer channel                  12    3         core_clk
+spare_12 364.6  413.9  west of u_row_buffer                  12    3         core_clk
+spare_13 87.4   574.6  west of u_row_buffer                  12    3         readout_clk
+spare_14 2567.0 725.8  u_relabel[1] north band               12    3         core_clk
+spare_15 2653.2 395.0  u_relabel[1] channel                  12    3         core_clk
+spare_16 3145.7 550.0  between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_17 1157.0 124.7  u_row_buffer south band               12    3         core_clk
+spare_18 1617.1 646.4  u_topdown north band                  12    3         core_clk
+spare_19 127.0  245.7  west of u_row_buffer                  12    3         core_clk
+spare_20 219.8  769.2  west of u_row_buffer                  12    3         readout_clk
+spare_21 2885.8 688.0  u_relabel[1] north band               12    3         core_clk
+spare_22 3617.0 245.7  east of u_relabel[2]                  12    3         core_clk
+spare_23 3087.1 351.5  between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_24 617.0  86.9   u_row_buffer south band               12    3         core_clk
+spare_25 3423.8 17.0   u_relabel[2] south band               12    3         core_clk
+spare_26 1797.1 495.2  between u_topdown and u_relabel[0]    12    3         core_clk
+spare_27 2366.2 207.9  between u_relabel[0] and u_relabel[1] 12    3         core_clk
+spare_28 304.3  723.9  west of u_row_buffer                  12    3         readout_clk
+spare_29 667.0  688.0  u_row_buffer north band               12    3         core_clk
+spare_30 1225.0 595.3  between u_row_buffer and u_topdown    12    3         core_clk
 ======== ====== ====== ===================================== ===== ========= ===========

@@ -49,13 +49,15 @@ reaches any step logic. The scan chains are stitched in the layout, so in the
 RTL ``scan_in`` is unused and ``scan_out`` is 0. A scan port is timed on the
 clock of the chain that it reaches.
 
-Release 1.3 is closed at a speed grade 10% faster than the specified clocks,
+Release 1.3 is built for a speed grade 10% faster than the specified clocks,
 with ``core_clk`` at 7.5 ns and ``readout_clk`` at 9.0 ns, which is its
 sign-off case. It is also timed at the specified 8.333 and 10 ns. The latency
-bound of section 3 holds only while the readout period is at least about 1.16
-core periods (Samphire-PUE Specification, section 7), so ``readout_clk``
-never runs at a faster grade than ``core_clk``. Shift runs at 40 ns on both
-clocks.
+bound of section 3 holds only while the readout period is at least 1.109
+core periods (8.32 ns at the 7.5 ns core), and six plain row periods only
+while it is at least 1.155 core periods (8.66 ns), as Samphire-PUE
+Specification, sections 5 and 7, derives. Both grades have 1.2, and
+``readout_clk`` never runs at a faster grade than ``core_clk``. Shift runs at
+40 ns on both clocks.
 
 2 Ingress
 =========
