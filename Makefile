@@ -30,6 +30,7 @@ help:
 	@echo "make lockstep-random   the same under random port traffic (-long SEEDS=N for more)"
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make bist-gate-proof  SRAM test registers behind their gates against ungated copies"
+	@echo "make mutant-proof-last-row  the last-row tag mutant changes no port, at every level"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
@@ -118,6 +119,44 @@ bist-gate-proof-bad:
 	fi
 
 # ----------------------------------------------------------------------------
+# Last-row tag mutant proof
+# ----------------------------------------------------------------------------
+# The surviving mutant last_row_constant is proved to change no port from
+# reset at each level. The bad case drops the first-row tag of a frame's
+# column 0, which the forward pass reads, and the proof must end on a
+# counterexample there.
+LAST_ROW_PROOF_DIR := build/formal/last_row
+LAST_ROW_TREES     := base=. eco=$(ECO_SRC) a1=$(A1_SRC)
+LAST_ROW_MUTANT    := tests/mutants/patches/last_row_constant.patch
+LAST_ROW_BAD       := tests/cases/last_row_first_tag.patch
+
+.PHONY: mutant-proof-last-row mutant-proof-last-row-bad
+
+mutant-proof-last-row: eco-src a1-src
+	@failed=0; \
+	for entry in $(LAST_ROW_TREES); do \
+	  level=$${entry%%=*}; echo "mutant-proof-last-row: $$level"; \
+	  tests/mutants/prove_last_row.sh $${entry#*=} $(LAST_ROW_MUTANT) $(LAST_ROW_PROOF_DIR)/$$level || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "mutant-proof-last-row: last_row_constant changes no port from reset at any level"; \
+	else \
+	  echo "mutant-proof-last-row: not proved"; exit 1; \
+	fi
+
+mutant-proof-last-row-bad:
+	@mkdir -p $(LAST_ROW_PROOF_DIR); log=$(LAST_ROW_PROOF_DIR)/first_tag.log; \
+	if tests/mutants/prove_last_row.sh . $(LAST_ROW_BAD) $(LAST_ROW_PROOF_DIR)/first_tag > $$log 2>&1; then \
+	  cat $$log; echo "mutant-proof-last-row-bad: the dropped first-row tag was proved equal"; exit 1; \
+	fi; \
+	if grep -q 'DONE (FAIL' $(LAST_ROW_PROOF_DIR)/first_tag/proof/prove.log && grep -q 'failed assertion .* step [0-9]' $$log; then \
+	  grep 'failed assertion\|NOT proved' $$log; \
+	  echo "mutant-proof-last-row-bad: the proof failed on the dropped first-row tag, as it must"; \
+	else \
+	  tail -n 5 $$log; echo "mutant-proof-last-row-bad: no counterexample"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 # The project's own checks run first; the sign-off command then judges the
@@ -128,6 +167,7 @@ signoff-scripts: final
 	$(MAKE) fast-readout-bad latency-row-periods latency-row-periods-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
+	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
@@ -483,6 +523,7 @@ ci:
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) memtest-early-fall-bad fast-readout-bad latency-row-periods latency-row-periods-bad
 	$(MAKE) bist-gate-proof bist-gate-proof-bad
+	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
 	$(MAKE) place check-floorplan check-floorplan-bad
 	$(MAKE) equiv-place
 	$(MAKE) early
