@@ -551,10 +551,19 @@ Specification unless another document is named.
      - The macro models can hold a stuck cell, and the testbench compares
        ``mem_test_done`` and ``mem_test_fail`` with a model of the march at
        every edge (Samphire-PUE Interface, section 8). The three are caught.
-       ``step_no_reset`` is equivalent from reset (proof of run 11), and
-       ``last_row_constant`` changes only the last-row tag of a frame's
-       column 0 pixel, which no unit reads, and stays undecided.
-     - Run 12, sign-off mutant check at every level.
+       ``step_no_reset`` is equivalent from reset (proof of run 11).
+       ``last_row_constant`` sets the last-row tag of a frame's column 0
+       pixel while the row count still stands at the frame before. In
+       release 1.3 it is proved to change no port from reset at every level:
+       the original and mutated step control, cost unit, forward pass and
+       row buffer, wired as in the top, give equal outputs and macro pins in
+       every cycle under free shared inputs with ``scan_en`` at 0, and a row
+       alignment invariant keeps each differing tag on a pixel that never
+       ends a row. The step from that slice to the top's ports is written
+       reasoning. No bench run can kill it, and it stays in the draw.
+     - Run 12, sign-off mutant check at every level; run 13b, ``make
+       mutant-proof-last-row`` and its bad input, which drops the first-row
+       tag of the same pixel and must fail.
    * - Y3
      - No run had a stuck SRAM bit with ``mem_test_en`` falling while a
        compare of the faulty word was in flight (row P2).
