@@ -2,56 +2,56 @@ name,figure,value
 samphire_pue,bench_core_pixels_per_clock,0.9877
 samphire_pue,bench_cycles,23722
 samphire_pue,bench_pixels_per_clock,0.8334
-samphire_pue,cell_area_um2,562910
+samphire_pue,cell_area_um2,556012
 samphire_pue,core_area_um2,2.90416e+06
 samphire_pue,die_area_um2,3.0036e+06
 samphire_pue,die_aspect_ratio,4.50558
 samphire_pue,excepted_endpoints,408
 samphire_pue,exceptions,14
-samphire_pue,hold_slack_ns,0.111984
-samphire_pue,max_delays_ns,48.333
-samphire_pue,period_ns,8.333
-samphire_pue,power_mw,51.5612
+samphire_pue,hold_slack_ns,0.10858
+samphire_pue,max_delays_ns,47.5
+samphire_pue,period_ns,7.5
+samphire_pue,power_mw,57.2615
 samphire_pue,power_window_ratio,1.00002
-samphire_pue,setup_slack_ns,0.473501
-samphire_pue,synth_cells,20981
+samphire_pue,setup_slack_ns,0.342589
+samphire_pue,synth_cells,21346
 samphire_pue,timed_endpoints,25867
-samphire_pue,wire_length_um,1.68124e+06
+samphire_pue,wire_length_um,1.71317e+06
 samphire_pue_a1,a1_cells_changed,0
 samphire_pue_a1,bench_core_pixels_per_clock,0.9877
 samphire_pue_a1,bench_cycles,23722
 samphire_pue_a1,bench_pixels_per_clock,0.8334
-samphire_pue_a1,cell_area_um2,562910
+samphire_pue_a1,cell_area_um2,556012
 samphire_pue_a1,core_area_um2,2.90416e+06
 samphire_pue_a1,die_area_um2,3.0036e+06
 samphire_pue_a1,die_aspect_ratio,4.50558
 samphire_pue_a1,excepted_endpoints,408
 samphire_pue_a1,exceptions,14
-samphire_pue_a1,hold_slack_ns,0.111984
-samphire_pue_a1,max_delays_ns,48.333
-samphire_pue_a1,period_ns,8.333
-samphire_pue_a1,power_mw,51.5495
+samphire_pue_a1,hold_slack_ns,0.10858
+samphire_pue_a1,max_delays_ns,47.5
+samphire_pue_a1,period_ns,7.5
+samphire_pue_a1,power_mw,57.2482
 samphire_pue_a1,power_window_ratio,1.00002
-samphire_pue_a1,setup_slack_ns,0.473501
-samphire_pue_a1,synth_cells,20916
+samphire_pue_a1,setup_slack_ns,0.342589
+samphire_pue_a1,synth_cells,21040
 samphire_pue_a1,timed_endpoints,25867
-samphire_pue_a1,wire_length_um,1.68819e+06
+samphire_pue_a1,wire_length_um,1.71907e+06
 samphire_pue_eco,bench_core_pixels_per_clock,0.9877
 samphire_pue_eco,bench_cycles,23722
 samphire_pue_eco,bench_pixels_per_clock,0.8334
-samphire_pue_eco,cell_area_um2,565420
+samphire_pue_eco,cell_area_um2,558538
 samphire_pue_eco,core_area_um2,2.90416e+06
 samphire_pue_eco,die_area_um2,3.0036e+06
 samphire_pue_eco,die_aspect_ratio,4.50558
-samphire_pue_eco,eco_cells_added_or_moved,208
+samphire_pue_eco,eco_cells_added_or_moved,210
 samphire_pue_eco,excepted_endpoints,408
 samphire_pue_eco,exceptions,14
-samphire_pue_eco,hold_slack_ns,0.111982
-samphire_pue_eco,max_delays_ns,48.333
-samphire_pue_eco,period_ns,8.333
-samphire_pue_eco,power_mw,51.4623
+samphire_pue_eco,hold_slack_ns,0.109078
+samphire_pue_eco,max_delays_ns,47.5
+samphire_pue_eco,period_ns,7.5
+samphire_pue_eco,power_mw,57.1576
 samphire_pue_eco,power_window_ratio,1.00002
-samphire_pue_eco,setup_slack_ns,0.474264
-samphire_pue_eco,synth_cells,21262
+samphire_pue_eco,setup_slack_ns,0.34515
+samphire_pue_eco,synth_cells,21676
 samphire_pue_eco,timed_endpoints,25867
-samphire_pue_eco,wire_length_um,1.68966e+06
+samphire_pue_eco,wire_length_um,1.72204e+06
