@@ -290,5 +290,163 @@ every case, and hold does not depend on the periods.
      - +0.109
      - +0.109
 
+The ECO revision and A1 were timed in the same way on their own routed
+databases and sign-off parasitics (``make faster-clocks`` with
+``FASTER_SIGNOFF`` and ``FASTER_DEF`` pointed at each level). At 8.333 /
+10 ns the ECO revision keeps +1.178 ns of setup and A1 +1.176 ns, with hold
++0.109 ns at both, and every class meets at every case.
+
 The 8 ns readout meets timing, but the testbench rules it out on latency
 (Samphire-PUE Design Review, row Z1).
+
+5 Targets
+=========
+
+Every target of release 1.2.1 stands below beside release 1.3's. Release
+1.2.1's figures are from run 12 at the specified clocks, release 1.3's from
+the record run of run 13 at the grade, base first and then ECO and A1 where
+they differ.
+
+.. list-table:: Release 1.2.1 (run 12) and release 1.3 (run 13)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2.1
+     - Release 1.3
+   * - clocks, core / readout (ns)
+     - 8.333 / 10
+     - 7.5 / 9
+   * - power, ``workload``, typical (mW)
+     - 51.561, 51.462, 51.550 (at most 57.7)
+     - 57.261, 57.158, 57.248 (at most 58.4)
+   * - setup, slow (ns)
+     - +0.474 at every level
+     - +0.343, +0.345, +0.343
+   * - hold, fast (ns)
+     - +0.112 at every level
+     - +0.109 at every level
+   * - shift setup, slow (ns)
+     - +16.687, +16.535, +16.687
+     - +16.678, +16.677, +16.677
+   * - register skew, slow (ps)
+     - 132, 141, 132
+     - 136, 136, 136
+   * - utilization (%)
+     - 51.68, 51.77, 51.68
+     - 51.44, 51.53, 51.44
+   * - synthesized cells
+     - 20,981, 21,262, 20,916
+     - 21,356, 21,686, 21,050
+   * - spare islands, share of placed cells
+     - 32, 1.93%
+     - 31, 1.84%
+   * - static IR drop
+     - 0.056%
+     - 0.092%
+   * - DRC, LVS
+     - clean
+     - clean
+   * - ``pixels_per_clock``
+     - 0.8334
+     - 0.8334
+   * - ``core_pixels_per_clock`` (``fast_readout``)
+     - 0.9877
+     - 0.9877 (at least 0.834)
+   * - worst latency at the grade's readout (ns)
+     - not run at the grade
+     - 34,117.0 of 34,560
+   * - plain row periods at a 6 ns readout, over (pending)
+     - 325.8 ns
+     - 286.0 ns
+   * - loop slack, forward / reverse / top-down (ns)
+     - +1.509 / +1.468 / +1.556 base, +1.306 / +1.248 / +1.077 ECO
+     - +1.236 / +1.101 / +1.028 base, +0.959 / +0.812 / +0.697 ECO
+   * - ECO cells added or moved
+     - 208
+     - 210
+   * - coverage, lines and branches (%)
+     - 99.69, 99.19 (ECO 99.21)
+     - 99.69, 99.19 (ECO 99.21)
+   * - mutants, all and control
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20, and ``last_row_constant`` proved (run 13b)
+   * - views against sign-off, largest (ps)
+     - 4.2, 4.1, 4.2
+     - 4.8, 4.8, 4.8
+   * - lockstep with release 1.1, core cycles
+     - 573,223, 586,292, 573,223
+     - 573,682, 586,750, 573,682
+   * - random lockstep, 60 seeds
+     - not repeated
+     - 26,700,316 core cycles, 0 differences at every level
+
+6 Hand-off views
+================
+
+The views are built from the release layout at the grade's periods, one
+session a corner, and compared with the sign-off port timing of each level
+(``make views-compare``). The base's largest difference is 4.8 ps over 1,344
+port figures, none over the 10 ps limit. The pin order is unchanged
+(Samphire-PUE Integration Notes, section 9). In run 13.1 the base's views
+failed this comparison on ``mem_test_en`` by up to 51.5 ps, which section 2
+traces to the port's unbuffered wire.
+
+7 Release runs and times
+========================
+
+The release runs were made on a machine of 15 cores, with the thread counts
+that the make targets pin.
+
+.. list-table:: Runs of the release
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - record
+     - 4bf25e5, clean checkout, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - 59 min 24 s
+     - SIGNOFF PASS at all three levels (29, 30 and 30 checks, the record
+       check not applicable while recording), runs/signoff.csv committed as
+       340eefc
+   * - release
+     - 340eefc, clean checkout, empty build folder
+     - ``make release``
+     - 70 min 31 s
+     - SIGNOFF PASS with ``--release`` for ``samphire_pue`` (30 checks),
+       ``samphire_pue_eco`` (31) and ``samphire_pue_a1`` (31)
+   * - CI
+     - fc48884, clean clone, empty ``HOME``
+     - ``.ci/run``
+     - 19 min 25 s
+     - passed, beside the record run
+   * - kit's extra DRC rules
+     - working build of 4bf25e5
+     - ``make drc-extra DRC_LEVEL=base``, ``eco``, ``a1``
+     - 22, 23 and 27 min
+     - 862 rules, no marker at any level
+
+``make layout-compare`` found the routed DEF and GDS of every level of the
+record build and of the release build equal to the working build's, header
+dates masked (0 of 733,801 DEF lines and 0 of 4,630,784 GDS records differ
+at the base). Layout stages are short on this machine: placement to GDS of
+the base takes about 1 min 40 s, and most of a release run is the sign-off
+command's checks and the testbench runs.
+
+8 Failed or not checked
+=======================
+
+- Run 13.1 failed the views comparison and run 13.2 the floorplan check,
+  both fixed in the flow (section 2). Neither was released.
+- On the clock-tree base of run 13.1, ``make stage-classes`` gave -0.011 ns
+  of hold from ``m_axis_tready`` into ``u_egress.m_axis_tdata[18]`` on
+  placement wires, where the flow's own timer gave +0.089 ns. The routed
+  ingress class keeps +0.119 ns, and nothing was changed for it.
+- Before and after figures of release 1.2.1 come from a rebuild of
+  9a6415c on this machine (Run 13, before), whose sign-off figures equal
+  run 11's.
+- The 8 ns readout was run at the base level alone, for one way of ending a
+  frame (run 13a).

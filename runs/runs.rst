@@ -158,7 +158,46 @@ timer unless the stage is sign-off.
      - 6 edges over adjusted capacity
      - 0
      - as run 11, DEF and GDS equal to run 11's
+   * - 13, before: release 1.2.1 at the grade
+     - 9a6415c
+     - rebuilt and timed at 7.5 / 9 ns, ``make faster-clocks``
+     - -0.359 (sign-off parasitics)
+     - -7.773
+     - +0.112
+     - as run 11
+     - 0
+     - as run 11
+   * - 13a testbench at the grade
+     - 464f680
+     - function checks of all three levels at 7.5 / 9 ns, lockstep checks,
+       60-seed random lockstep, the 7.5 / 8 ns latency miss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13b proof of the ``last_row_constant`` mutant
+     - 13a2946
+     - proved at every level, bad input fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13 release 1.3
+     - 340eefc (record from 4bf25e5)
+     - new base at the 7.5 / 9 ns grade, its ECO and A1, ``make release``,
+       SIGNOFF PASS for all three, with ``--release``
+     - +0.343 base, +0.345 ECO, +0.343 A1 (sign-off)
+     - 0
+     - +0.109 base, +0.109 ECO, +0.109 A1 (sign-off)
+     - 4 edges over adjusted capacity
+     - 0
+     - 51.44%, 51.53% and 51.44% utilization, 210 ECO cells added or moved,
+       A1 none
 
 runs/signoff.csv holds the figures of all three levels as the sign-off
-command wrote them with ``--record`` for runs 11 and 12. It is generated and is not edited by
-hand.
+command wrote them with ``--record``, for run 13 (runs 11 and 12 at their own
+commits). It is generated and is not edited by hand.
