@@ -2,7 +2,12 @@
 # pnr.mk : floorplan to GDS with laypnr and KLayout
 # ============================================================================
 
-include flow/flow.mk
+# FLOW_SETTINGS names the layout's settings: flow/flow.mk for the base
+# outline, flow/d1.mk for derivative D1, which includes it.
+FLOW_SETTINGS ?= flow/flow.mk
+include $(FLOW_SETTINGS)
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+SETTING_FILES  = $(sort flow/flow.mk $(FLOW_SETTINGS))
 
 export FLOW_DIR    = flow
 export RESULTS_DIR = build/pnr
@@ -26,18 +31,18 @@ STAMP    = sh scripts/content_stamp.sh
 
 # A stage reruns when the content of its inputs changes, not their time
 # stamps: each stamp is rewritten only when the digest of its inputs differs.
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/flow.mk tools/pnr.mk \
-                   flow/views.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
+                   flow/views.tcl $(FLOORPLAN_TCL) flow/floorplan_common.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
                    flow/views.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
-CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
+CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
                    flow/views.tcl flow/cts.tcl flow/reset_tree.tcl flow/clock_levels.tcl flow/clock_cells.tcl
-GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk \
+GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
                    flow/views.tcl flow/route.tcl
-DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) flow/flow.mk tools/pnr.mk flow/clock_cells.tcl \
+DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk flow/clock_cells.tcl \
                    flow/views.tcl flow/route.tcl
-GDS_INPUTS       = $(PNR_BASE).final.def flow/flow.mk tools/pnr.mk scripts/stream_gds.py
+GDS_INPUTS       = $(PNR_BASE).final.def $(SETTING_FILES) tools/pnr.mk scripts/stream_gds.py
 
 pnr-inputs-changed:
 
@@ -65,7 +70,7 @@ $(RESULTS_DIR)/gds.stamp: pnr-inputs-changed $(PNR_BASE).final.def
 floorplan: $(PNR_BASE).floorplan.odb
 
 $(PNR_BASE).floorplan.odb: $(RESULTS_DIR)/floorplan.stamp
-	$(LAYPNR) -log $(RESULTS_DIR)/floorplan.log flow/floorplan.tcl
+	$(LAYPNR) -log $(RESULTS_DIR)/floorplan.log $(FLOORPLAN_TCL)
 
 place: $(PNR_BASE).placed.odb
 
@@ -271,7 +276,7 @@ final: route gds clock-report loop-report reset-report utilization
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 check-floorplan: $(PNR_BASE).placed.odb
-	python3 scripts/check_floorplan.py --def $(PNR_BASE).placed.def --settings flow/flow.mk
+	python3 scripts/check_floorplan.py --def $(PNR_BASE).placed.def --settings $(FLOW_SETTINGS)
 
 # The bad case breaks most targets on purpose, so the check must fail on it.
 check-floorplan-bad:
@@ -284,7 +289,7 @@ check-floorplan-bad:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF_DIR      = build/handoff
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_BASE     = $(HANDOFF_DIR)/$(DESIGN_NAME)
 HANDOFF_CORNERS  = slow typ fast
 HANDOFF_MODES    = func shift
@@ -293,7 +298,7 @@ HANDOFF_VIEWS    = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v \
                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) \
                    $(HANDOFF_BASE).pins.csv
 HANDOFF_SOURCES  = $(PNR_BASE).final.odb $(PNR_BASE).final.def $(PNR_BASE).gds
-HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) flow/flow.mk flow/handoff.tcl tools/pnr.mk \
+HANDOFF_INPUTS   = $(HANDOFF_SOURCES) $(SDC_FILES) $(SETTING_FILES) flow/handoff.tcl tools/pnr.mk \
                    tools/handoff_timer.tcl scripts/view_resets.py
 VIEW_SDC_FILES   = $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(SDC_FILES))
 VIEW_SDC         = $(HANDOFF_DIR)/constraints/$(notdir $(SDC_FILE))
