@@ -46,6 +46,17 @@ help:
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
+# Derivative D1
+# ----------------------------------------------------------------------------
+# D1 is laid out from the base's netlist by the same stages, with its own
+# settings and build folders: make d1-place, d1-final, d1-check-floorplan
+# and so on run the layout target of that name for D1.
+D1_LAYOUT = FLOW_SETTINGS=flow/d1.mk RESULTS_DIR=build/d1/pnr HANDOFF_DIR=build/d1/handoff
+
+d1-%:
+	$(MAKE) $* $(D1_LAYOUT)
+
+# ----------------------------------------------------------------------------
 # Sign-off groups run by CI
 # ----------------------------------------------------------------------------
 signoff-function:

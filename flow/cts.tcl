@@ -91,39 +91,10 @@ puts "output ports buffered: $port_index"
 # ============================================================================
 # Columns and channels
 # ============================================================================
-
-# The macro pairs split the core into logic columns and pair channels along
-# x. Each becomes one segment of the spine with its own leaf tree.
-set core [$block getCoreArea]
-set spine_y [expr {([$core yMin] + [$core yMax]) / 2}]
-
-set spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend spans [list [$box xMin] [$box xMax]]
-  }
-}
-set spans [lsort -unique -integer -index 0 $spans]
-
-set segments {}
-set x [$core xMin]
-foreach span $spans {
-  lassign $span x0 x1
-  lappend segments [list column $x $x0]
-  lappend segments [list channel $x0 $x1]
-  set x $x1
-}
-lappend segments [list column $x [$core xMax]]
+source $::env(FLOW_DIR)/clock_segments.tcl
 
 proc segment_of {inst} {
-  set x [lindex [centre $inst] 0]
-  for {set i 0} {$i < [llength $::segments]} {incr i} {
-    if {$x < [lindex $::segments $i 2]} {
-      return $i
-    }
-  }
-  return [expr {[llength $::segments] - 1}]
+  return [segment_at {*}[centre $inst]]
 }
 
 # ============================================================================
@@ -217,11 +188,12 @@ foreach iterm [$clock_net getITerms] {
 # Trunk
 # ============================================================================
 
-# core_clk enters on the west edge, where a root buffer takes the port. The
-# trunk is a binary tree along the middle of the core: each node stands
-# midway between its two branches, so both branches see the same wire. The serial spine that it
-# replaces reached its east end 1.6 ns after its west end, which took about
-# 240 delay buffers to balance.
+# core_clk enters on the west edge, where a root buffer takes the port. Each
+# tier's trunk is a binary tree along the tier: each node stands midway
+# between its two branches, so both branches see the same wire. The serial
+# spine that it replaces reached its east end 1.6 ns after its west end,
+# which took about 240 delay buffers to balance. With two tiers the root
+# feeds a trunk up and down the west column to each tier's line.
 set box [[lindex [$clock_port getBPins] 0] getBBox]
 set root [new_clock_cell $::env(CTS_TRUNK_CELL) clock_root_buffer [expr {[$core xMin] + 5 * $dbu}] [$box yMin]]
 [input_iterm $root] connect $clock_net
@@ -263,8 +235,6 @@ proc plan_x {plan} {
   return [lindex $plan 0]
 }
 
-set trunk_plan  [trunk_plan 0 [expr {[llength $segments] - 1}]]
-set trunk_depth [plan_depth $trunk_plan]
 set trunk_span  [expr {round($::env(CTS_TRUNK_SPAN) * $dbu)}]
 set trunk_index 0
 
@@ -276,34 +246,63 @@ proc trunk_cell {net x y} {
   return $out
 }
 
+proc wire_steps {length} {
+  return [expr {max(1, int(ceil(abs($length) / double($::trunk_span))))}]
+}
+
 # A wire longer than CTS_TRUNK_SPAN gets repeaters at equal steps. Both
 # branches of a node take the count of the longer one.
-proc trunk_wire {net x0 x1 steps} {
+proc trunk_wire {net x0 y0 x1 y1 steps} {
   for {set k 1} {$k < $steps} {incr k} {
-    set net [trunk_cell $net [expr {$x0 + ($x1 - $x0) * $k / $steps}] $::spine_y]
+    set net [trunk_cell $net [expr {$x0 + ($x1 - $x0) * $k / $steps}] [expr {$y0 + ($y1 - $y0) * $k / $steps}]]
   }
   return $net
 }
 
-# Builds the subtree of a plan, fed by net at x, with a buffer at each
-# branching node. Returns a dict from segment to the net of its drop. Drops
-# above the full depth are made up by the balance below, in delay cells.
-proc trunk_node {plan net x} {
+# Builds the subtree of a plan along a tier's line y, fed by net at x, with
+# a buffer at each branching node. Returns a dict from segment to the net of
+# its drop. Drops above the full depth are made up by the balance below, in
+# delay cells.
+proc trunk_node {plan net x y} {
   if {[llength $plan] == 1} {
     return [dict create $plan $net]
   }
   lassign $plan centre left right
-  set net    [trunk_cell $net $centre $::spine_y]
-  set length [expr {max(abs([plan_x $left] - $centre), abs([plan_x $right] - $centre))}]
-  set steps  [expr {max(1, int(ceil($length / double($::trunk_span))))}]
+  set net    [trunk_cell $net $centre $y]
+  set steps  [wire_steps [expr {max(abs([plan_x $left] - $centre), abs([plan_x $right] - $centre))}]]
   return [dict merge \
-    [trunk_node $left  [trunk_wire $net $centre [plan_x $left]  $steps] $centre] \
-    [trunk_node $right [trunk_wire $net $centre [plan_x $right] $steps] $centre]]
+    [trunk_node $left  [trunk_wire $net $centre $y [plan_x $left] $y $steps] $centre $y] \
+    [trunk_node $right [trunk_wire $net $centre $y [plan_x $right] $y $steps] $centre $y]]
 }
 
 set root_x [expr {[$core xMin] + 5 * $dbu}]
-set root_steps [expr {max(1, int(ceil(abs([plan_x $trunk_plan] - $root_x) / double($trunk_span))))}]
-set drop_nets [trunk_node $trunk_plan [trunk_wire $root_net $root_x [plan_x $trunk_plan] $root_steps] $root_x]
+set root_y [$box yMin]
+set tier_plans {}
+foreach tier $tier_bounds {
+  lassign $tier first last y
+  lappend tier_plans [trunk_plan $first $last]
+}
+set trunk_depth [tcl::mathfunc::max {*}[lmap plan $tier_plans {plan_depth $plan}]]
+
+if {[llength $tier_bounds] == 1} {
+  set plan [lindex $tier_plans 0]
+  set drop_nets [trunk_node $plan [trunk_wire $root_net $root_x $spine_y [plan_x $plan] $spine_y [wire_steps [expr {[plan_x $plan] - $root_x}]]] $root_x $spine_y]
+} else {
+  set rise_steps 1
+  set run_steps  1
+  for {set t 0} {$t < [llength $tier_bounds]} {incr t} {
+    set rise_steps [expr {max($rise_steps, [wire_steps [expr {[lindex $tier_bounds $t 2] - $root_y}]])}]
+    set run_steps  [expr {max($run_steps, [wire_steps [expr {[plan_x [lindex $tier_plans $t]] - $root_x}]])}]
+  }
+  set drop_nets [dict create]
+  for {set t 0} {$t < [llength $tier_bounds]} {incr t} {
+    set y    [lindex $tier_bounds $t 2]
+    set plan [lindex $tier_plans $t]
+    set net  [trunk_cell [trunk_wire $root_net $root_x $root_y $root_x $y $rise_steps] $root_x $y]
+    set net  [trunk_wire $net $root_x $y [plan_x $plan] $y $run_steps]
+    set drop_nets [dict merge $drop_nets [trunk_node $plan $net $root_x $y]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Roots of each segment
@@ -344,11 +343,11 @@ proc segment_roots {clock name feed x y registers gates} {
 set roots {}
 set tree_nets $gated_nets
 for {set i 0} {$i < [llength $segments]} {incr i} {
-  lassign [lindex $segments $i] kind x0 x1
+  lassign [lindex $segments $i] kind x0 x1 y
   set feed [dict get $drop_nets $i]
   set registers [expr {[dict exists $registers_of $i] ? [dict get $registers_of $i] : {}}]
   set gates     [expr {[dict exists $gates_of $i] ? [dict get $gates_of $i] : {}}]
-  lappend roots {*}[segment_roots core_clk $i $feed [expr {($x0 + $x1) / 2}] $spine_y $registers $gates]
+  lappend roots {*}[segment_roots core_clk $i $feed [expr {($x0 + $x1) / 2}] $y $registers $gates]
 
   if {[dict exists $sram_pins $i]} {
     set pins [dict get $sram_pins $i]
@@ -370,7 +369,7 @@ for {set i 0} {$i < [llength $segments]} {incr i} {
     lappend roots [list sram $i [input_iterm $driver] core_clk]
   }
 }
-puts "trunk: [llength $segments] drops at depth $trunk_depth, $trunk_index cells and nets"
+puts "trunk: [llength $segments] drops in [llength $tier_bounds] tiers at depth $trunk_depth, $trunk_index cells and nets"
 
 # ----------------------------------------------------------------------------
 # Roots of readout_clk

@@ -1,8 +1,8 @@
 # ============================================================================
-# reset_tree.tcl : synchronized reset trees along the clock spine
+# reset_tree.tcl : synchronized reset trees along the clock trunk
 # ============================================================================
 
-# cts.tcl sources this once its segments and spine height exist, before the
+# cts.tcl sources this once its tiers and segments exist, before the
 # clock tree is built, and the procs of that file are used here.
 set reset_limit  $::env(RESET_CLUSTER_SIZE)
 set reset_margin [expr {round($::env(RESET_MACRO_MARGIN) * $dbu)}]
@@ -87,15 +87,6 @@ proc dissolve_buffers {root_net} {
     odb::dbNet_destroy $branch
     incr removed
   }
-}
-
-proc segment_at {x} {
-  for {set i 0} {$i < [llength $::segments]} {incr i} {
-    if {$x < [lindex $::segments $i 2]} {
-      return $i
-    }
-  }
-  return [expr {[llength $::segments] - 1}]
 }
 
 # A point on a macro or its margin moves to the nearest edge of that margin.
@@ -207,8 +198,8 @@ proc build_branches {net loads prefix} {
 # Trees
 # ============================================================================
 
-# The trunk starts beside the synchronizer and runs along the clock spine,
-# one buffer a segment, both ways from the synchronizer's segment. Each
+# The trunk starts beside the synchronizer and runs along the clock trunk's
+# line, one buffer a segment, both ways from the synchronizer's segment. Each
 # trunk buffer feeds its neighbour away from the synchronizer and the tap of
 # its segment, and the tap feeds the segment's loads through the branch and
 # leaf levels.
@@ -235,44 +226,68 @@ dict for {driver_name root_net} $reset_roots {
 
   set loads_of [dict create]
   foreach load $loads {
-    dict lappend loads_of [segment_at [lindex $load 1]] $load
+    dict lappend loads_of [segment_at [lindex $load 1] [lindex $load 2]] $load
     [lindex $load 0] disconnect
   }
-  set home  [segment_at [lindex [centre $driver] 0]]
-  set first [tcl::mathfunc::min $home {*}[dict keys $loads_of]]
-  set last  [tcl::mathfunc::max $home {*}[dict keys $loads_of]]
+  set home  [segment_at {*}[centre $driver]]
+  set home_tier [lindex $segments $home 4]
   set first_cell [llength $reset_cells]
 
+  # The driver's tier first, then each other tier from the segment level
+  # with the driver, fed from the driver's trunk buffer.
   set trunk_of [dict create]
-  set order [list $home]
-  for {set i [expr {$home - 1}]} {$i >= $first} {incr i -1} {
-    lappend order $i
-  }
-  for {set i [expr {$home + 1}]} {$i <= $last} {incr i} {
-    lappend order $i
-  }
-  foreach i $order {
-    lassign [lindex $segments $i] kind x0 x1
-    if {$i == $home} {
-      set feed $root_net
-      lassign [centre $driver] x y
-    } else {
-      set feed [dict get $trunk_of [expr {$i < $home ? $i + 1 : $i - 1}]]
-      set x [expr {($x0 + $x1) / 2}]
-      set y $spine_y
+  set spans {}
+  foreach tier [concat [list $home_tier] [lsearch -all -inline -not -exact [lsort -integer -unique [lmap segment $segments {lindex $segment 4}]] $home_tier]] {
+    lassign [lindex $tier_bounds $tier] tier_first tier_last
+    set entry $home
+    if {$tier != $home_tier} {
+      set entry [segment_at [lindex [centre $driver] 0] [lindex $tier_bounds $tier 2]]
     }
-    dict set trunk_of $i [reset_buffer $::env(RESET_TRUNK_CELL) ${prefix}_trunk_$i $x $y $feed]
+    set keys {}
+    foreach i [dict keys $loads_of] {
+      if {$i >= $tier_first && $i <= $tier_last} {
+        lappend keys $i
+      }
+    }
+    if {$tier != $home_tier && [llength $keys] == 0} {
+      continue
+    }
+    set first [tcl::mathfunc::min $entry {*}$keys]
+    set last  [tcl::mathfunc::max $entry {*}$keys]
+    lappend spans "$first to $last from $entry"
+
+    set order [list $entry]
+    for {set i [expr {$entry - 1}]} {$i >= $first} {incr i -1} {
+      lappend order $i
+    }
+    for {set i [expr {$entry + 1}]} {$i <= $last} {incr i} {
+      lappend order $i
+    }
+    foreach i $order {
+      lassign [lindex $segments $i] kind x0 x1 y
+      if {$i == $home} {
+        set feed $root_net
+        lassign [centre $driver] x y
+      } elseif {$i == $entry} {
+        set feed [dict get $trunk_of $home]
+        set x [expr {($x0 + $x1) / 2}]
+      } else {
+        set feed [dict get $trunk_of [expr {$i < $entry ? $i + 1 : $i - 1}]]
+        set x [expr {($x0 + $x1) / 2}]
+      }
+      dict set trunk_of $i [reset_buffer $::env(RESET_TRUNK_CELL) ${prefix}_trunk_$i $x $y $feed]
+    }
   }
 
   dict for {i members} $loads_of {
-    lassign [lindex $segments $i] kind x0 x1
+    lassign [lindex $segments $i] kind x0 x1 y
     set tap [reset_buffer $::env(RESET_TAP_CELL) ${prefix}_tap_$i \
-               [expr {($x0 + $x1) / 2}] $spine_y [dict get $trunk_of $i]]
+               [expr {($x0 + $x1) / 2}] $y [dict get $trunk_of $i]]
     build_branches $tap $members $prefix
   }
 
-  puts [format "reset %-20s %5d loads, segments %d to %d from %d, %d buffers removed, %d placed" \
-    $prefix [llength $loads] $first $last $home $removed [expr {[llength $reset_cells] - $first_cell}]]
+  puts [format "reset %-20s %5d loads, segments %s, %d buffers removed, %d placed" \
+    $prefix [llength $loads] [join $spans ", "] $removed [expr {[llength $reset_cells] - $first_cell}]]
 }
 
 # ----------------------------------------------------------------------------
