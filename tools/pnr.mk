@@ -37,7 +37,7 @@ PLACE_INPUTS     = $(PNR_BASE).floorplan.odb $(SDC_FILES) $(SETTING_FILES) tools
                    flow/views.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 CTS_INPUTS       = $(PNR_BASE).placed.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
-                   flow/views.tcl flow/cts.tcl flow/reset_tree.tcl flow/clock_levels.tcl flow/clock_cells.tcl
+                   flow/views.tcl flow/cts.tcl flow/clock_segments.tcl flow/reset_tree.tcl flow/clock_levels.tcl flow/clock_cells.tcl
 GROUTE_INPUTS    = $(PNR_BASE).cts.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk \
                    flow/views.tcl flow/route.tcl
 DROUTE_INPUTS    = $(PNR_BASE).grt.odb $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk flow/clock_cells.tcl \
@@ -226,7 +226,7 @@ $(RESULTS_DIR)/reports/loop_report.rpt: $(RESULTS_DIR)/reports/routed.slow.spef 
 reset-report: $(RESULTS_DIR)/reports/reset_report.rpt
 
 $(RESULTS_DIR)/reports/reset_report.rpt: $(RESULTS_DIR)/reports/routed.slow.spef $(RESULTS_DIR)/reports/routed.fast.spef \
-                                          scripts/reset_report.tcl $(REPORT_INPUTS)
+                                          scripts/reset_report.tcl flow/clock_segments.tcl $(REPORT_INPUTS)
 	$(call reset_report_run,$(PNR_BASE).final.def,$(RESULTS_DIR))
 
 utilization: $(RESULTS_DIR)/reports/utilization.rpt
