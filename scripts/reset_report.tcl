@@ -22,8 +22,9 @@ set corner $::env(REPORT_CORNER)
 set fresh [expr {![file exists $::env(REPORT_OUT)]}]
 set out [open $::env(REPORT_OUT) a]
 if {$fresh} {
-  puts $out "Reset trees of the routed layout, by segment of the clock spine (its columns and"
-  puts $out "channels, numbered west to east). Recovery is timed at the slow corner and removal"
+  puts $out "Reset trees of the routed layout, by segment of the clock trunk (its columns and"
+  puts $out "channels, numbered west to east, tier by tier from the north). Recovery is timed at"
+  puts $out "the slow corner and removal"
   puts $out "at the fast one, in the functional mode, on the layout's extracted parasitics."
   puts $out ""
 }
@@ -55,36 +56,16 @@ proc x_of {inst} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+proc y_of {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # ----------------------------------------------------------------------------
 # Segments
 # ----------------------------------------------------------------------------
 
-# The columns and channels of the clock spine, from the macro spans
-set core [$block getCoreArea]
-set spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
-set segments {}
-set x [$core xMin]
-foreach span [lsort -unique -integer -index 0 $spans] {
-  lassign $span x0 x1
-  lappend segments [list column $x $x0]
-  lappend segments [list channel $x0 $x1]
-  set x $x1
-}
-lappend segments [list column $x [$core xMax]]
-
-proc segment_at {x} {
-  for {set i 0} {$i < [llength $::segments]} {incr i} {
-    if {$x < [lindex $::segments $i 2]} {
-      return $i
-    }
-  }
-  return [expr {[llength $::segments] - 1}]
-}
+source $::env(FLOW_DIR)/clock_segments.tcl
 
 # ----------------------------------------------------------------------------
 # Reset roots
@@ -191,7 +172,7 @@ dict for {driver_name root_net} $roots {
       puts "Error: no $check check reaches $name"
       exit 1
     }
-    set segment [segment_at [x_of [$iterm getInst]]]
+    set segment [segment_at [x_of [$iterm getInst]] [y_of [$iterm getInst]]]
     set slack [dict get $slack_of $name]
     if {![dict exists $worst $segment] || $slack < [lindex [dict get $worst $segment] 0]} {
       dict set worst $segment [list $slack $name [dict get $depth_of $iterm]]
