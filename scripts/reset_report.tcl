@@ -23,9 +23,9 @@ set fresh [expr {![file exists $::env(REPORT_OUT)]}]
 set out [open $::env(REPORT_OUT) a]
 if {$fresh} {
   puts $out "Reset trees of the routed layout, by segment of the clock trunk (its columns and"
-  puts $out "channels, numbered west to east, tier by tier from the north). Recovery is timed at"
-  puts $out "the slow corner and removal"
-  puts $out "at the fast one, in the functional mode, on the layout's extracted parasitics."
+  puts $out "channels, numbered west to east, tier by tier from the north). Recovery is timed"
+  puts $out "at the slow corner and removal at the fast one, in the functional mode, on the"
+  puts $out "layout's extracted parasitics."
   puts $out ""
 }
 
