@@ -10,14 +10,16 @@ import sys
 # GDS record types whose payload starts with twelve date and time words
 DATED_RECORDS = {0x0102: "BGNLIB", 0x0502: "BGNSTR"}
 DATE_BYTES    = 24
+ENDLIB        = 0x0400
 
 
-def gds_records(path):
+def iter_gds_records(path):
     with open(path, "rb") as stream:
         data = stream.read()
-    records = []
     offset = 0
-    while offset < len(data):
+    while True:
+        if offset >= len(data):
+            raise ValueError(f"{path}: no ENDLIB record")
         if offset + 4 > len(data):
             raise ValueError(f"{path}: truncated record header at byte {offset}")
         length, kind = struct.unpack(">HH", data[offset:offset + 4])
@@ -28,13 +30,14 @@ def gds_records(path):
             if len(payload) < DATE_BYTES:
                 raise ValueError(f"{path}: {DATED_RECORDS[kind]} without its dates at byte {offset}")
             payload = bytes(DATE_BYTES) + payload[DATE_BYTES:]
-        records.append((kind, payload))
+        yield kind, payload
         offset += length
-        if kind == 0x0400:
-            break
-    if not records or records[-1][0] != 0x0400:
-        raise ValueError(f"{path}: no ENDLIB record")
-    return records
+        if kind == ENDLIB:
+            return
+
+
+def gds_records(path):
+    return list(iter_gds_records(path))
 
 
 def compare_gds(reference, candidate):
