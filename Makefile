@@ -43,6 +43,7 @@ help:
 	@echo "make signoff        everything from a clean checkout, then sign-off"
 	@echo "make release        the same with the release bars, all three levels"
 	@echo "make layout-compare routed DEF and GDS of every level against LAYOUT_REF=other build"
+	@echo "make layout-digests routed DEF and GDS of every level against release 1.3's digests (-bad)"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -553,6 +554,50 @@ layout-compare-bad: scripts/compare_layouts.py
 	  echo "layout-compare-bad: the changed line and record were not both found"; exit 1; }
 	@head -n 2 $(LAYOUT_BAD)/compare.log
 	@echo "layout-compare-bad: the changed DEF line and GDS record were found, as they must be"
+
+# Release 1.3's three levels are released masks (Samphire-PUE Architecture,
+# section 14), so a rebuilt level must give exactly the digests that the
+# release build of 340eefc recorded in LAYOUT_DIGESTS, GDS header dates
+# masked. layout-digests-bad records build/ itself, then checks copies in
+# which one DEF line and one GDS coordinate of the base are changed, the ECO
+# GDS is cut short and the A1 GDS is missing, and passes only when the check
+# names those four faults and nothing else.
+LAYOUT_DIGESTS     = runs/release-1.3-digests.tsv
+LAYOUT_DIGESTS_BAD = build/layout-digests-bad
+LAYOUT_DIGESTS_PNR = $(LAYOUT_DIGESTS_BAD)/copy/pnr/$(DESIGN_NAME)
+LAYOUT_DIGESTS_FAULTS = 'DIFFERS samphire_pue def file:' 'DIFFERS samphire_pue def COMPONENTS:' \
+                        'DIFFERS samphire_pue gds file:' 'DIFFERS samphire_pue_eco gds: unreadable' \
+                        'DIFFERS samphire_pue_a1 gds: missing'
+
+.PHONY: layout-digests layout-digests-bad
+layout-digests: scripts/layout_digests.py scripts/compare_layouts.py
+	python3 scripts/layout_digests.py check --build build --table $(LAYOUT_DIGESTS)
+
+layout-digests-bad: scripts/layout_digests.py scripts/compare_layouts.py
+	@rm -rf $(LAYOUT_DIGESTS_BAD) && mkdir -p $(LAYOUT_DIGESTS_BAD)/copy/pnr $(LAYOUT_DIGESTS_BAD)/copy/eco/pnr $(LAYOUT_DIGESTS_BAD)/copy/a1/pnr
+	python3 scripts/layout_digests.py write --build build --out $(LAYOUT_DIGESTS_BAD)/table.tsv > $(LAYOUT_DIGESTS_BAD)/write.log \
+	  || { cat $(LAYOUT_DIGESTS_BAD)/write.log; echo "layout-digests-bad: build/ has no complete layouts"; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  changed = re.sub(r"( PLACED \( )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 480), text, count=1); \
+	  assert changed != text; open(sys.argv[2], "w").write(changed)' build/pnr/$(DESIGN_NAME).final.def $(LAYOUT_DIGESTS_PNR).final.def
+	python3 -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); i = d.find(bytes([0, 12, 0x10, 0x03])); \
+	  assert i > 0; d[i + 7] ^= 1; open(sys.argv[2], "wb").write(d)' build/pnr/$(DESIGN_NAME).gds $(LAYOUT_DIGESTS_PNR).gds
+	head -c 1000000 build/eco/pnr/$(DESIGN_NAME).gds > $(LAYOUT_DIGESTS_BAD)/copy/eco/pnr/$(DESIGN_NAME).gds
+	ln -s $(CURDIR)/build/eco/pnr/$(DESIGN_NAME).final.def $(LAYOUT_DIGESTS_BAD)/copy/eco/pnr/
+	ln -s $(CURDIR)/build/a1/pnr/$(DESIGN_NAME).final.def $(LAYOUT_DIGESTS_BAD)/copy/a1/pnr/
+	@if python3 scripts/layout_digests.py check --build $(LAYOUT_DIGESTS_BAD)/copy --table $(LAYOUT_DIGESTS_BAD)/table.tsv \
+	     > $(LAYOUT_DIGESTS_BAD)/check.log; then \
+	  cat $(LAYOUT_DIGESTS_BAD)/check.log; echo "layout-digests-bad: the changed copies passed"; exit 1; \
+	fi
+	@for fault in $(LAYOUT_DIGESTS_FAULTS); do \
+	  grep -q -- "$$fault" $(LAYOUT_DIGESTS_BAD)/check.log \
+	    || { cat $(LAYOUT_DIGESTS_BAD)/check.log; echo "layout-digests-bad: no difference matches $$fault"; exit 1; }; \
+	done
+	@if grep -E 'DIFFERS samphire_pue_(eco|a1) def|DIFFERS samphire_pue_a1 gds [^:]' $(LAYOUT_DIGESTS_BAD)/check.log; then \
+	  echo "layout-digests-bad: an unchanged file was reported"; exit 1; \
+	fi
+	@grep DIFFERS $(LAYOUT_DIGESTS_BAD)/check.log
+	@echo "layout-digests-bad: the changed DEF line, GDS coordinate, cut GDS and missing GDS were all found, as they must be"
 
 # ----------------------------------------------------------------------------
 # Kit's extra DRC rules
