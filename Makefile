@@ -44,6 +44,7 @@ help:
 	@echo "make release        the same with the release bars, all three levels"
 	@echo "make layout-compare routed DEF and GDS of every level against LAYOUT_REF=other build"
 	@echo "make layout-digests routed DEF and GDS of every level against release 1.3's digests (-bad)"
+	@echo "make pin-order-doc  pin order tables of PIN_ORDER_LEVEL from PIN_ORDER_DEF for the Integration Notes (-bad)"
 	@echo "make ci             what continuous integration runs"
 
 # ----------------------------------------------------------------------------
@@ -598,6 +599,37 @@ layout-digests-bad: scripts/layout_digests.py scripts/compare_layouts.py
 	fi
 	@grep DIFFERS $(LAYOUT_DIGESTS_BAD)/check.log
 	@echo "layout-digests-bad: the changed DEF line, GDS coordinate, cut GDS and missing GDS were all found, as they must be"
+
+# ----------------------------------------------------------------------------
+# Pin order of the Integration Notes
+# ----------------------------------------------------------------------------
+# pin-order-doc writes one level's pin order tables from its routed DEF to
+# doc/pin_order/LEVEL.rst, which the Integration Notes include, for example
+#   make pin-order-doc PIN_ORDER_DEF=build/pnr/samphire_pue.final.def PIN_ORDER_LEVEL=samphire_pue
+# It writes nothing when a pin lies off its interface's edge or a bus is out
+# of bit order. pin-order-doc-bad must stop on a DEF whose ingress bits 2 and
+# 3 are swapped.
+PIN_ORDER_DEF     ?=
+PIN_ORDER_LEVEL   ?=
+PIN_ORDER_BAD      = tests/cases/pin_order_ingress_swap.def
+PIN_ORDER_BAD_OUT  = build/pin-order-doc-bad
+
+.PHONY: pin-order-doc pin-order-doc-bad
+pin-order-doc: scripts/pin_order_doc.py scripts/pin_order.py
+	@test -n "$(PIN_ORDER_DEF)" -a -n "$(PIN_ORDER_LEVEL)" || { echo "pin-order-doc: set PIN_ORDER_DEF and PIN_ORDER_LEVEL"; exit 1; }
+	python3 scripts/pin_order_doc.py --def $(PIN_ORDER_DEF) --level $(PIN_ORDER_LEVEL) --out doc/pin_order/$(PIN_ORDER_LEVEL).rst
+
+pin-order-doc-bad: scripts/pin_order_doc.py scripts/pin_order.py
+	@rm -rf $(PIN_ORDER_BAD_OUT) && mkdir -p $(PIN_ORDER_BAD_OUT)
+	@log=$(PIN_ORDER_BAD_OUT)/pin_order.log; \
+	if python3 scripts/pin_order_doc.py --def $(PIN_ORDER_BAD) --level samphire_pue --out $(PIN_ORDER_BAD_OUT)/samphire_pue.rst > $$log 2>&1; then \
+	  cat $$log; echo "pin-order-doc-bad: the swapped ingress bits passed"; exit 1; \
+	fi; \
+	grep -q 's_axis_tdata\[2\] lies east of s_axis_tdata\[3\] on the north edge' $$log \
+	  || { cat $$log; echo "pin-order-doc-bad: the swapped ingress bits failed otherwise"; exit 1; }; \
+	test ! -e $(PIN_ORDER_BAD_OUT)/samphire_pue.rst || { echo "pin-order-doc-bad: a table was written"; exit 1; }; \
+	cat $$log
+	@echo "pin-order-doc-bad: the swapped ingress bits stopped the pin order, as they must"
 
 # ----------------------------------------------------------------------------
 # Kit's extra DRC rules
