@@ -250,7 +250,7 @@ def check(args):
     for fault in faults:
         print(f"layout_digests: DIFFERS {fault}")
     if faults:
-        print(f"layout_digests: {len(faults)} differences against {args.table}")
+        print(f"layout_digests: {len(faults)} difference{'' if len(faults) == 1 else 's'} against {args.table}")
         return 1
     print(f"layout_digests: every level equal to {args.table} ({len(rows)} rows)")
     return 0
