@@ -28,6 +28,11 @@ same layout, signed off as ``samphire_pue_eco``, and both revisions ship.
 Revision A1 (``samphire_pue_a1``) is the base revision's first metal-only
 respin. It differs only in the reset values of ``AMP_FLOOR`` and ``VOTE_MIN``
 (Samphire-PUE Interface, section 4) and ships beside the base revision.
+Release 1.4 adds derivative D1, the same block in the 2:1 outline of the depth
+processor's second chip (section 10.1). Its base function is signed off as
+``samphire_pue_d1`` and the late change on its layout as
+``samphire_pue_d1_eco``. D1 has no A1 revision, because its chip writes the
+configuration after reset.
 
 The number of relabel stages is the parameter ``RELABEL_STAGES``, written R
 below (1 to 3, default 3). Each stage adds two 512x32 macros and one row of
@@ -702,6 +707,89 @@ new centre, covers the bins that only the two of them covered. This gives 31
 islands, 465 cells or 1.84% of the placed cells, with the farthest unit cell
 197.3 um from a spare cell of some type (run 13).
 
+10.1 Derivative D1
+------------------
+
+D1 is the same netlist in the outline of the depth processor's second chip,
+whose floorplan leaves the block a column at most 2,451 um wide between the
+phase engine (north) and the depth filter (south). Its constraints, clocks and
+targets are those of release 1.3, and only the layout differs. The outline is
+the second chip's requirement and stands in D1's own sign-off limits: a
+rectangle of 1.9:1 to 2.1:1, with the die at most 2,451 um wide and
+3,003,700 um².
+
+The core is sized from release 1.3's routed cell area at 52% utilization,
+with the margins and snapping of the base.
+
+::
+
+   A_core <= (A_cell,routed + A_macro) / 0.52 = 1,493,902 / 0.52 = 2,872,900 um²
+
+The derivation gave the following figures.
+
+====================================== ==========================================
+Quantity                               Value
+====================================== ==========================================
+A_cell, routed (release 1.3, run 13)   555,938 um²
+A_macro                                937,964 um²
+core                                   2,430.72 x 1,179.36 um, 312 rows of 5,064 sites
+                                       (2,866,694 um²)
+die                                    2,450.88 x 1,202.04 um (2.04:1, 2,946,056 um²)
+routed utilization (run 14)            52.08%
+====================================== ==========================================
+
+The five pairs' macros are 2,451 um wide together, wider than the core
+before halos and columns, so D1 places its pairs in two tiers. Each tier's
+pairs are centred on one line, so their channels line up, and bands of equal
+height (71.75 um) lie above, between and below the tiers. The data runs east
+along the upper tier, turns down at the east edge and runs west along the lower
+tier to the egress pins on the south edge.
+
+=========== ====================================== ======================
+Tier        Pairs, west to east                    Height with halos (um)
+=========== ====================================== ======================
+upper       row buffer, top-down, relabel 0         516.08
+lower       relabel 2, relabel 1                    448.04
+=========== ====================================== ======================
+
+The upper tier's columns are those of the base and share its free width by
+area, each at least as wide as its loop's region. In the lower tier each
+relabel stage's column lies on its upstream side, east of its pair, at the
+upper tier's density of logic, and the west column takes the rest. The
+columns are as follows (run 14).
+
+=================================== ============================================ ==========
+Column                              Contents                                     Width (um)
+=================================== ============================================ ==========
+upper, west of the row buffer       ingress FIFO under the ingress pins,          389.65
+                                    configuration, cost unit, forward pass,
+                                    test port registers
+upper, between row buffer and       top-down compute, decision                    135.52
+top-down
+upper, between top-down and         relabel 0                                     187.79
+relabel 0
+upper, east of relabel 0            the turn to the lower tier                     40.00
+lower, west of relabel 2            egress over the egress pins, SRAM test       1,145.13
+                                    controller
+lower, between relabel 2 and        relabel 2                                     223.82
+relabel 1
+lower, east of relabel 1            relabel 1                                     188.49
+=================================== ============================================ ==========
+
+The loops keep their regions beside the row buffer and top-down pairs, as in
+the base, since the row buffer's 784 um pin span is unchanged. The ingress
+pins lie on the north edge over the upper west column, and the egress pins on
+the south edge in a run as long as their bus, ending at relabel 2's halo. The
+west edge holds the base's runs, with the clock and reset pins at the clock
+trunk's split, midway between the tiers. Each bus keeps its bit order from
+west to east (Samphire-PUE Integration Notes, section 9).
+
+D1's floorplan stands in a script of its own, driven by D1's settings, and
+shares the base's steps for tracks, scan swap, loop cones, channels, column
+widths, pair placement, pin runs, loop regions and grid. The spare rule is the
+base's. D1 holds 29 islands, 435 cells or 1.72% of the placed cells, with the
+farthest unit cell 195.7 um from a spare cell of some type (run 14).
+
 11 Power grid and clock distribution
 ====================================
 
@@ -730,9 +818,19 @@ inputs. ``readout_clk`` serves only the FIFO's write side
 at the west end. A root buffer at its port feeds one tap for its registers and
 one for the FIFO entry gates, balanced in the same way.
 
+In D1 the root buffer stands level with the midpoint between the two tiers.
+A trunk runs up and down the west column to the line of each tier, with the
+same repeaters on both branches, and each tier has its own binary trunk along
+the middle of its pairs, with a drop in every column and channel as in the
+base. The farthest leaf lies about 2.7 mm of trunk from the port, against
+3.66 mm along the base's spine, and the mean insertion at the slow corner is
+2.677 ns against the base's 3.235 ns (run 14). Skew among registers is 175 ps
+there, within the 200 ps limit, against the base's 136 ps.
+
 Each synchronized reset is distributed along the middle of the core beside the
 clock trunk. Its trunk starts beside its ``reset_sync`` and has one buffer in
-each column and channel, whose tap feeds clusters of at most 8 reset pins grouped by location. The trees are
+each column and channel of its tier (in D1 it enters the other tier from the
+segment level with the synchronizer), whose tap feeds clusters of at most 8 reset pins grouped by location. The trees are
 built before the clock tree and kept from timing repair, so the recovery check
 at the east end depends on the trunk and not on repair's buffering.
 
@@ -827,6 +925,22 @@ at the slow corner and 0.33 to 0.39 ns at the fast corner (``make
 clock-report``, run 13), with 0.343 ns of read setup slack and 0.962 ns of
 input setup slack left. Release 1.2.1 aimed at 0.30 ns, which left the read
 0.36 ns short at 7.5 ns.
+
+D1's lead was derived again by the same four bounds on its own routed
+layout (run 14). At the slow corner the read bound is 6.751 + 0.552 + 0.357 +
+0.25 - 7.5 - 0.138 = 0.27 ns (the SRAM test's compare into ``group_mismatch``
+of the top-down pair's bank 1), and the input bound is 7.5 - 0.25 - (5.374 -
+0.481) + 0.083 = 2.44 ns (``A_ADDR[7]`` of the third relabel stage's bank 1,
+whose setup in the kit's tables is negative). At the fast corner the read hold
+allows the lead to reach 2.32 ns, and the worst input hold path
+(``A_BIST_ADDR[3]`` of the third relabel stage's bank 0) needs at least
+0.13 ns. The derated lead must therefore lie between 0.27 and 2.44 ns at the
+slow corner and between 0.13 and 2.32 ns at the fast one. The lower end at the
+slow corner, which binds, is 0.03 ns above the base's, so D1 keeps the base's
+aim of 0.80 ns. Routed, its lead over every capture
+register is 0.78 to 0.94 ns at the slow corner and 0.32 to 0.38 ns at the fast
+corner, with 0.348 ns of read setup slack and 1.378 ns of input setup slack
+left.
 
 Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so SRAM
 input nets take delay cells where the lead alone does not cover the hold. Section 10 counts them in the growth of
