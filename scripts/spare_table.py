@@ -45,8 +45,19 @@ def main():
         width, height = widths[master]
         pairs.setdefault(owner, []).append((x, y, x + width, y + height))
     spans = sorted((min(box[0] for box in boxes), max(box[2] for box in boxes),
-                    min(box[3] for box in boxes), max(box[1] for box in boxes), owner)
+                    min(box[3] for box in boxes), max(box[1] for box in boxes), owner,
+                    min(box[1] for box in boxes), max(box[3] for box in boxes))
                    for owner, boxes in pairs.items())
+
+    # Tiers are rows of pairs whose heights overlap, from north to south
+    tiers = []
+    for span in sorted(spans, key=lambda span: -span[6]):
+        if tiers and span[6] > tiers[-1][0]:
+            low, high, members = tiers[-1]
+            tiers[-1] = (min(low, span[5]), high, members + [span])
+        else:
+            tiers.append((span[5], span[6], [span]))
+    tier_names = ["upper", "lower"] if len(tiers) == 2 else [f"tier {index}" for index in range(len(tiers))]
 
     # Clock port of each island's flop, traced back through the tree's
     # buffers and clock gates
@@ -75,8 +86,8 @@ def main():
 
     clocks = {island: clock_port(net_of.get((f"spare_{island}_sdfrbpq_1", "CLK"))) for island in places}
 
-    def where(x, y):
-        for index, (x0, x1, channel_low, channel_high, owner) in enumerate(spans):
+    def where_in(spans, x, y):
+        for index, (x0, x1, channel_low, channel_high, owner, low, high) in enumerate(spans):
             if x < x0:
                 west = "west of " + owner if index == 0 else f"between {spans[index - 1][4]} and {owner}"
                 return west
@@ -85,6 +96,13 @@ def main():
                     return owner + " channel"
                 return owner + (" north band" if y > channel_high else " south band")
         return "east of " + spans[-1][4]
+
+    def where(x, y):
+        if len(tiers) == 1:
+            return where_in(spans, x, y)
+        distance = [max(low - y, y - high, 0.0) for low, high, members in tiers]
+        index = distance.index(min(distance))
+        return f"{tier_names[index]}, " + where_in(sorted(tiers[index][2]), x, y)
 
     rows = []
     for island, cells in sorted(places.items(), key=lambda item: int(item[0])):
