@@ -17,7 +17,9 @@ Rows P1 to P13 come from the review of the power plan of release 1.2
 review of release 1.1. Rows Y1 to Y7 come from the plan of release 1.2.1,
 made before its testbench changes, and row Y8 from its fast-readout run.
 Rows Z1 to Z4 come from the review of the plan of release 1.3, the speed
-grade at a 7.5 ns ``core_clk`` and a 9.0 ns ``readout_clk``.
+grade at a 7.5 ns ``core_clk`` and a 9.0 ns ``readout_clk``, and rows T1 to T3
+from the review of the plan of release 1.4, derivative D1 in the second
+chip's 2:1 outline.
 Each finding is listed below with its failing case,
 severity, fix and covering test or run. Sections are those of Samphire-PUE
 Specification unless another document is named.
@@ -679,6 +681,45 @@ Specification unless another document is named.
      - Run 13a, sign-off bench check of all three levels, whose
        ``bench_pixels_per_clock`` and ``bench_cycles`` come from that run;
        the power figure from the same run at each level's full sign-off.
+   * - T1
+     - The plan gave D1 every target of release 1.3, whose locked outline is
+       4.5:1, while D1 is 2:1. D1 could then never pass on the plan's own
+       words, and no 2:1 target stood anywhere in the requirements.
+     - Serious
+     - The second chip sets D1's outline, a rectangle of 1.9:1 to 2.1:1 with
+       the die at most 2,451 um wide and 3,003,700 um². It stands in D1's own
+       sign-off limits (``samphire_pue_d1`` and ``samphire_pue_d1_eco``),
+       and every other target is release 1.3's. The base's three levels keep
+       4.5:1.
+     - Run 14, the outline goals of D1's sign-off: die 2,450.88 x 1,202.04 um,
+       2.04:1, 2,946,056 um².
+   * - T2
+     - Read as an order of steps (clock tree, late change, route), the plan
+       either routed D1 with the change in it, so that ``samphire_pue_d1``
+       failed equivalence with the base RTL and the base revision could not
+       ship, or rerouted and repaired the change in full, so that the repair
+       cells counted against the 390 cells left of the 600 after the
+       change's 210.
+     - Serious
+     - The change's script is tried on a scratch copy of D1's clock-tree
+       database, which is never routed or shipped, and its loop slack must
+       be at least 0 there. ``samphire_pue_d1_eco`` is the script's result
+       on D1's routed database, and the loop reserve is met on D1's routed
+       base.
+     - Run 14, ``make d1-eco-trial`` and D1-ECO's sign-off.
+   * - T3
+     - D1's tiers, turn and pin runs need changes in scripts that also build
+       the base. One pin or cell placed in another order changes the rebuilt
+       base, and A1, a metal-only respin, would then differ in every layer,
+       while no committed figure showed it.
+     - Serious
+     - The DEF and GDS digests of release 1.3's three routed levels, from a
+       build of 340eefc with the GDS header dates masked, are committed in
+       runs/, and ``make release`` fails when a rebuilt level differs. D1's
+       topology stands in its own script and settings, and the steps both
+       outlines use are shared, not copied.
+     - ``make layout-digests`` in the release run of 1.4 (run 14), and
+       ``make layout-digests-bad``.
 
 2 Found sound
 =============
