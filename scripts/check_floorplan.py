@@ -35,18 +35,44 @@ SPARE_SHARE = (1.0, 2.0)
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-def read_settings(path):
-    values = {}
+def settings_lines(path, depth=0):
+    if depth > 8:
+        raise ValueError(f"settings include themselves: {path}")
     text = open(path).read().replace("\\\n", " ")
+    lines = []
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
+        words = line.split()
+        if words and words[0] == "include":
+            for name in words[1:]:
+                lines.extend(settings_lines(included_path(name, path), depth + 1))
+        else:
+            lines.append((path, line))
+    return lines
+
+
+# Make resolves an include from its working folder, which is the repository
+# root for the layout targets, so that is tried after the current folder.
+def included_path(name, including):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    for candidate in (name, os.path.join(root, name)):
+        if os.path.isfile(candidate):
+            return candidate
+    raise ValueError(f"{including} includes {name}, which does not exist")
+
+
+def read_settings(path):
+    values = {}
+    for source, line in settings_lines(path):
+        if not line:
+            continue
         match = re.match(r"(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|=)\s*(.*)$", line)
         if not match:
-            continue
+            raise ValueError(f"{source} has a line that is not a setting: {line}")
         name, operator, value = match.groups()
         if operator == "?=" and name in os.environ:
             values[name] = os.environ[name]
-        else:
+        elif operator != "?=" or name not in values:
             values[name] = " ".join(value.split())
 
     def expand(value, depth=0):
@@ -87,11 +113,14 @@ def read_lef(paths):
                 masters[name]["class"] = words[1]
             elif words[0] == "PIN":
                 pin = words[1]
-                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL", "rects": []}
             elif words[0] == "DIRECTION" and pin is not None:
                 masters[name]["pins"][pin]["direction"] = words[1]
             elif words[0] == "USE" and pin is not None:
                 masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "RECT" and pin is not None:
+                corners = words[3:7] if words[1] == "MASK" else words[1:5]
+                masters[name]["pins"][pin]["rects"].append(tuple(float(value) for value in corners))
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -123,6 +152,7 @@ def read_def(path):
     if not units or not die:
         raise ValueError("DEF has no UNITS or DIEAREA")
     scale = float(units.group(1))
+    design["scale"] = scale
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
     rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
@@ -133,6 +163,7 @@ def read_def(path):
         x, y = int(x) / scale, int(y) / scale
         boxes.append((x, y, x + int(count_x) * int(step_x) / scale, y))
     design["rows"] = boxes
+    design["site_steps"] = sorted({int(row[4]) / scale for row in rows})
     design["row_heights"] = sorted({int(row[1]) for row in rows})
 
     parts = sections(text)
@@ -198,23 +229,23 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 def matches(name, patterns):
-    plain = name.replace("\\", "")
-    return any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns)
+    return any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)
 
 
-def check_outline(design, masters, settings, report):
-    x0, y0, x1, y1 = design["die"]
-    aspect = (x1 - x0) / (y1 - y0)
-    target = float(settings["CORE_ASPECT_RATIO"])
-    report.line(abs(aspect / target - 1.0) <= ASPECT_TOLERANCE, "aspect ratio",
-                f"{x1 - x0:.2f} x {y1 - y0:.2f} um is {aspect:.2f}:1, target {target}:1 within {ASPECT_TOLERANCE:.0%}")
-
+def core_box(design):
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
-    row_height = min(b - a for a, b in zip(design["row_heights"], design["row_heights"][1:])) / 1000.0 \
+    row_height = min(b - a for a, b in zip(design["row_heights"], design["row_heights"][1:])) / design["scale"] \
         if len(design["row_heights"]) > 1 else 0.0
-    core = (core[0], core[1], core[2], core[3] + row_height)
+    return (core[0], core[1], core[2], core[3] + row_height), row_height
+
+
+def check_utilization(design, masters, settings, core, report):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
     for name, component in design["components"].items():
@@ -232,16 +263,37 @@ def check_outline(design, masters, settings, report):
     report.line(low <= utilization <= high, "utilization",
                 f"{utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2), "
                 f"band {low:.0f} to {high:.0f}%")
+
+
+def check_outline(design, masters, settings, report):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    target = float(settings["CORE_ASPECT_RATIO"])
+    report.line(abs(aspect / target - 1.0) <= ASPECT_TOLERANCE, "aspect ratio",
+                f"{x1 - x0:.2f} x {y1 - y0:.2f} um is {aspect:.2f}:1, target {target}:1 within {ASPECT_TOLERANCE:.0%}")
+    core, _ = core_box(design)
+    check_utilization(design, masters, settings, core, report)
     return core
 
 
-def check_macros(design, masters, settings, core, report):
-    halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
-    channel_min = float(settings["MACRO_CHANNEL_MIN"])
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# A pair is named by the unit that owns both banks (u_row_buffer,
+# u_relabel[0].u_stage).
+def placed_pairs(design, masters):
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
-    report.line(len(macros) > 0, "macros", f"{len(macros)} placed")
+    pairs = {}
+    for name, component in macros.items():
+        owner = plain(name).rsplit(".", 2)[0] if plain(name).count(".") >= 2 else plain(name)
+        pairs.setdefault(owner, []).append(component | {"name": name})
+    return macros, pairs
 
+
+def check_keep_outs(design, masters, settings, core, macros, report):
+    halo_x, halo_y = (float(value) for value in settings["MACRO_PLACE_HALO"].split())
     faults = []
     for name, component in macros.items():
         box = box_of(component, masters)
@@ -260,31 +312,39 @@ def check_macros(design, masters, settings, core, report):
     report.line(not faults, "macro keep-outs",
                 f"halo {halo_x} x {halo_y} um clear" if not faults else f"{len(faults)} faults, first {faults[0]}")
 
-    pairs = {}
-    for name, component in macros.items():
-        plain = name.replace("\\", "")
-        owner = plain.rsplit(".", 2)[0] if plain.count(".") >= 2 else plain
-        pairs.setdefault(owner, []).append(component | {"name": name})
 
-    channel_faults, orient_faults = [], []
+# Pairs of two banks, each as (owner, lower, upper) by height
+def stacks(pairs):
     for owner, members in sorted(pairs.items()):
-        if len(members) != 2:
-            channel_faults.append(f"{owner} has {len(members)} macros")
-            continue
-        lower, upper = sorted(members, key=lambda member: member["origin"][1])
+        if len(members) == 2:
+            yield (owner, *sorted(members, key=lambda member: member["origin"][1]))
+
+
+def check_channels(pairs, masters, settings, report):
+    channel_min = float(settings["MACRO_CHANNEL_MIN"])
+    faults = [f"{owner} has {len(members)} macros" for owner, members in sorted(pairs.items()) if len(members) != 2]
+    for owner, lower, upper in stacks(pairs):
         lower_box, upper_box = box_of(lower, masters), box_of(upper, masters)
         channel = upper_box[1] - lower_box[3]
         if channel < channel_min - 1e-6:
-            channel_faults.append(f"{owner} channel {channel:.2f} um")
+            faults.append(f"{owner} channel {channel:.2f} um")
         if abs(lower_box[0] - upper_box[0]) > 1e-6:
-            channel_faults.append(f"{owner} banks not aligned in x")
-        if upper["orient"] != "N" or lower["orient"] != "FS":
-            orient_faults.append(f"{owner} upper {upper['orient']}, lower {lower['orient']}")
-    report.line(not channel_faults, "macro channels",
-                f"{len(pairs)} pairs, each channel at least {channel_min} um" if not channel_faults
-                else "; ".join(channel_faults))
-    report.line(not orient_faults, "macro orientation",
-                "upper R0 (N), lower MX (FS) in every pair" if not orient_faults else "; ".join(orient_faults))
+            faults.append(f"{owner} banks not aligned in x")
+    report.line(not faults, "macro channels",
+                f"{len(pairs)} pairs, each channel at least {channel_min} um" if not faults
+                else "; ".join(faults))
+
+
+def check_macros(design, masters, settings, core, report):
+    macros, pairs = placed_pairs(design, masters)
+    report.line(len(macros) > 0, "macros", f"{len(macros)} placed")
+    check_keep_outs(design, masters, settings, core, macros, report)
+    check_channels(pairs, masters, settings, report)
+
+    faults = [f"{owner} upper {upper['orient']}, lower {lower['orient']}"
+              for owner, lower, upper in stacks(pairs) if upper["orient"] != "N" or lower["orient"] != "FS"]
+    report.line(not faults, "macro orientation",
+                "upper R0 (N), lower MX (FS) in every pair" if not faults else "; ".join(faults))
 
     order = []
     for owner in settings["MACRO_PAIRS"].split():
@@ -295,6 +355,9 @@ def check_macros(design, masters, settings, core, report):
     report.line(placed == order, "macro order", "west to east " + ", ".join(placed))
 
 
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
 def check_pins(design, settings, report):
     x0, y0, x1, y1 = design["die"]
     width = x1 - x0
@@ -342,6 +405,191 @@ def check_layers(design, settings, report):
             faults.append(f"supply pin {name} on {', '.join(sorted(set(pin['layers'])))}")
     report.line(not faults, "routing layers",
                 "Metal1 to TopMetal1, supply pins on TopMetal1, no TopMetal2" if not faults else "; ".join(faults))
+
+
+# ----------------------------------------------------------------------------
+# Outline in tiers of pairs
+# ----------------------------------------------------------------------------
+
+# The second chip's band for a tiered outline, which the die must meet
+# besides CORE_ASPECT_RATIO within ASPECT_TOLERANCE
+TIER_ASPECT_BAND = (1.9, 2.1)
+
+SIDES = {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)}
+TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+}
+
+
+def check_tiered_outline(design, masters, settings, report):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = width / height
+    target = float(settings["CORE_ASPECT_RATIO"])
+    low, high = TIER_ASPECT_BAND
+    report.line(abs(aspect / target - 1.0) <= ASPECT_TOLERANCE and low <= aspect <= high, "aspect ratio",
+                f"{width:.2f} x {height:.2f} um is {aspect:.2f}:1, target {target}:1 within {ASPECT_TOLERANCE:.0%}, "
+                f"band {low} to {high}")
+
+    width_max = float(settings["DIE_WIDTH_MAX"])
+    report.line(width <= width_max + 1e-6, "die width", f"{width:.2f} um, at most {width_max:.0f} um")
+
+    core, row_height = core_box(design)
+    if len(design["site_steps"]) != 1 or row_height <= 0.0:
+        raise ValueError("DEF rows have more than one site width or fewer than two heights")
+    rows = round((core[3] - core[1]) / row_height)
+    sites = round((core[2] - core[0]) / design["site_steps"][0])
+    wanted = (int(settings["CORE_ROWS"]), int(settings["CORE_SITES"]))
+    report.line((rows, sites) == wanted, "core rows and sites",
+                f"{rows} rows of {sites} sites ({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), "
+                f"{wanted[0]} by {wanted[1]} set")
+
+    check_utilization(design, masters, settings, core, report)
+    return core
+
+
+# Tier names join an owner of MACRO_PAIRS and its index (u_relabel0 is
+# u_relabel[0].u_stage), as the floorplan names them.
+def tier_name(owner, settings):
+    for unit in settings["MACRO_PAIRS"].split():
+        if owner == unit:
+            return unit
+        indexed = re.match(re.escape(unit) + r"\[(\d+)\]", owner)
+        if indexed:
+            return unit + indexed.group(1)
+    return owner
+
+
+def pin_sides(master):
+    width, height = master["size"]
+    sides = set()
+    for info in master["pins"].values():
+        if info["use"] not in ("SIGNAL", "CLOCK"):
+            continue
+        for x0, y0, x1, y1 in info["rects"]:
+            sides |= {side for side, touches in (("south", y0 <= 1e-6), ("north", y1 >= height - 1e-6),
+                                                 ("west", x0 <= 1e-6), ("east", x1 >= width - 1e-6)) if touches}
+    return sides
+
+
+def turned(side, orient):
+    vector = TURNS[orient](*SIDES[side])
+    return next(name for name, direction in SIDES.items() if direction == vector)
+
+
+def pair_box(members, masters):
+    boxes = [box_of(member, masters) for member in members]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def check_tiered_macros(design, masters, settings, core, report):
+    macros, pairs = placed_pairs(design, masters)
+    report.line(len(macros) > 0, "macros", f"{len(macros)} placed")
+    check_keep_outs(design, masters, settings, core, macros, report)
+    check_channels(pairs, masters, settings, report)
+
+    # Pins of both banks face the channel between them
+    faults = [f"{plain(name)} is {component['orient']}, neither R0 nor MX"
+              for name, component in sorted(macros.items()) if component["orient"] not in ("N", "FS")]
+    for owner, lower, upper in stacks(pairs):
+        if upper["orient"] != "N" or lower["orient"] != "FS":
+            faults.append(f"{owner} upper {upper['orient']}, lower {lower['orient']}")
+        for member, facing in ((upper, "south"), (lower, "north")):
+            sides = pin_sides(masters[member["master"]])
+            if len(sides) != 1:
+                faults.append(f"{plain(member['name'])} has pins on {len(sides)} edges")
+            elif member["orient"] in TURNS and turned(sides.pop(), member["orient"]) != facing:
+                faults.append(f"{plain(member['name'])} pins face away from the channel")
+    report.line(not faults, "macro orientation",
+                "R0 or MX only, upper R0 (N) and lower MX (FS) with pins facing the channel in every pair"
+                if not faults else "; ".join(faults))
+
+    # Each tier one row of pairs from west to east, the upper above the lower
+    named = {tier_name(owner, settings): members for owner, members in pairs.items()}
+    tiers = [("upper", settings["TIER_UPPER_PAIRS"].split()), ("lower", settings["TIER_LOWER_PAIRS"].split())]
+    faults, boxes = [], {}
+    listed = [name for _, names in tiers for name in names]
+    faults += [f"{name} in no tier" for name in sorted(named) if name not in listed]
+    faults += [f"{name} in both tiers" for name in sorted(set(listed)) if listed.count(name) > 1]
+    for tier, names in tiers:
+        present = [name for name in names if name in named]
+        faults += [f"{name} not placed" for name in names if name not in named]
+        for name in present:
+            boxes[name] = pair_box(named[name], masters)
+        for west, east in zip(present, present[1:]):
+            if boxes[west][2] > boxes[east][0] + 1e-6:
+                faults.append(f"{west} not west of {east}")
+        for index, name in enumerate(present):
+            for other in present[index + 1:]:
+                if boxes[name][1] >= boxes[other][3] or boxes[other][1] >= boxes[name][3]:
+                    faults.append(f"{name} and {other} of the {tier} tier do not share a height")
+    upper = [boxes[name] for name in tiers[0][1] if name in boxes]
+    lower = [boxes[name] for name in tiers[1][1] if name in boxes]
+    if upper and lower and min(box[1] for box in upper) < max(box[3] for box in lower) - 1e-6:
+        faults.append(f"upper tier from {min(box[1] for box in upper):.2f} um, "
+                      f"below the lower tier's top at {max(box[3] for box in lower):.2f} um")
+    report.line(not faults, "macro tiers",
+                f"upper {', '.join(tiers[0][1])} and lower {', '.join(tiers[1][1])}, west to east" if not faults
+                else "; ".join(faults))
+    return boxes
+
+
+# Ingress lies over the upper tier's west column and egress west of the
+# lower tier's first pair, each pin clear of that pair's halo.
+def check_tiered_pins(design, settings, boxes, report):
+    x0, y0, x1, y1 = design["die"]
+    halo_x = float(settings["MACRO_PLACE_HALO"].split()[0])
+    first_upper = settings["TIER_UPPER_PAIRS"].split()[0]
+    first_lower = settings["TIER_LOWER_PAIRS"].split()[0]
+    faults = [f"no {name} pair to place pins by" for name in (first_upper, first_lower) if name not in boxes]
+    ingress_end = boxes[first_upper][0] - halo_x if first_upper in boxes else -math.inf
+    egress_end = boxes[first_lower][0] - halo_x if first_lower in boxes else -math.inf
+    groups = [
+        ("ingress", settings["IO_INGRESS_PINS"].split(), "north", ingress_end),
+        ("egress", settings["IO_EGRESS_PINS"].split(), "south", egress_end),
+        ("west", settings["IO_WEST_PINS"].split(), "west", math.inf),
+    ]
+    counted = 0
+    allowed = {settings["IO_PLACER_H"], settings["IO_PLACER_V"]}
+    buses = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        group = next((entry for entry in groups if matches(name, entry[1])), None)
+        if group is None:
+            faults.append(f"{name} belongs to no edge")
+            continue
+        if pin["location"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        x, y = pin["location"]
+        side = min((("west", abs(x - x0)), ("east", abs(x1 - x)), ("south", abs(y - y0)), ("north", abs(y1 - y))),
+                   key=lambda entry: entry[1])[0]
+        if side != group[2]:
+            faults.append(f"{name} on the {side} edge at {x:.1f}, {y:.1f}")
+        elif x > group[3] + 1e-6:
+            faults.append(f"{name} at {x:.1f} um on the {side} edge, east of {group[3]:.1f} um")
+        if not set(pin["layers"]) <= allowed:
+            faults.append(f"{name} on {', '.join(pin['layers'])}")
+        bit = re.match(r"^(.*)\[(\d+)\]$", plain(name))
+        if bit and group[0] != "west":
+            buses.setdefault(bit.group(1), []).append((int(bit.group(2)), x))
+        counted += 1
+    report.line(not faults, "pin sides",
+                f"{counted} signal pins on their edges, ingress west of {ingress_end:.1f} um, "
+                f"egress west of {egress_end:.1f} um" if not faults
+                else f"{len(faults)} faults, first {'; '.join(faults[:3])}")
+
+    faults = []
+    for bus, bits in sorted(buses.items()):
+        places = [x for _, x in sorted(bits)]
+        if any(west >= east for west, east in zip(places, places[1:])):
+            faults.append(f"{bus} out of order")
+    report.line(bool(buses) and not faults, "bus order",
+                f"{len(buses)} ingress and egress buses, bit 0 west" if buses and not faults
+                else "; ".join(faults) or "no buses")
 
 
 # ----------------------------------------------------------------------------
@@ -530,7 +778,7 @@ def check_spares(design, masters, settings, report):
         match = SPARE_NAME.match(name)
         if match:
             islands.setdefault(match.group(1), {})[match.group(2)] = name
-        elif re.match(r"^(u_|_\d+_$)", name.replace("\\", "")):
+        elif re.match(r"^(u_|_\d+_$)", plain(name)):
             logic.append(name)
 
     spares = sum(len(members) for members in islands.values())
@@ -633,9 +881,14 @@ def main():
         lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
         masters = read_lef(lefs)
         design = read_def(arguments.def_file)
-        core = check_outline(design, masters, settings, report)
-        check_macros(design, masters, settings, core, report)
-        check_pins(design, settings, report)
+        if "TIER_UPPER_PAIRS" in settings:
+            core = check_tiered_outline(design, masters, settings, report)
+            boxes = check_tiered_macros(design, masters, settings, core, report)
+            check_tiered_pins(design, settings, boxes, report)
+        else:
+            core = check_outline(design, masters, settings, report)
+            check_macros(design, masters, settings, core, report)
+            check_pins(design, settings, report)
         check_layers(design, settings, report)
         check_chains(design, masters, settings, report)
         check_spares(design, masters, settings, report)
