@@ -279,9 +279,17 @@ check-floorplan: $(PNR_BASE).placed.odb
 	python3 scripts/check_floorplan.py --def $(PNR_BASE).placed.def --settings $(FLOW_SETTINGS)
 
 # The bad case breaks most targets on purpose, so the check must fail on it.
+# A failure to read the case or the settings is no such failure, so the
+# check's summary must be there and its run line absent.
+FLOORPLAN_BAD_DEF ?= tests/cases/floorplan_bad.def
+
 check-floorplan-bad:
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/flow.mk; then \
+	@output=$$(python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD_DEF) --settings $(FLOW_SETTINGS)); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 0 ]; then \
 	  echo "check_floorplan passed a layout that breaks the targets"; exit 1; \
+	elif ! echo "$$output" | grep -q '^FAIL floorplan:' || echo "$$output" | grep -q '^FAIL run:'; then \
+	  echo "check_floorplan could not judge the bad layout"; exit 1; \
 	else \
 	  echo "check_floorplan failed on the bad layout, as it must"; \
 	fi
