@@ -29,3 +29,6 @@ export TIER_LOWER_PAIRS    = u_relabel2 u_relabel1
 # column lies on its upstream side, east of its pair.
 export COLUMN_WEST_UNITS       = u_ingress_fifo u_config_regs u_step_control u_cost_unit u_forward_pass
 export COLUMN_LOWER_WEST_UNITS = u_egress u_mem_test
+
+# Placed layout that the floorplan check must fail
+export FLOORPLAN_BAD_DEF       = tests/cases/floorplan_d1_bad.def
