@@ -30,6 +30,15 @@ def core_period(design):
         return json.load(handle)['clocks'][0]['period_ns']
 
 
+def stimulus_runs(design, seeds, cycles):
+    with open(os.path.join(ROOT, design)) as handle:
+        clocks = {clock['port']: clock['period_ns'] for clock in json.load(handle)['clocks']}
+    if 'readout_clk' not in clocks:
+        sys.exit('%s gives no readout_clk period' % design)
+    return ['+seed=%d +cycles=%d +readout_period_ns=%g' % (seed, cycles, clocks['readout_clk'])
+            for seed in range(1, seeds + 1)]
+
+
 def run_name(plusargs):
     return '_'.join(part.lstrip('+').replace('test=', '').replace('seed=', '') for part in plusargs.split()
                     if not part.startswith('+readout_period_ns='))
@@ -106,8 +115,7 @@ def main():
         with open(os.path.join(ROOT, design)) as handle:
             bench_runs = json.load(handle)['bench']['plusargs']
         runs = bench_runs + [run for run in EXTRA_RUNS if run not in bench_runs]
-        stimulus_runs = ['+seed=%d +cycles=%d' % (seed, args.stimulus_cycles)
-                         for seed in range(1, args.stimulus_seeds + 1)]
+        random_stimulus = stimulus_runs(design, args.stimulus_seeds, args.stimulus_cycles)
 
         # Original and mutated trees of this level
         variants = ['original'] + args.mutants.split(',')
@@ -122,7 +130,7 @@ def main():
                 binaries[variant + ':ports'] = build(os.path.join(folder, 'tree'), design,
                                                      os.path.join(folder, 'obj_ports'), args.jobs, 'off')
                 os.makedirs(os.path.join(folder, 'logs_ports'), exist_ok=True)
-            if stimulus_runs:
+            if random_stimulus:
                 binaries[variant + ':stimulus'] = build(os.path.join(folder, 'tree'), design,
                                                         os.path.join(folder, 'obj_stimulus'), args.jobs, 'off', True)
                 os.makedirs(os.path.join(folder, 'logs_stimulus'), exist_ok=True)
@@ -131,7 +139,7 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for variant in binaries:
                 name, _, kind = variant.partition(':')
-                for run in (stimulus_runs if kind == 'stimulus' else runs):
+                for run in (random_stimulus if kind == 'stimulus' else runs):
                     log = os.path.join(args.out, level, name, 'logs_' + kind if kind else 'logs', run_name(run) + '.log')
                     jobs[(variant, run)] = pool.submit(simulate, binaries[variant], run, log, core_period(design))
         outcome = {key: job.result() for key, job in jobs.items()}
@@ -155,7 +163,7 @@ def main():
                                                       'ports differ: original "%s", mutant "%s"' % difference)
                 print(line, flush=True)
             # Random port stimulus, without a bench verdict
-            for run in stimulus_runs:
+            for run in random_stimulus:
                 trace = outcome[(variant + ':stimulus', run)][3]
                 reference = outcome[('original:stimulus', run)][3]
                 difference = first_difference(reference, trace)

@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
-from compare_ports import EXTRA_RUNS, LEVELS, ROOT, STIMULUS_BENCH, core_period, make_tree, run_name
+from compare_ports import EXTRA_RUNS, LEVELS, ROOT, STIMULUS_BENCH, core_period, make_tree, run_name, stimulus_runs
 
 ACTIVATION = os.path.join(ROOT, 'tests', 'mutants', 'activation.sv')
 
@@ -61,7 +61,7 @@ def main():
         with open(os.path.join(ROOT, design)) as handle:
             bench_runs = json.load(handle)['bench']['plusargs']
         runs = bench_runs + [r for r in EXTRA_RUNS if r not in bench_runs]
-        stimulus_runs = ['+seed=%d +cycles=%d' % (s, args.stimulus_cycles) for s in range(1, args.stimulus_seeds + 1)]
+        random_stimulus = stimulus_runs(design, args.stimulus_seeds, args.stimulus_cycles)
 
         folder = os.path.join(args.out, level, 'activation')
         tree = os.path.join(folder, 'tree')
@@ -78,7 +78,7 @@ def main():
                     for r in runs]
             jobs += [pool.submit(run, stimulus_binary, r, os.path.join(folder, 'logs', 'stimulus_' + run_name(r) + '.log'),
                                  period_ns)
-                     for r in stimulus_runs]
+                     for r in random_stimulus]
         totals = collections.defaultdict(lambda: [0, 0, 0])
         for job in jobs:
             status, counts = job.result()

@@ -52,16 +52,34 @@ module stimulus_tb;
     .mem_test_fail (mem_test_fail)
   );
 
-  // Core edges at 4.166 ns plus whole periods and readout edges 1.3 ns late,
-  // so that no edge of one clock falls on an edge of the other.
-  initial forever begin
-    #4.166 core_clk = 1'b1;
-    #4.167 core_clk = 1'b0;
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  // The speed grade unless +period_ns and +readout_period_ns say otherwise.
+  // The readout starts 1.3 ns late, which keeps its edges off the core's
+  // at 7.5 / 9 ns.
+  real core_period    = 7.5;
+  real readout_period = 9.0;
+
+  initial begin : core_clock
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = real'($rtoi(core_period * 500.0)) / 1000.0;
+    forever begin
+      #(high);
+      core_clk = 1'b1;
+      #(core_period - high);
+      core_clk = 1'b0;
+    end
   end
 
-  initial begin
+  initial begin : readout_clock
+    void'($value$plusargs("readout_period_ns=%f", readout_period));
     #1.3;
-    forever #5.0 readout_clk = ~readout_clk;
+    forever begin
+      #(readout_period / 2.0);
+      readout_clk = ~readout_clk;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -170,6 +188,7 @@ module stimulus_tb;
     $display("STIMULUS seed %0d gap %0d stall %0d odd %0d config %0d start %0d invalid %0d reset %0d test %0d",
              seed, gap_percent, stall_percent, odd_row_percent, config_percent, start_percent,
              invalid_percent, reset_percent, test_percent);
+    $display("STIMULUS core_clk %0.3f ns, readout_clk %0.3f ns", core_period, readout_period);
 
     // Power-on reset
     // Both resets are released once and asserted again before the real
