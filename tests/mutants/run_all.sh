@@ -3,7 +3,8 @@
 # run_all.sh : port comparison and proofs of the surviving mutants
 # ============================================================================
 #
-# Usage: tests/mutants/run_all.sh [stimulus seeds] [levels, comma separated]
+# Usage: tests/mutants/run_all.sh [stimulus seeds] [levels] [mutants]
+# Levels and mutants are comma separated, every level and patch unless given.
 # The levels' patched sources are made first. The comparison builds every
 # mutated tree under build/mutants and fails only when the original design
 # fails a bench run; what each mutant does is in its printed lines.
@@ -12,13 +13,14 @@ set -u
 cd "$(dirname "$0")/../.."
 seeds=${1:-60}
 levels=${2:-base,eco,a1}
+mutants=${3:-$(ls tests/mutants/patches | sed -n 's/\.patch$//p' | paste -sd,)}
 out=$PWD/build/mutants
 mkdir -p $out
 
 make --no-print-directory eco-src a1-src > $out/sources.log 2>&1 || { cat $out/sources.log; exit 1; }
 
 # Bench runs, more random seeds and the random port stimulus
-python3 tests/mutants/compare_ports.py --levels "$levels" --stimulus-seeds "$seeds" --out $out | tee $out/compare_ports.txt
+python3 tests/mutants/compare_ports.py --levels "$levels" --mutants "$mutants" --stimulus-seeds "$seeds" --out $out | tee $out/compare_ports.txt
 compare=${PIPESTATUS[0]}
 
 # Cycles where the undecided mutants' changes act, on the original design
