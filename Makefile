@@ -428,9 +428,11 @@ faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_c
 # Each bad input must stop the target with its own message: a case that is
 # not a period pair, the sign-off periods after the first case, a case given
 # twice, constraints that set a period twice, by an expression or not at
-# all, a sign-off run at another readout period (before the sessions and
-# again at the tables), and a sign-off figure 10 ps away from the sign-off
-# case's.
+# all, constraints saved under the name of the file they source, a sign-off
+# run at another readout period (before the sessions and again at the
+# tables), and a sign-off figure 10 ps away from the sign-off case's. The
+# copy of a sourced file of the constraints' own name overwrites each case's
+# copy with the original, and the check of the changed lines stops it first.
 FASTER_BAD = $(FASTER_OUT)/bad
 faster_bad_cases = python3 scripts/faster_clocks.py cases --constraints $(2) --signoff $(1) --out $(FASTER_BAD)/$(3) $(4) \
   > $(FASTER_BAD)/$(3).log 2>&1 && { cat $(FASTER_BAD)/$(3).log; echo "faster-clocks-bad: $(3) passed"; exit 1; }; \
@@ -444,6 +446,9 @@ faster-clocks-bad: scripts/faster_clocks.py
 	@sed '/^set core_period/p' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/twice.sdc
 	@sed 's/^set readout_period .*/set readout_period [expr {1.2 * $$core_period}]/' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/expression.sdc
 	@sed '/^set readout_period/d' $(FASTER_CONSTRAINTS) > $(FASTER_BAD)/sdc/unset.sdc
+	@sourced=$$(sed -n 's/.*\[file dirname \[info script\]\] *\([^] ]*\)\].*/\1/p' $(FASTER_CONSTRAINTS) | head -n 1); \
+	test -n "$$sourced" || { echo "faster-clocks-bad: $(FASTER_CONSTRAINTS) sources no file of its folder"; exit 1; }; \
+	mkdir -p $(FASTER_BAD)/same_name && cp $(FASTER_CONSTRAINTS) $(FASTER_BAD)/same_name/$$sourced
 	@for copy in shifted period; do \
 	  mkdir -p $(FASTER_BAD)/$$copy/timing/func; \
 	  cp $(FASTER_SIGNOFF)/report.json $(FASTER_BAD)/$$copy/; \
@@ -460,6 +465,7 @@ faster-clocks-bad: scripts/faster_clocks.py
 	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/twice.sdc,set_twice,6.000/8.000,core_period is set on 2 lines); \
 	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/expression.sdc,expression,6.000/8.000,unparsed readout_period line); \
 	$(call faster_bad_cases,$(FASTER_SIGNOFF),$(FASTER_BAD)/sdc/unset.sdc,unset,6.000/8.000,readout_period is set on 0 lines); \
+	$(call faster_bad_cases,$(FASTER_SIGNOFF),$$(ls $(FASTER_BAD)/same_name/*.sdc),same_name,6.000/8.000,constraints change lines \[\]$(comma) not); \
 	$(call faster_bad_cases,$(FASTER_BAD)/period,$(FASTER_CONSTRAINTS),signoff_period,6.000/8.000,sign-off was timed at)
 	@for copy in shifted period; do \
 	  if $(FASTER_TABLES) --sessions $(FASTER_OUT)/sessions --signoff $(FASTER_BAD)/$$copy \

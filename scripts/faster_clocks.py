@@ -186,7 +186,9 @@ def write_cases(args):
         for one in sourced:
             shutil.copyfile(os.path.join(folder, one), os.path.join(case_folder, one))
 
-        # The copy must differ from the original in the changed period lines alone
+        # The copy must differ from the original in the changed period lines
+        # alone. A sourced file of the constraints' own name overwrites it
+        # with the original, which this stops.
         with open(target) as handle:
             written = handle.read().split("\n")
         if len(written) != len(lines):
