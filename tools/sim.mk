@@ -628,9 +628,64 @@ latency-row-periods-bad:
 	@tail -n 1 $(LATENCY_DIR)/bad.log
 	@echo "latency-row-periods-bad: the unlisted miss failed, as it must"
 
+# ----------------------------------------------------------------------------
+# Latency of every row at another readout
+# ----------------------------------------------------------------------------
+# The bench runs of ROW_LATENCY_RUNS, every run unless given, at
+# ROW_LATENCY_READOUT_NS (fast_readout at its own 6 ns), through a wrapper top
+# that prints each timed row once the bench has ended. The table fails a run
+# without a verdict, a run that fails on another check than latency, and rows
+# that disagree with the bench's own count, worst figure or first late row.
+# row-latency-bad gives the table the rows of noconfig under the bench lines
+# of resets, which must fail.
+ROW_LATENCY_READOUT_NS ?= 8
+ROW_LATENCY_RUNS       ?= $(SIM_RUNS)
+ROW_LATENCY_TOP    := row_latency_tb
+ROW_LATENCY_BENCH  := $(SIM_ROOT)/tests/latency/row_latency_tb.sv
+ROW_LATENCY_BIN    := $(SIM_BUILD)/row_latency/obj/V$(ROW_LATENCY_TOP)
+ROW_LATENCY_DIR    := $(SIM_BUILD)/row_latency/readout_$(ROW_LATENCY_READOUT_NS)
+ROW_LATENCY_TABLE  := python3 $(SIM_ROOT)/tests/latency/row_latency.py
+
+$(ROW_LATENCY_BIN): $(SIM_SOURCES) $(ROW_LATENCY_BENCH) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	@cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
+	  --top-module $(ROW_LATENCY_TOP) -Mdir $(dir $@) $(SIM_SOURCES) $(ROW_LATENCY_BENCH) $(SIM_CELL_ARGS) \
+	  > $(dir $@)/build.log 2>&1 || { tail -n 30 $(dir $@)/build.log; exit 1; }
+
+.PHONY: row-latency row-latency-bad
+row-latency: $(ROW_LATENCY_BIN)
+	@rm -rf $(ROW_LATENCY_DIR) && mkdir -p $(ROW_LATENCY_DIR)
+	@cd $(SIM_ROOT) && for entry in $(foreach run,$(ROW_LATENCY_RUNS),$(filter $(run):%,$(SIM_RUN_TABLE))); do \
+	  run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(CORE_PERIOD_NS)"; \
+	  [ $$run = fast_readout ] || args=$$(echo "$$args" | sed 's/+readout_period_ns=[0-9.]*/+readout_period_ns=$(ROW_LATENCY_READOUT_NS)/'); \
+	  echo "$$run $$args"; \
+	  $(ROW_LATENCY_BIN) $$args > $(ROW_LATENCY_DIR)/$$run.log 2>&1; \
+	  echo $$? > $(ROW_LATENCY_DIR)/$$run.status; \
+	done
+	@$(ROW_LATENCY_TABLE) --logs $(ROW_LATENCY_DIR) --runs $(subst $(space),$(comma),$(strip $(ROW_LATENCY_RUNS))) \
+	  --readout $(ROW_LATENCY_READOUT_NS) --rst $(ROW_LATENCY_DIR)/row_latency.rst
+
+row-latency-bad:
+	@test -s $(ROW_LATENCY_DIR)/noconfig.log && test -s $(ROW_LATENCY_DIR)/resets.log \
+	  || { echo "row-latency-bad: run row-latency first"; exit 1; }
+	@rm -rf $(ROW_LATENCY_DIR)/bad && mkdir -p $(ROW_LATENCY_DIR)/bad
+	@grep -v '^ROW' $(ROW_LATENCY_DIR)/resets.log > $(ROW_LATENCY_DIR)/bad/resets.log
+	@grep '^ROW' $(ROW_LATENCY_DIR)/noconfig.log >> $(ROW_LATENCY_DIR)/bad/resets.log
+	@cp $(ROW_LATENCY_DIR)/resets.status $(ROW_LATENCY_DIR)/bad/
+	@if $(ROW_LATENCY_TABLE) --logs $(ROW_LATENCY_DIR)/bad --runs resets --readout $(ROW_LATENCY_READOUT_NS) \
+	     --rst $(ROW_LATENCY_DIR)/bad/row_latency.rst \
+	     > $(ROW_LATENCY_DIR)/bad/table.log 2>&1; then \
+	  cat $(ROW_LATENCY_DIR)/bad/table.log; echo "row-latency-bad: the rows of another run passed"; exit 1; \
+	fi
+	@grep -q 'disagree with the bench' $(ROW_LATENCY_DIR)/bad/table.log \
+	  || { cat $(ROW_LATENCY_DIR)/bad/table.log; echo "row-latency-bad: the table failed otherwise"; exit 1; }
+	@tail -n 1 $(ROW_LATENCY_DIR)/bad/table.log
+	@echo "row-latency-bad: the rows of another run failed, as they must"
+
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR)
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR) $(SIM_BUILD)/row_latency
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
