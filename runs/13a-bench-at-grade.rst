@@ -270,10 +270,14 @@ and output beats of each seed are given below.
 6 Latency at an 8 ns readout
 ============================
 
-Every run of the base bench was run once at a 7.5 ns core and an 8 ns
-readout (``fast_readout`` at its own 6 ns), with the binary of ``make sim``::
-
-    build/sim/verilated/Vsamphire_pue_tb +test=noconfig +readout_period_ns=8 +period_ns=7.5
+Every run of the base bench was run at a 7.5 ns core and an 8 ns readout
+(``fast_readout`` at its own 6 ns) by ``make row-latency`` on commit 10a68b2
+(run 14a). The target runs the locked bench under a wrapper top,
+tests/latency/row_latency_tb.sv, which prints the first pixel, last beat and
+latency of every row that the bench times, each readout reset and each run
+of pad pixels once the bench has ended. Its table script fails a run that
+fails on another check than latency, or whose rows disagree with the bench's
+own count, worst figure or first late row.
 
 A row period is then 5,120 ns. The bench's bound is the longer of six row
 periods (30,720 ns) and five row periods plus 768 core clocks (31,360 ns).
@@ -286,13 +290,13 @@ worst 30,550.0 ns (``config``)::
     BENCH FAIL frame 7 row 0 latency 31551.5 ns, bound 31360.0 ns plus 0.0 ns for 0 pad pixels and 0.0 ns of pause; every beat equals the model (at 508946.250 ns)
 
 The bench names the first late row only, and every beat equals the model.
-The latency of each row was read from the bench's own records of the same
-run (the model's rows with the time of their first pixel, and the time of
-every output beat), by a wrapper top that is not part of the project. The
-rows that miss are the last four of a frame that ends without its last-row
-tag.
+The rows that miss are the last four of a frame that ends without its
+last-row tag. The table below holds the target's figures (row_latency.rst
+in its build folder, which also gives each row's allowance, 0 for these
+rows). Every figure equals, to 0.1 ns, the table that a wrapper never
+committed first gave for this record.
 
-.. list-table:: Rows over the bound at 7.5 / 8 ns (ns)
+.. list-table:: Rows over the bound at 7.5 / 8 ns, ``make row-latency`` (ns)
    :header-rows: 1
 
    * - Run, frame, row
@@ -356,17 +360,25 @@ tag. After
 its last pixel (154,037.3 ns) the input is idle for 200 core clocks and
 ``readout_rst_n`` falls at 155,544.4 ns. The step control then closes the
 frame with one pad row, whose 640 pixels it assigns at one per core clock
-from 155,673.8 to 160,466.2 ns, and tags it last. Until then the back end
-has no row below row 9, so rows 6 to 9, whose relabel windows reach the row
-after row 9, wait for the pad row. Row 6 leaves 618 clocks after the pad
-row's last pixel, and rows 7, 8 and 9 follow at 704, 640 and 640 clocks.
-Frame 7 of ``resets``, whose four rows are ended by a readout reset, is the
-same case.
-Earlier rows of these frames keep their margin (row 5 of frame 2: 30,462.9
-ns), and rows after a pad row keep the pad allowance of the bench.
+from 155,673.8 to 160,466.2 ns, and tags it last. The wrapper's lines of
+the same run give these times::
 
-The same run at other readout periods gave the fourth-last row of frame 2
-(row 6), the worst row from 8.5 ns up, as follows.
+    EVENT readout reset at 155544.4 ns, last pixel taken at 154037.3 ns
+    EVENT 640 pad pixels assigned from 155673.8 to 160466.2 ns
+
+Until the pad row the back end has no row below row 9, so rows 6 to 9,
+whose relabel windows reach the row after row 9, wait for it. Row 6 leaves
+618 clocks after the pad row's last pixel, and rows 7, 8 and 9 follow at
+704, 640 and 640 clocks. Frame 7 of ``resets``, whose four rows are ended
+by a readout reset, is the same case. Earlier rows of these frames keep
+their margin (row 5 of frame 2: 30,462.9 ns), and rows after a pad row keep
+the pad allowance of the bench.
+
+``make row-latency ROW_LATENCY_RUNS=noconfig`` at other readout periods
+(run 14a) gave the fourth-last row of frame 2 (row 6), the worst row from
+8.5 ns up, as follows. Every run of the bench at 10 ns stops on the
+throughput of ``workload`` (0.7500 pixels per clock), which is why
+``noconfig`` was run alone there.
 
 ============== ============ ============ ===================== ======================
 Readout (ns)   Row 6 (ns)   Row 7 (ns)   Bound, block (ns)     Six row periods (ns)
@@ -379,13 +391,15 @@ Readout (ns)   Row 6 (ns)   Row 7 (ns)   Bound, block (ns)     Six row periods (
 ============== ============ ============ ===================== ======================
 
 From the first pixel of row 6 to the last pixel of row 9 is 2,559 readout
-periods (four rows), and from there to row 6's last beat 1,475 core clocks
-at 8 ns and 1,478 at 9 ns: 202 of idle input to the reset, 19 until the
-padding starts, 639 between the first and the last pad pixel and 618 to
-the last beat. Row 6 thus leaves about 2,560 readout periods plus 1,478 core
-clocks after its first pixel. Six row periods are 3,840 readout periods, so
-they hold while the readout period is at least 1,478 / 1,280 = 1.155 core
-periods, 8.66 ns at the 7.5 ns core. The bound of the block, five row
+periods at 9 ns (2,562 at 8 ns), about four rows, and from there to row 6's
+last beat 1,478 core clocks at 9 ns: 202 of idle input to the reset, 19
+until the padding starts, 639 between the first and the last pad pixel and
+618 to the last beat (1,475 at 8 ns, 201 and 17 in place of 202 and 19).
+These counts are taken from the wrapper's times of the runs at 8 and 9 ns.
+Row 6 thus leaves about 2,560 readout periods plus 1,478 core clocks after
+its first pixel. Six row periods are 3,840 readout periods, so they hold
+while the readout period is at least 1,478 / 1,280 = 1.155 core periods,
+8.66 ns at the 7.5 ns core. The bound of the block, five row
 periods plus 768 clocks, holds while it is at least 710 / 640 = 1.109 core
 periods, 8.32 ns. Row 7, at 1,920 readout periods plus about 2,182 clocks,
 gives 1.136 and 1.105, so row 6 sets both limits. The measured sweep agrees:
@@ -449,10 +463,11 @@ without the random port stimulus (``compare_ports.py --levels base
 ran at 7.5 ns, the extra seeds at a 9 ns readout, and the ports were equal
 in all of them, as in run 12. The random port stimulus of
 tests/mutants/stimulus_tb.sv keeps its own fixed clocks (8.333 and 10 ns),
-which no plusarg sets. The wrong top-down pass is caught in five of the
+which no plusarg sets (run 14a moves it to the grade). The wrong top-down pass is caught in five of the
 eight CI seeds of the random lockstep at the grade, one fewer than in run
 12. The 7.5 / 8 ns runs were made at the base level only. The per-row latencies of
-section 6 come from a wrapper outside the project and are not a check. The
+section 6 were first read by a wrapper that was never committed, and
+``make row-latency`` made them again in run 14a with equal figures. The
 limits of section 6 rest on one testbench case, a readout reset 200 core
 clocks after the last pixel. A longer silence before the ending event
 delays the trailing rows by its length, and that case was not run.

@@ -197,6 +197,17 @@ timer unless the stage is sign-off.
      - 0
      - 51.44%, 51.53% and 51.44% utilization, 210 ECO cells added or moved,
        A1 none
+   * - 14a open checks of release 1.3
+     - 10a68b2
+     - per-row latency at 7.5 / 8 ns by ``make row-latency``, a bad input
+       that reaches the faster-clock line check, mutant port comparison at
+       the grade (base, five of seven patches)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 runs/signoff.csv holds the figures of all three levels as the sign-off
 command wrote them with ``--record``, for run 13 (runs 11 and 12 at their own

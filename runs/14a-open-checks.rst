@@ -1,0 +1,200 @@
+===================================
+Run 14a: open checks of release 1.3
+===================================
+
+Three checks that release 1.3 left open are settled here. The per-row
+latencies of run 13a at an 8 ns readout came from a wrapper that was never
+committed. The faster-clock target's check that a case copy of the
+constraints changes only its period lines had no bad input that reached it.
+The random port stimulus of the mutant comparison still ran at 8.333 and
+10 ns, and tests/mutants/run_all.sh was not run at the grade. The RTL, tb/,
+the constraints and the flow are unchanged. Every run below is at the base
+level, on commit 10a68b2 unless stated.
+
+1 Latency of every row
+======================
+
+The locked bench names only the first late row of a run. ``make
+row-latency`` runs it under a wrapper top (tests/latency/row_latency_tb.sv)
+that, once the bench has ended, places the readout resets and memory tests
+again with the bench's own functions and walks the model's rows against the
+output beats as the bench does. For each row that the bench times it prints
+the first pixel, the last beat, the latency and the allowance. It also
+prints each readout reset with the last pixel taken before it and each run
+of pad pixels that the step control assigns. tests/latency/row_latency.py
+fails a run without a verdict, a run that fails on another check than
+latency, and rows that disagree with the bench's count of timed rows, its
+worst latency without allowances or its first late row. It writes the table
+of rows over (3 + R) row periods. The runs are those of design.json at a
+7.5 ns core and ``ROW_LATENCY_READOUT_NS`` (8 ns unless given),
+``fast_readout`` at its own 6 ns. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - Result
+   * - ``make row-latency``
+     - 12 runs agree with the bench, in 25 s. ``noconfig`` and ``resets``
+       fail on latency (worst 31,720.0 and 31,711.5 ns against 31,360 ns,
+       3 rows over that bound and 4 over 30,720 ns in each), and every
+       other run passes, worst 30,550.0 ns (``config``).
+   * - ``make row-latency-bad``
+     - The rows of ``noconfig`` under the bench lines of ``resets`` were
+       stopped, as they must be.
+   * - ``make row-latency ROW_LATENCY_RUNS=noconfig`` at 8.5, 8.75, 9 and
+       10 ns
+     - Row 6 of frame 2 at 32,823.2, 33,470.6, 34,117.0 and 36,682.5 ns,
+       every run passes.
+   * - ``make row-latency ROW_LATENCY_READOUT_NS=10``
+     - Stopped on ``workload``, which misses the throughput at a 10 ns
+       readout.
+
+The lines of the bad input and of the 10 ns run read::
+
+    row_latency: resets: the wrapper's rows disagree with the bench: 30 rows, worst 31720.0 ns, first late frame 2 row 6; the bench checked 59 rows, worst 31711.5 ns, BENCH FAIL frame 7 row 0 latency 31551.5 ns, ...
+    row_latency: workload: the bench failed on another check than latency: BENCH FAIL throughput 0.7500 pixels per clock, below 0.83 (at 193301.250 ns)
+
+Every figure of run 13a, section 6, was made again: the eight rows of its
+table, rows 6 and 7 at five readout periods, the times of the last pixel,
+the readout reset and the pad row of ``noconfig``, and the clock counts
+taken from them. All are equal to 0.1 ns but one count. The 2,559 readout
+periods from the first pixel of row 6 to the last pixel of row 9, and the
+breakdown of the 1,478 clocks that follow, are those of the 9 ns run. At
+8 ns they are 2,562 periods and 1,475 clocks (201, 17, 639 and 618). Run
+13a now names the target and states both.
+
+2 Check of the changed constraint lines
+=======================================
+
+``make faster-clocks`` writes each case's copy of the func constraints,
+copies the files that the constraints source from their own folder beside
+it, reads the copy back and checks that exactly the period lines whose value
+changes differ from the original. No bad input of ``faster-clocks-bad``
+reached that check, because the period parser or the case list stopped each
+one first.
+
+A copy in which another line changed cannot come out of the script, since
+every other line is copied as it stands and the check reads back what was
+written. The check can still fire, because the sourced files are copied
+after the case copy is written. Constraints saved under the name of the file
+that they source overwrite each case's copy with the original, and the
+period change is lost. ``faster-clocks-bad`` now builds that input (the func
+constraints as samphire_pue.shared.sdc in a folder of their own) and
+requires the check's own message::
+
+    core7500_readout9000: core_clk 7.500 ns, readout_clk 9.000 ns, 0 lines changed (sign-off)
+    faster_clocks: the core6000_readout8000 constraints change lines [], not [5, 6]
+
+The sign-off case passes there, since its copy equals the original anyway.
+With the line check taken out of a scratch copy of the script, the same
+input stopped at the next check, which reads the periods back ("the
+core6000_readout8000 constraints set core_period to 7.500, not 6.0"). The
+two checks therefore overlap on every input that reaches them, and the line
+check was kept because it names the lines.
+
+``make faster-clocks`` ran on the routed base and sign-off output of release
+1.3, copied from the working build, in 3 min 51 s. Its sign-off case gave
+the sign-off command's +0.3426 ns of setup and +0.1086 ns of hold, and the
+specified clocks gave +1.1756 ns, as in run 13, section 4. ``make
+faster-clocks-bad`` on commit 3f3a304 then stopped each of its ten bad
+inputs with its own message.
+
+3 Mutant port comparison at the grade
+=====================================
+
+The random port stimulus (tests/mutants/stimulus_tb.sv) had fixed clocks of
+8.333 and 10 ns and ignored the ``+period_ns`` that the comparison scripts
+pass. It now takes ``+period_ns`` and ``+readout_period_ns``, 7.5 and 9.0 ns
+unless given, and the scripts give it the readout period of the level's
+design description. At 8.333 / 10 ns it gives the old port trace line for
+line (seeds 1 to 3 compared). The old clocks had core and readout edges at
+the same instant about every 20.8 us, and the grade's clocks have none.
+
+tests/mutants/run_all.sh does not run in full at any level. The patches
+``label_bank_stuck`` and ``label_shift_gap``, survivors of release 1.1 that
+the sign-off draw has not named since release 1.2, no longer apply to
+rtl/relabel_stage.sv, whose label write and arrival bank were changed for
+power in release 1.2 (masked label words, clock gates). The comparison stops
+at the first of them::
+
+    tests/mutants/patches/label_bank_stuck.patch does not apply to .:
+    Hunk #1 FAILED at 624.
+
+The script now takes the levels and the mutants to run, every level and
+patch unless given, so the default run still fails. The five patches that
+apply were run at the base level::
+
+    tests/mutants/run_all.sh 60 base last_row_constant,pair_write_enable_stuck,step_no_reset,test_read_stuck,test_write_held
+
+It ended with ``port comparison exit 0, activation counts exit 0, step reset
+proofs failed: 0`` after 10 min 25 s. The bench runs ran at a 7.5 ns core
+and their own readout periods (9, 10 and 6 ns), the ten extra random seeds
+at 9 ns, and the 60 stimulus seeds at 7.5 / 9 ns for 150,000 core clocks
+each. All 22 bench runs of the original passed, and every stimulus run of
+every tree reached its end. The results are given below, beside the same
+stimulus binaries run by hand at 8.333 / 10 ns (``+period_ns=8.333
++readout_period_ns=10``), 60 seeds each.
+
+.. list-table:: Surviving mutants at the base level, 82 runs each (22 bench runs, 60 stimulus seeds)
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - Patch
+     - Bench with assertions
+     - Ports differ, 7.5 / 9 ns
+     - Stimulus seeds that differ, 8.333 / 10 ns
+   * - ``last_row_constant``
+     - 12 of 12 pass
+     - 0 of 82
+     - 0 of 60
+   * - ``step_no_reset``
+     - 12 of 12 pass
+     - 0 of 82
+     - 0 of 60
+   * - ``test_read_stuck``
+     - 11 of 12, ``memtest`` fails
+     - 21 of 82 (``memtest``, 20 seeds)
+     - 14 of 60
+   * - ``test_write_held``
+     - 11 of 12, ``memtest_early_fall`` fails
+     - 1 of 82 (``memtest_early_fall``)
+     - 0 of 60
+   * - ``pair_write_enable_stuck``
+     - 11 of 12, ``memtest_early_fall`` fails
+     - 1 of 82 (``memtest_early_fall``)
+     - 0 of 60
+
+The grade changes no verdict. ``test_read_stuck`` shows at the ports in 20
+stimulus seeds against 14 at the old clocks (run 11 gave 14 of 60 on
+release 1.1), and no other patch differs in any stimulus seed at either.
+``last_row_constant`` and ``step_no_reset`` change no port in any run, and
+the step reset proof holds on the original and the mutated tree (``step
+enable 0 for every state in core reset: proved``, and the step enable
+reachable out of reset). The three SRAM test mutants stay killed by the
+bench. ``last_row_constant`` acted in 116 cycles of 41 of the 82 runs on the
+original design. The activation counts of the two patches that no longer
+apply are taken on the original design alone. ``label_bank_stuck`` has no
+lone label write among 275,917, and ``label_shift_gap`` has no step without
+a record inside a label word of the first stage, and 198 and 186 in the
+later stages (42 and 40 runs).
+
+4 Not run or not checked
+========================
+
+The mutant comparison was run at the base level alone, and the ECO and A1
+levels were not run. ``label_bank_stuck`` and
+``label_shift_gap`` were not ported to the current relabel stage, so the
+default run of run_all.sh fails and they are not compared. The comparison
+takes the original's stimulus runs as passed without reading their exit
+status, and their logs were read by hand here. The step reset proof lists
+the ingress FIFO's 16 storage words among the "decision unit registers
+without reset" in both trees, and the proof itself does not depend on that
+list.
+
+The row latency wrapper reads the bench's queues and functions and the step
+control's ``assign_pad`` by hierarchical reference, so a change of those
+names stops its build. Its bad input is a mismatch of rows and bench lines,
+not a fault in its own walk of the rows. The 7.5 / 8 ns runs were made at
+the base level alone, for the endings of the bench's own runs.
