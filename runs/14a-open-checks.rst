@@ -8,8 +8,8 @@ committed. The faster-clock target's check that a case copy of the
 constraints changes only its period lines had no bad input that reached it.
 The random port stimulus of the mutant comparison still ran at 8.333 and
 10 ns, and tests/mutants/run_all.sh was not run at the grade. The RTL, tb/,
-the constraints and the flow are unchanged. Every run below is at the base
-level, on commit 10a68b2 unless stated.
+the constraints and the flow are unchanged. Every run below was made on
+commit 10a68b2, at the base level unless stated.
 
 1 Latency of every row
 ======================
@@ -94,12 +94,13 @@ core6000_readout8000 constraints set core_period to 7.500, not 6.0"). The
 two checks therefore overlap on every input that reaches them, and the line
 check was kept because it names the lines.
 
-``make faster-clocks`` ran on the routed base and sign-off output of release
-1.3, copied from the working build, in 3 min 51 s. Its sign-off case gave
-the sign-off command's +0.3426 ns of setup and +0.1086 ns of hold, and the
-specified clocks gave +1.1756 ns, as in run 13, section 4. ``make
-faster-clocks-bad`` on commit 3f3a304 then stopped each of its ten bad
-inputs with its own message.
+``make faster-clocks`` ran on commit 558db76, whose script differs from the
+one above in a comment alone, on the routed base and sign-off output of
+release 1.3, copied from the working build, in 3 min 51 s. Its sign-off case
+gave the sign-off command's +0.3426 ns of setup and +0.1086 ns of hold, and
+the specified clocks gave +1.1756 ns, as in run 13, section 4. ``make
+faster-clocks-bad`` then stopped each of its ten bad inputs with its own
+message.
 
 3 Mutant port comparison at the grade
 =====================================
@@ -124,27 +125,30 @@ at the first of them::
 
 The script now takes the levels and the mutants to run, every level and
 patch unless given, so the default run still fails. The five patches that
-apply were run at the base level::
+apply were run at the base level and then at the ECO and A1 levels::
 
     tests/mutants/run_all.sh 60 base last_row_constant,pair_write_enable_stuck,step_no_reset,test_read_stuck,test_write_held
+    tests/mutants/run_all.sh 60 eco,a1 last_row_constant,pair_write_enable_stuck,step_no_reset,test_read_stuck,test_write_held
 
-It ended with ``port comparison exit 0, activation counts exit 0, step reset
-proofs failed: 0`` after 10 min 25 s. The bench runs ran at a 7.5 ns core
-and their own readout periods (9, 10 and 6 ns), the ten extra random seeds
-at 9 ns, and the 60 stimulus seeds at 7.5 / 9 ns for 150,000 core clocks
-each. All 22 bench runs of the original passed, and every stimulus run of
-every tree reached its end. The results are given below, beside the same
-stimulus binaries run by hand at 8.333 / 10 ns (``+period_ns=8.333
-+readout_period_ns=10``), 60 seeds each.
+Each ended with ``port comparison exit 0, activation counts exit 0, step
+reset proofs failed: 0``, after 10 min 25 s and 21 min 13 s. The bench runs
+ran at a 7.5 ns core and their own readout periods (9, 10 and 6 ns), the ten
+extra random seeds at 9 ns, and the 60 stimulus seeds at 7.5 / 9 ns for
+150,000 core clocks each. All 22 bench runs of the original passed at every
+level, and every stimulus run of every tree reached its end. The verdicts
+and port differences of the ECO and A1 levels are those of the base, run for
+run. The results are given below, beside the base's stimulus binaries run by
+hand at 8.333 / 10 ns (``+period_ns=8.333 +readout_period_ns=10``), 60 seeds
+each.
 
-.. list-table:: Surviving mutants at the base level, 82 runs each (22 bench runs, 60 stimulus seeds)
+.. list-table:: Surviving mutants at every level, 82 runs each (22 bench runs, 60 stimulus seeds)
    :header-rows: 1
    :widths: 22 30 26 22
 
    * - Patch
      - Bench with assertions
      - Ports differ, 7.5 / 9 ns
-     - Stimulus seeds that differ, 8.333 / 10 ns
+     - Stimulus seeds that differ, 8.333 / 10 ns, base
    * - ``last_row_constant``
      - 12 of 12 pass
      - 0 of 82
@@ -174,24 +178,24 @@ the step reset proof holds on the original and the mutated tree (``step
 enable 0 for every state in core reset: proved``, and the step enable
 reachable out of reset). The three SRAM test mutants stay killed by the
 bench. ``last_row_constant`` acted in 116 cycles of 41 of the 82 runs on the
-original design. The activation counts of the two patches that no longer
-apply are taken on the original design alone. ``label_bank_stuck`` has no
-lone label write among 275,917, and ``label_shift_gap`` has no step without
-a record inside a label word of the first stage, and 198 and 186 in the
-later stages (42 and 40 runs).
+original design at every level. The activation counts of the two patches
+that no longer apply are taken on the original design alone.
+``label_bank_stuck`` has no lone label write among 275,917 at the base and
+A1 (276,461 at the ECO), and ``label_shift_gap`` has no step without a
+record inside a label word of the first stage, and 198 and 186 in the later
+stages (42 and 40 runs) at every level.
 
 4 Not run or not checked
 ========================
 
-The mutant comparison was run at the base level alone, and the ECO and A1
-levels were not run. ``label_bank_stuck`` and
-``label_shift_gap`` were not ported to the current relabel stage, so the
-default run of run_all.sh fails and they are not compared. The comparison
-takes the original's stimulus runs as passed without reading their exit
-status, and their logs were read by hand here. The step reset proof lists
-the ingress FIFO's 16 storage words among the "decision unit registers
-without reset" in both trees, and the proof itself does not depend on that
-list.
+The stimulus at the old clocks was run at the base level alone.
+``label_bank_stuck`` and ``label_shift_gap`` were not ported to the current
+relabel stage, so the default run of run_all.sh fails and they are not
+compared. The comparison takes the original's stimulus runs as passed
+without reading their exit status, and their logs were read by hand here.
+The step reset proof lists the ingress FIFO's 16 storage words among the
+"decision unit registers without reset" in both trees, and the proof itself
+does not depend on that list.
 
 The row latency wrapper reads the bench's queues and functions and the step
 control's ``assign_pad`` by hierarchical reference, so a change of those
