@@ -1,0 +1,190 @@
+=================================================
+Run 14: release 1.4, derivative D1
+=================================================
+
+Derivative D1 is the block of release 1.3 in the outline of the depth
+processor's second chip, a 2:1 rectangle at most 2,451 um wide (Samphire-PUE
+Specification, section 10.1). Its netlist, constraints and clocks are release
+1.3's, and only the layout differs. ``samphire_pue_d1`` is the base function
+in that outline and ``samphire_pue_d1_eco`` the late change made by its
+script on D1's routed database. Release 1.3's three levels are rebuilt
+unchanged beside them. Every D1 figure below is from run 14, the layout
+built by ``make d1-final`` from the netlist of release 1.3, and every base
+figure from run 13 unless stated.
+
+1 Floorplan
+===========
+
+The five pairs' macros are 2,451 um wide together, so the base's row of
+pairs does not fit D1's 2,430.72 um core. D1 was planned in two tiers, the
+row buffer, top-down and relabel 0 pairs in the upper one and relabel 2 and
+relabel 1 in the lower one, with the data turning down at the east edge.
+The plan was judged at placement and on the clock-tree database, on wires
+estimated from placement (``make d1-stage-classes STAGE=placed`` and
+``STAGE=cts``), before any routing, against the same stages of the base.
+
+.. list-table:: The two-tier plan against the base at placement and clock tree (ns unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Base, placed
+     - D1, placed
+     - Base, clock tree
+     - D1, clock tree
+   * - loops, forward / reverse / top-down
+     - +1.164 / +1.039 / +0.541
+     - +1.320 / +1.282 / +1.224
+     - +1.289 / +1.302 / +0.907
+     - +1.264 / +1.263 / +1.124
+   * - SRAM read (failing endpoints)
+     - -0.431 (101)
+     - -0.437 (100)
+     - +0.325
+     - +0.300
+   * - SRAM input setup
+     - +2.068
+     - +2.682
+     - +1.513
+     - +1.729
+   * - worst hold, fast corner
+     - -0.213
+     - -0.224
+     - -0.015
+     - -0.015
+   * - wire length, placed half-perimeter (m)
+     - 1.408
+     - 1.392
+     -
+     -
+   * - clock insertion at the registers, slow, mean
+     -
+     -
+     - 3.169
+     - 2.586
+   * - register skew, slow (ps)
+     -
+     -
+     - 80
+     - 114
+
+Before the clock tree, the SRAM read class fails in both layouts because the
+macros' clock lead is built with the tree, and the hold misses are SRAM
+inputs that the tree's lead and the hold repair then cover. After the tree
+both keep one hold miss on placement wires, in D1 a scan path from relabel
+1 into the decision unit (-0.015 ns), which the routed D1 meets. The loops
+gain in D1, the top-down loop most (+1.224 against +0.541 at placement),
+because the top-down region is taller in D1's taller tier. Global routing of
+D1 ended with no overflow after seven extra passes, with 26.4% of Metal2 and
+23.4% of Metal3 used (the base: 25.8% and 23.0%, with an overflow of 2 and
+3 edges before its last passes). The layout picture showed the logic
+packed at the pairs and in the turn, and the lower west column filled only
+near relabel 2, where the egress pins are.
+
+The two-tier plan met every figure at placement and clock tree, so the
+plan's alternative, three rows of macros with the last relabel pair beside
+another on the south edge, was not built, and no figures of it exist.
+
+2 Closure
+=========
+
+Run 14 is D1's first and only layout. It used release 1.3's flow settings
+with D1's outline, tiers and pins, and no closure step was added for it.
+The steps that both outlines use (tracks, scan swap, loop cones, channels,
+column widths, pair placement, pin runs, loop regions, grid, spares, clock
+and reset trunks) are shared, and release 1.3's base, rebuilt with them,
+equals its release build (section 7). The clock and reset trunks follow the
+tiers: the clock root feeds a trunk up and down the west column to each
+tier's line, and each tier has its own binary trunk (Samphire-PUE
+Specification, section 11).
+
+D1 is given beside release 1.3's base in the following table (sign-off
+timing of each level; slow setup, fast hold; ns unless stated).
+
+.. list-table:: Release 1.3's base and D1 at 7.5 / 9 ns
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 13
+     - D1, run 14
+   * - worst setup (failing endpoints)
+     - +0.343 (0)
+     - +0.348 (0)
+   * - loops, forward / reverse / top-down
+     - +1.236 / +1.101 / +1.028
+     - +0.971 / +1.063 / +1.140
+   * - SRAM read
+     - +0.343
+     - +0.348
+   * - SRAM input setup
+     - +0.962
+     - +1.378
+   * - ingress / egress setup
+     - +0.878 / +1.435
+     - +1.120 / +2.244
+   * - crossing / reset / clock gate / scan setup
+     - +5.223 / +3.907 / +2.018 / +1.950
+     - +5.224 / +4.266 / +1.397 / +1.970
+   * - worst hold
+     - +0.109
+     - +0.102
+   * - SRAM input hold
+     - +0.109
+     - +0.110
+   * - SRAM clock lead, slow / fast corner, nominal
+     - 0.83 to 0.93 / 0.33 to 0.39
+     - 0.78 to 0.94 / 0.32 to 0.38
+   * - insertion at the registers, slow / typ / fast, mean
+     - 3.236 / 1.991 / 1.290
+     - 2.677 / 1.663 / 1.102
+   * - insertion at the macros, slow, mean
+     - 2.360
+     - 1.824
+   * - tree depth, registers, cells from the port
+     - 18 to 23
+     - 17 to 21
+   * - register skew, slow / typ / fast (ps)
+     - 136 / 94 / 89
+     - 175 / 144 / 128
+   * - hold buffers (scan, SRAM input, register, ingress, egress)
+     - 1,003 (581, 214, 101, 63, 44)
+     - 1,118 (702, 219, 82, 73, 42)
+   * - routed wire length (m)
+     - 1.713
+     - 1.688
+   * - global route overflow, final
+     - 0
+     - 0
+   * - utilization
+     - 51.44%
+     - 52.08%
+   * - power, workload (mW)
+     - 57.261
+     - 56.690
+
+Insertion falls by 0.56 ns at the slow corner, since the farthest leaf of D1
+lies about 2.7 mm of trunk from the port against 3.66 mm in the base. Skew
+rises to 175 ps, within the limit of 200 ps. Both trees are balanced at
+their roots by delay chains of 0.65 to 0.94 ns, and D1's spread lies within
+the leaf trees. The scan chains, stitched by location in a core 1.45 times
+as high, took 121 more hold buffers. The loop figures differ by the paths'
+placement within their regions, and each keeps the reserve of 0.40 ns
+(forward, reverse) and 0.55 ns (top-down) with 0.57 ns or more to spare.
+Timing at the sign-off periods, hold buffers by class and insertion come
+from ``make d1-faster-clocks``, loops from ``make d1-loop-report``, the
+lead from ``make d1-clock-report``, power by class from ``make
+power-report`` on D1's sign-off run.
+
+Power by class is given below. Each class lies within 0.5 mW of the base's,
+and the clock network takes 0.45 mW less with the shorter trunk.
+
+========================================== ============= =============
+Class (mW)                                 Base, run 13  D1, run 14
+========================================== ============= =============
+clock network                              10.399        9.946
+register clock pins                        9.187         9.169
+register data                              5.367         5.373
+SRAM macros, all ten                       27.279        27.275
+combinational                              5.021         4.916
+leakage                                    0.010         0.010
+total                                      57.261        56.690
+========================================== ============= =============
