@@ -187,11 +187,16 @@ $(ECO_SYNTH_DIR)/samphire_pue.synth.v: $(ECO_STAMP) tools/synth.tcl $(SDC_FILES)
 # ============================================================================
 # Layout ECO on the routed base database
 # ============================================================================
-ECO_PNR_DIR   := $(ECO_BUILD)/pnr
-ECO_PNR_BASE  := $(ECO_PNR_DIR)/$(DESIGN_NAME)
-ECO_BASE_DB   ?= build/pnr/$(DESIGN_NAME).final.odb
-ECO_INPUTS     = $(ECO_BASE_DB) $(SDC_FILES) flow/flow.mk tools/pnr.mk tools/eco.mk \
-                 flow/views.tcl flow/eco.tcl
+# The base revision's folders unless set. D1's ECO takes D1's routed
+# database and folders of its own (the Makefile's D1_ECO_LAYOUT).
+ECO_LEVEL       ?= $(DESIGN_NAME)_eco
+ECO_PNR_DIR     ?= $(ECO_BUILD)/pnr
+ECO_PNR_BASE    := $(ECO_PNR_DIR)/$(DESIGN_NAME)
+ECO_BASE_DB     ?= build/pnr/$(DESIGN_NAME).final.odb
+ECO_EQUIV_DIR   ?= $(ECO_BUILD)/equiv
+ECO_HANDOFF_DIR ?= build/handoff/eco
+ECO_INPUTS       = $(ECO_BASE_DB) $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk tools/eco.mk \
+                   flow/views.tcl flow/eco.tcl
 
 .PHONY: eco-layout eco-gds eco-final eco-equiv eco-signoff
 
@@ -222,26 +227,26 @@ eco-final: eco-layout eco-gds eco-synth eco-reports
 # The routed ECO netlist against the patched RTL
 eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv: $(ECO_PNR_BASE).final.odb $(ECO_SYNTH_DIR)/samphire_pue.synth.v
-	$(call run_equiv,$(ECO_PNR_BASE).final.v,$(ECO_BUILD)/equiv,$(ECO_SYNTH_DIR)/stages)
+	$(call run_equiv,$(ECO_PNR_BASE).final.v,$(ECO_EQUIV_DIR),$(ECO_SYNTH_DIR)/stages)
 
 eco-signoff: eco-final
-	signoff run signoff/samphire_pue_eco.toml --out build/signoff/samphire_pue_eco
+	signoff run signoff/$(ECO_LEVEL).toml --out build/signoff/$(ECO_LEVEL)
 
 # The base netlist against the patched RTL: a proof that passed here would
 # mean the check cannot see the change.
 .PHONY: eco-equiv-base eco-equiv-bad
 eco-equiv-base: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv-base: $(ECO_SYNTH_DIR)/samphire_pue.synth.v
-	$(call run_equiv,$(PNR_BASE).final.v,$(ECO_BUILD)/equiv-base,$(ECO_SYNTH_DIR)/stages)
+	$(call run_equiv,$(PNR_BASE).final.v,$(ECO_EQUIV_DIR)-base,$(ECO_SYNTH_DIR)/stages)
 
 eco-equiv-bad:
-	@if $(MAKE) --no-print-directory eco-equiv-base > $(ECO_BUILD)/equiv-base.log 2>&1; then \
+	@if $(MAKE) --no-print-directory eco-equiv-base > $(ECO_EQUIV_DIR)-base.log 2>&1; then \
 	  echo "eco-equiv-bad: the base netlist was proved equal to the patched RTL"; exit 1; \
-	elif grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_BUILD)/equiv-base/eqcheck.out; then \
-	  grep -m 1 'Verdict' $(ECO_BUILD)/equiv-base/eqcheck.out | cut -c 1-200; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(ECO_EQUIV_DIR)-base/eqcheck.out; then \
+	  grep -m 1 'Verdict' $(ECO_EQUIV_DIR)-base/eqcheck.out | cut -c 1-200; \
 	  echo "eco-equiv-bad: the base netlist differs from the patched RTL, as it must"; \
 	else \
-	  tail -n 5 $(ECO_BUILD)/equiv-base.log; echo "eco-equiv-bad: no verdict on the base netlist"; exit 1; \
+	  tail -n 5 $(ECO_EQUIV_DIR)-base.log; echo "eco-equiv-bad: no verdict on the base netlist"; exit 1; \
 	fi
 
 # ============================================================================
@@ -250,7 +255,7 @@ eco-equiv-bad:
 # The change and its repairs on the base before routing, timed by class on
 # placement wires, so that the loops' reserve is seen before the base is
 # routed.
-ECO_TRIAL_DIR := $(ECO_BUILD)/trial
+ECO_TRIAL_DIR ?= $(ECO_BUILD)/trial
 
 .PHONY: eco-trial
 eco-trial: $(PNR_BASE).cts.odb flow/eco.tcl
@@ -268,7 +273,7 @@ eco-trial: $(PNR_BASE).cts.odb flow/eco.tcl
 # The base's view targets, pointed at the ECO's routed database
 .PHONY: eco-handoff
 eco-handoff: $(ECO_PNR_BASE).final.odb $(ECO_PNR_BASE).gds
-	$(MAKE) --no-print-directory handoff RESULTS_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=build/handoff/eco
+	$(MAKE) --no-print-directory handoff RESULTS_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 # ============================================================================
 # Reports on the ECO layout
