@@ -396,18 +396,24 @@ handoff: handoff-check
 
 # The sessions read what the sign-off command timed: the routed DEF, its
 # extracted parasitics and its Liberty, where the 512x64 view is the
-# command's own run-time copy. PATH_LEVEL=eco reads the ECO revision and
-# PATH_LEVEL=a1 revision A1.
+# command's own run-time copy. PATH_LEVEL=eco reads the ECO revision,
+# PATH_LEVEL=a1 revision A1, and PATH_LEVEL=d1 or d1_eco the levels of D1.
 PATH_LEVEL          ?= base
 PATH_DEF_base        = $(PNR_BASE).final.def
 PATH_DEF_eco         = build/eco/pnr/$(DESIGN_NAME).final.def
 PATH_DEF_a1          = build/a1/pnr/$(DESIGN_NAME).final.def
+PATH_DEF_d1          = build/d1/pnr/$(DESIGN_NAME).final.def
+PATH_DEF_d1_eco      = build/d1_eco/pnr/$(DESIGN_NAME).final.def
 PATH_SIGNOFF_base    = build/signoff/$(DESIGN_NAME)
 PATH_SIGNOFF_eco     = build/signoff/$(DESIGN_NAME)_eco
 PATH_SIGNOFF_a1      = build/signoff/$(DESIGN_NAME)_a1
+PATH_SIGNOFF_d1      = build/signoff/$(DESIGN_NAME)_d1
+PATH_SIGNOFF_d1_eco  = build/signoff/$(DESIGN_NAME)_d1_eco
 PATH_REPORTS_base    = $(RESULTS_DIR)/reports
 PATH_REPORTS_eco     = build/eco/pnr/reports
 PATH_REPORTS_a1      = build/a1/pnr/reports
+PATH_REPORTS_d1      = build/d1/pnr/reports
+PATH_REPORTS_d1_eco  = build/d1_eco/pnr/reports
 PATH_DEF             = $(PATH_DEF_$(PATH_LEVEL))
 PATH_SIGNOFF         = $(PATH_SIGNOFF_$(PATH_LEVEL))
 PATH_REPORTS         = $(PATH_REPORTS_$(PATH_LEVEL))
@@ -433,7 +439,7 @@ PATH_INPUTS          = $(PATH_DEF) $(foreach corner,slow fast,$(call path_libs,$
 # rebuild the layout, whose new DEF would no longer match the parasitics.
 # One session a mode and corner: setup at the slow corner, hold at the fast.
 path-report: scripts/path_classes.tcl scripts/path_classes.py
-	@test -n "$(PATH_DEF)" || { echo "path-report: PATH_LEVEL is base, eco or a1, not $(PATH_LEVEL)"; exit 1; }
+	@test -n "$(PATH_DEF)" || { echo "path-report: PATH_LEVEL is base, eco, a1, d1 or d1_eco, not $(PATH_LEVEL)"; exit 1; }
 	@rm -f $(PATH_REPORTS)/path_classes.rpt $(PATH_REPORTS)/path_classes.rst $(PATH_REPORTS)/path_classes/*.rpt
 	@missing=0; for input in $(PATH_INPUTS); do \
 	  test -s $$input || { echo "path-report: missing input $$input"; missing=1; }; \
