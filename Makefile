@@ -33,15 +33,17 @@ help:
 	@echo "make mutant-proof-last-row  the last-row tag mutant changes no port, at every level"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
-	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco)"
+	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco, a1, d1, d1_eco)"
 	@echo "make power-report   workload power by unit, class and register bank, after a power run"
-	@echo "make faster-clocks  the routed base timed at sign-off's and other clocks, after sign-off (-bad)"
+	@echo "make faster-clocks  the routed base timed at sign-off's and other clocks, after sign-off (-bad, FASTER_LEVEL=d1)"
 	@echo "make eco-sim        ECO revision's patched copy and testbench runs"
 	@echo "make eco-final      ECO layout on the routed base, its GDS and synthesis"
 	@echo "make a1-sim         revision A1's patched copy and testbench runs"
 	@echo "make a1-final       A1 rewired on the routed base, its GDS and synthesis"
-	@echo "make signoff        everything from a clean checkout, then sign-off"
-	@echo "make release        the same with the release bars, all three levels"
+	@echo "make signoff        everything from a clean checkout, then sign-off, in two chains"
+	@echo "make release        the same with the release bars, all five levels"
+	@echo "make d1-final       D1's layout (d1- runs any layout target for D1)"
+	@echo "make d1-eco-final   the ECO on D1's routed base (d1-eco-trial, d1-eco-handoff)"
 	@echo "make layout-compare routed DEF and GDS of every level against LAYOUT_REF=other build"
 	@echo "make ci             what continuous integration runs"
 
@@ -55,6 +57,16 @@ D1_LAYOUT = FLOW_SETTINGS=flow/d1.mk RESULTS_DIR=build/d1/pnr HANDOFF_DIR=build/
 
 d1-%:
 	$(MAKE) $* $(D1_LAYOUT)
+
+# The late change's script on D1's routed database: make d1-eco-final,
+# d1-eco-trial, d1-eco-handoff and so on run the ECO target of that name
+# with D1's base and the folders of samphire_pue_d1_eco.
+D1_ECO_LAYOUT = $(D1_LAYOUT) ECO_LEVEL=$(DESIGN_NAME)_d1_eco ECO_BASE_DB=build/d1/pnr/$(DESIGN_NAME).final.odb \
+                ECO_PNR_DIR=build/d1_eco/pnr ECO_TRIAL_DIR=build/d1_eco/trial ECO_EQUIV_DIR=build/d1_eco/equiv \
+                ECO_HANDOFF_DIR=build/d1_eco/handoff
+
+d1-eco-%:
+	$(MAKE) eco-$* $(D1_ECO_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
@@ -181,21 +193,117 @@ signoff-scripts: final
 	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
+# D1's checks of its own layout and netlists. Its RTL, testbench and proofs
+# are the base's and run in the base's chain. A check that reads a level's
+# netlist joins these lists by its D1 name (d1-equiv, d1-scan-shift and
+# their bad cases, for example). A d1- name without a rule of its own runs
+# the base's target with D1's folders, which is right only for a target
+# that follows RESULTS_DIR, so such a name is listed only once its rule
+# exists.
+D1_CHECKS     ?= d1-check-floorplan
+D1_ECO_CHECKS ?= d1-eco-equiv d1-eco-equiv-bad
+
+signoff-scripts-d1:
+	$(MAKE) d1-final
+	$(MAKE) $(D1_CHECKS)
+	$(MAKE) d1-loop-report d1-handoff d1-handoff-check-bad
+
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-scripts
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue
-	$(MAKE) path-report
-	$(MAKE) views-compare views-compare-bad
-	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_eco
-	$(MAKE) path-report PATH_LEVEL=eco
-	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco
-	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff
-	signoff run $(A1_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/samphire_pue_a1
-	$(MAKE) path-report PATH_LEVEL=a1
-	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=a1
+# The sign-off command at one level
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_eco $(DESIGN_NAME)_a1 $(DESIGN_NAME)_d1 $(DESIGN_NAME)_d1_eco
+SIGNOFF_LEVEL_TARGETS = $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+.PHONY: signoff-scripts-d1 chain-base chain-d1 $(SIGNOFF_LEVEL_TARGETS)
+$(SIGNOFF_LEVEL_TARGETS): signoff-level-%:
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
+
+# ----------------------------------------------------------------------------
+# Chains of levels
+# ----------------------------------------------------------------------------
+# Release 1.3's levels (base, ECO, A1) and D1's (D1, D1-ECO) share only the
+# synthesized netlists, which are built before the two chains start side by
+# side. Each level's layout and checks come first, then the sign-off
+# command, then the path report and the views comparison, which read its
+# output. CHAIN_MODE=signoff stops a chain at its first failure, and
+# CHAIN_MODE=release goes on, so one run shows every miss. Every step is a
+# make call, so make -n writes the chains' commands into their logs and
+# starts no sign-off run.
+CHAIN_MODE  ?= signoff
+CHAIN_FLAGS  = SIGNOFF_FLAGS='$(if $(filter release,$(CHAIN_MODE)),--release,$(SIGNOFF_FLAGS))'
+CHAIN_LOGS   = build/chains
+DRY_RUN      = $(findstring n,$(firstword -$(MAKEFLAGS)))
+chain_step   = $(MAKE) --no-print-directory $(1) || { echo "$@: FAIL at make $(1)"; failed=1; $(if $(filter release,$(CHAIN_MODE)),,exit 1;) };
+
+chain-base:
+	+@failed=0; \
+	$(call chain_step,signoff-scripts) \
+	$(call chain_step,signoff-level-$(DESIGN_NAME) $(CHAIN_FLAGS)) \
+	$(call chain_step,path-report) \
+	$(call chain_step,views-compare views-compare-bad) \
+	$(call chain_step,eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff) \
+	$(call chain_step,signoff-level-$(DESIGN_NAME)_eco $(CHAIN_FLAGS)) \
+	$(call chain_step,path-report PATH_LEVEL=eco) \
+	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=eco) \
+	$(call chain_step,a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff) \
+	$(call chain_step,signoff-level-$(DESIGN_NAME)_a1 $(CHAIN_FLAGS)) \
+	$(call chain_step,path-report PATH_LEVEL=a1) \
+	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=a1) \
+	exit $$failed
+
+chain-d1:
+	+@failed=0; \
+	$(call chain_step,signoff-scripts-d1) \
+	$(call chain_step,signoff-level-$(DESIGN_NAME)_d1 $(CHAIN_FLAGS)) \
+	$(call chain_step,path-report PATH_LEVEL=d1) \
+	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=d1) \
+	$(call chain_step,d1-eco-final $(D1_ECO_CHECKS) d1-eco-handoff) \
+	$(call chain_step,signoff-level-$(DESIGN_NAME)_d1_eco $(CHAIN_FLAGS)) \
+	$(call chain_step,path-report PATH_LEVEL=d1_eco) \
+	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=d1_eco) \
+	exit $$failed
+
+# Both chains with their logs in CHAIN_LOGS, then each chain's outcome and
+# every level's verdict. A verdict counts only from a report written by this
+# run. The layout stages take 8 threads and most other steps 4, so the two
+# chains stay near the machine's 15 cores. Every run with --record rewrites
+# runs/signoff.csv, so a recording run takes the chains one after the other
+# to avoid two runs writing it at once. $(1) is signoff or release.
+chain_run    = ( $(MAKE) --no-print-directory chain-$(1) CHAIN_MODE=$(2) > $(CHAIN_LOGS)/$(1).log 2>&1; \
+               echo $$? > $(CHAIN_LOGS)/$(1).status )
+CHAIN_BESIDE = $(if $(filter --record,$(SIGNOFF_FLAGS)),;,&)
+
+define run_chains
++@mkdir -p $(CHAIN_LOGS) && rm -f $(CHAIN_LOGS)/*.status && touch $(CHAIN_LOGS)/started && \
+echo "$(1): base, ECO and A1 logged in $(CHAIN_LOGS)/base.log, D1 and D1-ECO in $(CHAIN_LOGS)/d1.log"; \
+$(call chain_run,base,$(1)) $(CHAIN_BESIDE) $(call chain_run,d1,$(1)) & wait
++@failed=0; \
+for chain in base d1; do \
+  log=$(CHAIN_LOGS)/$$chain.log; \
+  $(if $(DRY_RUN),cat $$log;) \
+  if [ "$$(cat $(CHAIN_LOGS)/$$chain.status)" = 0 ]; then \
+    echo "$(1): chain $$chain passed"; \
+  else \
+    failed=1; echo "$(1): chain $$chain FAILED, last lines of $$log:"; \
+    grep '^chain-.*: FAIL at ' $$log | cut -c 1-160; tail -n 15 $$log; \
+  fi; \
+done; \
+$(if $(filter release,$(1)),$(MAKE) --no-print-directory layout-digests || failed=1;) \
+for level in $(SIGNOFF_LEVELS); do \
+  report=$(SIGNOFF_OUT)/$$level/report.json; verdict=; \
+  if [ $$report -nt $(CHAIN_LOGS)/started ]; then \
+    verdict=$$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+      print("SIGNOFF " + report["verdict"] + ("" if report["release"] else ", not at the release bars"))' $$report 2>/dev/null); \
+  fi; \
+  echo "$(1): $$level $${verdict:-no verdict from this run}"; \
+  $(if $(filter release,$(1)),[ "$$verdict" = "SIGNOFF PASS" ] || failed=1;) \
+done; \
+exit $$failed
+endef
+
+signoff: synth eco-synth
+	$(call run_chains,signoff)
 
 # ----------------------------------------------------------------------------
 # Hand-off timing views against sign-off
@@ -208,17 +316,24 @@ signoff: signoff-scripts
 # figures are held to the sign-off command's own port slacks, and the hand-off
 # SPEF to its parasitics. A difference over VIEWS_LIMIT_PS fails, unless
 # signoff/pending lists it under the level's key with a figure at least as
-# large. VIEWS_LEVEL=eco compares the ECO revision, VIEWS_LEVEL=a1 revision A1.
+# large. VIEWS_LEVEL=eco compares the ECO revision, VIEWS_LEVEL=a1 revision A1,
+# and VIEWS_LEVEL=d1 or d1_eco the two levels of D1.
 VIEWS_LEVEL         ?= base
 VIEWS_DEF_base       = $(PNR_BASE).final.def
 VIEWS_DEF_eco        = build/eco/pnr/$(DESIGN_NAME).final.def
 VIEWS_DEF_a1         = build/a1/pnr/$(DESIGN_NAME).final.def
+VIEWS_DEF_d1         = build/d1/pnr/$(DESIGN_NAME).final.def
+VIEWS_DEF_d1_eco     = build/d1_eco/pnr/$(DESIGN_NAME).final.def
 VIEWS_HANDOFF_base   = build/handoff
 VIEWS_HANDOFF_eco    = build/handoff/eco
 VIEWS_HANDOFF_a1     = build/handoff/a1
+VIEWS_HANDOFF_d1     = build/d1/handoff
+VIEWS_HANDOFF_d1_eco = build/d1_eco/handoff
 VIEWS_SIGNOFF_base   = $(SIGNOFF_OUT)/$(DESIGN_NAME)
 VIEWS_SIGNOFF_eco    = $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco
 VIEWS_SIGNOFF_a1     = $(SIGNOFF_OUT)/$(DESIGN_NAME)_a1
+VIEWS_SIGNOFF_d1     = $(SIGNOFF_OUT)/$(DESIGN_NAME)_d1
+VIEWS_SIGNOFF_d1_eco = $(SIGNOFF_OUT)/$(DESIGN_NAME)_d1_eco
 VIEWS_DEF            = $(VIEWS_DEF_$(VIEWS_LEVEL))
 VIEWS_HANDOFF        = $(VIEWS_HANDOFF_$(VIEWS_LEVEL))
 VIEWS_SIGNOFF        = $(VIEWS_SIGNOFF_$(VIEWS_LEVEL))
@@ -283,7 +398,7 @@ endef
 # The sessions take the sign-off command's output and the views as they
 # stand, and rebuild neither.
 views-compare: scripts/compare_views.tcl scripts/compare_views.py
-	@test -n "$(VIEWS_DEF)" || { echo "views-compare: VIEWS_LEVEL is base, eco or a1, not $(VIEWS_LEVEL)"; exit 1; }
+	@test -n "$(VIEWS_DEF)" || { echo "views-compare: VIEWS_LEVEL is base, eco, a1, d1 or d1_eco, not $(VIEWS_LEVEL)"; exit 1; }
 	@missing=0; for input in $(VIEWS_DEF) $(VIEWS_HANDOFF)/$(DESIGN_NAME).v \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_HANDOFF)/$(DESIGN_NAME)_$(corner).lib $(call views_libs,$(corner)) $(call views_spef,$(corner))); do \
 	  test -s $$input || { echo "views-compare: missing input $$input"; missing=1; }; \
@@ -374,13 +489,32 @@ power-report: scripts/power_split.tcl scripts/power_table.py
 # the bounds derived from them (the 50% test and scan port budgets, the
 # crossing and reset maximum delays) follow. The default cases are the
 # specified clocks, the specified readout at the grade's core clock, and the
-# 8 ns readout that the latency bound rules out.
+# 8 ns readout that the latency bound rules out. FASTER_LEVEL=d1 times
+# D1's routed base, and eco, a1 and d1_eco the other levels, each from its
+# own sign-off run into a folder of its own.
 .PHONY: faster-clocks faster-clocks-bad
 
-FASTER_SIGNOFF     ?= build/signoff/$(DESIGN_NAME)
-FASTER_DEF         ?= $(PNR_BASE).final.def
+FASTER_LEVEL          ?= base
+FASTER_SIGNOFF_base    = build/signoff/$(DESIGN_NAME)
+FASTER_SIGNOFF_eco     = build/signoff/$(DESIGN_NAME)_eco
+FASTER_SIGNOFF_a1      = build/signoff/$(DESIGN_NAME)_a1
+FASTER_SIGNOFF_d1      = build/signoff/$(DESIGN_NAME)_d1
+FASTER_SIGNOFF_d1_eco  = build/signoff/$(DESIGN_NAME)_d1_eco
+FASTER_DEF_base        = $(PNR_BASE).final.def
+FASTER_DEF_eco         = build/eco/pnr/$(DESIGN_NAME).final.def
+FASTER_DEF_a1          = build/a1/pnr/$(DESIGN_NAME).final.def
+FASTER_DEF_d1          = build/d1/pnr/$(DESIGN_NAME).final.def
+FASTER_DEF_d1_eco      = build/d1_eco/pnr/$(DESIGN_NAME).final.def
+FASTER_OUT_base        = build/faster-clocks
+FASTER_OUT_eco         = build/faster-clocks-eco
+FASTER_OUT_a1          = build/faster-clocks-a1
+FASTER_OUT_d1          = build/faster-clocks-d1
+FASTER_OUT_d1_eco      = build/faster-clocks-d1_eco
+
+FASTER_SIGNOFF     ?= $(FASTER_SIGNOFF_$(FASTER_LEVEL))
+FASTER_DEF         ?= $(FASTER_DEF_$(FASTER_LEVEL))
 FASTER_CONSTRAINTS ?= constraints/$(DESIGN_NAME).func.sdc
-FASTER_OUT         ?= build/faster-clocks
+FASTER_OUT         ?= $(FASTER_OUT_$(FASTER_LEVEL))
 FASTER_CASES       ?= 8.333/10.000 7.500/10.000 7.500/8.000
 FASTER_THREADS      = 4
 FASTER_OUTSIDE      = 25
@@ -415,6 +549,8 @@ FASTER_SPEF=$$spef FASTER_SDC=$$sdc FASTER_OUT=$$report FASTER_OUTSIDE_LISTED=$(
 endef
 
 faster-clocks: scripts/faster_clocks.tcl scripts/faster_clocks.py scripts/path_class_queries.tcl
+	@test -n "$(FASTER_DEF)" -a -n "$(FASTER_SIGNOFF)" -a -n "$(FASTER_OUT)" \
+	  || { echo "faster-clocks: FASTER_LEVEL is base, eco, a1, d1 or d1_eco, not $(FASTER_LEVEL)"; exit 1; }
 	@missing=0; for input in $(FASTER_INPUTS); do \
 	  test -s $$input || { echo "faster-clocks: missing input $$input"; missing=1; }; \
 	done; test $$missing -eq 0
@@ -505,50 +641,43 @@ stage-classes: scripts/stage_classes.tcl scripts/path_class_queries.tcl
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# All three levels from one build, judged at the release bars. The ECO and A1
-# levels are built and judged even when the base fails, so one run shows
-# every miss, and the target fails if any verdict is not SIGNOFF PASS. The release bars
-# compare figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record
-# writes beforehand.
-release: signoff-scripts
-	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue || failed=1; \
-	$(MAKE) path-report || failed=1; \
-	$(MAKE) views-compare views-compare-bad || failed=1; \
-	$(MAKE) eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff || failed=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_eco || failed=1; \
-	$(MAKE) path-report PATH_LEVEL=eco || failed=1; \
-	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=eco || failed=1; \
-	$(MAKE) a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff || failed=1; \
-	signoff run $(A1_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/samphire_pue_a1 || failed=1; \
-	$(MAKE) path-report PATH_LEVEL=a1 || failed=1; \
-	$(MAKE) views-compare views-compare-bad VIEWS_LEVEL=a1 || failed=1; \
-	for level in samphire_pue samphire_pue_eco samphire_pue_a1; do \
-	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/$$level/report.json 2>/dev/null); \
-	  echo "release: $$level $${verdict:-no verdict}"; \
-	done; \
-	exit $$failed
+# All five levels from one build, judged at the release bars, in the two
+# chains of make signoff. Every level is built and judged even when another
+# fails, and release 1.3's rebuilt layouts are held to their recorded
+# digests. The target fails if any level's verdict is not SIGNOFF PASS. The
+# release bars compare figures with runs/signoff.csv, which make signoff
+# SIGNOFF_FLAGS=--record writes beforehand.
+release: synth eco-synth
+	$(call run_chains,release)
 
 # ----------------------------------------------------------------------------
 # Layouts against an earlier build
 # ----------------------------------------------------------------------------
 # Each level's routed DEF is compared line for line and its GDS record for
 # record with another build's, the dates in the GDS headers masked, since two
-# builds of one input differ only there. LAYOUT_REF is the other build folder.
+# builds of one input differ only there. LAYOUT_REF is the other build folder,
+# and LAYOUT_COMPARE names the levels (all five unless set, for example
+# LAYOUT_COMPARE="base eco a1" against a build of release 1.3).
 # layout-compare-bad changes one DEF line and one GDS coordinate of the base
 # in copies and passes only when both are found.
-LAYOUT_REF    ?=
-LAYOUT_LEVELS  = --level base $(LAYOUT_REF)/pnr/$(DESIGN_NAME).final.def build/pnr/$(DESIGN_NAME).final.def \
-                   $(LAYOUT_REF)/pnr/$(DESIGN_NAME).gds build/pnr/$(DESIGN_NAME).gds \
-                 --level eco $(LAYOUT_REF)/eco/pnr/$(DESIGN_NAME).final.def build/eco/pnr/$(DESIGN_NAME).final.def \
-                   $(LAYOUT_REF)/eco/pnr/$(DESIGN_NAME).gds build/eco/pnr/$(DESIGN_NAME).gds \
-                 --level a1 $(LAYOUT_REF)/a1/pnr/$(DESIGN_NAME).final.def build/a1/pnr/$(DESIGN_NAME).final.def \
-                   $(LAYOUT_REF)/a1/pnr/$(DESIGN_NAME).gds build/a1/pnr/$(DESIGN_NAME).gds
-LAYOUT_BAD     = build/layout-compare-bad
+LAYOUT_REF        ?=
+LAYOUT_COMPARE    ?= base eco a1 d1 d1_eco
+LAYOUT_PNR_base    = pnr
+LAYOUT_PNR_eco     = eco/pnr
+LAYOUT_PNR_a1      = a1/pnr
+LAYOUT_PNR_d1      = d1/pnr
+LAYOUT_PNR_d1_eco  = d1_eco/pnr
+layout_level       = --level $(1) $(LAYOUT_REF)/$(LAYOUT_PNR_$(1))/$(DESIGN_NAME).final.def build/$(LAYOUT_PNR_$(1))/$(DESIGN_NAME).final.def \
+                       $(LAYOUT_REF)/$(LAYOUT_PNR_$(1))/$(DESIGN_NAME).gds build/$(LAYOUT_PNR_$(1))/$(DESIGN_NAME).gds
+LAYOUT_LEVELS      = $(foreach level,$(LAYOUT_COMPARE),$(call layout_level,$(level)))
+LAYOUT_BAD         = build/layout-compare-bad
 
 .PHONY: layout-compare layout-compare-bad
 layout-compare: scripts/compare_layouts.py
 	@test -n "$(LAYOUT_REF)" || { echo "layout-compare: set LAYOUT_REF to the other build folder"; exit 1; }
+	@for level in $(LAYOUT_COMPARE); do \
+	  case $$level in base|eco|a1|d1|d1_eco) ;; *) echo "layout-compare: no level $$level"; exit 1;; esac; \
+	done
 	python3 scripts/compare_layouts.py $(LAYOUT_LEVELS)
 
 layout-compare-bad: scripts/compare_layouts.py
@@ -571,15 +700,19 @@ layout-compare-bad: scripts/compare_layouts.py
 # The sign-off configurations leave the kit's extra rules out, as a release
 # of this size does. drc-extra runs the sign-off command's drc on a build-time
 # copy of the level's configuration with them on, once for each release.
-# DRC_LEVEL=eco or a1 takes the other levels, which need their GDS built.
+# DRC_LEVEL=eco, a1, d1 or d1_eco takes the other levels, which need their
+# GDS built.
 DRC_LEVEL          ?= base
 DRC_CONFIG_base     = signoff/samphire_pue.toml
 DRC_CONFIG_eco      = signoff/samphire_pue_eco.toml
 DRC_CONFIG_a1       = signoff/samphire_pue_a1.toml
+DRC_CONFIG_d1       = signoff/samphire_pue_d1.toml
+DRC_CONFIG_d1_eco   = signoff/samphire_pue_d1_eco.toml
 DRC_EXTRA_DIR       = build/drc-extra/$(DRC_LEVEL)
 
 .PHONY: drc-extra
 drc-extra:
+	@test -n "$(DRC_CONFIG_$(DRC_LEVEL))" || { echo "drc-extra: DRC_LEVEL is base, eco, a1, d1 or d1_eco, not $(DRC_LEVEL)"; exit 1; }
 	mkdir -p $(DRC_EXTRA_DIR)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG_$(DRC_LEVEL)) > $(DRC_EXTRA_DIR)/$(notdir $(DRC_CONFIG_$(DRC_LEVEL)))
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(notdir $(DRC_CONFIG_$(DRC_LEVEL)))
