@@ -8,8 +8,8 @@ committed. The faster-clock target's check that a case copy of the
 constraints changes only its period lines had no bad input that reached it.
 The random port stimulus of the mutant comparison still ran at 8.333 and
 10 ns, and tests/mutants/run_all.sh was not run at the grade. The RTL, tb/,
-the constraints and the flow are unchanged. Every run below was made on
-commit 10a68b2, at the base level unless stated.
+the constraints and the flow are unchanged. Every run of sections 1 to 3
+was made on commit 10a68b2, at the base level unless stated.
 
 1 Latency of every row
 ======================
@@ -124,8 +124,9 @@ at the first of them::
     Hunk #1 FAILED at 624.
 
 The script now takes the levels and the mutants to run, every level and
-patch unless given, so the default run still fails. The five patches that
-apply were run at the base level and then at the ECO and A1 levels::
+patch unless given, so the default run still fails. Section 4 ports the two
+patches. The five patches that apply were run at the base level and then at
+the ECO and A1 levels::
 
     tests/mutants/run_all.sh 60 base last_row_constant,pair_write_enable_stuck,step_no_reset,test_read_stuck,test_write_held
     tests/mutants/run_all.sh 60 eco,a1 last_row_constant,pair_write_enable_stuck,step_no_reset,test_read_stuck,test_write_held
@@ -185,13 +186,94 @@ A1 (276,461 at the ECO), and ``label_shift_gap`` has no step without a
 record inside a label word of the first stage, and 198 and 186 in the later
 stages (42 and 40 runs) at every level.
 
-4 Not run or not checked
+4 Relabel patches ported
 ========================
 
-The stimulus at the old clocks was run at the base level alone.
-``label_bank_stuck`` and ``label_shift_gap`` were not ported to the current
-relabel stage, so the default run of run_all.sh fails and they are not
-compared. The comparison takes the original's stimulus runs as passed
+``label_bank_stuck`` and ``label_shift_gap`` were written anew on commit
+04a062f for the relabel stage of release 1.2, each with the fault of its
+release 1.1 form. The file names are kept, so the same mutants are run. The
+changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Patch
+     - Fault
+     - Place in the current stage
+   * - ``label_bank_stuck``
+     - The last stage also writes to bank 0 every label word that goes to
+       bank 1. A record write to bank 0 in the same step keeps the address
+       and data, and the design's ``one_access`` assertion fires.
+     - ``label_write_here`` of ``g_bank``, where the term for bank 0 is
+       added beside the one that drops a next-stage frame's last-row label
+       write (always true in the last stage).
+   * - ``label_shift_gap``
+     - The first stage (``STAGE`` 0, a parameter that the patch adds and
+       ``samphire_pue`` sets per stage) shifts ``label_shift`` on every
+       step, not only on a step with a record.
+     - ``label_shift`` is taken out of the arrival bank, whose clock gate
+       opens only for a record, and loaded on the step clock under the
+       condition of the release 1.1 patch. Later stages keep the original
+       behaviour.
+
+Both patches apply with no fuzz and build. They were run at the base level
+and the grade, first alone and then in the default run of every patch::
+
+    tests/mutants/run_all.sh 60 base label_bank_stuck,label_shift_gap
+    tests/mutants/run_all.sh 60 base
+
+The default run took 13 min 3 s and ended with ``port comparison exit 0,
+activation counts exit 0, step reset proofs failed: 0``. Its five other
+patches gave the figures of section 3 again. Every bench run of the original
+passed and every stimulus run of every tree reached its end. The results of
+the two ported patches, equal in both runs, are given below. The runs
+without the design's assertions are the port comparison's own builds.
+
+.. list-table:: Ported relabel mutants at the base level, 82 runs each (22 bench runs, 60 stimulus seeds)
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - Patch
+     - Bench with assertions
+     - Bench without assertions
+     - Ports differ, 7.5 / 9 ns
+   * - ``label_bank_stuck``
+     - 0 of 12 pass, each stopped by ``one_access`` of ``u_relabel[2]``
+       bank 0 (22 of 22 with the extra seeds)
+     - 12 of 12 pass
+     - 0 of 82
+   * - ``label_shift_gap``
+     - 12 of 12 pass
+     - 12 of 12 pass
+     - 0 of 82
+
+The summary lines read::
+
+    base  label_bank_stuck   bench 0 of 12 runs pass; ports differ in 0 of 82 runs
+    base  label_shift_gap    bench 12 of 12 runs pass; ports differ in 0 of 82 runs
+
+These are the verdicts of release 1.1 in run 11, section 10.
+``label_bank_stuck`` is caught by the bench only through the design's
+assertions, which the sign-off mutant check removes, and no label write to
+bank 1 in the last stage went out without a record write to bank 0 (0 of
+275,917). ``label_shift_gap`` stays undecided, since no run has a step
+without a record inside a label word of the first stage (0 of 786,325 steps
+of ``u_relabel[0]``). Both stay listed for a better test.
+
+The run of the two patches alone took 5 min 6 s and ended with ``port
+comparison exit 0, activation counts exit 0, step reset proofs failed: 1``.
+run_all.sh proves the ``step_no_reset`` tree at every level that it runs,
+and that tree is made only when ``step_no_reset`` is among the mutants, so
+the proof stopped with ``step reset proof: yosys failed``. A run with a
+mutant list that leaves out ``step_no_reset`` therefore fails.
+
+5 Not run or not checked
+========================
+
+The stimulus at the old clocks was run at the base level alone. The ported
+relabel patches were run at the base level alone, not at the ECO and A1
+levels, and not at 8.333 / 10 ns. The comparison takes the original's stimulus runs as passed
 without reading their exit status, and their logs were read by hand here.
 The step reset proof lists the ingress FIFO's 16 storage words among the
 "decision unit registers without reset" in both trees, and the proof itself

@@ -198,10 +198,11 @@ timer unless the stage is sign-off.
      - 51.44%, 51.53% and 51.44% utilization, 210 ECO cells added or moved,
        A1 none
    * - 14a open checks of release 1.3
-     - 10a68b2
+     - 10a68b2 (relabel patches 04a062f)
      - per-row latency at 7.5 / 8 ns by ``make row-latency``, a bad input
        that reaches the faster-clock line check, mutant port comparison at
-       the grade (base, five of seven patches)
+       the grade (five of seven patches at every level, all seven at the
+       base once the two relabel patches were ported)
      - n/a
      - n/a
      - n/a
