@@ -260,12 +260,23 @@ hold-correlation: scripts/hold_correlation.py
 # ----------------------------------------------------------------------------
 
 # The chip's TopMetal2 straps are assumed every CHIP_STRAP_PITCH um for each
-# net. The feed points are rewritten into the sign-off configuration.
-CHIP_STRAP_PITCH = 100
+# net. The feed points are rewritten into each sign-off configuration of
+# POWER_SOURCES_CONFIGS. D1's ECO revision keeps D1's grid, so
+# d1-power-sources writes D1's table into both D1 configurations.
+CHIP_STRAP_PITCH      = 100
+POWER_SOURCES_CONFIGS = signoff/samphire_pue.toml
 
 power-sources: $(PNR_BASE).final.def scripts/power_sources.py
-	python3 scripts/power_sources.py --def $(PNR_BASE).final.def --pitch $(CHIP_STRAP_PITCH) \
-	  --layer TopMetal1 --config signoff/samphire_pue.toml
+	@test -n "$(POWER_SOURCES_CONFIGS)" || { echo "power-sources: no configuration named"; exit 1; }
+	for config in $(POWER_SOURCES_CONFIGS); do \
+	  python3 scripts/power_sources.py --def $(PNR_BASE).final.def --pitch $(CHIP_STRAP_PITCH) \
+	    --layer TopMetal1 --config $$config || exit 1; \
+	done
+
+.PHONY: d1-power-sources
+d1-power-sources:
+	$(MAKE) --no-print-directory power-sources $(D1_LAYOUT) \
+	  POWER_SOURCES_CONFIGS="signoff/samphire_pue_d1.toml signoff/samphire_pue_d1_eco.toml"
 
 # ----------------------------------------------------------------------------
 # Everything from the netlist to GDS
