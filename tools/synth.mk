@@ -120,6 +120,44 @@ equiv-synth: $(EQUIV_NETLIST)
 	$(call run_equiv,$(EQUIV_NETLIST),$(EQUIV_DIR),$(EQUIV_HINTS))
 
 # The placed netlist carries the scan flops and chains; scan_en is held low
-# and the scan outputs leave both designs.
-equiv-place: build/pnr/samphire_pue.placed.odb
-	$(call run_equiv,build/pnr/samphire_pue.placed.v,build/pnr/equiv,$(SYNTH_DIR)/stages)
+# and the scan outputs leave both designs. The layout targets name the level:
+# make d1-equiv-place and d1-equiv-route prove D1's netlists, which are laid
+# out from the base's synthesized netlist, against the same RTL.
+.PHONY: equiv-route
+equiv-place: place
+	$(call run_equiv,$(PNR_BASE).placed.v,$(RESULTS_DIR)/equiv,$(SYNTH_DIR)/stages)
+
+equiv-route: route
+	$(call run_equiv,$(PNR_BASE).final.v,$(RESULTS_DIR)/equiv-route,$(SYNTH_DIR)/stages)
+
+# ----------------------------------------------------------------------------
+# Equivalence of D1's ECO revision
+# ----------------------------------------------------------------------------
+# D1-ECO's routed netlist against the patched RTL, and D1's routed netlist
+# against the same RTL, which must not be proved equal. Neither starts the
+# layout flow: they stop when make d1-final or d1-eco-final has not run.
+D1_ROUTED_NETLIST     := build/d1/pnr/samphire_pue.final.v
+D1_ECO_ROUTED_NETLIST := build/d1_eco/pnr/samphire_pue.final.v
+D1_ECO_EQUIV_DIR      := build/d1_eco/equiv
+
+.PHONY: d1-eco-equiv d1-eco-equiv-base d1-eco-equiv-bad
+d1-eco-equiv: RTL_FILES = $(ECO_RTL_FILES)
+d1-eco-equiv: eco-synth
+	@test -s $(D1_ECO_ROUTED_NETLIST) || { echo "d1-eco-equiv: $(D1_ECO_ROUTED_NETLIST) is missing, run make d1-eco-final first"; exit 1; }
+	$(call run_equiv,$(D1_ECO_ROUTED_NETLIST),$(D1_ECO_EQUIV_DIR),$(ECO_SYNTH_DIR)/stages)
+
+d1-eco-equiv-base: RTL_FILES = $(ECO_RTL_FILES)
+d1-eco-equiv-base: eco-synth
+	@test -s $(D1_ROUTED_NETLIST) || { echo "d1-eco-equiv-base: $(D1_ROUTED_NETLIST) is missing, run make d1-final first"; exit 1; }
+	$(call run_equiv,$(D1_ROUTED_NETLIST),$(D1_ECO_EQUIV_DIR)-base,$(ECO_SYNTH_DIR)/stages)
+
+d1-eco-equiv-bad:
+	@mkdir -p $(dir $(D1_ECO_EQUIV_DIR))
+	@if $(MAKE) --no-print-directory d1-eco-equiv-base > $(D1_ECO_EQUIV_DIR)-base.log 2>&1; then \
+	  echo "d1-eco-equiv-bad: D1's netlist was proved equal to the patched RTL"; exit 1; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $(D1_ECO_EQUIV_DIR)-base/eqcheck.out; then \
+	  grep -m 1 'Verdict' $(D1_ECO_EQUIV_DIR)-base/eqcheck.out | cut -c 1-200; \
+	  echo "d1-eco-equiv-bad: D1's netlist differs from the patched RTL, as it must"; \
+	else \
+	  tail -n 5 $(D1_ECO_EQUIV_DIR)-base.log; echo "d1-eco-equiv-bad: no verdict on D1's netlist"; exit 1; \
+	fi
