@@ -628,6 +628,13 @@ latency-row-periods-bad:
 	@tail -n 1 $(LATENCY_DIR)/bad.log
 	@echo "latency-row-periods-bad: the unlisted miss failed, as it must"
 
+# D1 has the base's RTL and bench, so its run is the base's, judged against
+# D1's own pending row and kept in D1's folder.
+.PHONY: d1-latency-row-periods d1-latency-row-periods-bad
+d1-latency-row-periods d1-latency-row-periods-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(patsubst d1-%,%,$@) \
+	  LATENCY_KEY=latency_row_periods_d1 LATENCY_DIR=$(SIM_ROOT)/build/d1/sim/latency_row_periods
+
 .PHONY: sim-clean
 sim-clean:
 	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR)
@@ -638,10 +645,20 @@ sim-clean:
 # The routed netlist and the stitching report are copied into the scan build
 # folder first, because a rerun of the layout flow rewrites them. These
 # targets never start the layout flow: they stop when make final has not run.
-SCAN_SHIFT_DIR       := $(SIM_ROOT)/build/scan
-SCAN_SHIFT_TESTS     := $(SIM_ROOT)/tests/scan
-SCAN_SHIFT_INPUTS    := $(SIM_ROOT)/build/pnr/samphire_pue.final.v \
-                        $(SIM_ROOT)/build/pnr/samphire_pue.scan_chains.txt
+# SCAN_SHIFT_LEVEL=d1 takes D1's routed netlist, whose chains are stitched
+# anew (make d1-scan-shift).
+SCAN_SHIFT_LEVEL       ?= base
+SCAN_SHIFT_LAYOUT_base  = build/pnr
+SCAN_SHIFT_LAYOUT_d1    = build/d1/pnr
+SCAN_SHIFT_OUT_base     = build/scan
+SCAN_SHIFT_OUT_d1       = build/d1/scan
+SCAN_SHIFT_FINAL_base   = final
+SCAN_SHIFT_FINAL_d1     = d1-final
+SCAN_SHIFT_LAYOUT      := $(SCAN_SHIFT_LAYOUT_$(SCAN_SHIFT_LEVEL))
+SCAN_SHIFT_DIR         := $(SIM_ROOT)/$(SCAN_SHIFT_OUT_$(SCAN_SHIFT_LEVEL))
+SCAN_SHIFT_TESTS       := $(SIM_ROOT)/tests/scan
+SCAN_SHIFT_INPUTS      := $(SIM_ROOT)/$(SCAN_SHIFT_LAYOUT)/samphire_pue.final.v \
+                          $(SIM_ROOT)/$(SCAN_SHIFT_LAYOUT)/samphire_pue.scan_chains.txt
 SCAN_SHIFT_NETLIST   := $(SCAN_SHIFT_DIR)/samphire_pue.final.v
 SCAN_SHIFT_REPORT    := $(SCAN_SHIFT_DIR)/samphire_pue.scan_chains.txt
 SCAN_SHIFT_CUT       := $(SCAN_SHIFT_DIR)/samphire_pue.cut.v
@@ -652,8 +669,9 @@ SCAN_SHIFT_SEED      ?= 1
 .PHONY: scan-shift-inputs scan-shift scan-shift-bad
 
 scan-shift-inputs:
+	@[ -n "$(SCAN_SHIFT_LAYOUT)" ] || { echo "scan-shift: SCAN_SHIFT_LEVEL is base or d1, not $(SCAN_SHIFT_LEVEL)"; exit 1; }
 	@for file in $(SCAN_SHIFT_INPUTS); do \
-	  [ -f $$file ] || { echo "scan-shift: $$file is missing, run make final first"; exit 1; }; \
+	  [ -f $$file ] || { echo "scan-shift: $$file is missing, run make $(SCAN_SHIFT_FINAL_$(SCAN_SHIFT_LEVEL)) first"; exit 1; }; \
 	done
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@cp $(SCAN_SHIFT_INPUTS) $(SCAN_SHIFT_DIR)/
@@ -705,6 +723,10 @@ scan-shift-bad: scan-shift-inputs
 	else \
 	  echo "scan-shift-bad: FAIL, the cut link of chain $(SCAN_SHIFT_CUT_CHAIN) was not caught ($${verdict:-no verdict}, exit $$status)"; exit 1; \
 	fi
+
+.PHONY: d1-scan-shift d1-scan-shift-bad
+d1-scan-shift d1-scan-shift-bad:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(patsubst d1-%,%,$@) SCAN_SHIFT_LEVEL=d1
 
 # ============================================================================
 # SRAM access counts (workload, RTL)
