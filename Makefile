@@ -59,11 +59,14 @@ d1-%:
 # ----------------------------------------------------------------------------
 # Sign-off groups run by CI
 # ----------------------------------------------------------------------------
+# SIGNOFF_JOBS="-j N" limits the cores of a run, where runs go side by side.
+SIGNOFF_JOBS ?=
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/pnr/samphire_pue.placed.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early build/pnr/samphire_pue.placed.def --out build/signoff-early
 
 # The ECO revision is laid out by script on the routed base, so CI judges it
 # on its patched sources and its synthesized netlist.
@@ -83,6 +86,26 @@ a1-function: a1-src
 
 a1-early: a1-synth
 	signoff run $(A1_SIGNOFF_CONFIG) --early build/a1/synth/samphire_pue.synth.v --out build/signoff-a1-early
+
+# D1 is laid out from the base's netlist, so CI judges it on its placed DEF.
+# D1's ECO revision is made by the ECO's script on D1's routed layout, so CI
+# judges it on the ECO's patched sources and synthesized netlist.
+D1_SIGNOFF_CONFIG     := signoff/samphire_pue_d1.toml
+D1_ECO_SIGNOFF_CONFIG := signoff/samphire_pue_d1_eco.toml
+
+.PHONY: d1-function d1-early d1-eco-function d1-eco-early
+
+d1-function:
+	signoff run $(D1_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-d1-function
+
+d1-early: d1-place
+	signoff run $(D1_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early build/d1/pnr/samphire_pue.placed.def --out build/signoff-d1-early
+
+d1-eco-function: eco-src
+	signoff run $(D1_ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-d1-eco-function
+
+d1-eco-early: eco-synth
+	signoff run $(D1_ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early build/eco/synth/samphire_pue.synth.v --out build/signoff-d1-eco-early
 
 # ----------------------------------------------------------------------------
 # SRAM test clock gate proof
@@ -597,14 +620,39 @@ ci:
 	$(MAKE) memtest-early-fall-bad fast-readout-bad latency-row-periods latency-row-periods-bad
 	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
-	$(MAKE) place check-floorplan check-floorplan-bad
-	$(MAKE) equiv-place
-	$(MAKE) early
+	$(MAKE) ci-place
 	$(MAKE) eco-function
 	$(MAKE) eco-lockstep-release eco-lockstep-release-bad
 	$(MAKE) eco-lockstep-random eco-lockstep-random-bad
 	$(MAKE) eco-early
+	$(MAKE) d1-eco-early
 	$(MAKE) a1-function
 	$(MAKE) a1-lockstep-release a1-lockstep-release-bad
 	$(MAKE) a1-lockstep-random a1-lockstep-random-bad
 	$(MAKE) a1-early
+
+# The base's and D1's flows through global placement run side by side, each
+# with its floorplan check, the equivalence of its placed netlist and its
+# early sign-off, in CI_THREADS threads and with a log of its own. Both read
+# the synthesized netlist, which is made first.
+CI_THREADS  = 4
+CI_LOGS     = build/ci
+CI_BASE     = place check-floorplan check-floorplan-bad equiv-place early
+CI_D1       = d1-place d1-check-floorplan d1-check-floorplan-bad d1-equiv-place d1-early
+
+.PHONY: ci-place
+ci-place:
+	$(MAKE) synth
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_BASE) NUM_CORES=$(CI_THREADS) SIGNOFF_JOBS="-j $(CI_THREADS)" \
+	  > $(CI_LOGS)/place_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory $(CI_D1) NUM_CORES=$(CI_THREADS) SIGNOFF_JOBS="-j $(CI_THREADS)" \
+	  > $(CI_LOGS)/place_d1.log 2>&1 & d1=$$!; \
+	wait $$base; base_status=$$?; \
+	wait $$d1; d1_status=$$?; \
+	for level in base d1; do \
+	  echo "==== ci-place: $$level ($(CI_LOGS)/place_$$level.log)"; cat $(CI_LOGS)/place_$$level.log; \
+	done; \
+	echo "ci-place: base exit $$base_status, D1 exit $$d1_status, $$(( $$(date +%s) - start )) s side by side"; \
+	[ $$base_status -eq 0 ] && [ $$d1_status -eq 0 ]
