@@ -659,12 +659,12 @@ SCAN_SHIFT_DIR         := $(SIM_ROOT)/$(SCAN_SHIFT_OUT_$(SCAN_SHIFT_LEVEL))
 SCAN_SHIFT_TESTS       := $(SIM_ROOT)/tests/scan
 SCAN_SHIFT_INPUTS      := $(SIM_ROOT)/$(SCAN_SHIFT_LAYOUT)/samphire_pue.final.v \
                           $(SIM_ROOT)/$(SCAN_SHIFT_LAYOUT)/samphire_pue.scan_chains.txt
-SCAN_SHIFT_NETLIST   := $(SCAN_SHIFT_DIR)/samphire_pue.final.v
-SCAN_SHIFT_REPORT    := $(SCAN_SHIFT_DIR)/samphire_pue.scan_chains.txt
-SCAN_SHIFT_CUT       := $(SCAN_SHIFT_DIR)/samphire_pue.cut.v
-SCAN_SHIFT_CHAINS    := 8
-SCAN_SHIFT_CUT_CHAIN := 5
-SCAN_SHIFT_SEED      ?= 1
+SCAN_SHIFT_NETLIST     := $(SCAN_SHIFT_DIR)/samphire_pue.final.v
+SCAN_SHIFT_REPORT      := $(SCAN_SHIFT_DIR)/samphire_pue.scan_chains.txt
+SCAN_SHIFT_CUT         := $(SCAN_SHIFT_DIR)/samphire_pue.cut.v
+SCAN_SHIFT_CHAINS      := 8
+SCAN_SHIFT_CUT_CHAIN   := 5
+SCAN_SHIFT_SEED        ?= 1
 
 .PHONY: scan-shift-inputs scan-shift scan-shift-bad
 
