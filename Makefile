@@ -212,7 +212,7 @@ mutant-proof-last-row-bad:
 # views read its output, so they follow it at each level.
 signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad memtest-early-fall-bad
-	$(MAKE) fast-readout-bad latency-row-periods latency-row-periods-bad
+	$(MAKE) fast-readout-bad latency-row-periods latency-row-periods-bad row-latency row-latency-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
 	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
@@ -225,7 +225,8 @@ signoff-scripts: final
 # the base's target with D1's folders, which is right only for a target
 # that follows RESULTS_DIR, so such a name is listed only once its rule
 # exists.
-D1_CHECKS     ?= d1-check-floorplan
+D1_CHECKS     ?= d1-check-floorplan d1-check-floorplan-bad d1-equiv-place d1-equiv-route \
+                 d1-scan-shift d1-scan-shift-bad d1-latency-row-periods d1-latency-row-periods-bad
 D1_ECO_CHECKS ?= d1-eco-equiv d1-eco-equiv-bad
 
 signoff-scripts-d1:
@@ -293,16 +294,17 @@ chain-d1:
 # every level's verdict. A verdict counts only from a report written by this
 # run. The layout stages take 8 threads and most other steps 4, so the two
 # chains stay near the machine's 15 cores. Every run with --record rewrites
-# runs/signoff.csv, so a recording run takes the chains one after the other
-# to avoid two runs writing it at once. $(1) is signoff or release.
+# its level's rows of runs/signoff.csv. Two runs of the two chains could end
+# at the same moment and one keep the other's old rows, so after a recording
+# run every level's rows are checked against its report from this run.
+# $(1) is signoff or release.
 chain_run    = ( $(MAKE) --no-print-directory chain-$(1) CHAIN_MODE=$(2) > $(CHAIN_LOGS)/$(1).log 2>&1; \
                echo $$? > $(CHAIN_LOGS)/$(1).status )
-CHAIN_BESIDE = $(if $(filter --record,$(SIGNOFF_FLAGS)),;,&)
 
 define run_chains
 +@mkdir -p $(CHAIN_LOGS) && rm -f $(CHAIN_LOGS)/*.status && touch $(CHAIN_LOGS)/started && \
 echo "$(1): base, ECO and A1 logged in $(CHAIN_LOGS)/base.log, D1 and D1-ECO in $(CHAIN_LOGS)/d1.log"; \
-$(call chain_run,base,$(1)) $(CHAIN_BESIDE) $(call chain_run,d1,$(1)) & wait
+$(call chain_run,base,$(1)) & $(call chain_run,d1,$(1)) & wait
 +@failed=0; \
 for chain in base d1; do \
   log=$(CHAIN_LOGS)/$$chain.log; \
@@ -315,6 +317,7 @@ for chain in base d1; do \
   fi; \
 done; \
 $(if $(filter release,$(1)),$(MAKE) --no-print-directory layout-digests || failed=1;) \
+$(if $(filter --record,$(SIGNOFF_FLAGS)),{ $(RECORD_CHECK) --csv runs/signoff.csv && $(MAKE) --no-print-directory record-check-bad; } || failed=1;) \
 for level in $(SIGNOFF_LEVELS); do \
   report=$(SIGNOFF_OUT)/$$level/report.json; verdict=; \
   if [ $$report -nt $(CHAIN_LOGS)/started ]; then \
@@ -329,6 +332,27 @@ endef
 
 signoff: synth eco-synth
 	$(call run_chains,signoff)
+
+# The record's rows against the reports of the run that wrote them. The bad
+# copy changes one figure and drops D1-ECO's rows, and both must be found.
+RECORD_CHECK = python3 scripts/check_record.py --signoff $(SIGNOFF_OUT) --levels $(SIGNOFF_LEVELS)
+
+.PHONY: record-check record-check-bad
+record-check:
+	$(RECORD_CHECK) --csv runs/signoff.csv
+
+record-check-bad:
+	@mkdir -p build/record-check-bad
+	@awk -F, -v OFS=, '$$1 == "$(DESIGN_NAME)" && $$2 == "setup_slack_ns" { $$3 = $$3 + 0.001 } $$1 != "$(DESIGN_NAME)_d1_eco"' \
+	  runs/signoff.csv > build/record-check-bad/signoff.csv
+	@if $(RECORD_CHECK) --csv build/record-check-bad/signoff.csv > build/record-check-bad/check.log 2>&1; then \
+	  cat build/record-check-bad/check.log; echo "record-check-bad: the changed record passed"; exit 1; \
+	fi
+	@grep -q 'FAULT $(DESIGN_NAME): setup_slack_ns recorded' build/record-check-bad/check.log \
+	  && grep -q 'FAULT $(DESIGN_NAME)_d1_eco: no rows' build/record-check-bad/check.log \
+	  || { cat build/record-check-bad/check.log; echo "record-check-bad: a change was not found"; exit 1; }
+	@grep FAULT build/record-check-bad/check.log
+	@echo "record-check-bad: the changed figure and the missing level were found, as they must be"
 
 # ----------------------------------------------------------------------------
 # Hand-off timing views against sign-off
@@ -834,6 +858,7 @@ ci:
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) memtest-early-fall-bad fast-readout-bad latency-row-periods latency-row-periods-bad
+	$(MAKE) row-latency row-latency-bad
 	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
 	$(MAKE) ci-place
