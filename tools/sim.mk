@@ -546,6 +546,127 @@ xcheck-bad: $(SIM_POPPY_DIR)/files.f
 	fi
 
 # ----------------------------------------------------------------------------
+# Unknown control outputs after reset, routed netlist (four-state)
+# ----------------------------------------------------------------------------
+# The resets run of a level's bench on that level's routed netlist, with the
+# kit's cell models and no cell delays. The bench drives the scan ports as
+# for the RTL (scan_en and scan_in low, test_mode high only in the test mode
+# reset). The netlist is copied first, because a rerun of the layout rewrites
+# it, and these targets never start the layout flow. XCHECK_NETLIST_BENCH
+# picks the base, ECO or A1 bench, whose patched copy is made first.
+XCHECK_NETLIST       ?= $(SIM_ROOT)/build/pnr/samphire_pue.final.v
+XCHECK_NETLIST_DIR   ?= $(SIM_BUILD)/xcheck_netlist
+XCHECK_NETLIST_BENCH ?= base
+XCHECK_NETLIST_FINAL ?= final
+XCHECK_NETLIST_COPY  := $(XCHECK_NETLIST_DIR)/routed.v
+XCHECK_DROP_SCRIPT   := $(SIM_ROOT)/tests/xcheck/drop_output_reset.py
+XCHECK_DROP_PORT     := mem_test_done
+
+# Macro models and bench files, run table, core period, revision and the
+# target that makes the patched sources, by bench
+xcheck_bench_files_base = $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_BENCH_FILES))
+xcheck_bench_files_eco  = $(ECO_SRAM_FILES) $(addprefix $(SIM_ROOT)/,$(ECO_BENCH_FILES))
+xcheck_bench_files_a1   = $(A1_SRAM_FILES) $(addprefix $(SIM_ROOT)/,$(A1_BENCH_FILES))
+xcheck_run_table_base   = $(SIM_RUN_TABLE)
+xcheck_run_table_eco    = $(ECO_RUN_TABLE)
+xcheck_run_table_a1     = $(A1_RUN_TABLE)
+xcheck_period_base      = $(CORE_PERIOD_NS)
+xcheck_period_eco       = $(ECO_PERIOD_NS)
+xcheck_period_a1        = $(A1_PERIOD_NS)
+xcheck_revision_base    = base
+xcheck_revision_eco     = ECO
+xcheck_revision_a1      = A1
+xcheck_sources_eco      = eco-src
+xcheck_sources_a1       = a1-src
+
+xcheck_netlist_args = $(subst $(comma), ,$(patsubst $(XCHECK_RUN):%,%,$(filter $(XCHECK_RUN):%,$(xcheck_run_table_$(XCHECK_NETLIST_BENCH))))) \
+                      +period_ns=$(xcheck_period_$(XCHECK_NETLIST_BENCH))
+
+.PHONY: xcheck-netlist-inputs xcheck-netlist xcheck-netlist-bad
+
+xcheck-netlist-inputs:
+	@[ -n "$(xcheck_revision_$(XCHECK_NETLIST_BENCH))" ] || \
+	  { echo "xcheck-netlist: XCHECK_NETLIST_BENCH is base, eco or a1, not $(XCHECK_NETLIST_BENCH)"; exit 1; }
+	@cd $(SIM_ROOT) && [ -f $(XCHECK_NETLIST) ] || \
+	  { echo "xcheck-netlist: $(XCHECK_NETLIST) is missing, run make $(XCHECK_NETLIST_FINAL) first"; exit 1; }
+	@mkdir -p $(XCHECK_NETLIST_DIR)
+	@cd $(SIM_ROOT) && { cmp -s $(XCHECK_NETLIST) $(XCHECK_NETLIST_COPY) || cp -p $(XCHECK_NETLIST) $(XCHECK_NETLIST_COPY); }
+	$(if $(xcheck_sources_$(XCHECK_NETLIST_BENCH)),@$(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) $(xcheck_sources_$(XCHECK_NETLIST_BENCH)))
+	@[ -n "$(filter $(XCHECK_RUN):%,$(xcheck_run_table_$(XCHECK_NETLIST_BENCH)))" ] || \
+	  { echo "xcheck-netlist: no $(XCHECK_RUN) run in the $(XCHECK_NETLIST_BENCH) bench's plusargs"; exit 1; }
+
+# $(1) run name, $(2) netlist. The exit status goes to NAME.status, and the
+# revision line, verdict and four-state report are printed, or the log's end
+# when the run has none of them.
+define xcheck_netlist_run
+@printf '%s\n' $(xcheck_bench_files_$(XCHECK_NETLIST_BENCH)) $(2) $(SIM_CELL_ARGS) > $(XCHECK_NETLIST_DIR)/$(1).f
+@rm -rf $(XCHECK_NETLIST_DIR)/cache-$(1)
+@cd $(SIM_ROOT) && start=$$(date +%s.%N); \
+poppy sim -f $(XCHECK_NETLIST_DIR)/$(1).f --top $(SIM_TOP) -nospecify --timescale 1ns/1ps \
+  --cache $(XCHECK_NETLIST_DIR)/cache-$(1) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+  $(xcheck_netlist_args) > $(XCHECK_NETLIST_DIR)/$(1).log 2>&1; \
+echo $$? > $(XCHECK_NETLIST_DIR)/$(1).status; \
+printf '%s: exit %d after %.1f s\n' $(1) $$(cat $(XCHECK_NETLIST_DIR)/$(1).status) $$(echo "$$(date +%s.%N) - $$start" | bc); \
+lines='^(run $(XCHECK_RUN),|BENCH (PASS|FAIL)|X-CHECK)'; \
+if grep -qE "$$lines" $(XCHECK_NETLIST_DIR)/$(1).log; then \
+  grep -E "$$lines" $(XCHECK_NETLIST_DIR)/$(1).log | head -n 4 | cut -c 1-200; \
+else \
+  tail -n 5 $(XCHECK_NETLIST_DIR)/$(1).log | cut -c 1-200; \
+fi
+endef
+
+xcheck-netlist: xcheck-netlist-inputs
+	$(call xcheck_netlist_run,routed,$(XCHECK_NETLIST_COPY))
+	@log=$(XCHECK_NETLIST_DIR)/routed.log; status=$$(cat $(XCHECK_NETLIST_DIR)/routed.status); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	report=$$(grep -E '^X-CHECK four-state simulation' $$log | tail -n 1); \
+	set -- $$(echo "$$report" | grep -oE '[0-9]+'); \
+	if ! grep -qE '^run $(XCHECK_RUN), .* $(xcheck_revision_$(XCHECK_NETLIST_BENCH)) revision$$' $$log; then \
+	  echo "xcheck-netlist: FAIL, the bench did not run $(XCHECK_RUN) on the $(xcheck_revision_$(XCHECK_NETLIST_BENCH)) revision"; exit 1; \
+	elif [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ "$${1:-0}" -gt 0 ] && [ "$${2:-0}" -gt 0 ]; then \
+	  echo "xcheck-netlist $(XCHECK_RUN): four-state check of $(XCHECK_NETLIST) ran over $$1 core and $$2 readout cycles, no control output unknown"; \
+	else \
+	  echo "xcheck-netlist $(XCHECK_RUN): FAIL on $(XCHECK_NETLIST): $${verdict:-no verdict, exit $$status}$${report:+; $$report}"; \
+	  [ -n "$$report" ] || echo "xcheck-netlist $(XCHECK_RUN): no four-state X-CHECK report"; exit 1; \
+	fi
+
+# A copy of the routed netlist whose flop behind mem_test_done has its reset
+# tied inactive, so that it keeps the unknown start value. Passes only when
+# the run failed on an unknown control output.
+xcheck-netlist-bad: xcheck-netlist-inputs
+	@python3 $(XCHECK_DROP_SCRIPT) --netlist $(XCHECK_NETLIST_COPY) --port $(XCHECK_DROP_PORT) \
+	  --out $(XCHECK_NETLIST_DIR)/unreset.v
+	$(call xcheck_netlist_run,unreset,$(XCHECK_NETLIST_DIR)/unreset.v)
+	@log=$(XCHECK_NETLIST_DIR)/unreset.log; \
+	if ! grep -qE '^run $(XCHECK_RUN), .* $(xcheck_revision_$(XCHECK_NETLIST_BENCH)) revision$$' $$log; then \
+	  tail -n 5 $$log; echo "xcheck-netlist-bad: FAIL, the bench did not run $(XCHECK_RUN) on the $(xcheck_revision_$(XCHECK_NETLIST_BENCH)) revision"; exit 1; \
+	elif grep -q '^BENCH FAIL control output unknown after reset' $$log; then \
+	  echo "xcheck-netlist-bad: the unreset $(XCHECK_DROP_PORT) flop was caught, as it must be"; \
+	else \
+	  tail -n 5 $$log; echo "xcheck-netlist-bad: FAIL, the unreset $(XCHECK_DROP_PORT) flop was not caught"; exit 1; \
+	fi
+
+# The same checks on the other levels' routed netlists, each in its own folder
+XCHECK_LEVEL_d1     = XCHECK_NETLIST=$(SIM_ROOT)/build/d1/pnr/samphire_pue.final.v \
+                      XCHECK_NETLIST_DIR=$(SIM_ROOT)/build/d1/sim/xcheck_netlist XCHECK_NETLIST_FINAL=d1-final
+XCHECK_LEVEL_eco    = XCHECK_NETLIST=$(SIM_ROOT)/build/eco/pnr/samphire_pue.final.v \
+                      XCHECK_NETLIST_DIR=$(SIM_ROOT)/build/eco/sim/xcheck_netlist XCHECK_NETLIST_FINAL=eco-final \
+                      XCHECK_NETLIST_BENCH=eco
+XCHECK_LEVEL_d1-eco = XCHECK_NETLIST=$(SIM_ROOT)/build/d1_eco/pnr/samphire_pue.final.v \
+                      XCHECK_NETLIST_DIR=$(SIM_ROOT)/build/d1_eco/sim/xcheck_netlist XCHECK_NETLIST_FINAL=d1-eco-final \
+                      XCHECK_NETLIST_BENCH=eco
+XCHECK_LEVEL_a1     = XCHECK_NETLIST=$(SIM_ROOT)/build/a1/pnr/samphire_pue.final.v \
+                      XCHECK_NETLIST_DIR=$(SIM_ROOT)/build/a1/sim/xcheck_netlist XCHECK_NETLIST_FINAL=a1-final \
+                      XCHECK_NETLIST_BENCH=a1
+XCHECK_LEVEL_TARGETS := $(foreach level,d1 eco d1-eco a1,$(level)-xcheck-netlist $(level)-xcheck-netlist-bad)
+
+.PHONY: $(XCHECK_LEVEL_TARGETS)
+$(XCHECK_LEVEL_TARGETS):
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  $(if $(filter %-bad,$@),xcheck-netlist-bad,xcheck-netlist) \
+	  $(XCHECK_LEVEL_$(patsubst %-xcheck-netlist,%,$(patsubst %-bad,%,$@)))
+
+# ----------------------------------------------------------------------------
 # Bad inputs of the fast-readout checks
 # ----------------------------------------------------------------------------
 # The fast_readout run on a bench that drops one refused pixel as if it had
@@ -692,7 +813,7 @@ row-latency-bad:
 
 .PHONY: sim-clean
 sim-clean:
-	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR) $(SIM_BUILD)/row_latency
+	rm -rf $(SIM_VERILATED_DIR) $(SIM_POPPY_DIR) $(SIM_BUILD)/xcheck_netlist $(LOCKSTEP_DIR) $(RELEASE_DIR) $(RANDOM_DIR) $(FAST_BAD_DIR) $(LATENCY_DIR) $(SIM_BUILD)/row_latency
 
 # ============================================================================
 # Scan shift through every chain (routed netlist, four-state)
