@@ -214,7 +214,8 @@ signoff-scripts: final
 	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad memtest-early-fall-bad
 	$(MAKE) fast-readout-bad latency-row-periods latency-row-periods-bad row-latency row-latency-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
-	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad bist-gate-proof bist-gate-proof-bad
+	$(MAKE) check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck-netlist xcheck-netlist-bad
+	$(MAKE) bist-gate-proof bist-gate-proof-bad
 	$(MAKE) mutant-proof-last-row mutant-proof-last-row-bad
 	$(MAKE) loop-report handoff handoff-check-bad
 
@@ -226,8 +227,9 @@ signoff-scripts: final
 # that follows RESULTS_DIR, so such a name is listed only once its rule
 # exists.
 D1_CHECKS     ?= d1-check-floorplan d1-check-floorplan-bad d1-equiv-place d1-equiv-route \
-                 d1-scan-shift d1-scan-shift-bad d1-latency-row-periods d1-latency-row-periods-bad
-D1_ECO_CHECKS ?= d1-eco-equiv d1-eco-equiv-bad
+                 d1-scan-shift d1-scan-shift-bad d1-xcheck-netlist d1-xcheck-netlist-bad \
+                 d1-latency-row-periods d1-latency-row-periods-bad
+D1_ECO_CHECKS ?= d1-eco-equiv d1-eco-equiv-bad d1-eco-xcheck-netlist d1-eco-xcheck-netlist-bad
 
 signoff-scripts-d1:
 	$(MAKE) d1-final
@@ -268,11 +270,11 @@ chain-base:
 	$(call chain_step,signoff-level-$(DESIGN_NAME) $(CHAIN_FLAGS)) \
 	$(call chain_step,path-report) \
 	$(call chain_step,views-compare views-compare-bad) \
-	$(call chain_step,eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-handoff) \
+	$(call chain_step,eco-final eco-sim eco-sim-bad eco-lockstep-release eco-lockstep-release-bad eco-lockstep-random eco-lockstep-random-bad eco-equiv eco-equiv-bad eco-xcheck-netlist eco-xcheck-netlist-bad eco-handoff) \
 	$(call chain_step,signoff-level-$(DESIGN_NAME)_eco $(CHAIN_FLAGS)) \
 	$(call chain_step,path-report PATH_LEVEL=eco) \
 	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=eco) \
-	$(call chain_step,a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-handoff) \
+	$(call chain_step,a1-final a1-sim a1-sim-bad a1-lockstep-release a1-lockstep-release-bad a1-lockstep-random a1-lockstep-random-bad a1-gatesim-bad a1-equiv a1-equiv-bad a1-xcheck-netlist a1-xcheck-netlist-bad a1-handoff) \
 	$(call chain_step,signoff-level-$(DESIGN_NAME)_a1 $(CHAIN_FLAGS)) \
 	$(call chain_step,path-report PATH_LEVEL=a1) \
 	$(call chain_step,views-compare views-compare-bad VIEWS_LEVEL=a1) \
