@@ -188,3 +188,49 @@ combinational                              5.021         4.916
 leakage                                    0.010         0.010
 total                                      57.261        56.690
 ========================================== ============= =============
+
+3 Late change on D1
+===================
+
+The late change's script was first run on a scratch copy of D1's
+clock-tree database (``make d1-eco-trial``), stopped after its repairs and
+timed by class on placement wires, before D1's base was routed. That copy
+was never routed or shipped. ``samphire_pue_d1_eco`` is the same script's
+result on D1's routed database (``make d1-eco-final``), with the macros,
+pins, clock tree and grid frozen.
+
+.. list-table:: Loop slack at the slow corner (ns)
+   :header-rows: 1
+
+   * - Layout
+     - Forward
+     - Reverse
+     - Top-down
+   * - D1, clock tree, placement wires
+     - +1.264
+     - +1.263
+     - +1.124
+   * - ECO trial on D1's clock tree, placement wires
+     - +1.058
+     - +1.042
+     - +0.843
+   * - D1, routed
+     - +0.971
+     - +1.063
+     - +1.140
+   * - D1-ECO, routed
+     - +0.709
+     - +0.738
+     - +0.775
+   * - reserve kept for the change (section 12 of the Specification)
+     - 0.40
+     - 0.40
+     - 0.55
+
+The change cost D1's routed loops 0.26, 0.33 and 0.37 ns, within the
+reserve, against 0.28, 0.29 and 0.33 ns in release 1.3. The script added
+142 cells for the change and 232 in all on the routed database, and moved
+18, so 250 cells were added or moved against the limit of 600 (the base's
+ECO: 210). Its trial on the clock-tree copy added 209. The change adds no
+flop, so the clock tree keeps its sinks, and D1-ECO's register skew stays
+175 ps.
