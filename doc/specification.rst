@@ -1161,9 +1161,10 @@ random lockstep       the same pairs under a bench of their own that drives  the
                       random legal port traffic from its seeds. Every        pass that skips a row's last writes by the
                       output port must match at every edge of both clocks,   tag of the row being read
                       and a seed with no output beat fails.
-xcheck                ``resets`` in the four-state simulator. No             ``mem_test_done`` left unconnected
-                      control output may be unknown once each reset has
-                      acted.
+xcheck                ``resets`` in the four-state simulator, on the RTL     ``mem_test_done`` left unconnected
+                      and on each level's routed netlist with the kit's      (RTL), and a netlist copy whose
+                      cell models. No control output may be unknown once     ``mem_test_done`` register has no reset
+                      each reset has acted.
 SRAM test early fall  the ``memtest_early_fall`` run on a copy of the test   a test unit whose exit ends one
                       unit. It must fail on ``mem_test_fail``.               cycle before the last compare
                                                                              reaches the flags
@@ -1171,11 +1172,17 @@ SRAM test gate proof  the test registers of both wrapper sizes behind their  a `
                       clock gates, driven by ``mem_test``, against the       ``test_hold``
                       ungated registers of release 1.1, with every input
                       free. Each must equal its copy in every cycle.
-floorplan check       the placed design against the floorplan and scan       a layout that breaks the targets
-                      targets: utilization, aspect ratio, macro keep-outs,
+floorplan check       the placed design against the floorplan and scan       a layout that breaks the targets, one
+                      targets: utilization, aspect ratio, macro keep-outs,   for each outline
                       channels, orientation and order, pin edges and layers,
                       routing layers without TopMetal2, and the scan chains
-                      (count, coverage, domains, lengths and ends)
+                      (count, coverage, domains, lengths and ends). For D1
+                      also the die width, the rows and sites, both tiers'
+                      pairs, the pins' side of the tiers and each bus's bit
+                      order.
+layout digests        the routed DEF and GDS of release 1.3's three levels   a DEF with one line changed and a GDS
+                      against the digests of its release build, GDS header   with one coordinate changed
+                      dates masked
 ===================== ====================================================== ===========================================
 
 The random lockstep bench keeps every input within Samphire-PUE Interface and

@@ -28,41 +28,40 @@ the routed base database, with their RTL and testbench changes as patches in
 eco/ and a1/. A1 only rewires spare cells of the base, so every layer below
 the metals is the base's.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 340eefc. It is a new base layout (a new mask set) for the
-speed grade, with its ECO revision and its A1 respin made by their scripts
-on it. The RTL and the testbench are release 1.2.1's. Only the two periods
-of the func constraints changed, and every bound derived from them follows
-(runs/13-release-1.3.rst, section 1). The SRAM clocks now lead their read
-capture registers by about 0.8 ns at the slow corner, derived from the read
-and input paths at both corners (Samphire-PUE Specification, section 12.1),
-and the ECO script was run on the clock-tree base before routing to keep
-the loops' reserve for the late change. From a clean checkout of the
-release commit, with an empty build folder, one `make release` rebuilt all
-three levels to GDS, ran the project's own checks, built and compared the
-hand-off views of each, and gave SIGNOFF PASS for `samphire_pue`,
-`samphire_pue_eco` and `samphire_pue_a1` at the sign-off command's release
-bars, in 70 min 31 s (run 13). runs/signoff.csv was written beforehand with
-`--record` by `make signoff` on a clean checkout of 4bf25e5 (59 min 24 s),
-which has the same design, bench and flow inputs. Each level's routed DEF
-and GDS from both runs equal the working build's line for line and record
-for record, header dates aside (`make layout-compare`). CI passed on a clean
-clone of fc48884 in 19 min 25 s, beside the record run.
+Release 1.4 is commit RELCOMMIT. It adds derivative D1, the same block in the
+outline of the depth processor's second chip, whose floorplan leaves it a
+column at most 2,451 um wide between the phase engine and the depth filter.
+D1's die is 2,450.88 x 1,202.04 um (2.04:1), with the pairs of SRAM macros
+in two tiers (Samphire-PUE Specification, section 10.1). Its netlist,
+constraints, clocks and targets are release 1.3's, and only the layout
+differs. Two D1 levels are signed off: `samphire_pue_d1`, the base function,
+and `samphire_pue_d1_eco`, the late change made by its script on D1's routed
+database. D1 has no A1 revision. Release 1.3's three levels are rebuilt
+unchanged beside them: `make release` compares their routed DEF and GDS
+with the digests of release 1.3's build (runs/release-1.3-digests.tsv) and
+fails on any difference. D1's layout picture, pin order, clock arrivals and
+feed points are in Samphire-PUE Integration Notes, section 11, and its
+closure record is runs/14-release-1.4.rst.
 
-The specified grade is timed on the same routed base by `make faster-clocks`
-(8.333 / 10 ns: setup +1.176 ns, hold +0.109 ns, every path class met), and
-Samphire-PUE Integration Notes, section 3, gives the figures to use at
-either grade. A readout faster than 1.109 core periods is not part of
-either grade, because trailing rows then miss the latency bound
-(Samphire-PUE Design Review, row Z1).
+From a clean checkout of the release commit, with an empty build folder,
+one `make release` rebuilt all five levels to GDS, ran the project's own
+checks, compared release 1.3's layouts with their digests, built and
+compared every level's hand-off views, and gave SIGNOFF PASS at the sign-off
+command's release bars for `samphire_pue`, `samphire_pue_eco`,
+`samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in RELTIME
+(run 14). runs/signoff.csv was written beforehand with `--record` by `make
+signoff` on a clean checkout of RECCOMMIT (RECTIME). CI passed on a clean
+clone of CICOMMIT in CITIME.
 
 Earlier releases stay buildable, each with an empty build folder:
-`git checkout 9a6415c` and `make release` rebuild release 1.2.1 (run 12),
-`git checkout fb2c2dd` release 1.2 (run 11), `git checkout 1ec8e8a` release
-1.1 and its A1 (run 10), and `git checkout 9125233` release 1.0 (run 09).
-Each holds its own locked limits and testbench, so it is judged in a clone
-that stands alone, where the lock check does not apply.
+`git checkout 340eefc` and `make release` rebuild release 1.3 (run 13),
+`git checkout 9a6415c` release 1.2.1 (run 12), `git checkout fb2c2dd`
+release 1.2 (run 11), `git checkout 1ec8e8a` release 1.1 and its A1 (run
+10), and `git checkout 9125233` release 1.0 (run 09). Each holds its own
+locked limits and testbench, so it is judged in a clone that stands alone,
+where the lock check does not apply.
 
 ## Targets and results
 
