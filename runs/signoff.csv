@@ -36,6 +36,43 @@ samphire_pue_a1,setup_slack_ns,0.342589
 samphire_pue_a1,synth_cells,21040
 samphire_pue_a1,timed_endpoints,25867
 samphire_pue_a1,wire_length_um,1.71907e+06
+samphire_pue_d1,bench_core_pixels_per_clock,0.9877
+samphire_pue_d1,bench_cycles,23722
+samphire_pue_d1,bench_pixels_per_clock,0.8334
+samphire_pue_d1,cell_area_um2,555034
+samphire_pue_d1,core_area_um2,2.86669e+06
+samphire_pue_d1,die_area_um2,2.94606e+06
+samphire_pue_d1,die_aspect_ratio,2.03893
+samphire_pue_d1,excepted_endpoints,408
+samphire_pue_d1,exceptions,14
+samphire_pue_d1,hold_slack_ns,0.102077
+samphire_pue_d1,max_delays_ns,47.5
+samphire_pue_d1,period_ns,7.5
+samphire_pue_d1,power_mw,56.6902
+samphire_pue_d1,power_window_ratio,1.00002
+samphire_pue_d1,setup_slack_ns,0.347691
+samphire_pue_d1,synth_cells,21346
+samphire_pue_d1,timed_endpoints,25867
+samphire_pue_d1,wire_length_um,1.68753e+06
+samphire_pue_d1_eco,bench_core_pixels_per_clock,0.9877
+samphire_pue_d1_eco,bench_cycles,23722
+samphire_pue_d1_eco,bench_pixels_per_clock,0.8334
+samphire_pue_d1_eco,cell_area_um2,557812
+samphire_pue_d1_eco,core_area_um2,2.86669e+06
+samphire_pue_d1_eco,die_area_um2,2.94606e+06
+samphire_pue_d1_eco,die_aspect_ratio,2.03893
+samphire_pue_d1_eco,eco_cells_added_or_moved,250
+samphire_pue_d1_eco,excepted_endpoints,408
+samphire_pue_d1_eco,exceptions,14
+samphire_pue_d1_eco,hold_slack_ns,0.106532
+samphire_pue_d1_eco,max_delays_ns,47.5
+samphire_pue_d1_eco,period_ns,7.5
+samphire_pue_d1_eco,power_mw,56.5888
+samphire_pue_d1_eco,power_window_ratio,1.00002
+samphire_pue_d1_eco,setup_slack_ns,0.347645
+samphire_pue_d1_eco,synth_cells,21676
+samphire_pue_d1_eco,timed_endpoints,25867
+samphire_pue_d1_eco,wire_length_um,1.69611e+06
 samphire_pue_eco,bench_core_pixels_per_clock,0.9877
 samphire_pue_eco,bench_cycles,23722
 samphire_pue_eco,bench_pixels_per_clock,0.8334
