@@ -675,7 +675,18 @@ assumes, the chip feeds D1 at 484 points on VDD and 492 on VSS. D1 takes
 its static IR drop there is 0.81 mV (0.07%) at most (the sign-off command's
 figures, run 14).
 
-11.3 Spare cells
+11.3 Hand-off views
+-------------------
+
+``make d1-handoff`` and ``make d1-eco-handoff`` build D1's views in
+build/d1/handoff and build/d1_eco/handoff, with the contents of section 8.
+The two D1 levels have the same outline, pins and supply pins, so their LEF
+views are the same, but they differ from the base's in every figure. Every
+port figure of D1's views lies within 3.1 ps of the layout's sign-off timing
+at both levels, over 1,344 figures (``make views-compare VIEWS_LEVEL=d1`` and
+``d1_eco``, run 14).
+
+11.4 Spare cells
 ----------------
 
 D1 holds 29 islands of the base's twelve spare types, 435 cells or 1.72% of

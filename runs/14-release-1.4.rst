@@ -234,3 +234,53 @@ reserve, against 0.28, 0.29 and 0.33 ns in release 1.3. The script added
 ECO: 210). Its trial on the clock-tree copy added 209. The change adds no
 flop, so the clock tree keeps its sinks, and D1-ECO's register skew stays
 175 ps.
+
+4 The specified clocks
+======================
+
+D1's routed base was timed at the specified clocks by ``make faster-clocks
+FASTER_LEVEL=d1`` on its sign-off parasitics. The sign-off case reproduced
+the sign-off command's figures (+0.3477 ns setup, +0.1021 ns hold). At
+8.333 / 10 ns every path class is met, with +1.181 ns of setup and
++0.102 ns of hold, and the loops keep +1.804, +1.896 and +1.973 ns.
+D1-ECO was timed in the same way (``FASTER_LEVEL=d1_eco``), with
++1.181 ns of setup and +0.106 ns of hold at 8.333 / 10 ns and loops of
++1.542, +1.572 and +1.609 ns.
+
+5 Targets
+=========
+
+Both D1 levels gave SIGNOFF PASS in the recording run and in the release
+run (section 9). Their figures are those of the README's table. Release
+1.3's three levels, rebuilt with the shared scripts, gave the same sign-off
+figures as in run 13 at every level (every figure of the base's report
+equal but the simulation time).
+
+6 Hand-off views
+================
+
+``make d1-handoff`` and ``make d1-eco-handoff`` build D1's views in
+build/d1/handoff and build/d1_eco/handoff, each corner in a session of its
+own, at the grade's periods. ``make views-compare VIEWS_LEVEL=d1`` and
+``d1_eco`` hold every port figure of the views to the layout's sign-off
+timing: the largest difference is 3.1 ps over 1,344 figures at both levels,
+and the bad fast model fails at both, as it must. The views are D1's own,
+since its ports lie elsewhere and its insertion is 0.56 ns shorter, and the
+Integration Notes, section 11, give D1's pin order, clock arrivals and feed
+points.
+
+7 Release 1.3's masks
+=====================
+
+Release 1.3's base, ECO and A1 are released masks. Their routed DEF and GDS
+digests, with the GDS header dates masked, were written from the release
+build of 340eefc into runs/release-1.3-digests.tsv by
+``scripts/layout_digests.py`` (``make layout-digests`` checks a build
+against it, ``make layout-digests-bad`` shows it failing on a changed DEF
+line and GDS coordinate). The working build and the record build of
+release 1.3 gave the same digests. After the floorplan steps were moved into
+the shared file and the clock and reset trunks were built per tier, the
+base rebuilt from the netlist was equal to release 1.3's build at every
+stage (floorplan, placement and clock-tree DEFs line for line, the routed
+DEF and GDS record for record). ``make release`` runs the digest check and
+fails on any difference.

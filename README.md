@@ -98,6 +98,34 @@ runs/13-release-1.3.rst, and earlier runs are in runs/runs.rst.
 | mutants | sign-off bars | 28 of 30, 20 of 20; survivors `last_row_constant`, proved to change no port from reset (`make mutant-proof-last-row`, run 13b), and `step_no_reset`, proved equivalent in run 11 | 28 of 30, 20 of 20, the same survivors, both proved | 28 of 30, 20 of 20, the same survivors, both proved |
 | hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.8 ps largest over 1,344 figures | 4.8 ps | 4.8 ps |
 
+D1's targets are release 1.3's with the second chip's outline, and D1's
+figures stand beside the base's below (sign-off command, run 14, unless the
+row names a make target).
+
+| Target | Specification | Base | D1 | D1-ECO |
+|---|---|---|---|---|
+| outline | die at most 2,451 um wide and 3,003,700 um2, aspect 1.9 to 2.1 (D1); 4.4 to 4.6 (base) | 3678.72 x 816.48 um, 4.506 | 2450.88 x 1202.04 um, 2,946,056 um2, 2.039 | unchanged |
+| utilization | 52% | 51.44% | 52.08% | 52.18% |
+| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.343 ns | +0.348 ns | +0.348 ns |
+| hold, fast corner | slack >= 0 | +0.109 ns | +0.102 ns | +0.107 ns |
+| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | +1.176 / +0.109 ns | +1.181 / +0.102 ns | +1.181 / +0.106 ns |
+| scan shift at 25 MHz, setup | slack >= 0 | +16.678 ns | +16.920 ns | +16.927 ns |
+| recurrence loop slack, slow (forward, reverse, top-down) | 0.40 / 0.40 / 0.55 ns kept for the late change | +1.236 / +1.101 / +1.028 ns | +0.971 / +1.063 / +1.140 ns (`make d1-loop-report`) | +0.709 / +0.738 / +0.775 ns |
+| the late change on the clock-tree copy (`make d1-eco-trial`) | loop slack >= 0 before the base is routed | +1.090 / +1.092 / +0.546 ns | +1.058 / +1.042 / +0.843 ns | not applicable |
+| late change size | at most 600 cells added or moved | 210 (ECO) | not applicable | 250 added or moved (232 added, 18 moved) |
+| register clock skew, slow | <= 200 ps | 136 ps | 175 ps | 175 ps |
+| mean clock insertion at the registers, slow | none, given to the chip | 3.236 ns | 2.677 ns | 2.677 ns |
+| SRAM clock lead over the capture registers, slow (`make clock-report`) | derived, 0.80 ns aimed | 0.83 to 0.93 ns | 0.78 to 0.94 ns | 0.78 to 0.94 ns |
+| power, `workload` run at the 9 ns readout, typical corner | <= 58.4 mW | 57.261 mW | 56.690 mW | 56.589 mW |
+| static IR drop | <= 3% per rail | 0.092% | 0.067% | 0.067% |
+| spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 465 in 31 islands, 1.84%, 197.3 um | 435 in 29 islands, 1.72%, 195.7 um (`make d1-check-floorplan`) | kept |
+| DRC, LVS | clean | 0 violations over 590 rules, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
+| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker | 862 rules, no marker (18 min 48 s) | 862 rules, no marker (21 min 48 s) |
+| throughput, latency, coverage, mutants | as the base | see above | 0.8334 pixels per clock; 99.69% lines, 99.19% branches; 28 of 30, 20 of 20 | as D1; 99.69% lines, 99.21% branches; 28 of 30, 20 of 20 |
+| equivalence | netlist equal to its RTL | proved | placed and routed netlists proved equal to the base RTL (`make d1-equiv-place`, `d1-equiv-route`) | routed netlist proved equal to the patched RTL (`make d1-eco-equiv`) |
+| scan chains through every flop, four-state reset check on the netlist | every chain shifts; no control output unknown | passed | passed (`make d1-scan-shift`, `d1-xcheck-netlist`) | four-state check passed (`make d1-eco-xcheck-netlist`); the scan shift is run at the base levels only, as for release 1.3's ECO |
+| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.8 ps | 3.1 ps over 1,344 figures | 3.1 ps |
+
 The worst setup path of the base is the SRAM test's compare from
 `u_row_buffer.u_bank0.u_macro/A_DOUT[8]` into
 `u_row_buffer.u_bank0.group_mismatch[1]` (+0.343 ns), and its worst hold
@@ -162,21 +190,23 @@ work tree `signoff lock` gives LOCK PASS, and CI compares the lock.
 
 ## Status
 
-Release 1.3 is signed off: SIGNOFF PASS for all three levels in run 13
-with `--release`, both modes at the slow, typical and fast corners, at the
+Release 1.4 is signed off: SIGNOFF PASS for all five levels in run 14 with
+`--release`, both modes at the slow, typical and fast corners, at the
 grade's clocks of 7.5 and 9.0 ns. The sign-off command (`signoff`, version
 1.6d) is the project's sign-off and must be installed; only SIGNOFF PASS
 counts. signoff/pending holds no row of the sign-off command's checks. It
-lists one miss of the project's own checks, under a project key
-(`latency_row_periods`, below).
+lists one miss of the project's own checks at the base and at D1, under
+project keys (`latency_row_periods` and `latency_row_periods_d1`, below).
 
 The RTL and the testbench are release 1.2.1's. The base RTL last changed in
 release 1.2, for power alone (runs/11-release-1.2.rst, section 3), and the
 lockstep against release 1.1 under the testbench and under random port
 traffic holds every output port of every level equal in every cycle at the
-grade's clocks. The outline is fixed since commit 990ae62 (Samphire-PUE
-Specification, section 10), and the locked goals on die area and aspect
-ratio hold it.
+grade's clocks. D1 has the base's RTL, so its lockstep runs are the base's
+and the ECO's, and its own netlists are proved equal to the RTL. The base
+outline is fixed since commit 990ae62 and D1's by the second chip
+(Samphire-PUE Specification, sections 10 and 10.1), and the locked goals on
+die area, width and aspect ratio hold both.
 
 Closed: full-size RTL, reference model and testbench; synthesis with the
 stage sweep; floorplan, grid, scan, placement, spare cell islands, reset
@@ -191,15 +221,22 @@ with sign-off within 4.8 ps, resets included; the SRAM test flags against a
 model of the march in every cycle; the fast-readout run and the core's
 sustained rate; the timing of the routed base at the specified clocks
 (runs/13-release-1.3.rst, section 4); the proof of the `last_row_constant`
-mutant (run 13b); the pin order of every edge (Samphire-PUE Integration
-Notes, section 9) and the spare islands (section 10); the project's own
+mutant (run 13b); derivative D1 in two tiers with its floorplan check,
+clock and reset trunks per tier, its late change tried on a clock-tree copy
+and made on its routed database, its equivalence proofs, scan shift,
+four-state check on its netlists and hand-off views (run 14); the digests
+of release 1.3's masks, checked by every release run; the pin order of every
+edge (Samphire-PUE Integration Notes, sections 9 and 11) and the spare
+islands (sections 10 and 11); the per-row latency table at another readout
+(`make row-latency`, run 14a); the project's own
 scripts (scan shift through every chain, four-state check of the control
 outputs after reset, floorplan, scan and spare cell targets, hand-off view
 check, metal difference of A1 against the base, layout comparison between
 builds, clock, loop, reset, power, utilization, path class, faster-clock
 and worst path reports, hold correlation of the flow with sign-off). The
-findings of the reviews, V1 to V6, W1 to W5, P1 to P13, X1 to X5, Y1 to Y8
-and Z1 to Z4 of release 1.3's plan, have their fixes and covering runs
+findings of the reviews, V1 to V6, W1 to W5, P1 to P13, X1 to X5, Y1 to Y8,
+Z1 to Z4 of release 1.3's plan and T1 to T3 of release 1.4's, have their
+fixes and covering runs
 (Samphire-PUE Design Review), with the open parts listed below. The design
 is flat, so flat timing across a hierarchy does not apply.
 
@@ -212,13 +249,13 @@ Open and listed:
   testbench holds every run to the longer of (3 + R) row periods and (R + 2)
   row periods plus 768 clocks (Samphire-PUE Specification, section 5), and
   `make latency-row-periods` keeps the plain bound as a miss listed in
-  signoff/pending (Design Review, row Y8);
+  signoff/pending at the base and at D1 (Design Review, row Y8);
 - a readout period under 1.109 core periods (8.32 ns at the 7.5 ns core) is
   not part of the grade, since the trailing rows of a frame that ends
   without its last-row tag then leave after the bound (row Z1). That limit
-  was measured at the base level alone, for one way of ending a frame, and
-  the per-row latencies of that run came from a wrapper that is not
-  committed (runs/13a-bench-at-grade.rst);
+  was measured at the base level alone, for one way of ending a frame
+  (runs/13a-bench-at-grade.rst), and `make row-latency` gives its per-row
+  latencies (run 14a);
 - the proof of `last_row_constant` covers the slice of four units with
   `scan_en` at 0 and free SRAM read words; the step from the slice to the
   top's ports is written reasoning, and the sign-off mutant check still
@@ -234,12 +271,20 @@ Open and listed:
   A1 RTL cover the frame set and the relabel stages' copies of `VOTE_MIN`;
 - the random lockstep misses the deliberately wrong top-down pass in three
   of its eight CI seeds (two in release 1.2.1);
-- the mutant analysis scripts' own bench (tests/mutants/stimulus_tb.sv)
-  still runs at 8.333 and 10 ns, and `tests/mutants/run_all.sh` was not run
-  again at the grade;
-- the faster-clock target's check that a copy of the constraints changes
-  only the period lines has no bad input that reaches it, because its
-  period parser stops every such input first.
+- of the seven mutants of `tests/mutants/run_all.sh`, run at the grade
+  (run 14a), `label_shift_gap` changes no port in any run, because no
+  first-stage step without a record falls inside a label word, and
+  `label_bank_stuck` is caught only by the design's own assertions, which
+  the sign-off mutant check removes; both still need a better test. The
+  two were run at the base level only;
+- the four-state check on the netlists is one testbench run (`resets`) with
+  zero cell delays, and sees only the outputs that the testbench checks;
+- D1's skew is 175 ps against the 200 ps limit (the base's 136 ps), and the
+  three-row alternative of D1's plan was not built, since the two-tier plan
+  met every figure at placement and clock tree (runs/14-release-1.4.rst,
+  section 1);
+- CI takes about 22 minutes with D1's placement beside the base's, above
+  the aim of 20.
 
 ## Use
 
@@ -281,6 +326,16 @@ with another build. Before routing, `make stage-classes STAGE=cts` times
 the clock-tree base by path class on placement wires, and `make eco-trial`
 runs the ECO script on it and times the result the same way.
 
+D1's layout targets are the base's with `d1-` before them: `make d1-place`,
+`d1-check-floorplan`, `d1-final`, `d1-handoff`, `d1-loop-report` and so on
+build and judge D1 in build/d1 with its settings (flow/d1.mk), and `make
+d1-eco-final`, `d1-eco-trial` and `d1-eco-handoff` make the late change on
+D1's databases in build/d1_eco. `PATH_LEVEL`, `VIEWS_LEVEL`,
+`FASTER_LEVEL` and `DRC_LEVEL` take `d1` and `d1_eco`. `make signoff` and
+`make release` run release 1.3's levels and D1's as two chains side by side,
+logged in build/chains, and `make layout-digests` holds release 1.3's
+rebuilt layouts to their committed digests.
+
 Synthesis, layout, simulation and equivalence run in the tools named in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Python 3,
 SymbiYosys and the IHP SG13G2 PDK at `$PDK_ROOT`. The sign-off command runs
@@ -293,12 +348,13 @@ the testbench in Verilator itself.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | reference model, testbench and its SRAM macro models |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | floorplan, grid, scan, placement, spare cell, reset tree, clock tree, routing and revision scripts |
+| flow/ | floorplan (base and D1, with their shared steps), grid, scan, placement, spare cell, reset tree, clock tree, routing and revision scripts; layout settings of the base (flow.mk) and of D1 (d1.mk) |
 | scripts/ | floorplan check, GDS merge, reports, power tables, view comparison, metal difference |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configurations of the five levels, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | table of runs and their records |
+| runs/ | table of runs and their records, the sign-off record and release 1.3's layout digests |
 | eco/ | RTL and testbench patch and design description of the ECO revision |
 | a1/ | RTL and testbench patch and design description of revision A1 |
+| d1/, d1_eco/ | design descriptions of D1 and D1-ECO, which name D1's layout settings |
 | tests/ | lockstep references (first-written loop, release 1.1 RTL of each level), random lockstep bench, scan shift bench, proof of the SRAM test clock gates, SRAM access probe, mutant analysis and the proof of the `last_row_constant` mutant, bad inputs of the project's checks |
 | tools/ | make includes and scripts that name the tools |
