@@ -706,7 +706,11 @@ Specification unless another document is named.
        be at least 0 there. ``samphire_pue_d1_eco`` is the script's result
        on D1's routed database, and the loop reserve is met on D1's routed
        base.
-     - Run 14, ``make d1-eco-trial`` and D1-ECO's sign-off.
+     - Run 14: the trial on D1's clock-tree copy kept +1.058, +1.042 and
+       +0.843 ns of loop slack (``make d1-eco-trial``), D1's routed base
+       +0.971, +1.063 and +1.140 ns, and D1-ECO's sign-off passed with 250
+       cells added or moved and D1's frozen ports, pins, outline and clock
+       tree unchanged.
    * - T3
      - D1's tiers, turn and pin runs need changes in scripts that also build
        the base. One pin or cell placed in another order changes the rebuilt

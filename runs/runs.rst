@@ -209,7 +209,19 @@ timer unless the stage is sign-off.
      - n/a
      - n/a
      - n/a
+   * - 14 release 1.4
+     - e844dc4 (record from d701a12)
+     - derivative D1 in the second chip's 2:1 outline and its late change,
+       release 1.3's three levels rebuilt and held to their digests,
+       ``make release``, SIGNOFF PASS for all five, with ``--release``
+     - +0.348 D1, +0.348 D1-ECO; release 1.3's levels as run 13 (sign-off)
+     - 0
+     - +0.102 D1, +0.107 D1-ECO (sign-off)
+     - 0 at D1 after the router's passes
+     - 0
+     - D1 52.08% and D1-ECO 52.18% utilization, 250 D1-ECO cells added or
+       moved
 
-runs/signoff.csv holds the figures of all three levels as the sign-off
-command wrote them with ``--record``, for run 13 (runs 11 and 12 at their own
-commits). It is generated and is not edited by hand.
+runs/signoff.csv holds the figures of all five levels as the sign-off
+command wrote them with ``--record``, for run 14 (runs 11, 12 and 13 at
+their own commits). It is generated and is not edited by hand.

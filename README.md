@@ -30,7 +30,7 @@ the metals is the base's.
 
 ## Release 1.4
 
-Release 1.4 is commit RELCOMMIT. It adds derivative D1, the same block in the
+Release 1.4 is commit e844dc4. It adds derivative D1, the same block in the
 outline of the depth processor's second chip, whose floorplan leaves it a
 column at most 2,451 um wide between the phase engine and the depth filter.
 D1's die is 2,450.88 x 1,202.04 um (2.04:1), with the pairs of SRAM macros
@@ -52,8 +52,8 @@ compared every level's hand-off views, and gave SIGNOFF PASS at the sign-off
 command's release bars for `samphire_pue`, `samphire_pue_eco`,
 `samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in RELTIME
 (run 14). runs/signoff.csv was written beforehand with `--record` by `make
-signoff` on a clean checkout of RECCOMMIT (RECTIME). CI passed on a clean
-clone of CICOMMIT in CITIME.
+signoff` on a clean checkout of d701a12 (69 min 1 s, the two chains side by side). CI passed on a clean
+clone of e844dc4 in CITIME.
 
 Earlier releases stay buildable, each with an empty build folder:
 `git checkout 340eefc` and `make release` rebuild release 1.3 (run 13),
