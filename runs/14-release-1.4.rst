@@ -284,3 +284,84 @@ base rebuilt from the netlist was equal to release 1.3's build at every
 stage (floorplan, placement and clock-tree DEFs line for line, the routed
 DEF and GDS record for record). ``make release`` runs the digest check and
 fails on any difference.
+
+8 Continuous integration
+========================
+
+CI runs D1's flow through global placement beside the base's (``make
+ci-place``: placement, floorplan check and its bad case, equivalence of the
+placed netlist and the early sign-off of each, four threads each), and the
+early sign-off of D1-ECO on the ECO's synthesized netlist. The two
+placements took 63 and 67 s side by side. CITEXT
+
+9 Release runs and times
+========================
+
+The runs were made on a machine of 15 cores, with the thread counts that
+the make targets pin. Both chains of levels (release 1.3's base, ECO and A1;
+D1 and D1-ECO) ran side by side in each.
+
+.. list-table:: Runs of the release
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Wall time
+     - Outcome
+   * - record
+     - d701a12, clean checkout, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - 69 min 1 s
+     - SIGNOFF PASS at all five levels (29, 30, 30, 29 and 30 checks, the
+       record check not applicable while recording); every level's rows of
+       runs/signoff.csv equal its report (``make record-check``), committed
+       as e844dc4
+   * - release
+     - e844dc4, clean checkout, empty build folder
+     - ``make release``
+     - RELTIME
+     - RELOUTCOME
+   * - CI
+     - e844dc4, clean clone, empty ``HOME``
+     - ``.ci/run``
+     - CITIME
+     - CIOUTCOME
+   * - kit's extra DRC rules
+     - working build of D1 and D1-ECO, equal to the record build's
+     - ``make drc-extra DRC_LEVEL=d1``, ``d1_eco``
+     - 18 min 48 s, 21 min 48 s
+     - 862 rules, no marker at either level
+
+The base's three levels rebuilt in the record run gave the same sign-off
+figures as run 13, and their routed DEF and GDS the digests of release
+1.3's build.
+
+10 Failed or not checked
+========================
+
+- The three-row alternative of D1's plan was not built, since the two-tier
+  plan met every figure at placement and clock tree (section 1).
+- D1's register skew is 175 ps, 39 ps above the base's and 25 ps under the
+  limit.
+- On the clock-tree database both layouts keep one hold miss on placement
+  wires (-0.015 ns), which the routed layouts meet.
+- The lower tier's west column holds little logic beside the egress and
+  the SRAM test controller, so D1's 52% utilization leaves its south-west
+  corner mostly filler. The second chip's outline and the 52% rule set the
+  area, not the logic.
+- The first sign-off of D1 (section 2's figures before the record) was run
+  from a copy of the base's configuration pointed at D1's files, before
+  D1's own configuration was written. The record run gave the same figures.
+- D1's lockstep runs are the base's and the ECO's RTL runs, since the RTL
+  is the same. D1's netlists are covered by the equivalence proofs, the
+  sign-off command's testbench runs on the netlists, the scan shift through
+  every chain and the four-state check.
+- The four-state check on the netlists is one testbench run with zero cell
+  delays. The scan shift is run at the base levels only (base and D1), as
+  for release 1.3's ECO.
+- The digests of the routed DEF include its comment line, which names the
+  router's version, so an update of the router alone fails them.
+- The hand-off targets of an ECO level redo the layout stages inside the
+  ECO's folder before writing the views, as in release 1.3. The results are
+  the same, and only time is lost.
