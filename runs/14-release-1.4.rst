@@ -84,6 +84,11 @@ The two-tier plan met every figure at placement and clock tree, so the
 plan's alternative, three rows of macros with the last relabel pair beside
 another on the south edge, was not built, and no figures of it exist.
 
+The routed D1 is shown below (``make d1-final``, resized). The white
+frames are its 29 spare islands.
+
+.. image:: ../doc/images/samphire_pue_d1_layout.png
+
 2 Closure
 =========
 
@@ -98,7 +103,8 @@ tier's line, and each tier has its own binary trunk (Samphire-PUE
 Specification, section 11).
 
 D1 is given beside release 1.3's base in the following table (sign-off
-timing of each level; slow setup, fast hold; ns unless stated).
+timing of each level; slow setup, fast hold; ns unless stated). No endpoint
+fails in any class at either level.
 
 .. list-table:: Release 1.3's base and D1 at 7.5 / 9 ns
    :header-rows: 1
@@ -127,9 +133,15 @@ timing of each level; slow setup, fast hold; ns unless stated).
    * - worst hold
      - +0.109
      - +0.102
-   * - SRAM input hold
-     - +0.109
-     - +0.110
+   * - hold by class: loops forward / reverse / top-down
+     - +0.138 / +0.159 / +0.177
+     - +0.133 / +0.176 / +0.176
+   * - hold by class: SRAM read / SRAM input / ingress / egress
+     - +1.827 / +0.109 / +0.119 / +0.190
+     - +1.844 / +0.110 / +0.115 / +0.217
+   * - hold by class: reset / clock gate / scan
+     - +0.402 / +0.335 / +0.114
+     - +0.422 / +0.319 / +0.102
    * - SRAM clock lead, slow / fast corner, nominal
      - 0.83 to 0.93 / 0.33 to 0.39
      - 0.78 to 0.94 / 0.32 to 0.38
