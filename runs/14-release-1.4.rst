@@ -303,8 +303,12 @@ fails on any difference.
 CI runs D1's flow through global placement beside the base's (``make
 ci-place``: placement, floorplan check and its bad case, equivalence of the
 placed netlist and the early sign-off of each, four threads each), and the
-early sign-off of D1-ECO on the ECO's synthesized netlist. The two
-placements took 63 and 67 s side by side. CITEXT
+early sign-off of D1-ECO on the ECO's synthesized netlist, beside the
+base's. CI passed on a clean clone of e844dc4 with an empty ``HOME`` in
+21 min 44 s, beside the release run, where the two placements took 56 s side
+by side. Release 1.3's CI took 19 min 25 s in run 13, also beside a
+sign-off run, so D1's levels and the new checks add about 2 minutes, and CI
+stays near the aim of 20 minutes.
 
 9 Release runs and times
 ========================
@@ -337,8 +341,8 @@ D1 and D1-ECO) ran side by side in each.
    * - CI
      - e844dc4, clean clone, empty ``HOME``
      - ``.ci/run``
-     - CITIME
-     - CIOUTCOME
+     - 21 min 44 s
+     - passed, beside the release run
    * - kit's extra DRC rules
      - working build of D1 and D1-ECO, equal to the record build's
      - ``make drc-extra DRC_LEVEL=d1``, ``d1_eco``

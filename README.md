@@ -53,7 +53,7 @@ command's release bars for `samphire_pue`, `samphire_pue_eco`,
 `samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in RELTIME
 (run 14). runs/signoff.csv was written beforehand with `--record` by `make
 signoff` on a clean checkout of d701a12 (69 min 1 s, the two chains side by side). CI passed on a clean
-clone of e844dc4 in CITIME.
+clone of e844dc4 in 21 min 44 s, beside the release run.
 
 Earlier releases stay buildable, each with an empty build folder:
 `git checkout 340eefc` and `make release` rebuild release 1.3 (run 13),
@@ -283,8 +283,8 @@ Open and listed:
   three-row alternative of D1's plan was not built, since the two-tier plan
   met every figure at placement and clock tree (runs/14-release-1.4.rst,
   section 1);
-- CI takes about 22 minutes with D1's placement beside the base's, above
-  the aim of 20.
+- CI takes 21 min 44 s with D1's placement beside the base's, about 2
+  minutes over release 1.3's.
 
 ## Use
 
