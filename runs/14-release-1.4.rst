@@ -336,8 +336,11 @@ D1 and D1-ECO) ran side by side in each.
    * - release
      - e844dc4, clean checkout, empty build folder
      - ``make release``
-     - RELTIME
-     - RELOUTCOME
+     - 58 min 26 s
+     - SIGNOFF PASS with ``--release`` for ``samphire_pue`` (30 checks),
+       ``samphire_pue_eco`` (31), ``samphire_pue_a1`` (31),
+       ``samphire_pue_d1`` (30) and ``samphire_pue_d1_eco`` (31); release
+       1.3's three layouts equal to their digests
    * - CI
      - e844dc4, clean clone, empty ``HOME``
      - ``.ci/run``
@@ -351,7 +354,46 @@ D1 and D1-ECO) ran side by side in each.
 
 The base's three levels rebuilt in the record run gave the same sign-off
 figures as run 13, and their routed DEF and GDS the digests of release
-1.3's build.
+1.3's build. D1's and D1-ECO's routed DEF and GDS of the release run equal
+the record run's and the working build's, header dates masked (``make
+layout-compare``). The sign-off excerpts of D1's two levels in the release
+run follow.
+
+::
+
+    signoff 1.6d: samphire_pue_d1 (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS samphire_pue_d1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: samphire_pue_d1_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1_eco
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS samphire_pue_d1_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 
 10 Failed or not checked
 ========================

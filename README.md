@@ -9,13 +9,15 @@ distance in raster order. It is one flat block in IHP SG13G2 with ten
 single-port SRAM macros. It is specified at 120 MHz (`core_clk` 8.333 ns,
 `readout_clk` 10 ns), and release 1.3 is its speed grade 10% faster,
 `core_clk` 7.5 ns (133.3 MHz) and `readout_clk` 9.0 ns (111.1 MHz), at the
-slow corner with 5% OCV.
+slow corner with 5% OCV. Release 1.4 adds derivative D1, the same block in
+the 2:1 outline of the depth processor's second chip.
 
 ![Layout of run 13](doc/images/samphire_pue_layout.png)
 
 The picture is resized from the one that `make final` draws for run 13, the
-base layout of release 1.3. The white frames are the 31 islands of spare
-cells.
+base layout of release 1.3, which run 14 rebuilt unchanged. The white frames
+are the 31 islands of spare cells. D1's picture is in
+runs/14-release-1.4.rst and Samphire-PUE Integration Notes, section 11.
 
 Three revisions ship from one layout. The base revision (`samphire_pue`)
 absorbs an invalid pixel's maximum costs. The ECO revision
@@ -50,10 +52,19 @@ one `make release` rebuilt all five levels to GDS, ran the project's own
 checks, compared release 1.3's layouts with their digests, built and
 compared every level's hand-off views, and gave SIGNOFF PASS at the sign-off
 command's release bars for `samphire_pue`, `samphire_pue_eco`,
-`samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in RELTIME
+`samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in 58 min 26 s
 (run 14). runs/signoff.csv was written beforehand with `--record` by `make
-signoff` on a clean checkout of d701a12 (69 min 1 s, the two chains side by side). CI passed on a clean
-clone of e844dc4 in 21 min 44 s, beside the release run.
+signoff` on a clean checkout of d701a12, which has the same design, bench
+and flow inputs (69 min 1 s, the two chains side by side). CI passed on a
+clean clone of e844dc4 in 21 min 44 s, beside the release run.
+
+Every level is signed off at release 1.3's speed grade, and the specified
+clocks are timed on each routed base by `make faster-clocks` (8.333 / 10 ns:
+setup +1.176 ns at the base and +1.181 ns at D1, hold met, every path class
+met). Samphire-PUE Integration Notes, section 3, gives the figures to use at
+either grade. A readout faster than 1.109 core periods is not part of either
+grade, because trailing rows then miss the latency bound (Samphire-PUE
+Design Review, row Z1).
 
 Earlier releases stay buildable, each with an empty build folder:
 `git checkout 340eefc` and `make release` rebuild release 1.3 (run 13),
@@ -65,9 +76,10 @@ where the lock check does not apply.
 
 ## Targets and results
 
-Figures come from the sign-off command in run 13 unless the row names a
-make target. Release 1.2.1's figures stand beside them in
-runs/13-release-1.3.rst, and earlier runs are in runs/runs.rst.
+Figures come from the sign-off command in run 14, whose rebuilt release 1.3
+levels gave run 13's figures, unless the row names a make target. Release
+1.2.1's figures stand beside them in runs/13-release-1.3.rst, and earlier
+runs are in runs/runs.rst.
 
 | Target | Specification | Base | ECO | A1 |
 |---|---|---|---|---|
@@ -132,35 +144,21 @@ The worst setup path of the base is the SRAM test's compare from
 path is `u_row_buffer.buffer_word[22]` into `A_DIN[22]` of the row buffer's
 bank 1 (+0.109 ns). `make path-report` lists the worst path of every class.
 
-Sign-off report excerpts of run 13 (release bars):
+Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
 
     signoff 1.6d: samphire_pue (block, ihp-sg13g2); logs in build/signoff/samphire_pue
     PASS  slack        36 of 36 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  equiv        6 of 6 items passed
     PASS  bench        16 of 16 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  power        4 of 4 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
     PASS  goals        7 of 7 items passed
     PASS  record       20 of 20 items passed
     SIGNOFF PASS samphire_pue: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
     signoff 1.6d: samphire_pue_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_eco
     PASS  slack        36 of 36 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  bench        16 of 16 items passed
     PASS  frozen       5 of 5 items passed
-    PASS  clocks       16 of 16 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  power        4 of 4 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  ir           2 of 2 items passed
+    PASS  bench        16 of 16 items passed
     PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
     PASS  goals        8 of 8 items passed
@@ -170,19 +168,31 @@ Sign-off report excerpts of run 13 (release bars):
     signoff 1.6d: samphire_pue_a1 (block, ihp-sg13g2); logs in build/signoff/samphire_pue_a1
     PASS  slack        36 of 36 items passed
     PASS  bench        16 of 16 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  clocks       16 of 16 items passed
     PASS  frozen       6 of 6 items passed
-    PASS  coverage     3 of 3 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  power        4 of 4 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  ir           2 of 2 items passed
     PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
     PASS  goals        8 of 8 items passed
     PASS  record       21 of 21 items passed
     SIGNOFF PASS samphire_pue_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+    signoff 1.6d: samphire_pue_d1 (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS samphire_pue_d1: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff 1.6d: samphire_pue_d1_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1_eco
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS samphire_pue_d1_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The lock check is not applicable in a clean checkout that stands alone,
 where the locked limits have no original to compare with. In the project's
