@@ -31,6 +31,7 @@ help:
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make bist-gate-proof  SRAM test registers behind their gates against ungated copies"
 	@echo "make mutant-proof-last-row  the last-row tag mutant changes no port, at every level"
+	@echo "make mutant-proof-label-shift  the label shift mutant changes no port, at every level"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco, a1, d1, d1_eco)"
@@ -202,6 +203,47 @@ mutant-proof-last-row-bad:
 	  echo "mutant-proof-last-row-bad: the proof failed on the dropped first-row tag, as it must"; \
 	else \
 	  tail -n 5 $$log; echo "mutant-proof-last-row-bad: no counterexample"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Label shift mutant proof
+# ----------------------------------------------------------------------------
+# The surviving mutant label_shift_gap is proved to change no port from reset
+# at each level: the whole top gives the first relabel stage a record on
+# every step of an open label word, and under that rule each mutated stage
+# equals its original. The bad case shifts the first stage's labels on even
+# columns only, and the stage proof must end on a counterexample there.
+SHIFT_GAP_PROOF_DIR := build/formal/shift_gap
+SHIFT_GAP_TREES     := base=. eco=$(ECO_SRC) a1=$(A1_SRC)
+SHIFT_GAP_MUTANT    := tests/mutants/patches/label_shift_gap.patch
+SHIFT_GAP_BAD       := tests/cases/shift_gap_pair_gate.patch
+
+.PHONY: mutant-proof-label-shift mutant-proof-label-shift-bad
+
+mutant-proof-label-shift: eco-src a1-src
+	@failed=0; \
+	for entry in $(SHIFT_GAP_TREES); do \
+	  level=$${entry%%=*}; echo "mutant-proof-label-shift: $$level"; \
+	  tests/mutants/prove_shift_gap.sh $${entry#*=} $(SHIFT_GAP_MUTANT) $(SHIFT_GAP_PROOF_DIR)/$$level || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "mutant-proof-label-shift: label_shift_gap changes no port from reset at any level"; \
+	else \
+	  echo "mutant-proof-label-shift: not proved"; exit 1; \
+	fi
+
+mutant-proof-label-shift-bad:
+	@mkdir -p $(SHIFT_GAP_PROOF_DIR); log=$(SHIFT_GAP_PROOF_DIR)/pair_gate.log; \
+	if tests/mutants/prove_shift_gap.sh . $(SHIFT_GAP_BAD) $(SHIFT_GAP_PROOF_DIR)/pair_gate > $$log 2>&1; then \
+	  cat $$log; echo "mutant-proof-label-shift-bad: the even-column shift was proved equal"; exit 1; \
+	fi; \
+	if grep -q 'first stage takes a record .*: proved' $$log \
+	   && grep -q 'DONE (FAIL' $(SHIFT_GAP_PROOF_DIR)/pair_gate/proof/stage0.log \
+	   && grep -q 'failed assertion .* step [0-9]' $$log; then \
+	  grep 'failed assertion\|NOT proved' $$log; \
+	  echo "mutant-proof-label-shift-bad: the stage proof failed on the even-column shift, as it must"; \
+	else \
+	  tail -n 5 $$log; echo "mutant-proof-label-shift-bad: no counterexample"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
