@@ -31,7 +31,8 @@ help:
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make bist-gate-proof  SRAM test registers behind their gates against ungated copies"
 	@echo "make mutant-proof-last-row  the last-row tag mutant changes no port, at every level"
-	@echo "make mutant-proof-label-shift  the label shift mutant changes no port, at every level"
+	@echo "make mutant-proof-label-shift  the label shift mutant changes no port, at every level (-bad)"
+	@echo "make mutant-proof-label-bank   the label bank mutant changes no port, at every level (-bad)"
 	@echo "make final          clock tree, routing and GDS"
 	@echo "make handoff        LEF, Liberty, SPEF, netlist, SDC and GDS of the base"
 	@echo "make views-compare  hand-off timing views against sign-off, after it (VIEWS_LEVEL=eco, a1, d1, d1_eco)"
@@ -206,45 +207,65 @@ mutant-proof-last-row-bad:
 	fi
 
 # ----------------------------------------------------------------------------
-# Label shift mutant proof
+# Relabel mutant proofs
 # ----------------------------------------------------------------------------
-# The surviving mutant label_shift_gap is proved to change no port from reset
-# at each level: the whole top gives the first relabel stage a record on
-# every step of an open label word, and under that rule each mutated stage
-# equals its original. The bad case shifts the first stage's labels on even
-# columns only, and the stage proof must end on a counterexample there.
-SHIFT_GAP_PROOF_DIR := build/formal/shift_gap
-SHIFT_GAP_TREES     := base=. eco=$(ECO_SRC) a1=$(A1_SRC)
-SHIFT_GAP_MUTANT    := tests/mutants/patches/label_shift_gap.patch
-SHIFT_GAP_BAD       := tests/cases/shift_gap_pair_gate.patch
+# The surviving mutants label_shift_gap and label_bank_stuck are proved to
+# change no port from reset at each level. The whole top gives the first
+# relabel stage a record on every step of an open label word and the last
+# stage its records in column order, and under those rules each mutated
+# stage equals its original. Each bad case must end on a failed proof of
+# its stage: the first stage shifting its labels on even columns only, and
+# the last stage writing every label word to bank 0 alone.
+RELABEL_PROOF_DIR := build/formal/relabel
+RELABEL_TREES     := base=. eco=$(ECO_SRC) a1=$(A1_SRC)
+SHIFT_GAP_MUTANT  := tests/mutants/patches/label_shift_gap.patch
+SHIFT_GAP_BAD     := tests/cases/shift_gap_pair_gate.patch
+BANK_STUCK_MUTANT := tests/mutants/patches/label_bank_stuck.patch
+BANK_STUCK_BAD    := tests/cases/bank_stuck_lost_word.patch
 
-.PHONY: mutant-proof-label-shift mutant-proof-label-shift-bad
+.PHONY: mutant-proof-label-shift mutant-proof-label-shift-bad mutant-proof-label-bank mutant-proof-label-bank-bad
 
-mutant-proof-label-shift: eco-src a1-src
+# $(1) mutant name, $(2) patch
+define relabel_proof
 	@failed=0; \
-	for entry in $(SHIFT_GAP_TREES); do \
-	  level=$${entry%%=*}; echo "mutant-proof-label-shift: $$level"; \
-	  tests/mutants/prove_shift_gap.sh $${entry#*=} $(SHIFT_GAP_MUTANT) $(SHIFT_GAP_PROOF_DIR)/$$level || failed=1; \
+	for entry in $(RELABEL_TREES); do \
+	  level=$${entry%%=*}; echo "$(1): $$level"; \
+	  tests/mutants/prove_relabel.sh $${entry#*=} $(2) $(RELABEL_PROOF_DIR)/$(1)/$$level || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then \
-	  echo "mutant-proof-label-shift: label_shift_gap changes no port from reset at any level"; \
+	  echo "$(1): the mutant changes no port from reset at any level"; \
 	else \
-	  echo "mutant-proof-label-shift: not proved"; exit 1; \
+	  echo "$(1): not proved"; exit 1; \
 	fi
+endef
+
+# $(1) case name, $(2) patch, $(3) stage whose proof must fail, $(4) its assertion
+define relabel_proof_bad
+	@mkdir -p $(RELABEL_PROOF_DIR); log=$(RELABEL_PROOF_DIR)/$(1).log; \
+	if tests/mutants/prove_relabel.sh . $(2) $(RELABEL_PROOF_DIR)/$(1) > $$log 2>&1; then \
+	  cat $$log; echo "$(1): the bad case was proved equal"; exit 1; \
+	fi; \
+	if grep -q 'whole label words .*: proved' $$log \
+	   && grep -q 'stage $(3) outputs .*: NOT proved' $$log \
+	   && grep -q 'failed assertion relabel_miter.$(4)' $(RELABEL_PROOF_DIR)/$(1)/proof/stage$(3).log; then \
+	  grep 'failed assertion\|NOT proved' $$log; \
+	  echo "$(1): the stage $(3) proof failed on $(4), as it must"; \
+	else \
+	  tail -n 5 $$log; echo "$(1): the stage $(3) proof did not fail on $(4)"; exit 1; \
+	fi
+endef
+
+mutant-proof-label-shift: eco-src a1-src
+	$(call relabel_proof,label_shift_gap,$(SHIFT_GAP_MUTANT))
 
 mutant-proof-label-shift-bad:
-	@mkdir -p $(SHIFT_GAP_PROOF_DIR); log=$(SHIFT_GAP_PROOF_DIR)/pair_gate.log; \
-	if tests/mutants/prove_shift_gap.sh . $(SHIFT_GAP_BAD) $(SHIFT_GAP_PROOF_DIR)/pair_gate > $$log 2>&1; then \
-	  cat $$log; echo "mutant-proof-label-shift-bad: the even-column shift was proved equal"; exit 1; \
-	fi; \
-	if grep -q 'first stage takes a record .*: proved' $$log \
-	   && grep -q 'DONE (FAIL' $(SHIFT_GAP_PROOF_DIR)/pair_gate/proof/stage0.log \
-	   && grep -q 'failed assertion .* step [0-9]' $$log; then \
-	  grep 'failed assertion\|NOT proved' $$log; \
-	  echo "mutant-proof-label-shift-bad: the stage proof failed on the even-column shift, as it must"; \
-	else \
-	  tail -n 5 $$log; echo "mutant-proof-label-shift-bad: no counterexample"; exit 1; \
-	fi
+	$(call relabel_proof_bad,shift_gap_pair_gate,$(SHIFT_GAP_BAD),0,open_labels)
+
+mutant-proof-label-bank: eco-src a1-src
+	$(call relabel_proof,label_bank_stuck,$(BANK_STUCK_MUTANT))
+
+mutant-proof-label-bank-bad:
+	$(call relabel_proof_bad,bank_stuck_lost_word,$(BANK_STUCK_BAD),2,bank1_pins)
 
 # ----------------------------------------------------------------------------
 # Full sign-off

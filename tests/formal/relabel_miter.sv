@@ -1,19 +1,21 @@
 // ============================================================================
-// shift_gap_miter.sv : original and mutated relabel stage, one environment
+// relabel_miter.sv : original and mutated relabel stage, one environment
 // ============================================================================
 
 // Both copies take the same inputs, free in every cycle, with scan_en at 0,
 // and the same free read word from each macro. Each copy gets the parameters
-// that its own top gives stage STAGE_INDEX (shift_gap_parameters.svh,
+// that its own top gives stage STAGE_INDEX (relabel_parameters.svh,
 // written by the proof script). The stage's record and fail outputs and
-// every macro pin must be equal in both copies. With WHOLE_WORDS set the
-// input is held to what the first stage gets in the top, a record on every
-// step while a label word is open.
-module shift_gap_miter
+// every macro pin must be equal in both copies. The input is held to the
+// rules that relabel_records.sv proves on the top: with WHOLE_WORDS, a
+// record on every step while a label word is open, and with COLUMN_ORDER,
+// records in column order.
+module relabel_miter
   import samphire_pkg::*;
 #(
   parameter int STAGE_INDEX = 0,
-  parameter bit WHOLE_WORDS = 1'b1
+  parameter bit WHOLE_WORDS  = 1'b0,
+  parameter bit COLUMN_ORDER = 1'b0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,7 +36,7 @@ module shift_gap_miter
 
   localparam int s = STAGE_INDEX;
 
-`include "shift_gap_parameters.svh"
+`include "relabel_parameters.svh"
 
   // --------------------------------------------------------------------------
   // Copies
@@ -110,12 +112,38 @@ module shift_gap_miter
   assign u_mutant.u_bank1.u_macro.read_word   = bank1_word;
 
   // --------------------------------------------------------------------------
-  // Input of the first stage
+  // Input rules
   // --------------------------------------------------------------------------
-  // Proved on the whole top by shift_gap_records.sv
   if (WHOLE_WORDS) begin : g_whole_words
     always_comb begin
       whole_words : assume (!(u_original.step && u_original.arrival_digit != 4'd0) || in_record.valid);
+    end
+  end
+
+  // A label word is written on the same step as the record pair of its
+  // last column, in the other bank, so every label write meets a record
+  // write.
+  if (COLUMN_ORDER) begin : g_column_order
+    logic [9:0] last_col;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_col <= '0;
+      end else if (u_original.step && in_record.valid) begin
+        last_col <= in_record.col;
+      end
+    end
+
+    always_comb begin
+      column_order    : assume (!in_record.valid || in_record.col == 10'd639
+                                || (in_record.col == last_col - 10'd1 && last_col != '0));
+      column_words    : assert (14'(u_original.arrival_digit) == 14'(last_col) % 14'd10
+                                && 14'(u_original.arrival_word) == 14'(last_col) / 14'd10);
+      label_parity    : assert (!u_original.label_write_pending || u_original.arrival_digit == 4'd0
+                                || (u_original.arrival_digit == 4'd9 && u_original.step_odd));
+      label_with_pair : assert (!u_original.label_write_pending
+                                || (u_original.record_write_pending
+                                    && u_original.label_write_bank != u_original.record_write_bank));
     end
   end
 
@@ -146,5 +174,10 @@ module shift_gap_miter
     open_labels      : assert (((u_original.label_shift ^ u_mutant.label_shift) & open_mask) == '0);
     label_word_equal : assert (u_original.label_write_word == u_mutant.label_write_word);
   end
+
+  // --------------------------------------------------------------------------
+  // Other registers equal
+  // --------------------------------------------------------------------------
+`include "relabel_state.svh"
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// shift_gap_cells.sv : reset bypass and free 512x32 macro for proofs
+// proof_cells.sv : reset bypass and free 512x32 macro for proofs
 // ============================================================================
 
 module sg13g2_mux2_1 (

@@ -1,14 +1,16 @@
 // ============================================================================
-// shift_gap_records.sv : first relabel stage gets whole label words
+// relabel_records.sv : record order into the relabel stages
 // ============================================================================
 
 // The whole top runs from reset under free inputs, with scan_en and
-// test_mode at 0 and a free read word from every macro in every cycle. The
-// goal is that the first relabel stage takes a record on every step while
-// a label word is open, that is while its arrival digit is not 0. The
-// invariants below follow each read of the row buffer through the read
-// tags and the decision unit to the stage, and make the goal inductive.
-module shift_gap_records
+// test_mode at 0 and a free read word from every macro in every cycle. Two
+// goals are proved. The first relabel stage takes a record on every step
+// while a label word is open, that is while its arrival digit is not 0. The
+// last stage takes its records in column order, 639 down to 0, row after
+// row. The invariants below follow each read of the row buffer through the
+// read tags and the decision unit to the first stage, and each column of
+// the middle stage from its compute pointer to its output.
+module relabel_records
   import samphire_pkg::*;
 (
   input  logic                  core_clk,
@@ -118,7 +120,7 @@ module shift_gap_records
   assign stage_record  = u_top.relabel_record[0].valid;
 
   // --------------------------------------------------------------------------
-  // Goal
+  // Goal of the first stage
   // --------------------------------------------------------------------------
   always_comb begin
     whole_words : assert (!(stage_step && arrival_digit != 4'd0) || stage_record);
@@ -169,6 +171,60 @@ module shift_gap_records
       tag_prior : assert (!(tag_valid[i-1] && tag_col[i-1] != 10'd639)
                           || (tag_valid[i] && tag_col[i] == tag_col[i-1] + 10'd1));
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Columns into the last stage
+  // --------------------------------------------------------------------------
+  // The column expected next follows the last one taken, 0 before 639, and
+  // each valid stage of the middle stage's output holds the one expected
+  // after the older stages. The compute pointer holds the one after all.
+  logic       last_step;
+  be_record_t last_in;
+  logic [9:0] last_col;
+  logic       window_valid;
+  logic [9:0] window_col;
+  logic       count_valid;
+  logic [9:0] count_col;
+  logic [9:0] compute_col;
+  logic [9:0] expect_out;
+  logic [9:0] expect_count;
+  logic [9:0] expect_window;
+  logic [9:0] expect_compute;
+
+  function automatic logic [9:0] after(input logic [9:0] col);
+    return (col == '0) ? 10'd639 : col - 10'd1;
+  endfunction
+
+  assign last_step    = u_top.u_relabel[2].u_stage.step;
+  assign last_in      = u_top.relabel_record[2];
+  assign window_valid = u_top.u_relabel[1].u_stage.window_valid;
+  assign window_col   = u_top.u_relabel[1].u_stage.window_col;
+  assign count_valid  = u_top.u_relabel[1].u_stage.count_valid;
+  assign count_col    = u_top.u_relabel[1].u_stage.count_col;
+  assign compute_col  = u_top.u_relabel[1].u_stage.g_next.col_count;
+
+  always_ff @(posedge core_clk or negedge u_top.core_reset_n) begin
+    if (!u_top.core_reset_n) begin
+      last_col <= '0;
+    end else if (last_step && last_in.valid) begin
+      last_col <= last_in.col;
+    end
+  end
+
+  assign expect_out     = after(last_col);
+  assign expect_count   = last_in.valid ? after(last_in.col) : expect_out;
+  assign expect_window  = count_valid ? after(count_col) : expect_count;
+  assign expect_compute = window_valid ? after(window_col) : expect_window;
+
+  always_comb begin
+    column_order  : assert (!last_in.valid || last_in.col == 10'd639 || (last_in.col == last_col - 10'd1 && last_col != '0));
+    middle_steps  : assert (last_step == u_top.u_relabel[1].u_stage.step);
+    out_order     : assert (!last_in.valid || last_in.col == expect_out);
+    count_order   : assert (!count_valid || count_col == expect_count);
+    window_order  : assert (!window_valid || window_col == expect_window);
+    compute_order : assert (compute_col == expect_compute);
+    last_range    : assert (last_col <= 10'd639);
   end
 
 endmodule
