@@ -284,3 +284,102 @@ control's ``assign_pad`` by hierarchical reference, so a change of those
 names stops its build. Its bad input is a mismatch of rows and bench lines,
 not a fault in its own walk of the rows. The 7.5 / 8 ns runs were made at
 the base level alone, for the endings of the bench's own runs.
+
+6 Run 14b: proof of the two relabel mutants
+===========================================
+
+Run 14b, on commit a226460 (the label shift proof first on 83e685f), proves that
+``label_shift_gap`` and ``label_bank_stuck`` change no port from reset at
+the base, ECO and A1 levels. The RTL and tb/ are unchanged.
+
+The first relabel stage builds each label word in ``label_shift`` from ten
+records and writes it with the tenth. ``label_shift_gap`` also shifts on a
+step without a record, which matters only if such a step falls inside a
+word. In the top every step of a row is a read of the row buffer
+(``be_step_early`` equals ``be_read_early`` while ``be_left`` is not 0), so
+the first stage takes the 640 records of a row on consecutive steps. In the
+last stage each label word is written on the same step as the record pair
+of its own last column, in the other bank. The extra bank 0 write of
+``label_bank_stuck`` therefore always meets a record write to bank 0, which
+takes the address and data first, and only ``one_access`` sees it.
+
+``make mutant-proof-label-shift`` and ``make mutant-proof-label-bank`` run
+tests/mutants/prove_relabel.sh at each level. The script accepts a patch
+that changes only the relabel stage and the parameters that the top gives
+it, reads those parameters from each top, and runs the proofs below side by
+side, with free inputs, ``scan_en`` and ``test_mode`` at 0, free macro read
+words and the design's own assertions removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Proof
+     - Statement
+     - How
+   * - records
+     - On the whole top, the first stage takes a record on every step while
+       a label word is open, and the last stage takes its records in column
+       order, 639 down to 0.
+     - tests/formal/relabel_records.sv, property-directed reachability with
+       invariants on the read tags, the decision unit and the middle
+       stage's output
+   * - stage 0, 1, 2
+     - Each mutated stage gives the same record, fail flags and macro pins
+       as the original in every cycle from reset, stage 0 under the first
+       rule, stage 2 under the second, stage 1 under any input.
+     - tests/formal/relabel_miter.sv, k-induction at depth 8, with every
+       other register asserted equal to its twin
+
+Equal stage outputs and macro pins then give every later unit, and so every
+port, the same values in every cycle. That step is written reasoning, as in
+run 13b. The results, equal at every level to within 2 s, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Mutant
+     - Records
+     - Stage 0
+     - Stage 1
+     - Stage 2
+   * - ``label_shift_gap``
+     - proved, 22 s
+     - proved, 6 s
+     - proved, 7 s
+     - proved, 14 s
+   * - ``label_bank_stuck``
+     - proved, 22 s
+     - proved, 7 s
+     - proved, 7 s
+     - proved, 11 s
+
+Each target took about 1 min 10 s for the three levels. The base lines of
+``label_shift_gap`` read::
+
+    stage parameters: original ( .LAST (s == RELABEL_STAGES - 1) ), mutant ( .LAST (s == RELABEL_STAGES - 1), .STAGE (s) ), 3 stages
+    whole label words into the first stage and column order into the last: proved (22 s)
+    stage 0 outputs and macro pins equal in every cycle from reset, with whole words: proved (6 s)
+    stage 2 outputs and macro pins equal in every cycle from reset, in column order: proved (14 s)
+
+The bad cases are in tests/cases/. In shift_gap_pair_gate.patch the first
+stage shifts its labels on even columns only, so every label word that it
+writes differs. ``make mutant-proof-label-shift-bad`` ended on a
+counterexample of ``open_labels`` at step 5. In bank_stuck_lost_word.patch
+the last stage writes every label word to bank 0 alone, so the words of
+bank 1 are lost. ``make mutant-proof-label-bank-bad`` ended on
+``bank1_pins``, but at depth 8 only as a failed induction step. A run of
+the same job at depth 32 found the counterexample at step 29, in 4 min 39 s,
+and the depth-32 run of the real mutant did not finish in 300 s, so depth 8
+was kept. Without its input rule, stage 0 of ``label_shift_gap`` ended on a
+counterexample (``open_labels``, step 7, in the first form of the script on
+83e685f) and stage 2 of ``label_bank_stuck`` on a failed induction step of
+``bank0_pins``, so the rules carry the proofs.
+
+Not checked: the counterexamples end on the macro pins or a helper
+invariant, not on a port. The proofs hold with ``scan_en`` at 0 only and
+the macros are cut at their pins. The record proof is written for three
+relabel stages and stops on any other count. The new targets are not part
+of the sign-off or CI chains, and the sign-off mutant check was not run
+again.

@@ -209,6 +209,16 @@ timer unless the stage is sign-off.
      - n/a
      - n/a
      - n/a
+   * - 14b proof of the two relabel mutants
+     - a226460
+     - ``label_shift_gap`` and ``label_bank_stuck`` proved to change no port
+       at every level, bad inputs fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 14 release 1.4
      - e844dc4 (record from d701a12)
      - derivative D1 in the second chip's 2:1 outline and its late change,
