@@ -282,11 +282,14 @@ Open and listed:
 - the random lockstep misses the deliberately wrong top-down pass in three
   of its eight CI seeds (two in release 1.2.1);
 - of the seven mutants of `tests/mutants/run_all.sh`, run at the grade
-  (run 14a), `label_shift_gap` changes no port in any run, because no
-  first-stage step without a record falls inside a label word, and
-  `label_bank_stuck` is caught only by the design's own assertions, which
-  the sign-off mutant check removes; both still need a better test. The
-  two were run at the base level only;
+  (run 14a), `label_shift_gap` and `label_bank_stuck` change no port in any
+  run. Both are proved to change no port from reset at every level (`make
+  mutant-proof-label-shift` and `mutant-proof-label-bank`, with their bad
+  cases, run 14b, made after the release commit and not yet in CI), on the
+  relabel stages with `scan_en` at 0 and the macros cut at their pins; the
+  step from the stages to the ports is written reasoning, and the bank
+  mutant's bad case fails as a failed induction step at the depth used, not
+  as a counterexample;
 - the four-state check on the netlists is one testbench run (`resets`) with
   zero cell delays, and sees only the outputs that the testbench checks;
 - D1's skew is 175 ps against the 200 ps limit (the base's 136 ps), and the
