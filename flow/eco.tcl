@@ -164,12 +164,65 @@ foreach inst $base_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The repair stays within the change: the new cells, the cells on their
+# nets and those nets. Every other cell and net of the base layout is left
+# as it stands, unsized, unbuffered and unmoved, so that the change's size
+# is the change's own (at most 600 cells added or moved, Samphire-PUE
+# Specification). Without this the repair sized 945 base cells and moved
+# 532 on paths that met timing, for slack to keep in hand on estimates
+# that the base's routed rounds had already left behind.
+set cone_cells [dict create]
+set cone_nets  [dict create]
+foreach inst $added {
+  dict set cone_cells $inst 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    dict set cone_nets $net 1
+    foreach other [$net getITerms] {
+      dict set cone_cells [$other getInst] 1
+    }
+  }
+}
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cone_cells $inst] && ![[$inst getMaster] isFiller] &&
+      [[$inst getMaster] getType] ne "BLOCK"} {
+    lappend kept_cells [$inst getName]
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $cone_nets $net] && ![$net isSpecial]} {
+    lappend kept_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_nets $kept_nets]
+puts "eco: repair within [dict size $cone_cells] cells and [dict size $cone_nets] nets of the change"
+
 set before [cell_places]
 estimate_parasitics [expr {$trial ? "-placement" : "-global_routing"}]
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -skip_cell_moves -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -skip_cell_moves -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Only the new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 if {$trial} {
   puts "eco: trial on the clock-tree base, [expr {[llength [$block getInsts]] - [dict size $before] + [llength $added]}] cells added in all"
