@@ -1077,6 +1077,40 @@ base, release 1.5 15      0.79 to 1.01 0.31 to 0.41
 D1, release 1.5   15      0.81 to 1.15 0.34 to 0.50
 ================= ======= ============ ============
 
+Release 1.5's windows were derived by the same four bounds on the routed
+layouts of the record run of 22b6ad0 (run 15, section 8), from the worst
+path of each SRAM class in ``make path-report``, which times the sign-off
+command's own extraction. Access and logic are the path's data time, and C
+follows from its required time.
+
+- Base, slow corner: the read bound is 7.303 + 0.345 + 0.25 - 7.5 - 0.105 =
+  0.29 ns (the SRAM test's compare into ``group_mismatch`` of the row
+  buffer's bank 1), and the input bound is 7.5 - 0.25 - (6.142 - 0.440) +
+  0.124 = 1.67 ns (``A_ADDR[7]`` of the row buffer's bank 1, whose setup in
+  the kit's tables is negative). Fast corner: the read hold allows the lead
+  to reach 2.30 ns (``A_DOUT[9]`` of the first relabel stage's bank 1), and
+  the worst input hold path (``A_DIN[4]`` of the row buffer's bank 0) needs
+  at least 0.11 ns.
+- D1, slow corner: the read bound is 7.244 + 0.357 + 0.25 - 7.5 - 0.053 =
+  0.30 ns (the SRAM test's compare into ``group_mismatch`` of the first
+  relabel stage's bank 0), and the input bound is 7.5 - 0.25 - (5.592 -
+  0.419) + 0.061 = 2.14 ns (``A_ADDR[8]`` of the second relabel stage's bank
+  1). Fast corner: the read hold allows 2.27 ns (``A_DOUT[30]`` of the row
+  buffer's bank 1), and the worst input hold path (``A_DIN[31]`` of the
+  second relabel stage's bank 0) needs at least 0.14 ns.
+
+The derated lead must therefore lie between 0.29 and 1.67 ns (base) and
+between 0.30 and 2.14 ns (D1) at the slow corner, and between 0.11 and 2.30
+ns and between 0.14 and 2.27 ns at the fast one. The upper end at the slow
+corner fell from 2.11 to 1.67 ns in the base because the driver of the
+worst input path, ``buffer_valid``, now arrives 1.03 ns after its macro,
+derated. The derated lead of the worst read path is 0.61 ns (base) and
+0.65 ns (D1), 0.31 and 0.36 ns above the lower end, and the input bound
+leaves 0.64 and 1.14 ns above the derated lead of its path, so the aim
+stays at 0.80 ns. The routed lead over the capture registers is 0.79 to
+1.01 ns (base) and 0.81 to 1.15 ns (D1) at the slow corner and 0.31 to 0.41
+ns and 0.34 to 0.50 ns at the fast one, inside both windows.
+
 Some SRAM inputs need 0.85 to 1.04 ns of hold at the slow corner, so SRAM
 input nets take delay cells where the lead alone does not cover the hold. Section 10 counts them in the growth of
 the cell area after placement.
@@ -1147,6 +1181,17 @@ OR gates), and repair added 54 buffers on the mark nets and for hold, resized
 16 cells and moved 13. On the base layout of release 1.0 (run 09) the same
 142 cells came with 233 cells added, 5 removed, 101 resized and 75 moved in
 all, 308 added or moved.
+
+From release 1.5 the repair after the change is held to the change's own
+cells and nets: the new cells, every cell on one of their nets, and those
+nets. Every other cell and net of the base is kept from sizing and
+buffering, the repair moves no cell, and only new and resized cells are
+legalized. On release 1.5's bases the repair had otherwise sized 945 cells
+and moved 532 on paths that met timing after routing, because the base's
+last repairs are timed on routed extraction and the change's repair on
+global routes, whose estimate leaves those paths short of the slack that
+the repair keeps in hand (run 15, section 8). The base's own paths are then
+judged at sign-off on the ECO layout's extraction, as every level's are.
 
 15 Verification
 ===============
@@ -1354,9 +1399,16 @@ At the speed grade the power run is the ``workload`` bench run with
 ``+readout_period_ns=9`` at the 7.5 ns core, which is also the bench's own
 ``workload`` run. Both clocks are 10% faster for the same work in the same
 23,722 ``core_clk`` cycles, so release 1.2's 51.56 mW becomes 51.56 x 8.333 /
-7.5 = 57.3 mW, and 2% is allowed for the grade's closure. The goal is 58.4 mW
-at every level. Run 13 gives 57.261 mW at the base, 57.158 mW at the ECO
-revision and 57.248 mW at revision A1.
+7.5 = 57.3 mW, and 2% is allowed for the grade's closure. The goal was 58.4 mW
+at every level up to release 1.4. Run 13 gives 57.261 mW at the base, 57.158 mW
+at the ECO revision and 57.248 mW at revision A1.
+
+Release 1.5 takes the goal to 56.5 mW at every level (Samphire-PUE
+Architecture, section 15), with the clock network at most 9.4 mW at the
+base and 9.0 mW at D1 (section 11). Run 15
+gives 55.593 mW at the base and 55.196 mW at D1 (sign-off power runs of
+b42da37's layouts); every level's figure of the record run is in
+runs/signoff.csv.
 
 16.1 Power by unit
 ------------------

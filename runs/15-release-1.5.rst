@@ -394,7 +394,9 @@ routed 836 and 1,208 nets again. The second added 69 and 159 and routed
 
 The other three levels were built by their scripts on the new bases. Their
 clock figures follow the base they were made on, as the following table
-shows (``make clock-report`` and ``make loop-report`` at each level).
+shows (``make clock-report`` and ``make loop-report`` at each level). The
+ECO columns are those of b42da37's script, whose repair worked on the whole
+design; section 8 gives the late change from 22b6ad0 on.
 
 .. list-table:: ECO, A1 and D1-ECO on the new trees (ns unless stated)
    :header-rows: 1
@@ -525,7 +527,8 @@ chains and on a missing layout, as it must.
 - The late change's script added 450 cells in all on the new base and 445
   on D1's, against 205 and 232 in releases 1.3 and 1.4, for the same 142
   cells of the change. Its repair on the routed database resized 945 cells
-  in the base.
+  in the base. Section 8 gives the cause and the repair held to the
+  change from 22b6ad0 (191 and 260 cells added or moved).
 - The trial of the late change on D1's clock-tree copy kept its loop setup
   slack but showed a fast-corner hold miss of -0.258 ns on a forward pass
   path on the placement's wires. The trial is judged on loop setup alone.
@@ -604,3 +607,89 @@ well, and the sign-off command's frozen and goals groups alone still gave
 1,030 cells added or moved at the ECO level, so the moves come from another
 step. The try was not kept, and the cause is open. No release run was made and CI was not run
 on this commit.
+
+8 The late change's size
+========================
+
+The record run of 44477ca failed the ECO and D1-ECO levels on the late
+change's cells added or moved. A comparison of the components of the base's and the ECO's
+routed DEFs of that run (a session script, not a make target) placed the
+cause: the script's 142 cells were
+placed with every base cell locked, as before, but the repair that follows
+them worked on the whole design. On the base it buffered 232 nets and sized
+274 cells for design rules, and then sized 945 cells (853 up, 92 down),
+took out 51 buffers and added 97 for setup, although its first pass found
+no endpoint below zero. 532 base cells stood elsewhere afterwards, 351 of
+them resized and legalized again, the rest moved by the repair itself along
+late paths and by the legalization around resized neighbours. D1's repair
+did the same (574 cells sized for setup, 245 buffers for design rules).
+
+The base's last repairs are now timed on OpenROAD's extraction of the
+routed layout (section 3), while the change's repair is timed on global
+routes. On that estimate the base's own paths stand short of the slack
+that the repair keeps in hand (the worst, into ``u_cost_unit.costs``, at
+-0.091 ns in the base and -0.225 ns in D1), although they meet timing by
++0.31 and +0.36 ns on extracted wires. In releases 1.3 and 1.4 the base
+closed on the same estimate as the change, so the repair found little
+outside the change (205 and 232 cells added).
+
+Commit 22b6ad0 holds the repair to the change: the new cells, every cell
+on one of their nets (650 in the base, 710 in D1) and those 318 nets. Every
+other cell and net is kept from sizing and buffering, the repair moves no
+cell, and only new and resized cells are legalized. The base's own paths
+are then judged by sign-off on the ECO layout's extraction, as at every
+level.
+
+.. list-table:: The late change before and after 22b6ad0 (record runs of 44477ca and 22b6ad0)
+   :header-rows: 1
+
+   * - Figure
+     - ECO, 44477ca
+     - ECO, 22b6ad0
+     - D1-ECO, 44477ca
+     - D1-ECO, 22b6ad0
+   * - cells added (sign-off, fill cells apart)
+     - 498
+     - 191
+     - 500
+     - 212
+   * - base cells moved
+     - 532
+     - 0
+     - 321
+     - 48
+   * - cells added or moved (goal at most 600)
+     - 1,030
+     - 191
+     - 821
+     - 260
+   * - nets routed again
+     - 2,673
+     - 367
+     - 1,812
+     - 561
+   * - setup / hold at sign-off (ns)
+     - +0.311 / +0.107
+     - +0.314 / +0.107
+     - +0.357 / +0.099
+     - +0.356 / +0.099
+   * - loops, forward / reverse / top-down, slow (ns)
+     - +1.309 / +1.296 / +1.558
+     - +0.979 / +0.901 / +0.779
+     - +1.138 / +1.292 / +1.260
+     - +1.068 / +1.024 / +1.045
+   * - power, ``workload`` (mW)
+     - 55.661
+     - 55.495
+     - 55.197
+     - 55.114
+
+D1-ECO's 48 moved cells are cells of the change's nets that the repair
+sized and the legalization placed again. The trial on the clock-tree
+copies (``make eco-trial``, ``make d1-eco-trial``) now adds 185 and 204
+cells, with loop setup slack of +1.000 / +0.807 / +0.791 ns and +0.982 /
++0.871 / +0.668 ns on the placement's wires. Its hold repair is held to the
+change as well, so the copies show the hold misses that the base's own
+later stages repair: -0.121 ns at 38 ends in the base's copy and -0.552 ns
+at 267 ends in D1's, none in the change. The trial is judged on loop setup
+alone, and every routed level meets hold at sign-off.
