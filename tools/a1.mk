@@ -228,6 +228,11 @@ A1_BASE_DEF  ?= build/pnr/$(DESIGN_NAME).final.def
 A1_INPUTS     = $(A1_BASE_DB) $(SDC_FILES) flow/flow.mk tools/pnr.mk tools/a1.mk \
                 flow/views.tcl flow/a1.tcl flow/layer_rc.tcl
 
+# laypnr's own option, which flow/a1.tcl takes from the environment so that
+# the script keeps to OpenROAD's commands: extract_parasitics' -for_timing
+# (the stage report times the extraction). For OpenROAD it is empty.
+A1_ROUTER_FLAGS = EXTRACT_FLAGS=-for_timing
+
 .PHONY: a1-layout a1-gds a1-final a1-metal-report a1-equiv a1-equiv-base a1-equiv-bad a1-handoff a1-reports a1-signoff
 
 $(A1_PNR_DIR)/a1.stamp: pnr-inputs-changed $(A1_BASE_DB)
@@ -237,7 +242,7 @@ $(A1_PNR_DIR)/a1.stamp: pnr-inputs-changed $(A1_BASE_DB)
 a1-layout: $(A1_PNR_BASE).final.odb
 
 $(A1_PNR_BASE).final.odb: $(A1_PNR_DIR)/a1.stamp
-	RESULTS_DIR=$(A1_PNR_DIR) A1_BASE_DB=$(A1_BASE_DB) \
+	RESULTS_DIR=$(A1_PNR_DIR) A1_BASE_DB=$(A1_BASE_DB) $(A1_ROUTER_FLAGS) \
 	  $(LAYPNR) -log $(A1_PNR_DIR)/a1.log flow/a1.tcl
 
 $(A1_PNR_BASE).final.def $(A1_PNR_BASE).final.v: $(A1_PNR_BASE).final.odb

@@ -198,6 +198,13 @@ ECO_HANDOFF_DIR ?= build/handoff/eco
 ECO_INPUTS       = $(ECO_BASE_DB) $(SDC_FILES) $(SETTING_FILES) tools/pnr.mk tools/eco.mk \
                    flow/views.tcl flow/eco.tcl flow/layer_rc.tcl scripts/antenna_pins.tcl
 
+# laypnr's own options, which flow/eco.tcl takes from the environment so
+# that the script keeps to OpenROAD's commands: repair_timing's
+# -skip_cell_moves (the late change's repair moves no cell; its cells and
+# nets alone are open to it) and extract_parasitics' -for_timing (the
+# stage report times the extraction). For OpenROAD both are empty.
+ECO_ROUTER_FLAGS = ECO_REPAIR_FLAGS=-skip_cell_moves EXTRACT_FLAGS=-for_timing
+
 .PHONY: eco-layout eco-gds eco-final eco-equiv eco-signoff
 
 $(ECO_PNR_DIR)/eco.stamp: pnr-inputs-changed $(ECO_BASE_DB)
@@ -207,7 +214,7 @@ $(ECO_PNR_DIR)/eco.stamp: pnr-inputs-changed $(ECO_BASE_DB)
 eco-layout: $(ECO_PNR_BASE).final.odb
 
 $(ECO_PNR_BASE).final.odb: $(ECO_PNR_DIR)/eco.stamp
-	RESULTS_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(ECO_BASE_DB) \
+	RESULTS_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(ECO_BASE_DB) $(ECO_ROUTER_FLAGS) \
 	  $(LAYPNR) -log $(ECO_PNR_DIR)/eco.log flow/eco.tcl
 
 $(ECO_PNR_BASE).final.def $(ECO_PNR_BASE).final.v: $(ECO_PNR_BASE).final.odb
@@ -260,7 +267,7 @@ ECO_TRIAL_DIR ?= $(ECO_BUILD)/trial
 .PHONY: eco-trial
 eco-trial: $(PNR_BASE).cts.odb flow/eco.tcl flow/layer_rc.tcl
 	@rm -rf $(ECO_TRIAL_DIR) && mkdir -p $(ECO_TRIAL_DIR)
-	ECO_TRIAL=1 RESULTS_DIR=$(ECO_TRIAL_DIR) ECO_BASE_DB=$(PNR_BASE).cts.odb \
+	ECO_TRIAL=1 RESULTS_DIR=$(ECO_TRIAL_DIR) ECO_BASE_DB=$(PNR_BASE).cts.odb $(ECO_ROUTER_FLAGS) \
 	  $(LAYPNR) -log $(ECO_TRIAL_DIR)/eco.log flow/eco.tcl > /dev/null \
 	  || { tail -n 20 $(ECO_TRIAL_DIR)/eco.log; exit 1; }
 	@grep '^eco:' $(ECO_TRIAL_DIR)/eco.log
