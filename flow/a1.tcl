@@ -263,5 +263,11 @@ write_verilog $result.final.v
 # Timing
 # ============================================================================
 read_constraints $::env(SDC_FILE)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# EXTRACT_FLAGS holds the router's own extraction option for timing, set by
+# the make include that runs this script; it is empty for OpenROAD.
+if {![info exists ::env(EXTRACT_FLAGS)]} {
+  puts "Error: a1: EXTRACT_FLAGS is not set (the router's own option, empty for OpenROAD)"
+  exit 1
+}
+extract_parasitics {*}$::env(EXTRACT_FLAGS) -ext_model_file $::env(RCX_RULES)
 report_stage_timing a1

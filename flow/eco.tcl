@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)/views.tcl
 # A trial on the clock-tree base stops after the repairs, on placement
 # wires, to show what the change costs the loops before the base is routed.
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+foreach name {ECO_REPAIR_FLAGS EXTRACT_FLAGS} {
+  if {![info exists ::env($name)]} {
+    puts "Error: eco: $name is not set (the router's own options, empty for OpenROAD)"
+    exit 1
+  }
+}
 
 set result     $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
 set report_dir $::env(RESULTS_DIR)/reports
@@ -206,8 +212,11 @@ puts "eco: repair within [dict size $cone_cells] cells and [dict size $cone_nets
 set before [cell_places]
 estimate_parasitics [expr {$trial ? "-placement" : "-global_routing"}]
 repair_design
-repair_timing -setup -skip_cell_moves -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -skip_cell_moves -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# ECO_REPAIR_FLAGS holds the router's own option that keeps the repair from
+# moving cells, EXTRACT_FLAGS its extraction's option for timing; both are
+# set by the make include that runs this script and are empty for OpenROAD.
+repair_timing -setup {*}$::env(ECO_REPAIR_FLAGS) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold {*}$::env(ECO_REPAIR_FLAGS) -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Only the new and resized cells are legalized
 set locked {}
@@ -253,5 +262,5 @@ write_db      $result.final.odb
 write_def     $result.final.def
 write_verilog $result.final.v
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics {*}$::env(EXTRACT_FLAGS) -ext_model_file $::env(RCX_RULES)
 report_stage_timing eco
