@@ -63,7 +63,7 @@ synchronized and constrained there, and the chip treats the two clocks as
 asynchronous to each other.
 
 Release 1.3 is a speed grade 10% faster than the specified clocks. The grade
-is the sign-off case of all three levels: their func constraints, sign-off
+is the sign-off case of every level: their func constraints, sign-off
 limits and layouts are at the grade's periods. The same layouts are also
 timed at the specified clocks, which they meet with more margin. The clocks
 of both grades are as follows.
@@ -89,27 +89,28 @@ latency bound (Samphire-PUE Design Review, row Z1). The same rule excludes
 the grade's 9.0 ns readout with the specified 8.333 ns core.
 
 The chip team should use the following figures for each grade. The grade's
-figures of each level come from runs of the sign-off command's timing and
-layout groups alone on run 13's layouts (commit 4bf25e5). The specified
-clocks' figures come from ``make faster-clocks`` on run 13's base layout,
-which times it with a copy of the func constraints in which only the two
-periods differ, so every bound derived from a period follows. The port
-budgets of each grade are given in section 5.
+figures of each level come from the sign-off command in the record run of
+22b6ad0 (run 15, section 9), whose layouts the release run rebuilds. The
+specified clocks' figures come from ``make faster-clocks`` on the same
+layouts, which times each with a copy of the func constraints in which only
+the two periods differ, so every bound derived from a period follows. The
+port budgets of each grade are given in section 5.
 
 +--------------------------------+------------------------------------------+------------------------------+
 | Figure                         | Grade, 7.5 / 9.0 ns                      | Specified, 8.333 / 10.0 ns   |
 +================================+==========================================+==============================+
-| Case                           | sign-off case of base, ECO and A1        | timed on all three levels    |
+| Case                           | sign-off case of every level             | timed on every level         |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst setup slack, slow corner | +0.343 ns (base), +0.345 ns (ECO),       | +1.176 ns (base), +1.178 ns  |
-|                                | +0.343 ns (A1)                           | (ECO), +1.176 ns (A1), every |
-|                                |                                          | path class met               |
+| Worst setup slack, slow corner | +0.314 ns (base, ECO, A1),               | +1.147 ns (base, ECO, A1),   |
+|                                | +0.356 ns (D1, D1-ECO)                   | +1.189 ns (D1, D1-ECO),      |
+|                                |                                          | every path class met         |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst hold slack, fast corner  | +0.109 ns (base), +0.109 ns (ECO),       | +0.109 ns at every level     |
-|                                | +0.109 ns (A1)                           |                              |
+| Worst hold slack, fast corner  | +0.107 ns (base, ECO, A1),               | the same as at the grade     |
+|                                | +0.099 ns (D1, D1-ECO)                   |                              |
 +--------------------------------+------------------------------------------+------------------------------+
-| Power, ``workload`` run,       | 57.26 mW (base), 57.16 mW (ECO),         | not measured, about 51.5 mW  |
-| typical corner                 | 57.25 mW (A1)                            | (estimate, section 6)        |
+| Power, ``workload`` run,       | 55.59 mW (base), 55.50 mW (ECO),         | not measured                 |
+| typical corner                 | 55.58 mW (A1), 55.20 mW (D1),            |                              |
+|                                | 55.11 mW (D1-ECO)                        |                              |
 +--------------------------------+------------------------------------------+------------------------------+
 | Hand-off views and their SDC   | as delivered (section 8)                 | the same views, with the     |
 |                                |                                          | chip's own periods           |
@@ -120,9 +121,10 @@ fixed external delay gains the difference of the periods, 0.833 ns on
 ``core_clk`` and 1.0 ns on ``readout_clk``. A port whose external delay is
 50% of the period gains half of that, and hold does not depend on the period.
 The worst setup path at both grades is an SRAM read, the SRAM test's compare
-of bank 0 of ``u_row_buffer`` into its ``group_mismatch`` register. The worst
-hold path is a register into an SRAM data input (``A_DIN[22]`` of bank 1 of
-``u_row_buffer``), as ``make faster-clocks`` reports on run 13's base.
+into a ``group_mismatch`` register (bank 1 of ``u_row_buffer`` in the base,
+bank 0 of the first relabel stage in D1). The worst hold path is an input
+port into the ingress FIFO (``s_axis_tdata[35]`` in the base,
+``s_axis_tdata[29]`` in D1), as ``make path-report`` reports.
 
 The port budgets of section 5 are counted from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore deliver each clock to
@@ -139,7 +141,7 @@ again, and its ``readout_clk`` tree too. The SRAM clock pins arrive 0.79 to
 1.01 ns before their capture registers at the slow corner, which the block's
 own timing covers (Samphire-PUE Specification, section 12.1). The mean clock
 arrival of release 1.5 is as follows (``make clock-report``, run 15, the
-working build of b42da37).
+working build of b42da37; the record run of 22b6ad0 gave the same figures).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
@@ -286,33 +288,35 @@ The drops of the levels add, so this 3% is part of the chip's IR budget. The
 chip's own grid, from its pads to the feed points, gets the chip's total budget
 less the block's 3%.
 
-The block takes 57.26 mW at the grade on the testbench's ``workload`` run
+The block takes 55.59 mW at the grade on the testbench's ``workload`` run
 (``+test=workload +readout_period_ns=9``, with ``core_clk`` at 7.5 ns) at the
-typical corner. The ECO revision takes 57.16 mW and revision A1 57.25 mW on
-the same run (the sign-off command's power figures, run 13). The base's power
-is split by class as follows (``make power-report``, run 13).
+typical corner in release 1.5. The ECO revision takes 55.50 mW and revision
+A1 55.58 mW on the same run (the sign-off command's power figures, record
+run of 22b6ad0, run 15). Release 1.4 took 57.26 mW at the base. The base's
+power is split by class as follows (``make power-report`` on that run's
+sign-off power folder).
 
 ====================================== ====== =====
 Class                                  mW     Share
 ====================================== ====== =====
-clock network (buffers, gates, wires)  10.399 18.2%
-register clock pins                    9.187  16.0%
-register data                          5.367  9.4%
-SRAM macros (ten)                      27.279 47.6%
-combinational                          5.021  8.8%
-leakage                                0.010  0.0%
-total                                  57.261
+clock network (buffers, gates, wires)  8.878  16.0%
+register clock pins                    9.127  16.4%
+register data                          5.392  9.7%
+SRAM macros (ten)                      27.279 49.1%
+combinational                          4.908  8.8%
+leakage                                0.009  0.0%
+total                                  55.593
 ====================================== ====== =====
 
 The SRAM macros take 11.700 mW in the row buffer, 4.986 mW in the top-down
-pass and 3.416, 3.413 and 3.764 mW in the three relabel stages. Nearly all of
+pass and 3.416, 3.414 and 3.764 mW in the three relabel stages. Nearly all of
 the power is dynamic, so it scales with the share of cycles in which pixels
 arrive and with the clock frequency. The power at the specified clocks was
 not measured on this layout. For the same work at 8.333 and 10 ns it would be
-about 57.26 x 7.5 / 8.333 = 51.5 mW (estimate). The static IR drop at the
-grade's power is 1.11 mV (0.09%) on VDD and 0.63 mV (0.05%) on VSS, and the
+about 55.59 x 7.5 / 8.333 = 50.0 mW (estimate). The static IR drop at the
+grade's power is 0.66 mV (0.05%) on VDD and 0.67 mV (0.06%) on VSS, and the
 ECO revision and A1 differ from it by at most 0.01 mV (the sign-off command's
-IR figures, run 13).
+IR figures, the same run).
 
 7 Routing layers
 ================
@@ -450,14 +454,15 @@ resets                           removal to core_clk     -3.1 (o)  -0.8 (o)  -0.
 resets                           removal to readout_clk  +0.1      -0.2 (o)  +0.0
 ================================ ======================= ========= ========= =========
 
-Every figure of the base revision's views is within 4.8 ps of the layout's,
-over 1,344 figures of both modes and all three corners, and none is over
-10 ps. The largest is the hold figure of ``scan_out[3]`` in ``shift`` at the
-slow corner (-4.8 ps, -4.5 ps in ``func``). The largest differences left come from the tables' interpolation
-between their slew and load points. The record run of run 13 compared
-the views of all three levels: the largest difference is 4.8 ps at each,
-and every figure of the ECO revision lies within 0.1 ps, and of revision A1
-within 0.3 ps, of the base revision's. Up to release 1.2 the models were written
+On run 13's layouts every figure of the base revision's views was within
+4.8 ps of the layout's, over 1,344 figures of both modes and all three
+corners, and none was over 10 ps. The largest was the hold figure of
+``scan_out[3]`` in ``shift`` at the slow corner (-4.8 ps, -4.5 ps in
+``func``). The largest differences left come from the tables' interpolation
+between their slew and load points. On release 1.5's layouts the record run
+of 22b6ad0 compared the views of every level (``make views-compare``): the
+largest difference is 5.4 ps at the base, ECO and A1 and 2.5 ps at D1 and
+D1-ECO, over 1,344 figures each, and none is over 10 ps. Up to release 1.2 the models were written
 without the clock correction, and every ``core_clk`` figure of the views was
 8 to 17.5 ps later than the layout's (run 11). Until run 11b the models also
 asked up to 37.2 ps more hold margin of ``s_axis_tvalid`` than the layout
@@ -627,8 +632,8 @@ sections 2 to 7, and only the layout differs. Two levels ship: ``samphire_pue_d1
 the base function, and ``samphire_pue_d1_eco``, the late change made by its
 script on D1's layout. Both keep D1's outline, pins, clock tree and power
 grid. D1 has no A1 revision, since the second chip writes the configuration
-after reset. The layout is shown below (run 14, resized from the picture
-that ``make d1-final`` draws). The white frames are its 29 islands of spare
+after reset. The layout is shown below (the record run of 22b6ad0, run 15,
+resized from the picture that ``make d1-final`` draws). The white frames are its 29 islands of spare
 cells.
 
 .. image:: images/samphire_pue_d1_layout.png
@@ -662,7 +667,7 @@ the slow, typical and fast corners (2.677, 1.664 and 1.102 ns in run 14). Its
 ``readout_clk`` arrival is 0.212, 0.125 and 0.082 ns earlier (1.260, 0.791 and
 0.527 ns). A chip built for release 1.4's D1 must therefore balance both of
 its trees again, to the following mean arrivals (``make d1-clock-report``,
-run 15, the working build of b42da37).
+on the layout of the record run of 22b6ad0, run 15).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
@@ -672,7 +677,7 @@ Clock           Sinks                   slow     typ      fast
 ``readout_clk`` registers               1.048 ns 0.666 ns 0.445 ns
 =============== ======================= ======== ======== ========
 
-The register skew is 169, 149 and 152 ps for ``core_clk`` at the slow,
+The register skew is 170, 149 and 152 ps for ``core_clk`` at the slow,
 typical and fast corners, and 88, 66 and 52 ps for ``readout_clk``. The SRAM
 clock pins lead their capture registers by 0.81 to 1.15 ns at the slow
 corner.
@@ -681,9 +686,10 @@ D1's grid is the base's over its outline: Metal1 rails, Metal5 straps, and
 TopMetal1 straps 4 um wide that alternate VDD and VSS every 30 um and are the
 supply pins. With a TopMetal2 strap of each net every 100 um, as section 6
 assumes, the chip feeds D1 at 484 points on VDD and 492 on VSS. D1 takes
-56.69 mW on the ``workload`` run at the grade at the typical corner, and
-its static IR drop there is 0.81 mV (0.07%) at most (the sign-off command's
-figures, run 14).
+55.20 mW on the ``workload`` run at the grade at the typical corner in
+release 1.5 (D1-ECO 55.11 mW), and its static IR drop there is 0.95 mV
+(0.08%) at most (the sign-off command's figures, record run of 22b6ad0).
+Release 1.4's D1 took 56.69 mW.
 
 11.3 Hand-off views
 -------------------
@@ -692,9 +698,9 @@ figures, run 14).
 build/d1/handoff and build/d1_eco/handoff, with the contents of section 8.
 The two D1 levels have the same outline, pins and supply pins, so their LEF
 views are the same, but they differ from the base's in every figure. Every
-port figure of D1's views lies within 3.1 ps of the layout's sign-off timing
+port figure of D1's views lies within 2.5 ps of the layout's sign-off timing
 at both levels, over 1,344 figures (``make views-compare VIEWS_LEVEL=d1`` and
-``d1_eco``, run 14).
+``d1_eco``, record run of 22b6ad0; 3.1 ps in run 14).
 
 11.4 Spare cells
 ----------------

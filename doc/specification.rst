@@ -1078,7 +1078,7 @@ D1, release 1.5   15      0.81 to 1.15 0.34 to 0.50
 ================= ======= ============ ============
 
 Release 1.5's windows were derived by the same four bounds on the routed
-layouts of the record run of 22b6ad0 (run 15, section 8), from the worst
+layouts of the record run of 22b6ad0 (run 15, section 9), from the worst
 path of each SRAM class in ``make path-report``, which times the sign-off
 command's own extraction. Access and logic are the path's data time, and C
 follows from its required time.

@@ -693,3 +693,92 @@ change as well, so the copies show the hold misses that the base's own
 later stages repair: -0.121 ns at 38 ends in the base's copy and -0.552 ns
 at 267 ends in D1's, none in the change. The trial is judged on loop setup
 alone, and every routed level meets hold at sign-off.
+
+9 Release run
+=============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+22b6ad0 with an empty build folder in 51 min 27 s, both chains side by
+side, and gave SIGNOFF PASS at all five levels. It rewrote runs/signoff.csv
+for all five, and its record check passed, with its bad case failing as it
+must. ``make faster-clocks`` then timed every level of that build at the
+specified clocks (8.333 / 10 ns): setup +1.147 ns at the base, ECO and A1
+and +1.189 ns at D1 and D1-ECO, every path class met, hold as at the grade.
+
+Commit d3025c7 moved two options that only the router has out of the late
+change's and A1's scripts into their make includes; the ECO, D1-ECO and A1
+layouts that it builds equal 22b6ad0's byte for byte (``cmp`` of the routed
+DEFs). The release run's first try, on 15b4c13, was stopped for that
+change after base and D1 had passed; CI had passed on 15b4c13 in 19 min
+43 s.
+
+``make release`` then ran from a clean checkout of d3025c7 with an empty
+build folder in 66 min 6 s, with CI beside it (22 min 15 s on a clean clone
+of d3025c7, empty HOME). It rebuilt all five levels to GDS, ran the
+project's own checks in both chains and gave SIGNOFF PASS at the release
+bars at every level, with the record run's figures:
+
+::
+
+    release: chain base passed
+    release: chain d1 passed
+    release: samphire_pue SIGNOFF PASS
+    release: samphire_pue_eco SIGNOFF PASS
+    release: samphire_pue_a1 SIGNOFF PASS
+    release: samphire_pue_d1 SIGNOFF PASS
+    release: samphire_pue_d1_eco SIGNOFF PASS
+
+``make layout-compare`` found the release build equal to the record run's
+at every level (0 DEF lines and 0 GDS records differ, GDS dates masked).
+``make drc-extra`` ran the kit's extra rules (862) on the record run's five
+layouts with no marker: base 25 min 34 s, ECO 25 min 58 s, A1 25 min 33 s,
+D1 20 min 7 s, D1-ECO 20 min 12 s, three or two of them side by side.
+
+.. list-table:: Release 1.5 at sign-off (release run of d3025c7)
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Power, ``workload`` (mW)
+     - Clock network (mW)
+     - Skew (ps)
+     - Cells added or moved
+   * - base
+     - +0.314
+     - +0.107
+     - 55.593
+     - 8.879
+     - 164
+     - not applicable
+   * - ECO
+     - +0.314
+     - +0.107
+     - 55.495
+     - 8.884
+     - 168
+     - 191
+   * - A1
+     - +0.314
+     - +0.107
+     - 55.580
+     - 8.881
+     - 164
+     - 0 (metal only)
+   * - D1
+     - +0.356
+     - +0.099
+     - 55.196
+     - 8.568
+     - 170
+     - not applicable
+   * - D1-ECO
+     - +0.356
+     - +0.099
+     - 55.114
+     - 8.570
+     - 169
+     - 260
+
+The skews are the sign-off command's; ``make clock-report`` gives 167 ps at
+the ECO level.

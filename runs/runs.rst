@@ -231,7 +231,7 @@ timer unless the stage is sign-off.
      - 0
      - D1 52.08% and D1-ECO 52.18% utilization, 250 D1-ECO cells added or
        moved
-   * - 15 release 1.5, record run
+   * - 15 release 1.5, first record run
      - 44477ca
      - new clock tree and scan stitch at all five levels, ``make signoff
        SIGNOFF_FLAGS=--record``: base and D1 SIGNOFF PASS, ECO and D1-ECO
@@ -243,8 +243,20 @@ timer unless the stage is sign-off.
      - 0
      - 1,030 (ECO) and 821 (D1-ECO) cells added or moved against 600;
        354 and 630 hold buffers at the base and D1
+   * - 15 release 1.5
+     - d3025c7 (record from 22b6ad0)
+     - the late change's repair held to the change; ``make signoff
+       SIGNOFF_FLAGS=--record`` and ``make release``, SIGNOFF PASS for all
+       five, with ``--release``
+     - +0.314 base, ECO and A1, +0.356 D1 and D1-ECO (sign-off)
+     - 0
+     - +0.107 base, ECO and A1, +0.099 D1 and D1-ECO (sign-off)
+     - 0 after the router's passes
+     - 0
+     - 191 (ECO) and 260 (D1-ECO) cells added or moved; 55.593 mW at the
+       base, 55.196 mW at D1
 
-runs/signoff.csv holds the figures of the four levels that reached the
-sign-off command in run 15's record run, as it wrote them with
-``--record``, and A1's rows of run 14 (runs 11 to 14 at their own commits).
+runs/signoff.csv holds the figures of all five levels from run 15's
+record run of 22b6ad0, as the sign-off command wrote them with
+``--record`` (runs 11 to 14 at their own commits).
 It is generated and is not edited by hand.

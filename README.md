@@ -10,12 +10,13 @@ single-port SRAM macros. It is specified at 120 MHz (`core_clk` 8.333 ns,
 `readout_clk` 10 ns), and release 1.3 is its speed grade 10% faster,
 `core_clk` 7.5 ns (133.3 MHz) and `readout_clk` 9.0 ns (111.1 MHz), at the
 slow corner with 5% OCV. Release 1.4 adds derivative D1, the same block in
-the 2:1 outline of the depth processor's second chip.
+the 2:1 outline of the depth processor's second chip, and release 1.5
+rebuilds the clock tree and the scan stitching of every level.
 
 ![Layout of run 15](doc/images/samphire_pue_layout.png)
 
-The picture is resized from the one that `make final` draws for run 15 at
-b42da37, the base layout with release 1.5's clock tree. The white frames
+The picture is resized from the one that `make final` draws for the record
+run of 22b6ad0 (run 15), the base layout of release 1.5. The white frames
 are the 31 islands of spare cells. D1's picture is in
 doc/images/samphire_pue_d1_layout.png and Samphire-PUE Integration Notes,
 section 11.
@@ -31,46 +32,58 @@ the routed base database, with their RTL and testbench changes as patches in
 eco/ and a1/. A1 only rewires spare cells of the base, so every layer below
 the metals is the base's.
 
-## Release 1.5, not signed off
+## Release 1.5
 
-Release 1.5 rebuilds the clock distribution and the scan stitching of every
-level (Samphire-PUE Architecture, section 15, and Specification, sections 9,
-11 and 11.1). Its work stands at the commit of this README, and it is not signed off:
-**release 1.4 (e844dc4) stays the signed-off release.** The record run of
-44477ca (run 15, 55 min from a clean checkout) gave SIGNOFF PASS for
-`samphire_pue` and `samphire_pue_d1`, and SIGNOFF FAIL for
-`samphire_pue_eco` and `samphire_pue_d1_eco` on one goal, the late change's
-cells added or moved: 1,030 and 821 against at most 600 (the script adds
-450 and 445, and 532 cells of the base move at the ECO level). A1 was not built
-in that run, because the base chain stops at its first failure. No release
-run was made and CI was not run on these commits.
+Release 1.5 is commit d3025c7. It rebuilds the clock distribution and the
+scan stitching of every level (Samphire-PUE Architecture, section 15, and
+Specification, sections 9, 11 and 11.1), with release 1.4's RTL, testbench,
+constraints, clocks, outlines, pins, macro placement, grid and spares. From
+a clean checkout of the release commit, with an empty build folder, one
+`make release` rebuilt all five levels to GDS, ran the project's own
+checks, built and compared every level's hand-off views, and gave SIGNOFF
+PASS at the sign-off command's release bars for `samphire_pue`,
+`samphire_pue_eco`, `samphire_pue_a1`, `samphire_pue_d1` and
+`samphire_pue_d1_eco`, in 66 min 6 s (run 15). runs/signoff.csv was
+written beforehand with `--record` by `make signoff` on a clean checkout of
+22b6ad0 (51 min 27 s, the two chains side by side, SIGNOFF PASS at all five
+levels). The release commit only moves two of the router's own options out
+of the late change's and A1's scripts into their make includes, and the
+ECO, D1-ECO and A1 layouts that it builds equal 22b6ad0's byte for byte.
+CI passed on a clean clone of d3025c7 in 22 min 15 s (empty HOME), beside
+the release run, and on 15b4c13 in 19 min 43 s.
 
-The clock targets of release 1.5 are met at the base and D1 on the routed
-layouts of run 15 (`make clock-report`, `make clock-power` on the sign-off
-power runs), as follows.
+The clock targets of release 1.5 are met at the base and D1, as follows
+(`make clock-report` on the record run's routed layouts, the clock network
+and block power from the sign-off command's power figures of that run, and
+the hold buffers by `make hold-buffers` on it). D1's skew moved from 169
+ps on run 15's working build to 170 ps with its two antenna diodes.
 
 | Figure (slow corner unless stated) | Release 1.4, base / D1 | Target | Release 1.5, base / D1 |
 |---|---|---|---|
 | mean register insertion, `core_clk` | 3.236 / 2.677 ns | at most 2.60 / 2.20 ns | 2.468 / 2.035 ns |
 | slow less fast | 1.946 / 1.575 ns | at most 1.60 / 1.35 ns | 1.377 / 1.130 ns |
 | cells from the port to a register | 18–23 / 17–21 | at most 16 | 10–15 / 9–12 |
-| register skew | 136 / 175 ps | at most 200 ps | 164 / 169 ps |
-| clock network, `workload`, typical | 10.40 / 9.95 mW | at most 9.4 / 9.0 mW | 8.879 / 8.567 mW |
+| register skew | 136 / 175 ps | at most 200 ps | 164 / 170 ps |
+| clock network, `workload`, typical | 10.40 / 9.95 mW | at most 9.4 / 9.0 mW | 8.879 / 8.568 mW |
 | block power, `workload`, typical | 57.26 / 56.69 mW | at most 56.5 mW (locked) | 55.593 / 55.196 mW (sign-off) |
 | hold buffers (on scan paths) | 1,003 (581) / 1,118 (702) | at most 700 (350) / 780 (420) | 354 (87) / 630 (154) |
 
-The sign-off command gave setup +0.314 / +0.356 ns and hold +0.107 /
-+0.099 ns at the base and D1, and +0.311 / +0.357 and +0.107 / +0.099 ns at
-the two ECO levels. The tree is a trunk of 16-size buffers on Metal4 and
-Metal5 at twice the width and spacing, leaf trees of at most eight loads a
-net at equal depth, gate taps and SRAM drivers fed up to four trunk buffers
-ahead of their drop, and roots balanced on global routes and twice more on
-OpenROAD's extraction after routing. The scan chains are stitched again by
+The tree is a trunk of 16-size buffers on Metal4 and Metal5 at twice the
+width and spacing, leaf trees of at most eight loads a net at equal depth,
+gate taps and SRAM drivers fed up to four trunk buffers ahead of their
+drop, and roots balanced on global routes and twice more on OpenROAD's
+extraction after routing. The SRAM lead's window was derived again by its
+four bounds on the new trees (Specification, section 12.1): 0.29 to 1.67 ns
+(base) and 0.30 to 2.14 ns (D1) at the slow corner, with the routed lead at
+0.79 to 1.01 ns and 0.81 to 1.15 ns. The scan chains are stitched again by
 clock leaf in the clock-tree stage, with the spare flops asserted off every
 chain, and the chain items of the floorplan check run on the clock-tree and
-routed layouts (`make check-chains`). runs/15-release-1.5.rst holds the
-floor, the candidates, the decided tree, before and after tables and the
-record run.
+routed layouts (`make check-chains`). The late change's repair is held to
+the change's own cells and nets (Specification, section 14): 191 cells
+added or moved at the ECO level and 260 at D1-ECO, against 1,030 and 821
+while its repair worked on the whole design (runs/15-release-1.5.rst,
+section 8). runs/15-release-1.5.rst holds the floor, the candidates, the
+decided tree, before and after tables, the late change and the record run.
 
 Release 1.4's D1 and D1-ECO layouts now have DEF and GDS digests beside
 release 1.3's (runs/release-1.4-digests.tsv, from the release build of
@@ -87,23 +100,22 @@ compares none of them with these digests.
 
 Open for release 1.5, besides the list under Status:
 
-- the late change's cells added or moved at the ECO and D1-ECO levels
-  (1,030 and 821 against 600). One try, keeping the base's unresized cells
-  locked through the legalization after the script's repairs, left the ECO
-  level at 1,030 (sign-off's frozen and goals groups alone), so the moves
-  come from another step, and the cause is still open;
-- A1 on the new base, the release run, CI, `make faster-clocks` and the
-  hand-off views comparison were not run on release 1.5's layouts at
-  44477ca. The kit's extra DRC rules (`make drc-extra`) passed on the base
-  and D1 layouts of b42da37 (42 and 31 min); D1's two antenna diodes came
-  later and were not checked with them;
-- the four bounds of the SRAM lead's window were not taken again on the new
-  tree; the routed lead is 0.79 to 1.01 ns (base) and 0.81 to 1.15 ns (D1)
-  at the slow corner;
+- the kit's extra DRC rules are left out of the sign-off configurations,
+  as at every release, and are run by `make drc-extra` once a release on
+  the record run's layouts, which the release run rebuilds (table below);
 - the floor is reported on placement wires, which are faster than the
   global routes that the balance uses;
-- the relabel mutants' proofs join CI beside its other steps (`make
-  ci-proofs`), but CI has not run since.
+- the late change's repair now leaves the base's own paths as they stand,
+  and on its global-route estimate some of them are short of the slack
+  that it keeps in hand (-0.091 ns in the base, -0.225 ns in D1, into
+  `u_cost_unit.costs`); they meet timing on the extracted wires that
+  sign-off times (+0.314 and +0.356 ns at the ECO levels);
+- the late change's trial on the clock-tree copies holds its hold repair
+  to the change as well, so it shows the hold misses that the base's later
+  stages repair (-0.121 ns at 38 ends in the base's copy, -0.552 ns at 267
+  in D1's); the trial is judged on loop setup alone;
+- the chain delays of the clock record and the DEF comparison of the late
+  change's moved cells come from session scripts, not make targets.
 
 ## Release 1.4
 
@@ -115,117 +127,100 @@ in two tiers (Samphire-PUE Specification, section 10.1). Its netlist,
 constraints, clocks and targets are release 1.3's, and only the layout
 differs. Two D1 levels are signed off: `samphire_pue_d1`, the base function,
 and `samphire_pue_d1_eco`, the late change made by its script on D1's routed
-database. D1 has no A1 revision. Release 1.3's three levels are rebuilt
-unchanged beside them: `make release` compares their routed DEF and GDS
-with the digests of release 1.3's build (runs/release-1.3-digests.tsv) and
-fails on any difference. D1's layout picture, pin order, clock arrivals and
-feed points are in Samphire-PUE Integration Notes, section 11, and its
-closure record is runs/14-release-1.4.rst.
-
-From a clean checkout of the release commit, with an empty build folder,
-one `make release` rebuilt all five levels to GDS, ran the project's own
-checks, compared release 1.3's layouts with their digests, built and
-compared every level's hand-off views, and gave SIGNOFF PASS at the sign-off
-command's release bars for `samphire_pue`, `samphire_pue_eco`,
-`samphire_pue_a1`, `samphire_pue_d1` and `samphire_pue_d1_eco`, in 58 min 26 s
-(run 14). runs/signoff.csv was written beforehand with `--record` by `make
-signoff` on a clean checkout of d701a12, which has the same design, bench
-and flow inputs (69 min 1 s, the two chains side by side). CI passed on a
-clean clone of e844dc4 in 21 min 44 s, beside the release run.
+database. D1 has no A1 revision. D1's layout picture, pin order, clock
+arrivals and feed points are in Samphire-PUE Integration Notes, section 11.
+From a clean checkout of e844dc4, one `make release` gave SIGNOFF PASS at
+the release bars for all five levels in 58 min 26 s (run 14), and CI passed
+on a clean clone in 21 min 44 s; its closure record is
+runs/14-release-1.4.rst.
 
 Every level is signed off at release 1.3's speed grade, and the specified
-clocks are timed on each routed base by `make faster-clocks` (8.333 / 10 ns:
-setup +1.176 ns at the base and +1.181 ns at D1, hold met, every path class
-met). Samphire-PUE Integration Notes, section 3, gives the figures to use at
-either grade. A readout faster than 1.109 core periods is not part of either
-grade, because trailing rows then miss the latency bound (Samphire-PUE
-Design Review, row Z1).
-
-Earlier releases stay buildable, each with an empty build folder:
-`git checkout 340eefc` and `make release` rebuild release 1.3 (run 13),
-`git checkout 9a6415c` release 1.2.1 (run 12), `git checkout fb2c2dd`
-release 1.2 (run 11), `git checkout 1ec8e8a` release 1.1 and its A1 (run
-10), and `git checkout 9125233` release 1.0 (run 09). Each holds its own
-locked limits and testbench, so it is judged in a clone that stands alone,
-where the lock check does not apply.
+clocks are timed on each routed level by `make faster-clocks`. Samphire-PUE
+Integration Notes, section 3, gives the figures to use at either grade. A
+readout faster than 1.109 core periods is not part of either grade, because
+trailing rows then miss the latency bound (Samphire-PUE Design Review, row
+Z1).
 
 ## Targets and results
 
-Figures come from the sign-off command in run 14, whose rebuilt release 1.3
-levels gave run 13's figures, unless the row names a make target. Release
-1.2.1's figures stand beside them in runs/13-release-1.3.rst, and earlier
-runs are in runs/runs.rst.
+Figures come from the sign-off command in the record run of 22b6ad0 (run
+15), whose layouts the release run rebuilds, unless the row names a make
+target, which then ran on those layouts. Release 1.4's figures are in
+runs/14-release-1.4.rst, and earlier runs are in runs/runs.rst.
 
 | Target | Specification | Base | ECO | A1 |
 |---|---|---|---|---|
-| power, `workload` run at the 9 ns readout, typical corner | <= 58.4 mW | 57.261 mW (51.561 at the specified clocks in release 1.2.1) | 57.158 mW | 57.248 mW |
-| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.343 ns | +0.345 ns | +0.343 ns |
-| hold, fast corner | slack >= 0 | +0.109 ns | +0.109 ns | +0.109 ns |
-| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +1.176 ns, hold +0.109 ns | +1.178 / +0.109 ns | +1.176 / +0.109 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.678 / +0.114 ns | +16.677 / +0.114 ns | +16.677 / +0.114 ns |
+| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.593 mW (57.261 in release 1.4) | 55.495 mW | 55.580 mW |
+| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.314 ns | +0.314 ns | +0.314 ns |
+| hold, fast corner | slack >= 0 | +0.107 ns | +0.107 ns | +0.107 ns |
+| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +1.147 ns, hold +0.107 ns | +1.147 / +0.107 ns | +1.147 / +0.107 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.777 / +0.107 ns | +16.777 / +0.107 ns | +16.777 / +0.107 ns |
 | throughput | >= 0.83 pixels per clock | 0.8334 | 0.8334 | 0.8334 |
 | core's sustained rate, readout at 6 ns (`fast_readout`) | >= 0.834 pixels per clock | 0.9877 | 0.9877 | 0.9877 |
-| latency | <= (3 + R) row periods, 34.56 us at R = 3 at the grade; where the core sets the pace, the longer of that and (R + 2) row periods plus 768 clocks | every row of every run within its bound, worst 34,117.0 of 34,560 ns (`noconfig`, `resets`); `fast_readout` worst 29,446.0 of 30,060 ns, and 286.0 ns over plain (3 + R) row periods (listed, `make latency-row-periods`) | same | same |
-| cells | about 30,000 | 21,356 synthesized | 21,686 synthesized | 21,050 synthesized |
-| utilization | 52% | 51.44% routed | 51.53% | 51.44% |
+| latency | <= (3 + R) row periods, 34.56 us at R = 3 at the grade; where the core sets the pace, the longer of that and (R + 2) row periods plus 768 clocks | every row of every run within its bound, worst 34,117.0 of 34,560 ns (`noconfig`, `resets`); `fast_readout` worst 29,446.0 of 30,060 ns, and 286.0 ns over plain (3 + R) row periods (listed, `make latency-row-periods`); RTL runs, whose RTL and bench are release 1.2.1's | same | same |
+| cells | about 30,000 | 21,346 synthesized | 21,676 synthesized | 21,040 synthesized |
+| utilization | 52% | 50.77% routed | 50.85% | 50.77% |
 | outline | 3,003,700 um2 at most, aspect 4.4 to 4.6 | 3678.72 x 816.48 um die, 3,003,601 um2, 4.506 | unchanged | unchanged |
-| register clock skew, slow | <= 200 ps | 136 ps (`make clock-report`; the SRAM clock pins apart, leading their capture registers by 0.83 to 0.93 ns) | 136 ps | 136 ps |
-| static IR drop | <= 3% per rail | 0.092% | 0.092% | 0.092% |
+| register clock skew, slow | <= 200 ps | 164 ps (`make clock-report`; the SRAM clock pins apart, leading their capture registers by 0.79 to 1.01 ns) | 167 ps | 164 ps |
+| static IR drop | <= 3% per rail | 0.056% | 0.056% | 0.056% |
 | layers | Metal1 to TopMetal1, no TopMetal2 | TopMetal2 wire length 0 | same | same |
 | DRC, LVS | clean | 0 violations over 590 rules, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
-| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker | 862 rules, no marker | 862 rules, no marker |
-| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.40 / 0.40 / 0.55 ns kept for the late change | +1.236 / +1.101 / +1.028 ns (`make loop-report`) | +0.959 / +0.812 / +0.697 ns | +1.236 / +1.101 / +1.027 ns |
-| the ECO on the clock-tree base (`make eco-trial`) | loop slack >= 0 before the base is routed | +1.090 / +1.092 / +0.546 ns | not applicable | not applicable |
-| lockstep with the first-written loop | every beat equal | 298,806 beats over 12 runs, 0 differences | not applicable | not applicable |
-| lockstep with release 1.1 (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 573,682 core cycles over 12 runs, 0 differences | 586,750, 0 differences | 573,682, 0 differences |
-| lockstep with release 1.1 under random port traffic (`make lockstep-random`) | every output port equal at every edge of both clocks | 8 seeds in CI, 0 differences; 60 seeds once for the record, 26,700,316 core cycles and 6,018,940 beats, 0 differences; the wrong top-down pass caught in 5 of 8 CI seeds | 8 and 60 seeds, 0 differences | 8 and 60 seeds, 0 differences |
-| late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 210 added or moved (205 added) | 0 added, removed, moved or resized, 92 nets rerouted |
+| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker (25 min 34 s) | 862 rules, no marker (25 min 58 s) | 862 rules, no marker (25 min 33 s) |
+| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.40 / 0.40 / 0.55 ns kept for the late change | +1.235 / +0.968 / +1.143 ns (`make loop-report`) | +0.979 / +0.901 / +0.779 ns | +1.235 / +0.968 / +1.143 ns |
+| the ECO on the clock-tree base (`make eco-trial`) | loop slack >= 0 before the base is routed | +1.000 / +0.807 / +0.791 ns | not applicable | not applicable |
+| lockstep with the first-written loop | every beat equal | 298,806 beats over 12 runs, 0 differences (RTL, release 1.3) | not applicable | not applicable |
+| lockstep with release 1.1 (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 573,682 core cycles over 12 runs, 0 differences (RTL, release 1.3) | 586,750, 0 differences | 573,682, 0 differences |
+| lockstep with release 1.1 under random port traffic (`make lockstep-random`) | every output port equal at every edge of both clocks | 8 seeds in CI, 0 differences; 60 seeds once for release 1.3's record, 26,700,316 core cycles and 6,018,940 beats, 0 differences; the wrong top-down pass caught in 5 of 8 CI seeds | 8 and 60 seeds, 0 differences | 8 and 60 seeds, 0 differences |
+| late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 191 added or moved (191 added, 0 moved) | 0 added, removed, moved or resized, 90 nets rerouted |
 | spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 465 in 31 islands, 1.84%, farthest cell 197.3 um (`make check-floorplan`) | kept | 23 used |
 | coverage | 90% of lines and branches | 99.69% lines, 99.19% branches | 99.69%, 99.21% | 99.69%, 99.19% |
 | mutants | sign-off bars | 28 of 30, 20 of 20; survivors `last_row_constant`, proved to change no port from reset (`make mutant-proof-last-row`, run 13b), and `step_no_reset`, proved equivalent in run 11 | 28 of 30, 20 of 20, the same survivors, both proved | 28 of 30, 20 of 20, the same survivors, both proved |
-| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.8 ps largest over 1,344 figures | 4.8 ps | 4.8 ps |
+| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 5.4 ps largest over 1,344 figures | 5.4 ps | 5.4 ps |
 
 D1's targets are release 1.3's with the second chip's outline, and D1's
-figures stand beside the base's below (sign-off command, run 14, unless the
-row names a make target).
+figures stand beside the base's below (the same record run, unless the row
+names a make target).
 
 | Target | Specification | Base | D1 | D1-ECO |
 |---|---|---|---|---|
 | outline | die at most 2,451 um wide and 3,003,700 um2, aspect 1.9 to 2.1 (D1); 4.4 to 4.6 (base) | 3678.72 x 816.48 um, 4.506 | 2450.88 x 1202.04 um, 2,946,056 um2, 2.039 | unchanged |
-| utilization | 52% | 51.44% | 52.08% | 52.18% |
-| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.343 ns | +0.348 ns | +0.348 ns |
-| hold, fast corner | slack >= 0 | +0.109 ns | +0.102 ns | +0.107 ns |
-| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | +1.176 / +0.109 ns | +1.181 / +0.102 ns | +1.181 / +0.106 ns |
-| scan shift at 25 MHz, setup | slack >= 0 | +16.678 ns | +16.920 ns | +16.927 ns |
-| recurrence loop slack, slow (forward, reverse, top-down) | 0.40 / 0.40 / 0.55 ns kept for the late change | +1.236 / +1.101 / +1.028 ns | +0.971 / +1.063 / +1.140 ns (`make d1-loop-report`) | +0.709 / +0.738 / +0.775 ns |
-| the late change on the clock-tree copy (`make d1-eco-trial`) | loop slack >= 0 before the base is routed | +1.090 / +1.092 / +0.546 ns | +1.058 / +1.042 / +0.843 ns | not applicable |
-| late change size | at most 600 cells added or moved | 210 (ECO) | not applicable | 250 added or moved (232 added, 18 moved) |
-| register clock skew, slow | <= 200 ps | 136 ps | 175 ps | 175 ps |
-| mean clock insertion at the registers, slow | none, given to the chip | 3.236 ns | 2.677 ns | 2.677 ns |
-| SRAM clock lead over the capture registers, slow (`make clock-report`) | derived, 0.80 ns aimed | 0.83 to 0.93 ns | 0.78 to 0.94 ns | 0.78 to 0.94 ns |
-| power, `workload` run at the 9 ns readout, typical corner | <= 58.4 mW | 57.261 mW | 56.690 mW | 56.589 mW |
-| static IR drop | <= 3% per rail | 0.092% | 0.067% | 0.067% |
+| utilization | 52% | 50.77% | 51.42% | 51.52% |
+| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.314 ns | +0.356 ns | +0.356 ns |
+| hold, fast corner | slack >= 0 | +0.107 ns | +0.099 ns | +0.099 ns |
+| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | +1.147 / +0.107 ns | +1.189 / +0.099 ns | +1.189 / +0.099 ns |
+| scan shift at 25 MHz, setup | slack >= 0 | +16.777 ns | +16.608 ns | +16.607 ns |
+| recurrence loop slack, slow (forward, reverse, top-down) | 0.40 / 0.40 / 0.55 ns kept for the late change | +1.235 / +0.968 / +1.143 ns | +1.264 / +1.281 / +1.005 ns (`make d1-loop-report`) | +1.068 / +1.024 / +1.045 ns |
+| the late change on the clock-tree copy (`make d1-eco-trial`) | loop slack >= 0 before the base is routed | +1.000 / +0.807 / +0.791 ns | +0.982 / +0.871 / +0.668 ns | not applicable |
+| late change size | at most 600 cells added or moved | 191 (ECO) | not applicable | 260 added or moved (212 added, 48 moved) |
+| register clock skew, slow | <= 200 ps | 164 ps | 170 ps | 169 ps |
+| mean clock insertion at the registers, slow | at most 2.60 / 2.20 ns (release 1.5) | 2.468 ns | 2.035 ns | 2.036 ns |
+| SRAM clock lead over the capture registers, slow (`make clock-report`) | within the window of Specification 12.1, 0.80 ns aimed | 0.79 to 1.01 ns | 0.81 to 1.15 ns | 0.81 to 1.15 ns |
+| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.593 mW | 55.196 mW | 55.114 mW |
+| static IR drop | <= 3% per rail | 0.056% | 0.079% | 0.079% |
 | spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 465 in 31 islands, 1.84%, 197.3 um | 435 in 29 islands, 1.72%, 195.7 um (`make d1-check-floorplan`) | kept |
-| DRC, LVS | clean | 0 violations over 590 rules, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
-| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker | 862 rules, no marker (18 min 48 s) | 862 rules, no marker (21 min 48 s) |
+| DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
+| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker | 862 rules, no marker (20 min 7 s) | 862 rules, no marker (20 min 12 s) |
 | throughput, latency, coverage, mutants | as the base | see above | 0.8334 pixels per clock; 99.69% lines, 99.19% branches; 28 of 30, 20 of 20 | as D1; 99.69% lines, 99.21% branches; 28 of 30, 20 of 20 |
-| equivalence | netlist equal to its RTL | proved | placed and routed netlists proved equal to the base RTL (`make d1-equiv-place`, `d1-equiv-route`) | routed netlist proved equal to the patched RTL (`make d1-eco-equiv`) |
-| scan chains through every flop, four-state reset check on the netlist | every chain shifts; no control output unknown | passed | passed (`make d1-scan-shift`, `d1-xcheck-netlist`) | four-state check passed (`make d1-eco-xcheck-netlist`); the scan shift is run at the base levels only, as for release 1.3's ECO |
-| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.8 ps | 3.1 ps over 1,344 figures | 3.1 ps |
+| equivalence | netlist equal to its RTL | routed netlist equal to the synthesized one, every output and all 5,055 registers (the sign-off command's equiv check), and the synthesized netlist to the RTL (its rtl check) | the same checks on D1's netlists | the same checks, against the patched RTL |
+| scan chains through every flop, four-state reset check on the netlist | every chain shifts; no control output unknown | passed (`make scan-shift`, `make check-chains`) | passed (`make d1-scan-shift`, `d1-check-chains`) | four-state check passed (`make d1-eco-xcheck-netlist`); the scan shift is run at the base levels only, as for the ECO |
+| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 5.4 ps | 2.5 ps over 1,344 figures | 2.5 ps |
 
 The worst setup path of the base is the SRAM test's compare from
-`u_row_buffer.u_bank0.u_macro/A_DOUT[8]` into
-`u_row_buffer.u_bank0.group_mismatch[1]` (+0.343 ns), and its worst hold
-path is `u_row_buffer.buffer_word[22]` into `A_DIN[22]` of the row buffer's
-bank 1 (+0.109 ns). `make path-report` lists the worst path of every class.
+`u_row_buffer.u_bank1.u_macro/A_DOUT[9]` into
+`u_row_buffer.u_bank1.group_mismatch[1]` (+0.314 ns), and its worst hold
+path is the input port `s_axis_tdata[35]` into the ingress FIFO (+0.107 ns).
+`make path-report` lists the worst path of every class.
 
-Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
+Sign-off report excerpts of run 15's release run of d3025c7 (release bars),
+trimmed to the main checks:
 
     signoff 1.6d: samphire_pue (block, ihp-sg13g2); logs in build/signoff/samphire_pue
-    PASS  slack        36 of 36 items passed
     PASS  bench        16 of 16 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
     PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
     PASS  goals        7 of 7 items passed
     PASS  record       20 of 20 items passed
     SIGNOFF PASS samphire_pue: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -233,9 +228,11 @@ Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
     signoff 1.6d: samphire_pue_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_eco
     PASS  slack        36 of 36 items passed
     PASS  frozen       5 of 5 items passed
+    PASS  clocks       16 of 16 items passed
     PASS  bench        16 of 16 items passed
-    PASS  lvs          11 of 11 items passed
+    PASS  power        4 of 4 items passed
     PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
     PASS  goals        8 of 8 items passed
     PASS  record       21 of 21 items passed
     SIGNOFF PASS samphire_pue_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -244,6 +241,8 @@ Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
     PASS  slack        36 of 36 items passed
     PASS  bench        16 of 16 items passed
     PASS  frozen       6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
     PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
     PASS  goals        8 of 8 items passed
@@ -252,7 +251,9 @@ Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
 
     signoff 1.6d: samphire_pue_d1 (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1
     PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
     PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
     PASS  lvs          11 of 11 items passed
     PASS  drc          3 of 3 items passed
     PASS  goals        8 of 8 items passed
@@ -261,10 +262,12 @@ Sign-off report excerpts of run 14 (release bars), trimmed to the main checks:
 
     signoff 1.6d: samphire_pue_d1_eco (block, ihp-sg13g2); logs in build/signoff/samphire_pue_d1_eco
     PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
     PASS  bench        16 of 16 items passed
     PASS  frozen       5 of 5 items passed
-    PASS  lvs          11 of 11 items passed
+    PASS  power        4 of 4 items passed
     PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
     PASS  goals        9 of 9 items passed
     PASS  record       21 of 21 items passed
     SIGNOFF PASS samphire_pue_d1_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -275,8 +278,7 @@ work tree `signoff lock` gives LOCK PASS, and CI compares the lock.
 
 ## Status
 
-Release 1.5 is not signed off (see above). The rest of this section
-describes release 1.4, the signed-off release. Release 1.4 is signed off: SIGNOFF PASS for all five levels in run 14 with
+Release 1.5 is signed off: SIGNOFF PASS for all five levels in run 15 with
 `--release`, both modes at the slow, typical and fast corners, at the
 grade's clocks of 7.5 and 9.0 ns. The sign-off command (`signoff`, version
 1.6d) is the project's sign-off and must be installed; only SIGNOFF PASS
@@ -301,17 +303,23 @@ routing and GDS; the loop restructure with its lockstep comparison; the
 power recovery of release 1.2 with its lockstep against release 1.1 and the
 proof of the SRAM test clock gates; the ECO revision and revision A1, each
 with its patch, layout script, equivalence proof and sign-off, and the ECO's
-trial on the clock-tree base; hand-off views of all three levels at the
+trial on the clock-tree base; hand-off views of every level at the
 grade, corrected for the drive at their clock pins, and their comparison
-with sign-off within 4.8 ps, resets included; the SRAM test flags against a
+with sign-off within 5.4 ps, resets included; the SRAM test flags against a
 model of the march in every cycle; the fast-readout run and the core's
 sustained rate; the timing of the routed base at the specified clocks
 (runs/13-release-1.3.rst, section 4); the proof of the `last_row_constant`
 mutant (run 13b); derivative D1 in two tiers with its floorplan check,
 clock and reset trunks per tier, its late change tried on a clock-tree copy
 and made on its routed database, its equivalence proofs, scan shift,
-four-state check on its netlists and hand-off views (run 14); the digests
-of release 1.3's masks, checked by every release run; the pin order of every
+four-state check on its netlists and hand-off views (run 14); release
+1.5's clock tree at every level (16-size trunk on Metal4 and Metal5,
+equal-depth leaf trees, early taps, the floor report, balance on global
+routes and after routing), the scan chains stitched again by clock leaf
+with the chain checks on the clock-tree and routed layouts, the SRAM lead's
+window on the new trees and the late change's repair held to the change
+(run 15); the digests of the masks of releases 1.3 and 1.4, checked by
+`make release-digests`; the pin order of every
 edge (Samphire-PUE Integration Notes, sections 9 and 11) and the spare
 islands (sections 10 and 11); the per-row latency table at another readout
 (`make row-latency`, run 14a); the project's own
@@ -321,7 +329,8 @@ check, metal difference of A1 against the base, layout comparison between
 builds, clock, loop, reset, power, utilization, path class, faster-clock
 and worst path reports, hold correlation of the flow with sign-off). The
 findings of the reviews, V1 to V6, W1 to W5, P1 to P13, X1 to X5, Y1 to Y8,
-Z1 to Z4 of release 1.3's plan and T1 to T3 of release 1.4's, have their
+Z1 to Z4 of release 1.3's plan, T1 to T3 of release 1.4's and K1 to K3 of
+release 1.5's, have their
 fixes and covering runs
 (Samphire-PUE Design Review), with the open parts listed below. The design
 is flat, so flat timing across a hierarchy does not apply.
@@ -361,19 +370,20 @@ Open and listed:
   (run 14a), `label_shift_gap` and `label_bank_stuck` change no port in any
   run. Both are proved to change no port from reset at every level (`make
   mutant-proof-label-shift` and `mutant-proof-label-bank`, with their bad
-  cases, run 14b, made after the release commit and not yet in CI), on the
+  cases, run 14b, in CI since release 1.5 through `make ci-proofs`), on the
   relabel stages with `scan_en` at 0 and the macros cut at their pins; the
   step from the stages to the ports is written reasoning, and the bank
   mutant's bad case fails as a failed induction step at the depth used, not
   as a counterexample;
 - the four-state check on the netlists is one testbench run (`resets`) with
   zero cell delays, and sees only the outputs that the testbench checks;
-- D1's skew is 175 ps against the 200 ps limit (the base's 136 ps), and the
-  three-row alternative of D1's plan was not built, since the two-tier plan
+- D1's skew is 170 ps against the 200 ps limit (the base's 164 ps; 175
+  and 136 ps in release 1.4), and the three-row alternative of D1's plan
+  was not built, since the two-tier plan
   met every figure at placement and clock tree (runs/14-release-1.4.rst,
   section 1);
-- CI takes 21 min 44 s with D1's placement beside the base's, about 2
-  minutes over release 1.3's.
+- CI takes 22 min 15 s with D1's placement beside the base's and the relabel
+  mutants' proofs beside its other steps (21 min 44 s in release 1.4).
 
 ## Use
 
@@ -397,7 +407,7 @@ function checks and early sign-off on their synthesized netlists.
 `make a1-final` the revisions on it, and `make handoff`,
 `make eco-handoff` and `make a1-handoff` their views.
 `make signoff` rebuilds everything, runs the project's scripts and signs off
-all three levels, and `make release` does the same at the sign-off
+all five levels, and `make release` does the same at the sign-off
 command's release bars. `make signoff SIGNOFF_FLAGS=--record` writes
 runs/signoff.csv. `make path-report` gives the worst path of each path
 class on the sign-off parasitics, and `make views-compare` the largest
@@ -446,7 +456,7 @@ the testbench in Verilator itself.
 | scripts/ | floorplan check, GDS merge, reports, power tables, view comparison, metal difference |
 | signoff/ | sign-off configurations of the five levels, locked limits, pending items |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | table of runs and their records, the sign-off record and release 1.3's layout digests |
+| runs/ | table of runs and their records, the sign-off record and the layout digests of releases 1.3 and 1.4 |
 | eco/ | RTL and testbench patch and design description of the ECO revision |
 | a1/ | RTL and testbench patch and design description of revision A1 |
 | d1/, d1_eco/ | design descriptions of D1 and D1-ECO, which name D1's layout settings |
