@@ -51,6 +51,7 @@ module mem_test #(
 
   state_t     state;
   logic       enable_q;
+  logic       enable_fell;
   logic [2:0] wait_count;
   logic [1:0] march_phase;
 
@@ -118,6 +119,7 @@ module mem_test #(
     if (!rst_n) begin
       state         <= IDLE;
       wait_count    <= '0;
+      enable_fell   <= 1'b0;
       march_phase   <= '0;
       test_hold     <= 1'b0;
       test_start    <= 1'b0;
@@ -136,6 +138,7 @@ module mem_test #(
           if (enable_q) begin
             state       <= SETTLE;
             wait_count  <= '0;
+            enable_fell <= 1'b0;
             march_phase <= '0;
             bist_addr   <= '0;
             test_hold   <= 1'b1;
@@ -170,6 +173,9 @@ module mem_test #(
         end
 
         MARCH: begin
+          if (!enable_q) begin
+            enable_fell <= 1'b1;
+          end
           if (march_last || !enable_q) begin
             state      <= LEAVE;
             wait_count <= '0;
@@ -190,9 +196,13 @@ module mem_test #(
           if (wait_count == 3'd0) begin
             bist_en <= 1'b0;
           end
-          // A test cut short by a fall of mem_test_en ends without done
+          if (!enable_q) begin
+            enable_fell <= 1'b1;
+          end
+          // A test cut short by a fall of mem_test_en ends without done, even
+          // where the enable has risen again by the last cycle
           if (wait_count == 3'(LEAVE_CYCLES - 1)) begin
-            if (enable_q && march_last) begin
+            if (enable_q && march_last && !enable_fell) begin
               state         <= DONE;
               mem_test_done <= 1'b1;
             end else begin

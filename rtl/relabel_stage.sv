@@ -170,7 +170,7 @@ module relabel_stage
   assign row_vote_min  = in_record.first_row ? frame_config.vote_min : frame_vote_min;
   assign row_threshold = (row_vote_min == 4'd0) ? 4'd1 : row_vote_min;
 
-  // Ring bank, 36 bits, clocked at row starts only
+  // Ring bank, 32 bits, clocked at row starts only
   logic ring_clk;
 
   clock_gate u_ring_gate (
@@ -183,7 +183,6 @@ module relabel_stage
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_first     <= '0;
-      ring_last      <= '0;
       ring_learned   <= '0;
       ring_flag      <= '0;
       frame_vote_min <= CONFIG_RESET.vote_min;
@@ -197,13 +196,27 @@ module relabel_stage
       for (int i = 0; i < 4; i++) begin
         if (in_row[1:0] == 2'(i)) begin
           ring_first[i]     <= in_record.first_row;
-          ring_last[i]      <= in_record.last_row;
           ring_flag[i]      <= in_record.row_flag;
           ring_learned[i]   <= 1'b0;
           ring_threshold[i] <= row_threshold;
         end
         if (in_record.first_row & (in_row[1:0] == 2'(i + 1))) begin
           ring_learned[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The last tag of a frame cut by a frame start can come after the row's
+  // first record, on its later records or the bubbles behind it, so these
+  // bits are taken on any step that carries it.
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_last <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if ((row_start | in_record.last_row) & (in_row[1:0] == 2'(i))) begin
+          ring_last[i] <= in_record.last_row;
         end
       end
     end

@@ -17,6 +17,7 @@ module row_buffer
   input  row_tag_t              write_tag,
   output logic                  row_written,
   output logic                  row_written_last,
+  input  logic                  frame_end_mark,
 
   // Read side, on back-end steps
   input  logic                  step_early,
@@ -237,7 +238,9 @@ module row_buffer
   // Completed rows
   // --------------------------------------------------------------------------
   // Row tags {first, last, flag} are kept from the row's last write and taken
-  // over at its first read, after which the next row may complete.
+  // over at its first read, after which the next row may complete. A frame
+  // end mark sets the last tag of the row already begun, for its remaining
+  // reads and the bubbles after it.
   logic       written_end;
   logic [2:0] written_tag;
   logic [2:0] ready_tag;
@@ -271,13 +274,15 @@ module row_buffer
   logic    read_row_begin;
 
   assign read_row_begin = (read_column == LAST_SLOT);
-  assign read_row_tag   = read_row_begin ? ready_tag : row_tag;
+  assign read_row_tag   = (read & read_row_begin) ? ready_tag : row_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_tag <= '0;
     end else if (read && read_row_begin) begin
-      row_tag <= ready_tag;
+      row_tag <= ready_tag | {1'b0, frame_end_mark, 1'b0};
+    end else if (frame_end_mark) begin
+      row_tag[1] <= 1'b1;
     end
   end
 

@@ -200,6 +200,7 @@ module samphire_pue
   fe_tag_t               pixel_tag;
   logic                  row_written;
   logic                  row_written_last;
+  logic                  frame_end_mark;
   logic                  egress_room;
   logic                  last_row_done;
 
@@ -230,6 +231,7 @@ module samphire_pue
     .pixel_tag          (pixel_tag),
     .row_written        (row_written),
     .row_written_last   (row_written_last),
+    .frame_end_mark     (frame_end_mark),
     .egress_room        (egress_room),
     .last_row_done      (last_row_done)
   );
@@ -300,6 +302,7 @@ module samphire_pue
     .write_tag        (forward_tag),
     .row_written      (row_written),
     .row_written_last (row_written_last),
+    .frame_end_mark   (frame_end_mark),
     .step_early       (be_step_early),
     .read_early       (be_read_early),
     .read_cost        (read_cost),

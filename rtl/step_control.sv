@@ -5,7 +5,9 @@
 module step_control
   import samphire_pkg::*;
 #(
-  parameter int DRAIN_STEPS = 64
+  parameter int DRAIN_STEPS = 768,
+  parameter int DRAIN_FIRST = 64,
+  parameter int IDLE_CLOCKS = 32
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -47,6 +49,7 @@ module step_control
   // Row buffer and egress status
   input  logic                  row_written,
   input  logic                  row_written_last,
+  output logic                  frame_end_mark,
   input  logic                  egress_room,
   input  logic                  last_row_done
 );
@@ -54,6 +57,8 @@ module step_control
   localparam int           MIRROR_BITS = COST_LATENCY + 1;
   localparam int           CREDIT_BITS = 11;
   localparam logic [9:0]   LAST_COLUMN = 10'(ROW_WIDTH - 1);
+  localparam int           DRAIN_BITS  = $clog2(DRAIN_STEPS + 1);
+  localparam int           IDLE_BITS   = $clog2(IDLE_CLOCKS + 1);
 
   typedef enum logic [2:0] {
     MODE_IDLE,
@@ -96,11 +101,14 @@ module step_control
   logic [MIRROR_BITS-1:0] mirror;
 
   logic [9:0]             be_left;
-  logic [7:0]             drain_left;
+  logic [DRAIN_BITS-1:0]  drain_left;
+  logic [IDLE_BITS-1:0]   idle_count;
   logic                   ready;
   logic                   ready_last;
   logic [2:0]             last_pending;
   logic                   bubble_odd;
+  logic                   row_unwritten;
+  logic                   end_pending;
 
   logic [2:0]             last_inflight;
   flag_t                  flag_state;
@@ -167,7 +175,8 @@ module step_control
       end else begin
         mode_next = MODE_IDLE;
       end
-    end else begin
+    end else if (!test_hold) begin
+      // Beats wait in the FIFO while the test holds the steps
       take_config = beat_valid & beat_config;
       case (mode)
         MODE_IDLE: begin
@@ -254,6 +263,12 @@ module step_control
   assign row_done   = (assign_beat | assign_pad) & column_last & (mode != MODE_LOAD);
   assign beat_taken = take_config | drop_beat | assign_beat;
 
+  // A frame start with no row open ends a frame whose last row went in
+  // without the last tag.
+  logic frame_cut;
+
+  assign frame_cut = start_load & frame_open;
+
   // --------------------------------------------------------------------------
   // Front-end step
   // --------------------------------------------------------------------------
@@ -273,6 +288,8 @@ module step_control
   logic can_step;
   logic flush;
   logic drain;
+  logic drain_first;
+  logic input_idle;
   logic row_begin;
 
   // The flush goes on while the front end writes the next row. If it
@@ -283,7 +300,9 @@ module step_control
   assign can_step      = ~test_hold & egress_room;
   assign row_begin     = can_step & ~row_active & ready & ~bubble_odd;
   assign be_read_early = can_step & (row_active | (ready & ~bubble_odd));
-  assign drain         = (drain_left != '0);
+  assign drain_first   = (drain_left > DRAIN_BITS'(DRAIN_STEPS - DRAIN_FIRST));
+  assign input_idle    = (idle_count == IDLE_BITS'(IDLE_CLOCKS));
+  assign drain         = (drain_left != '0) & (drain_first | input_idle);
   assign be_step_early = can_step & (row_active | ready | flush | drain);
 
   // --------------------------------------------------------------------------
@@ -295,7 +314,7 @@ module step_control
   logic beat_free;
   logic spare_load;
 
-  assign beat_pop   = ~readout_reset_seen & (beat_count != '0) & ~spare_valid;
+  assign beat_pop   = ~readout_reset_seen & ~test_hold & (beat_count != '0) & ~spare_valid;
   assign beat_free  = ~beat_valid | beat_taken;
   assign spare_load = ~readout_reset_seen & ~beat_free & beat_pop;
 
@@ -476,17 +495,29 @@ module step_control
   // Reads that follow bubbles come after an even number of them, which keeps
   // the top-down read and write in opposite banks.
   //
-  // After the last read of a row the back end runs on with bubbles for
-  // DRAIN_STEPS steps, or until the next row is ready, so that the tail of the
-  // row passes the relabel stages within the latency bound instead of
-  // waiting for the next row.
+  // After the last read of a row the back end runs on with bubbles, so that
+  // the row's tail passes the relabel stages within the latency bound
+  // instead of waiting for the next row. The first DRAIN_FIRST bubbles run
+  // at once. The rest carry the last stage's emission and run only once the
+  // input has been idle for IDLE_CLOCKS, because under steady input the next
+  // row's steps carry the tail and more bubbles would only cost power.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_left <= '0;
     end else if (be_read_early && be_left == 10'd1) begin
-      drain_left <= 8'(DRAIN_STEPS);
+      drain_left <= DRAIN_BITS'(DRAIN_STEPS);
     end else if (be_step_early && !be_read_early && drain) begin
-      drain_left <= drain_left - 8'd1;
+      drain_left <= drain_left - DRAIN_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+    end else if (beat_valid || beat_count != '0) begin
+      idle_count <= '0;
+    end else if (!input_idle) begin
+      idle_count <= idle_count + IDLE_BITS'(1);
     end
   end
 
@@ -516,9 +547,36 @@ module step_control
         ready <= 1'b0;
       end
 
-      last_pending <= last_pending + 3'(row_begin & ready_last) - 3'(last_row_done);
+      last_pending <= last_pending + 3'(row_begin & ready_last) + 3'(frame_end_mark) - 3'(last_row_done);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Frame end without a last tag
+  // --------------------------------------------------------------------------
+  // The last row of a frame cut by a frame start is marked last once the back
+  // end has begun it: the row buffer then sends the tag with the row's
+  // remaining reads and the bubbles after it, and the flush carries the row
+  // out. Before that the row is still being written or waits as ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_unwritten <= 1'b0;
+      end_pending   <= 1'b0;
+    end else begin
+      if (row_done) begin
+        row_unwritten <= 1'b1;
+      end else if (row_written) begin
+        row_unwritten <= 1'b0;
+      end
+      if (frame_cut) begin
+        end_pending <= 1'b1;
+      end else if (frame_end_mark) begin
+        end_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign frame_end_mark = end_pending & ~row_unwritten & ~ready;
 
   // --------------------------------------------------------------------------
   // Memory-test flagging
@@ -529,7 +587,7 @@ module step_control
   logic [2:0] last_inflight_next;
 
   assign assigned_last      = assign_pad ? (pad_end | last_of_frame) : last_of_frame;
-  assign last_inflight_next = last_inflight + 3'(row_done & assigned_last) - 3'(last_row_done);
+  assign last_inflight_next = last_inflight + 3'(row_done & assigned_last) + 3'(frame_cut) - 3'(last_row_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
