@@ -15,6 +15,7 @@ module samphire_pue_tb;
   localparam real RUN_LIMIT       = 2.5e6;
   localparam int  QUIET_CYCLES    = 2000;
   localparam int  READY_TIMEOUT   = 40;
+  localparam int  FIFO_DEPTH      = 16;
   localparam int  TEST_TIMEOUT    = 40000;
   localparam int  TEST_MIN_CYCLES = 2055;
   localparam int  FAIL_CLEAR_AT   = 4;
@@ -147,6 +148,16 @@ module samphire_pue_tb;
       $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
       $finish;
     end
+  endfunction
+
+  // The SRAM test cases of a run are independent, so a miss in one is
+  // printed and the run goes on to the others. The run fails at its end,
+  // before the beats are compared.
+  string misses [$];
+
+  function automatic void miss(string message);
+    $display("MISS %s (at %0.3f ns)", message, $realtime);
+    misses.push_back(message);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -342,10 +353,11 @@ module samphire_pue_tb;
   int          test_idle   = 0;
   bit          done_barred = 1'b0;
 
-  // Fail flags. A test start clears them by its cycle FAIL_CLEAR_AT, from
-  // when the bits of next_fail_allowed may rise. A risen bit must hold until
-  // the next test start or core reset. The stuck bit is applied once both
-  // steps are held, long before the march's first read.
+  // Fail flags. A test start (edge 0 of the march model) clears them by its
+  // cycle FAIL_CLEAR_AT, from when the bits of next_fail_allowed may rise. A
+  // risen bit must hold until the next test start or core reset. The stuck
+  // bit is applied once both steps are held, long before the march's first
+  // read.
   int                    test_busy         = 0;
   logic [NUM_MACROS-1:0] fail_allowed      = '0;
   logic [NUM_MACROS-1:0] fail_required     = '0;
@@ -413,29 +425,6 @@ module samphire_pue_tb;
       fail("control output unknown after reset");
     if (x_armed_core)
       x_core_cycles++;
-    if (x_armed_core && (mem_test_fail & ~fail_allowed) !== '0)
-      fail($sformatf("mem_test_fail = %b, where only %b may be set", mem_test_fail, fail_allowed));
-    if (x_armed_core && (fail_required & ~mem_test_fail) !== '0)
-      fail($sformatf("mem_test_fail = %b, a bit of %b fell before the next test", mem_test_fail,
-                     fail_required));
-    test_busy = mem_test_en ? test_busy + 1 : 0;
-    if (!core_rst_n || test_busy == 1)
-      fail_required = '0;
-    if (test_busy == FAIL_CLEAR_AT) begin
-      if (x_armed_core && core_rst_n && mem_test_fail !== '0)
-        fail($sformatf("mem_test_fail = %b %0d core cycles after mem_test_en rose", mem_test_fail,
-                       test_busy));
-      fail_allowed = next_fail_allowed;
-    end
-    if (test_busy == FAULT_ARM_AT) begin
-      sram_fault_pkg::faulty_macro = next_faulty_macro;
-      foreach (next_cells[c])
-        sram_fault_pkg::stick_cell(next_cells[c].macro, next_cells[c].word, next_cells[c].data_bit,
-                                   next_cells[c].value);
-      next_cells.delete();
-    end
-    if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FAIL_CLEAR_AT))
-      fail_required = fail_required | (mem_test_fail & fail_allowed);
     test_idle = mem_test_en ? 0 : test_idle + 1;
     if (x_armed_core && core_rst_n && test_idle > 8 && mem_test_done !== 1'b0)
       fail("mem_test_done high while mem_test_en is low");
@@ -560,14 +549,46 @@ module samphire_pue_tb;
                  march_edge == march_fall + MARCH_FLAG_DELAY)
           march_state = MARCH_IDLE;
         else if (march_edge == MARCH_DONE_EDGE) begin
-          march_state = march_enable ? MARCH_DONE : MARCH_IDLE;
-          march_done  = march_enable;
+          march_done  = march_fall < 0;
+          march_state = march_done ? MARCH_DONE : MARCH_IDLE;
         end
         if (!mem_test_en && march_fall < 0)
           march_fall = march_edge;
       end
     end
     march_enable = mem_test_en;
+
+    // Edges since the test's edge 0, counted from 1 there. A test that
+    // starts at the edge at which the last one ends starts the count anew,
+    // even though mem_test_en never fell for long.
+    if (march_state == MARCH_IDLE)
+      test_busy = mem_test_en ? 1 : 0;
+    else
+      test_busy = march_edge + 1;
+
+    // fail flags against the faults set
+    if (x_armed_core && (mem_test_fail & ~fail_allowed) !== '0)
+      fail($sformatf("mem_test_fail = %b, where only %b may be set", mem_test_fail, fail_allowed));
+    if (x_armed_core && (fail_required & ~mem_test_fail) !== '0)
+      fail($sformatf("mem_test_fail = %b, a bit of %b fell before the next test", mem_test_fail,
+                     fail_required));
+    if (!core_rst_n || test_busy == 1)
+      fail_required = '0;
+    if (test_busy == FAIL_CLEAR_AT) begin
+      if (x_armed_core && core_rst_n && mem_test_fail !== '0)
+        fail($sformatf("mem_test_fail = %b %0d core cycles after the SRAM test started", mem_test_fail,
+                       test_busy));
+      fail_allowed = next_fail_allowed;
+    end
+    if (test_busy == FAULT_ARM_AT) begin
+      sram_fault_pkg::faulty_macro = next_faulty_macro;
+      foreach (next_cells[c])
+        sram_fault_pkg::stick_cell(next_cells[c].macro, next_cells[c].word, next_cells[c].data_bit,
+                                   next_cells[c].value);
+      next_cells.delete();
+    end
+    if (x_armed_core && core_rst_n && (test_busy == 0 || test_busy > FAIL_CLEAR_AT))
+      fail_required = fail_required | (mem_test_fail & fail_allowed);
   end
 
   // --------------------------------------------------------------------------
@@ -872,6 +893,7 @@ module samphire_pue_tb;
   endfunction
 
   string latency_notes [$];
+  string late_rows     [$];
 
   // The last relabel stage sends row y only when rows y + 1 to y + R have
   // arrived, so a pause in the input before one of those rows delays row y by
@@ -925,6 +947,7 @@ module samphire_pue_tb;
     worst_latency     = 0.0;
     late_message      = "";
     latency_notes.delete();
+    late_rows.delete();
     for (int segment = 0; segment <= core_resets; segment++) begin
       cut = (segment < core_resets);
       segment_end = position;
@@ -967,10 +990,13 @@ module samphire_pue_tb;
           timed_rows++;
           if (latency - allowance > worst_latency)
             worst_latency = latency - allowance;
-          if (latency > latency_bound + allowance && late_message == "")
-            late_message = $sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
-                                     row.frame, row.row, latency, latency_bound, allowance - waiting,
-                                     row.held_pads, waiting);
+          if (latency > latency_bound + allowance) begin
+            late_rows.push_back($sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
+                                          row.frame, row.row, latency, latency_bound, allowance - waiting,
+                                          row.held_pads, waiting));
+            if (late_message == "")
+              late_message = late_rows[0];
+          end
           if (waiting > 0.0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d waits across a pause: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
@@ -1026,10 +1052,16 @@ module samphire_pue_tb;
     int            discarded;
     int            row_ends;
     bit            placed;
+    bit            nominal;
     string         message;
     placement = new[event_kind.size()];
     foreach (event_kind[e])
       placement[e] = event_index[e];
+
+    // Where every beat matches with all events at their nominal places, each
+    // search below would stop at its first try, so none is run.
+    model   = run_model(placement);
+    nominal = compare_output(model, 1'b0, matched, message);
     foreach (event_kind[e]) begin
       if (event_kind[e] == EVENT_CORE_RESET)
         continue;
@@ -1045,7 +1077,7 @@ module samphire_pue_tb;
         high = in_data.size();
       best_matched  = -1;
       best_position = event_index[e];
-      placed        = 1'b0;
+      placed        = nominal;
       for (int distance = 0; distance <= WINDOW_BEFORE + WINDOW_AFTER && !placed; distance++)
         for (int side = 0; side < 2 && !placed; side++) begin
           position = (side == 0) ? event_index[e] - distance : event_index[e] + distance;
@@ -1077,9 +1109,12 @@ module samphire_pue_tb;
                discarded, row_ends);
     end
 
-    model = run_model(placement);
+    if (!nominal)
+      model = run_model(placement);
     if (!compare_output(model, 1'b1, matched, message)) begin
       print_context(message);
+      foreach (late_rows[n])
+        $display("late row: %s", late_rows[n]);
       if (timed_rows > 0)
         $display("latency of %0d rows checked, worst %0.1f ns without allowances, bound %0.1f ns",
                  timed_rows, worst_latency, latency_bound);
@@ -1263,6 +1298,30 @@ module samphire_pue_tb;
     push_pixels(0, 0, 1, 1'b1, 0);
     push_pause(5 * ROW_WIDTH);
     for (int y = 1; y < 4; y++)
+      push_row(y, 1'b0);
+
+    // A pause of 20 row periods before row 5 may delay rows 2 to 4 only,
+    // which wait for row 5 in the last relabel stage. Rows 0 and 1 keep the
+    // plain bound.
+    push_config(ADDR_FRAME_HEIGHT, 32'd12);
+    new_scene();
+    for (int y = 0; y < 12; y++) begin
+      if (y == 5)
+        push_pause(20 * ROW_WIDTH);
+      push_row(y, y == 0);
+    end
+
+    // Seven rows ended at once by the next frame start. The new frame's
+    // row 0 pauses for 20 row periods after 601 pixels, and the old frame's
+    // last rows must leave meanwhile, since they wait for no later row.
+    new_scene();
+    for (int y = 0; y < 7; y++)
+      push_row(y, y == 0);
+    new_scene();
+    push_pixels(0, 0, 601, 1'b1, -1);
+    push_pause(20 * ROW_WIDTH);
+    push_pixels(0, 601, ROW_WIDTH - 601, 1'b0, ROW_WIDTH - 1);
+    for (int y = 1; y < 12; y++)
       push_row(y, 1'b0);
   endtask
 
@@ -1638,6 +1697,88 @@ module samphire_pue_tb;
     next_fail_allowed = '0;
   endtask
 
+  // A complete test from idle, with pixels without a frame start offered
+  // offer_delay core cycles after mem_test_en rises. The steps are held, so
+  // no more than the FIFO holds may be taken before the test ends, and
+  // s_axis_tready then stays low. mem_test_sequence returns a few core
+  // cycles after the end, before a beat read after it can free a place.
+  task automatic mem_test_full_fifo(int offer_delay, int pixels);
+    int taken_before;
+    int taken;
+    fork
+      mem_test_sequence();
+      begin
+        wait (mem_test_en);
+        repeat (offer_delay) @(posedge core_clk);
+        taken_before = in_data.size();
+        new_scene();
+        push_pixels(0, 0, pixels, 1'b0, -1);
+      end
+    join
+    taken = in_data.size() - taken_before;
+    $display("%0d of %0d pixels offered during an SRAM test taken before it ended", taken, pixels);
+    if (taken > FIFO_DEPTH)
+      miss($sformatf("%0d of %0d pixels offered %0d core cycles into an SRAM test were taken before it ended, at most the FIFO's %0d may be",
+                     taken, pixels, offer_delay, FIFO_DEPTH));
+  endtask
+
+  // A complete test with no frame open, and frames of the given heights
+  // offered offer_delay core cycles into it. The first starts during the
+  // test, so it is neither the frame that the test ends nor one draining,
+  // and none of these frames' rows may leave flagged. Their beats are
+  // compared with the model at the end of the run.
+  task automatic mem_test_new_frames(int offer_delay, int heights []);
+    int    first_beat;
+    int    rows;
+    int    flagged;
+    int    position;
+    string first_flagged;
+    string what;
+    first_beat = out_data.size();
+    rows = 0;
+    foreach (heights[f])
+      rows += heights[f];
+    fork
+      mem_test_sequence();
+      begin
+        wait (mem_test_en);
+        repeat (offer_delay) @(posedge core_clk);
+        foreach (heights[f])
+          push_frame(heights[f]);
+      end
+    join
+    wait_sent();
+    wait_quiet();
+
+    what = (heights.size() == 1) ? "the frame of" : "the frames of";
+    foreach (heights[f]) begin
+      if (f > 0 && f + 1 == heights.size())
+        what = {what, " and"};
+      else if (f > 0)
+        what = {what, ","};
+      what = {what, $sformatf(" %0d", heights[f])};
+    end
+    what = $sformatf("%s rows offered %0d core cycles into an SRAM test", what, offer_delay);
+    flagged  = 0;
+    position = first_beat;
+    foreach (heights[f])
+      for (int y = 0; y < heights[f]; y++) begin
+        position += ROW_WIDTH;
+        if (position > out_data.size()) begin
+          miss($sformatf("%s: %0d of %0d rows left", what, (position - first_beat) / ROW_WIDTH - 1, rows));
+          return;
+        end
+        if (out_user[position - 1][1] !== 1'b0) begin
+          if (flagged == 0)
+            first_flagged = $sformatf("row %0d of frame %0d of these", y, f);
+          flagged++;
+        end
+      end
+    if (flagged > 0)
+      miss($sformatf("%s: %0d of their %0d rows left flagged (m_axis_tuser[1] on column 639), the first at %s",
+                     what, flagged, rows, first_flagged));
+  endtask
+
   // mem_test_en falls high_cycles after it rose, before mem_test_done. From
   // then until the next test starts mem_test_done must stay low. With traffic
   // running the FIFO must fill during the test.
@@ -1803,6 +1944,60 @@ module samphire_pue_tb;
     next_fail_allowed = '0;
   endtask
 
+  // mem_test_en sampled low at fall_edge (2053 to 2057) alone, with a read
+  // bit of the macro of flag stuck, so that the flag is up. The test ends at
+  // edge 2058 without mem_test_done, and mem_test_en is high there, so a new
+  // test starts at that edge. It clears the flag at its edge 2, sets it
+  // again and raises mem_test_done at its own edge 2058. The march model
+  // checks both outputs at every edge.
+  task automatic mem_test_restart(int flag, int fall_edge);
+    int macro;
+    int cycles;
+    macro = flag_macro(flag);
+    if (macro < 0)
+      return;
+    sram_fault_pkg::stuck_bit   = (flag * 23 + 45) % ((flag < 2) ? 64 : 32);
+    sram_fault_pkg::stuck_value = flag % 2 == 0;
+    next_faulty_macro = macro;
+    next_fail_allowed = '0;
+    next_fail_allowed[flag] = 1'b1;
+    $display("SRAM test with read bit %0d of %s stuck at %b, mem_test_en low at edge %0d alone",
+             sram_fault_pkg::stuck_bit, sram_fault_pkg::macro_paths[macro], sram_fault_pkg::stuck_value,
+             fall_edge);
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+    done_barred = 1'b0;
+    record_event(EVENT_MEM_TEST);
+    mem_test_start.push_back($realtime);
+    repeat (fall_edge) @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b0;
+    @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b1;
+
+    cycles = fall_edge + 1;
+    while (mem_test_done !== 1'b1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > TEST_TIMEOUT)
+        fail("mem_test_done did not rise in the test after a restart");
+    end
+    $display("restarted SRAM test done after %0d core cycles, mem_test_fail = %b", cycles, mem_test_fail);
+    if (mem_test_fail !== fail_allowed)
+      fail($sformatf("mem_test_fail = %b when mem_test_done rose, expected %b", mem_test_fail,
+                     fail_allowed));
+    repeat (20) @(posedge core_clk);
+    #1.0;
+    mem_test_en = 1'b0;
+    mem_test_end.push_back($realtime);
+    repeat (8) @(posedge core_clk);
+    sram_fault_pkg::clear();
+    next_faulty_macro = -1;
+    next_fail_allowed = '0;
+  endtask
+
   // Row P2 of Samphire-PUE Design Review: a stuck cell in the east-most pair
   // and a fall of mem_test_en just after its read, in each read phase, first
   // with traffic running and then with the input idle in mid-row. A cut as
@@ -1837,14 +2032,36 @@ module samphire_pue_tb;
 
     mem_cell_test();
     push_frame(4);
+
+    // mem_test_en low at one edge late in the march, and high again at
+    // once, which starts a new test where the first one ends
+    wait_sent();
+    wait_quiet();
+    for (int fall_edge = 2053; fall_edge <= 2056; fall_edge++)
+      mem_test_restart(3 * (fall_edge - 2053), fall_edge);
+    push_frame(4);
   endtask
 
   task automatic run_memtest();
+    int started;
     int resumed;
+
+    // from idle after reset, then frames that start during a test
+    mem_test_full_fifo(300, 40);
+    push_config(ADDR_FRAME_HEIGHT, 32'd4);
+    wait_sent();
+    wait_quiet();
+    mem_test_new_frames(1000, '{4});
+    push_config(ADDR_FRAME_HEIGHT, 32'd8);
+    wait_sent();
+    wait_quiet();
+    mem_test_new_frames(200, '{5, 5, 5, 8});
+
+    started = in_data.size();
     push_config(ADDR_FRAME_HEIGHT, 32'd5);
     push_frame(5);
     push_frame(5);
-    wait_accepted(1 + 7 * ROW_WIDTH + 300);
+    wait_accepted(started + 1 + 7 * ROW_WIDTH + 300);
     mem_test_sequence();
 
     // the rest of the interrupted frame is dropped, the beat on offer stays
@@ -2289,6 +2506,8 @@ module samphire_pue_tb;
       if (!finished)
         check_row_time();
     end
+    if (!finished && misses.size() > 0)
+      fail($sformatf("%s; %0d case checks missed in all", misses[0], misses.size()));
     if (!finished)
       check_results();
     if (!finished && test_name == "noconfig")
