@@ -60,6 +60,7 @@ module last_row_slice
   fe_tag_t               pixel_tag;
   logic                  row_written;
   logic                  row_written_last;
+  logic                  frame_end_mark;
   cost_vec_t             costs;
   logic [PHASE_BITS-1:0] cost_p80;
   fe_tag_t               cost_tag;
@@ -99,6 +100,7 @@ module last_row_slice
     .pixel_tag          (pixel_tag),
     .row_written        (row_written),
     .row_written_last   (row_written_last),
+    .frame_end_mark     (frame_end_mark),
     .egress_room        (egress_room),
     .last_row_done      (last_row_done)
   );
@@ -155,6 +157,7 @@ module last_row_slice
     .write_tag        (forward_tag),
     .row_written      (row_written),
     .row_written_last (row_written_last),
+    .frame_end_mark   (frame_end_mark),
     .step_early       (be_step_early),
     .read_early       (be_read_early),
     .read_cost        (read_cost),
