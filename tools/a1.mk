@@ -167,7 +167,7 @@ $(A1_RELEASE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call release_inputs
 	$(call release_build,$(RELEASE_DIR)/a1/match,$(A1_RTL_FILES),a1,,$(A1_SRAM_FILES),$(A1_BENCH_FILES))
 
 $(A1_RELEASE_LATE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call release_inputs,a1) $(A1_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RELEASE_DIR)/a1/late,$(A1_RTL_FILES),a1,tests/release_1_1/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(A1_BENCH_FILES))
+	$(call release_build,$(RELEASE_DIR)/a1/late,$(A1_RTL_FILES),a1,$(RELEASE_MENDED)/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(A1_BENCH_FILES))
 
 .PHONY: a1-lockstep-release a1-lockstep-release-bad
 a1-lockstep-release: $(A1_RELEASE_BIN)
@@ -186,7 +186,7 @@ $(A1_RANDOM_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call random_inputs,a
 	$(call release_build,$(RANDOM_DIR)/a1/match,$(A1_RTL_FILES),a1,,$(A1_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 $(A1_RANDOM_LATE_BIN): $(A1_STAMP) $(A1_DESIGN) $(A1_MAKEFILE) $(call random_inputs,a1) $(A1_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RANDOM_DIR)/a1/late,$(A1_RTL_FILES),a1,tests/release_1_1/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+	$(call release_build,$(RANDOM_DIR)/a1/late,$(A1_RTL_FILES),a1,$(RELEASE_MENDED)/a1/rtl/egress.sv=$(RELEASE_LATE),$(A1_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 .PHONY: a1-lockstep-random a1-lockstep-random-long a1-lockstep-random-bad
 a1-lockstep-random: $(A1_RANDOM_BIN)

@@ -135,7 +135,7 @@ $(ECO_RELEASE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call release_in
 	$(call release_build,$(RELEASE_DIR)/eco/match,$(ECO_RTL_FILES),eco,,$(ECO_SRAM_FILES),$(ECO_BENCH_FILES))
 
 $(ECO_RELEASE_LATE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call release_inputs,eco) $(ECO_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RELEASE_DIR)/eco/late,$(ECO_RTL_FILES),eco,tests/release_1_1/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(ECO_BENCH_FILES))
+	$(call release_build,$(RELEASE_DIR)/eco/late,$(ECO_RTL_FILES),eco,$(RELEASE_MENDED)/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(ECO_BENCH_FILES))
 
 .PHONY: eco-lockstep-release eco-lockstep-release-bad
 eco-lockstep-release: $(ECO_RELEASE_BIN)
@@ -154,7 +154,7 @@ $(ECO_RANDOM_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call random_inpu
 	$(call release_build,$(RANDOM_DIR)/eco/match,$(ECO_RTL_FILES),eco,,$(ECO_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 $(ECO_RANDOM_LATE_BIN): $(ECO_STAMP) $(ECO_DESIGN) $(ECO_MAKEFILE) $(call random_inputs,eco) $(ECO_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RANDOM_DIR)/eco/late,$(ECO_RTL_FILES),eco,tests/release_1_1/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+	$(call release_build,$(RANDOM_DIR)/eco/late,$(ECO_RTL_FILES),eco,$(RELEASE_MENDED)/eco/rtl/egress.sv=$(RELEASE_LATE),$(ECO_SRAM_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 .PHONY: eco-lockstep-random eco-lockstep-random-long eco-lockstep-random-bad
 eco-lockstep-random: $(ECO_RANDOM_BIN)

@@ -267,29 +267,49 @@ memtest-early-fall-bad: $(EARLY_FALL_BIN)
 # edge of both clocks. The release copy's macros have behavioral cores of
 # their own, and each takes every fault of its twin, a stuck read bit or a
 # stuck cell.
+#
+# The release copy carries the four port mends of release 1.6, ported to
+# release 1.1's files by RELEASE_MENDS and applied to a copy in the build
+# folder, so that the comparison stays exact. lockstep-release-plain runs
+# the base against release 1.1 as it was, and there the wrapper explains
+# each difference by the mends' actions.
 RELEASE_DIR      := $(SIM_BUILD)/lockstep_release
 RELEASE_RENAME   := tests/lockstep/rename_modules.py
 RELEASE_MACROS   := tests/lockstep/release_macros.sv
 RELEASE_WRAPPER  := tests/lockstep/release_lockstep.sv
 RELEASE_MODELS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 RELEASE_LATE     := tests/cases/release_1_1_egress_late.sv
+RELEASE_MENDS    := tests/release_1_1/mends.patch
+RELEASE_MENDED   := $(SIM_BUILD)/release_1_1_mended
 
-# Release 1.1 files of level $(1), in compile order
-release_files  = $(addprefix tests/release_1_1/$(1)/,$(shell cat $(SIM_ROOT)/tests/release_1_1/$(1)/files.txt))
+# Release 1.1 files of level $(1), in compile order, as committed and with
+# the mends
+release_source = $(addprefix tests/release_1_1/$(1)/,$(shell cat $(SIM_ROOT)/tests/release_1_1/$(1)/files.txt))
+release_files  = $(addprefix $(RELEASE_MENDED)/$(1)/,$(shell cat $(SIM_ROOT)/tests/release_1_1/$(1)/files.txt))
 release_inputs = $(addprefix $(SIM_ROOT)/,$(RELEASE_RENAME) $(RELEASE_MACROS) $(RELEASE_WRAPPER) \
-                   tests/release_1_1/$(1)/files.txt $(call release_files,$(1))) $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+                   tests/release_1_1/$(1)/files.txt $(call release_source,$(1))) $(RELEASE_MENDED)/$(1)/stamp \
+                 $(SIM_CELL_FILES) $(SIM_MAKEFILE)
+
+$(RELEASE_MENDED)/%/stamp: $(SIM_ROOT)/$(RELEASE_MENDS) $(SIM_ROOT)/tests/release_1_1/%/files.txt $(SIM_MAKEFILE)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	@cp -r $(SIM_ROOT)/tests/release_1_1/$*/rtl $(dir $@)
+	@patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -d $(dir $@) -i $(SIM_ROOT)/$(RELEASE_MENDS) > $(dir $@)patch.log 2>&1 || \
+	  { cat $(dir $@)patch.log; echo "$(RELEASE_MENDS) does not apply to the $* copy of release 1.1"; exit 1; }
+	@touch $@
 
 # $(1) build folder, cleared first, $(2) current RTL files, $(3) level of the
 # release copy, $(4) a file of that copy replaced (FILE=BY) or nothing,
 # $(5) macro models, $(6) bench files, $(7) bench top (the level's bench when
-# empty), $(8) a file of the current RTL replaced (FILE=BY) or nothing
+# empty), $(8) a file of the current RTL replaced (FILE=BY) or nothing,
+# $(9) release_source for the copy without the mends
 define release_build
 @rm -rf $(1) && mkdir -p $(1)
 @cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/design --rename samphire_pue=samphire_pue_design \
   $(if $(8),--replace $(8)) --list $(1)/design.f $(2) > $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
 @cd $(SIM_ROOT) && python3 $(RELEASE_RENAME) --out $(1)/release_1_1 --prefix release_1_1_ \
   $(addprefix --extra ,$(RELEASE_MODELS)) $(if $(4),--replace $(4)) \
-  --list $(1)/release_1_1.f $(call release_files,$(3)) >> $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
+  --list $(1)/release_1_1.f $(call $(or $(9),release_files),$(3)) >> $(1)/rename.log 2>&1 || { cat $(1)/rename.log; exit 1; }
 @cat $(1)/rename.log
 cd $(SIM_ROOT) && poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL -j $(SIM_THREADS) \
@@ -300,13 +320,14 @@ endef
 # Every run of a level's table $(3) on binary $(1), logs in $(2), core
 # period $(4). A run passes when its comparison summary counts cycles of
 # both clocks and no difference, the bench says it ran revision $(5), and its
-# last bench line is BENCH PASS with exit 0. The totals go to $(2)/totals as
-# runs, failed runs, runs without a summary, differences and runs with a
-# difference.
+# last bench line is BENCH PASS with exit 0. With $(6) set to explained, the
+# differences that the wrapper explains by the mends' actions are allowed.
+# The totals go to $(2)/totals as runs, failed runs, runs without a summary,
+# differences not allowed and runs with one.
 define release_runs
 @rm -rf $(2) && mkdir -p $(2)
 @cd $(SIM_ROOT) && runs=0; failed=0; unsummarized=0; differing=0; \
-core_cycles=0; core_beats=0; readout_cycles=0; readout_beats=0; differences=0; \
+core_cycles=0; core_beats=0; readout_cycles=0; readout_beats=0; differences=0; all_differences=0; \
 for entry in $(3); do \
   run=$${entry%%:*}; args="$$(echo "$${entry#*:}" | tr ',' ' ') +period_ns=$(4)"; \
   $(1) $$args > $(2)/$$run.log 2>&1; status=$$?; \
@@ -320,22 +341,30 @@ for entry in $(3); do \
     failed=$$((failed + 1)); unsummarized=$$((unsummarized + 1)); continue; \
   fi; \
   count=$$(($$3 + $$6)); \
+  counted=$$count; \
+  $(if $(filter explained,$(6)),counted=$$(grep -E '^LOCKSTEP UNEXPLAINED [0-9]+$$' $(2)/$$run.log | tail -n 1 | grep -oE '[0-9]+$$'); \
+  if [ -z "$$counted" ]; then \
+    echo "FAIL $$run: no count of unexplained differences$(comma) $${verdict:-no verdict}$(comma) exit $$status"; \
+    failed=$$((failed + 1)); unsummarized=$$((unsummarized + 1)); continue; \
+  fi;) \
   core_cycles=$$((core_cycles + $$1)); core_beats=$$((core_beats + $$2)); \
   readout_cycles=$$((readout_cycles + $$4)); readout_beats=$$((readout_beats + $$5)); \
-  differences=$$((differences + count)); \
+  all_differences=$$((all_differences + count)); \
+  differences=$$((differences + counted)); \
   problem=""; \
-  if [ $$count -ne 0 ]; then problem="$$count differences"; differing=$$((differing + 1)); fi; \
+  if [ $$counted -ne 0 ]; then problem="$$counted differences$(if $(filter explained,$(6)), not explained by the mends)"; differing=$$((differing + 1)); fi; \
   if [ $$1 -eq 0 ] || [ $$4 -eq 0 ]; then problem="$${problem:+$$problem, }no cycles of one clock"; fi; \
   if ! grep -q ' $(5) revision$$' $(2)/$$run.log; then problem="$${problem:+$$problem, }the bench did not run the $(5) revision"; fi; \
   if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then problem="$${problem:+$$problem, }$${verdict:-no verdict}, exit $$status"; fi; \
   printf '%-14s core_clk %7d cycles %6d beats %d differences, readout_clk %7d cycles %6d beats %d differences\n' \
     $$run $$1 $$2 $$3 $$4 $$5 $$6; \
+  $(if $(filter explained,$(6)),if [ $$count -ne 0 ]; then grep -m 1 '^LOCKSTEP MENDS' $(2)/$$run.log | sed 's/^LOCKSTEP MENDS/               mends:/'; fi;) \
   if [ -n "$$problem" ]; then \
     echo "FAIL $$run: $$problem"; grep -m 1 '^LOCKSTEP DIFFERENCE' $(2)/$$run.log; failed=$$((failed + 1)); \
   fi; \
 done; \
 echo "$$runs $$failed $$unsummarized $$differences $$differing" > $(2)/totals; \
-echo "lockstep against release 1.1, $(5) level: $$runs runs, core_clk $$core_cycles cycles $$core_beats beats, readout_clk $$readout_cycles cycles $$readout_beats beats, $$differences differences, $$failed runs failed"
+echo "lockstep against release 1.1$(if $(filter explained,$(6)), as released, with the mends), $(5) level: $$runs runs, core_clk $$core_cycles cycles $$core_beats beats, readout_clk $$readout_cycles cycles $$readout_beats beats, $$all_differences differences$(if $(filter explained,$(6)),$(comma) $$differences not explained by the mends), $$failed runs failed"
 endef
 
 # Passes when runs were made and none of those logged in $(1) failed
@@ -363,9 +392,26 @@ $(RELEASE_BASE_BIN): $(SIM_SOURCES) $(call release_inputs,base)
 	$(call release_build,$(RELEASE_DIR)/base/match,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(SIM_BENCH_FILES))
 
 $(RELEASE_BASE_LATE_BIN): $(SIM_SOURCES) $(call release_inputs,base) $(SIM_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RELEASE_DIR)/base/late,$(SIM_RTL_FILES),base,tests/release_1_1/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(SIM_BENCH_FILES))
+	$(call release_build,$(RELEASE_DIR)/base/late,$(SIM_RTL_FILES),base,$(RELEASE_MENDED)/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(SIM_BENCH_FILES))
 
-.PHONY: lockstep-release lockstep-release-bad
+RELEASE_PLAIN_BIN      := $(RELEASE_DIR)/base/plain/obj/V$(SIM_TOP)
+RELEASE_PLAIN_LATE_BIN := $(RELEASE_DIR)/base/plain-late/obj/V$(SIM_TOP)
+
+$(RELEASE_PLAIN_BIN): $(SIM_SOURCES) $(call release_inputs,base)
+	$(call release_build,$(RELEASE_DIR)/base/plain,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(SIM_BENCH_FILES),,,release_source)
+
+$(RELEASE_PLAIN_LATE_BIN): $(SIM_SOURCES) $(call release_inputs,base) $(SIM_ROOT)/$(RELEASE_LATE)
+	$(call release_build,$(RELEASE_DIR)/base/plain-late,$(SIM_RTL_FILES),base,tests/release_1_1/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(SIM_BENCH_FILES),,,release_source)
+
+.PHONY: lockstep-release lockstep-release-bad lockstep-release-plain lockstep-release-plain-bad
+lockstep-release-plain: $(RELEASE_PLAIN_BIN)
+	$(call release_runs,$(RELEASE_PLAIN_BIN),$(RELEASE_DIR)/base/logs-plain,$(SIM_RUN_TABLE),$(CORE_PERIOD_NS),base,explained)
+	$(call release_pass,$(RELEASE_DIR)/base/logs-plain)
+
+lockstep-release-plain-bad: $(RELEASE_PLAIN_LATE_BIN)
+	$(call release_runs,$(RELEASE_PLAIN_LATE_BIN),$(RELEASE_DIR)/base/logs-plain-late,$(SIM_RUN_TABLE),$(CORE_PERIOD_NS),base,explained)
+	$(call release_bad,$(RELEASE_DIR)/base/logs-plain-late,lockstep-release-plain-bad)
+
 lockstep-release: $(RELEASE_BASE_BIN)
 	$(call release_runs,$(RELEASE_BASE_BIN),$(RELEASE_DIR)/base/logs,$(SIM_RUN_TABLE),$(CORE_PERIOD_NS),base)
 	$(call release_pass,$(RELEASE_DIR)/base/logs)
@@ -453,7 +499,7 @@ $(RANDOM_BASE_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)
 	$(call release_build,$(RANDOM_DIR)/base/match,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 $(RANDOM_BASE_LATE_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)) $(call random_inputs,base) $(SIM_ROOT)/$(RELEASE_LATE)
-	$(call release_build,$(RANDOM_DIR)/base/late,$(SIM_RTL_FILES),base,tests/release_1_1/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
+	$(call release_build,$(RANDOM_DIR)/base/late,$(SIM_RTL_FILES),base,$(RELEASE_MENDED)/base/rtl/egress.sv=$(RELEASE_LATE),$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP))
 
 $(RANDOM_BASE_TOPDOWN_BIN): $(SIM_MACRO_FILES) $(addprefix $(SIM_ROOT)/,$(SIM_RTL_FILES)) $(call random_inputs,base) $(SIM_ROOT)/$(RANDOM_TOPDOWN_SKIP)
 	$(call release_build,$(RANDOM_DIR)/base/topdown,$(SIM_RTL_FILES),base,,$(SIM_MACRO_FILES),$(RANDOM_BENCH),$(RANDOM_TOP),rtl/topdown_pass.sv=$(RANDOM_TOPDOWN_SKIP))
