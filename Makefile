@@ -26,7 +26,8 @@ help:
 	@echo "make synth          synthesized netlist"
 	@echo "make place          floorplan, scan and placement"
 	@echo "make lockstep       restructured loop against the first-written one"
-	@echo "make lockstep-release  every port against release 1.1 (eco-, a1- for the revisions)"
+	@echo "make lockstep-release  every port against release 1.1 with the mends of release 1.6 (eco-, a1- for the revisions)"
+	@echo "make lockstep-release-plain  the base against release 1.1 as released, each difference explained by a mend"
 	@echo "make lockstep-random   the same under random port traffic (-long SEEDS=N for more)"
 	@echo "make xcheck         four-state check of the control outputs after reset"
 	@echo "make bist-gate-proof  SRAM test registers behind their gates against ungated copies"
@@ -276,7 +277,9 @@ mutant-proof-label-bank-bad:
 # routed layout. The path report and the comparison of the hand-off timing
 # views read its output, so they follow it at each level.
 signoff-scripts: final
-	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad xcheck xcheck-bad memtest-early-fall-bad
+	$(MAKE) sim lockstep lockstep-bad lockstep-release lockstep-release-bad
+	$(MAKE) lockstep-release-plain lockstep-release-plain-bad
+	$(MAKE) xcheck xcheck-bad memtest-early-fall-bad
 	$(MAKE) fast-readout-bad latency-row-periods latency-row-periods-bad row-latency row-latency-bad
 	$(MAKE) lockstep-random lockstep-random-bad lockstep-random-topdown-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-chains check-chains-bad hold-buffers

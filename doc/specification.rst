@@ -389,9 +389,14 @@ rows y + 1 to y + R of its frame have arrived.
 
 The back end's units advance only on a step, so the last pixels of a row would
 otherwise wait in the pipeline for the next row's steps. After the last read of
-each row the back end therefore runs up to 64 bubble steps (the drain), and
-stops early when the next row is ready. The drain carries the row's tail
-through the relabel stages within the bound.
+each row the back end therefore runs up to 768 bubble steps (the drain), and
+stops when the next row is ready. The first 64 run at once. The rest run only
+once no beat has waited at the ingress for 32 core clocks, because under
+steady input the next row's steps carry the tail and further bubbles would
+only cost power. The last stage needs 640 steps to emit row y once row y + 1
+is complete at its input, and the pipeline before and after it about 35 more,
+so the drain carries the row's tail through the relabel stages within the
+bound even where the input stops after row y + R.
 
 The bound holds while the input arrives without pauses. Two cases add to it:
 
@@ -414,11 +419,12 @@ clocks, so the schedule, its 128 spare clocks and the rate of 0.833 pixels
 per clock are those above in clocks. The bound is 34.56 us at R = 3, and the
 core row time of 648 clocks is 4.86 us.
 
-The trailing rows of a frame that ends without its last-row tag set the
-fastest readout for a given core clock. Such a frame is closed by a pad row
-once the ending event is seen, and its last R + 1 rows wait for that row.
-With a readout reset 200 core clocks after the last pixel, as in the
-testbench, the fourth-last row leaves four input rows plus about 1,478 core
+The trailing rows of a frame that a readout reset or the SRAM test ends with
+no row open set the fastest readout for a given core clock. Such a frame is
+closed by a pad row once the ending event is seen, and its last R + 1 rows
+wait for that row. A frame that a frame start ends with no row open gets no
+pad row, and its rows leave as those of a complete frame (section 6). With a
+readout reset 200 core clocks after the last pixel, as in the testbench, the fourth-last row leaves four input rows plus about 1,478 core
 clocks after its first pixel. The clocks are 200 of idle input, about 20
 until the padding starts, 640 of padding and about 618 for the pad row's
 pass and the relabel stages. The three rows after it leave 704, 640 and 640
@@ -433,8 +439,9 @@ keep the ratio at 1.2.
 Frames follow each other without a gap. Every row carries three tags: first
 (row 0 of a frame), last (row H - 1, or a row that ends the frame early) and
 flag. The first tag zeroes the top-down vector. The first and last tags bound
-the relabel window, and a frame's rows end either with a last-tagged row or
-where the next row is first-tagged.
+the relabel window. Every frame ends with a last-tagged row, since the core
+also tags the last row of a frame that a frame start ends (below), and a
+relabel stage also ends a frame where the next row is first-tagged.
 
 Configuration is double-buffered. A configuration beat writes a staging
 register. The staged set is copied to the frame set when the core takes a frame
@@ -452,7 +459,11 @@ long and surplus rows are handled as Samphire-PUE Interface, section 6, states.
 After a frame's last row, the back end may find no complete row to process.
 It then flushes: it steps without input (bubbles) while no row is ready in the
 row buffer and a last-tagged row has entered the back end but not yet left the
-egress. The flush goes on while the front end writes the next row or discards
+egress. A frame that a frame start ends with no row open went in without a
+last-tagged row. Its last row is tagged last once the back end has begun it,
+on the row's remaining reads and the bubbles behind them, and each relabel
+stage takes the tag from whichever step carries it, so the flush carries
+that frame out too. The flush goes on while the front end writes the next row or discards
 pixels. A row that becomes ready starts at the next step, so there are no
 fixed flush rows and a short gap between frames blocks nothing. A frame
 followed by silence leaves completely, including its last beat with
@@ -1122,6 +1133,8 @@ The SRAM test reaches each macro's BIST inputs through registers at the west
 edge and at each pair, and all macros are tested at once. It runs as follows:
 
 1. ``mem_test_en`` rises (registered at the west edge), and both steps are held.
+   The front end takes no beat from the FIFO until the test ends, so the FIFO
+   fills and ``s_axis_tready`` falls.
 2. After 4 idle cycles A_BIST_EN rises on every macro, followed by one idle
    cycle.
 3. A march writes the pattern to every address, reads and compares every
@@ -1229,7 +1242,11 @@ Run                   Timed  Covers
                              periods in mid-frame, and a frame after a gap of
                              five row periods. ``s_axis_tready`` may stay low for
                              at most four ``readout_clk`` cycles once it has
-                             risen.
+                             risen. Then a frame of twelve rows that pauses for
+                             20 row periods before row 5, which may delay rows
+                             2 to 4 alone, and a frame of seven rows ended at
+                             once by the next frame start, whose row 0 pauses
+                             for 20 row periods after 601 pixels.
 ``stalls``            no     frames of five rows under random egress stalls of up
                              to 1,440 cycles, with and without ingress gaps
 ``resets``            yes    readout reset alone in mid-row, a frame start offered
@@ -1250,7 +1267,12 @@ Run                   Timed  Covers
                              TLAST and TUSER[0] set, data with upper bits set,
                              ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
                              a set written between frames
-``memtest``           no     the SRAM test started in mid-frame, then traffic
+``memtest``           no     three complete tests from idle: one with 40 pixels
+                             offered 300 cycles in, of which at most the FIFO's
+                             16 may be taken, and two with frames of four rows,
+                             and of 5, 5, 5 and 8 rows, offered during the test,
+                             none of whose rows may leave flagged. Then the SRAM
+                             test started in mid-frame, then traffic
                              after ``mem_test_en`` falls. Tests are also ended
                              early by a fall of ``mem_test_en`` before the
                              march, soon after it starts, in its first read
@@ -1279,6 +1301,10 @@ memtest_early_fall    no     a cell of ``u_relabel[2]`` bank 1 stuck, and
                              next test, and the frames that follow are compared
                              beat by beat. Then a complete test with a stuck
                              cell in every macro, each flag at its own edge.
+                             Last, ``mem_test_en`` low at one edge, 2053 to
+                             2056 in turn: the test must end at edge 2058
+                             without ``mem_test_done``, and a new test start
+                             there and raise it 2058 edges later.
 ``extremes``          yes    penalties 0 and 127, ``AMP_FLOOR`` 0, 1 and 4095,
                              grade thresholds 0 and 381 and medium above high,
                              ``VOTE_MIN`` 1 and 8, phases and amplitudes at their
