@@ -282,10 +282,11 @@ a fall in the last core_clk cycle before ``mem_test_done`` would rise is seen
 too late: ``mem_test_done`` then rises for exactly one cycle, and the test
 counts as complete.
 
-``mem_test_fail[i]`` is cleared when a test starts, within four ``core_clk``
-cycles of the rise of ``mem_test_en`` (at edge 2 of the table below), and set
-on any mismatch in macro i. A set bit holds until the next test starts or the
-core is reset. The bits are assigned as follows.
+``mem_test_fail[i]`` is cleared when a test starts, at edge 2 of the table
+below, which is within four ``core_clk`` cycles of the rise of
+``mem_test_en`` unless the test starts at the edge at which the one before
+it ends. It is set on any mismatch in macro i. A set bit holds until the
+next test starts or the core is reset. The bits are assigned as follows.
 
 ======= ===================================================
 Bit     Macro

@@ -255,8 +255,20 @@ timer unless the stage is sign-off.
      - 0
      - 191 (ECO) and 260 (D1-ECO) cells added or moved; 55.593 mW at the
        base, 55.196 mW at D1
+   * - 16 release 1.6
+     - 43f73eb (record from a87d04e)
+     - four port mends in the RTL, every level laid out again; ``make
+       signoff SIGNOFF_FLAGS=--record`` and ``make release``, SIGNOFF PASS
+       for all five, with ``--release``
+     - +0.264 base, ECO and A1, +0.451 D1 and D1-ECO (sign-off)
+     - 0
+     - +0.101 base, ECO and A1, +0.090 D1 and D1-ECO (sign-off)
+     - 0 after the router's passes
+     - 0
+     - 203 (ECO) and 250 (D1-ECO) cells added or moved; 55.281 mW at the
+       base, 55.177 mW at D1
 
-runs/signoff.csv holds the figures of all five levels from run 15's
-record run of 22b6ad0, as the sign-off command wrote them with
-``--record`` (runs 11 to 14 at their own commits).
+runs/signoff.csv holds the figures of all five levels from run 16's
+record run of a87d04e, as the sign-off command wrote them with
+``--record`` (runs 11 to 15 at their own commits).
 It is generated and is not edited by hand.
