@@ -176,8 +176,8 @@ Specification unless another document is named.
        reset left 1.28 us after the 38.4 us bound. The core pads the ended row
        at one pixel per clock and holds the new frame's pixels back meanwhile.
      - Minor
-     - The first row accepted after the padding begins may exceed the bound
-       by the padding time (section 5, Samphire-PUE Interface, section 3).
+     - A row may exceed the bound by the padding time, as section 5 and
+       Samphire-PUE Interface, section 3 give.
      - Bench run ``reset_readout``.
    * - I2
      - With pixels in mid-row following a readout reset, the ended frame's

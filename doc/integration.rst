@@ -60,7 +60,8 @@ same in all three levels.
 The block has two clock inputs, which may come from unrelated sources. No
 phase relation between them is assumed, every crossing inside the block is
 synchronized and constrained there, and the chip treats the two clocks as
-asynchronous to each other.
+asynchronous to each other. ``readout_clk`` may stop at any time outside a
+reset and its release.
 
 Release 1.3 is a speed grade 10% faster than the specified clocks. The grade
 is the sign-off case of every level: their func constraints, sign-off

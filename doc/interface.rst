@@ -110,11 +110,18 @@ and finally ``s_axis_tready`` falls, so no beat is lost.
 With ``m_axis_tready`` high, the last beat of every row leaves within the
 latency bound of Samphire-PUE Specification, section 5, counted from the row's
 first pixel taken at the ingress. A row may leave later only in the two cases
-given there. A pause in the input before one of the R rows that follow it in
-its frame adds the pause's length. When the core ends a frame by padding an
-open row (a frame start in mid-row, a readout reset or the SRAM test, sections
-6 to 8), the first row whose first pixel is taken after the padding begins may
-be late by the padding time.
+given there. A pause is time in which the input delivers no pixel that the
+core keeps (idle cycles, configuration beats and discarded pixels). Cycles in
+which ``s_axis_tready`` is low are not a pause. A pause in the input before
+one of the R rows that follow it in its frame adds the pause's length. A frame
+that ends with its last-row tag waits for no later row. For a frame that ends
+without its last-row tag, the time from its last pixel to the frame start,
+readout reset or SRAM test that ends it counts as a pause for its last R rows.
+When the core pads a row (a short row, an open row ended by a frame start in
+mid-row, a readout reset or the SRAM test, or a pad row added to end a frame,
+sections 6 to 8), a row may exceed the bound by the padding time that falls
+between its first pixel being taken at the ingress and the core reading that
+pixel.
 
 An output beat has the following layout.
 
@@ -219,8 +226,8 @@ cut or added leaves flagged. The cases are handled as follows.
 +------------------------------------+------------------------------------------------------------+
 | rows beyond the frame height       | discarded up to the next frame start, with no output       |
 +------------------------------------+------------------------------------------------------------+
-| frame ended by a frame start       | may be processed partly with the following frame's         |
-| before its fourth row              | configuration                                              |
+| frame of fewer than four rows,     | may be processed partly with the following frame's         |
+| however it ends                    | configuration                                              |
 +------------------------------------+------------------------------------------------------------+
 
 7 Resets
@@ -239,16 +246,17 @@ Reset                           Outcome at the ports
                                 not read when the clear arrives are dropped, and how many are used
                                 before it depends on timing and is free. The core ends the open
                                 frame. An open row is completed with pad pixels, flagged and tagged
-                                last. If no row is open but the frame has rows and its last row was
-                                not tagged last, one row of 640 pad pixels is added, flagged and
-                                tagged last. Rows already inside the core leave normally, and the
-                                core then discards pixels until a frame start.
+                                last. A short row that the core is still completing with pad pixels
+                                counts as open. If no row is open but the frame has rows and its
+                                last row was not tagged last, one row of 640 pad pixels is added,
+                                flagged and tagged last. Rows already inside the core leave
+                                normally, and the core then discards pixels until a frame start.
 ``core_rst_n`` alone            ``m_axis_tvalid`` falls at once, every beat inside the core is
                                 lost, and a row partly sent is not completed. The clear reaches
                                 the FIFO write side through the synchronizer, so ``s_axis_tready``
-                                may still take beats in the first three ``readout_clk`` cycles of
-                                the reset. It falls no later than the third ``readout_clk`` edge
-                                after the assertion, and the core discards the beats taken up to
+                                may still take beats on the first three or four ``readout_clk``
+                                edges of the reset, and falls on the fourth edge after the
+                                assertion at the latest. The core discards the beats taken up to
                                 then with the FIFO's contents. All configuration returns to its
                                 reset values, and the core discards pixels until a frame start.
 =============================== =====================================================================
@@ -304,7 +312,10 @@ Bit     Macro
 Both outputs follow the march cycle by cycle. Edges are rising edges of
 ``core_clk``, and edge 0 is the first edge at which ``mem_test_en`` is sampled
 high while the test is idle. The test is idle after a core reset and from the
-edge at which a test ends. The march makes 2,048 accesses. Access k (k = 0 to
+edge at which a test ends. The edge at which a test ends can be edge 0 of the
+next test. After a core reset, edge 0 is at the earliest the third
+``core_clk`` edge after ``core_rst_n`` rises, one later for a release close to
+an edge. The march makes 2,048 accesses. Access k (k = 0 to
 2047) is in phase k / 512 (0 write, 1 read, 2 write inverted, 3 read
 inverted) at address k mod 512, and every bit of its pattern is bit 0 of the
 address, inverted in phases 2 and 3. A read whose word differs from the

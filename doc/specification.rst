@@ -398,18 +398,24 @@ is complete at its input, and the pipeline before and after it about 35 more,
 so the drain carries the row's tail through the relabel stages within the
 bound even where the input stops after row y + R.
 
-The bound holds while the input arrives without pauses. Two cases add to it:
+The bound holds while the input arrives without pauses. A pause is time in
+which the input delivers no pixel that the core keeps (idle cycles,
+configuration beats and discarded pixels). Cycles in which ``s_axis_tready``
+is low are not a pause. Two cases add to the bound:
 
 - A pause in the input before one of rows y + 1 to y + R adds its length to
-  the latency of row y. A frame's last row waits for no later row, so a frame
-  followed by a gap keeps the plain bound.
+  the latency of row y. A frame that ends with its last-row tag waits for no
+  later row, so a frame followed by a gap keeps the plain bound. For a frame
+  that ends without its last-row tag, the time from its last pixel to the
+  frame start, readout reset or SRAM test that ends it counts as a pause for
+  its last R rows.
 - When the core pads a row (a short row that ends before 640 pixels, an open
   row ended by a readout reset, a memory test or a frame start in mid-row, or
   a whole pad row added to end a frame), it pads at one pixel per core clock
-  and holds further pixels back meanwhile. The first row whose first pixel is
-  accepted after the padding begins may then exceed the bound by the padding
-  time, which is the number of pad pixels times the core clock period (at most
-  5.3 us).
+  and holds further pixels back meanwhile. A row may exceed the bound by the
+  padding time that falls between its first pixel being taken at the ingress
+  and the core reading that pixel. The padding time is the number of pad
+  pixels times the core clock period (at most 5.3 us for one padded row).
 
 Every other row keeps the plain bound.
 
@@ -449,7 +455,7 @@ start pixel, and each unit loads its own active copy from the frame set when the
 first row of that frame reaches it. The last relabel stage takes its copy up to
 R row periods (three at most) after the start pixel, which is why a frame has
 at least four rows. The frame set then stays unchanged until every unit has
-loaded it.
+loaded it in a frame of four rows or more.
 
 A frame is complete after H rows, and its row H - 1 is tagged last. A frame
 start, a readout reset and the SRAM test can end a frame early, and nothing

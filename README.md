@@ -93,6 +93,15 @@ to the record build's at every level. CI passed on a clean clone of
 in 28 min 5 s beside the record run. The kit's extra DRC rules found no
 marker on any level (`make drc-extra` on the record run's layouts).
 
+Erratum to the release commit's documents: Samphire-PUE Interface,
+section 7, there says that `s_axis_tready` falls by the third `readout_clk`
+edge of a core reset. It can take beats on four edges, as the documents of
+this commit state. This commit's documents also define a pause and the
+padding allowance of the latency bound and settle five further points of
+the interface (Interface, sections 3, 6, 7 and 8, Specification, sections 5
+and 6, Integration Notes, section 3). The netlists and layouts are
+unchanged.
+
 Release 1.5's targets hold at every level, as follows (the record run's
 routed layouts; `make clock-report`, the sign-off command's power figures
 and `make hold-buffers`).
