@@ -7,7 +7,7 @@ module step_control
 #(
   parameter int DRAIN_STEPS = 768,
   parameter int DRAIN_FIRST = 64,
-  parameter int IDLE_CLOCKS = 32
+  parameter int WAIT_CLOCKS = 128
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -58,7 +58,7 @@ module step_control
   localparam int           CREDIT_BITS = 11;
   localparam logic [9:0]   LAST_COLUMN = 10'(ROW_WIDTH - 1);
   localparam int           DRAIN_BITS  = $clog2(DRAIN_STEPS + 1);
-  localparam int           IDLE_BITS   = $clog2(IDLE_CLOCKS + 1);
+  localparam int           WAIT_BITS   = $clog2(WAIT_CLOCKS + 1);
 
   typedef enum logic [2:0] {
     MODE_IDLE,
@@ -102,7 +102,7 @@ module step_control
 
   logic [9:0]             be_left;
   logic [DRAIN_BITS-1:0]  drain_left;
-  logic [IDLE_BITS-1:0]   idle_count;
+  logic [WAIT_BITS-1:0]   wait_count;
   logic                   ready;
   logic                   ready_last;
   logic [2:0]             last_pending;
@@ -289,7 +289,7 @@ module step_control
   logic flush;
   logic drain;
   logic drain_first;
-  logic input_idle;
+  logic row_late;
   logic row_begin;
 
   // The flush goes on while the front end writes the next row. If it
@@ -301,8 +301,8 @@ module step_control
   assign row_begin     = can_step & ~row_active & ready & ~bubble_odd;
   assign be_read_early = can_step & (row_active | (ready & ~bubble_odd));
   assign drain_first   = (drain_left > DRAIN_BITS'(DRAIN_STEPS - DRAIN_FIRST));
-  assign input_idle    = (idle_count == IDLE_BITS'(IDLE_CLOCKS));
-  assign drain         = (drain_left != '0) & (drain_first | input_idle);
+  assign row_late      = (wait_count == WAIT_BITS'(WAIT_CLOCKS));
+  assign drain         = (drain_left != '0) & (drain_first | row_late);
   assign be_step_early = can_step & (row_active | ready | flush | drain);
 
   // --------------------------------------------------------------------------
@@ -498,9 +498,10 @@ module step_control
   // After the last read of a row the back end runs on with bubbles, so that
   // the row's tail passes the relabel stages within the latency bound
   // instead of waiting for the next row. The first DRAIN_FIRST bubbles run
-  // at once. The rest carry the last stage's emission and run only once the
-  // input has been idle for IDLE_CLOCKS, because under steady input the next
-  // row's steps carry the tail and more bubbles would only cost power.
+  // at once. The rest run once the next row is WAIT_CLOCKS late, counted
+  // from the last read. Under steady input the next row is ready within the
+  // 128 spare clocks of a row period and its steps carry the tail, so the
+  // bubbles in between would only cost power.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_left <= '0;
@@ -513,11 +514,11 @@ module step_control
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count <= '0;
-    end else if (beat_valid || beat_count != '0) begin
-      idle_count <= '0;
-    end else if (!input_idle) begin
-      idle_count <= idle_count + IDLE_BITS'(1);
+      wait_count <= '0;
+    end else if (be_read_early) begin
+      wait_count <= '0;
+    end else if (!row_late) begin
+      wait_count <= wait_count + WAIT_BITS'(1);
     end
   end
 
