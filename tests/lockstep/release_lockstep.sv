@@ -156,7 +156,7 @@ module samphire_pue
                             release_mem_test_done, release_mem_test_fail};
 
   // --------------------------------------------------------------------------
-  // Mends of release 1.6
+  // Mends of releases 1.6 and 1.7
   // --------------------------------------------------------------------------
   // The current RTL differs from release 1.1 by design where one of four
   // mends acts: a drain step beyond the first DRAIN_FIRST, a frame ended by
