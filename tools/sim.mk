@@ -268,9 +268,10 @@ memtest-early-fall-bad: $(EARLY_FALL_BIN)
 # their own, and each takes every fault of its twin, a stuck read bit or a
 # stuck cell.
 #
-# The release copy carries the four port mends of release 1.6, ported to
-# release 1.1's files by RELEASE_MENDS and applied to a copy in the build
-# folder, so that the comparison stays exact. lockstep-release-plain runs
+# The release copy carries the four port mends of release 1.6, with the
+# drain as mended again in release 1.7, ported to release 1.1's files by
+# RELEASE_MENDS and applied to a copy in the build folder, so that the
+# comparison stays exact. lockstep-release-plain runs
 # the base against release 1.1 as it was, and there the wrapper explains
 # each difference by the mends' actions.
 RELEASE_DIR      := $(SIM_BUILD)/lockstep_release
