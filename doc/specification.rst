@@ -1252,7 +1252,11 @@ Run                   Timed  Covers
                              20 row periods before row 5, which may delay rows
                              2 to 4 alone, and a frame of seven rows ended at
                              once by the next frame start, whose row 0 pauses
-                             for 20 row periods after 601 pixels.
+                             for 20 row periods after 601 pixels. Last, a
+                             frame of twelve rows whose row 5 has 8 to 24 idle
+                             cycles before each pixel, which may delay rows 2
+                             to 4 alone, and one with gaps of 100 to 300 idle
+                             cycles before each row after row 0.
 ``stalls``            no     frames of five rows under random egress stalls of up
                              to 1,440 cycles, with and without ingress gaps
 ``resets``            yes    readout reset alone in mid-row, a frame start offered
@@ -1264,15 +1268,20 @@ Run                   Timed  Covers
                              just before a ``readout_clk`` edge with traffic
                              running, so that the cut row and two more rows come
                              without a frame start
-``malformed``         no     pixels before any frame start, short, long and
+``malformed``         last   pixels before any frame start, short, long and
                              one-pixel rows, rows beyond the frame height, a
                              one-row frame, and frame starts after four rows, in
-                             mid-row and while a long row is discarded
+                             mid-row and while a long row is discarded. Once
+                             these have left, a frame of twelve rows, the only
+                             one timed, whose row 4 goes on for 12,800 pixels
+                             after its 640th, which may delay rows 2 to 4 alone
 ``config``            yes    a set written in mid-row for the next frame, unlisted
                              addresses up to 0xFF, a configuration beat with
                              TLAST and TUSER[0] set, data with upper bits set,
                              ``FRAME_HEIGHT`` and ``VOTE_MIN`` below their minimum,
-                             a set written between frames
+                             a set written between frames, and a frame of twelve
+                             rows with 12,800 beats to addresses 0x07 to 0xFF
+                             after row 4, which may delay rows 2 to 4 alone
 ``memtest``           no     three complete tests from idle: one with 40 pixels
                              offered 300 cycles in, of which at most the FIFO's
                              16 may be taken, and two with frames of four rows,

@@ -184,6 +184,7 @@ package samphire_model_pkg;
     bit          flag;
     bit          last;
     real         stamp;
+    real         last_stamp;
 
     function new(real first_stamp);
       for (int x = 0; x < ROW_WIDTH; x++) begin
@@ -193,11 +194,12 @@ package samphire_model_pkg;
         sat[x] = 1'b0;
         pad[x] = 1'b1;
       end
-      taken     = 0;
-      held_pads = 0;
-      flag      = 1'b0;
-      last      = 1'b0;
-      stamp     = first_stamp;
+      taken      = 0;
+      held_pads  = 0;
+      flag       = 1'b0;
+      last       = 1'b0;
+      stamp      = first_stamp;
+      last_stamp = first_stamp;
     endfunction
 
     function void add(logic [39:0] data);
@@ -220,6 +222,7 @@ package samphire_model_pkg;
     bit          first;
     bit          flag;
     real         stamp;
+    real         last_stamp;
     int          held_pads;
     int          mem_test;
     model_config_t set;
@@ -231,9 +234,10 @@ package samphire_model_pkg;
       row      = 0;
       first    = 1'b0;
       flag     = 1'b0;
-      stamp     = -1.0;
-      held_pads = 0;
-      mem_test  = -1;
+      stamp      = -1.0;
+      last_stamp = -1.0;
+      held_pads  = 0;
+      mem_test   = -1;
       set      = MODEL_CONFIG_RESET;
       for (int x = 0; x < ROW_WIDTH; x++)
         data[x] = '0;
@@ -364,14 +368,15 @@ package samphire_model_pkg;
     // output beats
     for (int y = 0; y < keep_rows && y < height; y++) begin
       row_out = new();
-      row_out.segment = segment;
-      row_out.frame   = frame;
-      row_out.row     = y;
-      row_out.first   = (y == 0);
-      row_out.flag    = rows[y].flag;
-      row_out.stamp     = rows[y].stamp;
-      row_out.held_pads = rows[y].held_pads;
-      row_out.set       = set;
+      row_out.segment    = segment;
+      row_out.frame      = frame;
+      row_out.row        = y;
+      row_out.first      = (y == 0);
+      row_out.flag       = rows[y].flag;
+      row_out.stamp      = rows[y].stamp;
+      row_out.last_stamp = rows[y].last_stamp;
+      row_out.held_pads  = rows[y].held_pads;
+      row_out.set        = set;
       for (int x = 0; x < ROW_WIDTH; x++) begin
         index = y * ROW_WIDTH + x;
         row_out.data[x] = output_word(wrap[index], grade[index], rows[y].p80[x]);
@@ -393,9 +398,13 @@ package samphire_model_pkg;
     int              frame_count;
     int              mem_test_count;
     int              pending_pads;
+    int              kept_pixels;
     model_input_row  frame_rows [$];
     model_input_row  open_row;
     model_output_row out [$];
+    real             open_pause;
+    real             pause_end [$];
+    real             pause_length [$];
 
     function new();
       staging        = MODEL_CONFIG_RESET;
@@ -407,7 +416,15 @@ package samphire_model_pkg;
       frame_count    = 0;
       mem_test_count = 0;
       pending_pads   = 0;
+      kept_pixels    = 0;
       open_row       = null;
+      open_pause     = 0.0;
+    endfunction
+
+    // Input time in which no pixel is kept, as the bench measures it. The
+    // next kept pixel ends the pause and gives its end time.
+    function void pause(real length);
+      open_pause += length;
     endfunction
 
     // frame close
@@ -444,6 +461,13 @@ package samphire_model_pkg;
         pending_pads = 0;
       end
       open_row.add(data);
+      open_row.last_stamp = stamp;
+      kept_pixels++;
+      if (open_pause > 0.0) begin
+        pause_end.push_back(stamp);
+        pause_length.push_back(open_pause);
+        open_pause = 0.0;
+      end
       if (last) begin
         if (open_row.taken < ROW_WIDTH) begin
           pending_pads += ROW_WIDTH - open_row.taken;

@@ -119,6 +119,7 @@ module samphire_pue_tb;
   real         row_period       = 0.0;
   real         latency_bound    = 0.0;
   string       latency_rule     = "";
+  real         latency_start    = 0.0;
   real         latency_end      = 1.0e30;
   bit          finished         = 1'b0;
   bit          latency_checks   = 1'b0;
@@ -205,7 +206,6 @@ module samphire_pue_tb;
     logic        last;
     logic [1:0]  user;
     logic [15:0] gap;
-    logic [15:0] pause;
   } beat_t;
 
   beat_t       send_queue [$];
@@ -217,17 +217,17 @@ module samphire_pue_tb;
   logic        in_last  [$];
   logic [1:0]  in_user  [$];
   real         in_time  [$];
+  real         in_idle  [$];
   bit          in_lost  [$];
   int          pixels_accepted   = 0;
   longint      first_pixel_cycle = 0;
   longint      last_pixel_cycle  = 0;
   longint      row_start_cycle [$];
   bit          input_row_open    = 1'b0;
+  int          idle_cycles       = 0;
 `ifdef BENCH_LOSE_PIXEL
   bit          pixel_lost        = 1'b0;
 `endif
-  real         pause_end    [$];
-  real         pause_length [$];
 
   always @(posedge readout_clk) begin : ingress_driver
     beat_t head;
@@ -237,11 +237,9 @@ module samphire_pue_tb;
       in_last.push_back(s_axis_tlast);
       in_user.push_back(s_axis_tuser);
       in_time.push_back($realtime);
+      in_idle.push_back(real'(idle_cycles) * readout_period);
       in_lost.push_back(!core_rst_n);
-      if (offer.pause > 0) begin
-        pause_end.push_back($realtime);
-        pause_length.push_back(real'(offer.pause) * readout_period);
-      end
+      idle_cycles = 0;
       if (!s_axis_tuser[1]) begin
         if (pixels_accepted == 0)
           first_pixel_cycle = core_cycles;
@@ -252,6 +250,8 @@ module samphire_pue_tb;
         input_row_open = !s_axis_tlast;
       end
       offer_busy = 1'b0;
+    end else if (!s_axis_tvalid && s_axis_tready === 1'b1) begin
+      idle_cycles++;
     end
 `ifdef BENCH_LOSE_PIXEL
     // Bad input of the delivery check: the first refused pixel after the
@@ -626,12 +626,10 @@ module samphire_pue_tb;
     beat.last  = last;
     beat.user  = user;
     beat.gap   = '0;
-    beat.pause = '0;
     if (gap_percent > 0 && random_range(stimulus_state, 1, 100) <= gap_percent)
       beat.gap = 16'(random_range(stimulus_state, 1, 6));
     if (pending_pause > 0) begin
       beat.gap      = 16'(pending_pause);
-      beat.pause    = 16'(pending_pause);
       pending_pause = 0;
     end
     send_queue.push_back(beat);
@@ -791,6 +789,7 @@ module samphire_pue_tb;
     samphire_model model;
     int            next_event;
     int            dropped_until;
+    int            kept;
     model = new();
     clear_case_counts();
     next_event = 0;
@@ -810,10 +809,18 @@ module samphire_pue_tb;
         next_event++;
       end
 
-      // beats still in the FIFO when the readout reset's clear arrives, and
-      // beats taken while the core is in reset
-      if (i < in_data.size() && i >= dropped_until && !in_lost[i])
-        model.take_beat(in_data[i], in_last[i], in_user[i], in_time[i]);
+      // Beats still in the FIFO when the readout reset's clear arrives, and
+      // beats taken while the core is in reset, are not kept. A beat that is
+      // not kept as a pixel counts as one readout period of pause, joined
+      // with the idle time before the next kept pixel.
+      if (i < in_data.size()) begin
+        kept = model.kept_pixels;
+        model.pause(in_idle[i]);
+        if (i >= dropped_until && !in_lost[i])
+          model.take_beat(in_data[i], in_last[i], in_user[i], in_time[i]);
+        if (model.kept_pixels == kept)
+          model.pause(readout_period);
+      end
     end
     if (close_open)
       model.finish();
@@ -895,11 +902,12 @@ module samphire_pue_tb;
   string latency_notes [$];
   string late_rows     [$];
 
-  // The last relabel stage sends row y only when rows y + 1 to y + R have
-  // arrived, so a pause in the input before one of those rows delays row y by
-  // design. Only such rows get the pause's length on top of the bound. The
-  // window stops at the frame's last row, so a frame followed by a gap keeps
-  // the plain bound.
+  // Row y leaves only once rows y + 1 to y + R of its frame have arrived
+  // whole, so a pause in the input before the last pixel of row y + R delays
+  // row y by design. The window for row y runs from its first pixel to the
+  // last pixel of row y + R, or of the frame's last row where the frame ends
+  // sooner, and every pause that ends inside it adds its length to row y's
+  // bound. A frame followed by a gap keeps the plain bound.
   function automatic real pause_allowance(samphire_model model, int r);
     real window_end;
     real allowance;
@@ -907,13 +915,13 @@ module samphire_pue_tb;
     for (int below = r + 1; below <= r + RELABEL_STAGES && below < model.out.size(); below++) begin
       if (model.out[below].segment != model.out[r].segment || model.out[below].frame != model.out[r].frame)
         break;
-      if (model.out[below].stamp > window_end)
-        window_end = model.out[below].stamp;
+      if (model.out[below].last_stamp > window_end)
+        window_end = model.out[below].last_stamp;
     end
     allowance = 0.0;
-    foreach (pause_end[p])
-      if (pause_end[p] > model.out[r].stamp && pause_end[p] <= window_end)
-        allowance += pause_length[p];
+    foreach (model.pause_end[p])
+      if (model.pause_end[p] > model.out[r].stamp && model.pause_end[p] <= window_end)
+        allowance += model.pause_length[p];
     return allowance;
   endfunction
 
@@ -978,7 +986,8 @@ module samphire_pue_tb;
         end
         waiting   = (row.stamp >= 0.0) ? pause_allowance(model, r) : 0.0;
         allowance = real'(row.held_pads) * core_period + waiting;
-        timed     = timing && latency_checks && row.stamp >= 0.0 && row.stamp < latency_end;
+        timed     = timing && latency_checks && row.stamp >= 0.0 && row.stamp >= latency_start &&
+                    row.stamp < latency_end;
         if (stopped) begin
           if (timed && row.stamp + latency_bound + allowance < core_reset_time[segment]) begin
             message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
@@ -1323,6 +1332,28 @@ module samphire_pue_tb;
     push_pixels(0, 601, ROW_WIDTH - 601, 1'b0, ROW_WIDTH - 1);
     for (int y = 1; y < 12; y++)
       push_row(y, 1'b0);
+
+    // Row 5 with 8 to 24 idle cycles before each pixel. Rows 2 to 4 wait
+    // for the whole of row 5, so these pauses add to their bound, while
+    // row 1 has every row that it waits for before them.
+    push_config(ADDR_FRAME_HEIGHT, 32'd12);
+    new_scene();
+    for (int y = 0; y < 5; y++)
+      push_row(y, y == 0);
+    for (int x = 0; x < ROW_WIDTH; x++) begin
+      push_pause(random_range(stimulus_state, 8, 24));
+      push_pixels(5, x, 1, 1'b0, ROW_WIDTH - 1);
+    end
+    for (int y = 6; y < 12; y++)
+      push_row(y, 1'b0);
+
+    // line gaps of 100 to 300 idle cycles
+    new_scene();
+    for (int y = 0; y < 12; y++) begin
+      if (y > 0)
+        push_pause(random_range(stimulus_state, 100, 300));
+      push_row(y, y == 0);
+    end
   endtask
 
   task automatic run_stalls();
@@ -1542,6 +1573,21 @@ module samphire_pue_tb;
     push_pixels(4, 0, 300, 1'b0, -1);
 
     push_frame(5);
+
+    // Row 4 of 12 long by 12,800 pixels, the only frame timed. The
+    // discarded pixels are a pause before row 5, which only rows 2 to 4
+    // wait for.
+    wait_sent();
+    wait_quiet();
+    latency_start  = $realtime;
+    latency_checks = 1'b1;
+    push_config(ADDR_FRAME_HEIGHT, 32'd12);
+    new_scene();
+    for (int y = 0; y < 4; y++)
+      push_row(y, y == 0);
+    push_pixels(4, 0, 21 * ROW_WIDTH, 1'b0, 21 * ROW_WIDTH - 1);
+    for (int y = 5; y < 12; y++)
+      push_row(y, 1'b0);
   endtask
 
   task automatic run_config();
@@ -1608,6 +1654,17 @@ module samphire_pue_tb;
     end
     push_config(ADDR_FRAME_HEIGHT, 32'd1);
     push_frame(4);
+
+    // Beats to the ignored addresses after row 4 of 12, back to back. They
+    // are a pause before row 5, which only rows 2 to 4 wait for.
+    push_config(ADDR_FRAME_HEIGHT, 32'd12);
+    new_scene();
+    for (int y = 0; y < 5; y++)
+      push_row(y, y == 0);
+    for (int beat = 0; beat < 20 * ROW_WIDTH; beat++)
+      push_config(8'(8'h07 + beat % 249), random_next(stimulus_state));
+    for (int y = 5; y < 12; y++)
+      push_row(y, 1'b0);
   endtask
 
   // Every complete test runs the whole march, so each takes as long as the

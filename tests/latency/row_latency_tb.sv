@@ -138,7 +138,8 @@ module row_latency_tb;
           else
             position++;
         end
-        if (!stopped && bench.latency_checks && row.stamp >= 0.0 && row.stamp < bench.latency_end) begin
+        if (!stopped && bench.latency_checks && row.stamp >= 0.0 && row.stamp >= bench.latency_start &&
+            row.stamp < bench.latency_end) begin
           latency   = bench.out_time[position - 1] - row.stamp;
           allowance = real'(row.held_pads) * bench.core_period + bench.pause_allowance(model, r);
           if (latency - allowance > worst)
