@@ -176,3 +176,100 @@ proc tree_roots {} {
   }
   return $roots
 }
+
+# The clock port behind a pin, through buffers and clock gates
+proc tree_clock {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set iterm [expr {[is_clock_gate $driver] ? [$driver findITerm CLK] : [input_iterm $driver]}]
+  }
+}
+
+# After routing, a leaf whose registers lie far apart drives a long net, and
+# they arrive late however its buffer is sized. A leaf whose box has a half
+# perimeter over CTS_LEAF_SPLIT (um), whose latest register arrives more than
+# CTS_LATE_LEAF (ns) after the mean of its clock's registers and whose driver
+# has a load to spare is cut in two: the leaf buffer moves to the centre of
+# one half and a copy of it takes the other. Leaves that are not late stay
+# whole, since a split leaf's registers come early.
+proc split_wide_leaves {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(CTS_LEAF_SPLIT) * $dbu}]
+
+  set leaves {}
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_leaf_buffer_(\d+)_1_\d+$} [$inst getName] -> prefix]} {
+      continue
+    }
+    set clock [tree_clock [input_iterm $inst]]
+    set points {}
+    set late 0.0
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm $x $y]
+        set time [arrival $iterm]
+        set late [expr {max($late, $time)}]
+        dict incr sums $clock,count
+        if {![dict exists $sums $clock,total]} {
+          dict set sums $clock,total 0.0
+        }
+        dict set sums $clock,total [expr {[dict get $sums $clock,total] + $time}]
+      }
+    }
+    lappend leaves [list $inst $prefix $clock $points $late]
+  }
+
+  set split 0
+  foreach leaf $leaves {
+    lassign $leaf inst prefix clock points late
+    set mean [expr {[dict get $sums $clock,total] / [dict get $sums $clock,count]}]
+    lassign [point_box $points] x0 y0 x1 y1
+    set feed [[input_iterm $inst] getNet]
+    set loads [llength [lsearch -all -inline [lmap iterm [$feed getITerms] {$iterm isInputSignal}] 1]]
+    if {[llength $points] < 2 || $x1 - $x0 + $y1 - $y0 <= $limit || $late - $mean <= $::env(CTS_LATE_LEAF) ||
+        $loads >= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+
+    set index 0
+    foreach other [$block getInsts] {
+      if {[regexp "^clock_leaf_buffer_${prefix}_1_(\\d+)\$" [$other getName] -> number]} {
+        set index [expr {max($index, $number)}]
+      }
+    }
+    lassign [split_points $points 2] first second
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    lassign [point_box $first] fx0 fy0 fx1 fy1
+    set master [$inst getMaster]
+    $inst setLocation [expr {($fx0 + $fx1 - [$master getWidth]) / 2}] [expr {($fy0 + $fy1 - [$master getHeight]) / 2}]
+    $inst setPlacementStatus PLACED
+    lassign [point_box $second] sx0 sy0 sx1 sy1
+    set name ${prefix}_1_[incr index]
+    set copy [new_clock_cell [$master getName] clock_leaf_buffer_$name [expr {($sx0 + $sx1) / 2}] [expr {($sy0 + $sy1) / 2}]]
+    set branch [new_clock_net clock_leaf_net_$name]
+    foreach point $second {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [input_iterm $copy] connect $feed
+    [output_iterm $copy] connect $branch
+    $inst setDoNotTouch $kept
+    $copy setDoNotTouch $kept
+    puts [format "split %-32s %3d loads over %6.1f um, %5.3f ns after the mean, into %d and %d" [$inst getName] \
+      [llength $points] [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}] [expr {$late - $mean}] [llength $first] [llength $second]]
+    incr split
+  }
+  puts "wide late leaves split: $split"
+}

@@ -138,7 +138,9 @@ export SPARE_TIE_FANOUT     = 8
 # above the leaves keep to those layers. The SRAM clock pins lead their
 # read capture registers, which gives the read path and the SRAM input hold
 # more room. Roots later than the latest by more than CTS_BALANCE_WINDOW
-# (ns) get delay cells, and no others.
+# (ns) get delay cells, and no others. After routing, a leaf wider than
+# CTS_LEAF_SPLIT (um, half perimeter) whose registers arrive CTS_LATE_LEAF
+# (ns) after its clock's mean is split in two.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_CELLS    = 40 sg13g2_buf_4 90 sg13g2_buf_8 1000 sg13g2_buf_16
 export CTS_WIRE_LOAD        = 0.2
@@ -158,6 +160,8 @@ export CTS_TRIM_CELL        = sg13g2_buf_1
 export CTS_TRIM_CELLS       = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1
 export CTS_TRIM_MIN         = 0.03
 export CTS_BALANCE_WINDOW   = 0.04
+export CTS_LEAF_SPLIT       = 500
+export CTS_LATE_LEAF        = 0.10
 export CTS_SRAM_LEAD        = 0.80
 export PORT_BUFFER_CELL     = sg13g2_buf_4
 export PORT_BUFFER_REACH    = 50

@@ -124,12 +124,14 @@ if {$stage eq "detail"} {
     set before [cell_places]
     global_route -start_incremental
 
-    # Routing lengthens some clock wires more than others, so the tree's
-    # levels and then its roots are sized again on the extracted wires.
+    # Routing lengthens some clock wires more than others, so wide leaves are
+    # split, and the tree's levels and then its roots are sized again on the
+    # extracted wires.
     source $::env(FLOW_DIR)/clock_cells.tcl
     source $::env(FLOW_DIR)/clock_clusters.tcl
     set_clock_cells_status clock_leaf_* PLACED
     set_clock_cells_status clock_delay_* PLACED
+    split_wide_leaves
     even_leaf_arrivals [tree_roots]
     rebalance_clock_roots
     detailed_placement
