@@ -113,7 +113,8 @@ first pixel taken at the ingress. A row may leave later only in the two cases
 given there. A pause is time in which the input delivers no pixel that the
 core keeps (idle cycles, configuration beats and discarded pixels). Cycles in
 which ``s_axis_tready`` is low are not a pause. A pause in the input before
-one of the R rows that follow it in its frame adds the pause's length. A frame
+the last pixel of one of the R rows that follow it in its frame adds the
+pause's length. A frame
 that ends with its last-row tag waits for no later row. For a frame that ends
 without its last-row tag, the time from its last pixel to the frame start,
 readout reset or SRAM test that ends it counts as a pause for its last R rows.

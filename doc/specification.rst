@@ -390,21 +390,30 @@ rows y + 1 to y + R of its frame have arrived.
 The back end's units advance only on a step, so the last pixels of a row would
 otherwise wait in the pipeline for the next row's steps. After the last read of
 each row the back end therefore runs up to 768 bubble steps (the drain), and
-stops when the next row is ready. The first 64 run at once. The rest run only
-once no beat has waited at the ingress for 32 core clocks, because under
-steady input the next row's steps carry the tail and further bubbles would
-only cost power. The last stage needs 640 steps to emit row y once row y + 1
-is complete at its input, and the pipeline before and after it about 35 more,
-so the drain carries the row's tail through the relabel stages within the
-bound even where the input stops after row y + R.
+stops when the next row is ready. The first 64 run at once. The rest run once
+128 core clocks have passed since the row's last read and the next row is
+still not ready. At the specified clocks and at the grade of section 13 a row
+arrives in 768 core clocks, so under steady input the next row is ready
+exactly 128 clocks after the last read and its steps carry the tail, and the
+bubbles would only cost power. Any pause that makes the next row later (idle
+input, configuration beats, discarded pixels, a slow row or a gap between
+rows) lets the drain run on. The last stage needs 640 steps to emit row y
+once row y + 1 is complete at its input, and the pipeline before and after it
+about 35 more, so the drain carries the row's tail through the relabel stages
+within the bound whatever the input does after row y + R. At those clocks the
+tail then leaves no later than under steady input. Where the core sets the
+pace, the next row follows the last read within about 8 clocks,
+and a pause that delays it by less than 128 clocks can leave the tail up to
+64 clocks later than under steady input.
 
 The bound holds while the input arrives without pauses. A pause is time in
 which the input delivers no pixel that the core keeps (idle cycles,
 configuration beats and discarded pixels). Cycles in which ``s_axis_tready``
 is low are not a pause. Two cases add to the bound:
 
-- A pause in the input before one of rows y + 1 to y + R adds its length to
-  the latency of row y. A frame that ends with its last-row tag waits for no
+- A pause in the input before the last pixel of one of rows y + 1 to y + R
+  adds its length to the latency of row y, since row y waits for the whole
+  of those rows. A frame that ends with its last-row tag waits for no
   later row, so a frame followed by a gap keeps the plain bound. For a frame
   that ends without its last-row tag, the time from its last pixel to the
   frame start, readout reset or SRAM test that ends it counts as a pause for
@@ -850,7 +859,13 @@ depth. A buffer is sized by its estimated load of pins and wire, an
 ``sg13g2_buf_16`` above. A clock gate drives at most 12 fF, since its own
 drive is weak. The buffers of each level are then sized among these three
 toward the median arrival of their level, on global routes in the clock-tree
-stage and again on the extracted wires after routing.
+stage and again on the extracted wires after routing. Before that sizing in
+each round after routing, a leaf whose registers span more than 500 um (half
+perimeter of their box) and whose latest register arrives more than 0.10 ns
+after the mean of its clock's registers is cut in two by location, when its
+driver has fewer than eight loads. The leaf buffer moves to the centre of one
+half and a copy of it drives the other. The registers of a leaf that is not
+late stay together, since a cut leaf's registers arrive earlier.
 
 The roots, which are the leaf taps and the clock gates, are balanced on
 global routes. A root that arrives earlier than the latest root of its clock
