@@ -18,6 +18,12 @@ export CORE_ROWS           = 312
 export CORE_SITES          = 5064
 export DIE_WIDTH_MAX       = 2451
 
+# Legalization spread one of D1's islands to 29 x 15 um on the netlist of
+# release 1.7, which left a cell 201.8 um from its farthest spare type, so
+# D1's cover keeps 16 um of the radius for an island's spread instead of the
+# base's 9 um.
+export SPARE_MARGIN        = 16
+
 # Two tiers of pairs, each listed from west to east. The data runs east
 # along the upper tier, turns down at the east edge and runs west along the
 # lower one to the egress pins.
