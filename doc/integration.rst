@@ -661,11 +661,9 @@ sections 2 to 7, and only the layout differs. Two levels ship: ``samphire_pue_d1
 the base function, and ``samphire_pue_d1_eco``, the late change made by its
 script on D1's layout. Both keep D1's outline, pins, clock tree and power
 grid. D1 has no A1 revision, since the second chip writes the configuration
-after reset. The layout shown below is release 1.6's (the record run of
-a87d04e, run 16, resized from the picture that ``make d1-final`` draws), and
-its white frames are that layout's 28 islands of spare cells. The picture
-has not been drawn again from release 1.7's layout, which holds 29 islands
-(section 11.4).
+after reset. The layout is shown below (the record run of b840052, run 17,
+resized from the picture that ``make d1-final`` draws), and its white frames
+are the 29 islands of spare cells.
 
 .. image:: images/samphire_pue_d1_layout.png
 
