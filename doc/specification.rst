@@ -721,8 +721,9 @@ standard cells. The flow's own buffer trees (clock, scan enable and resets)
 are left out of the rule, because a change edits logic and not those trees.
 
 The islands are chosen after placement by a greedy cover of the unit logic
-on a 10 um grid, which keeps 9 um of the radius for an island's own spread,
-and are then legalized, fixed and kept from repair and buffer removal. The
+on a 10 um grid, which keeps 9 um of the radius for an island's own spread
+(16 um in D1, where legalization spread one island to 29 x 15 um on release
+1.7's netlist), and are then legalized, fixed and kept from repair and buffer removal. The
 spare register of an island is clocked from the clock port of its nearest
 register, ahead of any clock gate, and is a sink of the clock tree from the
 start. A change that uses it then adds no sink and leaves the tree as built,

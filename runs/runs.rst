@@ -267,8 +267,21 @@ timer unless the stage is sign-off.
      - 0
      - 203 (ECO) and 250 (D1-ECO) cells added or moved; 55.281 mW at the
        base, 55.177 mW at D1
+   * - 17 release 1.7
+     - 53cae96 (record from b840052)
+     - the drain mended again in the RTL, wide late clock leaves split after
+       routing, every level laid out again; ``make signoff
+       SIGNOFF_FLAGS=--record`` and ``make release``, SIGNOFF PASS for all
+       five, with ``--release``
+     - +0.148 base, ECO and A1, +0.294 D1, +0.293 D1-ECO (sign-off)
+     - 0
+     - +0.098 base, ECO and A1, +0.100 D1 and D1-ECO (sign-off)
+     - 0 after the router's passes
+     - 0
+     - 200 (ECO) and 197 (D1-ECO) cells added or moved; 55.963 mW at the
+       base, 55.705 mW at D1
 
-runs/signoff.csv holds the figures of all five levels from run 16's
-record run of a87d04e, as the sign-off command wrote them with
-``--record`` (runs 11 to 15 at their own commits).
+runs/signoff.csv holds the figures of all five levels from run 17's
+record run of b840052, as the sign-off command wrote them with
+``--record`` (runs 11 to 16 at their own commits).
 It is generated and is not edited by hand.
