@@ -7,7 +7,8 @@ module step_control
 #(
   parameter int DRAIN_STEPS = 768,
   parameter int DRAIN_FIRST = 64,
-  parameter int WAIT_CLOCKS = 128
+  parameter int WAIT_CLOCKS = 128,
+  parameter int PAUSE_CLOCKS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -59,6 +60,7 @@ module step_control
   localparam logic [9:0]   LAST_COLUMN = 10'(ROW_WIDTH - 1);
   localparam int           DRAIN_BITS  = $clog2(DRAIN_STEPS + 1);
   localparam int           WAIT_BITS   = $clog2(WAIT_CLOCKS + 1);
+  localparam int           PAUSE_BITS  = $clog2(PAUSE_CLOCKS + 1);
 
   typedef enum logic [2:0] {
     MODE_IDLE,
@@ -103,6 +105,9 @@ module step_control
   logic [9:0]             be_left;
   logic [DRAIN_BITS-1:0]  drain_left;
   logic [WAIT_BITS-1:0]   wait_count;
+  logic [PAUSE_BITS-1:0]  pause_count;
+  logic                   pause_seen;
+  logic                   row_paused;
   logic                   ready;
   logic                   ready_last;
   logic [2:0]             last_pending;
@@ -290,6 +295,7 @@ module step_control
   logic drain;
   logic drain_first;
   logic row_late;
+  logic row_behind;
   logic row_begin;
 
   // The flush goes on while the front end writes the next row. If it
@@ -302,7 +308,8 @@ module step_control
   assign be_read_early = can_step & (row_active | (ready & ~bubble_odd));
   assign drain_first   = (drain_left > DRAIN_BITS'(DRAIN_STEPS - DRAIN_FIRST));
   assign row_late      = (wait_count == WAIT_BITS'(WAIT_CLOCKS));
-  assign drain         = (drain_left != '0) & (drain_first | row_late);
+  assign row_behind    = pause_seen | row_paused;
+  assign drain         = (drain_left != '0) & (drain_first | row_late | row_behind);
   assign be_step_early = can_step & (row_active | ready | flush | drain);
 
   // --------------------------------------------------------------------------
@@ -498,10 +505,12 @@ module step_control
   // After the last read of a row the back end runs on with bubbles, so that
   // the row's tail passes the relabel stages within the latency bound
   // instead of waiting for the next row. The first DRAIN_FIRST bubbles run
-  // at once. The rest run once the next row is WAIT_CLOCKS late, counted
-  // from the last read. Under steady input the next row is ready within the
-  // 128 spare clocks of a row period and its steps carry the tail, so the
-  // bubbles in between would only cost power.
+  // at once. The rest run once the next row is behind the input's pace,
+  // that is when the front end has waited PAUSE_CLOCKS clocks in a row for
+  // a pixel of it, or else once the next row is WAIT_CLOCKS late, counted
+  // from the last read. Under steady input the next row is ready before
+  // either, and its steps carry the tail, so the bubbles in between would
+  // only cost power.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_left <= '0;
@@ -509,6 +518,39 @@ module step_control
       drain_left <= DRAIN_BITS'(DRAIN_STEPS);
     end else if (be_step_early && !be_read_early && drain) begin
       drain_left <= drain_left - DRAIN_BITS'(1);
+    end
+  end
+
+  // Pauses of the row taken in, and of the row taken but not yet written
+  logic intake_idle;
+  logic pause_now;
+
+  assign intake_idle = frame_open & pixel_free & ~assign_beat & ~assign_pad & ~test_hold;
+  assign pause_now   = (pause_count == PAUSE_BITS'(PAUSE_CLOCKS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_count <= '0;
+      pause_seen  <= 1'b0;
+      row_paused  <= 1'b0;
+    end else begin
+      if (!intake_idle) begin
+        pause_count <= '0;
+      end else if (!pause_now) begin
+        pause_count <= pause_count + PAUSE_BITS'(1);
+      end
+
+      if (row_done) begin
+        pause_seen <= 1'b0;
+        row_paused <= pause_seen | pause_now;
+      end else begin
+        if (pause_now) begin
+          pause_seen <= 1'b1;
+        end
+        if (row_written) begin
+          row_paused <= 1'b0;
+        end
+      end
     end
   end
 
