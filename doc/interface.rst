@@ -112,17 +112,17 @@ latency bound of Samphire-PUE Specification, section 5, counted from the row's
 first pixel taken at the ingress. A row may leave later only in the two cases
 given there. A pause is time in which the input delivers no pixel that the
 core keeps (idle cycles, configuration beats and discarded pixels). Cycles in
-which ``s_axis_tready`` is low are not a pause. A pause in the input before
-the last pixel of one of the R rows that follow it in its frame adds the
-pause's length. A frame
-that ends with its last-row tag waits for no later row. For a frame that ends
-without its last-row tag, the time from its last pixel to the frame start,
-readout reset or SRAM test that ends it counts as a pause for its last R rows.
-When the core pads a row (a short row, an open row ended by a frame start in
-mid-row, a readout reset or the SRAM test, or a pad row added to end a frame,
-sections 6 to 8), a row may exceed the bound by the padding time that falls
-between its first pixel being taken at the ingress and the core reading that
-pixel.
+which ``s_axis_tready`` is low are not a pause. A pause in the input after a
+row's first pixel and before the last pixel of the R-th row that follows it in
+its frame, or of the frame's last row where the frame ends sooner, adds the
+pause's length. A frame that ends with its last-row tag waits for no later
+row. For a frame that ends without its last-row tag, the time from its last
+pixel to the frame start, readout reset or SRAM test that ends it counts as a
+pause for its last R rows. When the core pads a row (a short row, an open row
+ended by a frame start in mid-row, a readout reset or the SRAM test, or a pad
+row added to end a frame, sections 6 to 8), a row may exceed the bound by the
+padding time that falls between its first pixel being taken at the ingress and
+the core reading that pixel.
 
 An output beat has the following layout.
 

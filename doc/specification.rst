@@ -411,13 +411,14 @@ which the input delivers no pixel that the core keeps (idle cycles,
 configuration beats and discarded pixels). Cycles in which ``s_axis_tready``
 is low are not a pause. Two cases add to the bound:
 
-- A pause in the input before the last pixel of one of rows y + 1 to y + R
-  adds its length to the latency of row y, since row y waits for the whole
-  of those rows. A frame that ends with its last-row tag waits for no
-  later row, so a frame followed by a gap keeps the plain bound. For a frame
-  that ends without its last-row tag, the time from its last pixel to the
-  frame start, readout reset or SRAM test that ends it counts as a pause for
-  its last R rows.
+- A pause in the input after row y's first pixel and before the last pixel
+  of row y + R, or of its frame's last row where the frame ends sooner, adds
+  its length to the latency of row y, since row y leaves only once it and
+  those rows have arrived in full. A frame that ends with its last-row tag
+  waits for no later row, so a frame followed by a gap keeps the plain
+  bound. For a frame that ends without its last-row tag, the time from its
+  last pixel to the frame start, readout reset or SRAM test that ends it
+  counts as a pause for its last R rows.
 - When the core pads a row (a short row that ends before 640 pixels, an open
   row ended by a readout reset, a memory test or a frame start in mid-row, or
   a whole pad row added to end a frame), it pads at one pixel per core clock

@@ -563,9 +563,10 @@ Open and listed:
 - the testbench now counts a pause as the Specification defines it, up to
   the last pixel of row y + R. With that counting six rows of `config` gain
   36 to 117 ns of allowance from configuration beats in mid-frame, which the
-  old counting left out; each leaves within the plain bound. A pause inside
-  the last row of a frame gives that row no allowance in the Specification's
-  words, since no later row follows, and no case has one. Case D catches
+  old counting left out; each leaves within the plain bound. The bench's
+  window for a frame's last row ends at that row's first pixel, so a pause
+  inside that row gets no allowance there, which is stricter than the
+  Specification, section 5, and no case has one. Case D catches
   release 1.6 at row 0 by only 256 ns with its seed (1.59 us at row 1, and
   rows 2 to 4, 6 and 7 late too);
 - CI takes 42 min 46 s beside the release run (36 min 13 s beside the record
