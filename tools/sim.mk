@@ -269,11 +269,11 @@ memtest-early-fall-bad: $(EARLY_FALL_BIN)
 # stuck cell.
 #
 # The release copy carries the four port mends of release 1.6, with the
-# drain as mended again in release 1.7, ported to release 1.1's files by
+# drain as the current RTL has it, ported to release 1.1's files by
 # RELEASE_MENDS and applied to a copy in the build folder, so that the
-# comparison stays exact. lockstep-release-plain runs
-# the base against release 1.1 as it was, and there the wrapper explains
-# each difference by the mends' actions.
+# comparison stays exact. lockstep-release-plain runs the base against
+# release 1.1 as it was, and there the wrapper explains each difference by
+# the mends' actions.
 RELEASE_DIR      := $(SIM_BUILD)/lockstep_release
 RELEASE_RENAME   := tests/lockstep/rename_modules.py
 RELEASE_MACROS   := tests/lockstep/release_macros.sv
