@@ -26,7 +26,7 @@ help:
 	@echo "make synth          synthesized netlist"
 	@echo "make place          floorplan, scan and placement"
 	@echo "make lockstep       restructured loop against the first-written one"
-	@echo "make lockstep-release  every port against release 1.1 with the mends of releases 1.6 and 1.7 (eco-, a1- for the revisions)"
+	@echo "make lockstep-release  every port against release 1.1 with the port mends and the current drain (eco-, a1- for the revisions)"
 	@echo "make lockstep-release-plain  the base against release 1.1 as released, each difference explained by a mend"
 	@echo "make lockstep-random   the same under random port traffic (-long SEEDS=N for more)"
 	@echo "make xcheck         four-state check of the control outputs after reset"
