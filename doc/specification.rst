@@ -390,21 +390,22 @@ rows y + 1 to y + R of its frame have arrived.
 The back end's units advance only on a step, so the last pixels of a row would
 otherwise wait in the pipeline for the next row's steps. After the last read of
 each row the back end therefore runs up to 768 bubble steps (the drain), and
-stops when the next row is ready. The first 64 run at once. The rest run once
-128 core clocks have passed since the row's last read and the next row is
-still not ready. At the specified clocks and at the grade of section 13 a row
-arrives in 768 core clocks, so under steady input the next row is ready
-exactly 128 clocks after the last read and its steps carry the tail, and the
-bubbles would only cost power. Any pause that makes the next row later (idle
-input, configuration beats, discarded pixels, a slow row or a gap between
-rows) lets the drain run on. The last stage needs 640 steps to emit row y
-once row y + 1 is complete at its input, and the pipeline before and after it
-about 35 more, so the drain carries the row's tail through the relabel stages
-within the bound whatever the input does after row y + R. At those clocks the
-tail then leaves no later than under steady input. Where the core sets the
-pace, the next row follows the last read within about 8 clocks,
-and a pause that delays it by less than 128 clocks can leave the tail up to
-64 clocks later than under steady input.
+stops when the next row is ready. The first 64 run at once. The rest run as
+soon as the next row falls behind the input's pace, which the front end marks
+once it has waited two core clocks in a row for one of that row's pixels (idle
+input, configuration beats or discarded pixels), and in any case once 128 core
+clocks have passed since the last read. Under steady input the front end waits
+at most one clock at a time for a pixel at any readout period up to two core
+periods, and the next row is ready within 128 clocks of the last read (about 8
+where the core sets the pace, and exactly 128 at the specified clocks and at
+the grade of section 7), so its steps carry the tail and the bubbles would only
+cost power. The last stage needs 640 steps to emit row y once row y + 1 is
+complete at its input, and the pipeline before and after it about 35 more, so
+the drain carries the row's tail through the relabel stages within the bound
+whatever the input does after row y + R. A pause of a single clock is not
+marked, so where the next row normally follows more than 63 clocks after the
+last read, such a pause in it can leave row y's tail one clock later than under
+steady input.
 
 The bound holds while the input arrives without pauses. A pause is time in
 which the input delivers no pixel that the core keeps (idle cycles,
