@@ -42,6 +42,9 @@ module samphire_pue_tb;
   // Row period of the specified 10 ns readout, in core clocks
   localparam int  SPECIFIED_ROW_CLOCKS   = 768;
 
+  // Tail after (3 + R) row periods where the core sets the pace, 38 clocks and one of phase
+  localparam int  PACED_TAIL_CLOCKS      = 39;
+
   localparam logic [7:0] ADDR_PENALTY_H    = 8'h00;
   localparam logic [7:0] ADDR_PENALTY_V    = 8'h01;
   localparam logic [7:0] ADDR_AMP_FLOOR    = 8'h02;
@@ -118,9 +121,11 @@ module samphire_pue_tb;
   real         readout_period   = period_plusarg("readout_period_ns", 10.0);
   real         row_period       = 0.0;
   real         latency_bound    = 0.0;
+  real         paced_bound      = 0.0;
   string       latency_rule     = "";
   real         latency_start    = 0.0;
   real         latency_end      = 1.0e30;
+  int          paced_first_beat = -1;
   bit          finished         = 1'b0;
   bit          latency_checks   = 1'b0;
   bit          trace_beats      = 1'b0;
@@ -927,6 +932,7 @@ module samphire_pue_tb;
 
   int  test_flagged_rows = 0;
   int  timed_rows        = 0;
+  int  paced_rows        = 0;
   real worst_latency     = 0.0;
 
   // A row of a test's frames counts as flagged by the test when its last
@@ -945,6 +951,8 @@ module samphire_pue_tb;
     real             allowance;
     real             waiting;
     real             latency;
+    real             paced_from;
+    real             row_bound;
     model_output_row row;
     position = 0;
     r        = 0;
@@ -952,10 +960,17 @@ module samphire_pue_tb;
     message  = "";
     test_flagged_rows = 0;
     timed_rows        = 0;
+    paced_rows        = 0;
     worst_latency     = 0.0;
     late_message      = "";
     latency_notes.delete();
     late_rows.delete();
+
+    // rows of the paced frames, from their first pixel taken
+    paced_from = 1.0e30;
+    if (paced_first_beat >= 0 && paced_first_beat < in_time.size())
+      paced_from = in_time[paced_first_beat];
+
     for (int segment = 0; segment <= core_resets; segment++) begin
       cut = (segment < core_resets);
       segment_end = position;
@@ -988,8 +1003,11 @@ module samphire_pue_tb;
         allowance = real'(row.held_pads) * core_period + waiting;
         timed     = timing && latency_checks && row.stamp >= 0.0 && row.stamp >= latency_start &&
                     row.stamp < latency_end;
+        row_bound = latency_bound;
+        if (row.stamp >= paced_from && paced_bound < row_bound)
+          row_bound = paced_bound;
         if (stopped) begin
-          if (timed && row.stamp + latency_bound + allowance < core_reset_time[segment]) begin
+          if (timed && row.stamp + row_bound + allowance < core_reset_time[segment]) begin
             message = $sformatf("frame %0d row %0d had not left when the core reset came %0.1f ns after its first pixel",
                                 row.frame, row.row, core_reset_time[segment] - row.stamp);
             return 1'b0;
@@ -997,11 +1015,12 @@ module samphire_pue_tb;
         end else if (timed) begin
           latency = out_time[position - 1] - row.stamp;
           timed_rows++;
+          paced_rows += int'(row.stamp >= paced_from);
           if (latency - allowance > worst_latency)
             worst_latency = latency - allowance;
-          if (latency > latency_bound + allowance) begin
+          if (latency > row_bound + allowance) begin
             late_rows.push_back($sformatf("frame %0d row %0d latency %0.1f ns, bound %0.1f ns plus %0.1f ns for %0d pad pixels and %0.1f ns of pause",
-                                          row.frame, row.row, latency, latency_bound, allowance - waiting,
+                                          row.frame, row.row, latency, row_bound, allowance - waiting,
                                           row.held_pads, waiting));
             if (late_message == "")
               late_message = late_rows[0];
@@ -1009,11 +1028,11 @@ module samphire_pue_tb;
           if (waiting > 0.0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d waits across a pause: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
-              row.frame, row.row, latency, latency - latency_bound, latency_bound, allowance));
+              row.frame, row.row, latency, latency - row_bound, row_bound, allowance));
           if (row.held_pads > 0)
             latency_notes.push_back($sformatf(
               "frame %0d row %0d after %0d pad pixels: latency %0.1f ns, %0.1f ns over the bound of %0.1f ns, allowance %0.1f ns",
-              row.frame, row.row, row.held_pads, latency, latency - latency_bound, latency_bound, allowance));
+              row.frame, row.row, row.held_pads, latency, latency - row_bound, row_bound, allowance));
         end
         r++;
       end
@@ -1127,6 +1146,9 @@ module samphire_pue_tb;
       if (timed_rows > 0)
         $display("latency of %0d rows checked, worst %0.1f ns without allowances, bound %0.1f ns",
                  timed_rows, worst_latency, latency_bound);
+      if (paced_first_beat >= 0)
+        $display("%0d rows of the paced frames checked, bound %0.1f ns", paced_rows,
+                 (paced_bound < latency_bound) ? paced_bound : latency_bound);
       fail(message);
     end
     if (!finished) begin
@@ -1137,6 +1159,11 @@ module samphire_pue_tb;
       if (timed_rows > 0)
         $display("latency of %0d rows checked, worst %0.1f ns without allowances, bound %0.1f ns",
                  timed_rows, worst_latency, latency_bound);
+      if (paced_first_beat >= 0)
+        $display("%0d rows of the paced frames checked, bound %0.1f ns", paced_rows,
+                 (paced_bound < latency_bound) ? paced_bound : latency_bound);
+      if (paced_first_beat >= 0 && paced_rows == 0)
+        fail("no row of the paced frames was timed");
     end
   endfunction
 
@@ -2376,6 +2403,7 @@ module samphire_pue_tb;
   // holds the input back with s_axis_tready. A configuration packet stands
   // between two of them.
   task automatic run_fast_readout();
+    int gaps [8] = '{0, 60, 100, 130, 160, 190, 220, 300};
     latency_checks = 1'b1;
     push_config(ADDR_FRAME_HEIGHT, 32'd6);
     push_frame(6);
@@ -2383,6 +2411,26 @@ module samphire_pue_tb;
     push_config(ADDR_PENALTY_V, 32'd40);
     push_config(ADDR_VOTE_MIN, 32'd2);
     push_frame(6);
+
+    // Paced frames, each with an idle gap before the last pixel of row 5.
+    // Every row of them is held to (3 + R) row periods and PACED_TAIL_CLOCKS
+    // plus its pauses. Rows 2 to 4 wait for row 5 and take the gap as pause.
+    // Row 1 has every row that it waits for before the gap, so its tail must
+    // leave as under steady input while the back end drains.
+    push_config(ADDR_FRAME_HEIGHT, 32'd12);
+    paced_first_beat = sent_beats.size();
+    foreach (gaps[g]) begin
+      new_scene();
+      for (int y = 0; y < 12; y++) begin
+        if (y == 5) begin
+          push_pixels(y, 0, ROW_WIDTH - 1, 1'b0, -1);
+          push_pause(gaps[g]);
+          push_pixels(y, ROW_WIDTH - 1, 1, 1'b0, ROW_WIDTH - 1);
+        end else begin
+          push_row(y, y == 0);
+        end
+      end
+    end
   endtask
 
   // Every beat sent was taken once and in order. A difference is named by
@@ -2439,27 +2487,36 @@ module samphire_pue_tb;
   endfunction
 
   // The core's own row time, from the first pixels of the rows taken after
-  // the first two, which fill the row buffer without waiting for the back end
+  // the first two, which fill the row buffer without waiting for the back end.
+  // The paced frames wait for their idle gaps, so only the rows before them
+  // are measured.
   function automatic void check_row_time();
+    int     starts;
     int     rows;
     real    row_clocks;
     real    rate;
     longint shortest;
     longint longest;
-    rows = row_start_cycle.size() - 3;
+    starts = row_start_cycle.size();
+    if (paced_first_beat >= 0) begin
+      starts = 0;
+      for (int i = 0; i < paced_first_beat; i++)
+        starts += int'(!sent_beats[i].user[1] && sent_beats[i].last);
+    end
+    rows = starts - 3;
     if (rows < 8) begin
-      fail($sformatf("%0d rows taken, too few to measure the core row time", row_start_cycle.size()));
+      fail($sformatf("%0d rows taken, too few to measure the core row time", starts));
       return;
     end
     shortest = row_start_cycle[3] - row_start_cycle[2];
     longest  = shortest;
-    for (int r = 3; r < row_start_cycle.size(); r++) begin
+    for (int r = 3; r < starts; r++) begin
       if (row_start_cycle[r] - row_start_cycle[r - 1] < shortest)
         shortest = row_start_cycle[r] - row_start_cycle[r - 1];
       if (row_start_cycle[r] - row_start_cycle[r - 1] > longest)
         longest = row_start_cycle[r] - row_start_cycle[r - 1];
     end
-    row_clocks = real'(row_start_cycle[row_start_cycle.size() - 1] - row_start_cycle[2]) / real'(rows);
+    row_clocks = real'(row_start_cycle[starts - 1] - row_start_cycle[2]) / real'(rows);
     rate       = real'(ROW_WIDTH) / row_clocks;
     $display("core row time %0.2f core clocks over %0d rows (%0d to %0d), %0d expected, tolerance %0.1f%%",
              row_clocks, rows, shortest, longest, CORE_ROW_CLOCKS, ROW_TIME_TOLERANCE * 100.0);
@@ -2525,6 +2582,7 @@ module samphire_pue_tb;
     end else if (latency_rule != "row_periods") begin
       fail($sformatf("unknown latency bound %s", latency_rule));
     end
+    paced_bound = (3 + RELABEL_STAGES) * row_period + PACED_TAIL_CLOCKS * core_period;
     $display("readout period %0.3f ns, row period %0.1f ns, latency bound %0.1f ns", readout_period,
              row_period, latency_bound);
 
