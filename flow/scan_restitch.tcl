@@ -74,6 +74,39 @@ proc restitch_reach {net cells depth} {
   return $found
 }
 
+# Repair may hang logic loads on the port buffer's output, or behind a
+# buffer after it, since there they still see the old last Q. Those loads go
+# back onto that Q before the buffer takes the new one, or they would follow
+# the chain's new end; later repair buffers them again. Behind an inverter
+# they would need the complement, so that stops the stage.
+proc restitch_keep_logic {cell signal inverted} {
+  if {[string match *inv* [[$cell getMaster] getName]]} {
+    set inverted [expr {!$inverted}]
+  }
+  set moved 0
+  foreach iterm [[[output_iterm $cell] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[restitch_link_cell $inst]} {
+      set ports [lmap entry [restitch_reach [[output_iterm $inst] getNet] {} 0] \
+                   {expr {[lindex $entry 0] eq "port" ? 1 : [continue]}}]
+      if {[llength $ports]} {
+        incr moved [restitch_keep_logic $inst $signal $inverted]
+        continue
+      }
+    }
+    if {$inverted} {
+      restitch_fail "[$inst getName] takes the old last Q through an inverter on the way to scan_out"
+    }
+    $iterm disconnect
+    $iterm connect $signal
+    incr moved
+  }
+  return $moved
+}
+
 # Follows a chain from its scan input to its scan output. Returns the
 # flops, the net at the first scan input, the cell that takes the last Q
 # toward the port, and every link cell between the flops.
@@ -445,6 +478,10 @@ proc restitch_scan_chains {} {
       }
     }
     set input [input_iterm [dict get $out_cell $index]]
+    set moved [restitch_keep_logic [dict get $out_cell $index] [$input getNet] 0]
+    if {$moved} {
+      puts "restitch: chain $index, $moved logic loads taken off the port buffer [[dict get $out_cell $index] getName]"
+    }
     $input disconnect
     $input connect $previous
     set_dont_touch [get_cells [[dict get $out_cell $index] getName]]
