@@ -84,35 +84,35 @@ latency bound holds while the readout period is at least 1.109 core periods
 least 1.155 core periods (8.66 ns), as Samphire-PUE Specification, sections
 5 and 7, derives. Both grades have 1.2. A faster readout is therefore not
 part of the grade, even where the core runs at 7.5 ns. At an 8 ns readout the
-layout still meets setup and hold (``make faster-clocks``, run 17), but the
+layout still meets setup and hold (``make faster-clocks``, run 18), but the
 trailing rows of a frame that ends without its last-row tag leave after the
 latency bound (Samphire-PUE Design Review, row Z1). The same rule excludes
 the grade's 9.0 ns readout with the specified 8.333 ns core.
 
 The chip team should use the following figures for each grade. The grade's
 figures of each level come from the sign-off command in the record run of
-b840052 (run 17), whose layouts the release run rebuilds. The
-specified clocks' figures come from ``make faster-clocks`` on the same
-layouts, which times each with a copy of the func constraints in which only
-the two periods differ, so every bound derived from a period follows. The
-port budgets of each grade are given in section 5.
+91d7beb (run 18). The specified clocks' figures come from ``make
+faster-clocks`` on the same layouts, which times each with a copy of the
+func constraints in which only the two periods differ, so every bound
+derived from a period follows. The port budgets of each grade are given in
+section 5.
 
 +--------------------------------+------------------------------------------+------------------------------+
 | Figure                         | Grade, 7.5 / 9.0 ns                      | Specified, 8.333 / 10.0 ns   |
 +================================+==========================================+==============================+
 | Case                           | sign-off case of every level             | timed on every level         |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst setup slack, slow corner | +0.148 ns (base, ECO, A1),               | +0.981 ns (base, ECO, A1),   |
-|                                | +0.294 ns (D1), +0.293 ns (D1-ECO)       | +1.127 ns (D1),              |
-|                                |                                          | +1.126 ns (D1-ECO),          |
+| Worst setup slack, slow corner | +0.230 ns (base, ECO, A1),               | +1.063 ns (base, ECO, A1),   |
+|                                | +0.297 ns (D1), +0.303 ns (D1-ECO)       | +1.130 ns (D1),              |
+|                                |                                          | +1.136 ns (D1-ECO),          |
 |                                |                                          | every path class met         |
 +--------------------------------+------------------------------------------+------------------------------+
-| Worst hold slack, fast corner  | +0.098 ns (base, ECO, A1),               | the same as at the grade     |
-|                                | +0.100 ns (D1, D1-ECO)                   |                              |
+| Worst hold slack, fast corner  | +0.109 ns (base, ECO, A1),               | the same as at the grade     |
+|                                | +0.105 ns (D1, D1-ECO)                   |                              |
 +--------------------------------+------------------------------------------+------------------------------+
-| Power, ``workload`` run,       | 55.96 mW (base), 55.87 mW (ECO),         | not measured                 |
-| typical corner                 | 55.95 mW (A1), 55.71 mW (D1),            |                              |
-|                                | 55.61 mW (D1-ECO)                        |                              |
+| Power, ``workload`` run,       | 55.40 mW (base), 55.29 mW (ECO),         | not measured                 |
+| typical corner                 | 55.38 mW (A1), 55.60 mW (D1),            |                              |
+|                                | 55.51 mW (D1-ECO)                        |                              |
 +--------------------------------+------------------------------------------+------------------------------+
 | Hand-off views and their SDC   | as delivered (section 8)                 | the same views, with the     |
 |                                |                                          | chip's own periods           |
@@ -123,16 +123,16 @@ fixed external delay gains the difference of the periods, 0.833 ns on
 ``core_clk`` and 1.0 ns on ``readout_clk``. A port whose external delay is
 50% of the period gains half of that, and hold does not depend on the period.
 In the base the worst setup path at both grades is an SRAM read, the SRAM
-test's compare into a ``group_mismatch`` register of bank 0 of ``u_topdown``
-(+0.148 ns at the grade), which is also the worst path of the classes of
-``make path-report``. In D1 the worst setup path is that compare in bank 1 of
-``u_topdown``. The worst hold path of the base is an input port into the
-ingress FIFO (``s_axis_tdata[0]``), as ``make path-report`` reports. In D1
-it is a register path inside the first relabel stage, from
-``u_relabel[0].u_stage.label_shift[26]`` to
-``u_relabel[0].u_stage.label_write_word[29]`` (+0.100 ns), as the sign-off
-command's timing report gives. It lies in none of the path classes, whose
-worst hold slack in D1 is +0.108 ns.
+test's compare into a ``group_mismatch`` register of bank 0 of
+``u_row_buffer`` (+0.230 ns at the grade), which is also the worst path of
+the classes of ``make path-report``. In D1 the worst setup path is that
+compare in bank 0 of ``u_row_buffer`` too (+0.297 ns). The worst hold path
+of the base is a scan path inside the step control, from
+``u_step_control.spare[1]`` to the scan data pin of
+``u_step_control.beat[40]`` (+0.109 ns), which is the worst path of the scan
+data class of ``make path-report``. In D1 it is an input port into the
+ingress FIFO (``s_axis_tdata[7]``, +0.105 ns), the worst path of the ingress
+class.
 
 The port budgets of section 5 are counted from the mean clock arrival at the
 block's registers. The chip's clock tree must therefore deliver each clock to
@@ -159,23 +159,30 @@ base's registers is 0.082, 0.030 and 0.009 ns earlier than release 1.6's at
 the slow, typical and fast corners (2.497, 1.612 and 1.111 ns in run 16),
 and its ``readout_clk`` arrival is 0.156, 0.097 and 0.064 ns later (0.989,
 0.628 and 0.421 ns). A chip balanced for release 1.6 must therefore balance
-both trees again. The SRAM clock pins arrive 0.78 to 1.03 ns before their
+both trees again.
+
+Release 1.8 lays out every level again. Its mean ``core_clk`` arrival at the
+base's registers differs from release 1.7's by +0.010, -0.013 and -0.020 ns
+at the slow, typical and fast corners (2.415, 1.582 and 1.102 ns in run 17),
+and its ``readout_clk`` arrival is 0.010, 0.008 and 0.005 ns earlier (1.145,
+0.725 and 0.485 ns). A chip balanced for release 1.7 must therefore balance
+both trees again. The SRAM clock pins arrive 0.71 to 0.96 ns before their
 capture registers at the slow corner, which the block's own timing covers
 (Samphire-PUE Specification, section 12.1). The mean clock arrival of
-release 1.7 is as follows (``make clock-report`` on the layout of the record
-run of b840052, run 17).
+release 1.8 is as follows (``make clock-report`` on the layout of the record
+run of 91d7beb, run 18).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
 =============== ======================= ======== ======== ========
-``core_clk``    registers               2.415 ns 1.582 ns 1.102 ns
-``core_clk``    SRAM clock pins         1.545 ns 1.045 ns 0.750 ns
-``readout_clk`` registers               1.145 ns 0.725 ns 0.485 ns
+``core_clk``    registers               2.425 ns 1.569 ns 1.082 ns
+``core_clk``    SRAM clock pins         1.601 ns 1.053 ns 0.740 ns
+``readout_clk`` registers               1.135 ns 0.717 ns 0.480 ns
 =============== ======================= ======== ======== ========
 
 The arrivals count the port driver of section 5 on each clock pin. The skew
-among the registers is 195, 195 and 202 ps for ``core_clk`` at the slow,
-typical and fast corners, and 75, 50 and 43 ps for ``readout_clk``.
+among the registers is 138, 143 and 152 ps for ``core_clk`` at the slow,
+typical and fast corners, and 98, 77 and 60 ps for ``readout_clk``.
 
 4 Resets
 ========
@@ -276,16 +283,16 @@ the 50% delays of the test and scan ports follow the period. Shift runs at
 reaches. The input ports reach their first register through at most two
 gates, and every output is driven directly by a register.
 
-The port paths that ``make faster-clocks`` reports on run 17's base layout
+The port paths that ``make faster-clocks`` reports on run 18's base layout
 leave the following setup slack at the slow corner.
 
 ======================================== ============ ============
 Path                                     Grade        Specified
 ======================================== ============ ============
-``s_axis_tvalid`` to its first register  +2.986 ns    +3.986 ns
-``s_axis_tready`` register to the port   +3.707 ns    +4.707 ns
-``m_axis_tready`` to its first register  +0.888 ns    +1.721 ns
-``m_axis_tdata`` register to the port    +3.102 ns    +3.934 ns
+``s_axis_tvalid`` to its first register  +2.557 ns    +3.557 ns
+``s_axis_tready`` register to the port   +3.824 ns    +4.824 ns
+``m_axis_tready`` to its first register  +0.975 ns    +1.808 ns
+``m_axis_tdata`` register to the port    +3.024 ns    +3.857 ns
 ======================================== ============ ============
 
 6 Power
@@ -294,7 +301,7 @@ Path                                     Grade        Specified
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays. Its
 supply pins are TopMetal1 straps that run north to south across the block's
 full height. There are 61 straps of each net, 4 um wide and 60 um apart, and
-VDD and VSS alternate every 30 um (run 17's routed DEF).
+VDD and VSS alternate every 30 um (run 18's routed DEF).
 
 The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1
 straps. The block's IR analysis assumes a TopMetal2 strap of each net every
@@ -310,34 +317,35 @@ The drops of the levels add, so this 3% is part of the chip's IR budget. The
 chip's own grid, from its pads to the feed points, gets the chip's total budget
 less the block's 3%.
 
-The block takes 55.96 mW at the grade on the testbench's ``workload`` run
+The block takes 55.40 mW at the grade on the testbench's ``workload`` run
 (``+test=workload +readout_period_ns=9``, with ``core_clk`` at 7.5 ns) at the
-typical corner in release 1.7. The ECO revision takes 55.87 mW and revision
-A1 55.95 mW on the same run (the sign-off command's power figures, record
-run of b840052, run 17). Release 1.6 took 55.28 mW at the base, release 1.5
-55.59 mW and release 1.4 57.26 mW. The base's power is split by class as
-follows (``make power-report`` on that run's sign-off power folder).
+typical corner in release 1.8. The ECO revision takes 55.29 mW and revision
+A1 55.38 mW on the same run (the sign-off command's power figures, record
+run of 91d7beb, run 18). Release 1.7 took 55.96 mW at the base, release 1.6
+55.28 mW, release 1.5 55.59 mW and release 1.4 57.26 mW. The base's power
+is split by class as follows (``make power-report`` on that run's sign-off
+power folder).
 
 ====================================== ====== =====
 Class                                  mW     Share
 ====================================== ====== =====
-clock network (buffers, gates, wires)  9.159  16.4%
-register clock pins                    9.234  16.5%
-register data                          5.427  9.7%
-SRAM macros (ten)                      27.278 48.7%
-combinational                          4.857  8.7%
+clock network (buffers, gates, wires)  8.568  15.5%
+register clock pins                    9.252  16.7%
+register data                          5.430  9.8%
+SRAM macros (ten)                      27.277 49.2%
+combinational                          4.860  8.8%
 leakage                                0.009  0.0%
-total                                  55.963
+total                                  55.397
 ====================================== ====== =====
 
-The SRAM macros take 11.698 mW in the row buffer, 4.986 mW in the top-down
-pass and 3.416, 3.413 and 3.764 mW in the three relabel stages. Nearly all of
+The SRAM macros take 11.700 mW in the row buffer, 4.985 mW in the top-down
+pass and 3.415, 3.413 and 3.764 mW in the three relabel stages. Nearly all of
 the power is dynamic, so it scales with the share of cycles in which pixels
 arrive and with the clock frequency. The power at the specified clocks was
 not measured on this layout. For the same work at 8.333 and 10 ns it would be
-about 55.96 x 7.5 / 8.333 = 50.4 mW (estimate). The static IR drop at the
-grade's power is 0.895 mV (0.07%) on VDD and 0.515 mV (0.04%) on VSS, and
-the ECO revision and A1 differ from it by at most 0.02 mV (the sign-off
+about 55.40 x 7.5 / 8.333 = 49.9 mW (estimate). The static IR drop at the
+grade's power is 0.679 mV (0.06%) on VDD and 0.816 mV (0.07%) on VSS, and
+the ECO revision and A1 differ from it by at most 0.002 mV (the sign-off
 command's IR figures, the same run).
 
 7 Routing layers
@@ -391,8 +399,8 @@ resets the recovery and removal arcs and the pulse width of section 4 instead.
 The model writer times every clock arc from an ideal edge at the clock pin,
 while the chip drives the pin through a cell into the pin's capacitance
 (9.6 fF for each of ``core_clk`` and ``readout_clk`` at the slow corner,
-in the run 17 models). The ``core_clk`` pin reaches its root buffer over
-about 15 um of wire (run 17's routed DEF), whose delay and slew the ideal
+in the run 18 models). The ``core_clk`` pin reaches its root buffer over
+about 15 um of wire (run 18's routed DEF), whose delay and slew the ideal
 edge would count again. Each model's clock arcs are therefore corrected by
 the sign-off timer on the same SPEF: it times every register of each clock
 with a buffer of strength 1, 2, 4 and 8 on the pin, over the routed wire
@@ -401,13 +409,13 @@ of each buffer is taken off the arcs of that clock, interpolated between
 the buffers and held beyond the strongest and the weakest. The difference
 is the same at every register within 0.01 ps. For the port driver of
 section 5 (``sg13g2_buf_2``) it is as follows, in ps, rising edge, late
-(``make handoff``, run 17, the models' clock port tables).
+(``make handoff``, run 18, the models' clock port tables).
 
 =============== ========= ========= =========
 Clock           Slow      Typical   Fast
 =============== ========= ========= =========
 ``core_clk``    1.5       1.0       0.7
-``readout_clk`` 1.4       1.0       0.7
+``readout_clk`` 1.5       1.0       0.7
 =============== ========= ========= =========
 
 The views therefore assume a driving cell at each clock pin, as the block's
@@ -417,23 +425,23 @@ With the port driver, the views give the following insertion delays from the
 pin to the block's clock sinks, and the driver's own delay into the pin. The
 latest and earliest sinks are the models' clock tree paths (underated, rising
 edge) at the pin slew that ``sg13g2_buf_2`` gives, and the slew and the
-driver's delay are those of the models' clock port tables (run 17, ``make
+driver's delay are those of the models' clock port tables (run 18, ``make
 handoff``). The earliest ``core_clk`` sink is an SRAM clock pin, since the
 macros' clocks lead their capture registers (section 3).
 
 =============== ======= ================= ================= =================
 Clock           Corner  Pin slew, driver  Latest sink       Earliest sink
 =============== ======= ================= ================= =================
-``core_clk``    slow    0.049, 0.023 ns   2.525 ns          1.390 ns
-``core_clk``    typical 0.032, 0.015 ns   1.681 ns          0.934 ns
-``core_clk``    fast    0.022, 0.010 ns   1.200 ns          0.668 ns
-``readout_clk`` slow    0.048, 0.023 ns   1.156 ns          1.081 ns
-``readout_clk`` typical 0.032, 0.015 ns   0.736 ns          0.686 ns
-``readout_clk`` fast    0.022, 0.010 ns   0.497 ns          0.454 ns
+``core_clk``    slow    0.049, 0.023 ns   2.477 ns          1.479 ns
+``core_clk``    typical 0.032, 0.015 ns   1.629 ns          0.988 ns
+``core_clk``    fast    0.022, 0.010 ns   1.144 ns          0.706 ns
+``readout_clk`` slow    0.049, 0.023 ns   1.174 ns          1.076 ns
+``readout_clk`` typical 0.032, 0.015 ns   0.742 ns          0.665 ns
+``readout_clk`` fast    0.022, 0.010 ns   0.500 ns          0.440 ns
 =============== ======= ================= ================= =================
 
 With the driver's delay added, these agree within 1 ps with the latest
-register and the earliest sink of ``make clock-report`` (run 17), which
+register and the earliest sink of ``make clock-report`` (run 18), which
 counts the same driver: the latest ``core_clk`` register, the earliest
 SRAM clock pin and the earliest and latest ``readout_clk`` registers.
 
@@ -446,10 +454,10 @@ delay of 0 on that clock alone, by the recovery and removal checks of that
 clock's synchronizer. The layout's max delay on the resets is lifted for
 these figures, and both sessions must report the same kind of check. The
 comparison also checks that each view carries the resets' pulse width. It
-runs after each level's sign-off, since it reads that output. Run 17 gave
+runs after each level's sign-off, since it reads that output. Run 18 gave
 the differences below on the base revision's views, in ps, view minus
 layout, in the ``func`` mode at the grade's periods (``make views-compare``).
-The ``shift`` mode's differ from them by at most 0.2 ps port by port, and it
+The ``shift`` mode's differ from them by at most 0.3 ps port by port, and it
 times no reset, since both are held high there. A positive difference is a
 later arrival allowed (inputs, setup and hold), a later release allowed
 (resets) or a later arrival (outputs). Figures marked (o) lie on the
@@ -459,43 +467,43 @@ on the pessimistic side.
 ================================ ======================= ========= ========= =========
 Port class                       Check                   Slow      Typical   Fast
 ================================ ======================= ========= ========= =========
-ingress inputs                   setup                   -0.7      -0.8      -0.4
-ingress inputs                   hold                    +0.4      -0.6 (o)  +0.4
-``s_axis_tready``                setup                   +1.0      +1.0      +0.9
-``s_axis_tready``                hold                    +0.2 (o)  +0.1 (o)  +0.2 (o)
-egress outputs                   setup                   +2.6      +1.8      +1.3
-egress outputs                   hold                    +1.5 (o)  +0.6 (o)  +0.3 (o)
-``m_axis_tready``                setup                   +0.6 (o)  -0.3      -0.1
-``m_axis_tready``                hold                    +0.7      -0.1 (o)  -0.1 (o)
-scan and test inputs             setup                   +1.0 (o)  +0.6 (o)  +0.3 (o)
-scan and test inputs             hold                    +1.5      +0.8      +0.3
-scan and test outputs            setup                   +4.5      +3.0      +2.0
-scan and test outputs            hold                    -1.8      +1.1 (o)  +0.7 (o)
-resets                           recovery to core_clk    +0.5 (o)  +0.1 (o)  +0.1 (o)
-resets                           recovery to readout_clk -0.5      -0.6      -0.1
-resets                           removal to core_clk     +0.7      +0.2      +0.2
-resets                           removal to readout_clk  -0.4 (o)  -0.5 (o)  -0.1 (o)
+ingress inputs                   setup                   -0.5      -0.6      -0.3
+ingress inputs                   hold                    +0.5      -0.3 (o)  -0.2 (o)
+``s_axis_tready``                setup                   +0.7      +0.8      +0.5
+``s_axis_tready``                hold                    -0.2      -0.2      -0.1
+egress outputs                   setup                   +2.1      +2.0      +1.4
+egress outputs                   hold                    +1.0 (o)  +0.9 (o)  +0.4 (o)
+``m_axis_tready``                setup                   +0.6 (o)  +0.0      -0.2
+``m_axis_tready``                hold                    +0.4      +0.1      +0.2
+scan and test inputs             setup                   -0.9      +0.4 (o)  -0.2
+scan and test inputs             hold                    +1.0      +0.6      +0.2
+scan and test outputs            setup                   +3.2      +2.9      +1.9
+scan and test outputs            hold                    -2.5      +1.1 (o)  -0.5
+resets                           recovery to core_clk    +0.7 (o)  +0.3 (o)  +0.1 (o)
+resets                           recovery to readout_clk -0.1      -0.3      -0.1
+resets                           removal to core_clk     +1.0      +0.1      +0.0
+resets                           removal to readout_clk  +0.1      -0.3 (o)  -0.1 (o)
 ================================ ======================= ========= ========= =========
 
-On run 17's layouts every figure of the base revision's views was within
-4.5 ps of the layout's, over 1,344 figures of both modes and all three
+On run 18's layouts every figure of the base revision's views was within
+3.3 ps of the layout's, over 1,344 figures of both modes and all three
 corners, and none was over 10 ps. The largest was the setup figure of
-``mem_test_fail[2]`` at the slow corner (+4.5 ps in both modes). The
-largest differences left come from the tables' interpolation between their
-slew and load points. The same run compared the views of the other levels
-in the same way (``make views-compare``). The largest difference is 4.5 ps
-at ECO, 4.5 ps at A1 and 2.4 ps at D1 and D1-ECO, over 1,344 figures each,
-and none is over 10 ps. Up to release 1.2 the models were written without
-the clock correction, and every ``core_clk`` figure of the views was 8 to
-17.5 ps later than the layout's (run 11). Until run 11b the models also
-asked up to 37.2 ps more hold margin of ``s_axis_tvalid`` than the layout
-needs, because their timer took the inputs of a gate that carry one signal
-as switching together, which shortens early paths and which the sign-off
-timer does not do.
+``mem_test_done`` at the slow corner (+3.3 ps in ``shift``, +3.2 ps in
+``func``). The largest differences left come from the tables' interpolation
+between their slew and load points. The same run compared the views of the
+other levels in the same way (``make views-compare``). The largest
+difference is 3.3 ps at ECO and A1 and 2.7 ps at D1 and D1-ECO, over 1,344
+figures each, and none is over 10 ps. Up to release 1.2 the models were
+written without the clock correction, and every ``core_clk`` figure of the
+views was 8 to 17.5 ps later than the layout's (run 11). Until run 11b the
+models also asked up to 37.2 ps more hold margin of ``s_axis_tvalid`` than
+the layout needs, because their timer took the inputs of a gate that carry
+one signal as switching together, which shortens early paths and which the
+sign-off timer does not do.
 
 The views describe the block at the grade. Their ports' timing arcs do not
 depend on the period, and each model's ``minimum_period`` of ``core_clk``
-(7.354 ns at the slow corner) and of ``readout_clk`` (4.835 ns) lies below
+(7.272 ns at the slow corner) and of ``readout_clk`` (4.064 ns) lies below
 the periods of both grades. A chip at the specified clocks therefore uses the
 same views with its own periods of 8.333 and 10 ns and the specified grade's
 port budgets of section 5. Inside the block it then has the margins of the
@@ -510,7 +518,7 @@ Each bus of the ingress and egress interfaces is in bit order from west to
 east, so that the abutting neighbours can wire straight across. The west
 edge is placed by interface as section 2 describes, and its buses are in bit
 order from south to north. The tables are generated by
-``scripts/pin_order.py`` from the routed DEF of run 17 and are regenerated
+``scripts/pin_order.py`` from the routed DEF of run 18 and are regenerated
 after a new layout with
 ``python3 scripts/pin_order.py --def build/pnr/samphire_pue.final.def --rst``.
 ``make handoff`` writes the same order for every pin, with its direction,
@@ -519,12 +527,13 @@ views. Coordinates are pin centres in um from the lower left corner of the
 die, which is 3,678.72 x 816.48 um. The ECO revision and A1 keep the pins,
 so the order holds for all three levels. The east edge has no pins.
 
-Against release 1.6's order (run 16's routed DEF), every ingress pin of
-release 1.7 lies 88.8 um further west, and the scan pins of the west edge
-follow the new chains, each between 26.0 um further south and 51.7 um
-further north. The egress pins, the clocks, the resets, ``scan_en``,
-``test_mode`` and the SRAM test port keep their places. A chip built for
-release 1.6 must therefore wire the ingress and scan ports again.
+Against release 1.7's order (run 17's routed DEF), every ingress pin of
+release 1.8 lies 14.4 um further east, and 13 of the 16 scan pins of the
+west edge follow the new chains, each between 37.8 um further south and
+33.2 um further north. ``scan_in[2]``, ``scan_in[3]`` and ``scan_out[3]``,
+the egress pins, the clocks, the resets, ``scan_en``, ``test_mode`` and the
+SRAM test port keep their places. A chip built for release 1.7 must
+therefore wire the ingress and scan ports again.
 
 The 45 ingress pins face the phase engine. Each is a Metal2 rectangle of
 0.2 x 0.72 um centred at y = 816.12 um, and they are numbered from west to
@@ -533,21 +542,21 @@ east as follows.
 === ==================== ====== === ==================== ====== === ==================== ======
 No. Pin                  x (um) No. Pin                  x (um) No. Pin                  x (um)
 === ==================== ====== === ==================== ====== === ==================== ======
-1   ``s_axis_tdata[0]``  117.12 16  ``s_axis_tdata[15]`` 153.12 31  ``s_axis_tdata[30]`` 189.12
-2   ``s_axis_tdata[1]``  119.52 17  ``s_axis_tdata[16]`` 155.52 32  ``s_axis_tdata[31]`` 191.52
-3   ``s_axis_tdata[2]``  121.92 18  ``s_axis_tdata[17]`` 157.92 33  ``s_axis_tdata[32]`` 193.92
-4   ``s_axis_tdata[3]``  124.32 19  ``s_axis_tdata[18]`` 160.32 34  ``s_axis_tdata[33]`` 196.32
-5   ``s_axis_tdata[4]``  126.72 20  ``s_axis_tdata[19]`` 162.72 35  ``s_axis_tdata[34]`` 198.72
-6   ``s_axis_tdata[5]``  129.12 21  ``s_axis_tdata[20]`` 165.12 36  ``s_axis_tdata[35]`` 201.12
-7   ``s_axis_tdata[6]``  131.52 22  ``s_axis_tdata[21]`` 167.52 37  ``s_axis_tdata[36]`` 203.52
-8   ``s_axis_tdata[7]``  133.92 23  ``s_axis_tdata[22]`` 169.92 38  ``s_axis_tdata[37]`` 205.92
-9   ``s_axis_tdata[8]``  136.32 24  ``s_axis_tdata[23]`` 172.32 39  ``s_axis_tdata[38]`` 208.32
-10  ``s_axis_tdata[9]``  138.72 25  ``s_axis_tdata[24]`` 174.72 40  ``s_axis_tdata[39]`` 210.72
-11  ``s_axis_tdata[10]`` 141.12 26  ``s_axis_tdata[25]`` 177.12 41  ``s_axis_tlast``     213.12
-12  ``s_axis_tdata[11]`` 143.52 27  ``s_axis_tdata[26]`` 179.52 42  ``s_axis_tready``    215.52
-13  ``s_axis_tdata[12]`` 145.92 28  ``s_axis_tdata[27]`` 181.92 43  ``s_axis_tuser[0]``  217.92
-14  ``s_axis_tdata[13]`` 148.32 29  ``s_axis_tdata[28]`` 184.32 44  ``s_axis_tuser[1]``  220.32
-15  ``s_axis_tdata[14]`` 150.72 30  ``s_axis_tdata[29]`` 186.72 45  ``s_axis_tvalid``    222.72
+1   ``s_axis_tdata[0]``  131.52 16  ``s_axis_tdata[15]`` 167.52 31  ``s_axis_tdata[30]`` 203.52
+2   ``s_axis_tdata[1]``  133.92 17  ``s_axis_tdata[16]`` 169.92 32  ``s_axis_tdata[31]`` 205.92
+3   ``s_axis_tdata[2]``  136.32 18  ``s_axis_tdata[17]`` 172.32 33  ``s_axis_tdata[32]`` 208.32
+4   ``s_axis_tdata[3]``  138.72 19  ``s_axis_tdata[18]`` 174.72 34  ``s_axis_tdata[33]`` 210.72
+5   ``s_axis_tdata[4]``  141.12 20  ``s_axis_tdata[19]`` 177.12 35  ``s_axis_tdata[34]`` 213.12
+6   ``s_axis_tdata[5]``  143.52 21  ``s_axis_tdata[20]`` 179.52 36  ``s_axis_tdata[35]`` 215.52
+7   ``s_axis_tdata[6]``  145.92 22  ``s_axis_tdata[21]`` 181.92 37  ``s_axis_tdata[36]`` 217.92
+8   ``s_axis_tdata[7]``  148.32 23  ``s_axis_tdata[22]`` 184.32 38  ``s_axis_tdata[37]`` 220.32
+9   ``s_axis_tdata[8]``  150.72 24  ``s_axis_tdata[23]`` 186.72 39  ``s_axis_tdata[38]`` 222.72
+10  ``s_axis_tdata[9]``  153.12 25  ``s_axis_tdata[24]`` 189.12 40  ``s_axis_tdata[39]`` 225.12
+11  ``s_axis_tdata[10]`` 155.52 26  ``s_axis_tdata[25]`` 191.52 41  ``s_axis_tlast``     227.52
+12  ``s_axis_tdata[11]`` 157.92 27  ``s_axis_tdata[26]`` 193.92 42  ``s_axis_tready``    229.92
+13  ``s_axis_tdata[12]`` 160.32 28  ``s_axis_tdata[27]`` 196.32 43  ``s_axis_tuser[0]``  232.32
+14  ``s_axis_tdata[13]`` 162.72 29  ``s_axis_tdata[28]`` 198.72 44  ``s_axis_tuser[1]``  234.72
+15  ``s_axis_tdata[14]`` 165.12 30  ``s_axis_tdata[29]`` 201.12 45  ``s_axis_tvalid``    237.12
 === ==================== ====== === ==================== ====== === ==================== ======
 
 The 37 egress pins face the depth filter. Each is a Metal2 rectangle of
@@ -574,14 +583,14 @@ No. Pin                  x (um)  No. Pin                  x (um)  No. Pin       
 
 The 34 pins of the west edge are Metal3 rectangles of 0.72 x 0.2 um centred
 at x = 0.36 um. They are numbered from south to north and grouped by
-interface as follows. The scan pins follow their chains, so in run 17
+interface as follows. The scan pins follow their chains, so in run 18
 ``scan_in[2]`` lies between ``test_mode`` and the clocks, and ``scan_out[3]``
 between the clocks and the SRAM test port.
 
-======== ================ ================= =====================================================
+======== ================ ================= ===================================================
 No.      y (um)           Group             Pins, south to north
-======== ================ ================= =====================================================
-1 to 8   54.60 to 401.94  scan              ``scan_out[0]``, ``scan_in[0]``, ``scan_out[1]``,
+======== ================ ================= ===================================================
+1 to 8   76.02 to 401.94  scan              ``scan_out[0]``, ``scan_in[0]``, ``scan_out[1]``,
                                             ``scan_in[1]``, ``scan_out[2]``, ``scan_en``,
                                             ``test_mode``, ``scan_in[2]``
 9 to 12  404.04 to 410.34 clocks and resets ``readout_rst_n``, ``readout_clk``, ``core_clk``,
@@ -589,65 +598,66 @@ No.      y (um)           Group             Pins, south to north
 13       412.44           scan              ``scan_out[3]``
 14 to 25 414.54 to 437.64 SRAM test         ``mem_test_done``, ``mem_test_en``,
                                             ``mem_test_fail[0:9]``
-26 to 34 439.74 to 726.60 scan              ``scan_in[3]``, ``scan_out[4]``, ``scan_in[4]``,
-                                            ``scan_out[5:6]``, ``scan_in[5:6]``, ``scan_out[7]``,
-                                            ``scan_in[7]``
-======== ================ ================= =====================================================
+26 to 34 439.74 to 732.06 scan              ``scan_in[3]``, ``scan_out[4]``, ``scan_in[4]``,
+                                            ``scan_out[5:6]``, ``scan_in[5]``, ``scan_out[7]``,
+                                            ``scan_in[6:7]``
+======== ================ ================= ===================================================
 
 10 Spare cells
 ==============
 
-The base layout holds 29 islands of spare cells for metal-only changes after
+The base layout holds 30 islands of spare cells for metal-only changes after
 its masks are made. Each island has one cell of each of twelve types
 (``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``, ``nand2_1``, ``nor2_1``,
 ``and2_1``, ``or2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1`` and
 ``sdfrbpq_1``), with their inputs tied low by three tie cells of the island
 and their outputs open. Every cell of the units' logic lies within 200 um of a
-spare cell of each type (Samphire-PUE Specification, section 10). The 348
-spare cells and their 87 tie cells are 1.61% of the 26,935 placed cells that
-the sign-off command counts on run 17's base. The spare flop of each island
+spare cell of each type (Samphire-PUE Specification, section 10). The 360
+spare cells and their 90 tie cells are 1.70% of the 26,506 placed cells that
+the sign-off command counts on run 18's base. The spare flop of each island
 is a sink of the clock named below, ahead of every clock gate, with its reset
 tied active. The cells are named ``spare_<island>_<type>`` and are fixed, so
-that every revision of the base keeps them in place. Revision A1 uses 23 of
-them on run 17's base (``make a1-layout``).
+that every revision of the base keeps them in place. Revision A1 uses 22 of
+them on run 18's base (``make a1-layout``).
 
 The islands lie as follows, by the centre of their cells in um from the lower
 left corner of the die. The table is generated by ``scripts/spare_table.py``
-from the routed DEF of run 17 and is regenerated after a new layout with
+from the routed DEF of run 18 and is regenerated after a new layout with
 ``python3 scripts/spare_table.py --def build/pnr/samphire_pue.final.def --rst``.
 
 ======== ====== ====== ===================================== ===== ========= ===========
 Island   x (um) y (um) Place                                 Cells Tie cells Flop clock
 ======== ====== ====== ===================================== ===== ========= ===========
-spare_00 1195.4 396.9  between u_row_buffer and u_topdown    12    3         core_clk
-spare_01 745.7  396.9  u_row_buffer channel                  12    3         core_clk
-spare_02 3063.8 166.3  between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_03 2765.5 706.9  u_relabel[1] north band               12    3         core_clk
-spare_04 3428.2 77.5   u_relabel[2] south band               12    3         core_clk
-spare_05 477.8  725.8  u_row_buffer north band               12    3         core_clk
-spare_06 1165.4 689.8  u_row_buffer north band               12    3         core_clk
-spare_07 1915.2 396.9  between u_topdown and u_relabel[0]    12    3         core_clk
-spare_08 389.0  415.8  u_row_buffer channel                  12    3         core_clk
-spare_09 2247.1 674.7  u_relabel[0] north band               12    3         core_clk
-spare_10 1547.5 395.0  u_topdown channel                     12    3         core_clk
-spare_11 836.6  415.8  u_row_buffer channel                  12    3         core_clk
-spare_12 2272.3 396.9  u_relabel[0] channel                  12    3         core_clk
-spare_13 2798.6 396.9  u_relabel[1] channel                  12    3         core_clk
-spare_14 3147.6 487.6  between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_15 2402.6 648.3  between u_relabel[0] and u_relabel[1] 12    3         core_clk
-spare_16 2886.0 657.7  u_relabel[1] north band               12    3         core_clk
-spare_17 1590.2 646.4  u_topdown north band                  12    3         core_clk
-spare_18 3026.2 18.9   between u_relabel[1] and u_relabel[2] 12    3         core_clk
-spare_19 1167.1 124.7  u_row_buffer south band               12    3         core_clk
-spare_20 255.4  274.1  west of u_row_buffer                  12    3         core_clk
-spare_21 3486.5 396.9  u_relabel[2] channel                  12    3         core_clk
-spare_22 117.6  769.2  west of u_row_buffer                  12    3         readout_clk
-spare_23 2424.2 385.6  between u_relabel[0] and u_relabel[1] 12    3         core_clk
-spare_24 607.9  686.1  u_row_buffer north band               12    3         core_clk
-spare_25 617.0  86.9   u_row_buffer south band               12    3         core_clk
-spare_26 1218.0 604.8  between u_row_buffer and u_topdown    12    3         core_clk
-spare_27 167.0  557.5  west of u_row_buffer                  12    3         readout_clk
-spare_28 3422.9 17.0   u_relabel[2] south band               12    3         core_clk
+spare_00 276.5  294.8  west of u_row_buffer                  12    3         core_clk
+spare_01 735.6  398.8  u_row_buffer channel                  12    3         core_clk
+spare_02 3125.5 94.5   between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_03 376.8  725.8  west of u_row_buffer                  12    3         core_clk
+spare_04 1737.1 417.7  between u_topdown and u_relabel[0]    12    3         core_clk
+spare_05 3285.1 415.8  u_relabel[2] channel                  12    3         core_clk
+spare_06 1246.8 644.5  between u_row_buffer and u_topdown    12    3         core_clk
+spare_07 367.7  417.7  west of u_row_buffer                  12    3         core_clk
+spare_08 2266.1 665.3  u_relabel[0] north band               12    3         core_clk
+spare_09 2686.6 395.0  u_relabel[1] channel                  12    3         core_clk
+spare_10 2075.8 400.7  u_relabel[0] channel                  12    3         core_clk
+spare_11 3109.4 96.4   between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_12 728.2  686.1  u_row_buffer north band               12    3         core_clk
+spare_13 1021.4 368.6  u_row_buffer channel                  12    3         core_clk
+spare_14 3617.0 317.5  east of u_relabel[2]                  12    3         core_clk
+spare_15 102.7  614.2  west of u_row_buffer                  12    3         readout_clk
+spare_16 1369.0 395.0  u_topdown channel                     12    3         core_clk
+spare_17 225.8  257.0  west of u_row_buffer                  12    3         core_clk
+spare_18 1659.4 646.4  u_topdown north band                  12    3         core_clk
+spare_19 205.9  725.8  west of u_row_buffer                  12    3         readout_clk
+spare_20 3055.2 606.7  between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_21 2870.9 756.0  u_relabel[1] north band               12    3         core_clk
+spare_22 3467.0 88.8   u_relabel[2] south band               12    3         core_clk
+spare_23 19.4   327.0  west of u_row_buffer                  12    3         readout_clk
+spare_24 2547.1 646.4  u_relabel[1] north band               12    3         core_clk
+spare_25 2369.5 345.9  between u_relabel[0] and u_relabel[1] 12    3         core_clk
+spare_26 1147.0 124.7  u_row_buffer south band               12    3         core_clk
+spare_27 2977.4 277.8  between u_relabel[1] and u_relabel[2] 12    3         core_clk
+spare_28 617.0  94.5   u_row_buffer south band               12    3         core_clk
+spare_29 1254.0 601.0  between u_row_buffer and u_topdown    12    3         core_clk
 ======== ====== ====== ===================================== ===== ========= ===========
 
 11 Derivative D1
@@ -661,9 +671,11 @@ sections 2 to 7, and only the layout differs. Two levels ship: ``samphire_pue_d1
 the base function, and ``samphire_pue_d1_eco``, the late change made by its
 script on D1's layout. Both keep D1's outline, pins, clock tree and power
 grid. D1 has no A1 revision, since the second chip writes the configuration
-after reset. The layout is shown below (the record run of b840052, run 17,
-resized from the picture that ``make d1-final`` draws), and its white frames
-are the 29 islands of spare cells.
+after reset. The layout shown below is release 1.7's (the record run of
+b840052, run 17, resized from the picture that ``make d1-final`` draws), and
+its white frames are that layout's 29 islands of spare cells. The picture
+has not been drawn again from release 1.8's layout, which holds 30 islands
+(section 11.4).
 
 .. image:: images/samphire_pue_d1_layout.png
 
@@ -674,20 +686,21 @@ The die is 2,450.88 x 1,202.04 um (2.04:1, 2,946,056 um²), with the core
 2,430.72 x 1,179.36 um inside margins of 10.08 um at the sides and 11.34 um
 at the top and bottom (Samphire-PUE Specification, section 10.1). The pins
 are on the same edges as the base's. The ingress pins lie on the north edge
-over the west column, and the egress pins on the south edge at 1,034 to
-1,120 um from the west edge, next to the lower tier's relabel 2 pair. Each
+over the west column, and the egress pins on the south edge at 1,010 to
+1,096 um from the west edge, next to the lower tier's relabel 2 pair. Each
 bus keeps its bit order from west to east, and the west edge holds the base's
 runs, with the clocks at mid height between the tiers. The pin order of D1
 follows. It is generated by ``make pin-order-doc
 PIN_ORDER_DEF=build/d1/pnr/samphire_pue.final.def
-PIN_ORDER_LEVEL=samphire_pue_d1`` from D1's routed DEF of run 17, and D1-ECO
-has the same pins. Against release 1.6's order (run 16's routed DEF) every
-ingress pin lies 21.6 um further west and every egress pin 24.0 um further
-east, and the scan pins of the west edge follow the new chains, each between
-43.7 um further south and 73.1 um further north. The clocks, the resets,
-``scan_en``, ``test_mode`` and the SRAM test port keep their places. A chip
-built for release 1.6 must therefore wire the ingress, egress and scan ports
-again.
+PIN_ORDER_LEVEL=samphire_pue_d1`` from D1's routed DEF of run 18, and D1-ECO
+has the same pins. Against release 1.7's order (run 17's routed DEF) every
+ingress pin lies 24.0 um further east and every egress pin 24.0 um further
+west. On the west edge 15 of the 16 scan pins follow the new chains, each
+between 56.7 um further south and 23.9 um further north, and ``scan_out[3]``
+keeps its place. The clocks, the resets, ``scan_en``, ``test_mode`` and the
+SRAM test port lie 1.26 um further north, and ``scan_in[3]`` lies between
+``test_mode`` and the clocks. A chip built for release 1.7 must therefore
+wire every signal port of D1 but ``scan_out[3]`` again.
 
 .. include:: pin_order/samphire_pue_d1.rst
 
@@ -710,31 +723,36 @@ typical and fast corners (2.035, 1.317 and 0.905 ns in run 15), and its
 fast corners (2.045, 1.314 and 0.897 ns in run 16), and its ``readout_clk``
 arrival is 0.129, 0.078 and 0.052 ns later (1.042, 0.663 and 0.444 ns). A
 chip balanced for release 1.6's D1 must therefore balance both of its trees
-again. The mean arrivals of release 1.7 are as follows (``make
-d1-clock-report``, on the layout of the record run of b840052, run 17).
+again. Release 1.8's mean ``core_clk`` arrival at D1's registers is 0.024,
+0.014 and 0.008 ns later than release 1.7's at the slow, typical and fast
+corners (2.113, 1.362 and 0.933 ns in run 17), and its ``readout_clk``
+arrival is 0.129, 0.078 and 0.051 ns earlier (1.171, 0.741 and 0.496 ns). A
+chip balanced for release 1.7's D1 must therefore balance both of its trees
+again. The mean arrivals of release 1.8 are as follows (``make
+d1-clock-report``, on the layout of the record run of 91d7beb, run 18).
 
 =============== ======================= ======== ======== ========
 Clock           Sinks                   slow     typ      fast
 =============== ======================= ======== ======== ========
-``core_clk``    registers               2.113 ns 1.362 ns 0.933 ns
-``core_clk``    SRAM clock pins         1.096 ns 0.735 ns 0.523 ns
-``readout_clk`` registers               1.171 ns 0.741 ns 0.496 ns
+``core_clk``    registers               2.137 ns 1.376 ns 0.941 ns
+``core_clk``    SRAM clock pins         1.210 ns 0.805 ns 0.569 ns
+``readout_clk`` registers               1.042 ns 0.663 ns 0.445 ns
 =============== ======================= ======== ======== ========
 
-The register skew is 186, 136 and 143 ps for ``core_clk`` at the slow,
-typical and fast corners, and 80, 56 and 43 ps for ``readout_clk``. The SRAM
-clock pins lead their capture registers by 0.91 to 1.19 ns at the slow
+The register skew is 159, 143 and 157 ps for ``core_clk`` at the slow,
+typical and fast corners, and 83, 58 and 43 ps for ``readout_clk``. The SRAM
+clock pins lead their capture registers by 0.78 to 1.05 ns at the slow
 corner.
 
 D1's grid is the base's over its outline: Metal1 rails, Metal5 straps, and
 TopMetal1 straps 4 um wide that alternate VDD and VSS every 30 um and are the
 supply pins. With a TopMetal2 strap of each net every 100 um, as section 6
 assumes, the chip feeds D1 at 484 points on VDD and 492 on VSS. D1 takes
-55.71 mW on the ``workload`` run at the grade at the typical corner in
-release 1.7 (D1-ECO 55.61 mW), and its static IR drop there is 0.95 mV
-(0.08%) at most (the sign-off command's figures, record run of b840052,
-run 17). Release 1.6's D1 took 55.18 mW, release 1.5's 55.20 mW and release
-1.4's 56.69 mW.
+55.60 mW on the ``workload`` run at the grade at the typical corner in
+release 1.8 (D1-ECO 55.51 mW), and its static IR drop there is 0.94 mV
+(0.08%) at most (the sign-off command's figures, record run of 91d7beb,
+run 18). Release 1.7's D1 took 55.71 mW, release 1.6's 55.18 mW, release
+1.5's 55.20 mW and release 1.4's 56.69 mW.
 
 11.3 Hand-off views
 -------------------
@@ -743,49 +761,50 @@ run 17). Release 1.6's D1 took 55.18 mW, release 1.5's 55.20 mW and release
 build/d1/handoff and build/d1_eco/handoff, with the contents of section 8.
 The two D1 levels have the same outline, pins and supply pins, so their LEF
 views are the same, but they differ from the base's in every figure. Every
-port figure of D1's views lies within 2.4 ps of the layout's sign-off timing
+port figure of D1's views lies within 2.7 ps of the layout's sign-off timing
 at both levels, over 1,344 figures (``make views-compare VIEWS_LEVEL=d1`` and
-``d1_eco``, record run of b840052, run 17; 2.6 ps in run 16).
+``d1_eco``, record run of 91d7beb, run 18; 2.4 ps in run 17).
 
 11.4 Spare cells
 ----------------
 
-D1 holds 29 islands of the base's twelve spare types, 435 cells or 1.70% of
-its 25,564 placed cells, and every cell of the units' logic lies within
-191.8 um of a spare cell of each type (``make d1-check-floorplan``, run 17).
+D1 holds 30 islands of the base's twelve spare types, 450 cells or 1.78% of
+its 25,221 placed cells, and every cell of the units' logic lies within
+187.6 um of a spare cell of each type (``make d1-check-floorplan``, run 18).
 The islands lie as follows. The table is generated by
-``scripts/spare_table.py`` from D1's routed DEF of run 17.
+``scripts/spare_table.py`` from D1's routed DEF of run 18.
 
 ======== ====== ====== ============================================ ===== ========= ===========
 Island   x (um) y (um) Place                                        Cells Tie cells Flop clock
 ======== ====== ====== ============================================ ===== ========= ===========
-spare_00 1228.3 858.1  upper, between u_row_buffer and u_topdown    12    3         core_clk
-spare_01 776.6  865.6  upper, u_row_buffer channel                  12    3         core_clk
-spare_02 985.4  147.4  lower, west of u_relabel[2]                  12    3         core_clk
-spare_03 437.0  846.7  upper, u_row_buffer channel                  12    3         core_clk
-spare_04 1248.7 565.1  upper, between u_row_buffer and u_topdown    12    3         core_clk
-spare_05 745.9  525.4  lower, west of u_relabel[2]                  12    3         core_clk
-spare_06 2265.6 863.7  upper, u_relabel[0] channel                  12    3         core_clk
-spare_07 1790.6 894.0  upper, between u_topdown and u_relabel[0]    12    3         core_clk
-spare_08 120.0  865.6  upper, west of u_row_buffer                  12    3         core_clk
-spare_09 1368.7 292.9  lower, u_relabel[2] channel                  12    3         core_clk
-spare_10 1645.0 228.7  lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
-spare_11 1905.8 555.7  lower, u_relabel[1] north band               12    3         core_clk
-spare_12 886.1  867.5  upper, u_row_buffer channel                  12    3         core_clk
-spare_13 1773.8 517.9  lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
-spare_14 1442.4 865.6  upper, u_topdown channel                     12    3         core_clk
-spare_15 275.5  1118.9 upper, west of u_row_buffer                  12    3         readout_clk
-spare_16 1216.6 963.9  upper, between u_row_buffer and u_topdown    12    3         core_clk
-spare_17 397.2  525.4  lower, west of u_relabel[2]                  12    3         core_clk
-spare_18 1017.1 275.9  lower, west of u_relabel[2]                  12    3         core_clk
-spare_19 1785.6 236.2  lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
-spare_20 165.6  648.3  upper, west of u_row_buffer                  12    3         core_clk
-spare_21 2267.0 207.9  lower, east of u_relabel[1]                  12    3         core_clk
-spare_22 1917.1 829.7  upper, between u_topdown and u_relabel[0]    12    3         core_clk
-spare_23 1427.0 546.2  lower, u_relabel[2] north band               12    3         core_clk
-spare_24 2119.4 306.2  lower, u_relabel[1] channel                  12    3         core_clk
-spare_25 647.0  1137.8 upper, u_row_buffer north band               12    3         core_clk
-spare_26 985.9  430.9  lower, west of u_relabel[2]                  12    3         core_clk
-spare_27 2256.5 606.7  upper, u_relabel[0] south band               12    3         core_clk
-spare_28 29.3   1028.2 upper, west of u_row_buffer                  12    3         readout_clk
+spare_00 1237.4 877.0  upper, between u_row_buffer and u_topdown    12    3         core_clk
+spare_01 208.1  776.8  upper, west of u_row_buffer                  12    3         core_clk
+spare_02 1735.9 366.7  lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
+spare_03 816.7  858.1  upper, u_row_buffer channel                  12    3         core_clk
+spare_04 997.2  149.3  lower, west of u_relabel[2]                  12    3         core_clk
+spare_05 477.4  867.5  upper, u_row_buffer channel                  12    3         core_clk
+spare_06 1216.6 595.3  upper, between u_row_buffer and u_topdown    12    3         core_clk
+spare_07 687.1  529.2  lower, west of u_relabel[2]                  12    3         core_clk
+spare_08 2242.6 865.6  upper, u_relabel[0] channel                  12    3         core_clk
+spare_09 1367.8 296.7  lower, u_relabel[2] channel                  12    3         core_clk
+spare_10 1843.2 576.5  upper, between u_topdown and u_relabel[0]    12    3         core_clk
+spare_11 1677.4 204.1  lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
+spare_12 1567.2 844.8  upper, u_topdown channel                     12    3         core_clk
+spare_13 2015.0 296.7  lower, u_relabel[1] channel                  12    3         core_clk
+spare_14 297.6  1107.5 upper, west of u_row_buffer                  12    3         readout_clk
+spare_15 226.3  576.5  upper, west of u_row_buffer                  12    3         core_clk
+spare_16 1897.4 829.7  upper, between u_topdown and u_relabel[0]    12    3         core_clk
+spare_17 2195.0 576.5  upper, u_relabel[0] south band               12    3         core_clk
+spare_18 896.9  478.2  lower, west of u_relabel[2]                  12    3         core_clk
+spare_19 26.6   686.1  upper, west of u_row_buffer                  12    3         core_clk
+spare_20 1497.1 555.7  lower, u_relabel[2] north band               12    3         core_clk
+spare_21 2417.0 767.3  upper, east of u_relabel[0]                  12    3         core_clk
+spare_22 1018.3 325.1  lower, west of u_relabel[2]                  12    3         core_clk
+spare_23 1137.1 1137.8 upper, u_row_buffer north band               12    3         core_clk
+spare_24 647.0  1137.8 upper, u_row_buffer north band               12    3         core_clk
+spare_25 896.9  837.3  upper, u_row_buffer channel                  12    3         core_clk
+spare_26 347.0  536.8  lower, west of u_relabel[2]                  12    3         core_clk
+spare_27 1637.0 26.5   lower, between u_relabel[2] and u_relabel[1] 12    3         core_clk
+spare_28 2183.3 294.8  lower, u_relabel[1] channel                  12    3         core_clk
+spare_29 44.6   1035.7 upper, west of u_row_buffer                  12    3         readout_clk
 ======== ====== ====== ============================================ ===== ========= ===========
