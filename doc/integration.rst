@@ -671,11 +671,9 @@ sections 2 to 7, and only the layout differs. Two levels ship: ``samphire_pue_d1
 the base function, and ``samphire_pue_d1_eco``, the late change made by its
 script on D1's layout. Both keep D1's outline, pins, clock tree and power
 grid. D1 has no A1 revision, since the second chip writes the configuration
-after reset. The layout shown below is release 1.7's (the record run of
-b840052, run 17, resized from the picture that ``make d1-final`` draws), and
-its white frames are that layout's 29 islands of spare cells. The picture
-has not been drawn again from release 1.8's layout, which holds 30 islands
-(section 11.4).
+after reset. The layout shown below is release 1.8's (the record run of
+91d7beb, run 18, resized from the picture that ``make d1-final`` draws), and
+its white frames are that layout's 30 islands of spare cells (section 11.4).
 
 .. image:: images/samphire_pue_d1_layout.png
 
