@@ -281,7 +281,21 @@ timer unless the stage is sign-off.
      - 200 (ECO) and 197 (D1-ECO) cells added or moved; 55.963 mW at the
        base, 55.705 mW at D1
 
-runs/signoff.csv holds the figures of all five levels from run 17's
-record run of b840052, as the sign-off command wrote them with
-``--record`` (runs 11 to 16 at their own commits).
+   * - 18 release 1.8
+     - e885886 (record from 91d7beb)
+     - the drain runs on once the next row falls behind the input's pace,
+       the scan restitch keeps logic loads off the port buffers, every
+       level laid out again; ``make signoff SIGNOFF_FLAGS=--record`` and
+       ``make release``, SIGNOFF PASS for all five, with ``--release``
+     - +0.230 base, ECO and A1, +0.297 D1, +0.303 D1-ECO (sign-off)
+     - 0
+     - +0.109 base, ECO and A1, +0.105 D1 and D1-ECO (sign-off)
+     - 0 after the router's passes
+     - 0
+     - 201 (ECO) and 266 (D1-ECO) cells added or moved; 55.397 mW at the
+       base, 55.604 mW at D1
+
+runs/signoff.csv holds the figures of all five levels from run 18's
+record run of 91d7beb, as the sign-off command wrote them with
+``--record`` (runs 11 to 17 at their own commits).
 It is generated and is not edited by hand.

@@ -12,14 +12,15 @@ single-port SRAM macros. It is specified at 120 MHz (`core_clk` 8.333 ns,
 slow corner with 5% OCV. Release 1.4 adds derivative D1, the same block in
 the 2:1 outline of the depth processor's second chip, release 1.5
 rebuilds the clock tree and the scan stitching of every level, release
-1.6 mends four faults at the ports in the RTL that every level shares, and
-release 1.7 mends the first of them again.
+1.6 mends four faults at the ports in the RTL that every level shares,
+release 1.7 mends the first of them again, and release 1.8 mends it where
+the core sets the pace.
 
-![Layout of run 17](doc/images/samphire_pue_layout.png)
+![Layout of run 18](doc/images/samphire_pue_layout.png)
 
 The picture is resized from the one that `make final` draws for the record
-run of b840052 (run 17), the base layout of release 1.7. The white frames
-are the 29 islands of spare cells. D1's picture is in
+run of 91d7beb (run 18), the base layout of release 1.8. The white frames
+are the 30 islands of spare cells. D1's picture is in
 doc/images/samphire_pue_d1_layout.png and Samphire-PUE Integration Notes,
 section 11.
 
@@ -34,100 +35,109 @@ the routed base database, with their RTL and testbench changes as patches in
 eco/ and a1/. A1 only rewires spare cells of the base, so every layer below
 the metals is the base's.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit 53cae96. It mends the drain of release 1.6 at its
-cause, in the base RTL that every level shares. Release 1.6 ran the drain's
-bubble steps after the first 64 only once the ingress had been empty for 32
-core clocks, so a pause of configuration beats, discarded pixels, a slow row
-or gaps between rows still left row y waiting for row y + R + 1. The step
-control now runs the rest of the drain once 128 core clocks have passed
-since a row's last read without a new row (Samphire-PUE Specification,
-section 5). A row arrives in 768 core clocks at the grade and at the
-specified clocks, so under steady input the next row begins exactly 128
-clocks after the last read, the drain's extra steps never run, and the
-workload's activity is that of release 1.6. Any pause that makes the next
-row later lets the drain carry row y's tail out.
+Release 1.8 is commit e885886. It mends the drain's wait where the core sets
+the pace, in the base RTL that every level shares. After the last read of a
+row the back end runs up to 768 bubble steps, so that the row's tail passes
+the relabel stages without waiting for the next row. The first 64 run at
+once. The rest run as soon as the next row falls behind the input's pace,
+which the step control marks once the front end has waited two core clocks
+in a row for one of that row's pixels (idle input, configuration beats or
+discarded pixels), or else once 128 core clocks have passed since the last
+read (Samphire-PUE Specification, section 5). Under steady input the front
+end waits one clock at a time at most below a readout of two core periods
+(measured at 0.8 to 1.6, runs/18-release-1.8.rst, section 1), so where the
+next row comes in time the bubbles after the first 64 do not run,
+and the `workload` run's back end steps in the same cycles as in release
+1.7. A pause in the next row no longer delays row y, except that a pause of
+a single clock is not marked (Status).
 
-The testbench gained four cases within its twelve runs, each failing on
-release 1.6's RTL and passing on release 1.7's (runs/17-release-1.7.rst,
-section 2). After rows 0 to 4 of a 12-row frame at the grade's clocks,
-row 1 left 125.6 us after its first pixel behind a slow row 5, and 148.7 us
-behind 12,800 configuration beats or a row 4 long by 12,800 pixels, against
-34.56 us. It now leaves after 33.47 us in all three. In a frame with gaps of
-100 to 300 idle cycles before each row, row 0 left 40,044.9 ns after its
-first pixel against 39,789.0 ns, and now leaves after 38,702.4 ns. The bench
-now counts pauses as the Specification defines them, configuration beats
-and discarded pixels included, up to the last pixel of row y + R.
+The testbench's `fast_readout` run gained eight 12-row frames at the 6 ns
+readout, in which `s_axis_tready` sets the pace, with an idle gap of 0 to
+300 readout cycles before the last pixel of row 5. Every row of them is held
+to (3 + R) row periods plus 39 core clocks plus its pause allowance. On
+release 1.7's RTL row 1 left up to 102.1 clocks after six row periods and
+the run failed, and on release 1.8's it leaves 38.1 clocks after them in all
+eight frames (runs/18-release-1.8.rst, section 2).
 
-The new netlist (21,675 cells after synthesis) was laid out again at every
-level: the base, the ECO revision and A1 made again by their scripts on the
-new base, D1 and D1-ECO. No ECO or metal-change script or patch fell out of
-use, since the late change and A1 are made again by their own scripts on the
-new bases. Two flow settings changed, each after a miss on the new netlist
-(runs/17-release-1.7.rst, section 4). The base's register skew came out at
-216 ps against 200 ps, because the placement strung the control flops of
-the row buffer and the step control along the upper band, where one clock
-tap's leaves grew to 1,086 and 531 um. In each round of repair after
-routing, a leaf wider than 500 um whose registers arrive more than 0.10 ns
-after its clock's mean is now split in two. D1's spare cover now keeps 16
-um of the 200 um reach for an island's spread, after legalization spread
-one island to 29 x 15 um and left a cell 201.8 um from a spare inverter. The
-constraints, clocks, outlines, pin edges and order and macro placement are
-release 1.6's.
+The new netlist (21,230 cells after synthesis, 445 fewer than release
+1.7's, with 4 more registers) was laid out again at every level: the base,
+the ECO revision and A1 made again by their scripts on the new base, D1 and
+D1-ECO. No ECO or metal-change script or patch fell out of use, since the
+late change and A1 are made again by their own scripts on the new bases.
+One flow script changed after a failure on the new netlist
+(runs/18-release-1.8.rst, section 4). The scan restitch after the clock tree
+gives the buffer toward scan_out each chain's new last flop, and on this
+netlist the repair before it had hung three logic loads of the old last flop
+on that buffer, so they followed the new one. The equivalence proofs of the
+routed netlists and A1's power run caught it, and the restitch now moves
+such loads back onto the old flop's output first. The constraints, clocks,
+outlines, pin edges, the bit order of every bus and the macro placement are
+release 1.7's. The pin placer moved the base's ingress pins 14.4 um east,
+D1's ingress pins 24.0 um east and its egress pins 24.0 um west, and the
+scan pins follow the new chains, so that in D1 `scan_in[3]` now stands
+between `test_mode` and the clocks (Samphire-PUE Integration Notes,
+sections 9 and 11).
 
 The loop's lockstep against the first-written recurrence step passes over
 the full testbench. tests/release_1_1/mends.patch carries the new drain into
-release 1.1's files, and release 1.7 matches release 1.1 plus the four
+release 1.1's files, and release 1.8 matches release 1.1 plus the four
 mends at every edge at every level. Against release 1.1 as released, `make
-lockstep-release-plain` finds differences in nine of the twelve runs (five
-in release 1.6, since the drain now also acts behind configuration beats,
-discarded pixels and short gaps), none before a mend first acts, and where
-only the drain or the frame cut acted while both copies took the same
-input, the output beats are the same in value and order
-(runs/17-release-1.7.rst, section 3).
+lockstep-release-plain` finds differences in ten of the twelve runs, the
+nine of release 1.7 and `fast_readout`, whose new frames make the drain act,
+none before a mend first acts and every one explained by a mend's action
+(runs/18-release-1.8.rst, section 3).
 
 From a clean checkout of the release commit, with an empty build folder,
 one `make release` rebuilt all five levels to GDS, ran the project's own
 checks, built and compared every level's hand-off views, and gave SIGNOFF
 PASS at the sign-off command's release bars for `samphire_pue`,
 `samphire_pue_eco`, `samphire_pue_a1`, `samphire_pue_d1` and
-`samphire_pue_d1_eco`, in 99 min 5 s (run 17), beside CI and the kit's
-extra DRC rules. runs/signoff.csv was written beforehand with `--record` by
-`make signoff` on a clean checkout of b840052 (88 min 46 s, SIGNOFF PASS at
-all five levels, beside CI), and the release commit only adds that record.
-`make layout-compare` found the release build's routed DEF and GDS equal
-to the record build's at every level (0 differing DEF lines and GDS
-records, header dates masked). CI passed on a clean clone of b840052 in 36
-min 13 s (empty HOME) beside the record run, and on 53cae96 in 42 min 46 s
-beside the release run. The kit's extra DRC rules found no marker on any
-level (`make drc-extra` on the record run's layouts).
+`samphire_pue_d1_eco`, in 67 min 35 s (run 18). runs/signoff.csv
+was written beforehand with `--record` by `make signoff` on a clean checkout
+of 91d7beb (78 min 5 s, SIGNOFF PASS at all five levels, beside CI), and the
+release commit only adds that record. `make layout-compare` found the release build's routed DEF and GDS equal to the record build's at every level (0 differing DEF lines and GDS records, header dates masked). A first release run
+stopped in A1's hand-off views when the build disk filled up, and was run
+again from a clean clone. CI passed on a clean clone of 91d7beb in 31 min
+31 s (empty HOME) beside the record run, and on e885886 in 32 min 29 s
+beside the first release run. The kit's extra DRC rules found
+no marker on any level (`make drc-extra` on a working build of 39b53b7,
+whose routed DEF and GDS equal the record build's at every level).
 
-Release 1.5's clock targets hold at every level but one: A1's register
-skew is 201 ps at the slow corner, 1 ps over its target, and D1-ECO's is at
-the 200 ps limit (both listed under Status). The figures come from the record run's routed layouts
-(`make clock-report`, the sign-off command's power figures and `make
-hold-buffers`).
+Release 1.5's clock targets hold at every level, and A1's register skew,
+over its target in release 1.7, is met again. The figures come from the
+record run's routed layouts (`make clock-report`, the sign-off command's
+power figures and `make hold-buffers`).
 
-| Figure (slow corner unless stated) | Target | Release 1.6, base / D1 | Release 1.7, base / D1 |
+| Figure (slow corner unless stated) | Target | Release 1.7, base / D1 | Release 1.8, base / D1 |
 |---|---|---|---|
-| mean register insertion, `core_clk` | at most 2.60 / 2.20 ns | 2.497 / 2.045 ns | 2.415 / 2.113 ns |
-| slow less fast | at most 1.60 / 1.35 ns | 1.386 / 1.148 ns | 1.313 / 1.180 ns |
-| cells from the port to a register | at most 16 | 11–15 / 9–11 | 10–14 / 9–12 |
-| register skew, slow (fast) | at most 200 ps | 173 / 160 ps (149 / 186 ps) | 195 / 186 ps (202 / 143 ps) |
-| register skew at the ECO, A1 and D1-ECO levels, slow (fast) | at most 200 ps | 174 / 170 / 187 ps (sign-off) | 196 / 201 / 200 ps (202 / 205 / 142 ps) |
-| clock network, `workload`, typical | at most 9.4 / 9.0 mW | 8.533 / 8.489 mW | 9.160 / 8.958 mW |
-| block power, `workload`, typical | at most 56.5 mW (locked) | 55.281 / 55.177 mW | 55.963 / 55.705 mW |
-| hold buffers (on scan paths) | at most 700 (350) / 780 (420) | 368 (107) / 544 (140) | 487 (116) / 700 (178) |
-| setup slack, `core_clk` | at least 0 | +0.264 / +0.451 ns | +0.148 / +0.294 ns |
-| hold slack, fast | at least 0 | +0.101 / +0.090 ns | +0.098 / +0.100 ns |
-| recurrence loops (forward, reverse, top-down) | at least 0.40 / 0.40 / 0.55 ns | +0.784 / +1.328 / +0.739 and +1.221 / +1.430 / +0.882 ns | +1.108 / +1.093 / +1.129 and +1.253 / +0.817 / +1.127 ns |
-| late change size | at most 600 cells added or moved | 203 (ECO) / 250 (D1-ECO) | 200 (ECO) / 197 (D1-ECO) |
+| mean register insertion, `core_clk` | at most 2.60 / 2.20 ns | 2.415 / 2.113 ns | 2.425 / 2.137 ns |
+| slow less fast | at most 1.60 / 1.35 ns | 1.313 / 1.180 ns | 1.343 / 1.196 ns |
+| cells from the port to a register | at most 16 | 10–14 / 9–12 | 10–15 / 9–12 |
+| register skew, slow (fast) | at most 200 ps | 195 / 186 ps (202 / 143 ps) | 138 / 159 ps (152 / 157 ps) |
+| register skew at the ECO, A1 and D1-ECO levels, slow (fast) | at most 200 ps | 196 / 201 / 200 ps (202 / 205 / 142 ps) | 137 / 138 / 159 ps (152 / 152 / 156 ps) |
+| clock network, `workload`, typical | at most 9.4 / 9.0 mW | 9.160 / 8.958 mW | 8.569 / 8.721 mW |
+| block power, `workload`, typical | at most 56.5 mW (locked) | 55.963 / 55.705 mW | 55.397 / 55.604 mW |
+| hold buffers (on scan paths) | at most 700 (350) / 780 (420) | 487 (116) / 700 (178) | 531 (85) / 720 (167) |
+| setup slack, `core_clk` | at least 0 | +0.148 / +0.294 ns | +0.230 / +0.297 ns |
+| hold slack, fast | at least 0 | +0.098 / +0.100 ns | +0.109 / +0.105 ns |
+| recurrence loops (forward, reverse, top-down) | at least 0.40 / 0.40 / 0.55 ns | +1.108 / +1.093 / +1.129 and +1.253 / +0.817 / +1.127 ns | +1.320 / +1.164 / +1.012 and +1.307 / +1.185 / +1.122 ns |
+| late change size | at most 600 cells added or moved | 200 (ECO) / 197 (D1-ECO) | 201 (ECO) / 266 (D1-ECO) |
 
-The block's power rose by 0.68 mW at the base and 0.53 mW at D1, within the
-locked goal. The SRAMs take the same 27.28 mW as in release 1.6, which the
-unchanged activity gives, and most of the rise is in the clock network
-(0.63 and 0.47 mW).
+The block's power fell by 0.57 mW at the base and 0.10 mW at D1, and its
+clock network by 0.59 and 0.24 mW. The SRAMs take the same 27.28 mW as in
+release 1.7, which the unchanged activity of the workload gives.
+
+## Release 1.7
+
+Release 1.7 is commit 53cae96. Its step control ran the drain's steps after
+the first 64 once 128 core clocks had passed since a row's last read, instead
+of once the ingress had been empty for 32 core clocks, which mended the
+drain at the grade and the specified clocks. It added four testbench cases,
+split wide late clock leaves after routing and kept 16 um of D1's spare
+reach for an island's spread, and `make release` gave SIGNOFF PASS at all
+five levels (run 17, runs/17-release-1.7.rst).
 
 ## Release 1.6
 
@@ -139,7 +149,7 @@ case to the testbench that fails on release 1.5's RTL and passes on release
 - a pause in the input after row y + R held row y, because the back end
   drained only 64 bubble steps after a row. Release 1.6 made the drain up
   to 768 steps, but its condition for the steps after the first 64 missed
-  every pause but idle input, which release 1.7 mends (above);
+  every pause but idle input, which releases 1.7 and 1.8 mend (above);
 - a frame ended by a frame start with no row open was not flushed, so its
   last rows waited for the next frame's. The last row of such a frame is
   now tagged last once the back end has begun it, and the flush carries the
@@ -327,40 +337,40 @@ Z1).
 
 ## Targets and results
 
-Figures come from the sign-off command in the record run of b840052 (run
-17), whose layouts the release run rebuilds, unless the row names a make
-target, which then ran on those layouts. Release 1.6's figures are in
-runs/16-release-1.6.rst and the table of the section on release 1.7 above,
+Figures come from the sign-off command in the record run of 91d7beb (run
+18), whose layouts the release run rebuilds, unless the row names a make
+target, which then ran on those layouts. Release 1.7's figures are in
+runs/17-release-1.7.rst and the table of the section on release 1.8 above,
 and earlier runs are in runs/runs.rst.
 
 | Target | Specification | Base | ECO | A1 |
 |---|---|---|---|---|
-| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.963 mW (55.281 in release 1.6) | 55.865 mW | 55.951 mW |
-| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.148 ns | +0.148 ns | +0.148 ns |
-| hold, fast corner | slack >= 0 | +0.098 ns | +0.098 ns | +0.098 ns |
-| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +0.981 ns, hold +0.098 ns | +0.981 / +0.098 ns | +0.981 / +0.098 ns |
-| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.688 / +0.098 ns | +16.687 / +0.098 ns | +16.688 / +0.098 ns |
+| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.397 mW (55.963 in release 1.7) | 55.289 mW | 55.383 mW |
+| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.230 ns | +0.230 ns | +0.230 ns |
+| hold, fast corner | slack >= 0 | +0.109 ns | +0.109 ns | +0.109 ns |
+| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +1.063 ns, hold +0.109 ns | +1.063 / +0.109 ns | +1.063 / +0.109 ns |
+| scan shift at 25 MHz, setup and hold | slack >= 0 | +16.775 / +0.109 ns | +16.774 / +0.109 ns | +16.775 / +0.109 ns |
 | throughput | >= 0.83 pixels per clock | 0.8334 | 0.8334 | 0.8334 |
 | core's sustained rate, readout at 6 ns (`fast_readout`) | >= 0.834 pixels per clock | 0.9877 | 0.9877 | 0.9877 |
-| latency | <= (3 + R) row periods, 34.56 us at R = 3 at the grade; where the core sets the pace, the longer of that and (R + 2) row periods plus 768 clocks | every row of every run within its bound, with the pauses of release 1.7's cases, worst 33,644.5 of 34,560 ns (`noconfig`); `fast_readout` worst 29,446.0 of 30,060 ns, and 286.0 ns over plain (3 + R) row periods (listed, `make latency-row-periods`); RTL runs | same | same |
-| cells | about 30,000 | 21,675 synthesized | 21,597 synthesized | 21,336 synthesized |
-| utilization | 52% | 50.87% routed | 50.96% | 50.87% |
+| latency | <= (3 + R) row periods, 34.56 us at R = 3 at the grade; where the core sets the pace, the longer of that and (R + 2) row periods plus 768 clocks | every row of every run within its bound, with the pauses of the cases of releases 1.7 and 1.8, worst 33,637.0 of 34,560 ns (`noconfig` and `resets`); `fast_readout` worst 29,446.0 of 30,060 ns, 286.0 ns over plain (3 + R) row periods (listed, `make latency-row-periods`), and its paced frames within (3 + R) row periods plus 39 clocks and their pauses; RTL runs | same | same |
+| cells | about 30,000 | 21,230 synthesized | 21,803 synthesized | 21,477 synthesized |
+| utilization | 52% | 50.75% routed | 50.84% | 50.75% |
 | outline | 3,003,700 um2 at most, aspect 4.4 to 4.6 | 3678.72 x 816.48 um die, 3,003,601 um2, 4.506 | unchanged | unchanged |
-| register clock skew, slow | <= 200 ps | 195 ps (`make clock-report`; 202 ps at the fast corner, the sign-off figure; the SRAM clock pins apart, leading their capture registers by 0.78 to 1.03 ns) | 196 ps (202 ps fast) | 201 ps, over the target (205 ps fast; listed) |
-| static IR drop | <= 3% per rail | 0.075% | 0.074% | 0.075% |
+| register clock skew, slow | <= 200 ps | 138 ps (`make clock-report`; 152 ps at the fast corner; the sign-off command's figure is 151 ps; the SRAM clock pins apart, leading their capture registers by 0.71 to 0.96 ns) | 137 ps (152 ps fast) | 138 ps (152 ps fast) |
+| static IR drop | <= 3% per rail | 0.068% | 0.068% | 0.068% |
 | layers | Metal1 to TopMetal1, no TopMetal2 | TopMetal2 wire length 0 | same | same |
 | DRC, LVS | clean | 0 violations over 590 rules, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
-| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker (33 min 28 s) | 862 rules, no marker (39 min 30 s) | 862 rules, no marker (36 min 20 s) |
-| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.40 / 0.40 / 0.55 ns kept for the late change | +1.108 / +1.093 / +1.129 ns (`make loop-report`) | +0.819 / +1.004 / +0.830 ns | +1.108 / +1.093 / +1.129 ns |
-| the ECO on the clock-tree base (`make eco-trial`) | loop slack >= 0 before the base is routed | +0.923 / +0.979 / +0.762 ns | not applicable | not applicable |
-| lockstep with the first-written loop | every beat equal | 369,206 beats over 12 runs, 0 differences (RTL) | not applicable | not applicable |
-| lockstep with release 1.1 plus the mends (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 782,523 core cycles over 12 runs, 0 differences (RTL); against release 1.1 as released, differences in 9 runs, each after a mend's first action (`make lockstep-release-plain`) | 795,591, 0 differences | 782,523, 0 differences |
+| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker (26 min 55 s) | 862 rules, no marker (25 min 7 s) | 862 rules, no marker (28 min 21 s) |
+| recurrence loop slack, slow (forward, reverse, top-down) | one cycle, 0.40 / 0.40 / 0.55 ns kept for the late change | +1.320 / +1.164 / +1.012 ns (`make loop-report`) | +0.981 / +0.848 / +0.778 ns | +1.320 / +1.164 / +1.011 ns |
+| the ECO on the clock-tree base (`make eco-trial`) | loop slack >= 0 before the base is routed | +0.766 / +0.964 / +0.688 ns | not applicable | not applicable |
+| lockstep with the first-written loop | every beat equal | 430,646 beats over 12 runs, 0 differences (RTL) | not applicable | not applicable |
+| lockstep with release 1.1 plus the mends (`make lockstep-release`, `eco-` and `a1-`) | every output port equal at every edge of both clocks | 845,602 core cycles over 12 runs, 0 differences (RTL); against release 1.1 as released, differences in 10 runs, each after a mend's first action (`make lockstep-release-plain`) | 858,670, 0 differences | 845,602, 0 differences |
 | lockstep with release 1.1 plus the mends under random port traffic (`make lockstep-random`) | every output port equal at every edge of both clocks | 8 seeds in CI, 0 differences; the wrong top-down pass caught in 1 of 8 CI seeds | 8 seeds, 0 differences | 8 seeds, 0 differences |
-| late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 200 added or moved (200 added, 0 moved) | 0 added, removed, moved or resized, 90 nets routed again, 23 spare cells used |
-| spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 435 in 29 islands, 1.70%, farthest cell 196.9 um (`make check-floorplan`) | kept | 23 used |
-| coverage | 90% of lines and branches | 99.70% lines, 99.22% branches | 99.70%, 99.24% | 99.70%, 99.22% |
+| late change size | ECO at most 600 cells added or moved; A1 none | not applicable | 201 added or moved (201 added, 0 moved) | 0 added, removed, moved or resized, 89 nets changed, 22 spare cells used |
+| spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 450 in 30 islands, 1.79%, farthest cell 198.7 um (`make check-floorplan`) | kept | 22 used |
+| coverage | 90% of lines and branches | 99.70% lines, 99.24% branches | 99.70%, 99.26% | 99.70%, 99.24% |
 | mutants | sign-off bars | 28 of 30, 18 of 20; survivors `last_row_constant` (proved, run 13b), `step_no_reset` (proved in run 11), `label_bank_stuck` (proved, run 14b) and a stuck label write request of the last relabel stage (not proved, below) | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
-| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.5 ps largest over 1,344 figures | 4.5 ps | 4.5 ps |
+| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 3.3 ps largest over 1,344 figures | 3.3 ps | 3.3 ps |
 
 D1's targets are release 1.3's with the second chip's outline, and D1's
 figures stand beside the base's below (the same record run, unless the row
@@ -369,53 +379,54 @@ names a make target).
 | Target | Specification | Base | D1 | D1-ECO |
 |---|---|---|---|---|
 | outline | die at most 2,451 um wide and 3,003,700 um2, aspect 1.9 to 2.1 (D1); 4.4 to 4.6 (base) | 3678.72 x 816.48 um, 4.506 | 2450.88 x 1202.04 um, 2,946,056 um2, 2.039 | unchanged |
-| utilization | 52% | 50.87% | 51.55% | 51.64% |
-| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.148 ns | +0.294 ns | +0.293 ns |
-| hold, fast corner | slack >= 0 | +0.098 ns | +0.100 ns | +0.100 ns |
-| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +0.981 ns, hold +0.098 ns | +1.127 / +0.100 ns | +1.126 / +0.100 ns |
-| scan shift at 25 MHz, setup | slack >= 0 | +16.688 ns | +16.667 ns | +16.666 ns |
-| recurrence loop slack, slow (forward, reverse, top-down) | 0.40 / 0.40 / 0.55 ns kept for the late change | +1.108 / +1.093 / +1.129 ns | +1.253 / +0.817 / +1.127 ns (`make d1-loop-report`) | +1.088 / +0.763 / +0.859 ns |
-| the late change on the clock-tree copy (`make d1-eco-trial`) | loop slack >= 0 before the base is routed | +0.923 / +0.979 / +0.762 ns | +0.815 / +0.481 / +0.854 ns | not applicable |
-| late change size | at most 600 cells added or moved | 200 (ECO) | not applicable | 197 added or moved (197 added, 0 moved) |
-| register clock skew, slow | <= 200 ps | 195 ps | 186 ps (143 ps at the fast corner) | 200 ps, at the target (142 ps fast) |
-| mean clock insertion at the registers, slow | at most 2.60 / 2.20 ns (release 1.5) | 2.415 ns | 2.113 ns | 2.114 ns |
-| SRAM clock lead over the capture registers, slow (`make clock-report`) | within the window of Specification 12.1, 0.80 ns aimed | 0.78 to 1.03 ns | 0.91 to 1.19 ns | 0.91 to 1.19 ns |
-| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.963 mW | 55.705 mW | 55.612 mW |
-| static IR drop | <= 3% per rail | 0.075% | 0.079% | 0.079% |
-| spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 435 in 29 islands, 1.70%, 196.9 um | 435 in 29 islands, 1.70%, 191.8 um (`make d1-check-floorplan`) | kept |
+| utilization | 52% | 50.75% | 51.57% | 51.67% |
+| core_clk setup, slow corner, 5% OCV | 7.5 ns, slack >= 0 | +0.230 ns | +0.297 ns | +0.303 ns |
+| hold, fast corner | slack >= 0 | +0.109 ns | +0.105 ns | +0.105 ns |
+| the specified clocks, 8.333 / 10 ns (`make faster-clocks`) | slack >= 0 | setup +1.063 ns, hold +0.109 ns | +1.130 / +0.104 ns | +1.136 / +0.104 ns |
+| scan shift at 25 MHz, setup | slack >= 0 | +16.775 ns | +16.411 ns | +16.411 ns |
+| recurrence loop slack, slow (forward, reverse, top-down) | 0.40 / 0.40 / 0.55 ns kept for the late change | +1.320 / +1.164 / +1.012 ns | +1.307 / +1.185 / +1.122 ns (`make d1-loop-report`) | +1.128 / +1.090 / +0.934 ns |
+| the late change on the clock-tree copy (`make d1-eco-trial`) | loop slack >= 0 before the base is routed | +0.766 / +0.964 / +0.688 ns | +0.978 / +0.701 / +0.635 ns | not applicable |
+| late change size | at most 600 cells added or moved | 201 (ECO) | not applicable | 266 added or moved (205 added, 61 moved) |
+| register clock skew, slow | <= 200 ps | 138 ps | 159 ps (157 ps at the fast corner) | 159 ps (156 ps fast) |
+| mean clock insertion at the registers, slow | at most 2.60 / 2.20 ns (release 1.5) | 2.425 ns | 2.137 ns | 2.137 ns |
+| SRAM clock lead over the capture registers, slow (`make clock-report`) | within the window of Specification 12.1, 0.80 ns aimed | 0.71 to 0.96 ns | 0.78 to 1.05 ns | 0.78 to 1.05 ns |
+| power, `workload` run at the 9 ns readout, typical corner | <= 56.5 mW | 55.397 mW | 55.604 mW | 55.512 mW |
+| static IR drop | <= 3% per rail | 0.068% | 0.079% | 0.079% |
+| spare cells | 1 to 2% of the placed cells, within 200 um of the units' logic | 450 in 30 islands, 1.79%, 198.7 um | 450 in 30 islands, 1.78%, 187.6 um (`make d1-check-floorplan`) | kept |
 | DRC, LVS | clean | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean |
-| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker (33 min 28 s) | 862 rules, no marker (22 min 4 s) | 862 rules, no marker (27 min 53 s) |
-| throughput, latency, coverage, mutants | as the base | see above | 0.8334 pixels per clock; 99.70% lines, 99.22% branches; 28 of 30, 18 of 20 | as D1; 99.70% lines, 99.24% branches; 28 of 30, 19 of 20 |
-| equivalence | netlist equal to its RTL | routed netlist equal to the synthesized one, every output and all 5,068 registers (the sign-off command's equiv check), and the synthesized netlist to the RTL (its rtl check) | the same checks on D1's netlists | the same checks, against the patched RTL |
+| kit's extra DRC rules (`make drc-extra`) | clean | 862 rules, no marker (26 min 55 s) | 862 rules, no marker (17 min 17 s) | 862 rules, no marker (19 min 46 s) |
+| throughput, latency, coverage, mutants | as the base | see above | 0.8334 pixels per clock; 99.70% lines, 99.24% branches; 28 of 30, 18 of 20 | as D1; 99.70% lines, 99.26% branches; 28 of 30, 19 of 20 |
+| equivalence | netlist equal to its RTL | routed netlist equal to the synthesized one, every output and all 5,072 registers (the sign-off command's equiv check), and the synthesized netlist to the RTL (its rtl check) | the same checks on D1's netlists | the same checks, against the patched RTL |
 | scan chains through every flop, four-state reset check on the netlist | every chain shifts; no control output unknown | passed (`make scan-shift`, `make check-chains`) | passed (`make d1-scan-shift`, `d1-check-chains`) | four-state check passed (`make d1-eco-xcheck-netlist`); the scan shift is run at the base levels only, as for the ECO |
-| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 4.5 ps | 2.4 ps over 1,344 figures | 2.4 ps |
+| hand-off views against sign-off (`make views-compare`) | every port figure within 10 ps | 3.3 ps | 2.7 ps over 1,344 figures | 2.7 ps |
 
 The worst setup path of the base is an SRAM read, the SRAM test's compare
-from bank 0 of `u_topdown` into its `group_mismatch[2]` register (+0.148
-ns), and the worst hold path is the input port `s_axis_tdata[0]` into the
-ingress FIFO (+0.098 ns). D1's worst setup path is the same compare in bank
-1 of `u_topdown` (+0.294 ns). `make path-report` lists the worst path of
-every class.
+from bank 0 of `u_row_buffer` into its `group_mismatch[4]` register (+0.230
+ns), and the worst hold path is a scan path in the step control, from
+`spare[1]` to the scan input of `beat[40]` (+0.109 ns). D1's worst setup
+path is the same compare into `group_mismatch[3]` (+0.297 ns), and its worst
+hold path is the input port `s_axis_tdata[7]` into the ingress FIFO (+0.105
+ns). `make path-report` lists the worst path of every class.
+
 ## Status
 
-Release 1.7 is signed off: SIGNOFF PASS for all five levels in run 17 with
+Release 1.8 is signed off: SIGNOFF PASS for all five levels in run 18 with
 `--release`, both modes at the slow, typical and fast corners, at the
 grade's clocks of 7.5 and 9.0 ns. The sign-off command (`signoff`, version
 1.6d) is the project's sign-off and must be installed; only SIGNOFF PASS
 counts. signoff/pending holds no row of the sign-off command's checks. It
 lists the misses of the project's own targets under project keys: plain
 row periods at the base and at D1 (`latency_row_periods` and
-`latency_row_periods_d1`) and A1's register skew (`register_skew_a1`, 201
-ps against 200 ps), below. The last row was added after the release run,
-with the documents, and changes no verdict.
+`latency_row_periods_d1`), below.
 
-The RTL and the testbench are release 1.7's. The base RTL changed in
-release 1.7 for the drain, in release 1.6 for four port mends and before
-that in release 1.2, for power alone (runs/11-release-1.2.rst, section 3).
+The RTL and the testbench are release 1.8's. The base RTL changed in
+releases 1.7 and 1.8 for the drain, in release 1.6 for four port mends and
+before that in release 1.2, for power alone (runs/11-release-1.2.rst,
+section 3).
 The lockstep against release 1.1 with the four mends, under the testbench
 and under random port traffic, holds every output port of every level equal
 in every cycle at the grade's clocks, and against release 1.1 as released
-every difference comes after a mend's first action (runs/17-release-1.7.rst,
+every difference comes after a mend's first action (runs/18-release-1.8.rst,
 section 3). D1 has the base's RTL, so its lockstep runs are the base's and
 the ECO's, and its own netlists are proved equal to the RTL. The base
 outline is fixed since commit 990ae62 and D1's by the second chip
@@ -431,7 +442,7 @@ proof of the SRAM test clock gates; the ECO revision and revision A1, each
 with its patch, layout script, equivalence proof and sign-off, and the ECO's
 trial on the clock-tree base; hand-off views of every level at the
 grade, corrected for the drive at their clock pins, and their comparison
-with sign-off within 4.7 ps, resets included; the SRAM test flags against a
+with sign-off within 3.3 ps, resets included; the SRAM test flags against a
 model of the march in every cycle; the fast-readout run and the core's
 sustained rate; the timing of the routed base at the specified clocks
 (runs/13-release-1.3.rst, section 4); the proof of the `last_row_constant`
@@ -448,7 +459,10 @@ window on the new trees and the late change's repair held to the change
 the comparison with release 1.1 plus the mends, and the new layout of
 every level (run 16); the drain of release 1.7 with its four cases, the
 pause counting of the Specification in the testbench, the split of wide
-late clock leaves and the new layout of every level (run 17); the digests of the masks of releases 1.3 and 1.4, checked by
+late clock leaves and the new layout of every level (run 17); the drain of
+release 1.8 with its case at the fast readout, the restitch that keeps
+logic loads off the scan port buffers and the new layout of every level
+(run 18); the digests of the masks of releases 1.3 and 1.4, checked by
 `make release-digests`; the pin order of every
 edge (Samphire-PUE Integration Notes, sections 9 and 11) and the spare
 islands (sections 10 and 11); the per-row latency table at another readout
@@ -509,7 +523,7 @@ Open and listed:
 - the comparison with release 1.1 as released allows every difference from
   a mend's first action on, and compares the output beats only until the
   inputs of the two copies part; the exact comparison with release 1.1
-  plus the mends is the one that holds release 1.7's cycles;
+  plus the mends is the one that holds release 1.8's cycles;
 - the drain's length of 768 steps rests on 671 to 680 steps found with a
   scratch copy of the testbench at the 6 and 9 ns readouts, which was not
   committed;
@@ -521,19 +535,18 @@ Open and listed:
   one that starts there, and that case runs with the input idle;
 - the pins keep their edges and order but not their places: the pin placer
   chooses each bus's place inside its region from the netlist, so release
-  1.7 moved the base's ingress pins 88.8 um west (release 1.6 had moved
-  them 93.6 um east), D1's ingress pins 21.6 um west and its egress pins
-  24.0 um east, and the scan pins follow the new chains. The neighbours of
-  a chip built for release 1.6 must move their pins with them (Integration
-  Notes, sections 9 and 11); holding the buses at an earlier release's
-  places would take a floorplan change and a new layout of every level,
-  which release 1.7 does not have;
-- the late change's trial on the clock-tree copies shows misses that the
-  base's later stages repair: hold outside the change (-0.117 ns in the
-  base's copy, into `u_relabel[1]`), and in D1's copy setup outside the
-  change (-0.124 ns into `u_cost_unit.magnitude_high_q`) and hold on one
-  forward-loop end (-0.259 ns into `u_forward_pass.out_fresh`); the trial is
-  judged on loop setup alone, as in earlier releases;
+  1.8 moved the base's ingress pins 14.4 um east (release 1.7 had moved
+  them 88.8 um west), D1's ingress pins 24.0 um east, its egress pins 24.0
+  um west and its west-edge pins 1.26 um north, and the scan pins follow the
+  new chains. The neighbours of a chip built for release 1.7 must move their
+  pins with them (Integration Notes, sections 9 and 11); holding the buses
+  at an earlier release's places would take a floorplan change and a new
+  layout of every level, which release 1.8 does not have;
+- the late change's trial on the clock-tree copies shows hold misses outside
+  the change that the bases' later stages repair: -0.025 ns in the base's
+  copy (into `u_relabel[2].u_stage.label_write_word[0]`) and -0.423 ns in
+  D1's (into `u_decision_unit.mark_b`); the trial is judged on loop setup
+  alone, as in earlier releases;
 - of the seven mutants of `tests/mutants/run_all.sh`, run at the grade
   (run 14a), `label_shift_gap` and `label_bank_stuck` change no port in any
   run. Both are proved to change no port from reset at every level (`make
@@ -545,21 +558,32 @@ Open and listed:
   as a counterexample;
 - the four-state check on the netlists is one testbench run (`resets`) with
   zero cell delays, and sees only the outputs that the testbench checks;
-- the clock figures closest to their targets are the register skews of
-  the base (195 ps at the slow corner, 202 ps at the fast one, the sign-off
-  figure), the ECO (196 / 202 ps), D1-ECO (200 ps slow, at the target) and
-  A1 (201 ps, over it and listed), and D1's clock network (8.958 mW against
-  9.0 mW); the target is set at the slow corner, and the fast corner's
-  figures over 200 ps are not judged by it. Holding them with more margin
-  needs a new base layout, which release 1.7 does not have. The three-row
-  alternative of D1's plan was not built, since the two-tier plan met every
-  figure at placement and clock tree (runs/14-release-1.4.rst, section 1);
-- the drain's wait of 128 clocks equals the spare clocks of a row at the
-  grade and the specified clocks. Where the core sets the pace, a pause
-  that delays the next row by less than 128 clocks can leave a row's tail
-  up to 64 clocks (0.48 us) later than under steady input, by reasoning
-  (Specification, section 5); no case runs a pause at a readout faster than
-  the core;
+- the clock figures closest to their targets are D1's hold buffers (720,
+  167 on scan paths, against 780 and 420) and clock network (8.721 mW
+  against 9.0 mW), and D1's register skew (159 ps against 200 ps). The
+  three-row alternative of D1's plan was not built, since the two-tier plan
+  met every figure at placement and clock tree (runs/14-release-1.4.rst,
+  section 1);
+- the drain does not mark a pause of a single clock, so where the next row
+  normally follows more than 63 clocks after the last read (a readout
+  slower than about 1.1 core periods), such a pause in it can leave row y's
+  tail one clock later than under steady input, by reasoning
+  (Specification, section 5); no case runs it. A step control that ran the
+  drain's bubbles where none is needed would change only power, and no
+  testbench check sees that; the workload's back-end steps were compared
+  with release 1.7's by a monitor in a scratch build, which was not
+  committed (runs/18-release-1.8.rst, section 1);
+- in `fast_readout`'s paced frames, every row's first pixel falls at the same
+  phase of `core_clk`, so the clock of phase in their bound of 39 clocks is
+  not exercised. Only row 1 of the frames with gaps of 100 cycles and more
+  tells release 1.7's drain from release 1.8's, by 16 to 64 clocks. The
+  core row time is measured over the run's rows before those frames, since
+  their gaps lengthen the rows that hold them, and `make row-latency` knows
+  only the run's plain bound, so on a step control that misses the paced
+  bound it fails as a disagreement with the bench rather than as a late
+  row;
+- the restitch's stop on a logic load behind an inverter on a scan port's
+  path has not been seen to act, since no layout had one;
 - the testbench now counts a pause as the Specification defines it, up to
   the last pixel of row y + R. With that counting six rows of `config` gain
   36 to 117 ns of allowance from configuration beats in mid-frame, which the
@@ -569,10 +593,10 @@ Open and listed:
   Specification, section 5, and no case has one. Case D catches
   release 1.6 at row 0 by only 256 ns with its seed (1.59 us at row 1, and
   rows 2 to 4, 6 and 7 late too);
-- CI takes 42 min 46 s beside the release run (36 min 13 s beside the record
-  run and the kit's extra DRC rules) with D1's placement beside the base's
-  and the relabel mutants' proofs beside its other steps (29 min 49 s in
-  release 1.6, 27 min 23 s alone), over the 20 minutes aimed at.
+- CI takes 32 min 29 s beside a release run (31 min 31 s beside the
+  record run and the kit's extra DRC rules) with D1's placement beside the
+  base's and the relabel mutants' proofs beside its other steps (27 min 23
+  s alone in release 1.6), over the 20 minutes aimed at.
 
 ## Use
 
@@ -587,7 +611,7 @@ fast-readout run against a bench that loses a pixel and one that expects
 another row time, the latency of plain row periods against the pending list,
 the proof of the SRAM test clock gates and the proof that the
 `last_row_constant` mutant changes no port, with their bad inputs, the lockstep of every
-level against release 1.1 with the mends of releases 1.6 and 1.7 under the testbench
+level against release 1.1 with the port mends and the current drain under the testbench
 and under random port traffic with their bad inputs, the flow through placement with the
 floorplan check, equivalence of the placed netlist with the RTL and the
 early sign-off on the placed DEF, and for the ECO revision and A1 their
@@ -652,5 +676,5 @@ the testbench in Verilator itself.
 | eco/ | RTL and testbench patch and design description of the ECO revision |
 | a1/ | RTL and testbench patch and design description of revision A1 |
 | d1/, d1_eco/ | design descriptions of D1 and D1-ECO, which name D1's layout settings |
-| tests/ | lockstep references (first-written loop, release 1.1 RTL of each level and the mends of releases 1.6 and 1.7 ported to it), random lockstep bench, scan shift bench, proof of the SRAM test clock gates, SRAM access probe, mutant analysis and the proof of the `last_row_constant` mutant, bad inputs of the project's checks |
+| tests/ | lockstep references (first-written loop, release 1.1 RTL of each level and the port mends and the current drain ported to it), random lockstep bench, scan shift bench, proof of the SRAM test clock gates, SRAM access probe, mutant analysis and the proof of the `last_row_constant` mutant, bad inputs of the project's checks |
 | tools/ | make includes and scripts that name the tools |
